@@ -167,7 +167,7 @@ Reference checks
 
 The reference area of a prediction unit is its rectangle moved by its vector.
 In 4:2:0, when ``bv_x`` is odd the area grows by 2 luma columns on the left and
-4 on the right, and when ``bv_y`` is odd by 2 rows on top and 4 below, for the
+2 on the right, and when ``bv_y`` is odd by 2 rows on top and 2 below, for the
 filter taps. The area is in error when:
 
 * any part lies outside the picture (``ERR_OUTSIDE``), or

@@ -1,0 +1,202 @@
+Lubeck-IBC design review
+========================
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it. Each row below is a fault shown with a concrete case. Rows DR1 to DR12 come
+from the review of the first plan, and rows S1 to S6 from a second review of the
+corrected plan. Every fix is part of *Lubeck-IBC specification*,
+*Lubeck-IBC interface* or *Lubeck-IBC integration notes*.
+
+Runs are those of the testbench (``+test=NAME``). A row stays open until the
+test or run that covers it exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 30 18 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR1
+     - high
+     - Ready inputs were registered at the port. When ``pic_ready`` drops for
+       one cycle the output register overwrites a row not yet accepted or shows
+       one row twice, and a row every two cycles costs 2,048 cycles a CTU. A
+       registered ``s_axi_rready`` produces a second read response.
+     - A ready input drives only the load enable of a two-entry skid.
+       ``s_axi_rready`` and ``s_axi_bready`` drive the response valid flops
+       directly.
+     - ``backpressure``, with every ready toggling at random on ``pic_``,
+       ``ilf_``, ``fillreq_`` and the AXI R and B channels
+     - open
+   * - DR2
+     - high
+     - The walk ran in column strips over the whole prediction unit. A 64 by 64
+       unit with four 32 by 32 transform units needs words of TU0 and TU2
+       before TU1, so residuals landed on the wrong pixels.
+     - Transform units in z-scan order, each in raster order of steps, every
+       step with the vector of its prediction unit. The command stream carries
+       the transform split.
+     - ``walk``, with a 64 by 64 unit of four transform units and 2NxN and
+       Nx2N units under one transform unit, against the model
+     - open
+   * - DR3
+     - high
+     - A 64 by 64 unit with vector (-64, -1) right after the 8 by 8 unit at
+       (56, 56) of the previous CTU went far at once, and its fill returned old
+       memory for rows still in the output buffer. A picture two CTUs wide
+       fails the same way, because there the CTU above and to the right is
+       the one just before.
+     - A fill request waits while its row segment touches a CTU with steps not
+       yet accepted on ``pic_``.
+     - ``walk``, both sequences, against the model
+     - open
+   * - DR4
+     - high
+     - A 16 by 16 unit with vector (-16, -8) after its neighbour reads rows
+       above the CTU row, so the whole unit went far and waited about 150
+       cycles for samples written three cycles before. In the first CTU of a
+       row every unit went far for lack of a left CTU.
+     - The source is chosen per group. Groups in the current CTU, or in the
+       left CTU when it exists, come from the window.
+     - ``walk``, both cases, and the cycle model
+     - open
+   * - DR5
+     - high
+     - The throughput estimate left out the fill latency. With one tile per
+       unit and two pairs, a CTU of 8 by 8 far units at a latency of 256 needs
+       about 2,048 cycles.
+     - Queued units share batches of up to 256 groups, requests go out at
+       least the latency ahead, two batches are outstanding, and the cycle
+       model counts the latency.
+     - the cycle model, and ``workload`` with fill latencies of 64 to 256
+       cycles, printing ``ctu_cycles``
+     - open
+   * - DR6
+     - medium
+     - In 4:2:0 with vector (-17, -3) the two chroma outputs of a step need five
+       source samples, and F2 passed four. A unit crossing luma row 32 needs
+       chroma rows in both halves, and F0 enabled one half.
+     - Chroma channels pass five of eight samples, and chroma reads have their
+       own row counter and half select.
+     - ``chroma420``, with that vector and a unit crossing row 32
+     - open
+   * - DR7
+     - medium
+     - ``reg_clk`` rises on every second ``clk`` edge, so a one-cycle error
+       pulse on the other edge is never seen and half of all events are lost.
+       A register write strobe lasts two ``clk`` cycles and starts its action
+       twice.
+     - Events, flags and counters are kept in ``clk`` flops and read as
+       levels. A register-started action crosses as a level and acts on its
+       rising edge (see S2).
+     - ``errors``, with back-to-back errors on both phases and START checked
+       to act once
+     - open
+   * - DR8
+     - high
+     - A core reset alone, with a fill request outstanding or 20 of 64 residual
+       words taken, left the fetch block and the inverse transform out of step
+       with the block for good.
+     - ``rst_n`` also resets the parser, the inverse transform, the fetch
+       block and the stream consumers (integration requirement).
+     - ``core_reset``, in mid-unit with a fill outstanding and an access in
+       the first cycle after release
+     - open
+   * - DR9
+     - medium
+     - A core reset cleared the pass-through stages and lost beats of a bus
+       that has no handshake and whose ends are not reset.
+     - The pass-through stages have no reset.
+     - ``core_reset``, with ``pt_in_`` driven through the reset and every beat
+       checked on ``pt_out_``
+     - open
+   * - DR10
+     - medium
+     - ``reg_rst_n`` falling just before the ``clk`` edge that loads the
+       picture configuration gives a metastable mix of old and reset values,
+       and a core reset can corrupt a counter that ``ibc_regs`` is reading.
+     - Both resets are synchronized on assertion and release, and every flop
+       of a domain is reset from its synchronizer (see S3).
+     - the crossings check of sign-off, and ``reg_reset`` and ``core_reset``
+       with the reset on that edge
+     - open
+   * - DR11
+     - medium
+     - The right column was 685.0 um wide, less than the 685.49 um bank, so a
+       far pair at the edge of the east zone overlapped two banks.
+     - Column edges are derived from the LEF width plus a 5 um halo.
+     - ``scripts/check_floorplan.py`` and the macros check of sign-off
+     - open
+   * - DR12
+     - medium
+     - The farthest bank enable was about 2 mm from an issue stage in the west
+       zone, not the 1.4 mm stated. The path still closed.
+     - The issue stage sits in the spine at the height of the Y pairs, about
+       1.1 mm from every enable.
+     - the timing check of sign-off, F0 enable paths
+     - open
+   * - S1
+     - high
+     - A far unit of CTU 5 and a far unit of CTU 7 that references CTU 5 share
+       one batch. The second request waits for CTU 5 to be accepted, and CTU 5
+       cannot finish without that batch, so the block deadlocks.
+     - A batch is closed before the first unit whose far reference touches a
+       CTU not yet fully accepted on ``pic_``, and a closed batch can be read.
+     - ``walk``, with that sequence, and ``workload``
+     - open
+   * - S2
+     - high
+     - With a register-started action passed as a toggle, a register reset
+       returns the toggle to 0 and the core sees a change, so a reset of
+       either domain alone starts a picture or clears the error flags.
+     - START and CLEAR_ERRORS cross as a level high for one ``reg_clk`` cycle,
+       and the core acts on its rising edge.
+     - ``reg_reset`` and ``core_reset``, checking that no action starts
+     - open
+   * - S3
+     - medium
+     - The crossing flops took the reset as a synchronous input while it was
+       asserted asynchronously, so a reset falling near a clock edge could
+       leave them metastable.
+     - Both resets are synchronized on assertion and release, and every flop
+       of a domain is reset from its synchronizer.
+     - the crossings check of sign-off, ``reg_reset`` and ``core_reset``
+     - open
+   * - S4
+     - high
+     - ``reg_rst_n`` alone drops the AXI handshakes of the block while the
+       manager still waits for a response, which leaves it hung or out of step.
+     - ``reg_rst_n`` also resets the AXI manager or the interconnect port
+       facing the block (integration requirement).
+     - ``reg_reset``, with an access in the first cycle after release
+     - open
+   * - S5
+     - medium
+     - Nothing limited the skew between the ``clk`` and ``reg_clk`` ports, so
+       the chip could deliver a skew that breaks the paths between the two
+       clocks, which are timed as related clocks.
+     - The skew is held within 100 ps (integration requirement), and the
+       timing of the block adds it to the setup and hold uncertainty of those
+       paths.
+     - the timing check of sign-off
+     - open
+   * - S6
+     - high
+     - In 4:2:0 an 8 by 8 unit split into 4 by 4 luma blocks has one shared
+       chroma block, so the order and content of its residual words were
+       undefined.
+     - The inverse transform holds the four luma blocks until the chroma
+       blocks finish (integration requirement), and *Lubeck-IBC interface*
+       defines the word layout.
+     - ``chroma420``
+     - open
+
+One risk was raised without a failing case. Each 80 um pair channel carries the
+pins of two banks, and the notes of the kit record stacked SRAMs failing
+global routing with 40 um channels that held no cells. The channels are held to half cell density, and the
+first global route decides whether they must widen. The north margin of the
+reduced outline leaves room for that.
