@@ -1,0 +1,99 @@
+VARIANT ?= base
+NUM_CORES ?= 4
+RES_FIFO_DEPTH ?= 12
+CACHE ?= /var/cache/lubeck_ibc/build
+
+BUILD := $(CURDIR)/build/$(VARIANT)
+RESULTS := $(BUILD)/results
+STAMPS := $(BUILD)/stamps
+$(shell [ -e build ] || { mkdir -p $(CACHE) && ln -s $(CACHE) build; })
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(RTL))
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_VARIANT=$(VARIANT) WORK_HOME=$(BUILD) \
+	RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD)/logs REPORTS_DIR=$(BUILD)/reports OBJECTS_DIR=$(BUILD)/objects \
+	NUM_CORES=$(NUM_CORES) RES_FIFO_DEPTH=$(RES_FIFO_DEPTH) VERILOG_FILES="$(VERILOG_FILES)"
+
+# stage inputs
+SYNTH_INPUTS := $(VERILOG_FILES) design.json flow/lubeck_ibc_func.sdc
+FLOORPLAN_INPUTS := $(STAMPS)/synth flow/floorplan.tcl flow/zones.tcl flow/tracks.tcl flow/fastroute.tcl \
+	flow/pins.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/detail_place.tcl
+CTS_INPUTS := $(STAMPS)/place flow/post_cts.tcl
+ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl
+FINAL_INPUTS := $(STAMPS)/route
+
+# Each stage hashes only its own part of the settings, so that a placement
+# setting does not send the design back through synthesis.
+SECTION := ^\# (sources|macros and corners|synthesis|floorplan|placement|clock tree|routing|finishing)$$
+SETTINGS = awk '/$(SECTION)/ { on = ($$0 == "\# $(1)") } on' flow/config.mk
+SYNTH_SETTINGS := awk '/^\# floorplan/ { exit } 1' flow/config.mk
+
+# A stage runs again only when the hash of its inputs differs from the one
+# stored by its last successful run. The hash covers file contents and the
+# settings given on the command line, never dates.
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( { cat $(2); $(4); echo "$(VARIANT) $(RES_FIFO_DEPTH) $(VERILOG_FILES)"; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+		echo "$(1): inputs unchanged"; \
+	else \
+		rm -f $(STAMPS)/$(1) && $(ORFS) $(3) && echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: all synth floorplan place cts route final
+all: final
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(SYNTH_SETTINGS))
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),do-floorplan,$(call SETTINGS,floorplan))
+
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS),do-place,$(call SETTINGS,placement))
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),do-cts,$(call SETTINGS,clock tree))
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),do-route,$(call SETTINGS,routing))
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),do-final,$(call SETTINGS,finishing))
+
+# placed timing at both corners, read afresh from the committed SDC
+.PHONY: place-timing
+place-timing: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=place_timing
+
+# checks
+.PHONY: ci ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad
+ci: ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad
+
+ci-signoff:
+	signoff run signoff/lubeck_ibc.toml --only lock,design,bench
+
+ci-place: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=check_place
+
+ci-early: ci-place
+	signoff run signoff/lubeck_ibc.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
+
+ci-floorplan: ci-place
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/2_1_floorplan.odb $(RESULTS)/3_place.odb flow/config.mk
+
+# The damaged copy of the placed design must fail the floorplan check.
+check-floorplan-bad: ci-place
+	@mkdir -p $(BUILD)/floorplan_bad
+	PLACED_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(BUILD)/floorplan_bad/3_place.odb \
+		openroad -no_splash -exit tests/cases/floorplan_bad/damage.tcl > $(BUILD)/floorplan_bad/damage.log
+	@if openroad -python -exit scripts/check_floorplan.py $(RESULTS)/2_1_floorplan.odb \
+		$(BUILD)/floorplan_bad/3_place.odb tests/cases/floorplan_bad/config.mk; then \
+		echo "the floorplan check passed a damaged design"; exit 1; \
+	else \
+		echo "the floorplan check rejected the damaged design, as it must"; \
+	fi

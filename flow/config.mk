@@ -1,0 +1,79 @@
+export DESIGN_NAME = lubeck_ibc
+export DESIGN_NICKNAME = lubeck_ibc
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+WINDOW_BANK = RM_IHPSG13_2P_512x32_c2_bm_bist
+FAR_BANK = RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# sources
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export SDC_FILE = $(FLOW_DIR)/lubeck_ibc_func.sdc
+export LUBECK_SDC = $(SDC_FILE)
+
+# macros and corners
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(WINDOW_BANK).lef $(SRAM_DIR)/lef/$(FAR_BANK).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(WINDOW_BANK).gds $(SRAM_DIR)/gds/$(FAR_BANK).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(WINDOW_BANK)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(FAR_BANK)_slow_1p08V_125C.lib
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(WINDOW_BANK)_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/$(FAR_BANK)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(WINDOW_BANK)_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(FAR_BANK)_typ_1p20V_25C.lib
+# Synthesis maps against the slow corner, which is the one that binds.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export RES_FIFO_DEPTH ?= 12
+export VERILOG_TOP_PARAMS = RES_FIFO_DEPTH $(RES_FIFO_DEPTH)
+export SYNTH_HIERARCHICAL = 0
+# The area script of this ORFS maps for delay, and on this kit it gives the
+# faster netlist of the two. Its buffers are stripped again at the floorplan.
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 0.47
+export FLOORPLAN_ASPECT = 1.4
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 5 5
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.60
+# Timing-driven global placement is left off because it has failed here once
+# scan flops were in the netlist.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.05
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

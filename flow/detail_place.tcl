@@ -1,0 +1,2 @@
+# Buffers from repair_design come without supply connections.
+global_connect
