@@ -7,8 +7,10 @@ from the review of the first plan, and rows S1 to S6 from a second review of the
 corrected plan. Every fix is part of *Lubeck-IBC specification*,
 *Lubeck-IBC interface* or *Lubeck-IBC integration notes*.
 
-Runs are those of the testbench (``+test=NAME``). A row stays open until the
-test or run that covers it exists and passes.
+Runs are those of the testbench (``+test=NAME``). The random-flow repeats run
+``walk``, ``chroma420``, ``errors`` and ``core_reset`` again with every valid
+and ready of the bench toggling at random (``+flow=random``). A row stays open
+until the test or run that covers it exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +32,9 @@ test or run that covers it exists and passes.
        ``s_axi_rready`` and ``s_axi_bready`` drive the response valid flops
        directly.
      - ``backpressure``, with every ready toggling at random on ``pic_``,
-       ``ilf_``, ``fillreq_`` and the AXI R and B channels
-     - open
+       ``ilf_``, ``fillreq_`` and the AXI R and B channels, and the four
+       random-flow repeats
+     - closed
    * - DR2
      - high
      - The walk ran in column strips over the whole prediction unit. A 64 by 64
@@ -40,9 +43,9 @@ test or run that covers it exists and passes.
      - Transform units in z-scan order, each in raster order of steps, every
        step with the vector of its prediction unit. The command stream carries
        the transform split.
-     - ``walk``, with a 64 by 64 unit of four transform units and 2NxN and
-       Nx2N units under one transform unit, against the model
-     - open
+     - ``walk`` (case ``walk_transform``) against the model, and its
+       random-flow repeat
+     - closed
    * - DR3
      - high
      - A 64 by 64 unit with vector (-64, -1) right after the 8 by 8 unit at
@@ -52,8 +55,9 @@ test or run that covers it exists and passes.
        the one just before.
      - A fill request waits while its row segment touches a CTU with steps not
        yet accepted on ``pic_``.
-     - ``walk``, both sequences, against the model
-     - open
+     - ``walk`` (cases ``walk_tail`` and ``walk_above_right``) against the
+       model
+     - closed
    * - DR4
      - high
      - A 16 by 16 unit with vector (-16, -8) after its neighbour reads rows
@@ -62,8 +66,8 @@ test or run that covers it exists and passes.
        row every unit went far for lack of a left CTU.
      - The source is chosen per group. Groups in the current CTU, or in the
        left CTU when it exists, come from the window.
-     - ``walk``, both cases, and the cycle model
-     - open
+     - ``walk`` (case ``walk_window``) and the cycle model
+     - closed
    * - DR5
      - high
      - The throughput estimate left out the fill latency. With one tile per
@@ -73,8 +77,8 @@ test or run that covers it exists and passes.
        least the latency ahead, two batches are outstanding, and the cycle
        model counts the latency.
      - the cycle model, and ``workload`` with fill latencies of 64 to 256
-       cycles, printing ``ctu_cycles``
-     - open
+       cycles (``FIGURE ctu_cycles 1334``)
+     - closed
    * - DR6
      - medium
      - In 4:2:0 with vector (-17, -3) the two chroma outputs of a step need five
@@ -82,8 +86,9 @@ test or run that covers it exists and passes.
        chroma rows in both halves, and F0 enabled one half.
      - Chroma channels pass five of eight samples, and chroma reads have their
        own row counter and half select.
-     - ``chroma420``, with that vector and a unit crossing row 32
-     - open
+     - ``chroma420`` (case ``chroma_vectors``), with that vector and a unit
+       crossing row 32, and its random-flow repeat
+     - closed
    * - DR7
      - medium
      - ``reg_clk`` rises on every second ``clk`` edge, so a one-cycle error
@@ -93,9 +98,9 @@ test or run that covers it exists and passes.
      - Events, flags and counters are kept in ``clk`` flops and read as
        levels. A register-started action crosses as a level and acts on its
        rising edge (see S2).
-     - ``errors``, with back-to-back errors on both phases and START checked
-       to act once
-     - open
+     - ``errors`` and its random-flow repeat, and ``reg_reset`` with START
+       on each of three ``clk`` edges
+     - closed
    * - DR8
      - high
      - A core reset alone, with a fill request outstanding or 20 of 64 residual
@@ -103,17 +108,18 @@ test or run that covers it exists and passes.
        with the block for good.
      - ``rst_n`` also resets the parser, the inverse transform, the fetch
        block and the stream consumers (integration requirement).
-     - ``core_reset``, in mid-unit with a fill outstanding and an access in
-       the first cycle after release
-     - open
+     - ``core_reset`` (cases ``reset_far`` and ``reset_unit``), in mid-unit
+       with a fill outstanding and an access in the first cycle after
+       release, and its random-flow repeat
+     - closed
    * - DR9
      - medium
      - A core reset cleared the pass-through stages and lost beats of a bus
        that has no handshake and whose ends are not reset.
      - The pass-through stages have no reset.
-     - ``core_reset``, with ``pt_in_`` driven through the reset and every beat
-       checked on ``pt_out_``
-     - open
+     - ``core_reset``, with ``pt_in_`` driven through the reset and every
+       beat checked on ``pt_out_``
+     - closed
    * - DR10
      - medium
      - ``reg_rst_n`` falling just before the ``clk`` edge that loads the
@@ -121,33 +127,37 @@ test or run that covers it exists and passes.
        and a core reset can corrupt a counter that ``ibc_regs`` is reading.
      - Both resets are synchronized on assertion and release, and every flop
        of a domain is reset from its synchronizer (see S3).
-     - the crossings check of sign-off, and ``reg_reset`` and ``core_reset``
-       with the reset on that edge
-     - open
+     - ``reg_reset`` and ``core_reset`` with the reset on that edge (pass),
+       and the crossings check of sign-off on a layout (not run)
+     - open for the crossings check
    * - DR11
      - medium
      - The right column was 685.0 um wide, less than the 685.49 um bank, so a
        far pair at the edge of the east zone overlapped two banks.
      - Column edges are derived from the LEF width plus a 5 um halo.
-     - ``scripts/check_floorplan.py`` and the macros check of sign-off
-     - open
+     - ``scripts/check_floorplan.py`` in CI, and the macro checks of
+       ``flow/check_place.tcl``
+     - closed
    * - DR12
      - medium
      - The farthest bank enable was about 2 mm from an issue stage in the west
        zone, not the 1.4 mm stated. The path still closed.
      - The issue stage sits in the spine at the height of the Y pairs, about
        1.1 mm from every enable.
-     - the timing check of sign-off, F0 enable paths
+     - the placed timing report of the F0 enable paths
+       (``make place-timing``)
      - open
    * - S1
      - high
      - A far unit of CTU 5 and a far unit of CTU 7 that references CTU 5 share
        one batch. The second request waits for CTU 5 to be accepted, and CTU 5
        cannot finish without that batch, so the block deadlocks.
-     - A batch is closed before the first unit whose far reference touches a
-       CTU not yet fully accepted on ``pic_``, and a closed batch can be read.
-     - ``walk``, with that sequence, and ``workload``
-     - open
+     - A batch that already holds an earlier unit is closed before a request
+       whose segment touches a CTU not yet fully accepted on ``pic_``, and a
+       batch can be read as its beats arrive.
+     - ``walk`` (case ``walk_far_tail``) with that sequence, and
+       ``workload``
+     - closed
    * - S2
      - high
      - With a register-started action passed as a toggle, a register reset
@@ -156,7 +166,7 @@ test or run that covers it exists and passes.
      - START and CLEAR_ERRORS cross as a level high for one ``reg_clk`` cycle,
        and the core acts on its rising edge.
      - ``reg_reset`` and ``core_reset``, checking that no action starts
-     - open
+     - closed
    * - S3
      - medium
      - The crossing flops took the reset as a synchronous input while it was
@@ -164,16 +174,18 @@ test or run that covers it exists and passes.
        leave them metastable.
      - Both resets are synchronized on assertion and release, and every flop
        of a domain is reset from its synchronizer.
-     - the crossings check of sign-off, ``reg_reset`` and ``core_reset``
-     - open
+     - ``reg_reset`` and ``core_reset`` (pass), and the crossings check of
+       sign-off on a layout (not run)
+     - open for the crossings check
    * - S4
      - high
      - ``reg_rst_n`` alone drops the AXI handshakes of the block while the
        manager still waits for a response, which leaves it hung or out of step.
      - ``reg_rst_n`` also resets the AXI manager or the interconnect port
        facing the block (integration requirement).
-     - ``reg_reset``, with an access in the first cycle after release
-     - open
+     - *Lubeck-IBC integration notes*, section Resets, and ``reg_reset``
+       with an access in the first cycle after release
+     - closed
    * - S5
      - medium
      - Nothing limited the skew between the ``clk`` and ``reg_clk`` ports, so
@@ -182,8 +194,10 @@ test or run that covers it exists and passes.
      - The skew is held within 100 ps (integration requirement), and the
        timing of the block adds it to the setup and hold uncertainty of those
        paths.
-     - the timing check of sign-off
-     - open
+     - *Lubeck-IBC integration notes*, section Clocks, and the inter-clock
+       uncertainty of ``flow/lubeck_ibc_func.sdc`` and
+       ``flow/lubeck_ibc_shift.sdc``
+     - closed
    * - S6
      - high
      - In 4:2:0 an 8 by 8 unit split into 4 by 4 luma blocks has one shared
@@ -192,11 +206,16 @@ test or run that covers it exists and passes.
      - The inverse transform holds the four luma blocks until the chroma
        blocks finish (integration requirement), and *Lubeck-IBC interface*
        defines the word layout.
-     - ``chroma420``
-     - open
+     - ``chroma420`` (case ``chroma_vectors``) and its random-flow repeat
+     - closed
 
 One risk was raised without a failing case. Each 80 um pair channel carries the
 pins of two banks, and the notes of the kit record stacked SRAMs failing
-global routing with 40 um channels that held no cells. The channels are held to half cell density, and the
-first global route decides whether they must widen. The north margin of the
-reduced outline leaves room for that.
+global routing with 40 um channels that held no cells. The channels are open to
+placement, and the first global route, which has not run yet, decides whether
+they must widen. The north margin of the reduced outline leaves room for that.
+
+The RTL and the flow depart from the reviewed plan where *Lubeck-IBC
+specification* says so (the residual word in F3, the chroma filter lane, far
+batches read as they fill, and the power grid without Metal5 straps over the
+standard cells). These changes have not yet had a review of their own.

@@ -175,12 +175,21 @@ filter taps. The area is in error when:
   CTU, its top-left or bottom-right 8 by 8 block is not before the current
   coding unit in z-scan order (``ERR_NOT_READY``).
 
+A prediction unit gets at most one error flag. ``ERR_NOT_READY`` is not checked
+when the area already lies partly outside the picture, so ``ERR_OUTSIDE`` takes
+precedence.
+
 A prediction unit in error sets its flag in ``STATUS``, counts once in
 ``ERROR_COUNT`` and is processed with a prediction taken from whatever the
 buffers hold. Its output samples are unspecified, their number and positions
 are not. A command of kind 2 or 3, a CU command with ``part`` 3 or a coding unit
 that does not fit in the CTU sets ``ERR_COMMAND`` and is dropped with its PU
-commands. The block never stalls on an error.
+commands. A CU command that arrives while PU commands of the previous coding
+unit are still expected also sets ``ERR_COMMAND``. The previous coding unit is
+then dropped, and the CU command starts a new one. A dropped coding unit takes
+no residual words and sends no step on ``pic_`` or ``ilf_``, so the inverse
+transform must send no words for it. When it has ``last`` set, it still ends its
+CTU. The block never stalls on an error.
 
 Picture stream (``pic_``, east edge) and in-loop filter port (``ilf_``, north edge)
 -----------------------------------------------------------------------------------
@@ -261,8 +270,10 @@ AXI4-Lite slave with 12 address bits and 32 data bits: ``s_axi_awaddr``,
 ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp``, ``s_axi_bvalid``,
 ``s_axi_bready``, ``s_axi_araddr``, ``s_axi_arvalid``, ``s_axi_arready``,
 ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid`` and ``s_axi_rready``. Every
-response is OKAY. Reads of unmapped addresses return 0 and writes to them are
-ignored. A write takes effect for the bytes that ``s_axi_wstrb`` enables.
+response is OKAY. The two low address bits are ignored, so each register
+answers at all four byte addresses of its word. Reads of unmapped addresses
+return 0 and writes to them are ignored. A write takes effect for the bytes
+that ``s_axi_wstrb`` enables.
 
 ======= ============ ===== ======== ==========================================
 address name         type  reset    fields
@@ -278,10 +289,10 @@ address name         type  reset    fields
 ======= ============ ===== ======== ==========================================
 
 Writing 1 to START samples ``PIC_SIZE`` and starts a picture: BUSY rises, DONE
-falls and ``CTU_COUNT`` returns to 0. ``cmd_ready`` stays low while no picture
-is in progress, so commands wait for START. The picture ends when the last
-step of its last CTU has been accepted on both ``pic_`` and ``ilf_``: BUSY falls
-and DONE rises. START while BUSY is ignored. CLEAR_ERRORS clears the three
+falls and ``CTU_COUNT`` returns to 0. ``cmd_ready`` and ``res_ready`` stay low
+while no picture is in progress, so commands and residual words wait for
+START. The picture ends when the last step of its last CTU has been accepted on
+both ``pic_`` and ``ilf_``: BUSY falls and DONE rises. START while BUSY is ignored. CLEAR_ERRORS clears the three
 error flags and ``ERROR_COUNT``. A width or height of 0, or over 40 and 25, is
 taken as 1 and sets ``ERR_COMMAND``.
 
@@ -295,8 +306,8 @@ Where requests meet
   request samples before they are accepted on ``pic_``, and the fabric orders
   the request after those writes.
 * Window read and write of the same address in one cycle cannot happen: a
-  fetch that touches a row still in flight is stalled until that row's write
-  has taken place.
+  fetch that touches a window word still in flight is stalled until that
+  word's write has taken place.
 * A register write in mid-picture changes ``PIC_SIZE`` for the next picture
   only.
 * START and CLEAR_ERRORS in one write: both act.

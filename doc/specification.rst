@@ -4,9 +4,9 @@ Lubeck-IBC specification
 Lubeck-IBC is the intra-block-copy compensator of an HEVC screen-content
 decoder. It forms the prediction of every IBC prediction unit, inverts the
 adaptive colour transform on 4:4:4 residuals, adds prediction and residual and
-clips the result. The block is one flat hardened macro in IHP SG13G2 with about
-30,000 standard cells and 16 SRAM macros, closed at 118 MHz at the slow corner.
-It serves 2560 by 1600 pictures at 60 Hz, 8 bits per sample, in 4:4:4 and 4:2:0.
+clips the result. The block is one flat hardened macro in IHP SG13G2 with 16
+SRAM macros, to be closed at 118 MHz at the slow corner. It serves 2560 by 1600
+pictures at 60 Hz, 8 bits per sample, in 4:4:4 and 4:2:0.
 
 Every coding block of a CTU passes through the block in decoding order. A
 coding block that does not use IBC arrives as a direct command, and its
@@ -20,22 +20,24 @@ Data flow
 
 The parser sends commands (``cmd_``) that describe each coding unit with its
 prediction units, their block vectors and its transform split. The command unit
-queues them, tracks the CTU position and walks every coding unit in the order
-in which the inverse transform finishes residuals. One processing step is one
-four-pixel row of all three components. At one step per cycle a 64 by 64 CTU
-takes 1,024 cycles, which is the peak rate.
+decodes and checks them, queues the coding units with their CTU position and
+walks every unit in the order in which the inverse transform finishes
+residuals. One processing step is one four-pixel row of all three components.
+At one step per cycle a 64 by 64 CTU takes 1,024 cycles, which is the peak
+rate.
 
-For each step the command unit issues one fetch. Prediction samples come from
+For each step the luma walker issues one fetch. Prediction samples come from
 two buffers. The window holds the unfiltered current CTU and the CTU to its
 left. The far buffer holds samples outside the window, which the reference
 fetch block returns on request (``fillreq_``, ``fill_``) from the picture
-already written to memory. The alignment unit merges the groups read from both
-buffers, shifts them into place and, in 4:2:0, runs the chroma interpolation
-filter. The reconstruction unit takes the matching residual word from the
-residual FIFO, inverts the colour transform, adds the prediction and clips.
-Each result is written back into the window and placed in the output buffer,
-which the picture stream (``pic_``) and the in-loop filter port (``ilf_``)
-drain separately.
+already written to memory. A planner walks ahead of the luma walker over the
+queued units and sends those requests. In 4:2:0 a separate chroma reader runs
+ahead of luma and filters the chroma prediction in its own lane. The alignment
+unit merges the groups read from both buffers and shifts them into place. The
+reconstruction unit takes the matching residual word from the residual FIFO,
+inverts the colour transform, adds the prediction and clips. Each result is
+written back into the window and placed in the output buffer, which the picture
+stream (``pic_``) and the in-loop filter port (``ilf_``) drain separately.
 
 The 272-bit pass-through bus (``pt_in_``, ``pt_out_``) shares only the clock and
 the floorplan with the rest of the design. It crosses the block from the south
@@ -49,214 +51,370 @@ The wrappers are the only modules that instantiate kit cells or macros.
 ================== ============================================================
 module             function
 ================== ============================================================
-``lubeck_ibc``     top level, port registers and unit interconnect
-``ibc_cmd``        accepts commands, tracks the CTU position, walks the
-                   transform units, chooses the source of every group, holds
-                   the in-flight scoreboard, forms far batches, issues fill
-                   requests and checks references
+``lubeck_ibc``     top level, port skids, reset synchronizers and unit
+                   interconnect
+``ibc_cmd``        command unit, made of the sub-units listed below
 ``ibc_window``     twelve window banks with the read capture and write
                    registers of each bank pair
-``ibc_far``        four far macros as two pairs, with the fill write side and
-                   the read capture
+``ibc_far``        four far macros as two pairs, the request log, the fill
+                   write side, the read side and a read queue per stream
 ``ibc_align``      merges window and far groups, picks four of eight samples
-                   per component (five for 4:2:0 chroma) and runs the chroma
-                   filter horizontally and vertically in 4:2:0
+                   per component (five for 4:2:0 chroma), and holds the 4:2:0
+                   chroma filter lane with its result queue
 ``ibc_res_fifo``   flop FIFO of ``RES_FIFO_DEPTH`` residual words
 ``ibc_recon``      inverse colour transform, addition, clipping, window write
                    data and the output buffer that feeds ``pic_`` and ``ilf_``
 ``ibc_passthru``   two plain register stages of the pass-through bus
 ``ibc_regs``       AXI4-Lite slave on ``reg_clk``, holds ``PIC_SIZE`` and reads
                    status, flags and counters from ``clk`` flops
-``ibc_skid``       two-entry skid register behind every output whose ready is
-                   an input
+``ibc_skid``       two-entry skid register at the ``cmd_``, ``fill_``,
+                   ``fillreq_``, ``pic_`` and ``ilf_`` ports
 ``ibc_sram_2p``    wrapper of ``RM_IHPSG13_2P_512x32_c2_bm_bist``
 ``ibc_sram_1p``    wrapper of ``RM_IHPSG13_1P_256x48_c2_bm_bist``
 ``ibc_clock_gate`` wrapper of ``sg13g2_slgcp_1``
 ``ibc_reset_sync`` two-flop reset synchronizer with its scan bypass
 ================== ============================================================
 
-``RES_FIFO_DEPTH`` is the sizing parameter of the block. It is 12, and any
-depth from 8 to 16 meets the specification.
+The command unit ``u_cmd`` contains these instances:
 
-Pipeline
---------
+============== ===================== ==========================================
+instance       module                function
+============== ===================== ==========================================
+``u_status``   ``ibc_status``        START and CLEAR_ERRORS edge detection,
+                                     picture configuration, status flags,
+                                     counters and the fill guard position
+``u_decode``   ``ibc_decode``        command decoder and reference checks
+``u_queue``    ``ibc_unit_queue``    queue of 16 units with three readers
+``u_plan``     ``ibc_plan``          far planner, fill requests and batches
+``u_walk``     ``ibc_walk``          luma walker, issue stage and scoreboard
+``u_chroma``   ``ibc_chroma_walk``   4:2:0 chroma reader
+``u_geometry`` ``ibc_tu_geometry``   transform unit position in z-scan order,
+                                     one inside each of the three readers
+============== ===================== ==========================================
 
-A row issued in cycle n passes through the stages below. A row is one step of
-all three components.
+Command decoder
+---------------
 
-===== ======= ================================================================
-stage cycle   work
-===== ======= ================================================================
-F0    n       bank addresses, in-flight compare, read and memory enables of
-              two banks per component, far read address
-F1    n + 1   SRAM access (6.56 ns at the slow corner) into capture registers
-              beside the DOUT pins
-F2    n + 2   half and source select, shift, four of eight samples per
-              component (five for 4:2:0 chroma)
-F3    n + 3   chroma horizontal filter, or delay
-F4    n + 4   chroma vertical filter, or delay, while the residual word leaves
-              the FIFO and is inverse transformed
-F5    n + 5   addition, clipping, result register
-W1    n + 6   result in the write registers beside each bank pair and in the
-              output buffer
-W2    n + 7   SRAM write at the end of the cycle
-===== ======= ================================================================
+The command port has a two-entry skid of 30 bits. Bits 45 to 28 of a command
+are reserved in both command kinds and are dropped at the port. The decoder
+takes one command from the skid in a cycle. A PU command then takes two more
+cycles, one to form the reference area and one to check it, and every coding
+unit takes one cycle to be pushed into the unit queue.
 
-Two loops close through this pipeline, and neither can take another stage.
+For each prediction unit the decoder forms its reference area as defined in
+*Lubeck-IBC interface*, section Reference checks, and sets two flags besides
+the error checks:
 
-The stall loop is one cycle long. The in-flight compare in F0 gates the read and
-memory enables of the same cycle, and a stalled fetch is compared again in the
-next cycle. The compare inputs come from registers, so about 3 ns of the
-8.22 ns left after the setup uncertainty remain as margin with the issue stage
-placed as the floorplan gives.
+* far, when part of the area lies in the CTU row above or to the left of the
+  window,
+* near, when the area intersects the rectangle of the previous coding unit.
 
-The write-to-read loop is three cycles long. A sample leaves the adder at the
-end of cycle n + 5 and is written at the end of cycle n + 7, so a fetch issued
-in cycle n + 8 reads it. That is three cycles after the adder, against the
-specification's budget of seven.
+The decoder also works out the transform unit size from ``size`` and
+``tu_depth``, so the readers need no arithmetic on it. A queue entry is 91 bits
+wide and holds the coding unit geometry, its flags, both vectors, the error and
+far and near flags of each prediction unit and the CTU position.
 
-Once a row is issued it never stops (see Backpressure). The read, capture and
-write timing of every SRAM is therefore fixed.
-
-Window
-------
-
-The window has twelve ``RM_IHPSG13_2P_512x32_c2_bm_bist`` banks. A bank word is
-four samples of one component. The bank index is (component, parity of the
-four-pixel group, half), where the upper half holds CTU rows 0 to 31 and the
-lower half rows 32 to 63. A bank holds 32 rows by 16 groups of a 128-column
-window. Port A reads and port B writes.
-
-The window wraps at the CTU boundary. For a luma sample at picture position
-(x, y) the addressing is:
-
-===================== =========================================
-quantity              value
-===================== =========================================
-window group g        (x mod 128) / 4, 0 to 31
-parity                g mod 2
-bank column           g / 2, 0 to 15
-half                  (y mod 64) / 32
-bank row              y mod 32
-address               16 x bank row + bank column
-===================== =========================================
-
-The current CTU and the CTU to its left therefore occupy alternate 64-column
-parts of the window. As reconstruction proceeds, the current CTU overwrites
-the CTU two to its left, which is never read from the window. In 4:4:4 all
-three components use the luma address.
-
-In 4:2:0 the chroma banks hold the 64 by 32 chroma window and are a quarter
-full. The chroma sample at (u, v) uses group (u mod 64) / 4, half
-(v mod 32) / 16 and bank row v mod 16, with the same parity, column and address
-rules. A step writes two chroma samples per component, which is half a word, so
-chroma writes use the bit mask.
-
-A step reads two adjacent groups, one from each parity bank, of one row in
-every component. Any horizontal alignment of the vector is then served in one
-cycle. In 4:2:0 the two chroma outputs of a step with a half-sample vector need
-five source samples, and the alignment unit passes five of the eight. The four
-source rows of a filtered chroma row can lie in both halves, so chroma reads
-run on their own row counter and half select, ahead of luma. The chroma banks
-offer twice the read rate that 4:2:0 chroma needs, which pays for the extra
-rows.
-
-Far buffer
-----------
-
-The far buffer has four ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros. Two macros
-side by side form a pair that holds 256 groups of 96 bits, which is one group
-of all three components and one fill beat. One pair is filled while the other
-is read. The macros are single-port, so no pair is written and read in the same
-cycle.
-
-The command unit gathers the far groups of queued units into batches of at most
-256 groups, stored in walk order. A batch ends at a row segment boundary, so a
-unit with more far groups than one pair holds spans several batches. For every
-reference row segment of a batch the command unit sends one fill request into
-the pair that is not being read. The beats are written at consecutive
-addresses in arrival order. This is walk order, because the fetch block answers
-requests in order with groups in ascending x. In 4:2:0 luma and chroma segments
-are separate requests (``fillreq_chroma``) into the same pair.
-
-The look-ahead sends the requests of a batch at least the fill latency before
-its pair is needed. At most two batches are outstanding, the one being read and
-the one being filled. A pair is read only after its batch is closed and every
-beat of it has arrived, and a fetch row with far groups is not issued before
-that.
-
-The far path reads one group a cycle. In raster order the second group of a
-step is kept for the next step, so a far row of w pixels costs at most w/4 + 1
-reads and the far path runs at w/(w + 4) of the peak rate.
+The unit queue has one writer and three readers, the planner, the chroma reader
+and the luma walker. Each reader copies its current unit into its own register,
+and an entry is freed once all three have passed it. The planner and the chroma
+reader skip units that they have no work for.
 
 Walk order and source selection
 -------------------------------
 
 The walk order is defined in *Lubeck-IBC interface*, section Walk order and
 residual words. Transform units are taken in z-scan order and each one row by
-row in four-pixel steps, and each step takes the vector of the prediction unit
-that contains it.
+row from the top. A row is one or two pieces, each walked in four-pixel steps.
+A transform unit that covers a whole Nx2N coding unit has two pieces per row,
+one in each prediction unit, and each piece takes the vector of its own
+prediction unit. For the same reason the chroma reader splits a transform unit
+that covers a whole 2NxN coding unit into two chroma blocks, top and bottom.
+Every step takes the vector of the prediction unit that contains it.
 
 The source is chosen for every group of a step. A group in the current CTU row
 that lies in the current CTU, or in the CTU to its left when that CTU exists,
-is read from the window and protected by the in-flight compare. Every other
-group comes from the far buffer. A far group therefore lies in the CTU row
-above or at least two CTUs to the left. In 4:2:0 the choice is made for luma
-and chroma groups separately. A step can take one group from each source, and
-the alignment unit merges them.
+is read from the window and protected by the scoreboard. Every other group
+comes from the far buffer. A far group therefore lies in the CTU row above or
+at least two CTUs to the left. In 4:2:0 the choice is made for luma and chroma
+groups separately. A step can take one group from each source, and the
+alignment unit merges them.
 
-In-flight compare
------------------
+The luma walker runs in four registered stages, position, unit, source and
+candidate. The candidate stage has a spare entry behind it, so the stages
+before it see a registered ready.
 
-The scoreboard holds the window address of the group that each row writes, for
-every row issued and not yet past its write edge. That is at most eight
-entries. In 4:2:0 an entry also holds the chroma address when its row is even.
-A fetch is stalled in F0 while any window group that it reads, luma or chroma,
-has the address of an entry in the same plane. Far groups are not compared,
+Pipeline
+--------
+
+A step issued in cycle t passes through the stages below.
+
+===== ======= ================================================================
+stage cycle   work
+===== ======= ================================================================
+F0    t       issue, read enables of each bank half and addresses at the
+              SRAM pins
+F1    t + 1   SRAM access (6.56 ns at the slow corner) into the capture
+              register of each bank, far queue pop into the far A and B
+              registers
+F2    t + 2   half, parity and source select, shift, four of eight samples
+              per component (five for 4:2:0 chroma)
+F3    t + 3   delay, and the residual word leaves the FIFO into a register
+F4    t + 4   delay, inverse colour transform, and in 4:2:0 the chroma result
+              is taken from the result queue into the prediction register
+F5    t + 5   addition, clipping, result register and output buffer entry
+W1    t + 6   result in the write registers beside each bank pair
+W2    t + 7   SRAM write at the end of the cycle
+===== ======= ================================================================
+
+The plan had the residual leave the FIFO in F4, in parallel with the chroma
+filter. The FIFO output multiplexer and the two adder levels of the inverse
+transform did not fit one stage, so the word is registered in F3. The chroma
+filter no longer sits in F3 and F4, because the 4:2:0 chroma reader filters
+ahead of luma in its own lane (see Chroma reader).
+
+Two loops close through this pipeline, and neither can take another stage.
+
+The stall loop is one cycle long. The issue decision in F0 gates the read
+enables of the same cycle, and a stalled fetch is tried again in the next
+cycle. F0 only combines three flops (see Issue and scoreboard). The enables
+must meet the SRAM read-enable setup of 2.76 ns at the slow corner, which
+leaves about 5.4 ns for the clock-to-output delay, two gates and a wire of up
+to 1.1 mm with the issue stage placed as the floorplan gives. That margin is
+an estimate until the placed timing report exists.
+
+The write-to-read loop is three cycles long. A sample leaves the adder at the
+end of cycle t + 5 and is written at the end of cycle t + 7, so a fetch issued
+in cycle t + 8 reads it. That is three cycles after the adder, against the
+specification's budget of seven.
+
+Once a step is issued it never stops, so the read, capture and write timing of
+every SRAM is fixed.
+
+Issue and scoreboard
+--------------------
+
+The candidate step is issued when it is valid, ``resources_q`` is set, and
+either it reads no window group or ``conflict_q`` is clear. Both flags are
+exact. They are computed in the cycle before from registered state, in two
+versions, one for a candidate that stays and one for a candidate that follows
+an issue.
+
+``resources_q`` requires all of the following for the next cycle:
+
+* the residual FIFO holds a word for the candidate and for every step in F1
+  to F3,
+* the output buffer entries in use, plus the steps in F1 to F5, plus one, are
+  at most 8,
+* the far read queue holds every far group that the candidate pops,
+* in 4:2:0, a step that takes a chroma result finds one that was issued by
+  the chroma reader at least three cycles earlier.
+
+Backpressure therefore never reaches a pipeline enable through a
+combinational path.
+
+The scoreboard has 7 entries, one for each stage from F1 to W2. An entry holds
+the CTU-relative row (0 to 63) and the window group ``{ctu_x[0], x[5:2]}`` of
+the step that writes it. A luma read whose first group is G conflicts with an
+entry of the same row and group G, or group G + 1 when its shift is not zero.
+An entry leaves after W2, so a step that depends on it is issued in the cycle
+after the write. A 4:2:0 chroma read compares the entries of even rows on the
+row divided by 2 and the group divided by 2, which are its own row and group,
+and also the luma step issued in the same cycle. Far groups are not compared,
 because their CTUs are complete before any fill request for them is sent.
 
-The compare carries no CTU tag. The CTU two to the left of the current one is
-never read from the window, so a match with a row of another CTU can only occur
-across the start of a CTU row. It then costs a short stall and never a wrong
-read.
+The key holds the group as well as the row. A key of the row alone would stall
+every step of a unit with a vertical vector of 0 on the steps just ahead of it
+in the same row. The cycle model put that at 1,693 and 2,142 cycles per CTU,
+against the limit of 1,400.
 
-Fill guard and batches
-----------------------
+The key carries no CTU tag beyond ``ctu_x[0]``. The CTU two to the left of the
+current one is never read from the window, so a match with a step of another
+CTU can only occur across the start of a CTU row. It then costs a short stall
+and never a wrong read.
 
-A fill request is sent only when every CTU that its row segment touches has
-had every step accepted on ``pic_``. The look-ahead can reach past a CTU
-boundary while the tail of an earlier CTU is still in the output buffer, and
-memory holds a sample only after it has been accepted. The memory fabric orders
-each fill request after every ``pic_`` write accepted before it. This is an
-integration requirement, stated in *Lubeck-IBC integration notes*.
+Window
+------
 
-A batch is closed before the first unit whose far reference touches a CTU not
-yet fully accepted on ``pic_``. A closed batch can be read, so that unit starts
-the next batch. Without this rule a far unit of CTU 5 and a far unit of CTU 7
-that references CTU 5 can share one batch. The request of the second unit then
-waits for CTU 5 to be accepted, CTU 5 waits for its own far unit, and that unit
-waits for the batch to be complete, so the block deadlocks. With the rule, a
-batch depends only on CTUs that the batches before it complete.
+The window has twelve ``RM_IHPSG13_2P_512x32_c2_bm_bist`` banks. A bank word is
+four samples of one component. The bank index is (component, parity of the
+four-pixel group, half). A bank holds 32 rows by 16 groups of a 128-column
+window. Port A reads and port B writes. The current CTU and the CTU to its left
+occupy alternate 64-column parts of the window, and as reconstruction proceeds
+the current CTU overwrites the CTU two to its left, which is never read from
+the window.
 
-A batch is also closed when its next row segment would not fit in the pair, and
-when the issue reaches its first row while it is still open. The walk then
-never waits for a batch that could still grow.
+For a luma sample at picture column x and CTU-relative row y, and for a 4:2:0
+chroma sample at chroma column u and CTU-relative chroma row v, the addressing
+is:
 
-Backpressure
-------------
+================= ============================= ===================================
+quantity          luma and 4:4:4 chroma         4:2:0 chroma
+================= ============================= ===================================
+group             g = (x mod 128) / 4           cg = (u mod 64) / 4
+bank parity       ``g[0]``                      ``cg[0]``
+half              ``y[5]``                      ``v[4]``
+word address      ``{y[4:0], g[4:1]}``          ``{0, v[3:0], 0, cg[3:1]}``
+================= ============================= ===================================
 
-A fetch row is issued only while all of the following hold:
+A step reads the even and the odd bank of one half, which gives two adjacent
+groups, so any horizontal alignment of the vector is served in one cycle. In
+4:4:4 the chroma banks are read with the luma address. In 4:2:0 the chroma
+banks hold the 64 by 32 chroma window, are a quarter full, and are read by the
+chroma reader. A 4:2:0 step on an even luma row writes two chroma samples per
+component, half a word, and the bit mask selects the half by ``x[2]``.
 
-* the residual FIFO holds a word for it and for every row already in flight,
-* the output buffer has room for it and for every row in flight,
-* every far group that it needs has arrived,
-* the in-flight compare finds no match.
+Chroma reader
+-------------
 
-Backpressure therefore never reaches a pipeline enable through a combinational
-path. The output buffer holds eight rows, six for the rows between issue and
-the buffer and two for its drain, so a row can be issued every cycle while both
-ports are ready. Either port can fall behind the other by up to the depth of the
-buffer, and a port that stops fills the buffer and then holds the issue.
+In 4:2:0 the chroma reader walks the same units as luma, one chroma block at a
+time. For a block of Hc chroma rows it reads Hc + 3 source rows, starting one
+row above the integer position of the first output row. For an even vertical
+vector the first and the last two of these rows are dummies that take no SRAM
+access and no far group. A read covers the two chroma outputs of a step. For an
+odd horizontal vector it starts one chroma column left of the integer position,
+and the alignment passes five of the eight samples.
+
+The reader has its own issue stage with the scoreboard compare described
+above, its own half select and addresses, and its own far read stream. Its
+reads run through a filter lane:
+
+===== ===========================================================================
+stage work
+===== ===========================================================================
+C0    issue, chroma bank enables and addresses
+C1    SRAM access, far chroma groups
+C2    five of eight samples per component, pair sums
+C3    horizontal filter at a quarter of the HEVC scale, 9 (s1 + s2) - (s0 + s3),
+      or 16 s for an even horizontal vector
+C4    a 24-entry delay line gives the reads n, 2n and 3n places back, one, two and
+      three source rows up (n is the transform unit width divided by 4), which
+      form the vertical tap sums P and Q
+C5    9 P, or 16 P for an even vertical vector
+C6    (9 P - Q + 128) >> 8, clip, into the 8-entry result queue
+===== ===========================================================================
+
+The luma step of an even row takes its two chroma results from the queue in F4.
+The reader issues a producing read only while the queue has room for its result.
+
+The reader may run ahead of luma into the next unit. It may start unit m + 1
+once the next luma step not yet issued lies in m + 1, or while that step still
+lies in m when m + 1 is not near. A near unit references the unit just before
+it, and the scoreboard can protect those samples only once luma has issued
+the steps that write them.
+
+Far buffer
+----------
+
+The far buffer has four ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros. Two macros
+side by side form a pair that holds 256 groups of 96 bits, one group of all
+three components and one fill beat.
+
+Planner
+~~~~~~~
+
+The planner walks ahead of the luma walker over the queued units that have the
+far flag. For each luma row of a transform unit it emits one item per row
+piece. In 4:2:0 it first emits, for each even luma row, the chroma source rows
+that the row needs, and then the luma row. An item with far groups becomes one
+fill request that covers only those groups. Those are a prefix of the
+segment, at most 9 groups. A prediction unit in error makes no requests, and
+all of its groups come from the window. Requests give the first group and the
+row in plane coordinates.
+
+Batches
+~~~~~~~
+
+Batch j is stored in pair j mod 2 and holds at most 256 groups. Luma groups
+fill the pair from address 0 upward and chroma groups from address 255
+downward, each in arrival order. This is walk order, because the fetch block
+answers requests in order with groups in ascending x.
+
+A batch is closed:
+
+* when the next request would not fit in it,
+* before a request whose segment is not yet clear of the fill guard, if the
+  batch already holds a request of an earlier unit (the batch-closing rule).
+
+The batch-closing rule keeps every batch dependent only on CTUs that the units
+of earlier batches complete. It is the fix for case S1 of *Lubeck-IBC design
+review*, in which a far unit of CTU 5 and a far unit of CTU 7 that references
+CTU 5 shared one batch. That batch could not be read before the request of
+CTU 7 was sent, and that request waited for CTU 5.
+
+The planner may run one batch ahead of the fill side, so requests of at most
+two batches are outstanding. A request waiting on the fill guard stops the
+planner until it is sent.
+
+Fill guard
+~~~~~~~~~~
+
+A fill request is sent only when every CTU that its segment touches has had
+every step accepted on ``pic_``. The status unit keeps the position of the
+first CTU not yet fully accepted, and a request is clear when the CTU of its
+last far group lies before that position in raster order. The look-ahead can
+reach past a CTU boundary while the tail of an earlier CTU is still in the
+output buffer, and memory holds a sample only after it has been accepted. The
+memory fabric orders each fill request after every ``pic_`` write accepted
+before it. This is an integration requirement, stated in
+*Lubeck-IBC integration notes*.
+
+Fill and read
+~~~~~~~~~~~~~
+
+Every request accepted on ``fillreq_`` enters a request log of 64 entries,
+each with the batch parity, the plane and the number of groups. A request of
+the same batch and plane as the newest entry joins that entry, unless the entry
+is already being answered. The log routes each fill beat to its pair and plane.
+
+The read side follows the fill within the batch being filled, so every batch
+can be read as its beats arrive, and a step never waits for the rest of a
+batch. A pair takes the beats of its next batch only after the batch before it
+has been read completely. The macros are single-port. A read of the pair being
+filled takes priority, and the fill beat waits in the fill skid for that cycle.
+Luma and chroma reads alternate when both streams have groups left, and each
+stream has a read queue of 4 groups. In raster order the second group of a step
+is kept for the next step, so a far row of w pixels costs at most w/4 + 1 reads
+and the far path runs at w/(w + 4) of the peak rate.
+
+Reconstruction and output buffer
+--------------------------------
+
+The inverse colour transform runs in two adder levels in F4, as YCgCo-R for a
+lossless coding unit and as plain YCgCo otherwise, in 4:4:4 only. In 4:2:0 the
+chroma fields that carry no sample are forced to zero.
+
+The output buffer holds 8 entries of 119 bits, the 96 result bits, the step
+position and the CTU-end and picture-end marks. It has one write pointer and
+two read pointers, one feeding the ``pic_`` skid and one feeding the ``ilf_``
+skid, so either port can fall behind the other by up to the depth of the
+buffer. A port that stops fills the buffer, which then holds the issue.
+
+The status unit counts a CTU in ``CTU_COUNT`` once both ports have taken its
+last step, and sets DONE once both ports have taken the last step of the
+picture.
+
+Sizes
+-----
+
+============================ ================ ==================================
+structure                    entries          width
+============================ ================ ==================================
+residual FIFO                8                120 bits
+unit queue                   16               91 bits
+scoreboard                   7                row and group
+output buffer                8                119 bits
+chroma result queue          8                two results of two components
+chroma delay line            24               horizontal sums of one read
+far read queue               4 per stream     96 bits luma, 64 bits chroma
+request log                  64               batch parity, plane, count
+port skids                   2                width of the port
+============================ ================ ==================================
+
+``RES_FIFO_DEPTH`` is the sizing parameter of the block, and the specification
+allows any depth from 8 to 16. The first synthesis counted 43,223 logic cells
+without buffers at a depth of 12 and 41,999 at a depth of 8. The depth is set
+to 8, which is the allowed depth closest to the estimate of 30,000 cells. The
+throughput figures below were measured at a depth of 12.
 
 Throughput
 ----------
@@ -282,34 +440,55 @@ Far rows run at about 80% of the peak rate and 4:2:0 chroma lead rows cost
 about 5%. With 20 cycles a CTU of fixed overhead, the estimate is
 1,024 x (0.25 + 0.55 x 1.05 + 0.20 x 1.25) + 20, about 1,120 cycles a CTU,
 against the specification's limit of 1,400. The estimate leaves out fill
-stalls.
+stalls, which the cycle model (``model/cycle_model.py``) counts.
 
-The cycle model (``model/cycle_model.py``) runs the same workload with the fill
-latency and counts the fill stalls that the estimate leaves out. The far
-batching is changed if the model misses the limit. The testbench's workload run
-(``+test=workload``) measures the RTL. For each format it counts the cycles from
-the acceptance of the first command of the picture to the acceptance of the
-last step on both output ports, divided by the number of CTUs, and prints
-``FIGURE ctu_cycles N`` with the larger of the two means. The same run writes
-the switching activity for the power and IR analysis.
+The testbench's workload run (``+test=workload``) measures the RTL. For each
+format it counts the cycles from the acceptance of the first command of the
+picture to the acceptance of the last step on both output ports, divided by the
+number of CTUs, and prints ``FIGURE ctu_cycles N`` with the larger of the two
+means. The same run writes the switching activity for the power and IR
+analysis.
+
+================= ================
+format            cycles per CTU
+================= ================
+4:4:4             1,191
+4:2:0             1,334
+================= ================
+
+The 4:2:0 figure leaves about 5% of margin. Luma and chroma share the far read
+bandwidth there, and the chroma reader must lead luma at every unit start.
 
 Errors
 ------
 
-The reference checks and the error flags are defined in *Lubeck-IBC interface*,
-section Reference checks. The command unit checks each prediction unit when it
-accepts the PU command.
+The reference checks, the error flags and the handling of bad commands are
+defined in *Lubeck-IBC interface*, section Reference checks. The decoder checks
+a prediction unit in the cycle after it forms its reference area. A PU command
+that arrives while no coding unit waits for one is dropped with
+``ERR_COMMAND`` as well.
 
 A prediction unit in error is walked like any other, but every group is read
 from the window at the address that the wrap gives. It sends no fill request
 and takes no part in a batch, so neither the fill guard nor the batch rule can
-hold it. The in-flight compare still applies and delays it by at most seven
-cycles. The block therefore never stalls on an error.
+hold it. The scoreboard still applies and delays it by at most seven cycles.
+The block therefore never stalls on an error. Such a read can reach a window
+word that has not been written since reset, which gives unknown data in
+simulation. The output of such a unit is unspecified.
 
-A command dropped with ``ERR_COMMAND`` consumes no residual words. The residual
-words that the inverse transform sends for the dropped coding unit are then
-paired with the following steps, and the residual stream stays out of step
-until the next core reset.
+A dropped coding unit, and one abandoned because a CU command came while its
+PU commands were expected, is not queued and has no steps. If the inverse
+transform sends residual words for it all the same, they are paired with the
+following steps, and the residual stream stays out of step until the next core
+reset. When such a unit has ``last`` set, a marker unit takes its place in the
+queue and closes the CTU. The luma walker waits until the pipeline, the output
+buffer and the port skids are empty, and then reports the end of the CTU, and
+of the picture if it was the last, as if both ports had taken its last step.
+
+The decoder stops accepting commands once the last unit of the picture has
+been queued, and ``cmd_ready`` falls. The command skid may by then hold up to
+two commands sent after the end of the picture. They wait there for the next
+START.
 
 Clocks
 ------
@@ -344,7 +523,10 @@ port. The 28 SRAM clock pins (two on each window bank, one on each far macro)
 are leaves of the ``clk`` tree, balanced with the flops and not gated. The
 memory enable already idles a macro. After the 6.56 ns access only
 8.47 - 0.25 - 6.56 = 1.66 ns remain for the DOUT wire and the capture setup,
-about 1 ns after OCV, so a late SRAM clock cannot be absorbed.
+about 1 ns after OCV, so a late SRAM clock cannot be absorbed. The tree is
+built with clusters of 8 sinks and buffers at most 100 um apart. Port budgets
+are measured from the mean arrival of the built tree, so the constraints are
+read again after the tree is built and timing is repaired against them.
 
 Clock gating uses ``sg13g2_slgcp_1`` behind ``ibc_clock_gate`` for every
 register group that has an enable. The pass-through stages have no enable and
@@ -359,10 +541,10 @@ pulse would be missed by every second ``clk`` edge. ``PIC_SIZE`` is held in
 ``reg_clk`` flops and sampled by the core at START.
 
 START and CLEAR_ERRORS pass as a level that is high for one ``reg_clk`` cycle,
-and the ``clk`` domain acts on its rising edge. The level spans two ``clk``
-edges, and the edge detection makes it act once. A reset of either domain
-alone starts no action, because the level only falls in a register-domain reset
-and stays low through a core reset.
+and the ``clk`` domain acts on its rising edge, which a history flop detects.
+The level spans two ``clk`` edges, and the edge detection makes it act once. A
+reset of either domain alone starts no action, because the level only falls in
+a register-domain reset and stays low through a core reset.
 
 Port timing
 ~~~~~~~~~~~
@@ -388,8 +570,14 @@ pass-through output          ``pt_out_``    north  4.2 ns
 
 A ready input drives only the load enable of the two-entry skid register of its
 port, which leaves about 4 ns for that path after a 4.2 ns input delay. A
-flopped ready would either drop or repeat a beat. On the register port ``s_axi_rready``
-and ``s_axi_bready`` drive the response valid flops directly.
+flopped ready would either drop or repeat a beat. On the register port
+``s_axi_rready`` and ``s_axi_bready`` drive the response valid flops directly.
+
+In functional mode the scan ports carry no traffic. They are given half the
+core period so that no endpoint of the stitched chains is left unconstrained.
+``rst_n`` and ``reg_rst_n`` reach only the first stage of their synchronizers.
+That wire is bounded to 4.0 ns, and no hold check applies to it because no
+clock launches the resets.
 
 Resets
 ------
@@ -406,10 +594,10 @@ A reset of either domain alone is allowed at any time.
 ================ ===============================================================
 reset            effect
 ================ ===============================================================
-``rst_n``        empties every queue, the pipeline, the scoreboard and the
-                 batches, clears the picture state, the status flags and the
-                 counters, and drops every valid and ready of the core
-                 interfaces
+``rst_n``        empties every queue, the pipeline, the scoreboard, the request
+                 log and the batches, clears the picture state, the status
+                 flags and the counters, and drops every valid and ready of
+                 the core interfaces
 ``reg_rst_n``    returns ``PIC_SIZE`` to its reset value and drops the AXI
                  handshakes
 ================ ===============================================================
@@ -429,10 +617,15 @@ Test modes
 
 The block has two modes, functional (``func``) and scan shift (``shift``). Every
 flop is on one of eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``). The
-longest chain is at most 10% longer than the shortest. The chains are stitched
-after placement, in placement order. The ``reg_clk`` flops are placed at the
-head of their chains, so a chain changes domain at most once, from ``reg_clk``
-to ``clk``, and does so through a lockup latch.
+flops become scan flops at the floorplan, before the power grid is built, and
+the chains are stitched after global placement. The core is cut into eight
+vertical strips, the flops are ordered strip by strip and by height, in
+alternate directions, and the list is cut into eight chains of equal length.
+The ``reg_clk`` flops come first in that order, so a chain changes domain at
+most once, from ``reg_clk`` to ``clk``, and does so through a lockup latch. A
+chain never ends on a reset synchronizer flop. The RTL ties each ``scan_out``
+low, and the stitching replaces the tie with a buffer from the last flop of the
+chain.
 
 In ``scan_mode`` the reset synchronizers are bypassed and the reset inputs act
 directly. The clock gates take their test enable from ``scan_en``, so every
@@ -448,18 +641,29 @@ The supply nets are ``VDD`` and ``VSS``. The SRAM pins ``VDD!`` and
 ================== ============== ==============================================
 layer              direction      use
 ================== ============== ==============================================
-Metal1             horizontal     follow-pins on the standard-cell rows
-Metal5             horizontal     straps across the core, over every SRAM,
-                                  joined to its Metal4 supply pins
-TopMetal1          vertical       straps, which are the supply pins of the block
+Metal1             horizontal     follow-pins on the standard-cell rows, 0.44 um
+Metal5             horizontal     straps over every SRAM only, 1.8 um wide at a
+                                  pitch of 20 um, joined to its Metal4 supply
+                                  pins
+TopMetal1          vertical       straps 4.0 um wide at a pitch of 75.6 um,
+                                  which are the supply pins of the block
 TopMetal2          none           the chip's, not used by the block
 ================== ============== ==============================================
 
+The Metal1 rails reach the TopMetal1 straps through via stacks where the straps
+cross them. This departs from the plan, which had horizontal Metal5 straps
+across the whole core between the rails and TopMetal1. The grid generator
+joins each layer only to the next layer of the grid, and horizontal Metal5
+straps run parallel to the horizontal rails without crossing them. Every rail
+was left unconnected and the grid step stopped (PDN-0179). Metal5 is therefore
+used only over the SRAMs, whose Metal4 supply pins run upright under it, and
+it joins them to TopMetal1.
+
 The chip feeds the TopMetal1 straps where its own TopMetal2 straps cross them.
 The IR analysis places a feed point every 150 um along each TopMetal1 strap.
-Static drop from those points stays within 3% of the supply on each rail, and
-the drop of the chip grid above them is counted in the chip's share. Signals
-use Metal1 to Metal5.
+Static drop from those points must stay within 3% of the supply on each rail,
+and the drop of the chip grid above them is counted in the chip's share. The
+drop has not been analysed on this grid yet. Signals use Metal1 to Metal5.
 
 Floorplan
 ---------
@@ -473,46 +677,54 @@ lower left corner of the core.
 Core size
 ~~~~~~~~~
 
-The core is sized from the first synthesis at 47% utilization and a ratio of
-1.4, counting standard cells and macros over the core.
+The core is sized from the synthesized netlist at 47% utilization and a ratio
+of 1.4, counting standard cells and macros over the core.
 
-================================= =================================== ==========================
+================================= =================================== ==================
 quantity                          derivation                          value
-================================= =================================== ==========================
+================================= =================================== ==================
 window bank                       LEF size 685.49 x 219.77            0.1507 mm2
 far macro                         LEF size 596.48 x 118.78            0.0708 mm2
 macro area                        12 banks and 4 far macros           2.091 mm2
-standard cells                    first synthesis                     0.65 mm2 (plan's estimate)
-core area                         (macros + cells) / 0.47             5.83 mm2 (plan's estimate)
-core width W                      square root of 1.4 x core area      2,870 um (plan's estimate)
-core height H                     W / 1.4                             2,050 um (plan's estimate)
-================================= =================================== ==========================
+standard cells                    first synthesis, with buffers       0.934 mm2
+core area A                       (macros + cells) / 0.47             6.44 mm2
+core width W                      square root of 1.4 x A              3,001 um
+core height H                     A / W                               2,143 um
+================================= =================================== ==================
 
-The plan's estimate rounds the width and height up, which gives 46.6%. The
-flow snaps both to whole rows (3.78 um) and sites (0.48 um).
+The first synthesis reports 3,050,955 um2 at a depth of 12, of which
+2,117,354 um2 are the macros by their Liberty area, which leaves 933,601 um2 of
+standard cells. The floorplan script counts the macros by their LEF outline and
+the netlist as it will be placed. It leaves out the synthesis buffers, which
+are removed after the floorplan, counts each tie cell once per load, and counts
+every flop at the area of its scan version. The width, the height and the zone
+edges below are therefore estimates until the floorplan of the real netlist
+has run. The flow snaps the width to whole sites (0.48 um) and the height to
+whole rows (3.78 um).
 
 Zones
 ~~~~~
 
 ============= ===================== ============================================
-zone          x                     contents
+zone          x at W = 3,001 um     contents
 ============= ===================== ============================================
-west          0 to 429.72           command unit front end, residual FIFO,
+west          0 to 499.4            command unit front end, residual FIFO,
                                     registers, pass-through channel
-left column   429.72 to 1,125.21    the six upper-half banks
-spine         1,125.21 to 1,524.94  issue stage, alignment, reconstruction,
+left column   499.4 to 1,194.9      the six upper-half banks
+spine         1,194.9 to 1,659.5    issue stage, alignment, reconstruction,
                                     output buffer
-right column  1,524.94 to 2,220.43  the six lower-half banks
-east          2,220.43 to W         far pairs, fill and picture-stream logic
+right column  1,659.5 to 2,355.0    the six lower-half banks
+east          2,355.0 to W          far pairs, fill and picture-stream logic
 ============= ===================== ============================================
 
 A column is the LEF width of a bank plus a 5 um halo on each side, 695.49 um.
-The west zone, the spine and the east zone share the rest of the core width in
-the ratio 430 : 400 : 650, so every edge moves with the width that synthesis
-sets. The figures above are for the plan's estimate of 2,870 um. The east zone
-must hold a far macro with its halos, 606.48 um, so the core must be at least
-2,771.89 um wide. At 47% and 1.4 that holds while the standard cells take at
-least 0.49 mm2.
+The east zone is the LEF width of a far macro with its halos plus a 40 um
+strip for the fill and picture-stream logic, 646.48 um. The west zone and the
+spine share the rest of the core width as 430 : 400, so every edge moves with
+the width that synthesis sets. The plan scaled all three zones as
+430 : 400 : 650, which left the east zone narrower than a far macro once the
+core came out at 2,699 um. The flow stops when less than 600 um are left for
+the west zone and the spine, so the core must be at least 2,637.46 um wide.
 
 Bank pairs
 ~~~~~~~~~~
@@ -522,47 +734,47 @@ channel. The signal pins of both macros lie on their south edge in R0, so the
 upper bank (odd) is placed in R0 and the lower bank (even) in MX. Both sets of
 pins then face the channel, which holds the capture registers, the write
 registers and the shift. The channel's spine end feeds the spine at the height
-of its component. After the halos 70 um of the channel is placeable, and it is
-held to 50% cell density because a full channel overflows global routing at its
-mouth. The 20 um gaps between pairs hold no cells.
+of its component. The channels are open to placement without a density limit,
+because the detailed placer treats a partial blockage as a full one and then
+cannot legalize the cells that global placement put there. The gaps between
+pairs are fully blocked.
 
 Each column holds three pairs stacked from y = 60, Cr at the bottom, Y in the
-middle and Cb on top, 20 um apart back to back.
+middle and Cb on top, 20 um apart back to back. Every macro position is snapped
+up to the row grid, which gives the positions below for any core size.
 
 ================= ===================== ======================================
 pair              y                     channel
 ================= ===================== ======================================
-Cr                60 to 579.54          279.77 to 359.77
-Y                 599.54 to 1,119.08    819.31 to 899.31
-Cb                1,139.08 to 1,658.62  1,358.85 to 1,438.85
+Cr                60.48 to 582.65       280.25 to 362.88
+Y                 604.80 to 1,126.97    824.57 to 907.20
+Cb                1,149.12 to 1,671.29  1,368.89 to 1,451.52
 ================= ===================== ======================================
 
-A pair is 2 x 219.77 + 80 = 519.54 um high, and the field of three pairs with
-two gaps is 1,598.62 um. Every macro position is snapped up to the row and site
-grid, which moves it by less than one row (3.78 um). Macros are placed by query
-from these rules, in R0 and MX only.
+After snapping the channels are 82.63 um and the gaps 22.15 um. Macros are
+placed by query from these rules, in R0 and MX only.
 
-The far pairs are stacked the same way in the east zone, centred on the Y
-channel at y = 859.31. A far pair is 2 x 118.78 + 80 = 317.56 um high and the
-stack of two is 655.12 um, from y = 531.75 to 1,186.87. The far macros are
-centred in the east zone, which leaves 26.54 um on each side at the plan's
-estimate. Fill beats enter the pair channels from the east edge, and the far
-read data leave them toward the Y channel of the right column.
+The far pairs are stacked the same way in the east zone, the lower macro of
+each pair in MX, centred on the middle of the Y pairs at y = 865.89. The stack
+runs from y = 540.54 to 1,199.86, and the gap between the two pairs is blocked.
+The far macros are centred in the east zone, which leaves 25 um on each side.
+Fill beats enter the pair channels from the east edge, and the far read data
+leave them toward the Y channel of the right column.
 
 The issue stage sits in the spine at the height of the Y pairs. The enable pins
 of a bank lie near the middle of its length, about 343 um from its west end,
-so the farthest enable pins (the Cr and Cb pairs) are about 548 um across and
-540 um up or down from the spine centre, about 1.1 mm in all.
+so the farthest enable pins (the Cr and Cb pairs) are about 580 um across and
+545 um up or down from the spine centre, about 1.1 mm in all.
 
 North strip
 ~~~~~~~~~~~
 
-The top 12% of the core height holds no macro. At the plan's estimate that is
-246 um, from y = 1,804 to 2,050. The field ends at about 1,660, so about 144 um
-are left between the field and the north edge of the reduced outline. The pair
-channels are widened if the first global route shows overflow at their mouths.
-That space lets each of the three channels of a column grow by up to 48 um
-without moving the field into the strip.
+The top 12% of the core height holds no macro. At the estimate of H that is
+257 um, from y = 1,886 to 2,143. The macro field ends at 1,671.29. The flow
+stops if the field with its last 20 um gap reaches into the strip, so the core
+must be at least 1,922 um high. At the estimate each of the three channels of
+a column can still widen by about 60 um if the first global route shows
+overflow at their mouths.
 
 Pins
 ~~~~
@@ -605,3 +817,20 @@ keeps its order, layer and x position and moves straight down by the strip
 height to the new north edge. A pin comparison of the reduced database against
 the base database must show exactly that for every pin. The reduced outline is
 the one that tapes out, and it is signed off under the same limits as the base.
+
+Verification status
+-------------------
+
+================================== ==============================================
+check                              result
+================================== ==============================================
+Verilator lint                     clean
+testbench, eleven runs             all pass against the model, at a depth of 12
+workload run                       ``FIGURE ctu_cycles 1334``
+four-state simulation after reset  no control output unknown (Icarus), not yet a
+                                   committed script
+flow                               run through placement on a stand-in netlist
+                                   only
+timing                             estimated only
+crossings, IR drop, DRC, LVS       not run
+================================== ==============================================
