@@ -1,6 +1,6 @@
 VARIANT ?= base
 NUM_CORES ?= 4
-RES_FIFO_DEPTH ?= 12
+RES_FIFO_DEPTH ?= 8
 CACHE ?= /var/cache/lubeck_ibc/build
 
 BUILD := $(CURDIR)/build/$(VARIANT)
@@ -19,7 +19,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # stage inputs
 SYNTH_INPUTS := $(VERILOG_FILES) design.json flow/lubeck_ibc_func.sdc
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/floorplan.tcl flow/zones.tcl flow/tracks.tcl flow/fastroute.tcl \
-	flow/pins.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
+	flow/pins.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/passthru_regions.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_INPUTS := $(STAMPS)/place flow/post_cts.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl
@@ -71,11 +71,16 @@ place-timing: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=place_timing
 
 # checks
-.PHONY: ci ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad
-ci: ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad
+.PHONY: ci ci-model ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad
+ci:
+	@bash scripts/run_checks.sh ci-model ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+	python3 model/cycle_model.py
 
 ci-signoff:
-	signoff run signoff/lubeck_ibc.toml --only lock,design,bench
+	signoff run signoff/lubeck_ibc.toml --only lock,design,bench,mutants --out build/signoff_ci
 
 ci-place: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=check_place

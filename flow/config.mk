@@ -31,7 +31,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
-export RES_FIFO_DEPTH ?= 12
+export RES_FIFO_DEPTH ?= 8
 export VERILOG_TOP_PARAMS = RES_FIFO_DEPTH $(RES_FIFO_DEPTH)
 export SYNTH_HIERARCHICAL = 0
 # The area script of this ORFS maps for delay, and on this kit it gives the

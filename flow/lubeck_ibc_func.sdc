@@ -86,7 +86,10 @@ set_output_delay {*}$register_clock -min 0.0 [get_ports -filter "direction == ou
 
 # resets
 # rst_n and reg_rst_n are asynchronous and reach only the first stages of the
-# two-flop synchronizers. The bound keeps the wire to those flops short.
+# two-flop synchronizers. The zero input delay only gives the path a start, so
+# that the bound below applies; the bound keeps the wire to those flops short.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # No clock launches the resets, so there is no hold relation to check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
