@@ -7,7 +7,7 @@ import sys
 ROOT = pathlib.Path(__file__).absolute().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from ibc_model import IbcModel  # noqa: E402
+from ibc_model import OK, IbcModel, check_reference, reference_area, z_index  # noqa: E402
 from workload import make_stream  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -168,8 +168,8 @@ def stream_case(name, width, height, chroma_420, seed, **options):
     write_result(name, width, height, chroma_420, commands, residuals, result)
 
 
-def far_reference_case():
-    picture = Picture(2, 2, False, 11)
+def far_reference_case(chroma_420=False):
+    picture = Picture(2, 2, chroma_420, 11)
     picture.direct_ctu()
     picture.direct_ctu()
     for index in range(16):
@@ -404,6 +404,66 @@ def far_tail_case():
     return picture
 
 
+def legal(picture, ctu_x, ctu_y, cu_x, cu_y, rect, vector):
+    area = reference_area(rect, *vector, picture.chroma_420)
+    return check_reference(area, ctu_x, ctu_y, cu_x, cu_y, picture.width, picture.height) is OK
+
+
+def chained_ctu(picture, ctu_x, ctu_y):
+    # every second 8x8 unit is 2NxN, and its upper half copies the bottom half of the unit
+    # before it. that unit is walked in 4x4 transform units, so its last groups are read a few
+    # steps after they are written.
+    blocks = sorted(((i, j) for j in range(8) for i in range(8)), key=lambda block: z_index(*block))
+    origin_x = 64 * ctu_x
+    origin_y = 64 * ctu_y
+    previous = None
+    for index, (i, j) in enumerate(blocks):
+        x = 8 * i
+        y = 8 * j
+        last = index == len(blocks) - 1
+        if index % 2 == 0:
+            if previous is None or index % 4 == 0:
+                picture.direct(x, y, 8, tu_depth=1, last=last)
+            else:
+                picture.copy(x, y, 8, (previous[0] - x, previous[1] - y), tu_depth=1, last=last)
+            previous = (x, y)
+            continue
+
+        cu_x = origin_x + x
+        cu_y = origin_y + y
+        upper = (cu_x, cu_y, 8, 4)
+        lower = (cu_x, cu_y + 4, 8, 4)
+        candidates = []
+        for row_offset in (0, 0, 0, -1):
+            for column_offset in (0, 0, -1, -2, -3, -4, -6):
+                vector = (previous[0] - x + column_offset, previous[1] + 4 - y + row_offset)
+                if legal(picture, ctu_x, ctu_y, cu_x, cu_y, upper, vector):
+                    candidates.append(vector)
+        upper_vector = picture.random.choice(candidates)
+        lower_vector = (previous[0] - x, previous[1] - y)
+        if not legal(picture, ctu_x, ctu_y, cu_x, cu_y, lower, lower_vector):
+            raise SystemExit(f"no lower vector for the unit at ({x}, {y})")
+        picture.copy(x, y, 8, upper_vector, lower_vector, part=1, last=last)
+        previous = (x, y)
+
+
+def hazard_case(chroma_420, seed):
+    picture = Picture(2, 1, chroma_420, seed)
+    picture.direct_ctu()
+    chained_ctu(picture, 1, 0)
+    return picture
+
+
+def far_batch_case():
+    # aligned 32-wide far rows give requests of 8 groups, so 32 of them fill a batch exactly
+    picture = Picture(2, 2, False, 58)
+    picture.direct_ctu()
+    picture.direct_ctu()
+    picture.copy(0, 0, 64, (0, -64), tu_depth=1, last=True)
+    picture.copy(0, 0, 64, (-64, -64), tu_depth=1, last=True)
+    return picture
+
+
 def main():
     stream_case("workload_444", 8, 8, False, 1)
     stream_case("workload_420", 8, 8, True, 2)
@@ -411,6 +471,7 @@ def main():
     stream_case("backpressure_420", 3, 2, True, 4)
 
     write_case("reset_far", far_reference_case())
+    write_case("reset_far_420", far_reference_case(True))
     write_case("reset_unit", unit_reset_case())
 
     write_case("register_mid", register_case(), ERR_OUTSIDE)
@@ -431,6 +492,9 @@ def main():
     write_case("walk_above_right", above_right_case())
     write_case("walk_window", window_case())
     write_case("walk_far_tail", far_tail_case())
+    write_case("walk_hazard_444", hazard_case(False, 56))
+    write_case("walk_hazard_420", hazard_case(True, 57))
+    write_case("walk_far_batch", far_batch_case())
 
 
 if __name__ == "__main__":

@@ -226,6 +226,9 @@ module lubeck_ibc_tb;
   bit axi_data_done = 1'b0;
   int axi_address_wait = 0;
   int axi_data_wait = 0;
+  bit axi_request_posted = 1'b0;
+  bit hold_write_response = 1'b0;
+  int write_responses_due = 0;
 
   // reset state of the block as seen from its ports
   logic core_sync1 = 1'b1;
@@ -533,10 +536,18 @@ module lubeck_ibc_tb;
         axi_request = 1'b0;
       end
       axi_state = AXI_IDLE;
+      write_responses_due = 0;
     end else begin
-      s_axi_bready <= !random_flow || chance(ready_percent);
+      s_axi_bready <= !hold_write_response && (!random_flow || chance(ready_percent));
       s_axi_rready <= !random_flow || chance(ready_percent);
-      if (s_axi_bvalid && s_axi_bready && axi_state != AXI_WRITE_RESPONSE) begin
+
+      // responses of posted writes come first, in order
+      if (s_axi_bvalid && s_axi_bready && write_responses_due != 0) begin
+        if (s_axi_bresp != 2'b00) begin
+          fail($sformatf("write response %0d", s_axi_bresp));
+        end
+        write_responses_due--;
+      end else if (s_axi_bvalid && s_axi_bready && axi_state != AXI_WRITE_RESPONSE) begin
         fail("write response without a write");
       end
       if (s_axi_rvalid && s_axi_rready && axi_state != AXI_READ_RESPONSE) begin
@@ -576,7 +587,11 @@ module lubeck_ibc_tb;
               axi_data_wait--;
             end
           end
-          if (axi_address_done && axi_data_done) begin
+          if (axi_address_done && axi_data_done && axi_request_posted) begin
+            axi_state = AXI_IDLE;
+            axi_request = 1'b0;
+            write_responses_due++;
+          end else if (axi_address_done && axi_data_done) begin
             axi_state = AXI_WRITE_RESPONSE;
             if (axi_request_address == ADDRESS_CONTROL && axi_request_strobe[0] && axi_request_data[0]
                 && !start_written) begin
@@ -586,7 +601,7 @@ module lubeck_ibc_tb;
           end
         end
         AXI_WRITE_RESPONSE: begin
-          if (s_axi_bvalid && s_axi_bready) begin
+          if (s_axi_bvalid && s_axi_bready && write_responses_due == 0) begin
             if (s_axi_bresp != 2'b00) begin
               fail($sformatf("write response %0d", s_axi_bresp));
             end
@@ -673,6 +688,20 @@ module lubeck_ibc_tb;
     axi_request_address = address;
     axi_request_data = data;
     axi_request_strobe = strobe;
+    axi_request_posted = 1'b0;
+    axi_aborted = 1'b0;
+    axi_request = 1'b1;
+    wait (!axi_request);
+  endtask
+
+  // returns once both channels are accepted, and the response is counted later
+  task automatic axi_post_write(input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe = 4'hF);
+    axi_request_write = 1'b1;
+    axi_request_address = address;
+    axi_request_data = data;
+    axi_request_strobe = strobe;
+    axi_request_posted = 1'b1;
     axi_aborted = 1'b0;
     axi_request = 1'b1;
     wait (!axi_request);
@@ -923,7 +952,7 @@ module lubeck_ibc_tb;
       @(posedge clk);
     end
     fork
-      core_reset("reset_far");
+      core_reset("reset_far_420");
       for (int read = 0; read < 8; read++) begin
         logic [31:0] count;
         axi_read(ADDRESS_CTU_COUNT, count);
@@ -934,7 +963,7 @@ module lubeck_ibc_tb;
     join
     expect_register(ADDRESS_STATUS, 32'h0, "STATUS after a core reset");
 
-    // a whole picture after the reset
+    // a whole 4:2:0 picture with far chroma after the reset
     axi_write(ADDRESS_PIC_SIZE, pic_size_value);
     start_picture();
     finish_picture();
@@ -960,6 +989,23 @@ module lubeck_ibc_tb;
     expect_register(12'h800, 32'h0, "unmapped 0x800");
     expect_register(12'hFFC, 32'h0, "unmapped 0xFFC");
     expect_register(ADDRESS_STATUS, 32'h0, "STATUS before the first picture");
+
+    // a second write sent while the response of the first is held back
+    hold_write_response = 1'b1;
+    axi_post_write(ADDRESS_PIC_SIZE, 32'h0001_0304);
+    fork
+      axi_post_write(ADDRESS_PIC_SIZE, 32'h0000_0700, 4'b0010);
+      begin
+        repeat (12) @(posedge reg_clk);
+        if (!s_axi_bvalid || write_responses_due != 1) begin
+          fail($sformatf("bvalid %b with %0d write responses due", s_axi_bvalid, write_responses_due));
+        end
+        hold_write_response = 1'b0;
+      end
+    join
+    wait (write_responses_due == 0);
+    repeat (8) @(posedge reg_clk);
+    expect_register(ADDRESS_PIC_SIZE, 32'h0001_0704, "PIC_SIZE after two writes with a held response");
 
     // a register reset while idle starts nothing
     run_picture("register_start_0");
@@ -1045,6 +1091,20 @@ module lubeck_ibc_tb;
   task automatic run_errors();
     run_picture("errors_mixed");
 
+    // writes with byte 0 enabled to other addresses, and CONTROL without it, leave the flags alone
+    axi_write(ADDRESS_PIC_SIZE, 32'hFFFF_FFFF);
+    axi_write(ADDRESS_ID, 32'hFFFF_FFFF);
+    axi_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    axi_write(ADDRESS_CTU_COUNT, 32'hFFFF_FFFF);
+    axi_write(ADDRESS_ERROR_COUNT, 32'hFFFF_FFFF);
+    axi_write(12'h018, 32'hFFFF_FFFF);
+    axi_write(ADDRESS_CONTROL, START | CLEAR_ERRORS, 4'b1110);
+    repeat (8) @(posedge clk);
+    expect_register(ADDRESS_STATUS, DONE | expected_flags, "STATUS after writes to other registers");
+    expect_register(ADDRESS_ERROR_COUNT, expected_errors, "ERROR_COUNT after writes to other registers");
+    expect_register(ADDRESS_CTU_COUNT, case_ctus, "CTU_COUNT after writes to other registers");
+    expect_register(ADDRESS_PIC_SIZE, 32'h0001_1F3F, "PIC_SIZE written with all ones");
+
     axi_write(ADDRESS_CONTROL, CLEAR_ERRORS);
     expected_flags = '0;
     expected_errors = 0;
@@ -1081,6 +1141,9 @@ module lubeck_ibc_tb;
     run_picture("walk_above_right");
     run_picture("walk_window");
     run_picture("walk_far_tail");
+    run_picture("walk_hazard_444");
+    run_picture("walk_hazard_420");
+    run_picture("walk_far_batch");
 
     expect_idle("walk_tail");
   endtask
