@@ -4,25 +4,18 @@ module ibc_align (
   input  logic         scan_en,
   input  logic         chroma_420,
   input  logic         luma_issue,
+  input  logic         luma_ibc,
   input  logic         luma_half,
   input  logic         luma_parity,
   input  logic [1:0]   luma_shift,
   input  logic         luma_far_a,
   input  logic         luma_far_b,
-  input  logic         luma_load_a,
-  input  logic         luma_a_from_head,
-  input  logic         luma_load_b,
-  input  logic         luma_b_from_head1,
   input  logic         chroma_issue,
   input  logic         chroma_half,
   input  logic         chroma_parity,
   input  logic [1:0]   chroma_offset,
   input  logic         chroma_far_a,
   input  logic         chroma_far_b,
-  input  logic         chroma_load_a,
-  input  logic         chroma_a_from_head,
-  input  logic         chroma_load_b,
-  input  logic         chroma_b_from_head1,
   input  logic         chroma_dummy,
   input  logic         chroma_odd_x,
   input  logic         chroma_odd_y,
@@ -31,46 +24,47 @@ module ibc_align (
   input  logic [127:0] luma_capture,
   input  logic [127:0] cb_capture,
   input  logic [127:0] cr_capture,
-  input  logic [95:0]  far_luma_head,
-  input  logic [95:0]  far_luma_head_next,
-  input  logic [63:0]  far_chroma_head,
-  input  logic [63:0]  far_chroma_head_next,
+  input  logic [31:0]  far_a_group,
+  input  logic [31:0]  far_b_group,
+  input  logic [63:0]  chroma_a_group,
+  input  logic [63:0]  chroma_b_group,
   output logic [31:0]  luma_prediction,
   output logic [63:0]  chroma_prediction,
   input  logic         chroma_fifo_pop
 );
 
-  // eight samples of two adjacent groups, then the window starting at offset
-  function automatic logic [39:0] pick(input logic [31:0] first, input logic [31:0] second, input logic [1:0] offset);
+  // the selects of F2 and C2 are decoded a stage early into one-hot lines, so that no
+  // single flop fans out to every sample bit of the select.
+
+  // source of a group: bit 4 the far group, bits 3 to 0 the capture word {half, odd}
+  function automatic logic [4:0] group_source(input logic half, input logic odd, input logic far);
+    group_source = far ? 5'b10000 : 5'(4'b0001 << {half, odd});
+  endfunction
+
+  function automatic logic [31:0] group_word(input logic [127:0] capture, input logic [4:0] source,
+                                             input logic [31:0] far_word);
+    group_word = far_word & {32{source[4]}};
+    for (int word = 0; word < 4; word++)
+      group_word = group_word | (capture[32*word +: 32] & {32{source[word]}});
+  endfunction
+
+  // eight samples of two adjacent groups, then the window starting at the one-hot offset
+  function automatic logic [39:0] pick(input logic [31:0] first, input logic [31:0] second, input logic [3:0] offset);
     logic [63:0] samples;
     samples = {second, first};
-    pick = 40'(samples >> {offset, 3'b0});
+    pick = '0;
+    for (int start = 0; start < 4; start++)
+      pick = pick | (40'(samples >> (8*start)) & {40{offset[start]}});
   endfunction
 
-  function automatic logic [31:0] group_word(input logic [127:0] capture, input logic half, input logic odd,
-                                             input logic far, input logic [31:0] far_word);
-    logic [31:0] even_word;
-    logic [31:0] odd_word;
-    even_word = half ? capture[95:64] : capture[31:0];
-    odd_word = half ? capture[127:96] : capture[63:32];
-    group_word = far ? far_word : (odd ? odd_word : even_word);
-  endfunction
-
-  // F1: luma step control and far groups
+  // F1: luma step control
   logic f1_valid;
   logic f1_half;
   logic f1_parity;
   logic [1:0] f1_shift;
   logic f1_far_a;
   logic f1_far_b;
-  logic f1_load_a;
-  logic f1_a_from_head;
-  logic f1_load_b;
-  logic f1_b_from_head1;
-  logic [31:0] far_a_group;
-  logic [31:0] far_b_group;
-  logic far_a_clk;
-  logic far_b_clk;
+  logic f1_ibc;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,10 +74,7 @@ module ibc_align (
       f1_shift <= '0;
       f1_far_a <= 1'b0;
       f1_far_b <= 1'b0;
-      f1_load_a <= 1'b0;
-      f1_a_from_head <= 1'b0;
-      f1_load_b <= 1'b0;
-      f1_b_from_head1 <= 1'b0;
+      f1_ibc <= 1'b0;
     end else begin
       f1_valid <= luma_issue;
       if (luma_issue) begin
@@ -92,62 +83,23 @@ module ibc_align (
         f1_shift <= luma_shift;
         f1_far_a <= luma_far_a;
         f1_far_b <= luma_far_b;
-        f1_load_a <= luma_load_a;
-        f1_a_from_head <= luma_a_from_head;
-        f1_load_b <= luma_load_b;
-        f1_b_from_head1 <= luma_b_from_head1;
+        f1_ibc <= luma_ibc;
       end
     end
   end
 
-  ibc_clock_gate u_far_a_gate (
-    .clk(clk),
-    .enable(f1_valid && f1_load_a),
-    .test_enable(scan_en),
-    .gated_clk(far_a_clk)
-  );
-
-  ibc_clock_gate u_far_b_gate (
-    .clk(clk),
-    .enable(f1_valid && f1_load_b),
-    .test_enable(scan_en),
-    .gated_clk(far_b_clk)
-  );
-
-  always_ff @(posedge far_a_clk or negedge rst_n) begin
-    if (!rst_n)
-      far_a_group <= '0;
-    else
-      far_a_group <= f1_a_from_head ? far_luma_head[31:0] : far_b_group;
-  end
-
-  always_ff @(posedge far_b_clk or negedge rst_n) begin
-    if (!rst_n)
-      far_b_group <= '0;
-    else
-      far_b_group <= f1_b_from_head1 ? far_luma_head_next[31:0] : far_luma_head[31:0];
-  end
-
-  // C1: chroma read control and far groups (4:2:0)
+  // C1: chroma read control (4:2:0)
   logic c1_valid;
   logic c1_half;
   logic c1_parity;
   logic [1:0] c1_offset;
   logic c1_far_a;
   logic c1_far_b;
-  logic c1_load_a;
-  logic c1_a_from_head;
-  logic c1_load_b;
-  logic c1_b_from_head1;
   logic c1_dummy;
   logic c1_odd_x;
   logic c1_odd_y;
   logic c1_produce;
   logic [1:0] c1_row_log;
-  logic [63:0] chroma_a_group;
-  logic [63:0] chroma_b_group;
-  logic chroma_a_clk;
-  logic chroma_b_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,10 +109,6 @@ module ibc_align (
       c1_offset <= '0;
       c1_far_a <= 1'b0;
       c1_far_b <= 1'b0;
-      c1_load_a <= 1'b0;
-      c1_a_from_head <= 1'b0;
-      c1_load_b <= 1'b0;
-      c1_b_from_head1 <= 1'b0;
       c1_dummy <= 1'b0;
       c1_odd_x <= 1'b0;
       c1_odd_y <= 1'b0;
@@ -174,10 +122,6 @@ module ibc_align (
         c1_offset <= chroma_offset;
         c1_far_a <= chroma_far_a;
         c1_far_b <= chroma_far_b;
-        c1_load_a <= chroma_load_a;
-        c1_a_from_head <= chroma_a_from_head;
-        c1_load_b <= chroma_load_b;
-        c1_b_from_head1 <= chroma_b_from_head1;
         c1_dummy <= chroma_dummy;
         c1_odd_x <= chroma_odd_x;
         c1_odd_y <= chroma_odd_y;
@@ -187,61 +131,16 @@ module ibc_align (
     end
   end
 
-  // in 4:4:4 the chroma groups arrive with the luma group of the step
-  logic chroma_load_a_now;
-  logic chroma_load_b_now;
-  logic chroma_a_head;
-  logic chroma_b_head1;
-  logic [63:0] chroma_head;
-  logic [63:0] chroma_head_next;
-  assign chroma_load_a_now = chroma_420 ? c1_valid && c1_load_a : f1_valid && f1_load_a;
-  assign chroma_load_b_now = chroma_420 ? c1_valid && c1_load_b : f1_valid && f1_load_b;
-  assign chroma_a_head = chroma_420 ? c1_a_from_head : f1_a_from_head;
-  assign chroma_b_head1 = chroma_420 ? c1_b_from_head1 : f1_b_from_head1;
-  assign chroma_head = chroma_420 ? far_chroma_head : far_luma_head[95:32];
-  assign chroma_head_next = chroma_420 ? far_chroma_head_next : far_luma_head_next[95:32];
-
-  ibc_clock_gate u_chroma_a_gate (
-    .clk(clk),
-    .enable(chroma_load_a_now),
-    .test_enable(scan_en),
-    .gated_clk(chroma_a_clk)
-  );
-
-  ibc_clock_gate u_chroma_b_gate (
-    .clk(clk),
-    .enable(chroma_load_b_now),
-    .test_enable(scan_en),
-    .gated_clk(chroma_b_clk)
-  );
-
-  always_ff @(posedge chroma_a_clk or negedge rst_n) begin
-    if (!rst_n)
-      chroma_a_group <= '0;
-    else
-      chroma_a_group <= chroma_a_head ? chroma_head : chroma_b_group;
-  end
-
-  always_ff @(posedge chroma_b_clk or negedge rst_n) begin
-    if (!rst_n)
-      chroma_b_group <= '0;
-    else
-      chroma_b_group <= chroma_b_head1 ? chroma_head_next : chroma_head;
-  end
-
   // F2 and C2 control
   logic f2_valid;
-  logic f2_half;
-  logic f2_parity;
-  logic [1:0] f2_shift;
-  logic f2_far_a;
-  logic f2_far_b;
+  logic [4:0] f2_first;
+  logic [4:0] f2_second;
+  logic [3:0] f2_shift;
+  logic f2_ibc;
   logic c2_valid;
-  logic c2_half;
-  logic c2_parity;
-  logic [1:0] c2_offset;
-  logic c2_far_a;
-  logic c2_far_b;
+  logic [4:0] c2_first;
+  logic [4:0] c2_second;
+  logic [3:0] c2_offset;
   logic c2_dummy;
   logic c2_odd_x;
   logic c2_odd_y;
@@ -251,17 +150,14 @@ module ibc_align (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f2_valid <= 1'b0;
-      f2_half <= 1'b0;
-      f2_parity <= 1'b0;
+      f2_first <= '0;
+      f2_second <= '0;
       f2_shift <= '0;
-      f2_far_a <= 1'b0;
-      f2_far_b <= 1'b0;
+      f2_ibc <= 1'b0;
       c2_valid <= 1'b0;
-      c2_half <= 1'b0;
-      c2_parity <= 1'b0;
+      c2_first <= '0;
+      c2_second <= '0;
       c2_offset <= '0;
-      c2_far_a <= 1'b0;
-      c2_far_b <= 1'b0;
       c2_dummy <= 1'b0;
       c2_odd_x <= 1'b0;
       c2_odd_y <= 1'b0;
@@ -269,17 +165,20 @@ module ibc_align (
       c2_row_log <= '0;
     end else begin
       f2_valid <= f1_valid;
-      f2_half <= f1_half;
-      f2_parity <= f1_parity;
-      f2_shift <= f1_shift;
-      f2_far_a <= f1_far_a;
-      f2_far_b <= f1_far_b;
+      f2_ibc <= f1_ibc;
+      f2_first <= group_source(f1_half, f1_parity, f1_far_a);
+      f2_second <= group_source(f1_half, !f1_parity, f1_far_b);
+      f2_shift <= 4'b0001 << f1_shift;
       c2_valid <= c1_valid;
-      c2_half <= chroma_420 ? c1_half : f1_half;
-      c2_parity <= chroma_420 ? c1_parity : f1_parity;
-      c2_offset <= chroma_420 ? c1_offset : f1_shift;
-      c2_far_a <= chroma_420 ? c1_far_a : f1_far_a;
-      c2_far_b <= chroma_420 ? c1_far_b : f1_far_b;
+      if (chroma_420) begin
+        c2_first <= group_source(c1_half, c1_parity, c1_far_a);
+        c2_second <= group_source(c1_half, !c1_parity, c1_far_b);
+        c2_offset <= 4'b0001 << c1_offset;
+      end else begin
+        c2_first <= group_source(f1_half, f1_parity, f1_far_a);
+        c2_second <= group_source(f1_half, !f1_parity, f1_far_b);
+        c2_offset <= 4'b0001 << f1_shift;
+      end
       c2_dummy <= c1_dummy;
       c2_odd_x <= c1_odd_x;
       c2_odd_y <= c1_odd_y;
@@ -292,18 +191,18 @@ module ibc_align (
   logic [31:0] luma_first;
   logic [31:0] luma_second;
   logic [31:0] luma_window;
-  assign luma_first = group_word(luma_capture, f2_half, f2_parity, f2_far_a, far_a_group[31:0]);
-  assign luma_second = group_word(luma_capture, f2_half, !f2_parity, f2_far_b, far_b_group[31:0]);
+  assign luma_first = group_word(luma_capture, f2_first, far_a_group);
+  assign luma_second = group_word(luma_capture, f2_second, far_b_group);
   assign luma_window = 32'(pick(luma_first, luma_second, f2_shift));
 
   // C2: chroma select, shared by the 4:4:4 step and the 4:2:0 chroma read
   logic [39:0] cb_window;
   logic [39:0] cr_window;
-  assign cb_window = pick(group_word(cb_capture, c2_half, c2_parity, c2_far_a, chroma_a_group[31:0]),
-                          group_word(cb_capture, c2_half, !c2_parity, c2_far_b, chroma_b_group[31:0]),
+  assign cb_window = pick(group_word(cb_capture, c2_first, chroma_a_group[31:0]),
+                          group_word(cb_capture, c2_second, chroma_b_group[31:0]),
                           c2_offset);
-  assign cr_window = pick(group_word(cr_capture, c2_half, c2_parity, c2_far_a, chroma_a_group[63:32]),
-                          group_word(cr_capture, c2_half, !c2_parity, c2_far_b, chroma_b_group[63:32]),
+  assign cr_window = pick(group_word(cr_capture, c2_first, chroma_a_group[63:32]),
+                          group_word(cr_capture, c2_second, chroma_b_group[63:32]),
                           c2_offset);
 
   // chroma results waiting for their luma step
@@ -311,8 +210,12 @@ module ibc_align (
   logic [31:0] chroma_fifo_head;
 
   // F2 to F4: luma and 4:4:4 chroma are delayed to F5
+  // the prediction of a step without a vector is cleared here, on its way into the F5
+  // register, because the adder that follows leaves no time for it
   logic [31:0] luma_f2;
   logic [31:0] luma_f3;
+  logic ibc_f2;
+  logic ibc_f3;
   logic [63:0] chroma_f2;
   logic [63:0] chroma_f3;
   logic luma_f2_clk;
@@ -339,9 +242,11 @@ module ibc_align (
     if (!rst_n) begin
       luma_f2 <= '0;
       chroma_f2 <= '0;
+      ibc_f2 <= 1'b0;
     end else begin
       luma_f2 <= luma_window;
       chroma_f2 <= {cr_window[31:0], cb_window[31:0]};
+      ibc_f2 <= f2_ibc;
     end
   end
 
@@ -349,9 +254,11 @@ module ibc_align (
     if (!rst_n) begin
       luma_f3 <= '0;
       chroma_f3 <= '0;
+      ibc_f3 <= 1'b0;
     end else begin
       luma_f3 <= luma_f2;
       chroma_f3 <= chroma_f2;
+      ibc_f3 <= ibc_f2;
     end
   end
 
@@ -360,8 +267,13 @@ module ibc_align (
       luma_prediction <= '0;
       chroma_prediction <= '0;
     end else begin
-      luma_prediction <= luma_f3;
-      chroma_prediction <= chroma_420 ? {16'd0, chroma_fifo_head[31:16], 16'd0, chroma_fifo_head[15:0]} : chroma_f3;
+      luma_prediction <= ibc_f3 ? luma_f3 : 32'd0;
+      if (!ibc_f3)
+        chroma_prediction <= 64'd0;
+      else if (chroma_420)
+        chroma_prediction <= {16'd0, chroma_fifo_head[31:16], 16'd0, chroma_fifo_head[15:0]};
+      else
+        chroma_prediction <= chroma_f3;
     end
   end
 
@@ -454,7 +366,7 @@ module ibc_align (
   logic c4_valid;
   logic c4_odd_y;
   logic c4_produce;
-  logic [1:0] c4_row_log;
+  logic [3:0] c4_taps;
   logic [55:0] c4_current;
   logic c4_clk;
 
@@ -471,12 +383,12 @@ module ibc_align (
     if (!rst_n) begin
       c4_odd_y <= 1'b0;
       c4_produce <= 1'b0;
-      c4_row_log <= '0;
+      c4_taps <= '0;
       c4_current <= '0;
     end else begin
       c4_odd_y <= c3_odd_y;
       c4_produce <= c3_produce;
-      c4_row_log <= c3_row_log;
+      c4_taps <= 4'b0001 << c3_row_log;
       c4_current <= horizontal;
     end
   end
@@ -501,29 +413,16 @@ module ibc_align (
     end
   end
 
+  // the taps sit 1, 2, 4 or 8 reads apart, one-hot in c4_taps
   always_comb begin
-    case (c4_row_log)
-      2'd0: begin
-        row_above = delay[0];
-        two_above = delay[1];
-        three_above = delay[2];
-      end
-      2'd1: begin
-        row_above = delay[1];
-        two_above = delay[3];
-        three_above = delay[5];
-      end
-      2'd2: begin
-        row_above = delay[3];
-        two_above = delay[7];
-        three_above = delay[11];
-      end
-      default: begin
-        row_above = delay[7];
-        two_above = delay[15];
-        three_above = delay[23];
-      end
-    endcase
+    row_above = '0;
+    two_above = '0;
+    three_above = '0;
+    for (int spacing = 0; spacing < 4; spacing++) begin
+      row_above = row_above | (delay[(1 << spacing) - 1] & {56{c4_taps[spacing]}});
+      two_above = two_above | (delay[(2 << spacing) - 1] & {56{c4_taps[spacing]}});
+      three_above = three_above | (delay[(3 << spacing) - 1] & {56{c4_taps[spacing]}});
+    end
   end
 
   // vertical taps: p = rows -1 and 0 (weight 9), q = rows -2 and +1 (weight -1)

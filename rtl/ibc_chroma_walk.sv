@@ -154,9 +154,6 @@ module ibc_chroma_walk (
   assign x_in_cu = tu_x + (piece ? {1'b0, tu_size[5:1]} : 6'd0) + {1'b0, step, 2'b0};
   assign y_in_cu = tu_y + (block ? {1'b0, tu_size[5:1]} : 6'd0);
   assign cu_half = 6'(7'd4 << entry_size);
-  // a transform unit lies in one half unless it covers the coding unit
-  assign pu_select = (entry_part == 2'd1) ? (tu_y >= cu_half || block)
-                   : (entry_part == 2'd2) ? (tu_x >= cu_half || piece) : 1'b0;
   assign pu_bv_y = pu_select ? unit_vectors[55:42] : unit_vectors[27:14];
 
   logic read_valid;
@@ -173,6 +170,14 @@ module ibc_chroma_walk (
   assign position_advance = unit_valid && entry_used && read_load;
   assign unit_done = skip_unit || (position_advance && unit_last);
 
+  // a transform unit lies in one half unless it covers the coding unit. the half of the
+  // next position is registered, because its select fans out to every vector bit.
+  function automatic logic second_half(input logic [1:0] part, input logic [5:0] half,
+                                       input logic [5:0] x, input logic [5:0] y, input logic lower);
+    second_half = (part == 2'd1) ? (y >= half || lower)
+                : (part == 2'd2) ? (x >= half) : 1'b0;
+  endfunction
+
   logic position_clk;
   ibc_clock_gate u_position_gate (.clk(clk), .enable(position_advance), .test_enable(scan_en), .gated_clk(position_clk));
 
@@ -185,6 +190,7 @@ module ibc_chroma_walk (
       step <= '0;
       tu_x <= '0;
       tu_y <= '0;
+      pu_select <= 1'b0;
     end else begin
       if (step != step_last) begin
         step <= step + 3'd1;
@@ -192,19 +198,23 @@ module ibc_chroma_walk (
         step <= '0;
         if (!piece_last) begin
           piece <= 1'b1;
+          pu_select <= 1'b1;
         end else begin
           piece <= 1'b0;
           if (!source_row_last) begin
             source_row <= source_row + 5'd1;
+            pu_select <= second_half(entry_part, cu_half, tu_x, tu_y, block);
           end else begin
             source_row <= '0;
             if (!block_last) begin
               block <= 1'b1;
+              pu_select <= 1'b1;
             end else begin
               block <= 1'b0;
               tu_index <= tu_last ? 8'd0 : tu_index + 8'd1;
               tu_x <= next_tu_x;
               tu_y <= next_tu_y;
+              pu_select <= second_half(entry_part, cu_half, next_tu_x, next_tu_y, 1'b0);
             end
           end
         end

@@ -9,7 +9,7 @@ module ibc_decode (
   input  logic        command_valid,
   input  logic [29:0] command_data,
   output logic        command_pop,
-  output logic        accepting,
+  output logic        accepting_next,
   input  logic        queue_room,
   output logic        unit_push,
   output logic [90:0] unit_data,
@@ -175,7 +175,7 @@ module ibc_decode (
   assign unit_data = {marker, unit_near, unit_far, pu_error, bv_y[1], bv_x[1], bv_y[0], bv_x[0], ctu_y, ctu_x,
                       picture_last, cu_last, cu_act, cu_lossless, cu_ibc, cu_whole, cu_tu_log, cu_part, cu_size, cu_y, cu_x};
   assign unit_push = state == STATE_PUSH;
-  assign accepting = active;
+  assign accepting_next = start || (active && !(state == STATE_PUSH && cu_last && picture_last));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -14,14 +14,25 @@ module ibc_far (
   output logic [1:0]  fill_batch,
   output logic [2:0]  luma_count,
   output logic        luma_arriving,
-  output logic [95:0] luma_head,
-  output logic [95:0] luma_head_next,
   input  logic [1:0]  luma_pop,
   output logic [2:0]  chroma_count,
   output logic        chroma_arriving,
-  output logic [63:0] chroma_head,
-  output logic [63:0] chroma_head_next,
-  input  logic [1:0]  chroma_pop
+  input  logic [1:0]  chroma_pop,
+  input  logic        chroma_420,
+  input  logic        luma_issue,
+  input  logic        luma_load_a,
+  input  logic        luma_a_from_head,
+  input  logic        luma_load_b,
+  input  logic        luma_b_from_head1,
+  input  logic        chroma_issue,
+  input  logic        chroma_load_a,
+  input  logic        chroma_a_from_head,
+  input  logic        chroma_load_b,
+  input  logic        chroma_b_from_head1,
+  output logic [31:0] luma_a_group,
+  output logic [31:0] luma_b_group,
+  output logic [63:0] chroma_a_group,
+  output logic [63:0] chroma_b_group
 );
 
   // the request reaches the log a cycle after it was sent, long before its first beat
@@ -48,6 +59,8 @@ module ibc_far (
   logic [9:0] log_entries [64];
   logic [6:0] log_write;
   logic [6:0] log_read;
+  logic [63:0] log_select;
+  logic [9:0] log_head;
   logic [6:0] log_used;
   logic log_empty;
   logic log_head_batch;
@@ -62,7 +75,16 @@ module ibc_far (
 
   assign log_used = log_write - log_read;
   assign log_empty = log_used == 7'd0;
-  assign {log_head_batch, log_head_chroma, log_head_count} = log_entries[log_read[5:0]];
+  assign {log_head_batch, log_head_chroma, log_head_count} = log_head;
+
+  // one-hot copy of log_read for the head mux, which has 64 inputs
+  always_comb begin
+    log_head = '0;
+    for (int slot = 0; slot < 64; slot++) begin
+      log_head = log_head | (log_entries[slot] & {10{log_select[slot]}});
+    end
+  end
+
   assign tail_index = log_write[5:0] - 6'd1;
   assign log_merge = log_used >= 7'd2 && tail_batch == log_batch_q && tail_chroma == log_chroma_q
                   && {1'b0, tail_count} + {4'b0, log_count_q} <= 9'd255;
@@ -117,9 +139,12 @@ module ibc_far (
   logic write_clk;
 
   assign fill_pair = fill_batch[0];
-  // a read of the pair being filled takes the cycle, and the beat waits in the skid
+  // the fill and the reader share the single port of the pair being filled. a beat goes
+  // first, except in the cycle after it held a read back, so that neither side starves.
+  // the beat therefore never waits on the read decision, which comes late in the cycle.
+  logic fill_yield;
   assign fill_ready = !log_empty && log_head_batch == fill_pair && !pair_full[fill_pair]
-                   && !((read_luma_now || read_chroma_now) && read_pair == fill_pair);
+                   && !(fill_yield && read_pair == fill_pair);
   assign fill_accept = fill_valid && fill_ready;
   assign fill_last_beat = beats_taken + 8'd1 == log_head_count;
   assign batch_complete = plan_batch != fill_batch && (log_empty || log_head_batch != fill_pair)
@@ -162,25 +187,38 @@ module ibc_far (
   logic read_stream_pair;
 
   // the reader follows the fill within the batch being filled
+  // the limits of the read pair are registered, so the reader sees a beat a cycle after it
+  // is written. a limit only grows within a batch, so the late copy only holds reads back.
+  // the cycle after a change of read pair has no limit yet and is skipped.
   logic read_live;
+  logic read_settled;
   logic [8:0] luma_limit;
   logic [8:0] chroma_limit;
+  logic [8:0] luma_limit_q;
+  logic [8:0] chroma_limit_q;
   assign read_pair = read_batch[0];
-  assign read_live = pair_full[read_pair] || read_batch == fill_batch;
+  assign read_live = read_settled && (pair_full[read_pair] || read_batch == fill_batch);
   assign luma_limit = pair_full[read_pair] ? pair_luma_groups[read_pair] : fill_luma;
   assign chroma_limit = pair_full[read_pair] ? pair_chroma_groups[read_pair] : fill_chroma;
-  assign luma_left = read_luma != luma_limit;
-  assign chroma_left = read_chroma != chroma_limit;
+  assign luma_left = read_luma != luma_limit_q;
+  assign chroma_left = read_chroma != chroma_limit_q;
   assign luma_space = {1'b0, luma_count} + luma_flight < 4'd4;
   assign chroma_space = {1'b0, chroma_count} + chroma_flight < 4'd4;
-  assign read_luma_now = read_live && luma_left && luma_space && !(prefer_chroma && chroma_left && chroma_space);
-  assign read_chroma_now = read_live && chroma_left && chroma_space && !read_luma_now;
-  assign batch_read = pair_full[read_pair] && !luma_left && !chroma_left;
+  logic luma_pick;
+  logic chroma_pick;
+  logic read_blocked;
+  assign luma_pick = read_live && luma_left && luma_space && !(prefer_chroma && chroma_left && chroma_space);
+  assign chroma_pick = read_live && chroma_left && chroma_space && !luma_pick;
+  assign read_blocked = fill_accept && read_pair == fill_pair;
+  assign read_luma_now = luma_pick && !read_blocked;
+  assign read_chroma_now = chroma_pick && !read_blocked;
+  assign batch_read = read_settled && pair_full[read_pair] && !luma_left && !chroma_left;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       log_write <= '0;
       log_read <= '0;
+      log_select <= 64'd1;
       beats_taken <= '0;
       fill_batch <= '0;
       fill_luma <= '0;
@@ -200,10 +238,18 @@ module ibc_far (
       read_stream <= '0;
       read_stream_pair <= 1'b0;
       log_room <= 1'b0;
+      fill_yield <= 1'b0;
+      read_settled <= 1'b0;
+      luma_limit_q <= '0;
+      chroma_limit_q <= '0;
     end else begin
       log_write <= log_write + {6'b0, log_push_q && !log_merge};
       log_room <= log_used + {6'b0, log_push_q} + {6'b0, log_push} < 7'd63;
       write_valid <= fill_accept;
+      fill_yield <= read_blocked && (luma_pick || chroma_pick);
+      read_settled <= !batch_read;
+      luma_limit_q <= luma_limit;
+      chroma_limit_q <= chroma_limit;
 
       if (fill_accept) begin
         if (log_head_chroma)
@@ -213,6 +259,7 @@ module ibc_far (
         if (fill_last_beat) begin
           beats_taken <= '0;
           log_read <= log_read + 7'd1;
+          log_select <= {log_select[62:0], log_select[63]};
         end else begin
           beats_taken <= beats_taken + 8'd1;
         end
@@ -300,15 +347,21 @@ module ibc_far (
   );
 
   // far read registers: one small queue per stream
+  // the read pointers are one-hot, because each drives the head and the next-head mux of
+  // every bit of its queue
+  function automatic logic [3:0] advance(input logic [3:0] pointer, input logic [1:0] count);
+    advance = 4'((({pointer, pointer} << count) >> 4));
+  endfunction
+
   logic [1:0] data_stream;
   logic data_pair;
   logic [95:0] read_data;
   logic [95:0] luma_entries [4];
   logic [63:0] chroma_entries [4];
   logic [1:0] luma_write;
-  logic [1:0] luma_read;
+  logic [3:0] luma_read;
   logic [1:0] chroma_write;
-  logic [1:0] chroma_read;
+  logic [3:0] chroma_read;
 
   assign read_data = data_pair ? {p1_high_data, p1_low_data} : {p0_high_data, p0_low_data};
 
@@ -317,9 +370,9 @@ module ibc_far (
       data_stream <= '0;
       data_pair <= 1'b0;
       luma_write <= '0;
-      luma_read <= '0;
+      luma_read <= 4'd1;
       chroma_write <= '0;
-      chroma_read <= '0;
+      chroma_read <= 4'd1;
       luma_count <= '0;
       chroma_count <= '0;
       luma_flight <= '0;
@@ -329,8 +382,8 @@ module ibc_far (
       data_pair <= read_stream_pair;
       luma_write <= luma_write + {1'b0, data_stream[0]};
       chroma_write <= chroma_write + {1'b0, data_stream[1]};
-      luma_read <= luma_read + luma_pop;
-      chroma_read <= chroma_read + chroma_pop;
+      luma_read <= advance(luma_read, luma_pop);
+      chroma_read <= advance(chroma_read, chroma_pop);
       luma_count <= luma_count + {2'b0, data_stream[0]} - {1'b0, luma_pop};
       chroma_count <= chroma_count + {2'b0, data_stream[1]} - {1'b0, chroma_pop};
       luma_flight <= luma_flight + {2'b0, read_luma_now} - {2'b0, data_stream[0]};
@@ -378,9 +431,142 @@ module ibc_far (
 
   assign luma_arriving = data_stream[0];
   assign chroma_arriving = data_stream[1];
-  assign luma_head = luma_entries[luma_read];
-  assign luma_head_next = luma_entries[luma_read + 2'd1];
-  assign chroma_head = chroma_entries[chroma_read];
-  assign chroma_head_next = chroma_entries[chroma_read + 2'd1];
+
+  // F1: groups for alignment
+  // the group registers are loaded here, beside the read queues, so that the long wire to
+  // the spine starts at a flop and not at the queue select
+  logic [95:0] luma_head;
+  logic [95:0] luma_head_next;
+  logic [63:0] far_chroma_head;
+  logic [63:0] far_chroma_head_next;
+
+  always_comb begin
+    luma_head = '0;
+    luma_head_next = '0;
+    far_chroma_head = '0;
+    far_chroma_head_next = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      luma_head = luma_head | (luma_entries[slot] & {96{luma_read[slot]}});
+      luma_head_next = luma_head_next | (luma_entries[(slot + 1) % 4] & {96{luma_read[slot]}});
+      far_chroma_head = far_chroma_head | (chroma_entries[slot] & {64{chroma_read[slot]}});
+      far_chroma_head_next = far_chroma_head_next | (chroma_entries[(slot + 1) % 4] & {64{chroma_read[slot]}});
+    end
+  end
+
+  logic f1_valid;
+  logic f1_load_a;
+  logic f1_a_from_head;
+  logic f1_load_b;
+  logic f1_b_from_head1;
+  logic c1_valid;
+  logic c1_load_a;
+  logic c1_a_from_head;
+  logic c1_load_b;
+  logic c1_b_from_head1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      f1_valid <= 1'b0;
+      f1_load_a <= 1'b0;
+      f1_a_from_head <= 1'b0;
+      f1_load_b <= 1'b0;
+      f1_b_from_head1 <= 1'b0;
+      c1_valid <= 1'b0;
+      c1_load_a <= 1'b0;
+      c1_a_from_head <= 1'b0;
+      c1_load_b <= 1'b0;
+      c1_b_from_head1 <= 1'b0;
+    end else begin
+      f1_valid <= luma_issue;
+      c1_valid <= chroma_issue;
+      if (luma_issue) begin
+        f1_load_a <= luma_load_a;
+        f1_a_from_head <= luma_a_from_head;
+        f1_load_b <= luma_load_b;
+        f1_b_from_head1 <= luma_b_from_head1;
+      end
+      if (chroma_issue) begin
+        c1_load_a <= chroma_load_a;
+        c1_a_from_head <= chroma_a_from_head;
+        c1_load_b <= chroma_load_b;
+        c1_b_from_head1 <= chroma_b_from_head1;
+      end
+    end
+  end
+
+  logic luma_a_clk;
+  logic luma_b_clk;
+
+  ibc_clock_gate u_luma_a_gate (
+    .clk(clk),
+    .enable(f1_valid && f1_load_a),
+    .test_enable(scan_en),
+    .gated_clk(luma_a_clk)
+  );
+
+  ibc_clock_gate u_luma_b_gate (
+    .clk(clk),
+    .enable(f1_valid && f1_load_b),
+    .test_enable(scan_en),
+    .gated_clk(luma_b_clk)
+  );
+
+  always_ff @(posedge luma_a_clk or negedge rst_n) begin
+    if (!rst_n)
+      luma_a_group <= '0;
+    else
+      luma_a_group <= f1_a_from_head ? luma_head[31:0] : luma_b_group;
+  end
+
+  always_ff @(posedge luma_b_clk or negedge rst_n) begin
+    if (!rst_n)
+      luma_b_group <= '0;
+    else
+      luma_b_group <= f1_b_from_head1 ? luma_head_next[31:0] : luma_head[31:0];
+  end
+
+  // in 4:4:4 the chroma groups arrive with the luma group of the step
+  logic chroma_load_a_now;
+  logic chroma_load_b_now;
+  logic chroma_a_head;
+  logic chroma_b_head1;
+  logic [63:0] chroma_head;
+  logic [63:0] chroma_head_next;
+  logic chroma_a_clk;
+  logic chroma_b_clk;
+  assign chroma_load_a_now = chroma_420 ? c1_valid && c1_load_a : f1_valid && f1_load_a;
+  assign chroma_load_b_now = chroma_420 ? c1_valid && c1_load_b : f1_valid && f1_load_b;
+  assign chroma_a_head = chroma_420 ? c1_a_from_head : f1_a_from_head;
+  assign chroma_b_head1 = chroma_420 ? c1_b_from_head1 : f1_b_from_head1;
+  assign chroma_head = chroma_420 ? far_chroma_head : luma_head[95:32];
+  assign chroma_head_next = chroma_420 ? far_chroma_head_next : luma_head_next[95:32];
+
+  ibc_clock_gate u_chroma_a_gate (
+    .clk(clk),
+    .enable(chroma_load_a_now),
+    .test_enable(scan_en),
+    .gated_clk(chroma_a_clk)
+  );
+
+  ibc_clock_gate u_chroma_b_gate (
+    .clk(clk),
+    .enable(chroma_load_b_now),
+    .test_enable(scan_en),
+    .gated_clk(chroma_b_clk)
+  );
+
+  always_ff @(posedge chroma_a_clk or negedge rst_n) begin
+    if (!rst_n)
+      chroma_a_group <= '0;
+    else
+      chroma_a_group <= chroma_a_head ? chroma_head : chroma_b_group;
+  end
+
+  always_ff @(posedge chroma_b_clk or negedge rst_n) begin
+    if (!rst_n)
+      chroma_b_group <= '0;
+    else
+      chroma_b_group <= chroma_b_head1 ? chroma_head_next : chroma_head;
+  end
 
 endmodule

@@ -390,23 +390,40 @@ module ibc_plan (
       spare_request <= next_request;
   end
 
+  // picture-stream guard
+  // the guard is a registered compare of the head, so it holds for a request only from
+  // its second cycle in the head. accepted_x and accepted_y only grow during a picture,
+  // so a guard a cycle old can only hold a request back.
+  logic guard_clear;
+  logic head_settled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard_clear <= 1'b0;
+      head_settled <= 1'b0;
+    end else begin
+      guard_clear <= (request_ctu_row < $signed({3'b0, accepted_y}))
+                  || (request_ctu_row == $signed({3'b0, accepted_y}) && request_ctu_column < $signed({2'b0, accepted_x}));
+      head_settled <= !(head_take && (spare_valid || push));
+    end
+  end
+
   // batches
   logic [8:0] batch_groups;
   logic batch_used;
   logic [4:0] batch_unit;
-  logic guard_clear;
   logic fits;
   logic outstanding_ok;
   logic close;
   logic [1:0] batches_open;
-  assign guard_clear = (request_ctu_row < $signed({3'b0, accepted_y}))
-                    || (request_ctu_row == $signed({3'b0, accepted_y}) && request_ctu_column < $signed({2'b0, accepted_x}));
   assign fits = batch_groups + {4'b0, request_count} <= 9'd256;
   assign batches_open = batch - fill_batch;
   assign outstanding_ok = batches_open <= 2'd1;
   // a request that must wait on the picture stream starts a batch of its own unit
-  assign close = batch_used && pending_valid && pending_live && (!fits || (!guard_clear && batch_unit != request_unit));
-  assign send = pending_valid && pending_live && !close && fits && guard_clear && outstanding_ok && log_room;
+  assign close = head_settled && batch_used && pending_valid && pending_live
+              && (!fits || (!guard_clear && batch_unit != request_unit));
+  assign send = head_settled && pending_valid && pending_live && !close && fits && guard_clear && outstanding_ok
+             && log_room;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -4,7 +4,6 @@ module ibc_recon (
   input  logic          scan_en,
   input  logic          chroma_420,
   input  logic          luma_issue,
-  input  logic          step_ibc,
   input  logic          step_lossless,
   input  logic          step_act,
   input  logic          step_chroma_write,
@@ -34,14 +33,14 @@ module ibc_recon (
   output logic          output_empty
 );
 
-  localparam int INFO_WIDTH = 28;
+  localparam int INFO_WIDTH = 27;
 
   // step information from F1 to F5
   logic [4:0] stage_valid;
   logic [INFO_WIDTH-1:0] stage_info [5];
   logic [INFO_WIDTH-1:0] issue_info;
   assign issue_info = {step_picture_end, step_ctu_end, step_chroma_fifo, step_chroma_write, step_act,
-                       step_lossless, step_ibc, step_y, step_x};
+                       step_lossless, step_y, step_x};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,12 +59,10 @@ module ibc_recon (
   logic f4_act;
   logic f4_chroma_write;
   logic f4_chroma_fifo;
-  logic f5_ibc;
-  assign f4_lossless = stage_info[3][22];
-  assign f4_act = stage_info[3][23];
-  assign f4_chroma_write = stage_info[3][24];
-  assign f4_chroma_fifo = stage_info[3][25];
-  assign f5_ibc = stage_info[4][21];
+  assign f4_lossless = stage_info[3][21];
+  assign f4_act = stage_info[3][22];
+  assign f4_chroma_write = stage_info[3][23];
+  assign f4_chroma_fifo = stage_info[3][24];
 
   // F3: the residual word leaves the FIFO
   logic [119:0] residual_word;
@@ -139,7 +136,7 @@ module ibc_recon (
   logic [95:0] prediction;
   logic [95:0] result;
   assign chroma_fifo_pop = stage_valid[3] && f4_chroma_fifo;
-  assign prediction = f5_ibc ? {chroma_prediction, luma_prediction} : 96'd0;
+  assign prediction = {chroma_prediction, luma_prediction};
 
   always_comb begin
     for (int component = 0; component < 3; component++) begin
@@ -158,9 +155,10 @@ module ibc_recon (
     end
   end
 
-  // result register for the window write (W1)
+  // result register for the window write and the output buffer (W1)
   logic result_clk;
   logic [11:0] result_info;
+  logic [22:0] output_info;
 
   ibc_clock_gate u_result_gate (.clk(clk), .enable(stage_valid[4]), .test_enable(scan_en), .gated_clk(result_clk));
 
@@ -175,9 +173,11 @@ module ibc_recon (
     if (!rst_n) begin
       write_data <= '0;
       result_info <= '0;
+      output_info <= '0;
     end else begin
       write_data <= result;
-      result_info <= {stage_info[4][24], stage_info[4][15:10], stage_info[4][4:0]};
+      result_info <= {stage_info[4][23], stage_info[4][15:10], stage_info[4][4:0]};
+      output_info <= {stage_info[4][26], stage_info[4][25], stage_info[4][20:0]};
     end
   end
 
@@ -194,7 +194,9 @@ module ibc_recon (
   logic [3:0] ilf_used;
   logic [118:0] buffer_input;
 
-  assign buffer_input = {stage_info[4][27], stage_info[4][26], stage_info[4][20:0], result};
+  // the buffer is written from the W1 register, because its entries spread out between
+  // the two ports and the clip leaves no time for that wire
+  assign buffer_input = {output_info, write_data};
   logic [3:0] output_used;
   logic [3:0] buffer_write_next;
   logic [3:0] pic_read_next;
@@ -203,7 +205,7 @@ module ibc_recon (
   logic [3:0] ilf_used_next;
   assign pic_used = buffer_write - pic_read;
   assign ilf_used = buffer_write - ilf_read;
-  assign buffer_write_next = buffer_write + {3'b0, stage_valid[4]};
+  assign buffer_write_next = buffer_write + {3'b0, write_valid};
   assign pic_read_next = pic_read + {3'b0, pic_valid && pic_ready};
   assign ilf_read_next = ilf_read + {3'b0, ilf_valid && ilf_ready};
   assign pic_used_next = buffer_write_next - pic_read_next;
@@ -212,19 +214,36 @@ module ibc_recon (
   assign output_empty = output_used == 4'd0;
   assign pic_valid = pic_used != 4'd0;
   assign ilf_valid = ilf_used != 4'd0;
-  assign pic_data = buffer_entries[pic_read[2:0]];
-  assign ilf_data = buffer_entries[ilf_read[2:0]];
+
+  // one-hot copies of the read pointers drive the two read muxes
+  logic [7:0] pic_select;
+  logic [7:0] ilf_select;
+
+  always_comb begin
+    pic_data = '0;
+    ilf_data = '0;
+    for (int slot = 0; slot < 8; slot++) begin
+      pic_data = pic_data | (buffer_entries[slot] & {119{pic_select[slot]}});
+      ilf_data = ilf_data | (buffer_entries[slot] & {119{ilf_select[slot]}});
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_write <= '0;
       pic_read <= '0;
       ilf_read <= '0;
+      pic_select <= 8'd1;
+      ilf_select <= 8'd1;
       output_used <= '0;
     end else begin
       buffer_write <= buffer_write_next;
       pic_read <= pic_read_next;
       ilf_read <= ilf_read_next;
+      if (pic_valid && pic_ready)
+        pic_select <= {pic_select[6:0], pic_select[7]};
+      if (ilf_valid && ilf_ready)
+        ilf_select <= {ilf_select[6:0], ilf_select[7]};
       output_used <= output_used_next;
     end
   end
@@ -233,7 +252,7 @@ module ibc_recon (
     logic entry_clk;
     ibc_clock_gate u_gate (
       .clk(clk),
-      .enable(stage_valid[4] && buffer_write[2:0] == 3'(slot)),
+      .enable(write_valid && buffer_write[2:0] == 3'(slot)),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );

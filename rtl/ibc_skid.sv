@@ -4,6 +4,7 @@ module ibc_skid #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             in_open,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -33,7 +34,8 @@ module ibc_skid #(
   assign spare_valid_next = spare_valid ? !pop : spare_load;
 
   // occupancy
-  // in_ready is low in reset and rises in the first cycle after it.
+  // in_ready is low in reset and rises in the first cycle after it. in_open is the
+  // next-cycle value of a port enable, so that in_ready stays a single flop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -42,7 +44,7 @@ module ibc_skid #(
     end else begin
       out_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      in_ready <= !spare_valid_next;
+      in_ready <= !spare_valid_next && in_open;
     end
   end
 

@@ -21,6 +21,7 @@ module ibc_status (
   output logic [5:0]  accepted_x,
   output logic [4:0]  accepted_y,
   output logic        status_busy,
+  output logic        busy_next,
   output logic        status_done,
   output logic        err_outside,
   output logic        err_not_ready,
@@ -39,11 +40,15 @@ module ibc_status (
   logic pic_ahead;
   logic ilf_ahead;
   logic ctu_finished;
+  logic picture_finished;
 
   assign start = start_pulse && !start_history && !status_busy;
   assign clear = clear_pulse && !clear_history;
   assign width_ok = (reg_pic_width != 6'd0) && (reg_pic_width <= 6'd40);
   assign height_ok = (reg_pic_height != 5'd0) && (reg_pic_height <= 5'd25);
+
+  assign picture_finished = (pic_seen_end || pic_picture_done) && (ilf_seen_end || ilf_picture_done);
+  assign busy_next = start || (status_busy && !picture_finished);
 
   // a ctu is finished once both ports have taken its last step
   assign ctu_finished = (pic_ctu_done && (ilf_ahead || ilf_ctu_done)) || (ilf_ctu_done && pic_ahead);
@@ -117,7 +122,7 @@ module ibc_status (
           pic_seen_end <= 1'b1;
         if (ilf_picture_done)
           ilf_seen_end <= 1'b1;
-        if ((pic_seen_end || pic_picture_done) && (ilf_seen_end || ilf_picture_done)) begin
+        if (picture_finished) begin
           status_busy <= 1'b0;
           status_done <= 1'b1;
         end

@@ -527,7 +527,8 @@ module ibc_walk (
   logic resources_q;
 
   assign residual_pending = {2'b0, flight_valid_q[0]} + {2'b0, flight_valid_q[1]};
-  assign output_pending = {1'b0, residual_pending} + {3'b0, flight_valid_q[2]} + {3'b0, flight_valid_q[3]};
+  assign output_pending = {1'b0, residual_pending} + {3'b0, flight_valid_q[2]} + {3'b0, flight_valid_q[3]}
+                        + {3'b0, flight_valid_q[4]};
   assign residual_next = {1'b0, residual_level} + {5'b0, residual_push} - {5'b0, flight_valid_q[2]};
   assign far_next = {1'b0, far_count} + {3'b0, far_arriving} - {2'b0, f1_pops};
   assign credit_next = {1'b0, chroma_credit} + {4'b0, chroma_credit_add};

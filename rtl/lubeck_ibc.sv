@@ -1,5 +1,5 @@
 module lubeck_ibc #(
-  parameter int RES_FIFO_DEPTH = 12
+  parameter int RES_FIFO_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         reg_clk,
@@ -130,22 +130,19 @@ module lubeck_ibc #(
     .error_count(error_count)
   );
 
-  // command port
-  logic accepting;
-  logic cmd_skid_ready;
+  // command port, open while a picture is in progress
+  logic accepting_next;
   logic command_valid;
   logic [29:0] command_data;
   logic command_pop;
-
-  // a command is taken only while a picture is in progress
-  assign cmd_ready = cmd_skid_ready && accepting;
 
   ibc_skid #(.WIDTH(30)) u_cmd_skid (
     .clk(clk),
     .rst_n(rst_n_sync),
     .scan_en(scan_en),
-    .in_valid(cmd_valid && accepting),
-    .in_ready(cmd_skid_ready),
+    .in_open(accepting_next),
+    .in_valid(cmd_valid),
+    .in_ready(cmd_ready),
     .in_data({cmd_data[47:46], cmd_data[27:0]}),
     .out_valid(command_valid),
     .out_ready(command_pop),
@@ -153,8 +150,9 @@ module lubeck_ibc #(
   );
 
   // residual port, open while a picture is in progress
-  logic res_fifo_ready;
+  logic busy_next;
   logic [4:0] residual_level;
+  logic residual_entering;
   logic residual_pop;
   logic [119:0] residual_word;
   logic residual_word_valid;
@@ -163,16 +161,16 @@ module lubeck_ibc #(
     .clk(clk),
     .rst_n(rst_n_sync),
     .scan_en(scan_en),
-    .in_valid(res_valid && status_busy),
-    .in_ready(res_fifo_ready),
+    .in_open(busy_next),
+    .in_valid(res_valid),
+    .in_ready(res_ready),
     .in_data(res_data),
     .out_valid(residual_word_valid),
     .out_data(residual_word),
     .out_pop(residual_pop),
-    .level(residual_level)
+    .level(residual_level),
+    .entering(residual_entering)
   );
-
-  assign res_ready = res_fifo_ready && status_busy;
 
   // command unit
   logic chroma_420;
@@ -180,6 +178,9 @@ module lubeck_ibc #(
   logic pic_picture_done;
   logic ilf_ctu_done;
   logic ilf_picture_done;
+  logic stage_pic_valid;
+  logic stage_pic_ready;
+  logic [118:0] stage_pic_data;
   logic [3:0] output_used_next;
   logic output_empty;
   logic far_luma_arriving;
@@ -250,6 +251,7 @@ module lubeck_ibc #(
     .reg_pic_height(reg_pic_height),
     .reg_chroma_420(reg_chroma_420),
     .status_busy(status_busy),
+    .busy_next(busy_next),
     .status_done(status_done),
     .err_outside(err_outside),
     .err_not_ready(err_not_ready),
@@ -257,7 +259,7 @@ module lubeck_ibc #(
     .ctu_count(ctu_count),
     .error_count(error_count),
     .chroma_420(chroma_420),
-    .accepting(accepting),
+    .accepting_next(accepting_next),
     .command_valid(command_valid),
     .command_data(command_data),
     .command_pop(command_pop),
@@ -265,11 +267,11 @@ module lubeck_ibc #(
     .pic_picture_done(pic_picture_done),
     .ilf_ctu_done(ilf_ctu_done),
     .ilf_picture_done(ilf_picture_done),
-    .outputs_idle(!pic_valid && !ilf_valid),
+    .outputs_idle(!pic_valid && !ilf_valid && !stage_pic_valid),
     .residual_level(residual_level),
     .output_used_next(output_used_next),
     .output_empty(output_empty),
-    .residual_push(res_valid && res_ready),
+    .residual_push(residual_entering),
     .far_luma_arriving(far_luma_arriving),
     .far_chroma_arriving(far_chroma_arriving),
     .far_luma_count(far_luma_count),
@@ -334,6 +336,7 @@ module lubeck_ibc #(
     .clk(clk),
     .rst_n(rst_n_sync),
     .scan_en(scan_en),
+    .in_open(1'b1),
     .in_valid(request_valid),
     .in_ready(request_ready),
     .in_data({request_chroma, request_x, request_y, request_count}),
@@ -346,15 +349,16 @@ module lubeck_ibc #(
   logic beat_valid;
   logic beat_ready;
   logic [95:0] beat_data;
-  logic [95:0] far_luma_head;
-  logic [95:0] far_luma_head_next;
-  logic [63:0] far_chroma_head;
-  logic [63:0] far_chroma_head_next;
+  logic [31:0] far_luma_a;
+  logic [31:0] far_luma_b;
+  logic [63:0] far_chroma_a;
+  logic [63:0] far_chroma_b;
 
   ibc_skid #(.WIDTH(96)) u_fill_skid (
     .clk(clk),
     .rst_n(rst_n_sync),
     .scan_en(scan_en),
+    .in_open(1'b1),
     .in_valid(fill_valid),
     .in_ready(fill_ready),
     .in_data(fill_data),
@@ -379,14 +383,25 @@ module lubeck_ibc #(
     .fill_batch(fill_batch),
     .luma_count(far_luma_count),
     .luma_arriving(far_luma_arriving),
-    .luma_head(far_luma_head),
-    .luma_head_next(far_luma_head_next),
     .luma_pop(far_luma_pop),
     .chroma_count(far_chroma_count),
     .chroma_arriving(far_chroma_arriving),
-    .chroma_head(far_chroma_head),
-    .chroma_head_next(far_chroma_head_next),
-    .chroma_pop(far_chroma_pop)
+    .chroma_pop(far_chroma_pop),
+    .chroma_420(chroma_420),
+    .luma_issue(luma_issue),
+    .luma_load_a(luma_load_a),
+    .luma_a_from_head(luma_a_from_head),
+    .luma_load_b(luma_load_b),
+    .luma_b_from_head1(luma_b_from_head1),
+    .chroma_issue(chroma_issue),
+    .chroma_load_a(chroma_load_a),
+    .chroma_a_from_head(chroma_a_from_head),
+    .chroma_load_b(chroma_load_b),
+    .chroma_b_from_head1(chroma_b_from_head1),
+    .luma_a_group(far_luma_a),
+    .luma_b_group(far_luma_b),
+    .chroma_a_group(far_chroma_a),
+    .chroma_b_group(far_chroma_b)
   );
 
   // window
@@ -433,25 +448,18 @@ module lubeck_ibc #(
     .scan_en(scan_en),
     .chroma_420(chroma_420),
     .luma_issue(luma_issue),
+    .luma_ibc(step_ibc),
     .luma_half(luma_read_half),
     .luma_parity(luma_parity),
     .luma_shift(luma_shift),
     .luma_far_a(luma_far_a),
     .luma_far_b(luma_far_b),
-    .luma_load_a(luma_load_a),
-    .luma_a_from_head(luma_a_from_head),
-    .luma_load_b(luma_load_b),
-    .luma_b_from_head1(luma_b_from_head1),
     .chroma_issue(chroma_issue),
     .chroma_half(chroma_read_half),
     .chroma_parity(chroma_parity),
     .chroma_offset(chroma_offset),
     .chroma_far_a(chroma_far_a),
     .chroma_far_b(chroma_far_b),
-    .chroma_load_a(chroma_load_a),
-    .chroma_a_from_head(chroma_a_from_head),
-    .chroma_load_b(chroma_load_b),
-    .chroma_b_from_head1(chroma_b_from_head1),
     .chroma_dummy(chroma_dummy),
     .chroma_odd_x(chroma_odd_x),
     .chroma_odd_y(chroma_odd_y),
@@ -460,10 +468,10 @@ module lubeck_ibc #(
     .luma_capture(luma_capture),
     .cb_capture(cb_capture),
     .cr_capture(cr_capture),
-    .far_luma_head(far_luma_head),
-    .far_luma_head_next(far_luma_head_next),
-    .far_chroma_head(far_chroma_head),
-    .far_chroma_head_next(far_chroma_head_next),
+    .far_a_group(far_luma_a),
+    .far_b_group(far_luma_b),
+    .chroma_a_group(far_chroma_a),
+    .chroma_b_group(far_chroma_b),
     .luma_prediction(luma_prediction),
     .chroma_prediction(chroma_prediction),
     .chroma_fifo_pop(chroma_fifo_pop)
@@ -483,7 +491,6 @@ module lubeck_ibc #(
     .scan_en(scan_en),
     .chroma_420(chroma_420),
     .luma_issue(luma_issue),
-    .step_ibc(step_ibc),
     .step_lossless(step_lossless),
     .step_act(step_act),
     .step_chroma_write(step_chroma_write),
@@ -519,13 +526,29 @@ module lubeck_ibc #(
   logic ilf_ctu_end;
   logic ilf_picture_end;
 
+  // the picture stream leaves at the east edge, far from the output buffer in the spine,
+  // so its words pass one more register stage on the way
+  ibc_skid #(.WIDTH(119)) u_pic_stage (
+    .clk(clk),
+    .rst_n(rst_n_sync),
+    .scan_en(scan_en),
+    .in_open(1'b1),
+    .in_valid(buffer_pic_valid),
+    .in_ready(buffer_pic_ready),
+    .in_data(buffer_pic_data),
+    .out_valid(stage_pic_valid),
+    .out_ready(stage_pic_ready),
+    .out_data(stage_pic_data)
+  );
+
   ibc_skid #(.WIDTH(119)) u_pic_skid (
     .clk(clk),
     .rst_n(rst_n_sync),
     .scan_en(scan_en),
-    .in_valid(buffer_pic_valid),
-    .in_ready(buffer_pic_ready),
-    .in_data(buffer_pic_data),
+    .in_open(1'b1),
+    .in_valid(stage_pic_valid),
+    .in_ready(stage_pic_ready),
+    .in_data(stage_pic_data),
     .out_valid(pic_valid),
     .out_ready(pic_ready),
     .out_data({pic_picture_end, pic_ctu_end, pic_y, pic_x, pic_data})
@@ -535,6 +558,7 @@ module lubeck_ibc #(
     .clk(clk),
     .rst_n(rst_n_sync),
     .scan_en(scan_en),
+    .in_open(1'b1),
     .in_valid(buffer_ilf_valid),
     .in_ready(buffer_ilf_ready),
     .in_data(buffer_ilf_data),
@@ -543,10 +567,21 @@ module lubeck_ibc #(
     .out_data({ilf_picture_end, ilf_ctu_end, ilf_y, ilf_x, ilf_data})
   );
 
-  assign pic_ctu_done = pic_valid && pic_ready && pic_ctu_end;
-  assign pic_picture_done = pic_valid && pic_ready && pic_picture_end;
-  assign ilf_ctu_done = ilf_valid && ilf_ready && ilf_ctu_end;
-  assign ilf_picture_done = ilf_valid && ilf_ready && ilf_picture_end;
+  // the ready inputs arrive late in the cycle, so the ends seen on the ports reach the
+  // status counters and the fill-request guard a cycle later
+  always_ff @(posedge clk or negedge rst_n_sync) begin
+    if (!rst_n_sync) begin
+      pic_ctu_done <= 1'b0;
+      pic_picture_done <= 1'b0;
+      ilf_ctu_done <= 1'b0;
+      ilf_picture_done <= 1'b0;
+    end else begin
+      pic_ctu_done <= pic_valid && pic_ready && pic_ctu_end;
+      pic_picture_done <= pic_valid && pic_ready && pic_picture_end;
+      ilf_ctu_done <= ilf_valid && ilf_ready && ilf_ctu_end;
+      ilf_picture_done <= ilf_valid && ilf_ready && ilf_picture_end;
+    end
+  end
 
   // pass-through bus
   ibc_passthru u_passthru (

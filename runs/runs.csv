@@ -7,3 +7,13 @@ place-3,stand-in,detailed placement (density 0.35),28575,443000,48,-15.952,-3122
 place-r1,core RTL snapshot before a2e5cbe (depth 12),detailed placement,53674,933601,48,-5.637,-2344.2,-0.663,,,first_netlist.rst
 place-r1-repair,core RTL snapshot before a2e5cbe (depth 12),placement + repair_timing,,,,-1.290,-27.9,,,,first_netlist.rst
 synth-d8,core RTL snapshot before a2e5cbe (depth 8),synthesis,52399,902000,,,,,,,first_netlist.rst
+place-td-off,working tree between RTL iterations 4 and 5 (depth 8),placement + repair_timing,49639,,,-0.394,-1.7,,1.128 (estimate),,timing_driven_placement.rst
+place-td-on,working tree between RTL iterations 4 and 5 (depth 8),placement (timing-driven),49639,,,0.280,0.0,,1.114 (estimate),,timing_driven_placement.rst
+route-0,RTL of 34c41c3 (depth 8),global route (stopped),,,,-0.505 (after tree),-331.7,met (2305 buffers),22141 (not converged),,first_route.rst
+rtl-1,RTL changes A-G (depth 8),placement + repair_timing,,,,-0.74,-74.7,,,,rtl_timing.rst
+rtl-2,RTL changes H-K,placement + repair_timing,,,,-0.65,-7.5,,,,rtl_timing.rst
+rtl-3,RTL changes L-M,placement + repair_timing,,,,-1.13,-8.0,,,,rtl_timing.rst
+rtl-4,RTL changes N-O,placement + repair_timing,,,,-0.80,-12.7,,,,rtl_timing.rst
+rtl-5,RTL changes P-Q,placement + repair_timing,,,,-0.75,-7.6,,,,rtl_timing.rst
+rtl-6,RTL changes R-S,placement + repair_timing,,,,-0.21,-0.84,,,,rtl_timing.rst
+rtl-7,RTL change T (final),placement + repair_timing,,,,-0.28,-3.2,,,,rtl_timing.rst
