@@ -57,18 +57,21 @@ module             function
 ``ibc_window``     twelve window banks with the read capture and write
                    registers of each bank pair
 ``ibc_far``        four far macros as two pairs, the request log, the fill
-                   write side, the read side and a read queue per stream
+                   write side, the read side, a read queue per stream and the
+                   far group registers
 ``ibc_align``      merges window and far groups, picks four of eight samples
                    per component (five for 4:2:0 chroma), and holds the 4:2:0
                    chroma filter lane with its result queue
-``ibc_res_fifo``   flop FIFO of ``RES_FIFO_DEPTH`` residual words
+``ibc_res_fifo``   residual port register and flop FIFO of ``RES_FIFO_DEPTH``
+                   residual words
 ``ibc_recon``      inverse colour transform, addition, clipping, window write
                    data and the output buffer that feeds ``pic_`` and ``ilf_``
 ``ibc_passthru``   two plain register stages of the pass-through bus
 ``ibc_regs``       AXI4-Lite slave on ``reg_clk``, holds ``PIC_SIZE`` and reads
                    status, flags and counters from ``clk`` flops
 ``ibc_skid``       two-entry skid register at the ``cmd_``, ``fill_``,
-                   ``fillreq_``, ``pic_`` and ``ilf_`` ports
+                   ``fillreq_``, ``pic_`` and ``ilf_`` ports, and the second
+                   picture-stream stage (``u_pic_stage``)
 ``ibc_sram_2p``    wrapper of ``RM_IHPSG13_2P_512x32_c2_bm_bist``
 ``ibc_sram_1p``    wrapper of ``RM_IHPSG13_1P_256x48_c2_bm_bist``
 ``ibc_clock_gate`` wrapper of ``sg13g2_slgcp_1``
@@ -96,7 +99,10 @@ Command decoder
 ---------------
 
 The command port has a two-entry skid of 30 bits. Bits 45 to 28 of a command
-are reserved in both command kinds and are dropped at the port. The decoder
+are reserved in both command kinds and are dropped at the port. ``cmd_ready``
+is a single flop of the skid. Its ``in_open`` input takes the decoder's
+accepting state for the next cycle, which is set by START and cleared when the
+last unit of the picture is pushed, so no gate follows the flop. The decoder
 takes one command from the skid in a cycle. A PU command then takes two more
 cycles, one to form the reference area and one to check it, and every coding
 unit takes one cycle to be pushed into the unit queue.
@@ -115,9 +121,18 @@ wide and holds the coding unit geometry, its flags, both vectors, the error and
 far and near flags of each prediction unit and the CTU position.
 
 The unit queue has one writer and three readers, the planner, the chroma reader
-and the luma walker. Each reader copies its current unit into its own register,
-and an entry is freed once all three have passed it. The planner and the chroma
-reader skip units that they have no work for.
+and the luma walker. Each reader takes its current unit from its own head
+register, and an entry is freed once all three have passed it. The planner and
+the chroma reader skip units that they have no work for.
+
+A head register is loaded a cycle ahead through a one-hot fetch select,
+because the three readers are placed far apart and the 16-to-1 multiplexer
+needs a cycle of its own. The select is kept in four copies, one for each
+quarter of the entry, so a select line drives about 23 bits instead of 91. A
+head is refilled only once it is empty, so the select never waits on a
+reader's end-of-unit decision. A walked unit takes at least two cycles, which
+hides the refill. A skipped unit costs two cycles instead of one, which the
+planner and the chroma reader can afford because they run ahead of luma.
 
 Walk order and source selection
 -------------------------------
@@ -154,15 +169,18 @@ stage cycle   work
 F0    t       issue, read enables of each bank half and addresses at the
               SRAM pins
 F1    t + 1   SRAM access (6.56 ns at the slow corner) into the capture
-              register of each bank, far queue pop into the far A and B
-              registers
+              register of each bank, far queue pop into the far group
+              registers beside the far buffer
 F2    t + 2   half, parity and source select, shift, four of eight samples
               per component (five for 4:2:0 chroma)
 F3    t + 3   delay, and the residual word leaves the FIFO into a register
 F4    t + 4   delay, inverse colour transform, and in 4:2:0 the chroma result
-              is taken from the result queue into the prediction register
-F5    t + 5   addition, clipping, result register and output buffer entry
-W1    t + 6   result in the write registers beside each bank pair
+              is taken from the result queue into the prediction register.
+              The prediction of a direct step is cleared on its way into that
+              register.
+F5    t + 5   addition and clipping into the result register
+W1    t + 6   result register into the write registers beside each bank pair
+              and into the output buffer entry
 W2    t + 7   SRAM write at the end of the cycle
 ===== ======= ================================================================
 
@@ -172,6 +190,17 @@ transform did not fit one stage, so the word is registered in F3. The chroma
 filter no longer sits in F3 and F4, because the 4:2:0 chroma reader filters
 ahead of luma in its own lane (see Chroma reader).
 
+The placed timing runs led to further departures. The far group registers sit
+in ``ibc_far`` beside the read queues, so the wire across the macro field to
+the spine starts at a flop. A direct step has its prediction cleared in F4 and not
+by a select in front of the F5 adder, because that select fanned out to every
+adder input. The output buffer is written from the result register in W1,
+because its entries spread out between the two output ports and the wire to
+them does not fit behind the clip. The wide selects of F2, C2 and C4, the
+output buffer read pointers and the pointers of the residual FIFO and the far
+read queues are kept in one-hot registers, so no single flop drives every bit
+of a wide multiplexer.
+
 Two loops close through this pipeline, and neither can take another stage.
 
 The stall loop is one cycle long. The issue decision in F0 gates the read
@@ -179,8 +208,9 @@ enables of the same cycle, and a stalled fetch is tried again in the next
 cycle. F0 only combines three flops (see Issue and scoreboard). The enables
 must meet the SRAM read-enable setup of 2.76 ns at the slow corner, which
 leaves about 5.4 ns for the clock-to-output delay, two gates and a wire of up
-to 1.1 mm with the issue stage placed as the floorplan gives. That margin is
-an estimate until the placed timing report exists.
+to 1.1 mm with the issue stage placed as the floorplan gives. The read-enable
+paths were not among the worst endpoints of the placed runs (see Verification
+status), but they have not yet been timed with a built clock tree.
 
 The write-to-read loop is three cycles long. A sample leaves the adder at the
 end of cycle t + 5 and is written at the end of cycle t + 7, so a fetch issued
@@ -201,9 +231,9 @@ an issue.
 
 ``resources_q`` requires all of the following for the next cycle:
 
-* the residual FIFO holds a word for the candidate and for every step in F1
-  to F3,
-* the output buffer entries in use, plus the steps in F1 to F5, plus one, are
+* the residual FIFO entries hold a word for the candidate and for every step
+  in F1 to F3, where a word counts only once it has left the port register,
+* the output buffer entries in use, plus the steps in F1 to W1, plus one, are
   at most 8,
 * the far read queue holds every far group that the candidate pops,
 * in 4:2:0, a step that takes a chroma result finds one that was issued by
@@ -358,6 +388,13 @@ memory fabric orders each fill request after every ``pic_`` write accepted
 before it. This is an integration requirement, stated in
 *Lubeck-IBC integration notes*.
 
+The compare is registered. It is made on the request at the head of the
+planner's output, and its result is not used in the first cycle after the head
+loads, so a request is sent at the earliest in its second cycle at the head.
+The position only grows during a picture, so a result one cycle old can only
+hold a request back. The ends seen on ``pic_`` are also registered before they
+reach the status unit, which delays the position by one more cycle.
+
 Fill and read
 ~~~~~~~~~~~~~
 
@@ -369,8 +406,16 @@ is already being answered. The log routes each fill beat to its pair and plane.
 The read side follows the fill within the batch being filled, so every batch
 can be read as its beats arrive, and a step never waits for the rest of a
 batch. A pair takes the beats of its next batch only after the batch before it
-has been read completely. The macros are single-port. A read of the pair being
-filled takes priority, and the fill beat waits in the fill skid for that cycle.
+has been read completely. The macros are single-port, and the fill and the
+read side share the port of the pair being filled. A fill beat goes first,
+except in the cycle after it held a read back. In that cycle the pair takes
+no beat, the read goes and the beat waits in the fill skid. Neither side can
+starve the other, and the ready that the far buffer gives the fill skid does
+not wait on the read decision, which settles late in the cycle. The read
+limits of each pair are registered, so a group can be read from the cycle
+after its beat is written, and the read side skips the first cycle after it
+finishes a batch.
+
 Luma and chroma reads alternate when both streams have groups left, and each
 stream has a read queue of 4 groups. In raster order the second group of a step
 is kept for the next step, so a far row of w pixels costs at most w/4 + 1 reads
@@ -383,15 +428,29 @@ The inverse colour transform runs in two adder levels in F4, as YCgCo-R for a
 lossless coding unit and as plain YCgCo otherwise, in 4:4:4 only. In 4:2:0 the
 chroma fields that carry no sample are forced to zero.
 
+Residual words are captured in a port register and enter the FIFO entries in
+the next cycle, so ``res_valid`` does not reach the issue logic in the cycle
+it arrives. ``res_ready`` is a single flop. It counts a word in the port
+register against the depth, so the entries always have room for it, and it
+follows the BUSY state of the next cycle, so no word is taken outside a
+picture.
+
 The output buffer holds 8 entries of 119 bits, the 96 result bits, the step
-position and the CTU-end and picture-end marks. It has one write pointer and
-two read pointers, one feeding the ``pic_`` skid and one feeding the ``ilf_``
-skid, so either port can fall behind the other by up to the depth of the
-buffer. A port that stops fills the buffer, which then holds the issue.
+position and the CTU-end and picture-end marks. It is written from the result
+register in W1. It has one write pointer and two read pointers, one feeding
+the ``pic_`` side and one feeding the ``ilf_`` skid, and each read pointer has
+a one-hot copy that drives its read multiplexer. On the ``pic_`` side a second
+skid (``u_pic_stage``) lies between the buffer and ``u_pic_skid``, because the
+port is at the east edge, far from the buffer in the spine. Either port can
+fall behind the other by up to the depth of the buffer. A port that stops
+fills the buffer, which then holds the issue.
 
 The status unit counts a CTU in ``CTU_COUNT`` once both ports have taken its
-last step, and sets DONE once both ports have taken the last step of the
-picture.
+last step, and sets DONE and clears BUSY once both ports have taken the last
+step of the picture. The ends seen on ``pic_`` and ``ilf_`` are registered
+first, so ``CTU_COUNT``, DONE and BUSY change on the rising edge of ``clk``
+that follows the edge on which the later port takes that step. ``res_ready``
+falls with BUSY.
 
 Sizes
 -----
@@ -399,22 +458,33 @@ Sizes
 ============================ ================ ==================================
 structure                    entries          width
 ============================ ================ ==================================
+residual port register       1                120 bits, counted against the
+                                              FIFO depth
 residual FIFO                8                120 bits
 unit queue                   16               91 bits
+unit queue head registers    1 per reader     85 bits plan, 80 bits chroma,
+                                              89 bits walk
+unit queue fetch selects     4 per reader     16 bits one-hot
 scoreboard                   7                row and group
 output buffer                8                119 bits
 chroma result queue          8                two results of two components
 chroma delay line            24               horizontal sums of one read
 far read queue               4 per stream     96 bits luma, 64 bits chroma
+far group registers          A and B per      32 bits luma, 64 bits chroma
+                             stream
 request log                  64               batch parity, plane, count
 port skids                   2                width of the port
+``u_pic_stage``              2                119 bits, in front of
+                                              ``u_pic_skid``
 ============================ ================ ==================================
 
 ``RES_FIFO_DEPTH`` is the sizing parameter of the block, and the specification
 allows any depth from 8 to 16. The first synthesis counted 43,223 logic cells
 without buffers at a depth of 12 and 41,999 at a depth of 8. The depth is set
-to 8, which is the allowed depth closest to the estimate of 30,000 cells. The
-throughput figures below were measured at a depth of 12.
+to 8, which is the allowed depth closest to the estimate of 30,000 cells. After
+the changes for placed timing, synthesis gives 39,520 logic cells without
+buffers at a depth of 8. The throughput figures below were measured at that
+depth.
 
 Throughput
 ----------
@@ -452,12 +522,12 @@ analysis.
 ================= ================
 format            cycles per CTU
 ================= ================
-4:4:4             1,191
-4:2:0             1,334
+4:4:4             1,201
+4:2:0             1,337
 ================= ================
 
-The 4:2:0 figure leaves about 5% of margin. Luma and chroma share the far read
-bandwidth there, and the chroma reader must lead luma at every unit start.
+The 4:2:0 figure leaves about 4.5% of margin. Luma and chroma share the far
+read bandwidth there, and the chroma reader must lead luma at every unit start.
 
 Errors
 ------
@@ -568,10 +638,11 @@ pass-through input           ``pt_in_``     south  4.2 ns
 pass-through output          ``pt_out_``    north  4.2 ns
 ============================ ============== ====== ==========================
 
-A ready input drives only the load enable of the two-entry skid register of its
-port, which leaves about 4 ns for that path after a 4.2 ns input delay. A
-flopped ready would either drop or repeat a beat. On the register port
-``s_axi_rready`` and ``s_axi_bready`` drive the response valid flops directly.
+A ready input drives only the two-entry skid register of its port and, on
+``pic_`` and ``ilf_``, the flops that record a CTU or picture end. That leaves
+about 4 ns for the path after a 4.2 ns input delay. A flopped ready would
+either drop or repeat a beat. On the register port ``s_axi_rready`` and
+``s_axi_bready`` drive the response valid flops directly.
 
 In functional mode the scan ports carry no traffic. They are given half the
 core period so that no endpoint of the stitched chains is left unconstrained.
@@ -799,9 +870,15 @@ north   ``ilf_``                                          x = 450 to 1,050
 The west edge carries 299 pins and the east edge 246, a few micrometres apart.
 The 272 pass-through pins of each end fit in 300 um at a pitch of 1.1 um.
 
-The pass-through bus runs north in the west zone with one register stage in
-each half, the first beside the south pins and the second beside the north
-pins. This keeps the spine free for the fetch and write wiring.
+The pass-through bus runs straight north in the west zone, which keeps the
+spine free for the fetch and write wiring. Its two register stages cut it into
+three wires of about equal length, about 714 um each at the estimate of H.
+``flow/passthru_regions.tcl`` lays out the 272 flops of each stage in rows over
+the pins (x = 40 to 340), the first stage at a third and the second at two
+thirds of the core height, and locks them before global placement. The rows
+start about 60 um below that height, and every other row and two sites
+between flops are left free for ties and buffers. Fences around the two
+stages were tried first and made the global placer diverge (GPL-0305).
 
 Outline change
 --------------
@@ -825,12 +902,26 @@ Verification status
 check                              result
 ================================== ==============================================
 Verilator lint                     clean
-testbench, eleven runs             all pass against the model, at a depth of 12
-workload run                       ``FIGURE ctu_cycles 1334``
+testbench, eleven runs             all pass against the model on the RTL after
+                                   the timing changes, at a depth of 8
+workload run                       ``FIGURE ctu_cycles 1337``
 four-state simulation after reset  no control output unknown (Icarus), not yet a
                                    committed script
-flow                               run through placement on a stand-in netlist
-                                   only
-timing                             estimated only
+flow                               synthesis to placement on the real netlist.
+                                   A clock tree and global route ran once, on
+                                   the RTL before the timing changes, and global
+                                   routing did not converge.
+placement, timing-driven off       -0.28 ns after ``repair_timing`` (run rtl-7,
+                                   final RTL)
+placement, timing-driven on        +0.28 ns at placement, no repair needed (RTL
+                                   between the fourth and fifth iterations)
+timing after the clock tree        -0.505 ns after repair, hold met, on the RTL
+                                   before the timing changes
 crossings, IR drop, DRC, LVS       not run
 ================================== ==============================================
+
+The placed figures are setup slack at the slow corner with ideal clocks, read
+on the placed database. Timing-driven global placement is on in the flow. The
+RTL changes were judged with it off, and the final RTL has no recorded
+placement with it on. Hold, the fast corner and routed timing have not been
+checked on the final RTL.

@@ -57,9 +57,9 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.60
-# Timing-driven global placement is left off because it has failed here once
-# scan flops were in the netlist.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement pulls the far buffer, alignment and output
+# paths together across the macro field (runs/timing_driven_placement.rst).
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl

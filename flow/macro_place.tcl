@@ -111,4 +111,3 @@ create_blockage -region [list $x0 [expr {$core_y + [dict get $far_y p0_high] + $
 
 puts [format "macro field: y %.2f to %.2f um, columns at x %.2f and %.2f um, far banks at x %.2f um" \
   $field_bottom $field_top [dict get $column_x upper] [dict get $column_x lower] $far_x]
-source [file dirname [info script]]/passthru_regions.tcl
