@@ -28,9 +28,10 @@ until the test or run that covers it exists and passes.
        one cycle the output register overwrites a row not yet accepted or shows
        one row twice, and a row every two cycles costs 2,048 cycles a CTU. A
        registered ``s_axi_rready`` produces a second read response.
-     - A ready input drives only the load enable of a two-entry skid.
-       ``s_axi_rready`` and ``s_axi_bready`` drive the response valid flops
-       directly.
+     - A ready input drives the load enables of a two-entry skid at its
+       port (on ``pic_`` and ``ilf_`` also the end-of-CTU flops), never a
+       flop of its own. ``s_axi_rready`` and ``s_axi_bready`` drive the
+       response valid flops directly.
      - ``backpressure``, with every ready toggling at random on ``pic_``,
        ``ilf_``, ``fillreq_`` and the AXI R and B channels, and the four
        random-flow repeats
@@ -77,7 +78,7 @@ until the test or run that covers it exists and passes.
        least the latency ahead, two batches are outstanding, and the cycle
        model counts the latency.
      - the cycle model, and ``workload`` with fill latencies of 64 to 256
-       cycles (``FIGURE ctu_cycles 1334``)
+       cycles (``FIGURE ctu_cycles 1337`` at commit a0753a3)
      - closed
    * - DR6
      - medium

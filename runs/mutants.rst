@@ -45,6 +45,10 @@ none was seen to change a port value that the specification defines:
   the two-batch limit keeps batch j and j+2 apart, so the merge limit never
   binds.
 
+The CI run on commit f804e7e, after the RTL timing changes, caught 29 of 30
+and 14 of 20, with the seven survivors above other than fresh_ok, which was
+not drawn. The control draw sits exactly at its bar of 14.
+
 These are weaknesses of the test set, not proofs. A cycle-count bound on a
 directed case would catch the throughput-only mutants. Mutant results are in
 the sign-off run's mutants/mutants.csv.

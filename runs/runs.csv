@@ -17,3 +17,4 @@ rtl-4,RTL changes N-O,placement + repair_timing,,,,-0.80,-12.7,,,,rtl_timing.rst
 rtl-5,RTL changes P-Q,placement + repair_timing,,,,-0.75,-7.6,,,,rtl_timing.rst
 rtl-6,RTL changes R-S,placement + repair_timing,,,,-0.21,-0.84,,,,rtl_timing.rst
 rtl-7,RTL change T (final),placement + repair_timing,,,,-0.28,-3.2,,,,rtl_timing.rst
+place-final,RTL of f804e7e (depth 8),detailed placement (CI),50105,,47.01,0.137,0.0,,,,place_final.rst
