@@ -1,12 +1,10 @@
 VARIANT ?= base
 NUM_CORES ?= 4
 RES_FIFO_DEPTH ?= 8
-CACHE ?= /var/cache/lubeck_ibc/build
 
 BUILD := $(CURDIR)/build/$(VARIANT)
 RESULTS := $(BUILD)/results
 STAMPS := $(BUILD)/stamps
-$(shell [ -e build ] || { mkdir -p $(CACHE) && ln -s $(CACHE) build; })
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(RTL))
@@ -73,7 +71,8 @@ place-timing: place
 # checks
 .PHONY: ci ci-model ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad
 ci:
-	@bash scripts/run_checks.sh ci-model ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad
+	@bash scripts/run_checks.sh ci-model ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad \
+		reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -85,14 +84,14 @@ ci-signoff:
 ci-place: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=check_place
 
-ci-early: ci-place
+ci-early: place
 	signoff run signoff/lubeck_ibc.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
 
-ci-floorplan: ci-place
+ci-floorplan: place
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/2_1_floorplan.odb $(RESULTS)/3_place.odb flow/config.mk
 
 # The damaged copy of the placed design must fail the floorplan check.
-check-floorplan-bad: ci-place
+check-floorplan-bad: place
 	@mkdir -p $(BUILD)/floorplan_bad
 	PLACED_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(BUILD)/floorplan_bad/3_place.odb \
 		openroad -no_splash -exit tests/cases/floorplan_bad/damage.tcl > $(BUILD)/floorplan_bad/damage.log
@@ -101,4 +100,42 @@ check-floorplan-bad: ci-place
 		echo "the floorplan check passed a damaged design"; exit 1; \
 	else \
 		echo "the floorplan check rejected the damaged design, as it must"; \
+	fi
+
+# four-state reset check on the RTL
+.PHONY: reset-xcheck reset-xcheck-bad
+reset-xcheck:
+	bash scripts/reset_xcheck.sh rtl $(BUILD)/reset_xcheck
+
+# A copy of the RTL in which address_held, a self-holding flop of the register
+# port, has lost its reset must fail the check.
+reset-xcheck-bad:
+	@rm -rf $(BUILD)/reset_xcheck_bad && mkdir -p $(BUILD)/reset_xcheck_bad/rtl
+	cp rtl/*.sv $(BUILD)/reset_xcheck_bad/rtl/
+	sed -i '/if (!reg_rst_n) begin/,/end else begin/{/address_held <= 1.b0;/d}' $(BUILD)/reset_xcheck_bad/rtl/ibc_regs.sv
+	@if cmp -s rtl/ibc_regs.sv $(BUILD)/reset_xcheck_bad/rtl/ibc_regs.sv; then \
+		echo "the reset was not removed, so the bad case is void"; exit 1; \
+	fi
+	@if bash scripts/reset_xcheck.sh $(BUILD)/reset_xcheck_bad/rtl $(BUILD)/reset_xcheck_bad; then \
+		echo "the reset check passed RTL with a reset removed"; exit 1; \
+	else \
+		echo "the reset check rejected RTL with a reset removed, as it must"; \
+	fi
+
+# scan shift through every chain of the placed design
+.PHONY: scan-shift scan-shift-bad
+scan-shift: place
+	bash scripts/scan_shift_sim.sh $(RESULTS)/3_place.odb $(BUILD)/scan_shift
+
+# The placed netlist with the scan input of chain 3 cut must fail the check.
+scan-shift-bad: scan-shift
+	@rm -rf $(BUILD)/scan_shift_bad && mkdir -p $(BUILD)/scan_shift_bad
+	sed -f tests/cases/scan_shift_bad/break_chain.sed $(BUILD)/scan_shift/placed.v > $(BUILD)/scan_shift_bad/placed.v
+	@if cmp -s $(BUILD)/scan_shift/placed.v $(BUILD)/scan_shift_bad/placed.v; then \
+		echo "no scan input was cut, so the bad case is void"; exit 1; \
+	fi
+	@if bash scripts/scan_shift_sim.sh $(BUILD)/scan_shift_bad/placed.v $(BUILD)/scan_shift_bad; then \
+		echo "the scan shift check passed a broken chain"; exit 1; \
+	else \
+		echo "the scan shift check rejected a broken chain, as it must"; \
 	fi

@@ -116,7 +116,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       lassign [$flop getLocation] x y
       if {$tie_high eq ""} {
         set tie_high [new_net scan_lockup_tie]
-        [[new_inst sg13g2_tiehi scan_lockup_tie $x $y] findITerm L_HI] connect $tie_high
+        [[new_inst sg13g2_tiehi scan_lockup_tie_cell $x $y] findITerm L_HI] connect $tie_high
       }
       incr lockups
       set latch [new_inst sg13g2_dllrq_1 scan_lockup_$lockups $x $y]

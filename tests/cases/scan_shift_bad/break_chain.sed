@@ -1,0 +1,1 @@
+s/\.SCD(scan_in_net_3)/.SCD(1'b0)/
