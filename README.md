@@ -34,6 +34,8 @@ holds every run and `runs/*.rst` the records.
 | macros | 16, R0 and MX, none in the north 12% | 16, R0 and MX, north strip free | place-final (CI on a clean clone of f804e7e) |
 | scan | eight chains within 10% | 8 chains of 1,544 to 1,545 flops | place-final (CI on a clean clone of f804e7e) |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 14 of 20 | place-final (CI on a clean clone of f804e7e) |
+| control outputs after reset | never unknown | known for 400 cycles after release | `make reset-xcheck`, a311f80 |
+| scan shift through every chain | every chain flushes | 8 chains of 1,544 to 1,545 flops measured | `make scan-shift` on place-final's database |
 | line and branch coverage | 90% each (from RTL freeze) | 99.3% and 98.8% | `signoff --only coverage`, f804e7e |
 | clock tree, routing, hold, IR drop, DRC, LVS, power | per the limits | not yet run to the end | route-0 stopped in global routing |
 
@@ -56,6 +58,10 @@ Closed:
 * Constraints by mode, the floorplan, macro and pin placement, the power grid,
   scan replacement and stitching, and placement, with the checks that CI runs.
 * Placed timing at 8.47 ns within 5% of the period at the slow corner.
+* The project's own checks in CI, each seen to fail on its bad input: the
+  floorplan and scan targets on the placed database, a four-state Icarus
+  simulation in which no control output is unknown after reset, and a scan
+  shift simulation through all eight chains of the placed netlist.
 
 Open:
 
@@ -66,8 +72,6 @@ Open:
   need widening. Routing, GDS, DRC, LVS, power and IR drop have not run, so no
   whole `signoff run` has been made and `signoff/pending` does not exist yet.
 * Hold and the fast corner are not judged on the final RTL.
-* The scan shift simulation through every chain and the four-state reset
-  simulation are not written yet.
 * The reduced outline variant is not built.
 * The chroma scoreboard compares, one luma scoreboard row bit, the request-log
   merge limit and two enables keep surviving mutants (`runs/mutants.rst`).
@@ -97,8 +101,11 @@ pytest. `.ci/run` installs pytest when it is missing and checks for the rest.
 The test command is `make ci`. It runs the model tests and the cycle model, `signoff run
 signoff/lubeck_ibc.toml --only lock,design,bench,mutants`, the flow through
 placement with its constraint, macro and supply checks, `signoff run --early`
-on the placed database, the floorplan check, and the floorplan check on a
-damaged database, which must fail. It ends with a line `N passed, N failed`.
+on the placed database, the floorplan check, the four-state reset check on
+the RTL and the scan shift simulation on the placed netlist, and each of those
+three checks again on its bad input (a damaged database, RTL with one reset
+removed, a netlist with one chain cut), where it must fail. It ends with a
+line `N passed, N failed`.
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, each under `build/base/` and redone only when the
