@@ -37,7 +37,7 @@ holds every run and `runs/*.rst` the records.
 | control outputs after reset | never unknown | known for 400 cycles after release | `make reset-xcheck`, a311f80 |
 | scan shift through every chain | every chain flushes | 8 chains of 1,544 to 1,545 flops measured | `make scan-shift` on place-final's database |
 | line and branch coverage | 90% each (from RTL freeze) | 99.3% and 98.8% | `signoff --only coverage`, f804e7e |
-| clock tree, routing, hold, IR drop, DRC, LVS, power | per the limits | not yet run to the end | route-0 stopped in global routing |
+| clock tree, routing, hold, IR drop, DRC, LVS, power | per the limits | tree and hold repair done, global route not converged, the rest not run | route-1 on f804e7e |
 
 ## What is closed and what is open
 
@@ -65,13 +65,15 @@ Closed:
 
 Open:
 
-* Nothing beyond placement is signed off. The only pass through the clock
-  tree was on the first RTL and stopped in global routing with 22,141 tiles of
-  overflow (`runs/first_route.rst`). scan_en has no buffer tree yet, the
-  window banks' tied BIST pins crowd the macro edges, and the pair channels may
-  need widening. Routing, GDS, DRC, LVS, power and IR drop have not run, so no
-  whole `signoff run` has been made and `signoff/pending` does not exist yet.
-* Hold and the fast corner are not judged on the final RTL.
+* Nothing beyond placement is signed off. On the final RTL the clock tree and
+  its repair leave one shift-path endpoint at -0.053 ns and meet hold with
+  3,106 buffers, but global routing does not converge (8,177 overflow at the
+  20th extra iteration, mostly at the stacked far-buffer macros;
+  `runs/route_final_rtl.rst`). scan_en has no buffer tree yet, and the far
+  pairs and the pair channels need more room. Routing, GDS, DRC, LVS, power
+  and IR drop have not run, so no whole `signoff run` has been made and
+  `signoff/pending` does not exist yet.
+* Hold is repaired by the flow after the tree but not judged by sign-off.
 * The reduced outline variant is not built.
 * The chroma scoreboard compares, one luma scoreboard row bit, the request-log
   merge limit and two enables keep surviving mutants (`runs/mutants.rst`).
