@@ -15,7 +15,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RES_FIFO_DEPTH=$(RES_FIFO_DEPTH) VERILOG_FILES="$(VERILOG_FILES)"
 
 # stage inputs
-SYNTH_INPUTS := $(VERILOG_FILES) design.json flow/lubeck_ibc_func.sdc
+SYNTH_INPUTS := $(VERILOG_FILES) design.json flow/lubeck_ibc_func.sdc flow/lubeck_ibc_flow.sdc
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/floorplan.tcl flow/zones.tcl flow/tracks.tcl flow/fastroute.tcl \
 	flow/pins.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/passthru_regions.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/detail_place.tcl
@@ -67,6 +67,14 @@ final: route
 .PHONY: place-timing
 place-timing: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=place_timing
+
+# global routing of the placed design, to judge floorplan changes early
+.PHONY: route-probe
+route-probe: place
+	@mkdir -p $(BUILD)/route_probe
+	PROBE_ODB=$(RESULTS)/3_place.odb PROBE_DIR=$(BUILD)/route_probe MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		openroad -threads $(NUM_CORES) -no_splash -exit flow/route_probe.tcl > $(BUILD)/route_probe/route_probe.log 2>&1
+	grep -A 9 'Final congestion report' $(BUILD)/route_probe/route_probe.log
 
 # checks
 .PHONY: ci ci-model ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad
@@ -139,3 +147,6 @@ scan-shift-bad: scan-shift
 	else \
 		echo "the scan shift check rejected a broken chain, as it must"; \
 	fi
+
+include flow/check_clock_tree.mk
+include flow/power_sources.mk

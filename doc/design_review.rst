@@ -3,8 +3,9 @@ Lubeck-IBC design review
 
 The plan was reviewed against the requirements by reviewers who had no part in
 it. Each row below is a fault shown with a concrete case. Rows DR1 to DR12 come
-from the review of the first plan, and rows S1 to S6 from a second review of the
-corrected plan. Every fix is part of *Lubeck-IBC specification*,
+from the review of the first plan, rows S1 to S6 from a second review of the
+corrected plan, and rows F1 to F5 from the review of the east-zone change that
+the first global routes called for. Every fix is part of *Lubeck-IBC specification*,
 *Lubeck-IBC interface* or *Lubeck-IBC integration notes*.
 
 Runs are those of the testbench (``+test=NAME``). The random-flow repeats run
@@ -209,12 +210,57 @@ until the test or run that covers it exists and passes.
        defines the word layout.
      - ``chroma420`` (case ``chroma_vectors``) and its random-flow repeat
      - closed
+   * - F1
+     - medium
+     - The first evidence for the east corridor compared unlike databases:
+       the old floorplan was routed after the clock tree with 3,106 hold
+       buffers and an unbuffered ``scan_en``, the new one at placement.
+     - Both floorplans are routed at placement with the same 20 extra
+       iterations, and the new one again after the clock tree in the flow.
+     - runs east-corridor and route-2
+     - closed
+   * - F2
+     - low
+     - 81 east pins face a far macro (``fill_data[26..49]``,
+       ``fill_data[70..92]``, 15 ``fillreq_`` pins and 19 ``pic_`` pins), so
+       none of their first cells can stand beside the pin. Placed timing still
+       passes (fill inputs +1.24 ns, ``pic_ready`` +1.94 ns).
+     - None needed while the port budgets pass. The pins stay where the
+       integration notes put them, and the wires cross the macros on Metal5.
+     - sign-off timing of the ports
+     - open until sign-off timing
+   * - F3
+     - low
+     - The high half of each fill beat enters level with the lower far channel,
+       so 48 write bits climb up to 460 um through the corridor, beside the 20
+       address and enable nets of the two pairs. About 70 nets meet about 660
+       vertical tracks.
+     - None needed, because the corridor has the capacity.
+     - global route of route-2
+     - closed
+   * - F4
+     - low
+     - The specification still described the centred far macros, the 40 um
+       strip and the pair-by-pair stack.
+     - *Lubeck-IBC specification*, section Floorplan, rewritten with the new
+       derivation.
+     - this review
+     - closed
+   * - F5
+     - low
+     - The gap blockage of the far stack is taken from the computed positions,
+       while ``place_macro`` moves the far macros 0.42 um east, so the blockage
+       misses a sliver that lies inside the halo.
+     - None needed, because the sliver is inside the halo and takes no cell.
+     - placement check
+     - closed
 
 One risk was raised without a failing case. Each 80 um pair channel carries the
 pins of two banks, and the notes of the kit record stacked SRAMs failing
 global routing with 40 um channels that held no cells. The channels are open to
-placement, and the first global route, which has not run yet, decides whether
-they must widen. The north margin of the reduced outline leaves room for that.
+placement. The first global routes overflowed over the far stack, not at the
+mouths of the bank channels, which kept their 80 um (runs route-1 and
+east-corridor).
 
 The RTL and the flow depart from the reviewed plan where *Lubeck-IBC
 specification* says so (the residual word in F3, the chroma filter lane, far

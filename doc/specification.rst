@@ -777,25 +777,32 @@ Zones
 ~~~~~
 
 ============= ===================== ============================================
-zone          x at W = 3,001 um     contents
+zone          x at W = 3,075.84 um  contents
 ============= ===================== ============================================
-west          0 to 499.4            command unit front end, residual FIFO,
+west          0 to 475.8            command unit front end, residual FIFO,
                                     registers, pass-through channel
-left column   499.4 to 1,194.9      the six upper-half banks
-spine         1,194.9 to 1,659.5    issue stage, alignment, reconstruction,
+left column   475.8 to 1,171.3      the six upper-half banks
+spine         1,171.3 to 1,613.9    issue stage, alignment, reconstruction,
                                     output buffer
-right column  1,659.5 to 2,355.0    the six lower-half banks
-east          2,355.0 to W          far pairs, fill and picture-stream logic
+right column  1,613.9 to 2,309.4    the six lower-half banks
+east          2,309.4 to W          corridor for the far, fill and
+                                    picture-stream logic, then the far macros
 ============= ===================== ============================================
 
 A column is the LEF width of a bank plus a 5 um halo on each side, 695.49 um.
-The east zone is the LEF width of a far macro with its halos plus a 40 um
-strip for the fill and picture-stream logic, 646.48 um. The west zone and the
-spine share the rest of the core width as 430 : 400, so every edge moves with
-the width that synthesis sets. The plan scaled all three zones as
-430 : 400 : 650, which left the east zone narrower than a far macro once the
-core came out at 2,699 um. The flow stops when less than 600 um are left for
-the west zone and the spine, so the core must be at least 2,637.46 um wide.
+The east zone is the LEF width of a far macro with its halos plus a 160 um
+corridor on its west side, 766.48 um. The west zone and the spine share the
+rest of the core width as 430 : 400, so every edge moves with the width that
+synthesis sets. The table gives the edges at the core width of the final
+netlist. The flow stops when less than 600 um are left for the west zone and
+the spine, so the core must be at least 2,757.46 um wide.
+
+The far macros stand against the east edge of the core, and the corridor holds
+the fill input, the far reader, the read queues and the picture-stream logic.
+The corridor is also the only way north and south past the far stack. With the
+far macros centred in the zone and a 40 um strip for the logic, the stack and
+the right column left 20 to 25 um on each side, and the first two global routes
+did not converge (runs route-0 and route-1).
 
 Bank pairs
 ~~~~~~~~~~
@@ -825,12 +832,20 @@ Cb                1,149.12 to 1,671.29  1,368.89 to 1,451.52
 After snapping the channels are 82.63 um and the gaps 22.15 um. Macros are
 placed by query from these rules, in R0 and MX only.
 
-The far pairs are stacked the same way in the east zone, the lower macro of
-each pair in MX, centred on the middle of the Y pairs at y = 865.89. The stack
-runs from y = 540.54 to 1,199.86, and the gap between the two pairs is blocked.
-The far macros are centred in the east zone, which leaves 25 um on each side.
-Fill beats enter the pair channels from the east edge, and the far read data
-leave them toward the Y channel of the right column.
+The far macros pair up by half. The low macros of both pairs face the lower
+channel (p0 in MX, p1 in R0), and the high macros face the upper channel, 20 um
+above. Both macros of a channel take the same half of the fill beat and feed
+the same half of the read select, so those wires cross the channel and never
+the stack. Only the address, enable and write of each pair run from one
+channel to the other, through the corridor. The far channels are 100 um wide,
+and the stack is centred on the middle of the Y pairs. After snapping it runs
+from y = 521.85 to 1,218.76 um, with channels of 100.25 um and a gap of
+21.29 um. A far macro is
+118.78 um tall, so a mirrored one placed on a row would have its pins 0.08 to
+0.34 um past a Metal3 track, out of reach of the router's grid. The mirrored
+far macros are therefore raised 0.21 um off the row grid, which centres their
+pins on a track. Fill beats reach the corridor over the far macros on Metal5,
+and the far read data leave the corridor westward across the right column.
 
 The issue stage sits in the spine at the height of the Y pairs. The enable pins
 of a bank lie near the middle of its length, about 343 um from its west end,

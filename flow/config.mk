@@ -10,7 +10,7 @@ FAR_BANK = RM_IHPSG13_1P_256x48_c2_bm_bist
 
 # sources
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
-export SDC_FILE = $(FLOW_DIR)/lubeck_ibc_func.sdc
+export SDC_FILE = $(FLOW_DIR)/lubeck_ibc_flow.sdc
 export LUBECK_SDC = $(SDC_FILE)
 
 # macros and corners

@@ -53,28 +53,38 @@ foreach inst $macros {
 }
 
 # far buffer
-# The two far pairs stack like the window pairs, centred on the Y pairs.
+# The far macros pair up by half: the low macros of both pairs face one
+# channel and the high macros the other. Both macros of a channel take the
+# same fill data and feed the same read select, so those wires cross the
+# channel and never the stack. Only the address and enables of a pair run
+# from one channel to the other, through the corridor west of the stack.
+set far_channel 100.0
 set far_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x48_c2_bm_bist]
 set far_width [expr {[$far_master getWidth] / double($dbu)}]
 set far_height [expr {[$far_master getHeight] / double($dbu)}]
-set far_stack [expr {4 * $far_height + 2 * $pair_channel + $pair_gap}]
+set far_stack [expr {4 * $far_height + 2 * $far_channel + $pair_gap}]
 set y_pairs_middle [expr {([dict get $bank_y y_even] + [dict get $bank_y y_odd] + $bank_height) / 2}]
-set far_x [snap_up [expr {([dict get $zones east] + [dict get $zones width] - $far_width) / 2}] $site_width]
+set far_x [expr {floor(([dict get $zones width] - $halo_x - $far_width) / $site_width) * $site_width}]
+
+# A far macro is 118.78 um tall, so when mirrored on a row its pins sit 0.08
+# to 0.34 um past a Metal3 track and have no access on the grid. Raising the
+# mirrored macro by 0.21 um centres its pins on a track.
+set pin_lift 0.21
 set far_y [dict create]
 set y [expr {$y_pairs_middle - $far_stack / 2}]
-foreach pair {p0 p1} {
-  set low_y [snap_up $y $row_height]
-  set high_y [snap_up [expr {$low_y + $far_height + $pair_channel}] $row_height]
-  dict set far_y ${pair}_low $low_y
-  dict set far_y ${pair}_high $high_y
-  set y [expr {$high_y + $far_height + $pair_gap}]
+foreach side {low high} {
+  set lower_y [snap_up $y $row_height]
+  set upper_y [snap_up [expr {$lower_y + $far_height + $far_channel}] $row_height]
+  dict set far_y p0_$side [expr {$lower_y + $pin_lift}]
+  dict set far_y p1_$side $upper_y
+  set y [expr {$upper_y + $far_height + $pair_gap}]
 }
 
 foreach inst $macros {
   if {![regexp {u_far_(p0|p1)_(low|high)} [$inst getName] -> pair side]} {
     continue
   }
-  set orientation [expr {$side eq "low" ? "MX" : "R0"}]
+  set orientation [expr {$pair eq "p0" ? "MX" : "R0"}]
   place_macro -macro_name [$inst getName] -orientation $orientation \
     -location [list [expr {$core_x + $far_x}] [expr {$core_y + [dict get $far_y ${pair}_$side]}]]
 }
@@ -106,8 +116,8 @@ foreach half {upper lower} {
   }
 }
 set x0 [expr {$core_x + $far_x}]
-create_blockage -region [list $x0 [expr {$core_y + [dict get $far_y p0_high] + $far_height}] \
-  [expr {$x0 + $far_width}] [expr {$core_y + [dict get $far_y p1_low]}]]
+create_blockage -region [list $x0 [expr {$core_y + [dict get $far_y p1_low] + $far_height}] \
+  [expr {$x0 + $far_width}] [expr {$core_y + [dict get $far_y p0_high]}]]
 
 puts [format "macro field: y %.2f to %.2f um, columns at x %.2f and %.2f um, far banks at x %.2f um" \
   $field_bottom $field_top [dict get $column_x upper] [dict get $column_x lower] $far_x]

@@ -19,3 +19,6 @@ rtl-6,RTL changes R-S,placement + repair_timing,,,,-0.21,-0.84,,,,rtl_timing.rst
 rtl-7,RTL change T (final),placement + repair_timing,,,,-0.28,-3.2,,,,rtl_timing.rst
 place-final,RTL of f804e7e (depth 8),detailed placement (CI),50105,,47.01,0.137,0.0,,,,place_final.rst
 route-1,RTL of f804e7e (depth 8),global route (not converged),,,,-0.053 (after tree),-0.1,met (3106 buffers),8177 (20th extra iteration),,route_final_rtl.rst
+east-corridor-0,RTL of f804e7e (depth 8),route probe of the old floorplan,,,,,,,1138 (20 iterations),,east_corridor.rst
+east-corridor-1,RTL of f804e7e (depth 8),route probe (corridor),54658,,47.01,,,,0 (12 iterations),,east_corridor.rst
+east-corridor-2,RTL of f804e7e (depth 8),route probe (corridor and stacking by half),,,47.01,,,,0 (12 iterations),,east_corridor.rst
