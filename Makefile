@@ -69,10 +69,11 @@ place-timing: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=place_timing
 
 # global routing of the placed design, to judge floorplan changes early
+PROBE_ODB ?= 3_place.odb
 .PHONY: route-probe
 route-probe: place
 	@mkdir -p $(BUILD)/route_probe
-	PROBE_ODB=$(RESULTS)/3_place.odb PROBE_DIR=$(BUILD)/route_probe MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	PROBE_ODB=$(RESULTS)/$(PROBE_ODB) PROBE_DIR=$(BUILD)/route_probe MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 		openroad -threads $(NUM_CORES) -no_splash -exit flow/route_probe.tcl > $(BUILD)/route_probe/route_probe.log 2>&1
 	grep -A 9 'Final congestion report' $(BUILD)/route_probe/route_probe.log
 

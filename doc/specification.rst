@@ -589,7 +589,14 @@ slow and the fast corner.
 
 The clock tree has one root on ``clk``, entering on the south edge below the
 spine, and one on ``reg_clk``, entering on the west edge beside the register
-port. The 28 SRAM clock pins (two on each window bank, one on each far macro)
+port. The tree builder makes separate trees for the clock gates and the
+registers of ``clk`` and joins them at the port, so a buffer at the port is
+added after the tree as its single root. The two clocks are related and
+timed as synchronous, but each tree is balanced alone, and the ``reg_clk``
+sinks came out about 2.9 ns earlier than the ``clk`` registers at the slow
+corner. Delay cells (``sg13g2_dlygate4sd3_1``) at the ``reg_clk`` root are
+added one at a time until the mean arrivals of the two clocks are within
+0.25 ns at the slow or the fast corner, five in the current layout. The 28 SRAM clock pins (two on each window bank, one on each far macro)
 are leaves of the ``clk`` tree, balanced with the flops and not gated. The
 memory enable already idles a macro. After the 6.56 ns access only
 8.47 - 0.25 - 6.56 = 1.66 ns remain for the DOUT wire and the capture setup,
@@ -883,6 +890,15 @@ north   ``ilf_``                                          x = 450 to 1,050
 ======= ================================================= ======================
 
 The west edge carries 299 pins and the east edge 246, a few micrometres apart.
+On the east edge the far macros stand against the core edge, where a port
+would have no room for its first cell. Each half of the fill beat enters at
+the height of the far channel whose macros take it: ``fill_valid``,
+``fill_ready`` and ``fill_data[47:0]`` across the lower channel (y = 648 to
+734 um) and ``fill_data[95:48]`` across the upper one (y = 1,007 to
+1,093 um). The ``fillreq_`` ports lie above the stack from 67% to 70% of the
+reduced height and the ``pic_`` ports from 72% to 97%. With the fill ports
+below the stack, the fill data climbed over the low far macros and global
+routing overflowed there (run route-4).
 The 272 pass-through pins of each end fit in 300 um at a pitch of 1.1 um.
 
 The pass-through bus runs straight north in the west zone, which keeps the

@@ -56,7 +56,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
-export PLACE_DENSITY = 0.60
+# The command unit packed at 0.60 above the left column crowded the mouths of
+# the upper Cb channel in global routing (runs/route_channels.rst).
+export PLACE_DENSITY = 0.50
 # Timing-driven global placement pulls the far buffer, alignment and output
 # paths together across the macro field (runs/timing_driven_placement.rst).
 export GPL_TIMING_DRIVEN = 1
@@ -74,6 +76,10 @@ export SKIP_REPORT_METRICS = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# Timing was repaired after the tree. A repair at global route is slow at this
+# size, and its placer runs with the default search, which the crowded channel
+# strips defeat. What is left is mended by the ECO step on the routed design.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -77,9 +77,27 @@ place_along west [expr {70 * $fraction}] [expr {92 * $fraction}] {Metal3 Metal5}
 place_along west [expr {95 * $fraction}] [expr {98 * $fraction}] {Metal3 Metal5} [ports_of scan_out*]
 
 # east edge: far fill, fill requests, picture stream
-place_along east [expr {20 * $fraction}] [expr {45 * $fraction}] {Metal3 Metal5} [ports_of fill_valid fill_ready fill_data*]
-place_along east [expr {48 * $fraction}] [expr {55 * $fraction}] {Metal3 Metal5} [ports_of fillreq_*]
-place_along east [expr {58 * $fraction}] [expr {90 * $fraction}] {Metal3 Metal5} [ports_of pic_*]
+# The far macros stand against the east edge, where a pin would have no room
+# for its first cell. Each half of the fill beat enters at the height of the
+# far channel whose macros take it, and the other ports sit above the stack.
+set rows [macro_rows]
+set halo_y [dict get $zones halo_y]
+lassign [dict get $rows low_channel] low_y0 low_y1
+lassign [dict get $rows high_channel] high_y0 high_y1
+set low_half [ports_of fill_valid fill_ready]
+set high_half {}
+foreach port [ports_of fill_data*] {
+  regexp {\[(\d+)\]} $port -> index
+  if {$index < 48} {
+    lappend low_half $port
+  } else {
+    lappend high_half $port
+  }
+}
+place_along east [expr {$low_y0 + $halo_y + 2.0}] [expr {$low_y1 - $halo_y - 2.0}] {Metal3 Metal5} $low_half
+place_along east [expr {$high_y0 + $halo_y + 2.0}] [expr {$high_y1 - $halo_y - 2.0}] {Metal3 Metal5} $high_half
+place_along east [expr {67 * $fraction}] [expr {70 * $fraction}] {Metal3 Metal5} [ports_of fillreq_*]
+place_along east [expr {72 * $fraction}] [expr {97 * $fraction}] {Metal3 Metal5} [ports_of pic_*]
 
 # south edge: pass-through entry, core clock under the spine
 place_along south 40.0 340.0 {Metal2 Metal4} [ports_of pt_in_*]

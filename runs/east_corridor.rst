@@ -22,7 +22,9 @@ to cross a macro, where Metal1 to Metal4 are blocked. A few address nets of
 the Cr banks also crossed the Y banks straight, one overflow per tile.
 
 Two changes followed, judged by global routing of the placed design with 20
-extra iterations (make route-probe):
+extra iterations. That probe set the routing layers but not the flow's layer
+adjustments, so its figures compare floorplans with each other and not with
+the flow's own global route:
 
 * The east zone puts the far macros against the east edge, with a 160 um
   corridor for the far, fill and picture-stream logic on their west side.
@@ -49,5 +51,7 @@ nothing at three iterations, so the 160 um corridor and 100 um channels stand.
 The new east zone takes 120 um from the west zone and the spine together,
 which leaves the spine's cells at 41% of its area.
 
-The placed design with the corridor and the stacking by half is taken through
-the clock tree and routing in run route-2.
+The placed design with the corridor and the stacking by half was taken
+through the clock tree and into the flow's global route in run route-2
+(runs/route_channels.rst), which did not converge with the flow's layer
+adjustments.
