@@ -151,3 +151,4 @@ scan-shift-bad: scan-shift
 
 include flow/check_clock_tree.mk
 include flow/power_sources.mk
+include flow/views.mk

@@ -82,3 +82,20 @@ column was clear.
    Metal2   398906   137832   34.55%   1 / 2 / 372
    Metal4   980806   223808   22.82%   1 / 2 / 780
    Total   3408272   929665   27.28%   8 / 5 / 1291
+
+Run route-5 brought each half of the fill beat in at the height of its far
+channel (fill_data[47:0] with fill_valid and fill_ready across the lower
+channel, fill_data[95:48] across the upper one), so that the fill data runs
+straight along the channel to the write register and the macro inputs. It
+also put one root buffer on each clock port. After the tree, setup met at
++0.052 ns in the flow's constraints and hold met with 1,785 buffers, and
+global routing converged with no overflow after 15 extra iterations in
+3.2 minutes:
+
+.. code-block:: text
+
+   Metal2   398906   145748   36.54%   0 / 0 / 0
+   Metal3   733513   304798   41.55%   0 / 0 / 0
+   Metal4   980806   212260   21.64%   0 / 0 / 0
+   Metal5  1295047   244251   18.86%   0 / 0 / 0
+   Total   3408272   907057   26.61%   0 / 0 / 0

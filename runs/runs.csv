@@ -25,3 +25,4 @@ east-corridor-2,RTL of f804e7e (depth 8),route probe (corridor and stacking by h
 route-2,RTL of a0753a3 (depth 8),global route (stopped),62775,,47.01,-0.200 (after tree),-0.2,met (2779 buffers),3480 (15th iteration),,route_channels.rst
 route-3,RTL of a0753a3 (depth 8),clock tree (DPL-0036),,,47.01,-0.364 (after tree),-0.5,-0.778 (scan lockup),,,route_channels.rst
 route-4,RTL of a0753a3 (depth 8),global route (GRT-0116),,,47.01,0.221 (after tree),0.0,met (897 buffers),1291 (30th iteration),,route_channels.rst
+route-5,RTL of a0753a3 (depth 8),global route,,,47.01,0.052 (after tree),0.0,met (1785 buffers),0 (15th iteration),,route_channels.rst

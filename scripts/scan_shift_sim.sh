@@ -43,8 +43,8 @@ else
     netlist=$design
 fi
 
-# kit cells without the scan flop
-awk '/^module sg13g2_sdfrbpq_1 /{skip = 1} !skip; skip && /^endmodule/{skip = 0}' \
+# kit cells without the scan flops
+awk '/^module sg13g2_sdfrbpq_[12] /{skip = 1} !skip; skip && /^endmodule/{skip = 0}' \
     "$cell_dir/sg13g2_stdcell.v" > "$work/cells.v"
 
 flops=$(grep -c '^ *sg13g2_sdf' "$netlist")
@@ -52,8 +52,8 @@ if [ "$flops" -eq 0 ]; then
     echo "FAIL scan_shift: no scan flops in $netlist"
     exit 1
 fi
-if grep '^ *sg13g2_sdf' "$netlist" | grep -qv '^ *sg13g2_sdfrbpq_1 '; then
-    echo "FAIL scan_shift: the netlist has scan flops other than sg13g2_sdfrbpq_1, which the bench does not model"
+if grep '^ *sg13g2_sdf' "$netlist" | grep -qv '^ *sg13g2_sdfrbpq_[12] '; then
+    echo "FAIL scan_shift: the netlist has scan flops other than sg13g2_sdfrbpq_1 and _2, which the bench does not model"
     exit 1
 fi
 
