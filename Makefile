@@ -88,7 +88,7 @@ ci-model:
 	python3 model/cycle_model.py
 
 ci-signoff:
-	signoff run signoff/lubeck_ibc.toml --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run signoff/lubeck_ibc.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci
 
 ci-place: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl CHECK_ODB=3_place.odb RUN_LOG_NAME_STEM=check_place

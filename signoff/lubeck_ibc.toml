@@ -1,6 +1,8 @@
-include = "signoff/lubeck_ibc.limits.toml"
+include = ["signoff/lubeck_ibc.limits.toml", "signoff/lubeck_ibc_power_$variant.toml"]
 name = "lubeck_ibc-$variant"
 design = "design.json"
+# about 63,000 cells and 16 macros, several times the size the time-outs assume
+patience = 4
 related_clocks = [["clk", "reg_clk"]]
 
 [vars]
