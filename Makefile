@@ -61,7 +61,15 @@ route: cts
 	$(call stage,route,$(ROUTE_INPUTS),do-route,$(call SETTINGS,routing))
 
 final: route
-	$(call stage,final,$(FINAL_INPUTS),do-final,$(call SETTINGS,finishing))
+	$(call stage,final,$(FINAL_INPUTS),do-final do-gds,$(call SETTINGS,finishing))
+
+# ECO of the routed design against the slew, capacitance and timing misses of
+# sign-off, written beside the build as build/VARIANT/eco/6_1_fill.odb. It is
+# not yet part of the final stage (runs/signoff_1.rst).
+.PHONY: eco
+eco: route
+	@mkdir -p $(BUILD)/eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_DIR=$(BUILD)/eco RUN_LOG_NAME_STEM=5_4_eco
 
 # placed timing at both corners, read afresh from the committed SDC
 .PHONY: place-timing

@@ -228,7 +228,8 @@ until the test or run that covers it exists and passes.
      - None needed while the port budgets pass. The pins stay where the
        integration notes put them, and the wires cross the macros on Metal5.
      - sign-off timing of the ports
-     - open until sign-off timing
+     - open: run signoff-1 misses setup by 2.105 ns from ``fill_valid`` to
+       the clock gate of the fill skid, through an unbuffered 223 fF wire
    * - F3
      - low
      - The high half of each fill beat enters level with the lower far channel,
@@ -236,7 +237,7 @@ until the test or run that covers it exists and passes.
        address and enable nets of the two pairs. About 70 nets meet about 660
        vertical tracks.
      - None needed, because the corridor has the capacity.
-     - global route of route-2
+     - global route of route-5, which converged with no overflow
      - closed
    * - F4
      - low

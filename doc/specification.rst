@@ -605,6 +605,12 @@ built with clusters of 8 sinks and buffers at most 100 um apart. Port budgets
 are measured from the mean arrival of the built tree, so the constraints are
 read again after the tree is built and timing is repaired against them.
 
+The project's clock tree check (``make check-clock``) holds each clock to one
+root buffer, every tree net to at most 8 loads (antenna diodes aside), and at
+the slow corner the mean insertion delay to at most 2.5 ns, the skew over all
+register and SRAM clock pins to at most 0.5 ns and each SRAM clock pin to
+within 0.30 ns of the register mean.
+
 Clock gating uses ``sg13g2_slgcp_1`` behind ``ibc_clock_gate`` for every
 register group that has an enable. The pass-through stages have no enable and
 are not gated.
@@ -929,30 +935,40 @@ the one that tapes out, and it is signed off under the same limits as the base.
 Verification status
 -------------------
 
+The RTL is frozen at the state of commit a0753a3, which every run of the
+routed layout used. A later change of the RTL needs a reason from a report, a
+review or a failing test, recorded with the change, and CI runs coverage
+along with the testbench and the mutants.
+
+The first whole sign-off run (run signoff-1) judged the routed layout of run
+route-5 in the functional and the shift mode at the slow, typical and fast
+corners. Its misses stand in ``signoff/pending``.
+
 ================================== ==============================================
-check                              result
+check                              result (run signoff-1)
 ================================== ==============================================
-Verilator lint                     clean
-testbench, eleven runs             all pass against the model on the RTL after
-                                   the timing changes, at a depth of 8
-workload run                       ``FIGURE ctu_cycles 1337``
-four-state simulation after reset  no control output unknown (Icarus), not yet a
-                                   committed script
-flow                               synthesis to placement on the real netlist.
-                                   A clock tree and global route ran once, on
-                                   the RTL before the timing changes, and global
-                                   routing did not converge.
-placement, timing-driven off       -0.28 ns after ``repair_timing`` (run rtl-7,
-                                   final RTL)
-placement, timing-driven on        +0.28 ns at placement, no repair needed (RTL
-                                   between the fourth and fifth iterations)
-timing after the clock tree        -0.505 ns after repair, hold met, on the RTL
-                                   before the timing changes
-crossings, IR drop, DRC, LVS       not run
+testbench, eleven runs             pass, ``FIGURE ctu_cycles 1337``
+gate-level runs                    pass on the synthesized and the final netlist
+coverage                           pass, 90% of lines and branches at least
+mutants                            pass, 29 of 30 and 14 of 20 caught
+equivalence                        pass, with ``scan_en`` and ``scan_mode`` at 0
+structure, crossings               failed on ports that the interface leaves
+                                   constant or unread and on an entry for the
+                                   shift mode, which is not searched. Both pass
+                                   after the configuration lists them.
+placement, antennas, grid, IR      pass, IR from the 1,215 feed points of the
+                                   integration notes
+LVS                                pass
+setup at the slow corner           -2.105 ns on 27 endpoints (``fill_valid`` to
+                                   the fill skid's clock gate)
+hold                               -0.156 to -0.205 ns on 80 to 298 endpoints,
+                                   scan data inputs
+slew and capacitance               148 and 53 pins over at the slow corner
+clock pin slew at typical          293 ps on 40 of 12,359 pins (limit 150 ps)
 ================================== ==============================================
 
-The placed figures are setup slack at the slow corner with ideal clocks, read
-on the placed database. Timing-driven global placement is on in the flow. The
-RTL changes were judged with it off, and the final RTL has no recorded
-placement with it on. Hold, the fast corner and routed timing have not been
-checked on the final RTL.
+The project's own checks on the same layout: the scan shift simulation
+passes through all eight chains of the final netlist, the floorplan check
+passes, and the clock tree check misses its targets for insertion delay
+(4.10 ns against 2.5 ns at the slow corner), skew (1.18 ns against 0.5 ns) and
+SRAM clock offset (0.37 ns against 0.30 ns).

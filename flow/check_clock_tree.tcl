@@ -24,12 +24,14 @@ if {"slow" ni $corners} {
   lappend failures "no slow corner among $corners"
 }
 
+# Antenna diodes hang on the net but are no loads of the tree, as in the
+# fanout check of sign-off.
 proc loads {net} {
   set pins {}
   set iterator [$net connected_pin_iterator]
   while {[$iterator has_next]} {
     set pin [$iterator next]
-    if {[$pin is_load]} {
+    if {[$pin is_load] && ![string match sg13g2_antenna* [[[$pin instance] cell] name]]} {
       lappend pins $pin
     }
   }

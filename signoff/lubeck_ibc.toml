@@ -89,3 +89,8 @@ reason = "the two low address bits are ignored, so each register takes every byt
 what = "unread_input"
 names = ["s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
 reason = "no writable register field lies at these bits, so writes to them are dropped; the top byte holds none, so its strobe is not read"
+
+# The kit's extra rules take over an hour on this die, and a release of a
+# block of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false

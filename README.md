@@ -9,107 +9,129 @@ every reconstructed step to the picture stream and the in-loop filter. It is
 one flat block in IHP SG13G2 for 118 MHz, with 12 two-port window banks and 4
 single-port far-buffer macros.
 
-![placed floorplan](runs/place_layout.png)
+![routed layout](runs/route_layout.png)
 
-The picture shows the placed design of run place-final (CI on a clean clone of f804e7e): macros grey, standard cells coloured by unit (command unit
-red, window registers blue, far buffer purple, alignment orange,
-reconstruction green, residual FIFO brown, pass-through pink, registers olive,
-port skids and other top-level cells grey).
+The picture shows the routed design of run route-5: macros grey, standard
+cells coloured by unit (command unit red, window registers blue, far buffer
+purple, alignment orange, reconstruction green, residual FIFO brown,
+pass-through pink, registers olive, port skids, clock tree and other
+top-level cells grey). Fill cells are left out.
+
+The block is not signed off. The first whole sign-off run of the routed layout
+(run signoff-1) leaves setup, hold, slew, capacitance and clock-pin slew
+misses, listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given (f804e7e unless the
-table says otherwise). `runs/runs.csv`
-holds every run and `runs/*.rst` the records.
+Layout figures come from run signoff-1, the whole `signoff run` on the routed
+layout of run route-5, which the flow of commit 90d416a built from the RTL of
+a0753a3 (its GDS streamed with the ORFS `do-gds` target that the final stage
+now calls). `runs/runs.csv` holds every run and `runs/*.rst` the records.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0), 1,201 (4:4:4) | testbench `+test=workload`, CI at f804e7e |
+| sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0), 1,201 (4:4:4) | testbench `+test=workload`, signoff-1 |
 | cycle model, same workload | at most 1,400 | 1,216 (4:2:0), 1,069 (4:4:4) | `python3 model/cycle_model.py`, c237efd |
-| core clock | 8.47 ns at the slow corner with OCV | +0.137 ns placed, ideal clocks (not yet after the clock tree or routing) | place-final (CI on a clean clone of f804e7e) |
-| placed timing after the RTL iterations, placer not timing-driven | within 5% (-0.42 ns) | -0.28 ns after repair | rtl-7, RTL of a0753a3 |
-| cells (planned about 30,000) | RES_FIFO_DEPTH 8 to 16, nearest 30,000 | 39,520 logic cells at depth 8 | place-final (CI on a clean clone of f804e7e) |
-| utilization at floorplan | 47% | 47.01% | place-final (CI on a clean clone of f804e7e) |
-| outline | about 1.4:1, long edges north and south | core 3,075.84 x 2,196.18 um, 1.401:1 | place-final (CI on a clean clone of f804e7e) |
-| macros | 16, R0 and MX, none in the north 12% | 16, R0 and MX, north strip free | place-final (CI on a clean clone of f804e7e) |
-| scan | eight chains within 10% | 8 chains of 1,544 to 1,545 flops | place-final (CI on a clean clone of f804e7e) |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 14 of 20 | place-final (CI on a clean clone of f804e7e) |
-| control outputs after reset | never unknown | known for 400 cycles after release | `make reset-xcheck`, a311f80 |
-| scan shift through every chain | every chain flushes | 8 chains of 1,544 to 1,545 flops measured | `make scan-shift` on place-final's database |
-| line and branch coverage | 90% each (from RTL freeze) | 99.3% and 98.8% | `signoff --only coverage`, f804e7e |
-| clock tree, routing, hold, IR drop, DRC, LVS, power | per the limits | tree and hold repair done, global route not converged, the rest not run | route-1 on f804e7e |
+| core clock, setup | 8.47 ns at the slow corner with 5% OCV | -2.105 ns on 27 of 26,041 endpoints (`fill_valid` to the fill skid's clock gate) | signoff-1 |
+| hold | met at slow, typical and fast | -0.205, -0.156 and -0.181 ns on 80, 141 and 298 endpoints (scan data inputs) | signoff-1 |
+| scan shift mode | 40 ns, hold at every corner | setup met, hold as in the functional mode | signoff-1 |
+| slew and capacitance | Liberty and SDC limits | 148 slew and 53 capacitance misses at the slow corner | signoff-1 |
+| clock pin slew | at most 150 ps at typical | 293 ps on 40 of 12,359 clock pins | signoff-1 |
+| static IR drop | at most 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 every 150 um | pass, from 600 VDD and 615 VSS feed points | signoff-1 |
+| LVS | clean | pass | signoff-1 |
+| DRC | clean, the kit's deck | see "What is closed and what is open" | signoff-1 and a run of the drc check alone |
+| antennas, placement, power grid | clean | pass | signoff-1 |
+| equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (22 of 22 gate-level items) | signoff-1 |
+| crossings, structure | every crossing and port listed | pass after the allow entries, on the same layout | structure and crossings run alone |
+| cells (planned about 30,000) | at most 60,000 logic cells (the limits) | pass | signoff-1 |
+| utilization at floorplan | 47% within a point | 47.01% | route-5 floorplan |
+| outline | about 1.4:1, long edges north and south | core 3,075.84 x 2,196.18 um, 1.401:1 | route-5 floorplan |
+| macros | 16, R0 and MX, none in the north 12% | 16, R0 and MX, north strip free | floorplan check on route-5 |
+| scan | eight chains within 10% | 8 chains of 1,544 to 1,545 flops, each flushed in simulation of the final netlist | `scan_shift_sim.sh` on route-5's final database |
+| clock tree (own targets) | one root a clock, 8 loads a net, insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | one root and at most 8 loads met; insertion 4.10 ns, skew 1.18 ns, SRAM offset up to 0.37 ns missed | `make check-clock` on route-5's final database |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 14 of 20 | signoff-1 |
+| control outputs after reset | never unknown | known for 400 cycles after release | `make reset-xcheck`, CI |
+| line and branch coverage | 90% each | pass | signoff-1 |
 
 ## What is closed and what is open
 
 Closed:
 
 * The specification (`doc/specification.rst`, `doc/interface.rst`,
-  `doc/integration.rst`) and the review table (`doc/design_review.rst`), with
-  every finding of the plan's review and of the second review settled in the
-  documents. Review rows that a passing test covers are closed.
-* The reference model, the workload generator and the cycle model, which
-  meets the cycle budget before the RTL.
-* The full RTL, every unit and macro at full size, and the self-checking
-  testbench written from the specification: eleven runs pass, including each
-  reset alone, random backpressure, errors, 4:2:0 vectors and the walk cases.
-* Mutants pass the sign-off bars in CI. Seven survivors remain; each is
-  explained in `runs/mutants.rst` and none was seen to change a port value
-  that the specification defines.
-* Constraints by mode, the floorplan, macro and pin placement, the power grid,
-  scan replacement and stitching, and placement, with the checks that CI runs.
-* Placed timing at 8.47 ns within 5% of the period at the slow corner.
-* The project's own checks in CI, each seen to fail on its bad input: the
-  floorplan and scan targets on the placed database, a four-state Icarus
-  simulation in which no control output is unknown after reset, and a scan
-  shift simulation through all eight chains of the placed netlist.
+  `doc/integration.rst`) and the review table (`doc/design_review.rst`),
+  including the review of the east-zone change (rows F1 to F5).
+* The reference model, the workload generator, the cycle model, the full RTL
+  and the self-checking testbench. The RTL is frozen at a0753a3: a later change
+  needs a reason from a report, a review or a failing test, and CI runs
+  coverage.
+* The flow from RTL to GDS: floorplan with the east corridor and the register
+  strips of the bank channels, scan, the clock tree with its root buffers and
+  the `reg_clk` balance, global routing with no overflow, detailed routing
+  with no violation and antenna repair (runs east-corridor, route-2 to
+  route-5).
+* A whole sign-off run of the routed layout in both modes at the slow, typical
+  and fast corners (run signoff-1, `runs/signoff.csv`), with LVS, IR drop,
+  antennas, the grid, placement, equivalence and the gate-level runs passing.
+* The project's own checks, each seen to fail on its bad input: floorplan and
+  scan targets, the four-state reset simulation, the scan shift simulation
+  through every chain, the clock tree check and the IR feed point generator.
 
-Open:
+Open (`signoff/pending`):
 
-* Nothing beyond placement is signed off. On the final RTL the clock tree and
-  its repair leave one shift-path endpoint at -0.053 ns and meet hold with
-  3,106 buffers, but global routing does not converge (8,177 overflow at the
-  20th extra iteration, mostly at the stacked far-buffer macros;
-  `runs/route_final_rtl.rst`). scan_en has no buffer tree yet, and the far
-  pairs and the pair channels need more room. Routing, GDS, DRC, LVS, power
-  and IR drop have not run, so no whole `signoff run` has been made and
-  `signoff/pending` does not exist yet.
-* Hold is repaired by the flow after the tree but not judged by sign-off.
+* Setup at the slow corner misses by 2.105 ns on 27 endpoints, led by the path
+  from `fill_valid` to the fill skid's clock gate through an unbuffered 223 fF
+  wire. Hold misses by up to 0.205 ns on 80 to 298 scan data inputs. 148 pins
+  miss the slew limit and 53 the capacitance limit at the slow corner. The
+  flow repaired timing with placement estimates after the clock tree and not
+  again after routing. `make eco` repairs the routed design against global
+  routing estimates of its real wires, but its result has not been signed off
+  and it is not yet part of the final stage.
+* 40 clock pins see 293 ps of slew at typical, against 150 ps.
+* The clock tree misses the project's own targets for insertion delay, skew
+  and SRAM clock offset.
+* DRC: see `signoff/pending` and `runs/signoff_1.rst` for the state of the
+  deck's run.
 * The reduced outline variant is not built.
 * The chroma scoreboard compares, one luma scoreboard row bit, the request-log
   merge limit and two enables keep surviving mutants (`runs/mutants.rst`).
-* The power grid departs from the plan: Metal5 straps run only over the SRAMs,
-  because horizontal Metal5 straps parallel to the Metal1 rails stopped the
-  grid generator (`runs/pdn_channels.rst`).
+* The power grid departs from the plan: Metal5 straps run only over the SRAMs
+  (`runs/pdn_channels.rst`).
 
 ## Repository
 
 | folder | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file, top `lubeck_ibc` |
-| `tb/` | self-checking testbench `lubeck_ibc_tb` and `tb/gen_cases.py`, which writes `tests/cases/` from the reference model |
+| `tb/` | self-checking testbench `lubeck_ibc_tb`, the reset and scan shift benches, and `tb/gen_cases.py`, which writes `tests/cases/` from the reference model |
 | `model/` | bit-accurate reference model, workload generator and cycle model |
-| `flow/` | constraints by mode (`lubeck_ibc_func.sdc`, `lubeck_ibc_shift.sdc`), ORFS settings and the floorplan, macro, pin, power-grid, scan and placement scripts |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `scripts/` | floorplan check, layout picture, check runner |
+| `flow/` | constraints by mode (`lubeck_ibc_func.sdc`, `lubeck_ibc_shift.sdc`) and the flow's own (`lubeck_ibc_flow.sdc`), ORFS settings, the floorplan, macro, pin, power-grid, scan, clock-tree, routing, ECO and hand-off view scripts |
+| `signoff/` | sign-off configuration, the specification's limits, the generated IR feed points and the pending list |
+| `scripts/` | floorplan check, layout picture, IR feed point generator, reset and scan shift checks, check runner |
 | `doc/` | specification, interface, integration notes, review table |
-| `runs/` | table of runs, run records, layout picture and report excerpts |
+| `runs/` | table of runs, run records, layout pictures and report excerpts |
 
 ## Tools and commands
 
 The project needs the machine's `signoff` command (the sign-off judge), ORFS
-with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with
-pytest. `.ci/run` installs pytest when it is missing and checks for the rest.
+with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout, Magic, Netgen and
+Python 3 with pytest. `.ci/run` installs pytest when it is missing and checks
+for the rest.
 
-The test command is `make ci`. It runs the model tests and the cycle model, `signoff run
-signoff/lubeck_ibc.toml --only lock,design,bench,mutants`, the flow through
-placement with its constraint, macro and supply checks, `signoff run --early`
-on the placed database, the floorplan check, the four-state reset check on
-the RTL and the scan shift simulation on the placed netlist, and each of those
-three checks again on its bad input (a damaged database, RTL with one reset
-removed, a netlist with one chain cut), where it must fail. It ends with a
-line `N passed, N failed`.
+The test command is `make ci`. It runs the model tests and the cycle model,
+`signoff run signoff/lubeck_ibc.toml --only lock,design,bench,mutants,coverage`,
+the flow through placement with its constraint, macro and supply checks,
+`signoff run --early` on the placed database, the floorplan check, the
+four-state reset check on the RTL and the scan shift simulation on the placed
+netlist, and each of those three checks again on its bad input (a damaged
+database, RTL with one reset removed, a netlist with one chain cut), where it
+must fail. It ends with a line `N passed, N failed`.
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, each under `build/base/` and redone only when the
-content of its inputs changes. `make place-timing` reports placed timing.
-`build/` may be a link to a cache folder.
+content of its inputs changes. `make final` writes the final database and the
+GDS. `make route-probe` routes the placed design globally, `make place-timing`
+reports placed timing, `make check-clock` runs the clock tree check,
+`make power-sources` writes the IR feed points, `make views` writes the
+hand-off views and `make eco` the repaired routed design. The whole sign-off
+run is `signoff run signoff/lubeck_ibc.toml`, about an hour. `build/` may be a
+link to a cache folder.
