@@ -940,9 +940,10 @@ routed layout used. A later change of the RTL needs a reason from a report, a
 review or a failing test, recorded with the change, and CI runs coverage
 along with the testbench and the mutants.
 
-The first whole sign-off run (run signoff-1) judged the routed layout of run
+The first sign-off run (run signoff-1) judged the routed layout of run
 route-5 in the functional and the shift mode at the slow, typical and fast
-corners. Its misses stand in ``signoff/pending``.
+corners. It was stopped before DRC, power and the routing check had finished.
+Its misses stand in ``signoff/pending``.
 
 ================================== ==============================================
 check                              result (run signoff-1)
@@ -965,6 +966,7 @@ hold                               -0.156 to -0.205 ns on 80 to 298 endpoints,
                                    scan data inputs
 slew and capacitance               148 and 53 pins over at the slow corner
 clock pin slew at typical          293 ps on 40 of 12,359 pins (limit 150 ps)
+DRC, power, routing check          not finished when the run was stopped
 ================================== ==============================================
 
 The project's own checks on the same layout: the scan shift simulation

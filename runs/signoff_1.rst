@@ -1,5 +1,5 @@
-First whole sign-off run
-========================
+First sign-off run
+==================
 
 Run signoff-1 is ``signoff run signoff/lubeck_ibc.toml --record`` on the
 routed layout of run route-5 (flow of commit 90d416a, RTL of a0753a3), in the
@@ -7,7 +7,7 @@ functional and the shift mode at the slow, typical and fast corners. The
 layout has 62,771 nets, no router violation after 20.5 minutes of detailed
 routing on 14 threads, and no antenna violation after five rounds of diodes.
 
-Passed: lock, design, size, bench (15 of 15 items), coverage, equivalence (with
+Passed (of the checks that finished): lock, design, size, bench (15 of 15 items), coverage, equivalence (with
 ``scan_en`` and ``scan_mode`` at 0), gate-level runs (22 of 22), placement,
 antenna, mutants, grid, parasitics, sdc, IR drop and LVS (11 of 11 items). The
 IR drop was judged from the 600 VDD and 615 VSS feed points of
@@ -58,5 +58,14 @@ wires: before its repair that route showed -1.103 ns of setup, -0.308 ns of
 hold and the 3.45 ns slew at the write-gate enables. Its first attempt stopped
 at the final placement check, because resized cells had been locked in place
 with their neighbours. The script now locks only cells that kept their
-master. Its result has not been signed off, and it is not yet part of the
-final stage.
+master. A second attempt was stopped in detailed routing to free the machine for the
+sign-off checks. Its result has not been signed off, and it is not yet part
+of the final stage.
+
+The run did not reach its end. The kit's DRC deck, with its extra rules, had
+run for over an hour (two of its six extra-rule parts had finished, with no
+marker) when the run was stopped, and power, routing, the timing constraint
+checks and the record were still to come, so ``runs/signoff.csv`` was not
+written. The routing check's violation list was empty when it was stopped. A
+run of the drc check alone, with the extra rules left out as at a release,
+was still running too. DRC is therefore not judged.

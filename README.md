@@ -17,13 +17,14 @@ purple, alignment orange, reconstruction green, residual FIFO brown,
 pass-through pink, registers olive, port skids, clock tree and other
 top-level cells grey). Fill cells are left out.
 
-The block is not signed off. The first whole sign-off run of the routed layout
-(run signoff-1) leaves setup, hold, slew, capacitance and clock-pin slew
-misses, listed in `signoff/pending`.
+The block is not signed off. The first sign-off run of the routed layout (run
+signoff-1) leaves setup, hold, slew, capacitance and clock-pin slew misses,
+listed in `signoff/pending`, and was stopped before DRC, power and the routing
+check had finished.
 
 ## Targets and results
 
-Layout figures come from run signoff-1, the whole `signoff run` on the routed
+Layout figures come from run signoff-1, the `signoff run` on the routed
 layout of run route-5, which the flow of commit 90d416a built from the RTL of
 a0753a3 (its GDS streamed with the ORFS `do-gds` target that the final stage
 now calls). `runs/runs.csv` holds every run and `runs/*.rst` the records.
@@ -39,7 +40,7 @@ now calls). `runs/runs.csv` holds every run and `runs/*.rst` the records.
 | clock pin slew | at most 150 ps at typical | 293 ps on 40 of 12,359 clock pins | signoff-1 |
 | static IR drop | at most 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 every 150 um | pass, from 600 VDD and 615 VSS feed points | signoff-1 |
 | LVS | clean | pass | signoff-1 |
-| DRC | clean, the kit's deck | see "What is closed and what is open" | signoff-1 and a run of the drc check alone |
+| DRC | clean, the kit's deck | not judged: the deck had not finished when run signoff-1 was stopped | signoff-1 |
 | antennas, placement, power grid | clean | pass | signoff-1 |
 | equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (22 of 22 gate-level items) | signoff-1 |
 | crossings, structure | every crossing and port listed | pass after the allow entries, on the same layout | structure and crossings run alone |
@@ -69,9 +70,11 @@ Closed:
   the `reg_clk` balance, global routing with no overflow, detailed routing
   with no violation and antenna repair (runs east-corridor, route-2 to
   route-5).
-* A whole sign-off run of the routed layout in both modes at the slow, typical
-  and fast corners (run signoff-1, `runs/signoff.csv`), with LVS, IR drop,
-  antennas, the grid, placement, equivalence and the gate-level runs passing.
+* A sign-off run of the routed layout in both modes at the slow, typical and
+  fast corners (run signoff-1), with LVS, IR drop, antennas, the grid,
+  placement, equivalence and the gate-level runs passing. The run was stopped
+  before its end (DRC, power, routing and the record had not finished), so it
+  is not yet a whole run and `runs/signoff.csv` does not exist.
 * The project's own checks, each seen to fail on its bad input: floorplan and
   scan targets, the four-state reset simulation, the scan shift simulation
   through every chain, the clock tree check and the IR feed point generator.
@@ -89,8 +92,8 @@ Open (`signoff/pending`):
 * 40 clock pins see 293 ps of slew at typical, against 150 ps.
 * The clock tree misses the project's own targets for insertion delay, skew
   and SRAM clock offset.
-* DRC: see `signoff/pending` and `runs/signoff_1.rst` for the state of the
-  deck's run.
+* DRC, power, the routing check and the record of the whole run have not
+  finished on this layout (`runs/signoff_1.rst`).
 * The reduced outline variant is not built.
 * The chroma scoreboard compares, one luma scoreboard row bit, the request-log
   merge limit and two enables keep surviving mutants (`runs/mutants.rst`).
