@@ -966,7 +966,10 @@ hold                               -0.156 to -0.205 ns on 80 to 298 endpoints,
                                    scan data inputs
 slew and capacitance               148 and 53 pins over at the slow corner
 clock pin slew at typical          293 ps on 40 of 12,359 pins (limit 150 ps)
-DRC, power, routing check          not finished when the run was stopped
+DRC, power, routing check          not finished when the run was stopped. The
+                                   drc check alone found no marker in the
+                                   front-end and back-end parts of the main
+                                   deck, and its well part had not finished.
 ================================== ==============================================
 
 The project's own checks on the same layout: the scan shift simulation

@@ -68,4 +68,6 @@ marker) when the run was stopped, and power, routing, the timing constraint
 checks and the record were still to come, so ``runs/signoff.csv`` was not
 written. The routing check's violation list was empty when it was stopped. A
 run of the drc check alone, with the extra rules left out as at a release,
-was still running too. DRC is therefore not judged.
+finished the front-end and back-end parts of the main deck with no marker
+(the back-end part in 1,051 s), while its well part was still running at
+landing. DRC is therefore not judged.

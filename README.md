@@ -40,7 +40,7 @@ now calls). `runs/runs.csv` holds every run and `runs/*.rst` the records.
 | clock pin slew | at most 150 ps at typical | 293 ps on 40 of 12,359 clock pins | signoff-1 |
 | static IR drop | at most 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 every 150 um | pass, from 600 VDD and 615 VSS feed points | signoff-1 |
 | LVS | clean | pass | signoff-1 |
-| DRC | clean, the kit's deck | not judged: the deck had not finished when run signoff-1 was stopped | signoff-1 |
+| DRC | clean, the kit's deck | not judged: run signoff-1 was stopped in DRC; the drc check run alone found no marker in the front-end and back-end parts of the main deck, and its well part had not finished | signoff-1, drc alone |
 | antennas, placement, power grid | clean | pass | signoff-1 |
 | equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (22 of 22 gate-level items) | signoff-1 |
 | crossings, structure | every crossing and port listed | pass after the allow entries, on the same layout | structure and crossings run alone |
