@@ -593,15 +593,20 @@ port. The tree builder makes separate trees for the clock gates and the
 registers of ``clk`` and joins them at the port, so a buffer at the port is
 added after the tree as its single root. The two clocks are related and
 timed as synchronous, but each tree is balanced alone, and the ``reg_clk``
-sinks came out about 2.9 ns earlier than the ``clk`` registers at the slow
+sinks came out about 2.3 ns earlier than the ``clk`` registers at the slow
 corner. Delay cells (``sg13g2_dlygate4sd3_1``) at the ``reg_clk`` root are
 added one at a time until the mean arrivals of the two clocks are within
-0.25 ns at the slow or the fast corner, five in the current layout. The 28 SRAM clock pins (two on each window bank, one on each far macro)
+0.25 ns at the slow or the fast corner, four in the current layout. The 28 SRAM clock pins (two on each window bank, one on each far macro)
 are leaves of the ``clk`` tree, balanced with the flops and not gated. The
 memory enable already idles a macro. After the 6.56 ns access only
 8.47 - 0.25 - 6.56 = 1.66 ns remain for the DOUT wire and the capture setup,
 about 1 ns after OCV, so a late SRAM clock cannot be absorbed. The tree is
-built with clusters of 8 sinks and buffers at most 100 um apart. Port budgets
+built with clusters of 8 sinks and buffers at most 300 um apart, which keeps
+about ten buffers between the port and the far corners of the 3.1 mm core.
+The builder stops dividing a branch at eight sinks, however far apart they
+lie, so after the tree is built the clock pins of every tree net longer than
+250 um are grouped within 150 um, and each group away from the driver gets a
+buffer of its own. Nets above the fanout limit are split the same way. Port budgets
 are measured from the mean arrival of the built tree, so the constraints are
 read again after the tree is built and timing is repaired against them.
 

@@ -68,7 +68,10 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The clock crosses a 3.1 mm core. Repeaters every 100 um put about 25
+# buffers between the port and the far corners, and 300 um of wire is still a
+# small load for the tree's buffer (run cts-300, 1 ns less insertion delay).
+export CTS_BUF_DISTANCE = 300
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

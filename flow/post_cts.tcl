@@ -28,46 +28,98 @@ foreach port {clk reg_clk} {
   }
 }
 
-# clock fanout
-# The tree builder can leave a gated tree's root driving all sixteen buffers
-# of its next level, twice the fanout limit of the kit's Liberty. Such a net
-# is split into groups of eight loads, each behind a buffer of its own.
+# clock leaves
+# The tree builder stops dividing a branch once it holds eight sinks, however
+# far apart they lie, and it can leave a gated tree's root driving all sixteen
+# buffers of its next level, twice the fanout limit. Such leaves ran up to
+# 1.4 mm, with clock pin slews of 490 ps at the typical corner. A net with more
+# than eight loads is split by halves of its box into groups of at most eight
+# within 150 um, each behind a buffer at its centre. On a net of the tree that
+# runs beyond 250 um, the register and macro clock pins are grouped alike, and
+# each group that lies more than 150 um from the driver gets a buffer.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+proc load_groups {members} {
+  set xs [lmap member $members { lindex $member 1 }]
+  set ys [lmap member $members { lindex $member 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] == 1 || ([llength $members] <= 8 && $width + $height <= 150.0)} {
+    return [list $members]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
+
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
-  if {[llength $loads] <= 8} {
+  set loads {}
+  set sinks {}
+  set driver {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set member [list $iterm [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    if {[$iterm isOutputSignal]} {
+      set driver $member
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $member
+      set inst [$iterm getInst]
+      set driving [lsearch -exact -not [lmap pin [$inst getITerms] {
+        expr {[$pin isOutputSignal] ? [$pin getNet] : "NULL"}
+      }] NULL]
+      # the dummy loads of the tree builder leave their outputs open
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && $driving >= 0} {
+        lappend sinks $member
+      }
+    }
+  }
+  set box [$net getTermBBox]
+  set length [expr {([$box dx] + [$box dy]) / double($dbu)}]
+  if {[llength $loads] > 8} {
+    set groups [load_groups $loads]
+  } elseif {$length > 250.0 && [llength $sinks] && [llength $driver]} {
+    set groups {}
+    foreach group [load_groups $sinks] {
+      set reach [tcl::mathfunc::max {*}[lmap member $group {
+        expr {abs([lindex $member 1] - [lindex $driver 1]) + abs([lindex $member 2] - [lindex $driver 2])}
+      }]]
+      if {$reach > 150.0} {
+        lappend groups $group
+      }
+    }
+  } else {
     continue
   }
-  set group_count [expr {([llength $loads] + 7) / 8}]
-  for {set group 0} {$group < $group_count} {incr group} {
-    set members [lrange $loads [expr {$group * 8}] [expr {$group * 8 + 7}]]
-    set x 0
-    set y 0
-    foreach iterm $members {
-      lassign [[$iterm getInst] getLocation] inst_x inst_y
-      set x [expr {$x + $inst_x}]
-      set y [expr {$y + $inst_y}]
-    }
-    set location [list [expr {$x / double([llength $members] * $dbu)}] [expr {$y / double([llength $members] * $dbu)}]]
-    set pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins -location $location \
-      -buffer_name clock_split_${split}_$group -net_name clock_split_${split}_${group}_net
+  set index 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]] / [llength $group]}]
+    set pins [lmap member $group {
+      set iterm [lindex $member 0]
+      get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_leaf_${split}_$index -net_name clock_leaf_${split}_${index}_net
+    incr index
   }
-  puts "post_cts: [$net getName] split from [llength $loads] loads into $group_count groups"
-  incr split
+  if {[llength $groups]} {
+    puts [format "post_cts: %s (%d loads, %.0f um) gets %d leaf buffers" [$net getName] [llength $loads] $length [llength $groups]]
+    incr split
+  }
 }
 estimate_parasitics -placement
 
 # reg_clk balance
 # clk and reg_clk are related clocks, and the paths between them are timed
 # as synchronous. The tree builder balances each clock alone, and the 67
-# reg_clk sinks came out about 2.9 ns earlier than the clk registers at the
-# slow corner, which left hold misses of up to 2.9 ns at every crossing and
+# reg_clk sinks came out 2 to 3 ns earlier than the clk registers at the
+# slow corner, which left hold misses of that size at every crossing and
 # at the scan lockup latch. Delay cells at the reg_clk root close the gap.
 proc clock_lag {corner} {
   return [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival reg_clk $corner]}]

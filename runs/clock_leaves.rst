@@ -1,0 +1,66 @@
+Clock trunk and leaf nets
+=========================
+
+Run signoff-1 found 40 register clock pins with a slew of up to 293 ps at the
+typical corner, against 150 ps, and the project's clock check read 4.10 ns of
+insertion delay at the slow corner, against 2.5 ns. The machine that held
+route-5 was replaced, so the flow was run again from synthesis on the same
+commit. It reproduced route-5's tree exactly (run cts-100: 262 delay buffers,
+1,785 hold buffers, the same insertion delay and skew).
+
+A report of every register clock pin above 120 ps at the typical corner, with
+the driver, the load count and the box of its net, read on cts-100's database
+with placement parasitics:
+
+.. code-block:: text
+
+   0.487 scan_lockup_1/GATE_N                    clkbuf_4_1__f_reg_clk          5 loads 1359 um
+   0.363 u_window.y_odd_upper_read_q/CLK          clkbuf_6_3_0_clk_regs          6 loads 1374 um
+   0.355 u_recon.write_data[33]/CLK               clkbuf_5_14_0_u_recon.result_clk 4 loads 1086 um
+   0.231 u_recon.chroma_keep[5]/CLK               clkbuf_5_29_0_u_recon.transform_clk 5 loads 1041 um
+   0.204 u_cmd.u_plan.head_request[27]/CLK        clkbuf_3_1_0_u_cmd.u_plan.head_clk 7 loads 1054 um
+
+Every driver is the tree's ``sg13g2_buf_16``, so the slew comes from the
+wire. The tree builder divides a branch only until it holds eight sinks, and
+the gated trees whose registers sit beside each bank (the reconstruction's
+write data, the skid buffers' entries) end in leaf nets that cross the bank
+field. Nets of the ungated tree mix leaf buffers with one or two registers
+placed far from the branch point.
+
+Two changes, both in the clock tree stage:
+
+* ``CTS_BUF_DISTANCE`` from 100 to 300 um (run cts-300). The core is 3.1 mm
+  wide, and repeaters every 100 um put about 25 buffers between the port and
+  the far corners.
+* After the tree is built, every net with more than eight loads is split by
+  halves of its box into groups of at most eight within 150 um, and on every
+  tree net longer than 250 um the register, latch and macro clock pins are
+  grouped the same way. Each group more than 150 um from the driver gets an
+  ``sg13g2_buf_8`` at its centre (run cts-leaves). Dummy loads of the tree
+  builder are left alone. This replaces the split of nets above the fanout
+  limit, which took loads in netlist order.
+
+Results on the placed design, at the slow corner unless stated:
+
+=============================== =========== =========== ============
+figure                          cts-100     cts-300     cts-leaves
+=============================== =========== =========== ============
+clk insertion delay (mean)      4.099 ns    3.100 ns    3.136 ns
+clk skew over all sinks         1.175 ns    1.082 ns    1.082 ns
+reg_clk skew                    0.468 ns    0.389 ns    0.664 ns
+worst SRAM clock offset         -0.371 ns   -0.298 ns   -0.333 ns
+tree nets                       4,923       3,880       4,283
+delay buffers of the builder    262         213         213
+leaf buffers added              0           0           440 on 284 nets
+hold buffers                    1,785       2,032       2,065
+clock pins above 150 ps (typ)   31          not read    0
+worst clock pin slew (typ)      487 ps      not read    121 ps
+=============================== =========== =========== ============
+
+The insertion delay still misses the project's 2.5 ns and the skew its
+0.5 ns. The arrivals spread over the gated trees by unit (mean 7.22 ns in the
+residual FIFO, 7.85 ns in the pass-through stages, on one time base), so the
+skew comes from the builder's balance between gated subtrees, not from one
+branch. Both stay open in signoff/pending.
+
+Cts-leaves is the tree that was routed for the second sign-off run.
