@@ -27,6 +27,6 @@ route-3,RTL of a0753a3 (depth 8),clock tree (DPL-0036),,,47.01,-0.364 (after tre
 route-4,RTL of a0753a3 (depth 8),global route (GRT-0116),,,47.01,0.221 (after tree),0.0,met (897 buffers),1291 (30th iteration),,route_channels.rst
 route-5,RTL of a0753a3 (depth 8),global route,,,47.01,0.052 (after tree),0.0,met (1785 buffers),0 (15th iteration),,route_channels.rst
 signoff-1,RTL of a0753a3 (depth 8),whole sign-off run on route-5,,,,-2.105,-9.408,-0.205 (80 endpoints at slow),0,0 (router),signoff_1.rst
-cts-100,RTL of a0753a3 (depth 8),clock tree (route-5 settings again),,,47.01,0.050 (after tree),0.0,met (1785 buffers),,,clock_leaves.rst
-cts-300,RTL of a0753a3 (depth 8),clock tree (buffers 300 um apart),,,47.01,0.050 (after tree),0.0,met (2032 buffers),,,clock_leaves.rst
-cts-leaves,RTL of a0753a3 (depth 8),clock tree (300 um and leaf buffers),,,47.01,0.050 (after tree),0.0,met (2065 buffers),,,clock_leaves.rst
+cts-100,RTL of a0753a3 (depth 8),clock tree (route-5 settings again),,,47.01,0.052 (after tree),0.0,met (1785 buffers),,,clock_leaves.rst
+cts-300,RTL of a0753a3 (depth 8),clock tree (buffers 300 um apart),,,47.01,0.015 (after tree),0.0,met (2032 buffers),,,clock_leaves.rst
+cts-leaves,RTL of a0753a3 (depth 8),clock tree (300 um and leaf buffers),,,47.01,0.002 (after tree),0.0,met (2065 buffers),,,clock_leaves.rst
