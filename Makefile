@@ -21,7 +21,8 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth flow/floorplan.tcl flow/zones.tcl flow/track
 PLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_INPUTS := $(STAMPS)/place flow/post_cts.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl
-FINAL_INPUTS := $(STAMPS)/route
+ECO_INPUTS := $(STAMPS)/route flow/eco.tcl
+FINAL_INPUTS := $(STAMPS)/eco
 
 # Each stage hashes only its own part of the settings, so that a placement
 # setting does not send the design back through synthesis.
@@ -42,7 +43,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route final
+.PHONY: all synth floorplan place cts route eco final
 all: final
 
 synth:
@@ -60,16 +61,13 @@ cts: place
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),do-route,$(call SETTINGS,routing))
 
-final: route
-	$(call stage,final,$(FINAL_INPUTS),do-final do-gds,$(call SETTINGS,finishing))
-
-# ECO of the routed design against the slew, capacitance and timing misses of
-# sign-off, written beside the build as build/VARIANT/eco/6_1_fill.odb. It is
-# not yet part of the final stage (runs/signoff_1.rst).
-.PHONY: eco
+# The ECO step repairs the routed design against its extracted wires and
+# writes 6_1_fill.odb, from which the final report and the GDS are made.
 eco: route
-	@mkdir -p $(BUILD)/eco
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_DIR=$(BUILD)/eco RUN_LOG_NAME_STEM=5_4_eco
+	$(call stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_FULL_ROUTE=1,$(call SETTINGS,routing))
+
+final: eco
+	$(call stage,final,$(FINAL_INPUTS),do-6_final.sdc do-6_report do-gds,$(call SETTINGS,finishing))
 
 # placed timing at both corners, read afresh from the committed SDC
 .PHONY: place-timing

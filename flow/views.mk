@@ -6,8 +6,8 @@ check_views = @for view in $(1); do \
 done
 
 # hand-off views of the routed design
-.PHONY: views views-layout views-slow views-fast
-views: views-layout views-slow views-fast
+.PHONY: views views-layout views-slow views-typ views-fast
+views: views-layout views-slow views-typ views-fast
 
 views-layout: final
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
@@ -17,7 +17,7 @@ views-layout: final
 	$(call check_views,lubeck_ibc.gds lubeck_ibc_func.sdc lubeck_ibc_shift.sdc lubeck_ibc.lef lubeck_ibc.v lubeck_ibc.spef)
 
 # Each corner is written in a session of its own.
-views-slow views-fast: views-%: views-layout
+views-slow views-typ views-fast: views-%: views-layout
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_timing_view.tcl VIEWS_DIR=$(VIEWS) VIEW_CORNER=$* \
 		RUN_LOG_NAME_STEM=views_$*
 	$(call check_views,lubeck_ibc_$*.lib)
