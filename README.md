@@ -130,11 +130,15 @@ database, RTL with one reset removed, a netlist with one chain cut), where it
 must fail. It ends with a line `N passed, N failed`.
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final`, each under `build/base/` and redone only when the
-content of its inputs changes. `make final` writes the final database and the
-GDS. `make route-probe` routes the placed design globally, `make place-timing`
-reports placed timing, `make check-clock` runs the clock tree check,
-`make power-sources` writes the IR feed points, `make views` writes the
-hand-off views and `make eco` the repaired routed design. The whole sign-off
+`make route`, `make eco`, `make final`, each under `build/base/` and redone
+only when the content of its inputs changes. `make eco` repairs the routed
+design against its extracted wires and routes it again, and `make final`
+writes the final database and the GDS from it. The layout of the current
+figures was built with `NUM_CORES=7` from the clock tree on (the detailed
+router's result depends on the thread count). `make route-probe` routes the
+placed design globally, `make place-timing` reports placed timing,
+`make check-clock` runs the clock tree check, `make power-sources` writes the
+IR feed points and `make views` writes the hand-off views (GDS, abstract LEF,
+netlist, SPEF, both SDCs and Liberty at the slow, typical and fast corners). The whole sign-off
 run is `signoff run signoff/lubeck_ibc.toml`, about an hour. `build/` may be a
 link to a cache folder.
