@@ -77,3 +77,35 @@ A check after incremental global routing found no repaired net with a wire
 again, so the wires come from the routed database itself. The stage now
 clears every signal wire (``ECO_FULL_ROUTE``, which the eco stage sets) and
 the detailed router routes the whole design from the global route (run eco-1).
+
+Result
+------
+
+Run eco-1 took 80 minutes on 7 threads, most of it in detailed routing of
+the whole design (0 violations) and two rounds of antenna repair (48, then 2,
+then 0 nets). The stage's own report on the extracted result, with the slow
+and the fast corner in one session:
+
+.. code-block:: text
+
+   eco: after repair
+   worst slack max -0.091
+   worst slack min -0.060
+   tns max -0.263
+   place19385/A          2.51    2.72   -0.21 (VIOLATED)    (3 loads of _54392_)
+   place23947/X          0.30    0.34   -0.04 (VIOLATED)    (capacitance, 3 drivers)
+   u_window.u_bank_cb_even_lower.sram/A_DOUT[13]  0.06  0.08  -0.01 (VIOLATED)  (6 SRAM outputs)
+
+======================== ============= ============
+figure                   before repair after eco-1
+======================== ============= ============
+setup WNS (slow)         -1.649 ns     -0.091 ns
+setup TNS                -8.693 ns     -0.263 ns
+hold WNS                 -0.828 ns     -0.060 ns
+slew violations          46            4
+capacitance violations   38            10
+======================== ============= ============
+
+The remaining misses are small, and a second round of the stage would cost
+another full detailed route. They stand as they are in the sign-off run of
+this layout (run signoff-2).

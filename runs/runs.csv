@@ -30,3 +30,7 @@ signoff-1,RTL of a0753a3 (depth 8),whole sign-off run on route-5,,,,-2.105,-9.40
 cts-100,RTL of a0753a3 (depth 8),clock tree (route-5 settings again),,,47.01,0.052 (after tree),0.0,met (1785 buffers),,,clock_leaves.rst
 cts-300,RTL of a0753a3 (depth 8),clock tree (buffers 300 um apart),,,47.01,0.015 (after tree),0.0,met (2032 buffers),,,clock_leaves.rst
 cts-leaves,RTL of a0753a3 (depth 8),clock tree (300 um and leaf buffers),,,47.01,0.002 (after tree),0.0,met (2065 buffers),,,clock_leaves.rst
+route-6,RTL of a0753a3 (depth 8),detailed route (cts-leaves tree),,,47.01,,,,0 (14th extra iteration),0 (router),eco.rst
+eco-0,RTL of a0753a3 (depth 8),ECO on the cts-100 layout (DRT-1010 in detailed route),,,47.01,-0.329 (after repair),,-0.062 (after repair),,,eco.rst
+eco-1a,RTL of a0753a3 (depth 8),ECO on route-6 with incremental routing (DRT-1010),,,47.01,-0.118 (after repair),,-0.199 (after repair),,,eco.rst
+eco-1,RTL of a0753a3 (depth 8),ECO on route-6 with the whole design routed again,,,47.01,-0.091,-0.263,-0.060,,0 (router),eco.rst
