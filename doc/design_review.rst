@@ -228,8 +228,10 @@ until the test or run that covers it exists and passes.
      - None needed while the port budgets pass. The pins stay where the
        integration notes put them, and the wires cross the macros on Metal5.
      - sign-off timing of the ports
-     - open: run signoff-1 misses setup by 2.105 ns from ``fill_valid`` to
-       the clock gate of the fill skid, through an unbuffered 223 fF wire
+     - open: run signoff-1 missed setup by 2.105 ns from ``fill_valid`` to
+       the clock gate of the fill skid. The ECO moves the enable's last cell
+       next to the gate, and run signoff-2 misses by 0.410 ns on the same
+       enable from a far-buffer register
    * - F3
      - low
      - The high half of each fill beat enters level with the lower far channel,

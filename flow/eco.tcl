@@ -211,6 +211,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Extraction drops the router's minimum-area patches from the wires, so the
+# database is written first.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_1_fill.spef
 read_spef $::env(RESULTS_DIR)/6_1_fill.spef
@@ -219,6 +224,3 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

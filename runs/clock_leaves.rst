@@ -63,4 +63,24 @@ residual FIFO, 7.85 ns in the pass-through stages, on one time base), so the
 skew comes from the builder's balance between gated subtrees, not from one
 branch. Both stay open in signoff/pending.
 
-Cts-leaves is the tree that was routed for the second sign-off run.
+Cts-leaves is the tree that was routed for the second sign-off run. That run
+found every clock pin under 150 ps at the typical corner, but it also found
+217 of 1,212 port registers more than 0.5 ns from the mean arrival at the slow
+corner, where signoff-1 had found none. The fill skid's entries came latest,
+at 4.435 ns against a mean of 2.961 ns:
+
+.. code-block:: text
+
+   0.234    2.236 ^ clkbuf_leaf_41_clk/X (sg13g2_buf_16)            0.351 pF
+   0.486    2.722 ^ clock_leaf_76_026598/X (sg13g2_buf_8)           ahead of the gate
+   0.775    3.497 ^ u_fill_skid.spare_gate.gate_cell/GCLK (sg13g2_slgcp_1)
+   0.434    3.931 ^ clkbuf_0_u_fill_skid.spare_clk/X (sg13g2_buf_16)
+   0.194    4.125 ^ clock_leaf_9_226494/X (sg13g2_buf_8)
+   0.148    4.273 ^ clkbuf_4_0__f_u_fill_skid.spare_clk/X (sg13g2_buf_16)
+   0.381    4.655 ^ clock_leaf_8_026491/X (sg13g2_buf_8)
+
+The leaf buffers were added after the tree builder had balanced the tree, and
+a buffer at the end of a long wire is slow (0.38 to 0.49 ns here). One of them
+sits ahead of a clock gate, so it delays the whole gated tree. The leaves need
+to be split before the builder balances the tree, or the gates left out of
+the grouping, and the branches balanced again.

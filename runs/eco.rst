@@ -109,3 +109,9 @@ capacitance violations   38            10
 The remaining misses are small, and a second round of the stage would cost
 another full detailed route. They stand as they are in the sign-off run of
 this layout (run signoff-2).
+
+The stage extracted its parasitics before writing ``6_1_fill.odb``, and
+extraction drops the detailed router's minimum-area patches from the wires.
+The routing check of run signoff-2 found 18,847 minimum-area markers on
+Metal2 to Metal4 for that reason. The script now writes the database before it
+extracts. That order has not yet been run.
