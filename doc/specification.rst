@@ -945,40 +945,39 @@ routed layout used. A later change of the RTL needs a reason from a report, a
 review or a failing test, recorded with the change, and CI runs coverage
 along with the testbench and the mutants.
 
-The first sign-off run (run signoff-1) judged the routed layout of run
-route-5 in the functional and the shift mode at the slow, typical and fast
-corners. It was stopped before DRC, power and the routing check had finished.
-Its misses stand in ``signoff/pending``.
+The whole sign-off run (run signoff-2) judged the final database that the
+ECO stage repaired (run eco-1 on the layout of run route-6), in the
+functional and the shift mode at the slow, typical and fast corners, and
+recorded its figures. Its misses stand in ``signoff/pending``.
 
 ================================== ==============================================
-check                              result (run signoff-1)
+check                              result (run signoff-2)
 ================================== ==============================================
 testbench, eleven runs             pass, ``FIGURE ctu_cycles 1337``
 gate-level runs                    pass on the synthesized and the final netlist
 coverage                           pass, 90% of lines and branches at least
 mutants                            pass, 29 of 30 and 14 of 20 caught
 equivalence                        pass, with ``scan_en`` and ``scan_mode`` at 0
-structure, crossings               failed on ports that the interface leaves
-                                   constant or unread and on an entry for the
-                                   shift mode, which is not searched. Both pass
-                                   after the configuration lists them.
-placement, antennas, grid, IR      pass, IR from the 1,215 feed points of the
-                                   integration notes
+structure, crossings               pass
+placement, antennas, IR            pass, IR from the 1,215 feed points of the
+                                   integration notes (0.149% on VDD)
 LVS                                pass
-setup at the slow corner           -2.105 ns on 27 endpoints (``fill_valid`` to
-                                   the fill skid's clock gate)
-hold                               -0.156 to -0.205 ns on 80 to 298 endpoints,
-                                   scan data inputs
-slew and capacitance               148 and 53 pins over at the slow corner
-clock pin slew at typical          293 ps on 40 of 12,359 pins (limit 150 ps)
-DRC, power, routing check          not finished when the run was stopped. The
-                                   drc check alone found no marker in the
-                                   front-end and back-end parts of the main
-                                   deck, and its well part had not finished.
+DRC                                two M2.a markers at one place
+routing check                      18,847 minimum-area markers, because the
+                                   ECO extracted before it wrote its
+                                   database, and one NS_Metal marker
+setup at the slow corner           -0.410 ns on 36 endpoints (a far-buffer
+                                   register to the fill skid's clock-gate
+                                   enable)
+hold                               -0.045 to -0.057 ns on 2 to 4 endpoints
+slew and capacitance               10 and 24 pins over at the slow corner
+clock pin slew at typical          pass
+port registers near the mean       217 of 1,212 more than 0.5 ns from the mean
+                                   at the slow corner, up to 1.474 ns
 ================================== ==============================================
 
 The project's own checks on the same layout: the scan shift simulation
-passes through all eight chains of the final netlist, the floorplan check
-passes, and the clock tree check misses its targets for insertion delay
-(4.10 ns against 2.5 ns at the slow corner), skew (1.18 ns against 0.5 ns) and
-SRAM clock offset (0.37 ns against 0.30 ns).
+passes through all eight chains of the final netlist, and the clock tree
+check, with placement parasitics, misses its targets for insertion delay
+(3.14 ns against 2.5 ns at the slow corner), skew (1.08 ns against 0.5 ns) and
+SRAM clock offset (0.33 ns against 0.30 ns).

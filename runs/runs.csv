@@ -34,3 +34,4 @@ route-6,RTL of a0753a3 (depth 8),detailed route (cts-leaves tree),,,47.01,,,,0 (
 eco-0,RTL of a0753a3 (depth 8),ECO on the cts-100 layout (DRT-1010 in detailed route),,,47.01,-0.329 (after repair),,-0.062 (after repair),,,eco.rst
 eco-1a,RTL of a0753a3 (depth 8),ECO on route-6 with incremental routing (DRT-1010),,,47.01,-0.118 (after repair),,-0.199 (after repair),,,eco.rst
 eco-1,RTL of a0753a3 (depth 8),ECO on route-6 with the whole design routed again,,,47.01,-0.091,-0.263,-0.060,,0 (router),eco.rst
+signoff-2,RTL of a0753a3 (depth 8),whole sign-off run on eco-1,50089 (synthesis),1396460,47.01,-0.410,-2.913,-0.057 (4 endpoints at fast),0,2 (M2.a) and 18848 routing markers,signoff_2.rst
