@@ -93,3 +93,8 @@ Causes:
 Each miss stands in ``signoff/pending``. The run used the pending list of
 signoff-1, so its verdict is FAIL for the port skew and for the clock slew
 row that no longer had a miss. The list now holds the misses of this run.
+
+With the new pending list, ``signoff run --only clocks,slack,electrical``
+on the same database (its own ``--out``) ended with those three checks OPEN,
+so each of their misses matches a row. DRC and the routing check were not run
+again against the list.
