@@ -1,6 +1,10 @@
 VARIANT ?= base
-NUM_CORES ?= 4
 RES_FIFO_DEPTH ?= 8
+
+# The placer, the tree builder and the routers give results that depend on
+# the thread count, so every stage runs at eight threads, whatever the
+# command line says, and a clean checkout rebuilds the signed-off database.
+override NUM_CORES := 8
 
 BUILD := $(CURDIR)/build/$(VARIANT)
 RESULTS := $(BUILD)/results
@@ -9,8 +13,11 @@ STAMPS := $(BUILD)/stamps
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(RTL))
 
+# a variant other than the base reads its own settings, which include the base's
+DESIGN_CONFIG := $(CURDIR)/flow/$(if $(filter base,$(VARIANT)),config.mk,config_$(VARIANT).mk)
+
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_VARIANT=$(VARIANT) WORK_HOME=$(BUILD) \
+	DESIGN_CONFIG=$(DESIGN_CONFIG) FLOW_VARIANT=$(VARIANT) WORK_HOME=$(BUILD) \
 	RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD)/logs REPORTS_DIR=$(BUILD)/reports OBJECTS_DIR=$(BUILD)/objects \
 	NUM_CORES=$(NUM_CORES) RES_FIFO_DEPTH=$(RES_FIFO_DEPTH) VERILOG_FILES="$(VERILOG_FILES)"
 

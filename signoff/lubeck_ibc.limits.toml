@@ -78,3 +78,8 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_ctu_cycles"
 max = 1400
+
+# outline at 47% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 6840000
