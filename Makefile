@@ -162,6 +162,32 @@ scan-shift-bad: scan-shift
 		echo "the scan shift check rejected a broken chain, as it must"; \
 	fi
 
+# floorplan check on the routed design, whose scan paths carry the buffers and
+# delay cells of the hold repair
+FLOORPLAN_FINAL_BAD := $(BUILD)/floorplan_final_bad
+
+.PHONY: check-floorplan-final check-floorplan-final-bad
+check-floorplan-final: final
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/2_1_floorplan.odb $(RESULTS)/6_final.odb flow/config.mk
+
+# A copy of the routed design with one scan path cut ahead of a delay cell
+# must fail the floorplan check on its scan chains alone.
+check-floorplan-final-bad: final
+	@rm -rf $(FLOORPLAN_FINAL_BAD) && mkdir -p $(FLOORPLAN_FINAL_BAD)
+	FINAL_ODB=$(RESULTS)/6_final.odb BAD_ODB=$(FLOORPLAN_FINAL_BAD)/6_final.odb \
+		openroad -no_splash -exit tests/cases/floorplan_final_bad/damage.tcl > $(FLOORPLAN_FINAL_BAD)/damage.log
+	@if openroad -python -exit scripts/check_floorplan.py $(RESULTS)/2_1_floorplan.odb \
+		$(FLOORPLAN_FINAL_BAD)/6_final.odb flow/config.mk > $(FLOORPLAN_FINAL_BAD)/check.log 2>&1; then \
+		echo "the floorplan check passed a design with a cut chain"; exit 1; \
+	fi
+	@grep '^FAIL' $(FLOORPLAN_FINAL_BAD)/check.log || true
+	@if [ "$$(grep -c '^FAIL' $(FLOORPLAN_FINAL_BAD)/check.log)" = 1 ] && \
+		grep -q '^FAIL scan chains: .* does not reach scan_out' $(FLOORPLAN_FINAL_BAD)/check.log; then \
+		echo "the floorplan check rejected the cut chain, as it must"; \
+	else \
+		echo "the floorplan check failed, but not on the cut chain alone"; exit 1; \
+	fi
+
 include flow/check_clock_tree.mk
 include flow/power_sources.mk
 include flow/views.mk

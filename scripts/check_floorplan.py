@@ -1,4 +1,4 @@
-"""usage: openroad -python -exit scripts/check_floorplan.py FLOORPLAN_ODB PLACED_ODB CONFIG_MK"""
+"""usage: openroad -python -exit scripts/check_floorplan.py FLOORPLAN_ODB LAYOUT_ODB CONFIG_MK"""
 
 import re
 import sys
@@ -198,38 +198,51 @@ def is_flop(master):
     return master.isSequential() and re.match(r"sg13g2_s?df", master.getName()) is not None
 
 
-def scan_loads(net, seen):
-    """Flops whose scan input the net reaches, through buffers and lockup latches."""
-    found = []
-    for iterm in net.getITerms():
-        inst = iterm.getInst()
-        pin = iterm.getMTerm().getName()
-        master = inst.getMaster().getName()
-        if pin == "SCD":
-            found.append(inst)
-        elif (master.startswith("sg13g2_buf_") and pin == "A") or (master.startswith("sg13g2_dllrq") and pin == "D"):
-            if inst.getName() in seen:
-                continue
-            seen.add(inst.getName())
-            for output in inst.getITerms():
-                if output.isOutputSignal() and output.getNet():
-                    found.extend(scan_loads(output.getNet(), seen))
-    return found
+PASS_THROUGH = {}
 
 
-def reaches_port(net, port, seen):
-    if any(bterm.getName() == port for bterm in net.getBTerms()):
-        return True
-    for iterm in net.getITerms():
-        inst = iterm.getInst()
-        if inst.getMaster().getName().startswith("sg13g2_buf_") and iterm.getMTerm().getName() == "A":
-            if inst.getName() in seen:
+def pass_through(master):
+    """Input pin, output pin and inversion of a cell that passes one input on, else None."""
+    name = master.getName()
+    if name not in PASS_THROUGH:
+        pins = [term for term in master.getMTerms() if term.getSigType() not in ("POWER", "GROUND")]
+        inputs = [term.getName() for term in pins if term.getIoType() == "INPUT"]
+        outputs = [term.getName() for term in pins if term.getIoType() == "OUTPUT"]
+        PASS_THROUGH[name] = None
+        if name.startswith("sg13g2_dllrq"):
+            PASS_THROUGH[name] = ("D", "Q", False)
+        elif not master.isSequential() and len(inputs) == 1 and outputs in (["X"], ["Y"]):
+            # the library names a repeating output X and an inverting one Y
+            PASS_THROUGH[name] = (inputs[0], outputs[0], outputs[0] == "Y")
+    return PASS_THROUGH[name]
+
+
+def scan_fanout(net):
+    """Scan inputs and output ports the net reaches through buffers, delay cells,
+    inverters and lockup latches, each with the inversion on its way."""
+    flops = []
+    ports = {}
+    seen = set()
+    pending = [(net, False)] if net is not None else []
+    while pending:
+        net, inverted = pending.pop()
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "OUTPUT":
+                ports[bterm.getName()] = inverted
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin == "SCD":
+                flops.append((inst, inverted))
+                continue
+            step = pass_through(inst.getMaster())
+            if step is None or pin != step[0] or inst.getName() in seen:
                 continue
             seen.add(inst.getName())
-            for output in inst.getITerms():
-                if output.isOutputSignal() and output.getNet() and reaches_port(output.getNet(), port, seen):
-                    return True
-    return False
+            output = inst.findITerm(step[1]).getNet()
+            if output is not None:
+                pending.append((output, inverted != step[2]))
+    return flops, ports
 
 
 def check_scan(block):
@@ -247,18 +260,24 @@ def check_scan(block):
             problems.append(f"scan_in[{chain}] missing")
             continue
         visited = set()
-        loads = scan_loads(port.getNet(), set())
+        loads, ports = scan_fanout(port.getNet())
         length = 0
         last = None
-        while len(loads) == 1 and loads[0].getName() not in visited:
-            last = loads[0]
+        while len(loads) == 1 and loads[0][0].getName() not in visited:
+            last, inverted = loads[0]
+            # the chains are stitched without inversion, so an odd count of inverters is a fault
+            if inverted:
+                problems.append(f"chain {chain} inverts ahead of {last.getName()}")
             visited.add(last.getName())
             length += 1
-            loads = scan_loads(last.findITerm("Q").getNet(), set())
+            loads, ports = scan_fanout(last.findITerm("Q").getNet())
         if loads:
             problems.append(f"chain {chain} forks or loops after {length} flops")
-        if last is None or not reaches_port(last.findITerm("Q").getNet(), f"scan_out[{chain}]", set()):
-            problems.append(f"chain {chain} does not reach scan_out[{chain}]")
+        out = f"scan_out[{chain}]"
+        if last is None or out not in ports:
+            problems.append(f"chain {chain} does not reach {out}")
+        elif ports[out]:
+            problems.append(f"chain {chain} inverts ahead of {out}")
         lengths.append(length)
     stitched = sum(lengths)
     balanced = lengths and min(lengths) > 0 and (max(lengths) - min(lengths)) <= 0.1 * max(lengths)
@@ -305,14 +324,14 @@ def main():
     if len(sys.argv) != 4:
         print(__doc__)
         sys.exit(2)
-    floorplan_path, placed_path, config_path = sys.argv[1:]
+    floorplan_path, layout_path, config_path = sys.argv[1:]
 
     check_settings(settings(config_path))
 
     _, floorplan = load(floorplan_path)
     check_utilization(floorplan)
 
-    _, block = load(placed_path)
+    _, block = load(layout_path)
     dbu = block.getDbUnitsPerMicron()
     check_outline(block, dbu)
     macros = check_macros(block, dbu)
