@@ -93,8 +93,8 @@ route-probe: place
 # checks
 .PHONY: ci ci-model ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad
 ci:
-	@bash scripts/run_checks.sh ci-model ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad \
-		reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad
+	@CHECK_LOGS=$(BUILD)/ci_logs bash scripts/run_checks.sh ci-model ci-signoff "reset-xcheck reset-xcheck-bad" \
+		--after place ci-place ci-early ci-floorplan check-floorplan-bad "scan-shift scan-shift-bad"
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py

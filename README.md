@@ -138,7 +138,11 @@ the flow through placement with its constraint, macro and supply checks,
 four-state reset check on the RTL and the scan shift simulation on the placed
 netlist, and each of those three checks again on its bad input (a damaged
 database, RTL with one reset removed, a netlist with one chain cut), where it
-must fail. It ends with a line `N passed, N failed`.
+must fail. The checks that need no layout run beside the flow, and once
+`make place` has passed, the checks of the placed design run side by side
+(the scan shift simulation before its bad case). The output of every check
+goes to its own log in `build/base/ci_logs/` and is printed in a fixed order
+when all have finished, followed by a line `N passed, N failed`.
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make final`, each under `build/base/` and redone
