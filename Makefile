@@ -31,30 +31,50 @@ ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl
 ECO_INPUTS := $(STAMPS)/route flow/eco.tcl
 FINAL_INPUTS := $(STAMPS)/eco
 
+# The reduced outline cuts the north strip off the base floorplan, with its
+# settings over the base's.
+ifeq ($(VARIANT),reduced)
+FLOORPLAN_INPUTS += flow/reduced_outline.tcl
+endif
+CONFIG_FILES := flow/config.mk $(if $(filter base,$(VARIANT)),,flow/config_$(VARIANT).mk)
+
 # Each stage hashes only its own part of the settings, so that a placement
 # setting does not send the design back through synthesis.
 SECTION := ^\# (sources|macros and corners|synthesis|floorplan|placement|clock tree|routing|finishing)$$
-SETTINGS = awk '/$(SECTION)/ { on = ($$0 == "\# $(1)") } on' flow/config.mk
+SETTINGS = awk 'FNR == 1 { on = 0 } /$(SECTION)/ { on = ($$0 == "\# $(1)") } on' $(CONFIG_FILES)
 SYNTH_SETTINGS := awk '/^\# floorplan/ { exit } 1' flow/config.mk
 
 # A stage runs again only when the hash of its inputs differs from the one
 # stored by its last successful run. The hash covers file contents and the
-# settings given on the command line, never dates.
+# settings given on the command line, never dates. A fifth argument replaces
+# the flow's targets by a command of its own.
 define stage
 	@mkdir -p $(STAMPS)
 	@hash=$$( { cat $(2); $(4); echo "$(VARIANT) $(RES_FIFO_DEPTH) $(VERILOG_FILES)"; } | sha256sum | cut -d' ' -f1 ); \
 	if [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 		echo "$(1): inputs unchanged"; \
 	else \
-		rm -f $(STAMPS)/$(1) && $(ORFS) $(3) && echo $$hash > $(STAMPS)/$(1); \
+		rm -f $(STAMPS)/$(1) && $(if $(5),$(5),$(ORFS) $(3)) && echo $$hash > $(STAMPS)/$(1); \
 	fi
 endef
 
 .PHONY: all synth floorplan place cts route eco final
 all: final
 
+ifeq ($(VARIANT),base)
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,$(SYNTH_SETTINGS))
+else
+# Another outline places the base's netlist. Its synthesis stage brings the
+# base's synthesis up to date and copies the result, and its hash covers the
+# base's, so both outlines always start from one netlist.
+BASE_RESULTS := $(CURDIR)/build/base/results
+SYNTH_COPY := mkdir -p $(RESULTS) && cp $(addprefix $(BASE_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc clock_period.txt) $(RESULTS)/
+
+synth:
+	@$(MAKE) --no-print-directory VARIANT=base synth
+	$(call stage,synth,$(CURDIR)/build/base/stamps/synth,,$(SYNTH_SETTINGS),$(SYNTH_COPY))
+endif
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),do-floorplan,$(call SETTINGS,floorplan))

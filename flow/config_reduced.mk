@@ -1,0 +1,7 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# floorplan
+# The in-loop filter takes the north 12% of the base core. The core is sized
+# as the base's, and the strip is cut off once the base's pins are placed.
+export OUTLINE_NORTH_CUT = 0.12
+export FOOTPRINT_TCL = $(FLOW_DIR)/reduced_outline.tcl
