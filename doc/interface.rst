@@ -307,10 +307,45 @@ Where requests meet
   the request after those writes.
 * Window read and write of the same address in one cycle cannot happen: a
   fetch that touches a window word still in flight is stalled until that
-  word's write has taken place.
+  word's write has taken place, and reads the word in a later cycle. A 4:2:0
+  step writes half a chroma word, and a read of either half waits alike. A
+  prediction therefore always uses the samples as reconstructed.
+* Each window bank has one writer, the reconstruction, and one reader, the
+  luma fetch, or in 4:2:0 the chroma fetch for the chroma banks.
+* A fill beat and a far read of the same far macro pair in one cycle: the beat
+  is written first, except in the cycle after a beat held a read back. The
+  read then goes, and the beat waits in the ``fill_`` skid.
+* A far read of a group before its fill beat has arrived cannot happen: a
+  group is read at the earliest in the cycle after its beat is written. The
+  beats of a batch are written into a pair only once the pair's previous batch
+  has been read completely. Until then they wait in the ``fill_`` skid, and
+  ``fill_ready`` falls once it is full.
+* ``pic_`` and ``ilf_`` take each output buffer entry separately, in any
+  order. An entry is freed once both have taken it.
 * A register write in mid-picture changes ``PIC_SIZE`` for the next picture
   only.
+* START while BUSY is still set in the ``clk`` cycle in which START arrives is
+  ignored, even when the picture ends in that cycle. The manager must read
+  BUSY low, or DONE high, before it writes START.
 * START and CLEAR_ERRORS in one write: both act.
+* START uses ``PIC_SIZE`` as left by the writes accepted before it.
+* CLEAR_ERRORS in mid-picture clears the flags and ``ERROR_COUNT`` at once.
+  An error found in the same ``clk`` cycle is kept: its flag stays set and, for
+  a prediction unit in error, ``ERROR_COUNT`` reads 1. Later errors of the
+  picture set their flags and count again.
+* Two writes to one register: the port takes one write at a time and accepts
+  no new address or data until the previous write's response has been taken.
+  The writes act in the order accepted, and the later one wins in the bytes
+  that both enable.
+* A read and a write of one register: the read and write channels are
+  independent, so their order is free. A read whose address is accepted on or
+  before the ``reg_clk`` edge at which the write's ``s_axi_bvalid`` rises
+  returns the old value, and one accepted later returns the new value. A
+  manager that needs the new value waits for the write response.
+* A read of ``STATUS``, ``CTU_COUNT`` or ``ERROR_COUNT`` while the core
+  changes it returns the value of the ``clk`` flops just before the ``reg_clk``
+  edge that accepts the read address. Two registers read in two transactions
+  are two separate samples.
 * ``reg_rst_n`` alone: ``PIC_SIZE`` returns to 0 and the AXI handshakes drop.
   The picture in progress is not affected and no core action is started. The
   AXI manager must be reset with ``reg_rst_n`` (see the integration notes).
