@@ -28,6 +28,42 @@ foreach port {clk reg_clk} {
   }
 }
 
+# clock gate outputs
+# The gate cell (sg13g2_slgcp_1) is weak, and the tree builder puts the root
+# of a gated tree at the centre of its registers, away from the gate. The fill
+# skid's gate drove 145 fF over 279 um of wire with a 0.91 ns slew, and put
+# its entries 1.47 ns after the mean arrival in sign-off (run signoff-2). A
+# gate whose output net spans more than 100 um now drives one buffer beside
+# it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] <= 100 * $dbu} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_gate_buffer_$gate_buffers -net_name clock_gate_buffer_${gate_buffers}_net
+  puts [format "post_cts: %s drives a buffer in place of %.0f um of wire" [$inst getName] [expr {([$box dx] + [$box dy]) / double($dbu)}]]
+  incr gate_buffers
+}
+
 # clock leaves
 # The tree builder stops dividing a branch once it holds eight sinks, however
 # far apart they lie, and it can leave a gated tree's root driving all sixteen
@@ -37,9 +73,6 @@ foreach port {clk reg_clk} {
 # within 150 um, each behind a buffer at its centre. On a net of the tree that
 # runs beyond 250 um, the register and macro clock pins are grouped alike, and
 # each group that lies more than 150 um from the driver gets a buffer.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
 proc load_groups {members} {
   set xs [lmap member $members { lindex $member 1 }]
   set ys [lmap member $members { lindex $member 2 }]
