@@ -110,6 +110,35 @@ route-probe: place
 		openroad -threads $(NUM_CORES) -no_splash -exit flow/route_probe.tcl > $(BUILD)/route_probe/route_probe.log 2>&1
 	grep -A 9 'Final congestion report' $(BUILD)/route_probe/route_probe.log
 
+# pins of the reduced outline against the base, on the placed databases or on
+# later ones (PINS_ODB=6_final.odb)
+PINS_ODB ?= 3_place.odb
+PINS_BASE := $(CURDIR)/build/base/results/$(PINS_ODB)
+PINS_REDUCED := $(CURDIR)/build/reduced/results/$(PINS_ODB)
+PINS_BAD := $(CURDIR)/build/reduced/pins_bad
+
+.PHONY: check-pins check-pins-bad
+check-pins:
+	openroad -python -exit scripts/compare_pins.py $(PINS_BASE) $(PINS_REDUCED)
+
+# The reduced database with res_valid one track higher must fail the
+# comparison, on that pin alone.
+check-pins-bad:
+	@rm -rf $(PINS_BAD) && mkdir -p $(PINS_BAD)
+	REDUCED_ODB=$(PINS_REDUCED) BAD_ODB=$(PINS_BAD)/$(PINS_ODB) \
+		openroad -no_splash -exit tests/cases/pins_bad/damage.tcl > $(PINS_BAD)/damage.log
+	@if openroad -python -exit scripts/compare_pins.py $(PINS_BASE) $(PINS_BAD)/$(PINS_ODB) \
+		> $(PINS_BAD)/compare.log 2>&1; then \
+		echo "the pin comparison passed a moved pin"; exit 1; \
+	fi
+	@grep '^DIFF' $(PINS_BAD)/compare.log || true
+	@if [ "$$(grep -c '^DIFF' $(PINS_BAD)/compare.log)" = 1 ] && \
+		grep -q '^DIFF west pin res_valid moved' $(PINS_BAD)/compare.log; then \
+		echo "the pin comparison rejected the moved pin, as it must"; \
+	else \
+		echo "the pin comparison failed, but not on the moved pin alone"; exit 1; \
+	fi
+
 # checks
 .PHONY: ci ci-model ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad
 ci:
@@ -130,7 +159,7 @@ ci-early: place
 	signoff run signoff/lubeck_ibc.toml --early $(RESULTS)/3_place.odb --out build/signoff_early
 
 ci-floorplan: place
-	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/2_1_floorplan.odb $(RESULTS)/3_place.odb flow/config.mk
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/2_1_floorplan.odb $(RESULTS)/3_place.odb $(DESIGN_CONFIG)
 
 # The damaged copy of the placed design must fail the floorplan check.
 check-floorplan-bad: place

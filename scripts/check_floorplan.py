@@ -1,5 +1,6 @@
 """usage: openroad -python -exit scripts/check_floorplan.py FLOORPLAN_ODB LAYOUT_ODB CONFIG_MK"""
 
+import os
 import re
 import sys
 
@@ -51,6 +52,10 @@ def settings(path):
     values = {}
     with open(path) as config:
         for line in config:
+            # a variant's settings include the base's from the same folder
+            included = re.match(r"\s*include\s+.*?([\w.]+\.mk)\s*$", line)
+            if included:
+                values.update(settings(os.path.join(os.path.dirname(path), included.group(1))))
             match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 values[match.group(1)] = match.group(2)
@@ -85,24 +90,40 @@ def check_settings(config):
            f"MACRO_PLACE_HALO = {' '.join(halo)}")
 
 
-def check_utilization(block):
+def strip_share(cut):
+    """Share of the core height that must stay free of macros once the cut is taken off the north edge."""
+    return (NORTH_STRIP - cut) / (1 - cut)
+
+
+def check_utilization(block, cut=0.0):
     core = block.getCoreArea()
     area = instance_area(block.getInsts())
     utilization = area / (core.dx() * core.dy())
-    report("utilization at floorplan", abs(utilization - UTILIZATION) <= 0.01,
-           f"{100 * utilization:.2f}% of the core, target {100 * UTILIZATION:.0f}% within one point")
+    target = UTILIZATION / (1 - cut)
+    report("utilization at floorplan", abs(utilization - target) <= 0.01,
+           f"{100 * utilization:.2f}% of the core, target {100 * target:.3g}% within one point")
 
 
-def check_outline(block, dbu):
+def check_outline(block, dbu, cut=0.0):
     core = block.getCoreArea()
     ratio = core.dx() / core.dy()
-    report("outline", abs(ratio / ASPECT - 1) <= 0.05,
-           f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, ratio {ratio:.3f}")
+    target = ASPECT / (1 - cut)
+    report("outline", abs(ratio / target - 1) <= 0.05,
+           f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, ratio {ratio:.3f}"
+           + (f", target {target:.3f}" if cut else ""))
+    if cut:
+        # The base height follows from the width and the ratio. The floorplan
+        # snaps the width, the base height and the cut each to its own grid.
+        row = block.getRows()[0].getSite().getHeight()
+        edge = (1 - cut) * core.dx() / ASPECT
+        report("north edge", abs(core.dy() - edge) <= 2 * row,
+               f"core {core.dy() / dbu:.2f} um high against {edge / dbu:.2f} um, "
+               f"{100 * (1 - cut):.0f}% of the width over {ASPECT}, within two rows")
 
 
-def check_macros(block, dbu):
+def check_macros(block, dbu, cut=0.0):
     core = block.getCoreArea()
-    strip = core.yMax() - NORTH_STRIP * core.dy()
+    strip = core.yMax() - strip_share(cut) * core.dy()
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     report("macro count", len(macros) == 16, f"{len(macros)} macros")
     bad_orient = [m.getName() for m in macros if m.getOrient() not in ("R0", "MX")]
@@ -154,10 +175,10 @@ def pin_edge(box, die):
     return min(distances, key=distances.get)
 
 
-def check_pins(block, dbu, macros):
+def check_pins(block, dbu, macros, cut=0.0):
     core = block.getCoreArea()
     die = block.getDieArea()
-    reduced_top = core.yMin() + (1 - NORTH_STRIP) * core.dy()
+    reduced_top = core.yMin() + (1 - strip_share(cut)) * core.dy()
     upper = [m.getBBox() for m in macros if "_upper" in m.getName()]
     lower = [m.getBBox() for m in macros if "_lower" in m.getName()]
     spine = (max(box.xMax() for box in upper), min(box.xMin() for box in lower)) if upper and lower else None
@@ -326,17 +347,19 @@ def main():
         sys.exit(2)
     floorplan_path, layout_path, config_path = sys.argv[1:]
 
-    check_settings(settings(config_path))
+    config = settings(config_path)
+    cut = float(config.get("OUTLINE_NORTH_CUT", 0))
+    check_settings(config)
 
     _, floorplan = load(floorplan_path)
-    check_utilization(floorplan)
+    check_utilization(floorplan, cut)
 
     _, block = load(layout_path)
     dbu = block.getDbUnitsPerMicron()
-    check_outline(block, dbu)
-    macros = check_macros(block, dbu)
+    check_outline(block, dbu, cut)
+    macros = check_macros(block, dbu, cut)
     check_halos(block, dbu, macros)
-    check_pins(block, dbu, macros)
+    check_pins(block, dbu, macros, cut)
     check_scan(block)
     check_supply(block)
     check_signal_layers(block)
