@@ -1,4 +1,4 @@
-include = ["signoff/lubeck_ibc.limits.toml", "signoff/lubeck_ibc_power_$variant.toml"]
+include = ["signoff/lubeck_ibc.limits.toml", "signoff/lubeck_ibc_power_$variant.toml", "signoff/lubeck_ibc_$variant.toml"]
 name = "lubeck_ibc-$variant"
 design = "design.json"
 # about 63,000 cells and 16 macros, several times the size the time-outs assume
