@@ -18,9 +18,37 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $views/lubeck_ibc.v
 
+# via resistance
+# The platform's RC settings leave 2 ohm for a Metal1 to Metal2 cut in the
+# database, where the kit's tech LEF gives 20 ohm. Extraction takes every cut
+# layer's resistance from the tech LEF, as the sign-off extraction does.
+set tech [ord::get_db_tech]
+set layer ""
+set lef [open $::env(TECH_LEF)]
+foreach line [split [read $lef] "\n"] {
+  if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+    continue
+  }
+  if {[regexp {^END\s} $line]} {
+    set layer ""
+  } elseif {$layer ne "" && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    set cut [$tech findLayer $layer]
+    if {[$cut getType] eq "CUT"} {
+      $cut setResistance $ohms
+    }
+  }
+}
+close $lef
+
 # parasitics
-# The kit has a single set of extraction rules, so one SPEF serves the slow
-# and the fast corner.
+# The kit has one set of extraction rules. The slow and the fast SPEF scale
+# every capacitance of the typical one by 1.12 and 0.88, as the sign-off
+# extraction of run signoff-2 did, and keep its resistance. adjust_rc scales
+# the extracted values, not the last adjusted ones.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/lubeck_ibc.spef
+write_spef $views/lubeck_ibc_typ.spef
+adjust_rc -gndc_factor 1.12 -cc_factor 1.12
+write_spef $views/lubeck_ibc_slow.spef
+adjust_rc -gndc_factor 0.88 -cc_factor 0.88
+write_spef $views/lubeck_ibc_fast.spef
