@@ -1,0 +1,82 @@
+Hand-off views
+==============
+
+Run views-1 is ``make views views-check-bad`` on a copy of the final database
+of run eco-1, the layout that run signoff-2 judged, in a build folder of its
+own with the ``final`` stage taken as done (``make -o final``). It ran two
+sessions at a time on two CPUs and took 9.5 minutes.
+
+``make views`` had not run on a routed database before. It wrote one SPEF for
+every corner with the database's via resistances, read that SPEF for the
+slow, typical and fast Liberty, and copied the project SDCs into the views.
+Those source ``/opt/signoff/sdc.tcl`` and compute the register port's budget
+and the reference pin of every port delay in Tcl, so the chip could not read
+them. Four changes followed:
+
+* The cut layers take their resistance from the kit's tech LEF before
+  extraction. The platform's RC settings leave a tenth of the LEF's value on
+  every via layer from Via1 to TopVia2 in the database (2 ohm for a Via1 cut
+  against 20). The typical SPEF is written
+  as extracted, and the slow and the fast SPEF scale its capacitance by 1.12
+  and 0.88 (``adjust_rc``, which scales the extracted values each time).
+* Each Liberty reads the SPEF of its own corner. ``write_timing_model`` gives
+  ``VDD`` and ``VSS`` as signal inputs, so they are rewritten as ``pg_pin``
+  groups with a ``voltage_map`` at the corner's voltage.
+* ``flow/write_constraint_view.tcl`` reads each mode's SDC on the final
+  database with the three corners and their SPEFs, and writes it out with
+  ``write_sdc``. The sign-off helper picks the reference pin while the SDC is
+  read, and the file that is written has numbers and that pin only.
+* ``make views`` ends with ``views-check``. ``scripts/check_views.py`` reads
+  the LEF and the three Liberty files against the database,
+  ``scripts/read_timing_views.tcl`` reads each Liberty in ``sta``, and
+  ``scripts/check_sdc_view.tcl`` reads each SDC alone in a fresh ``sta``
+  session that has only the kit's slow Liberty and the hand-off netlist. A
+  warning after the SDC is read fails the check.
+
+Results
+-------
+
+.. code-block:: text
+
+   PASS lef pins: 1211 in the LEF, 1211 in the database
+   PASS lef directions and layers: 0 pins differ
+   PASS lef supply pins: VDD VSS on TopMetal1
+   PASS lef obstructions: Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+   PASS liberty slow pins: 1209 in the model, 1209 signal pins in the database
+   PASS liberty slow arcs: 12 of 12 present
+   VIEWS PASS
+   views: lubeck_ibc_func.sdc reads alone, clocks clk reg_clk, 2408 port delays
+   views: lubeck_ibc_shift.sdc reads alone, clocks clk reg_clk, 2406 port delays
+
+The typical and fast Liberty files gave the same lines. The SDCs name
+``u_cmd.u_walk.unit_vectors[20]$_DFF_PN0_/CLK`` as the reference of the
+``clk`` ports and ``u_regs.s_axi_rdata[6]$_DFFE_PN0P_/CLK`` of the ``reg_clk``
+ports.
+
+The typical SPEF is identical to the typical SPEF of run signoff-2 below its
+date line. Each written SDC was then read by hand in a fresh ``sta`` session
+with the netlist, the kit's slow Liberty and the slow SPEF, against the session
+that wrote it from the project SDC:
+
+========================= ================== ==================
+worst slack at slow       project SDC        written SDC
+========================= ================== ==================
+func setup                -0.410 ns          -0.410 ns
+func hold                 -0.053 ns          -0.053 ns
+shift setup               17.029 ns          17.029 ns
+shift hold                -0.053 ns          -0.053 ns
+========================= ================== ==================
+
+These are the slow-corner figures of run signoff-2. The views carry that
+run's open misses, which ``signoff/pending`` lists.
+
+The bad cases failed as they must. An abstract without ``ilf_valid`` gave
+``FAIL lef pins: 1210 in the LEF, 1211 in the database, missing ilf_valid``,
+and the project's functional SDC in place of the written one gave
+``Error: views: lubeck_ibc_func.sdc reads another file: source
+/opt/signoff/sdc.tcl``.
+
+Not checked: the GDS is the final stage's and was not compared with the
+database here. The Liberty models were not compared with a flat timing run
+of the block inside a top, and they model the functional mode only. The
+reduced outline has no views yet, because its layout is still being built.
