@@ -355,3 +355,5 @@ Where requests meet
   flowing. The neighbours on the core interfaces are reset with ``rst_n``.
 * A START written while ``rst_n`` is low is lost. One written in the cycles
   around its release may or may not act, and never acts twice.
+* ``rst_n`` and ``reg_rst_n`` low together: each domain is reset as by its own
+  reset alone, and the two may be released in either order.
