@@ -35,3 +35,5 @@ eco-0,RTL of a0753a3 (depth 8),ECO on the cts-100 layout (DRT-1010 in detailed r
 eco-1a,RTL of a0753a3 (depth 8),ECO on route-6 with incremental routing (DRT-1010),,,47.01,-0.118 (after repair),,-0.199 (after repair),,,eco.rst
 eco-1,RTL of a0753a3 (depth 8),ECO on route-6 with the whole design routed again,,,47.01,-0.091,-0.263,-0.060,,0 (router),eco.rst
 signoff-2,RTL of a0753a3 (depth 8),whole sign-off run on eco-1,50089 (synthesis),1396460,47.01,-0.410,-2.913,-0.057 (4 endpoints at fast),0,2 (M2.a) and 18848 routing markers,signoff_2.rst
+outline-base,RTL of a0753a3 (depth 8),route probe of the base's placed database,54475,1151210,47.01,0.531,0.0,-0.615 (ideal clocks),0 (13 iterations),,reduced_place.rst
+outline-reduced,RTL of a0753a3 (depth 8),route probe (reduced outline),54558,1152634,53.45,0.417,0.0,-0.678 (ideal clocks),0 (6 iterations),,reduced_place.rst
