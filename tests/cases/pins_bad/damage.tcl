@@ -1,7 +1,7 @@
 read_db $::env(REDUCED_ODB)
 set block [ord::get_db_block]
 
-# res_valid one Metal3 track up the west edge
+# res_valid one track up the west edge
 set bterm [$block findBTerm res_valid]
 set bpin [lindex [$bterm getBPins] 0]
 set box [lindex [$bpin getBoxes] 0]
