@@ -240,3 +240,28 @@ check-floorplan-final-bad: final
 include flow/check_clock_tree.mk
 include flow/power_sources.mk
 include flow/views.mk
+
+# design review cases: dependent reads, read enables, resets and the departures from the plan
+REVIEW_DIR ?= $(BUILD)/review
+REVIEW_TESTS := distance stall residual output far pic_stage core_reset reg_reset
+
+.PHONY: review review-bad review-collision review-cases review-ir
+review:
+	bash scripts/review_bench.sh rtl $(REVIEW_DIR) $(REVIEW_TESTS)
+
+# Each copy of the RTL carries one fault, and the review test named for it must fail.
+review-bad:
+	bash scripts/review_bad.sh $(REVIEW_DIR)_bad
+
+# A bank read at the edge that writes the same word. It fails on the frozen RTL and
+# stands in signoff/pending.
+review-collision:
+	bash scripts/review_bench.sh rtl $(REVIEW_DIR)_collision collision
+
+review-cases:
+	python3 scripts/review_cases.py
+
+# worst static drop of the cell rails and the SRAM pins in the voltage maps of a sign-off run
+REVIEW_IR_DIR ?= build/signoff/lubeck_ibc-base/ir
+review-ir:
+	python3 scripts/review_ir.py $(REVIEW_IR_DIR)
