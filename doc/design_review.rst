@@ -2,16 +2,21 @@ Lubeck-IBC design review
 ========================
 
 The plan was reviewed against the requirements by reviewers who had no part in
-it. Each row below is a fault shown with a concrete case. Rows DR1 to DR12 come
-from the review of the first plan, rows S1 to S6 from a second review of the
-corrected plan, and rows F1 to F5 from the review of the east-zone change that
-the first global routes called for. Every fix is part of *Lubeck-IBC specification*,
-*Lubeck-IBC interface* or *Lubeck-IBC integration notes*.
+it. Each row below is a concrete case. Rows DR1 to DR12 come from the review of
+the first plan, rows S1 to S6 from a second review of the corrected plan, and
+rows F1 to F5 from the review of the east-zone change that the first global
+routes called for. Each of those is a fault, and its fix is part of
+*Lubeck-IBC specification*, *Lubeck-IBC interface* or
+*Lubeck-IBC integration notes*. Rows A1 to A11 come from an independent review
+of the design as built, at the places where it departs from the plan and at the
+cases that bind there. A row of severity none records a case that holds, with
+the run that shows it.
 
 Runs are those of the testbench (``+test=NAME``). The random-flow repeats run
 ``walk``, ``chroma420``, ``errors`` and ``core_reset`` again with every valid
-and ready of the bench toggling at random (``+flow=random``). A row stays open
-until the test or run that covers it exists and passes.
+and ready of the bench toggling at random (``+flow=random``). The tests named
+in rows A1 to A11 are those of the review bench (``make review``). A row stays
+open until the test or run that covers it exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +263,169 @@ until the test or run that covers it exists and passes.
      - placement check
      - closed
 
+   * - A1
+     - none
+     - An 8 by 8 unit whose upper half copies the last transform unit of the
+       unit just before it would read a window word 5, 6 or 7 cycles after the
+       step that writes it. At 7 the read would meet the write at the same
+       edge. Cases review_chain_444 and review_chain_420 are built of such
+       units.
+     - None needed. The scoreboard held luma reads at distances 5, 6 and 7
+       (18, 18 and 62 times) and 4:2:0 chroma reads at 7 (20 times), and
+       issued each at 8, never sooner. No hold lacked a write in flight, and
+       every step wrote its bank word exactly 7 cycles after its issue.
+     - ``distance``, and ``make review-bad``, in which a copy of the RTL
+       without the W2 entry in the compare issues a read at 7
+     - closed
+   * - A2
+     - medium
+     - Every window read enables both banks of its pair, while the scoreboard
+       compares only the groups that the step uses. A step with a shift of 0
+       therefore reads the word of the other bank at the edge that writes it,
+       22 times on the Y banks and 22 on the Cb banks in review_chain_444 and
+       3 times on the Cb banks in review_chain_420. The word is not used, but
+       the macro has no conflict handling, and *Lubeck-IBC interface*, section
+       Where requests meet, says that this cannot happen.
+     - Enable each bank only when the step uses its word, in the luma walker
+       and in the chroma reader. A copy of the RTL with that change passed
+       ``collision``, ``distance`` and ``stall`` with the same holds. The
+       enable gains one gate input after registered flags, and run signoff-2
+       leaves at least 0.970 ns of setup slack on the enables.
+     - ``collision`` (``make review-collision``), which fails on the frozen
+       RTL and stands in ``signoff/pending``
+     - open
+   * - A3
+     - none
+     - A stall must reach the window read enables in the cycle it is decided,
+       so that no read is lost or repeated. Cases review_chain_444,
+       review_far_444 and review_far_420 ran with random valids, readies,
+       stops and fill latencies, which held the issue 243 times on the
+       scoreboard and 8,840 times on residual words, output buffer room, far
+       groups and chroma results.
+     - None needed. No read enable rose in a held cycle, the read cycles
+       equalled the issued window steps (768, 1,103 and 1,103 in luma, 758 in
+       chroma), and every word matched the model. The decision comes from
+       registered flags through one gate, and run signoff-2 times the enables
+       at the slow corner with at least 0.970 ns of setup slack (a Cr bank
+       from the chroma reader) and 2.99 ns on the Y banks.
+     - ``stall``, and ``make review-bad``, in which a copy whose enables
+       ignore the stall fails
+     - closed
+   * - A4
+     - none
+     - ``rst_n`` alone in mid-picture of review_far_444, with 13 to 85 fill
+       requests open and both output valids high, while the register port
+       reads PIC_SIZE without a pause and the parser and the inverse transform
+       offer the next picture from the first cycle after release. A START is
+       also written so that its level spans the release.
+     - None needed. Every core valid and ready was low from the second clk
+       edge, no control output was unknown, PIC_SIZE was kept, and STATUS,
+       CTU_COUNT and ERROR_COUNT read 0. Nothing was taken before START, and
+       the next picture was right. A START acted once when ``rst_n`` rose up
+       to one clk edge after the write address was taken, and was lost when it
+       rose two edges later. A core reset just after a START started nothing more. The
+       fill port is open in the first cycle after release with no request
+       outstanding, so the reference fetch block must drop its answers with
+       ``rst_n``, as *Lubeck-IBC integration notes*, section Resets, requires.
+     - ``core_reset``, and ``make review-bad``, in which a copy without the
+       reset of u_pic_stage fails
+     - closed
+   * - A5
+     - none
+     - ``reg_rst_n`` alone after 2,000 steps of review_far_420, with a STATUS
+       read in flight, and a read of PIC_SIZE issued into the first cycle
+       after release.
+     - None needed. The read was cut, the AXI handshakes stayed low in reset,
+       the first read returned PIC_SIZE 0, BUSY stayed set, and the picture
+       finished with every word right. The AXI manager must be reset with
+       ``reg_rst_n`` (row S4).
+     - ``reg_reset``, and ``make review-bad``, in which a copy whose PIC_SIZE
+       keeps its value fails
+     - closed
+   * - A6
+     - medium
+     - Run signoff-2 measured a static drop of 0.149% on VDD and 0.146% on
+       VSS from feed points every 150 um. The drop of the chip grid adds to
+       it, and the requirements share the 3% limit between the levels. No
+       document states the shares, and the block's sign-off limit is the
+       whole 3% (``ir_drop_pct`` of ``signoff/lubeck_ibc.limits.toml``), so
+       neither level's check holds the sum.
+     - State the shares of the block and of the chip grid in
+       *Lubeck-IBC specification* and *Lubeck-IBC integration notes*, for
+       example 1% and 2%, and tighten ``ir_drop_pct`` in
+       ``signoff/lubeck_ibc.toml`` to the block's share. The present drop
+       leaves 2.85% for the chip and meets any such split.
+     - run signoff-2 (IR drop), and ``make review-ir`` on its voltage maps
+     - open
+   * - A7
+     - none
+     - The residual word leaves the FIFO in F3, a stage earlier than planned.
+       Case review_chain_444 ran with residual words offered in 35% of
+       cycles, which held the issue 3,557 times on residual words.
+     - None needed. All 2,048 steps found their word in F3, 323 of them the
+       last word in the FIFO, so the check is exact and binds. A copy whose
+       check allows one word fewer sends a step into F3 with the FIFO empty.
+     - ``residual``, and ``make review-bad``
+     - closed
+   * - A8
+     - none
+     - The output buffer is written from the result register in W1, so a step
+       counts against its room for one more stage. The picture stream was
+       stopped for 300 cycles after 600 steps, then the in-loop filter port,
+       then both at random.
+     - None needed. The buffer held 8 entries for 588 cycles and never 9, and
+       every word arrived once and in order. A copy whose room check leaves
+       out the step in W1 overflows to 9 entries.
+     - ``output``, and ``make review-bad``
+     - closed
+   * - A9
+     - low
+     - u_pic_stage adds two entries on the picture-stream side. In the run of
+       row A8 the in-loop filter port led the picture stream by up to 12 steps
+       and the picture stream led by up to 10, while *Lubeck-IBC interface*
+       (picture stream and in-loop filter port) and *Lubeck-IBC specification*
+       (Reconstruction and output buffer) allow either port to fall behind by
+       the buffer's depth of 8.
+     - State 12 and 10, the buffer with the port stages, in both documents.
+       The stage itself is sound. With the picture stream stopped for 60
+       cycles as the last step of each CTU leaves u_pic_stage, and with a CTU
+       closed by a marker, no fill request read a CTU before its last step was
+       accepted. The marker's wait on u_pic_stage is redundant, because the
+       in-loop filter side holds the same step at least as long.
+     - ``output`` (``FIGURE ilf_lead 12``, ``FIGURE pic_lead 10``) and
+       ``pic_stage`` (cases review_above_right and review_marker), and
+       ``make review-bad``, in which a copy that counts a CTU end as it leaves
+       u_pic_stage sends a fill request too early
+     - open
+   * - A10
+     - none
+     - The far group registers are loaded in F1 beside the read queues, and a
+       step whose first group is the second group of the step before takes it
+       from them. Cases review_far_444 and review_far_420 ran with random
+       flow, with rows from the CTU row above and rows that cross from two
+       CTUs to the left into the window, at vectors that are not multiples of
+       4.
+     - None needed. No pop exceeded the read queue (273 and 393 of the 945
+       pops took the last queued group), 320 and 358 steps took a kept group
+       after a gap of a cycle or more, and every word matched the model. A
+       copy whose far check leaves out the pop in F1 pops an empty queue.
+     - ``far``, and ``make review-bad``
+     - closed
+   * - A11
+     - low
+     - Metal5 straps lie over the SRAMs only, so the standard-cell rails reach
+       TopMetal1 only through the via stacks under its straps. In the voltage
+       maps of run signoff-2 the worst drop is on those rails, 1.784 mV on VDD
+       near the pass-through inputs at (102, 11), below the lowest feed point
+       at y = 82 um, and 1.748 mV on VSS. No SRAM supply pin drops more than
+       0.053 mV. *Lubeck-IBC specification*, section Power grid, and the run
+       record *Power grid channels* still say that the drop has not been
+       analysed.
+     - None needed in the grid, which uses 0.149% of the 3%. The two documents
+       take the figures of run signoff-2.
+     - run signoff-2 (IR drop), and ``make review-ir`` on its voltage maps
+     - open
+
 One risk was raised without a failing case. Each 80 um pair channel carries the
 pins of two banks, and the notes of the kit record stacked SRAMs failing
 global routing with 40 um channels that held no cells. The channels are open to
@@ -266,6 +434,21 @@ mouths of the bank channels, which kept their 80 um (runs route-1 and
 east-corridor).
 
 The RTL and the flow depart from the reviewed plan where *Lubeck-IBC
-specification* says so (the residual word in F3, the chroma filter lane, far
-batches read as they fill, and the power grid without Metal5 straps over the
-standard cells). These changes have not yet had a review of their own.
+specification* says so. Rows A7 to A11 review the residual word in F3, the
+output buffer written in W1, u_pic_stage, the far group registers and the power
+grid without Metal5 straps over the standard cells. The chroma filter lane and
+the far batches read as they fill ran in the ``distance``, ``stall`` and
+``far`` tests but have had no review of their own.
+
+The review bench (``tb/review_tb.sv``) runs the RTL under Icarus with the kit's
+SRAM models and compares every output word with the model. At every clk edge it
+also checks that no window read is issued within 7 cycles of the step that
+writes a word it uses, that a bank read enable rises only in the cycle of an
+issue and for every word the step uses, that each issued step writes its word 7
+cycles later, that no step reaches F3 without a residual word, that the output
+buffer never holds more than 8 entries and that no far pop exceeds its queue.
+The kit's model returns the old word on a read at the edge of a write, so a
+same-edge read does not show as wrong data and is counted instead.
+``make review-bad`` runs one test on each of eight copies of the RTL with one
+fault each, and every copy must fail it. The cases are generated by
+``scripts/review_cases.py`` with the reference model.
