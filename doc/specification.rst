@@ -750,8 +750,11 @@ it joins them to TopMetal1.
 
 The chip feeds the TopMetal1 straps where its own TopMetal2 straps cross them.
 The IR analysis places a feed point every 150 um along each TopMetal1 strap.
-Static drop from those points must stay within 3% of the supply on each rail,
-and the drop of the chip grid above them is counted in the chip's share. The
+The target of 3% static drop on each rail counts from the chip's pads to the
+cells, because the drops of the chip's grid and of the block add. The block
+takes 1% of the supply, from the feed points to its cells, and the chip's grid
+takes 2%, from the pads to the feed points. The block's sign-off holds its
+drop to 1% (a goal on ``ir_drop_pct`` in ``signoff/lubeck_ibc.toml``). The
 drop has not been analysed on this grid yet. Signals use Metal1 to Metal5.
 
 Floorplan

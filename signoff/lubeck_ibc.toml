@@ -13,6 +13,13 @@ synth = "build/$variant/results/1_2_yosys.v"
 odb = "build/$variant/results/6_final.odb"
 gds = "build/$variant/results/6_final.gds"
 
+# The chip's grid above the feed points takes 2% of the 3% static drop, which
+# leaves the block 1%. The locked limits already set ir_drop_pct, so the share
+# is held as a goal.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
