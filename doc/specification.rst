@@ -754,8 +754,16 @@ The target of 3% static drop on each rail counts from the chip's pads to the
 cells, because the drops of the chip's grid and of the block add. The block
 takes 1% of the supply, from the feed points to its cells, and the chip's grid
 takes 2%, from the pads to the feed points. The block's sign-off holds its
-drop to 1% (a goal on ``ir_drop_pct`` in ``signoff/lubeck_ibc.toml``). The
-drop has not been analysed on this grid yet. Signals use Metal1 to Metal5.
+drop to 1% (a goal on ``ir_drop_pct`` in ``signoff/lubeck_ibc.toml``).
+
+Run signoff-2 measured a static drop of 0.149% on VDD and 0.146% on VSS. The
+worst drop lies on the standard-cell rails at the south edge, near the
+pass-through inputs and about 70 um below the lowest feed points, with
+1.784 mV on VDD and 1.748 mV on VSS. The rails carry it because they reach
+TopMetal1 only through the via stacks under its straps. No SRAM supply pin
+drops more than 0.053 mV. These figures come from the voltage maps of the run
+(``make review-ir``, *Lubeck-IBC design review*, row A11). Signals use Metal1
+to Metal5.
 
 Floorplan
 ---------

@@ -27,4 +27,17 @@ VDD and VSS                  not built      all shapes connected
 supply layers                M1, M5, TM1    M1, M5 (SRAMs), TM1
 ============================ ============== ==============
 
-Static IR drop has not been run on this grid yet.
+Run signoff-2 analysed the static drop on this grid at the 88.91 mW of the
+workload. The worst drop is 1.784 mV (0.149%) on VDD and 1.748 mV (0.146%) on
+VSS, both on the standard-cell rails at the south edge, below the lowest feed
+points. These rails reach TopMetal1 only through the via stacks under its
+straps. The SRAM supply pins, under their own Metal5 straps, drop at most
+0.053 mV. ``make review-ir`` reads these figures from the voltage maps of the
+run (*Lubeck-IBC design review*, row A11):
+
+.. code-block:: text
+
+   VDD cell: worst 1.784 mV (0.149%) at hold28474 Metal1 (102.0, 11.0)
+   VDD sram: worst 0.053 mV (0.004%) at u_far.u_far_p1_low.sram Metal1 (2780.3, 770.9)
+   VSS cell: worst 1.748 mV (0.146%) at FILLER_1_264 Metal1 (134.9, 15.1)
+   VSS sram: worst 0.046 mV (0.004%) at u_far.u_far_p0_low.sram Metal1 (2780.3, 588.8)
