@@ -213,7 +213,14 @@ Every step leaves once on each port, in walk order. Sample ``k`` of component
 ``c`` is ``pic_data[32*c + 8*k +: 8]``. In 4:2:0 the chroma samples follow the
 residual word's layout: samples 0 and 1 of components 1 and 2 on even rows, and
 zero in every other chroma field. The two ports drain one output buffer
-separately, so either can fall behind the other by up to the buffer's depth.
+separately, so one can run ahead of the other. ``ilf_`` can lead ``pic_`` by
+up to 12 steps, and ``pic_`` can lead ``ilf_`` by up to 10. The review bench
+reached both bounds with each port stopped in turn (``make review``, test
+``output``, ``FIGURE ilf_lead 12`` and ``FIGURE pic_lead 10``). A port that is
+that far ahead has no step to offer until the other port takes one. The
+memory fabric must therefore never make ``pic_ready`` wait for ``ilf_`` to run
+more than 12 steps ahead, and the in-loop filter must never make
+``ilf_ready`` wait for ``pic_`` to run more than 10 steps ahead.
 
 Far fill (``fill_`` and ``fillreq_``, east edge)
 ------------------------------------------------

@@ -441,9 +441,11 @@ register in W1. It has one write pointer and two read pointers, one feeding
 the ``pic_`` side and one feeding the ``ilf_`` skid, and each read pointer has
 a one-hot copy that drives its read multiplexer. On the ``pic_`` side a second
 skid (``u_pic_stage``) lies between the buffer and ``u_pic_skid``, because the
-port is at the east edge, far from the buffer in the spine. Either port can
-fall behind the other by up to the depth of the buffer. A port that stops
-fills the buffer, which then holds the issue.
+port is at the east edge, far from the buffer in the spine. A step can wait
+in the buffer and in the two entries of each skid on its way, so ``ilf_`` can
+lead ``pic_`` by 8 + 2 + 2 = 12 steps and ``pic_`` can lead ``ilf_`` by
+8 + 2 = 10 steps. A port that stops fills the buffer, which then holds the
+issue.
 
 The status unit counts a CTU in ``CTU_COUNT`` once both ports have taken its
 last step, and sets DONE and clears BUSY once both ports have taken the last
