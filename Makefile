@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth flow/floorplan.tcl flow/zones.tcl flow/track
 PLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_INPUTS := $(STAMPS)/place flow/post_cts.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl
-ECO_INPUTS := $(STAMPS)/route flow/eco.tcl
+ECO_INPUTS := $(STAMPS)/route flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl flow/fastroute.tcl flow/global_route.tcl
 FINAL_INPUTS := $(STAMPS)/eco
 
 # The reduced outline cuts the north strip off the base floorplan, with its
@@ -88,10 +88,11 @@ cts: place
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),do-route,$(call SETTINGS,routing))
 
-# The ECO step repairs the routed design against its extracted wires and
-# writes 6_1_fill.odb, from which the final report and the GDS are made.
+# The ECO step repairs the routed design against its extracted wires at the
+# three corners of sign-off and writes 6_1_fill.odb, from which the final
+# report and the GDS are made.
 eco: route
-	$(call stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_FULL_ROUTE=1,$(call SETTINGS,routing))
+	$(call stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="slow typ fast",$(call SETTINGS,routing))
 
 final: eco
 	$(call stage,final,$(FINAL_INPUTS),do-6_final.sdc do-6_report do-gds,$(call SETTINGS,finishing))

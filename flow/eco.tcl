@@ -5,6 +5,51 @@ set ::clock_tree_built 1
 read_sdc $::env(LUBECK_SDC)
 set block [ord::get_db_block]
 
+# corner parasitics
+# Sign-off extracts the layout once with the kit's rules and reads it at
+# 1.12 times the capacitance at the slow corner and 0.88 times at the fast
+# one. The ECO reads the same, and scales the wire estimates of the nets that
+# it changes alike.
+set ::cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+set layer_rc {}
+set wire_rc {}
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $rc_file] "\n"] {
+  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
+    lappend layer_rc $layer $res $cap
+  } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
+    lappend wire_rc $kind $res $cap
+  }
+}
+close $rc_file
+foreach corner $::env(CORNERS) {
+  set scale [dict get $::cap_scale $corner]
+  foreach {layer res cap} $layer_rc {
+    set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
+  }
+  foreach {kind res cap} $wire_rc {
+    set_wire_rc -corner $corner -$kind -resistance $res -capacitance [expr {$cap * $scale}]
+  }
+}
+
+proc read_corner_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    set scaled [file rootname $spef]_$corner.spef
+    set input [open $spef]
+    set output [open $scaled w]
+    set scale [dict get $::cap_scale $corner]
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\*C_UNIT (\S+) (\S+)} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * $scale}] $unit"
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    read_spef -corner $corner $scaled
+  }
+}
+
 # global route of the routed design
 # Incremental routing of the repaired nets starts from a global route, and the
 # resizer estimates the nets that it changes from it.
@@ -17,10 +62,228 @@ estimate_parasitics -global_routing
 # Placement estimates missed the detours of routed wires around the macros
 # (one clock-gate enable came out at 223 fF and a 3.3 ns slew), so the repair
 # reads the routed wires. Nets that it changes fall back to the global route.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
-read_spef $::env(RESULTS_DIR)/5_route.spef
+# Extraction reorders the wires that it reads and drops their end extensions,
+# which left corners narrower than the Metal2 width rule and stopped the
+# incremental detailed route (DRT-1010), so it runs in a session of its own.
+set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/5_route.odb
+set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/5_route.spef
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+  [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
+read_corner_parasitics $::env(RESULTS_DIR)/5_route.spef
+
+proc report_corners {title} {
+  puts "eco: $title"
+  foreach corner $::env(CORNERS) {
+    puts [format "eco: %s setup %.3f ns, hold %.3f ns" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_corners "as routed"
+
+# net signatures
+# A net whose pins change or move loses its wires and is routed again. The
+# rest keep theirs.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_signature $net]
+  }
+}
+
+# port register clocks
+# Port budgets count from the mean clock arrival, so registers on port paths
+# must be clocked within 0.5 ns of it at every corner. The tree was balanced
+# on placement estimates, and once extracted the residual FIFO's entries came
+# 0.66 ns early (run signoff-2). Early port registers get delay cells ahead of
+# their clock gate, or ahead of their own clock pins where no gate leads to
+# them, until they come within 0.25 ns of the mean at the slow corner.
+proc port_registers {} {
+  set skipped {clk reg_clk rst_n reg_rst_n scan_en scan_mode}
+  set found [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in $skipped || $net eq "NULL"} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list $net]
+    set seen [dict create $net 1]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE_N] ne "NULL"} {
+          if {[string match sg13g2_sdf* [$master getName]]} {
+            dict set found [string map {\\ {}} [$inst getName]] [$inst getName]
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set next [$other getNet]
+          if {($forward ? [$other isOutputSignal] : [$other isInputSignal])
+              && $next ne "NULL" && ![$next isSpecial] && ![dict exists $seen $next]} {
+            dict set seen $next 1
+            lappend queue $next
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# the clock gate above a register, or the net at its clock pin
+proc clock_group {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    return ""
+  }
+  set net [$clock_pin getNet]
+  set leaf $net
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      return [list gate [$driver getName]]
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list leaf [$leaf getName]]
+}
+
+proc port_offsets {registers corner} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means $corner]
+  set offsets [dict create]
+  dict for {pin corners} $pins {
+    set full [string map {\\ {}} [get_full_name $pin]]
+    set inst_name [string range $full 0 [expr {[string last / $full] - 1}]]
+    if {[dict exists $registers $inst_name] && [dict exists $corners $corner]} {
+      dict set offsets $inst_name [expr {([dict get $corners $corner] - $mean) * 1e9}]
+    }
+  }
+  return $offsets
+}
+
+proc report_port_skew {registers title} {
+  foreach corner $::env(CORNERS) {
+    set offsets [port_offsets $registers $corner]
+    set worst 0.0
+    set worst_name ""
+    set over 0
+    dict for {name offset} $offsets {
+      if {abs($offset) > 0.5} {
+        incr over
+      }
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_name $name
+      }
+    }
+    puts [format "eco: %s port skew %s %+.3f ns at %s, %d of %d port registers beyond 0.5 ns" \
+      $title $corner $worst $worst_name $over [dict size $offsets]]
+  }
+}
+
+set port_regs [port_registers]
+report_port_skew $port_regs "as routed"
+
+# insert_buffer -location stops on a floating point fault until the detailed
+# placer has read the rows, which check_placement makes it do
+check_placement
+set clock_cells {}
+global_route -start_incremental
+for {set round 0} {$round < 6} {incr round} {
+  set offsets [port_offsets $port_regs slow]
+  set groups [dict create]
+  dict for {member offset} $offsets {
+    set group [clock_group [dict get $port_regs $member]]
+    if {[llength $group]} {
+      dict lappend groups $group $member
+    }
+  }
+  set inserted 0
+  dict for {group members} $groups {
+    lassign $group kind name
+    set times [lmap member $members { dict get $offsets $member }]
+    set need [expr {-0.25 - [tcl::mathfunc::min {*}$times]}]
+    set room [expr {0.30 - [tcl::mathfunc::max {*}$times]}]
+    if {$need < 0.10 || $room < 0.10} {
+      continue
+    }
+    if {$kind eq "gate"} {
+      set cell [expr {min($need, $room) > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+      set load_pins [get_pins "$name/CLK"]
+      set anchor [[ord::get_db_block] findInst $name]
+      set net [[[$anchor findITerm CLK] getNet] getName]
+    } else {
+      set cell sg13g2_buf_4
+      set load_pins [lmap member $members { get_pins "[dict get $port_regs $member]/CLK" }]
+      set anchor [[ord::get_db_block] findInst [dict get $port_regs [lindex $members 0]]]
+      set net $name
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$anchor getLocation] x y
+    set index [llength $clock_cells]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $load_pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_clock_$index -net_name eco_clock_${index}_net
+    # insert_buffer appends a number to the name that it is given
+    set pin_inst [[ord::get_db_block] findInst [expr {$kind eq "gate" ? $name : [dict get $port_regs [lindex $members 0]]}]]
+    foreach iterm [[[$pin_inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend clock_cells [$iterm getInst]
+      }
+    }
+    puts [format "eco: %s ahead of %s %s, %d port registers, %.3f ns early" $cell $kind $name [llength $members] [expr {-[tcl::mathfunc::min {*}$times]}]]
+    incr inserted
+  }
+  if {!$inserted} {
+    break
+  }
+  global_route -end_incremental
+  foreach inst [lrange $clock_cells end-[expr {$inserted - 1}] end] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        est::estimate_parasitic_net [get_nets [[$iterm getNet] getName]]
+      }
+    }
+  }
+  sta::delays_invalid
+  global_route -start_incremental
+}
+global_route -end_incremental
+puts "eco: [llength $clock_cells] clock delay cells for port registers"
+read_sdc $::env(LUBECK_SDC)
+report_port_skew $port_regs "balanced"
 
 # clock gate enables
 # A gate's clock arrives ahead of its registers, so its enable has less time
@@ -77,28 +340,7 @@ foreach net $moved_nets {
 }
 sta::delays_invalid
 
-puts "eco: before repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -violators
-
-# net signatures
-# A net whose pins change or move loses its wires and is routed again. The
-# rest keep theirs.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
-  }
-  return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before [$net getName] [net_signature $net]
-  }
-}
+report_corners "before repair"
 
 # repair
 global_route -start_incremental
@@ -111,12 +353,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Sign-off extracts the layout with its own rules, and detailed routing of
-# the repair moves neighbouring wires, so slew, capacitance and hold are
-# repaired with margins.
+# The whole design is routed again after the repair, which moves wires by a
+# little, so slew, capacitance and timing are repaired with margins.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.05 -verbose
-repair_timing -hold -hold_margin 0.08 -verbose
+repair_timing -setup -setup_margin 0.10 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 
 # hold leftovers
 # The hold repair can stop with endpoints still short (RSZ-0064). Each such
@@ -129,7 +370,7 @@ for {set round 0} {$round < 3} {incr round} {
   set inserted 0
   foreach name [lsort -unique $short_pins] {
     set pin [get_pins $name]
-    if {[get_property $pin slack_max] < 1.5} {
+    if {[get_property $pin slack_max] < 0.8} {
       continue
     }
     set net [get_nets -of_objects $pin]
@@ -149,7 +390,7 @@ set old_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]
-      && [lsearch -exact $moved_cells $inst] < 0} {
+      && [lsearch -exact $moved_cells $inst] < 0 && [lsearch -exact $clock_cells $inst] < 0} {
     lappend old_cells $inst
   }
 }
@@ -180,14 +421,12 @@ puts "eco: $changed nets to route again"
 global_connect
 
 # routing
-# Read back from the routed database, wires of some port nets and of earlier
-# repair nets stop the detailed router (DRT-1010, non-orthogonal wire), whether
-# the repair touched them or not. With ECO_FULL_ROUTE set, as the eco stage
-# sets it, every signal wire is cleared and the whole design is routed again
-# from the global route.
+# Only the nets that the repair changed are routed again. Should the router
+# still stop on a kept wire, or with ECO_FULL_ROUTE set, every signal wire is
+# cleared and the whole design is routed again from the global route.
 global_route -end_incremental
-if {[env_var_equals ECO_FULL_ROUTE 1]} {
-  foreach net [$block getNets] {
+proc clear_signal_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
     if {![$net isSpecial] && $wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -195,8 +434,15 @@ if {[env_var_equals ECO_FULL_ROUTE 1]} {
   }
   puts "eco: every signal wire cleared"
 }
+if {[env_var_equals ECO_FULL_ROUTE 1]} {
+  clear_signal_wires
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "eco: the detailed router stopped on the kept wires ($message), so the whole design is routed again"
+  clear_signal_wires
+  detailed_route {*}$route_args
+}
 for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
@@ -218,9 +464,6 @@ orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_1_fill.spef
-read_spef $::env(RESULTS_DIR)/6_1_fill.spef
-puts "eco: after repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -violators
+read_corner_parasitics $::env(RESULTS_DIR)/6_1_fill.spef
+report_corners "after repair and routing"
+report_port_skew $port_regs "after repair and routing"
