@@ -353,8 +353,45 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The whole design is routed again after the repair, which moves wires by a
-# little, so slew, capacitance and timing are repaired with margins.
+# macro outputs
+# An SRAM output drives at most 64 fF, and the resizer leaves a macro's own
+# pin alone: one window bank's A_DOUT[13] carried 67.5 fF at the slow corner
+# (run signoff-2). Each macro output whose loads lie more than 200 um away
+# gets a buffer at the pin.
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set reach 0
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set box [$load getBBox]
+        set reach [expr {max($reach, abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter]))}]
+        lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+    }
+    if {$reach <= 200 * [$block getDbUnitsPerMicron] || ![llength $loads]} {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $loads \
+      -location [list [expr {[$pin_box xCenter] / double([$block getDbUnitsPerMicron])}] \
+                      [expr {[$pin_box yCenter] / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name eco_pin_$pin_buffers -net_name eco_pin_${pin_buffers}_net
+    incr pin_buffers
+  }
+}
+puts "eco: $pin_buffers macro outputs buffered at the pin"
+
+# Routing the repaired nets moves their neighbours' wires by a little, so
+# slew, capacitance and timing are repaired with margins.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.10 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
