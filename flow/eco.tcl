@@ -219,7 +219,7 @@ report_port_skew $port_regs "as routed"
 # insert_buffer -location stops on a floating point fault until the detailed
 # placer has read the rows, which check_placement makes it do
 check_placement
-set clock_cells {}
+set ::clock_cells {}
 global_route -start_incremental
 for {set round 0} {$round < 6} {incr round} {
   set offsets [port_offsets $port_regs slow]
@@ -252,7 +252,7 @@ for {set round 0} {$round < 6} {incr round} {
     }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$anchor getLocation] x y
-    set index [llength $clock_cells]
+    set index [llength $::clock_cells]
     insert_buffer -buffer_cell $cell -net $net -load_pins $load_pins \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_clock_$index -net_name eco_clock_${index}_net
@@ -260,7 +260,7 @@ for {set round 0} {$round < 6} {incr round} {
     set pin_inst [[ord::get_db_block] findInst [expr {$kind eq "gate" ? $name : [dict get $port_regs [lindex $members 0]]}]]
     foreach iterm [[[$pin_inst findITerm CLK] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
-        lappend clock_cells [$iterm getInst]
+        lappend ::clock_cells [$iterm getInst]
       }
     }
     puts [format "eco: %s ahead of %s %s, %d port registers, %.3f ns early" $cell $kind $name [llength $members] [expr {-[tcl::mathfunc::min {*}$times]}]]
@@ -270,7 +270,7 @@ for {set round 0} {$round < 6} {incr round} {
     break
   }
   global_route -end_incremental
-  foreach inst [lrange $clock_cells end-[expr {$inserted - 1}] end] {
+  foreach inst [lrange $::clock_cells end-[expr {$inserted - 1}] end] {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
         est::estimate_parasitic_net [get_nets [[$iterm getNet] getName]]
@@ -281,7 +281,7 @@ for {set round 0} {$round < 6} {incr round} {
   global_route -start_incremental
 }
 global_route -end_incremental
-puts "eco: [llength $clock_cells] clock delay cells for port registers"
+puts "eco: [llength $::clock_cells] clock delay cells for port registers"
 read_sdc $::env(LUBECK_SDC)
 report_port_skew $port_regs "balanced"
 
@@ -427,7 +427,7 @@ set old_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]
-      && [lsearch -exact $moved_cells $inst] < 0 && [lsearch -exact $clock_cells $inst] < 0} {
+      && [lsearch -exact $moved_cells $inst] < 0 && [lsearch -exact $::clock_cells $inst] < 0} {
     lappend old_cells $inst
   }
 }
