@@ -356,37 +356,38 @@ foreach inst [$block getInsts] {
 # macro outputs
 # An SRAM output drives at most 64 fF, and the resizer leaves a macro's own
 # pin alone: one window bank's A_DOUT[13] carried 67.5 fF at the slow corner
-# (run signoff-2). Each macro output whose loads lie more than 200 um away
-# gets a buffer at the pin.
+# (run signoff-2). Each macro output over its limit gets a buffer at the pin.
+# Buffering every macro output with loads beyond 200 um (37 of them) crowded
+# the bank edges until the incremental global route overflowed (GRT-0116).
+set violators $::env(RESULTS_DIR)/5_4_eco_capacitance.rpt
+report_check_types -max_capacitance -violators > $violators
+set report [open $violators]
+set over_limit {}
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      lappend over_limit [$inst findITerm $pin_name]
+    }
+  }
+}
+close $report
 set pin_buffers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+foreach iterm [lsort -unique $over_limit] {
+  set net [$iterm getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
-      continue
-    }
-    set pin_box [$iterm getBBox]
-    set reach 0
-    set loads {}
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        set box [$load getBBox]
-        set reach [expr {max($reach, abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter]))}]
-        lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-      }
-    }
-    if {$reach <= 200 * [$block getDbUnitsPerMicron] || ![llength $loads]} {
-      continue
-    }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $loads \
-      -location [list [expr {[$pin_box xCenter] / double([$block getDbUnitsPerMicron])}] \
-                      [expr {[$pin_box yCenter] / double([$block getDbUnitsPerMicron])}]] \
-      -buffer_name eco_pin_$pin_buffers -net_name eco_pin_${pin_buffers}_net
-    incr pin_buffers
-  }
+  set pin_box [$iterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $loads \
+    -location [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]] \
+    -buffer_name eco_pin_$pin_buffers -net_name eco_pin_${pin_buffers}_net
+  puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] over its capacitance limit, buffered at the pin"
+  incr pin_buffers
 }
 puts "eco: $pin_buffers macro outputs buffered at the pin"
 
@@ -460,8 +461,10 @@ global_connect
 # routing
 # Only the nets that the repair changed are routed again. Should the router
 # still stop on a kept wire, or with ECO_FULL_ROUTE set, every signal wire is
-# cleared and the whole design is routed again from the global route.
-global_route -end_incremental
+# cleared and the whole design is routed again from the global route. The
+# global route of the changed nets may leave a little overflow at the bank
+# edges, which the detailed router clears, so it is reported, not stopped on.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 proc clear_signal_wires {} {
   foreach net [[ord::get_db_block] getNets] {
     set wire [$net getWire]
