@@ -229,6 +229,9 @@ module lubeck_ibc_tb;
   bit axi_request_posted = 1'b0;
   bit hold_write_response = 1'b0;
   int write_responses_due = 0;
+  int write_addresses = 0;
+  int write_data_beats = 0;
+  int write_responses = 0;
 
   // reset state of the block as seen from its ports
   logic core_sync1 = 1'b1;
@@ -635,6 +638,25 @@ module lubeck_ibc_tb;
         default: begin
         end
       endcase
+    end
+  end
+
+  // the port takes one write at a time, and no address or data before the previous response is taken
+  always @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      write_addresses = 0;
+      write_data_beats = 0;
+      write_responses = 0;
+    end else begin
+      if (s_axi_awvalid && s_axi_awready && write_addresses != write_responses) begin
+        fail("write address accepted before the previous write response was taken");
+      end
+      if (s_axi_wvalid && s_axi_wready && write_data_beats != write_responses) begin
+        fail("write data accepted before the previous write response was taken");
+      end
+      write_addresses += int'(s_axi_awvalid && s_axi_awready);
+      write_data_beats += int'(s_axi_wvalid && s_axi_wready);
+      write_responses += int'(s_axi_bvalid && s_axi_bready);
     end
   end
 
