@@ -7,6 +7,7 @@ import sys
 ROOT = pathlib.Path(__file__).absolute().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
+from cycle_model import CycleModel, Workload  # noqa: E402
 from ibc_model import OK, IbcModel, check_reference, reference_area, z_index  # noqa: E402
 from workload import make_stream  # noqa: E402
 
@@ -464,6 +465,41 @@ def far_batch_case():
     return picture
 
 
+def write_span(name, picture):
+    # The fill latency of the model is its own random draw, so only cases
+    # without far groups have a cycle count that the bench can hold exactly.
+    work = Workload(picture.commands, picture.width, picture.chroma_420)
+    if work.far_order:
+        raise SystemExit(f"{name}: far groups in a case with a cycle count")
+    model = CycleModel(work, seed=1)
+    cycles = model.run()
+    with open(CASES / name / "span.hex", "w") as stream:
+        stream.write(NOTE + "\n")
+        stream.write("// cycles from the first step to the last, both counted, from the cycle model\n")
+        stream.write(f"{cycles:08x}\n")
+    print(f"{name}: {cycles} cycles in the cycle model, stalls {model.stalls}")
+
+
+def column_case(shared):
+    # 16x16 units walked in z-order, each copying a decoded 16x16 block. With
+    # shared columns the block lies above the unit walked just before, so the
+    # chroma reader reads the columns that luma is writing; otherwise it lies
+    # in the left CTU. Both pictures have the same steps and chroma reads.
+    picture = Picture(2, 1, True, 61)
+    picture.direct_ctu()
+    blocks = sorted(((i, j) for j in range(4) for i in range(4)), key=lambda block: z_index(*block))
+    done = []
+    for index, (i, j) in enumerate(blocks):
+        vector = (-64, 0)
+        if shared and done:
+            above = [block for block in done[:-1] if block[0] == done[-1][0]]
+            if above:
+                vector = (16 * (above[0][0] - i), 16 * (above[0][1] - j))
+        picture.copy(16 * i, 16 * j, 16, vector, last=index == len(blocks) - 1)
+        done.append((i, j))
+    return picture
+
+
 def main():
     stream_case("workload_444", 8, 8, False, 1)
     stream_case("workload_420", 8, 8, True, 2)
@@ -495,6 +531,12 @@ def main():
     write_case("walk_hazard_444", hazard_case(False, 56))
     write_case("walk_hazard_420", hazard_case(True, 57))
     write_case("walk_far_batch", far_batch_case())
+
+    for name, picture in (("span_chain_444", hazard_case(False, 59)),
+                          ("span_columns_shared_420", column_case(True)),
+                          ("span_columns_apart_420", column_case(False))):
+        write_case(name, picture)
+        write_span(name, picture)
 
 
 if __name__ == "__main__":

@@ -170,6 +170,8 @@ module lubeck_ibc_tb;
   logic [31:0] case_flags = '0;
   int case_errors = 0;
   int case_ctus = 0;
+  logic [31:0] span_memory [1];
+  longint model_span = 0;
   int ctu_words [MAX_CTUS * MAX_CTUS];
   int ctu_accepted [MAX_CTUS * MAX_CTUS];
 
@@ -185,6 +187,8 @@ module lubeck_ibc_tb;
   int ilf_index = 0;
   longint start_cycle = 0;
   longint end_cycle = 0;
+  longint first_step_cycle = 0;
+  longint step_span = 0;
   longint progress_cycle = 0;
   logic [31:0] expected_flags = '0;
   int expected_errors = 0;
@@ -446,6 +450,10 @@ module lubeck_ibc_tb;
     if (checking && pic_valid && pic_ready) begin
       check_word("pic", pic_index, pic_x, pic_y, pic_data);
       store_word(pic_x, pic_y, pic_data);
+      if (pic_index == 0) begin
+        first_step_cycle = cycle;
+      end
+      step_span = cycle - first_step_cycle + 1;
       pic_index++;
       progress_cycle = cycle;
     end
@@ -789,6 +797,11 @@ module lubeck_ibc_tb;
     case_flags = header[7];
     case_errors = int'(header[8]);
     case_ctus = int'(header[9]);
+    model_span = 0;
+    if (file_exists({directory, "span.hex"})) begin
+      $readmemh({directory, "span.hex"}, span_memory);
+      model_span = longint'(span_memory[0]);
+    end
     if (pic_width > MAX_CTUS || pic_height > MAX_CTUS || command_count > MAX_COMMANDS
         || residual_count > MAX_WORDS || word_count > MAX_WORDS) begin
       fail({"case too large for the bench: ", name});
@@ -814,6 +827,7 @@ module lubeck_ibc_tb;
     outputs_complete = 1'b0;
     fillreq_checked = 1'b0;
     fill_requests = 0;
+    step_span = 0;
     checking = 1'b1;
     stream_enable = 1'b1;
   endtask
@@ -1147,7 +1161,22 @@ module lubeck_ibc_tb;
     run_picture("chroma_vectors");
   endtask
 
+  // With the consumers always ready, every step reaches pic_ a fixed number of
+  // cycles after its issue, so the cycles from the first step to the last are
+  // those of the issue stage. Random flow adds its own waits.
+  task automatic expect_span(input longint expected, input string what);
+    if (random_flow) begin
+      $display("%s: %0d cycles from the first step to the last, not held under random flow", what, step_span);
+    end else if (model_span == 0) begin
+      fail({"no cycle model count for ", what});
+    end else if (step_span != expected) begin
+      fail($sformatf("%s: %0d cycles from the first step to the last, expected %0d", what, step_span, expected));
+    end
+  endtask
+
   task automatic run_walk();
+    longint shared_span;
+    longint shared_model;
     // START while BUSY and a PIC_SIZE write in mid-picture act on nothing
     begin_picture("walk_transform");
     start_picture();
@@ -1166,6 +1195,18 @@ module lubeck_ibc_tb;
     run_picture("walk_hazard_444");
     run_picture("walk_hazard_420");
     run_picture("walk_far_batch");
+
+    // luma scoreboard stalls, held to the cycle model
+    run_picture("span_chain_444");
+    expect_span(model_span, "span_chain_444");
+
+    // The cycle model leaves out the chroma lane at the start of each unit,
+    // which both pictures have alike, so only their difference is held to it.
+    run_picture("span_columns_shared_420");
+    shared_span = step_span;
+    shared_model = model_span;
+    run_picture("span_columns_apart_420");
+    expect_span(shared_span - shared_model + model_span, "span_columns_apart_420 against span_columns_shared_420");
 
     expect_idle("walk_tail");
   endtask
