@@ -266,3 +266,10 @@ review-cases:
 REVIEW_IR_DIR ?= build/signoff/lubeck_ibc-base/ir
 review-ir:
 	python3 scripts/review_ir.py $(REVIEW_IR_DIR)
+
+# Equivalence proof of the sign-off mutant that loads f1_shift in every cycle.
+# The script also runs a copy with a real fault, which the check must reject.
+PROOF_DIR ?= $(BUILD)/proofs
+.PHONY: prove-align-f1-shift
+prove-align-f1-shift:
+	bash tests/proofs/prove_align_f1_shift.sh $(PROOF_DIR)/align_f1_shift

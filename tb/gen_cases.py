@@ -500,6 +500,23 @@ def column_case(shared):
     return picture
 
 
+def self_reference_case():
+    # Units that read their own rows are in error, and the scoreboard still
+    # holds each read until the word it reads has been written.
+    picture = Picture(2, 1, False, 62)
+    picture.direct_ctu()
+    picture.direct(0, 0, 32)
+    picture.direct(32, 0, 32)
+    picture.direct(0, 32, 32)
+    blocks = sorted(((i, j) for j in range(4) for i in range(4)), key=lambda block: z_index(*block))
+    for index, (i, j) in enumerate(blocks):
+        if index < 8:
+            picture.copy(32 + 8 * i, 32 + 8 * j, 8, (0, -3), tu_depth=1)
+        else:
+            picture.copy(32 + 8 * i, 32 + 8 * j, 8, (-4, -1), last=index == len(blocks) - 1)
+    return picture
+
+
 def main():
     stream_case("workload_444", 8, 8, False, 1)
     stream_case("workload_420", 8, 8, True, 2)
@@ -537,6 +554,8 @@ def main():
                           ("span_columns_apart_420", column_case(False))):
         write_case(name, picture)
         write_span(name, picture)
+    write_case("span_errors_444", self_reference_case(), ERR_NOT_READY)
+    write_span("span_errors_444", self_reference_case())
 
 
 if __name__ == "__main__":

@@ -1196,9 +1196,11 @@ module lubeck_ibc_tb;
     run_picture("walk_hazard_420");
     run_picture("walk_far_batch");
 
-    // luma scoreboard stalls, held to the cycle model
+    // luma scoreboard stalls, held to the cycle model, also in units that read their own rows
     run_picture("span_chain_444");
     expect_span(model_span, "span_chain_444");
+    run_picture("span_errors_444");
+    expect_span(model_span, "span_errors_444");
 
     // The cycle model leaves out the chroma lane at the start of each unit,
     // which both pictures have alike, so only their difference is held to it.
