@@ -35,6 +35,7 @@ FINAL_INPUTS := $(STAMPS)/eco
 # settings over the base's.
 ifeq ($(VARIANT),reduced)
 FLOORPLAN_INPUTS += flow/reduced_outline.tcl
+CTS_INPUTS += flow/reduced_pre_cts.tcl flow/reduced_post_cts.tcl
 endif
 CONFIG_FILES := flow/config.mk $(if $(filter base,$(VARIANT)),,flow/config_$(VARIANT).mk)
 

@@ -5,3 +5,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # as the base's, and the strip is cut off once the base's pins are placed.
 export OUTLINE_NORTH_CUT = 0.12
 export FOOTPRINT_TCL = $(FLOW_DIR)/reduced_outline.tcl
+# clock tree
+# The command unit's clock gates and tree buffers are kept out of the bank
+# columns, and the tie cells beside the macro pins stay where the placer put
+# them (runs/reduced_route.rst).
+export PRE_CTS_TCL = $(FLOW_DIR)/reduced_pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/reduced_post_cts.tcl
