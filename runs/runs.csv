@@ -37,3 +37,5 @@ eco-1,RTL of a0753a3 (depth 8),ECO on route-6 with the whole design routed again
 signoff-2,RTL of a0753a3 (depth 8),whole sign-off run on eco-1,50089 (synthesis),1396460,47.01,-0.410,-2.913,-0.057 (4 endpoints at fast),0,2 (M2.a) and 18848 routing markers,signoff_2.rst
 outline-base,RTL of a0753a3 (depth 8),route probe of the base's placed database,54475,1151210,47.01,0.531,0.0,-0.615 (ideal clocks),0 (13 iterations),,reduced_place.rst
 outline-reduced,RTL of a0753a3 (depth 8),route probe (reduced outline),54558,1152634,53.45,0.417,0.0,-0.678 (ideal clocks),0 (6 iterations),,reduced_place.rst
+reduced-route-1,RTL of a0753a3 (depth 8),global route after the clock tree (GRT-0116),62960,1398643,53.45,-0.109 (after tree),-0.363,-0.037 (3159 hold buffers),5769 (30 extra iterations),,reduced_route.rst
+reduced-route-2,RTL of a0753a3 (depth 8),route probe after the clock tree (tree cells out of the bank columns),64518,1423796,53.45,-0.004 (after tree),-0.004,-0.077 (4766 hold buffers),0 (13 extra iterations),,reduced_route.rst
