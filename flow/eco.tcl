@@ -483,9 +483,20 @@ if {[catch {detailed_route {*}$route_args} message]} {
   clear_signal_wires
   detailed_route {*}$route_args
 }
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+
+# antennas
+# After an incremental route, the detailed router refused the global route of
+# the first antenna repair (DRT-0352, input route guides congested, run
+# eco-2b). A round that it refuses clears every signal wire and routes the
+# whole design, with the diodes in place, as eco-1 did.
 for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$route_args
+  if {[catch {detailed_route {*}$route_args} message]} {
+    puts "eco: the detailed router stopped after antenna repair ($message), so the whole design is routed again"
+    clear_signal_wires
+    detailed_route {*}$route_args
+  }
 }
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
 if {$antenna_nets} {
