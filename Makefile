@@ -28,8 +28,9 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth flow/floorplan.tcl flow/zones.tcl flow/track
 PLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_INPUTS := $(STAMPS)/place flow/post_cts.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl
-ECO_INPUTS := $(STAMPS)/route flow/eco.tcl flow/extract.tcl flow/cut_resistance.tcl flow/fastroute.tcl flow/global_route.tcl
-FINAL_INPUTS := $(STAMPS)/eco
+ECO_INPUTS := $(STAMPS)/route flow/eco.tcl flow/eco_parasitics.tcl flow/extract.tcl flow/cut_resistance.tcl flow/fastroute.tcl flow/global_route.tcl
+ECO_FINISH_INPUTS := $(STAMPS)/eco flow/eco_finish.tcl flow/eco_parasitics.tcl flow/cut_resistance.tcl
+FINAL_INPUTS := $(STAMPS)/eco_finish
 
 # The reduced outline cuts the north strip off the base floorplan, with its
 # settings over the base's.
@@ -59,7 +60,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route eco final
+.PHONY: all synth floorplan place cts route eco eco_finish final
 all: final
 
 ifeq ($(VARIANT),base)
@@ -95,7 +96,12 @@ route: cts
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="slow typ fast",$(call SETTINGS,routing))
 
-final: eco
+# Antenna repair and fill run on the ECO's routed database in a session of
+# their own, which writes 6_1_fill.odb for the final report and the GDS.
+eco_finish: eco
+	$(call stage,eco_finish,$(ECO_FINISH_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_5_eco_finish CORNERS="slow typ fast",$(call SETTINGS,finishing))
+
+final: eco_finish
 	$(call stage,final,$(FINAL_INPUTS),do-6_final.sdc do-6_report do-gds,$(call SETTINGS,finishing))
 
 # placed timing at both corners, read afresh from the committed SDC

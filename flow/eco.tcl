@@ -5,50 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LUBECK_SDC)
 set block [ord::get_db_block]
 
-# corner parasitics
-# Sign-off extracts the layout once with the kit's rules and reads it at
-# 1.12 times the capacitance at the slow corner and 0.88 times at the fast
-# one. The ECO reads the same, and scales the wire estimates of the nets that
-# it changes alike.
-set ::cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
-set layer_rc {}
-set wire_rc {}
-set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
-foreach line [split [read $rc_file] "\n"] {
-  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer res cap]} {
-    lappend layer_rc $layer $res $cap
-  } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind res cap]} {
-    lappend wire_rc $kind $res $cap
-  }
-}
-close $rc_file
-foreach corner $::env(CORNERS) {
-  set scale [dict get $::cap_scale $corner]
-  foreach {layer res cap} $layer_rc {
-    set_layer_rc -corner $corner -layer $layer -resistance $res -capacitance [expr {$cap * $scale}]
-  }
-  foreach {kind res cap} $wire_rc {
-    set_wire_rc -corner $corner -$kind -resistance $res -capacitance [expr {$cap * $scale}]
-  }
-}
-
-proc read_corner_parasitics {spef} {
-  foreach corner $::env(CORNERS) {
-    set scaled [file rootname $spef]_$corner.spef
-    set input [open $spef]
-    set output [open $scaled w]
-    set scale [dict get $::cap_scale $corner]
-    while {[gets $input line] >= 0} {
-      if {[regexp {^\*C_UNIT (\S+) (\S+)} $line -> value unit]} {
-        set line "*C_UNIT [expr {$value * $scale}] $unit"
-      }
-      puts $output $line
-    }
-    close $input
-    close $output
-    read_spef -corner $corner $scaled
-  }
-}
+source [file dirname [info script]]/eco_parasitics.tcl
 
 # global route of the routed design
 # Incremental routing of the repaired nets starts from a global route, and the
@@ -71,15 +28,6 @@ exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
   [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
 read_corner_parasitics $::env(RESULTS_DIR)/5_route.spef
 
-proc report_corners {title} {
-  puts "eco: $title"
-  foreach corner $::env(CORNERS) {
-    puts [format "eco: %s setup %.3f ns, hold %.3f ns" $corner \
-      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
-  }
-  report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -violators
-}
 report_corners "as routed"
 
 # net signatures
@@ -106,48 +54,6 @@ foreach net [$block getNets] {
 # 0.66 ns early (run signoff-2). Early port registers get delay cells ahead of
 # their clock gate, or ahead of their own clock pins where no gate leads to
 # them, until they come within 0.25 ns of the mean at the slow corner.
-proc port_registers {} {
-  set skipped {clk reg_clk rst_n reg_rst_n scan_en scan_mode}
-  set found [dict create]
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getName] in $skipped || $net eq "NULL"} {
-      continue
-    }
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    set queue [list $net]
-    set seen [dict create $net 1]
-    while {[llength $queue]} {
-      set queue [lassign $queue net]
-      foreach iterm [$net getITerms] {
-        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-          continue
-        }
-        if {[$master findMTerm CLK] ne "NULL" || [$master findMTerm GATE_N] ne "NULL"} {
-          if {[string match sg13g2_sdf* [$master getName]]} {
-            dict set found [string map {\\ {}} [$inst getName]] [$inst getName]
-          }
-          continue
-        }
-        foreach other [$inst getITerms] {
-          set next [$other getNet]
-          if {($forward ? [$other isOutputSignal] : [$other isInputSignal])
-              && $next ne "NULL" && ![$next isSpecial] && ![dict exists $seen $next]} {
-            dict set seen $next 1
-            lappend queue $next
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
 # the clock gate above a register, or the net at its clock pin
 proc clock_group {inst_name} {
   set inst [[ord::get_db_block] findInst $inst_name]
@@ -177,40 +83,6 @@ proc clock_group {inst_name} {
     set net [[$driver findITerm A] getNet]
   }
   return [list leaf [$leaf getName]]
-}
-
-proc port_offsets {registers corner} {
-  lassign [::clock_arrival::measure clk] name pins means
-  set mean [dict get $means $corner]
-  set offsets [dict create]
-  dict for {pin corners} $pins {
-    set full [string map {\\ {}} [get_full_name $pin]]
-    set inst_name [string range $full 0 [expr {[string last / $full] - 1}]]
-    if {[dict exists $registers $inst_name] && [dict exists $corners $corner]} {
-      dict set offsets $inst_name [expr {([dict get $corners $corner] - $mean) * 1e9}]
-    }
-  }
-  return $offsets
-}
-
-proc report_port_skew {registers title} {
-  foreach corner $::env(CORNERS) {
-    set offsets [port_offsets $registers $corner]
-    set worst 0.0
-    set worst_name ""
-    set over 0
-    dict for {name offset} $offsets {
-      if {abs($offset) > 0.5} {
-        incr over
-      }
-      if {abs($offset) > abs($worst)} {
-        set worst $offset
-        set worst_name $name
-      }
-    }
-    puts [format "eco: %s port skew %s %+.3f ns at %s, %d of %d port registers beyond 0.5 ns" \
-      $title $corner $worst $worst_name $over [dict size $offsets]]
-  }
 }
 
 set port_regs [port_registers]
@@ -483,38 +355,7 @@ if {[catch {detailed_route {*}$route_args} message]} {
   clear_signal_wires
   detailed_route {*}$route_args
 }
+
+# The antenna repair and the fill run from this database in a stage of their
+# own (flow/eco_finish.tcl).
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
-
-# antennas
-# After an incremental route, the detailed router refused the global route of
-# the first antenna repair (DRT-0352, input route guides congested, run
-# eco-2b). A round that it refuses clears every signal wire and routes the
-# whole design, with the diodes in place, as eco-1 did.
-for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
-  repair_antennas
-  if {[catch {detailed_route {*}$route_args} message]} {
-    puts "eco: the detailed router stopped after antenna repair ($message), so the whole design is routed again"
-    clear_signal_wires
-    detailed_route {*}$route_args
-  }
-}
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
-if {$antenna_nets} {
-  puts "eco: $antenna_nets nets still break the antenna rule after five rounds of repair"
-}
-
-# finishing
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Extraction drops the router's minimum-area patches from the wires, so the
-# database is written first.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_fill.spef
-read_corner_parasitics $::env(RESULTS_DIR)/6_1_fill.spef
-report_corners "after repair and routing"
-report_port_skew $port_regs "after repair and routing"

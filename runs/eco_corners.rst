@@ -60,6 +60,13 @@ gives each clock gate whose output net spans more than 100 um a
 ``sg13g2_buf_16`` beside it. The fill skid's gate drove 145 fF over 279 um
 with a 0.913 ns slew there.
 
+A second trial (run eco-trial-2) also gave a late gate its clock from a
+branch higher up the tree, through a new buffer. It chose a branch from the
+arrival at the branch alone, without the wire from the branch to the gate,
+and each round moved the fill skid's spare entries later, to 3.084 ns after
+the mean. That step was dropped, and late port registers are left to the
+gate buffers of the clock tree stage.
+
 Repair
 ------
 

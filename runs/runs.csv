@@ -39,3 +39,9 @@ outline-base,RTL of a0753a3 (depth 8),route probe of the base's placed database,
 outline-reduced,RTL of a0753a3 (depth 8),route probe (reduced outline),54558,1152634,53.45,0.417,0.0,-0.678 (ideal clocks),0 (6 iterations),,reduced_place.rst
 reduced-route-1,RTL of a0753a3 (depth 8),global route after the clock tree (GRT-0116),62960,1398643,53.45,-0.109 (after tree),-0.363,-0.037 (3159 hold buffers),5769 (30 extra iterations),,reduced_route.rst
 reduced-route-2,RTL of a0753a3 (depth 8),route probe after the clock tree (tree cells out of the bank columns),64518,1423796,53.45,-0.004 (after tree),-0.004,-0.077 (4766 hold buffers),0 (13 extra iterations),,reduced_route.rst
+cts-gates,RTL of a0753a3 (depth 8),clock tree (leaf buffers and a buffer beside five clock gates),60893,,47.01,,,met (2058 buffers),,,eco_corners.rst
+route-7,RTL of a0753a3 (depth 8),detailed route (cts-gates tree),,,47.01,,,,0 (14th extra iteration),0 (router),eco_corners.rst
+eco-trial-1,RTL of a0753a3 (depth 8),ECO at sign-off's parasitics on route-6 to before detailed routing,,,47.01,-0.019 (after repair),,0.004 (fast; after repair),,,eco_corners.rst
+eco-trial-2,RTL of a0753a3 (depth 8),ECO clock balance on route-6 with late clock gates moved up the tree (dropped: 3.084 ns late after),,,47.01,,,,,,eco_corners.rst
+eco-2a,RTL of a0753a3 (depth 8),ECO on route-7 (GRT-0116 after buffering 37 macro outputs),,,47.01,0.103 (after repair),,,,,eco_corners.rst
+eco-2b,RTL of a0753a3 (depth 8),ECO on route-7 (incremental route clean; DRT-0352 after the first antenna repair),,,47.01,0.103 (after repair),,,,0 (router),eco_corners.rst
