@@ -102,3 +102,57 @@ still stops.
 
 The trial did not route. Its figures are those of global-route estimates for
 the changed nets; the routed result is recorded with the next sign-off run.
+
+ECO on route-7
+--------------
+
+The clock tree with the gate buffers (run cts-gates) was routed at eight
+threads (run route-7, 73 minutes of detailed routing, no violation and no
+antenna net left). The ECO read, as routed:
+
+.. code-block:: text
+
+   eco: slow setup -2.741 ns, hold -0.320 ns
+   eco: typ setup 0.265 ns, hold -0.244 ns
+   eco: fast setup 1.605 ns, hold -0.203 ns
+   eco: as routed port skew slow -0.629 ns at u_res_fifo.port_data[80]$_DFF_P_, 133 of 1212 port registers beyond 0.5 ns
+   eco: balanced port skew slow +0.604 ns at u_fill_skid.spare_data[25]$_DFF_P_, 12 of 1212 port registers beyond 0.5 ns
+
+The gate buffers took the fill skid's spare entries from 1.365 ns late on
+the old tree to 0.604 ns, and six delay cells brought the residual FIFO's
+port gate and two of its entry gates within the window. The repair met its
+setup margin (+0.103 ns at the slow corner) and left hold to five delay
+cells; eleven window bank outputs over 64 fF were buffered at the pin.
+
+Three attempts were needed to route the repair:
+
+* eco-2a buffered all 37 macro outputs with loads beyond 200 um, and the
+  incremental global route of the changed nets stopped with GRT-0116. Only
+  outputs over their limit are buffered now.
+* eco-2b routed the 1,883 changed nets incrementally with no violation, the
+  kept wires unharmed, but the detailed router refused the global route of
+  the first antenna repair (43 diodes on 32 nets) with DRT-0352, input
+  route guides congested.
+* eco-2c cleared every signal wire after that refusal and was refused again
+  in the same way. Its database before the antenna repair
+  (``5_4_eco_routed.odb``) is the end of the eco stage now.
+
+The new eco_finish stage loads that database in a session of its own, as
+the flow's route stage does, and the router took the repair's guides there:
+two rounds of antenna repair (43 diodes, then one) left no violation and no
+antenna net. After fill and the write of ``6_1_fill.odb``, its extraction at
+sign-off's parasitics read:
+
+.. code-block:: text
+
+   eco: slow setup 0.109 ns, hold 0.001 ns
+   eco: typ setup 1.855 ns, hold 0.006 ns
+   eco: fast setup 2.482 ns, hold -0.012 ns
+   eco: after repair and routing port skew slow +0.598 ns at u_fill_skid.spare_data[25]$_DFF_P_, 12 of 1212 port registers beyond 0.5 ns
+
+Four slew and six capacitance misses were left at the slow corner on nets
+whose parasitics were extracted and which ``repair_design`` did not change:
+an ``o21ai_1`` driving 197 fF of window bank address wire over 660 um
+(2.93 ns against 2.51 ns), four window bank inputs at 0.73 ns against the
+SRAM's 0.60 ns, and register outputs of the far buffer and alignment at up
+to 0.34 pF against 0.30 pF.

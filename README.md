@@ -145,16 +145,27 @@ goes to its own log in `build/base/ci_logs/` and is printed in a fixed order
 when all have finished, followed by a line `N passed, N failed`.
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make eco`, `make final`, each under `build/base/` and redone
-only when the content of its inputs changes. `make eco` repairs the routed
-design against its extracted wires and routes it again, and `make final`
-writes the final database and the GDS from it. The layout of the current
-figures was built with `NUM_CORES=8` through placement, 4 for the clock tree
-and 7 for routing, the ECO and the final stage (the detailed router's result
-depends on the thread count). `make route-probe` routes the
-placed design globally, `make place-timing` reports placed timing,
-`make check-clock` runs the clock tree check, `make power-sources` writes the
-IR feed points and `make views` writes the hand-off views (GDS, abstract LEF,
-netlist, SPEF, both SDCs and Liberty at the slow, typical and fast corners). The whole sign-off
-run is `signoff run signoff/lubeck_ibc.toml`, 47 minutes for run signoff-2. `build/` may be a
-link to a cache folder.
+`make route`, `make eco`, `make eco_finish`, `make final`, each under
+`build/base/` and redone only when the content of its inputs changes. Every
+stage runs at eight threads, fixed in the Makefile, because the placer, the
+tree builder and the routers give results that depend on the thread count.
+`make eco` repairs the routed design against sign-off's parasitics at the
+slow, typical and fast corners, balances the clocks of early port registers
+and routes the changed nets again. `make eco_finish` repairs antennas, places
+the fill and writes `6_1_fill.odb`, and `make final` writes the final
+database and the GDS from it. `VARIANT=reduced` builds the reduced outline
+from the base's synthesis under `build/reduced/`.
+
+Other targets: `make route-probe` routes the placed design globally,
+`make place-timing` reports placed timing, `make check-clock` runs the clock
+tree check (`CLOCK_ODB=6_final.odb` on the final database),
+`make check-floorplan-final` runs the floorplan and scan check on the final
+database and `make check-floorplan-final-bad` shows it failing on a cut chain,
+`make check-pins` compares the pins of the base and the reduced databases and
+`make check-pins-bad` shows it failing on a moved pin, `make review` runs the
+design review's cases, `make power-sources` writes the IR feed points, and
+`make views` writes the hand-off views (GDS, abstract LEF, netlist, SPEF per
+corner, one standalone SDC per mode and Liberty at the slow, typical and fast
+corners), which `make views-check` reads against the database. The whole
+sign-off run is `signoff run signoff/lubeck_ibc.toml`. `build/` may be a link
+to a cache folder.
