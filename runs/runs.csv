@@ -47,3 +47,4 @@ eco-2a,RTL of a0753a3 (depth 8),ECO on route-7 (GRT-0116 after buffering 37 macr
 eco-2b,RTL of a0753a3 (depth 8),ECO on route-7 (incremental route clean; DRT-0352 after the first antenna repair),,,47.01,0.103 (after repair),,,,0 (router),eco_corners.rst
 eco-2c,RTL of a0753a3 (depth 8),ECO on route-7 with every wire cleared after DRT-0352 (refused again; its routed database before antenna repair is kept),,,47.01,0.103 (after repair),,,,0 (router),eco_corners.rst
 eco-2,RTL of a0753a3 (depth 8),eco_finish on eco-2c's routed database: antennas and fill,,,47.01,0.109,0.0,-0.012 (fast),,0 (router),eco_corners.rst
+views-2,RTL of a0753a3 (depth 8),hand-off views of eco-2's final database,,,47.01,0.109,,-0.012 (fast),,,views.rst

@@ -80,3 +80,26 @@ Not checked: the GDS is the final stage's and was not compared with the
 database here. The Liberty models were not compared with a flat timing run
 of the block inside a top, and they model the functional mode only. The
 reduced outline has no views yet, because its layout is still being built.
+
+Views of eco-2's layout
+-----------------------
+
+``make views`` ran on the final database that ``make final`` built from the
+ECO of route-7 (run views-2, on three CPUs at the Makefile's eight threads).
+Every view was written and ``make views-check`` passed:
+
+.. code-block:: text
+
+   PASS lef pins: 1211 in the LEF, 1211 in the database
+   PASS liberty slow pins: 1209 in the model, 1209 signal pins in the database
+   PASS liberty slow arcs: 12 of 12 present
+   VIEWS PASS
+   views: func at slow, worst setup slack 0.109 ns, worst hold slack 0.001 ns
+   views: func at fast, worst setup slack 2.444 ns, worst hold slack -0.012 ns
+   views: lubeck_ibc_func.sdc reads alone, clocks clk reg_clk, 2408 port delays
+   views: lubeck_ibc_shift.sdc reads alone, clocks clk reg_clk, 2406 port delays
+
+The slow-corner slack of the views equals the ECO's own reading after
+routing (runs/eco_corners.rst). The reduced outline still has no views, since
+its layout did not get past global routing after the clock tree
+(runs/reduced_route.rst).
