@@ -958,39 +958,36 @@ routed layout used. A later change of the RTL needs a reason from a report, a
 review or a failing test, recorded with the change, and CI runs coverage
 along with the testbench and the mutants.
 
-The whole sign-off run (run signoff-2) judged the final database that the
-ECO stage repaired (run eco-1 on the layout of run route-6), in the
-functional and the shift mode at the slow, typical and fast corners, and
-recorded its figures. Its misses stand in ``signoff/pending``.
+The whole sign-off run (run signoff-3) judged the final database that the
+ECO and eco_finish stages repaired (run eco-2 on the layout of run route-7,
+every stage at eight threads), in the functional and the shift mode at the
+slow, typical and fast corners, and recorded its figures. It ended with
+SIGNOFF OPEN, and its misses stand in ``signoff/pending``.
 
 ================================== ==============================================
-check                              result (run signoff-2)
+check                              result (run signoff-3)
 ================================== ==============================================
 testbench, eleven runs             pass, ``FIGURE ctu_cycles 1337``
 gate-level runs                    pass on the synthesized and the final netlist
-coverage                           pass, 90% of lines and branches at least
-mutants                            pass, 29 of 30 and 14 of 20 caught
+coverage                           pass, 99.3% of lines and 98.8% of branches
+mutants                            pass, 30 of 30 and 16 of 20 caught
 equivalence                        pass, with ``scan_en`` and ``scan_mode`` at 0
 structure, crossings               pass
 placement, antennas, IR            pass, IR from the 1,215 feed points of the
-                                   integration notes (0.149% on VDD)
-LVS                                pass
-DRC                                two M2.a markers at one place
-routing check                      18,847 minimum-area markers, because the
-                                   ECO extracted before it wrote its
-                                   database, and one NS_Metal marker
-setup at the slow corner           -0.410 ns on 36 endpoints (a far-buffer
-                                   register to the fill skid's clock-gate
-                                   enable)
-hold                               -0.045 to -0.057 ns on 2 to 4 endpoints
-slew and capacitance               10 and 24 pins over at the slow corner
+                                   integration notes (0.146% on VDD)
+LVS, DRC, routing check            pass
+setup                              pass at every corner, +0.109 ns at slow
+hold                               -0.012 ns on 2 endpoints at the fast corner,
+                                   met at slow and typical
+slew and capacitance               8 and 10 pins over at the slow corner
 clock pin slew at typical          pass
-port registers near the mean       217 of 1,212 more than 0.5 ns from the mean
-                                   at the slow corner, up to 1.474 ns
+port registers near the mean       12 of 1,212 more than 0.5 ns from the mean
+                                   at the slow corner, up to 0.598 ns
 ================================== ==============================================
 
-The project's own checks on the same layout: the scan shift simulation
-passes through all eight chains of the final netlist, and the clock tree
-check, with placement parasitics, misses its targets for insertion delay
-(3.14 ns against 2.5 ns at the slow corner), skew (1.08 ns against 0.5 ns) and
-SRAM clock offset (0.33 ns against 0.30 ns).
+The project's own checks on the same layout: the floorplan and scan check
+passes on the final database, with the chains traced through the hold cells,
+the scan shift simulation passes through all eight chains of the final
+netlist, and the clock tree check, with placement parasitics, misses its
+targets for insertion delay (3.14 ns against 2.5 ns at the slow corner), skew
+(1.08 ns against 0.5 ns) and SRAM clock offset (0.34 ns against 0.30 ns).

@@ -48,3 +48,4 @@ eco-2b,RTL of a0753a3 (depth 8),ECO on route-7 (incremental route clean; DRT-035
 eco-2c,RTL of a0753a3 (depth 8),ECO on route-7 with every wire cleared after DRT-0352 (refused again; its routed database before antenna repair is kept),,,47.01,0.103 (after repair),,,,0 (router),eco_corners.rst
 eco-2,RTL of a0753a3 (depth 8),eco_finish on eco-2c's routed database: antennas and fill,,,47.01,0.109,0.0,-0.012 (fast),,0 (router),eco_corners.rst
 views-2,RTL of a0753a3 (depth 8),hand-off views of eco-2's final database,,,47.01,0.109,,-0.012 (fast),,,views.rst
+signoff-3,RTL of a0753a3 (depth 8),whole sign-off run on eco-2 (SIGNOFF OPEN),62982 (placed),1387816,47.01,0.109,0.0,-0.012 (2 endpoints at fast),0,0,signoff_3.rst

@@ -11,54 +11,56 @@ single-port far-buffer macros.
 
 ![routed layout](runs/route_layout.png)
 
-The picture shows the routed design after the ECO (run eco-1 on the layout of
-run route-6): macros grey, standard cells coloured by unit (command unit red,
-window registers blue, far buffer purple, alignment orange, reconstruction
-green, residual FIFO brown, pass-through pink, registers olive, port skids,
-clock tree and other top-level cells grey). Fill cells are left out.
+The picture shows the routed design after the ECO (run eco-2 on the layout
+of run route-7): macros grey, standard cells coloured by unit (command unit
+red, window registers blue, far buffer purple, alignment orange,
+reconstruction green, residual FIFO brown, pass-through pink, registers olive,
+port skids, clock tree and other top-level cells grey). Fill cells are left
+out.
 
 The block is not signed off. The whole sign-off run of this layout (run
-signoff-2) ended with SIGNOFF FAIL. It left small setup, hold, slew and
-capacitance misses, a port skew miss that the clock leaf buffers brought in,
-minimum-area markers from a fault of the ECO script (since fixed, not yet run)
-and one DRC marker. It failed also because it read the pending list of run
-signoff-1, which had no row for the port skew and two rows that no longer
-failed. Every miss now stands in `signoff/pending`.
+signoff-3) ended with SIGNOFF OPEN: 26 checks passed, DRC, LVS, routing and
+setup among them, and every miss stands in `signoff/pending`. What is open is
+hold at the fast corner by 0.012 ns on two endpoints, port skew of 0.598 ns
+against 0.5 ns on 12 port registers at the slow corner, and 8 slew and 10
+capacitance pins.
 
 ## Targets and results
 
-Layout figures come from run signoff-2, the whole `signoff run --record` of
-the final database that `make final` built from the ECO of run eco-1, on the
-flow and RTL of commit 09adab7 (RTL frozen at a0753a3). `runs/signoff.csv`
-holds the run's recorded figures, `runs/runs.csv` every run and `runs/*.rst`
-the records.
+Layout figures come from run signoff-3, the whole `signoff run --record` of
+the final database that `make final` built from the ECO of run eco-2, with
+every stage at eight threads, on the flow of commit 7fe83b0 (RTL frozen at
+a0753a3). `runs/signoff.csv` holds the run's recorded figures, `runs/runs.csv`
+every run and `runs/*.rst` the records. The reduced outline has no routed
+layout yet (runs reduced-route-1 and reduced-route-2).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0), 1,201 (4:4:4) | testbench `+test=workload`, signoff-2 |
+| sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0, signoff-3), 1,201 (4:4:4, signoff-2) | testbench `+test=workload` |
 | cycle model, same workload | at most 1,400 | 1,216 (4:2:0), 1,069 (4:4:4) | `python3 model/cycle_model.py`, c237efd |
-| core clock, setup | 8.47 ns at the slow corner with 5% OCV | -0.410 ns on 36 of 26,041 endpoints (a far-buffer register to the fill skid's clock-gate enable); +1.327 ns at typical, +2.134 ns at fast | signoff-2 |
-| hold | met at slow, typical and fast | -0.053, -0.045 and -0.057 ns on 2, 3 and 4 endpoints (one command-unit register to the fill request skid) | signoff-2 |
-| scan shift mode | 40 ns, hold at every corner | setup met (+17.0 ns), hold as in the functional mode | signoff-2 |
-| slew and capacitance | Liberty and SDC limits | 10 slew and 24 capacitance misses at the slow corner, 8 and 1 capacitance misses at typical and fast | signoff-2 |
-| clock pin slew | at most 150 ps at typical | pass | signoff-2 |
-| port registers near the mean clock arrival | 0.5 ns with macros | 1.474 ns at the slow corner, 217 of 1,212 port registers over | signoff-2 |
-| static IR drop | at most 3% per rail, fed where the chip's TopMetal2 crosses TopMetal1 every 150 um | pass, 0.149% on VDD and 0.146% on VSS from 600 VDD and 615 VSS feed points | signoff-2 |
-| LVS | clean | pass (11 of 11 items) | signoff-2 |
-| DRC | clean, the kit's deck without its extra rules | 2 M2.a markers at one place (770.45, 367.15); the front-end and well parts find nothing | signoff-2 |
-| antennas, placement, power grid, routing | clean | antennas, placement and the grid pass; the routing check finds 18,847 minimum-area markers, because the ECO extracted its parasitics before writing its database, and one NS_Metal marker | signoff-2 |
-| power | reported on the workload | 88.91 mW at the typical corner on the workload run, 37.7 mW of it in the clock tree | signoff-2 |
-| equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (22 of 22 gate-level items) | signoff-2 |
-| crossings, structure | every crossing and port listed | pass | signoff-2 |
-| cells (planned about 30,000) | at most 60,000 logic cells (the limits) | pass | signoff-2 |
-| utilization at floorplan | 47% within a point | 47.01% | floorplan check, CI and eco-1's final database |
-| outline | about 1.4:1, long edges north and south | core 3,075.84 x 2,196.18 um, 1.401:1 | floorplan check |
-| macros | 16, R0 and MX, none in the north 12% | 16, R0 and MX, north strip free | floorplan check on eco-1's final database |
-| scan | eight chains within 10% | 8 chains of 1,544 to 1,545 flops, each flushed in simulation of the final netlist | `scan_shift_sim.sh` on eco-1's final database |
-| clock tree (own targets) | one root a clock, 8 loads a net, insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | one root and at most 8 loads met; insertion 3.14 ns, skew 1.08 ns, SRAM offset up to 0.33 ns missed | `make check-clock` on eco-1's final database, placement parasitics |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 14 of 20 | signoff-2 |
+| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.109 ns at slow, +1.800 ns at typical, +2.450 ns at fast | signoff-3, 7fe83b0 |
+| hold | met at slow, typical and fast | +0.001 and +0.006 ns at slow and typical; -0.012 ns on 2 endpoints at fast (a command-unit register to the fill request skid) | signoff-3, 7fe83b0 |
+| scan shift mode | 40 ns, hold at every corner | setup met (+17.0 ns), hold as in the functional mode | signoff-3, 7fe83b0 |
+| slew and capacitance | Liberty and SDC limits | 8 slew and 10 capacitance pins over at the slow corner, 2 and 1 at typical, 2 slew pins at fast | signoff-3, 7fe83b0 |
+| clock pin slew | at most 150 ps at typical | pass (90 ps) | signoff-3, 7fe83b0 |
+| port registers near the mean clock arrival | 0.5 ns with macros | 0.598 ns at the slow corner, 12 of 1,212 port registers over (the fill skid's spare entries); typical, fast and shift pass | signoff-3, 7fe83b0 |
+| static IR drop | at most 3% per rail, the block's share 1% | pass, 0.146% from the feed points where the chip's TopMetal2 crosses TopMetal1 every 150 um | signoff-3, 7fe83b0 |
+| LVS | clean | pass (11 of 11 items) | signoff-3, 7fe83b0 |
+| DRC | clean, the kit's deck without its extra rules | pass, no marker | signoff-3, 7fe83b0 |
+| antennas, placement, power grid, routing | clean | pass, no router marker | signoff-3, 7fe83b0 |
+| power | reported on the workload | 88.79 mW at the typical corner on the workload run, 37.6 mW of it in the clock tree | signoff-3, 7fe83b0 |
+| equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (22 of 22 gate-level items) | signoff-3 |
+| crossings, structure | every crossing and port listed | pass | signoff-3 |
+| cells (planned about 30,000) | at most 60,000 logic cells (the limits) | pass | signoff-3 |
+| outline | die at most 6,840,000 um2 | 6,835,571 um2 | signoff-3 |
+| utilization at floorplan | 47% within a point | 47.01% | floorplan check on the final database of eco-2 |
+| macros | 16, R0 and MX, none in the north 12% | 16, R0 and MX, north strip free | floorplan check on the final database of eco-2 |
+| scan | eight chains within 10% | 8 chains of 1,544 to 1,545 flops, traced through the hold cells by the floorplan check and flushed in simulation of the final netlist | `make check-floorplan-final`, `scan_shift_sim.sh` on eco-2's final database |
+| clock tree (own targets) | one root a clock, 8 loads a net, insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | one root and at most 8 loads met; insertion 3.14 ns, skew 1.08 ns, SRAM offset up to 0.34 ns missed | `make check-clock CLOCK_ODB=6_final.odb` on eco-2, placement parasitics |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 16 of 20 | signoff-3 |
 | control outputs after reset | never unknown | known for 400 cycles after release | `make reset-xcheck`, CI |
-| line and branch coverage | 90% each | pass | signoff-2 |
+| line and branch coverage | 90% each | pass (99.3% and 98.8%) | signoff-3 |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and read against the database | `make views views-check` on eco-2 (run views-2) |
 
 ## What is closed and what is open
 
@@ -66,50 +68,54 @@ Closed:
 
 * The specification (`doc/specification.rst`, `doc/interface.rst`,
   `doc/integration.rst`) and the review table (`doc/design_review.rst`),
-  including the review of the east-zone change (rows F1 to F5).
+  including the review of the as-built departures from the plan (rows A1 to
+  A11), whose document fixes are in.
 * The reference model, the workload generator, the cycle model, the full RTL
   and the self-checking testbench. The RTL is frozen at a0753a3: a later change
   needs a reason from a report, a review or a failing test, and CI runs
   coverage.
-* The flow from RTL to GDS: floorplan with the east corridor and the register
-  strips of the bank channels, scan, the clock tree with its root buffers, leaf
-  buffers and the `reg_clk` balance, global routing with no overflow,
-  detailed routing with no violation and antenna repair, and the ECO stage
-  that repairs the routed design against its extracted wires (runs
-  east-corridor, route-2 to route-6, cts-100 to cts-leaves, eco-1).
-* A whole sign-off run of the routed layout in both modes at the slow,
-  typical and fast corners, recorded in `runs/signoff.csv` (run signoff-2).
+* The flow from RTL to GDS at eight threads a stage: floorplan, scan, the
+  clock tree with its root, leaf and gate buffers and the `reg_clk` balance,
+  global and detailed routing with no violation, the ECO stage that repairs
+  the routed design at sign-off's parasitics at three corners and balances
+  early port registers, and the eco_finish stage for antennas and fill.
+* DRC, LVS, routing, antennas, IR drop and setup at every corner (run
+  signoff-3). The ECO's own reading agreed with sign-off's to the picosecond
+  (`runs/signoff_3.rst`).
 * The project's own checks, each seen to fail on its bad input: floorplan and
-  scan targets, the four-state reset simulation, the scan shift simulation
-  through every chain, the clock tree check and the IR feed point generator.
+  scan targets (on the placed and the final database), the four-state reset
+  simulation, the scan shift simulation through every chain, the clock tree
+  check, the IR feed point generator, the pin comparison of the two outlines
+  and the hand-off view check.
+* The hand-off views of the base layout (run views-2) and the integration
+  notes.
 
 Open (`signoff/pending`):
 
-* Setup at the slow corner misses by 0.410 ns on 36 endpoints, led by the
-  fill skid's clock-gate enable, and hold by up to 0.057 ns on four endpoints.
-  10 pins miss the slew limit and 24 the capacitance limit at the slow
-  corner. The ECO judged its repair at nominal extraction (-0.091 ns setup,
-  -0.060 ns hold), while sign-off reads the slow corner at 1.12 times the
-  capacitance (`runs/eco.rst`).
-* 217 of 1,212 port registers are clocked more than 0.5 ns from the mean, up
-  to 1.474 ns late at the slow corner. The leaf buffers that brought every
-  clock pin under 150 ps were added after the tree builder had balanced the
-  tree (`runs/signoff_2.rst`).
+* Hold misses by 0.012 ns on two endpoints of the fill request skid at the
+  fast corner.
+* The fill skid's 12 spare entries are clocked 0.598 ns after the mean at the
+  slow corner, against 0.5 ns. A buffer beside each long clock gate took them
+  from 1.474 ns to there, and delay cells ahead of early port groups brought
+  those in.
+* 8 slew and 10 capacitance pins at the slow corner, on extracted nets that
+  the ECO's `repair_design` left as they were.
 * The clock tree misses the project's own targets for insertion delay, skew
   and SRAM clock offset.
-* The routing check finds 18,847 minimum-area markers, because the ECO
-  extracted its parasitics before writing its database, which drops the
-  router's patches. The script now writes first, and that order has not been
-  run yet. DRC finds two M2.a markers at one place, where the routing check
-  also marks one net.
-* The reduced outline variant is not built.
-* The chroma scoreboard compares, one luma scoreboard row bit, the request-log
-  merge limit and two enables keep surviving mutants (`runs/mutants.rst`).
+* A window read of the unused word of a bank pair can fall on the edge that
+  writes it (`make review-collision`, row A2 of the review). The read data is
+  discarded, but the macro has no conflict handling, and the fix, gating each
+  bank's enable by the use of its word, is an RTL change.
+* The reduced outline variant fails global routing after the clock tree
+  (run reduced-route-1). Moving the clock cells out of the bank columns
+  clears it (run reduced-route-2) at 0.5 ns more skew, not yet routed.
+* Three mutants of the chroma scoreboard compares and the request-log merge
+  limit survive, and one (the alignment's f1_shift) is proved equal
+  (`runs/mutants.rst`). The cycle model and the RTL differ by about a cycle a
+  unit in 4:2:0 pictures with block-vector prediction.
 * The power grid departs from the plan: Metal5 straps run only over the SRAMs
-  (`runs/pdn_channels.rst`).
-* The floorplan check traces the scan chains of the placed database. On the
-  final database it loses them at the hold buffers of the routed design, so
-  the chains there are judged by the scan shift simulation alone.
+  (`runs/pdn_channels.rst`). The review found the drop well within the
+  block's 1%.
 
 ## Repository
 
