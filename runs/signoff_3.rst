@@ -96,3 +96,13 @@ through the hold cells of the routed design), and failed on the copy with a
 cut chain. The scan shift simulation of the final netlist passed all eight
 chains. The clock tree check failed its own targets (insertion 3.142 ns,
 skew 1.082 ns, one window bank 0.340 ns before the mean).
+
+The pending rows were rewritten with signoff-3's figures after the run, with
+the same keys. ``signoff run --only clocks,slack,electrical`` on the same
+database (its own ``--out``) then ended with those three checks OPEN, so each
+miss still matches a row. The other checks were not run again against the
+list.
+
+CI (``.ci/run`` on a clean clone of aed2d21 with an empty HOME) passed 10 of
+10 in 21 minutes, with its checks side by side; placement took 15.5 minutes
+of it beside that partial sign-off run.
