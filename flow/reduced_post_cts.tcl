@@ -3,11 +3,15 @@
 # east of it in the spine and above it. The tree builder moves each clock gate
 # to the centre of its registers, so the command unit's gates and many buffers
 # of their trees landed in the upper Cb pair channel, and their nets crossed
-# the banks, where global routing has no capacity. A clock gate, buffer or
-# dummy load of the tree that lies in a bank column, with no more than half of
-# its sinks there, is moved just outside the column, to the side nearest its
-# pins. The columns are blocked while these cells are legalized, because the
-# nearest free sites would otherwise be the channel rows they came from.
+# the banks, where global routing has no capacity. A clock gate that lies in a
+# bank column, with no more than half of its sinks there, is moved just
+# outside the column, to the side nearest its pins, and so is each buffer or
+# dummy load of that gate's own tree that passes the same test. The trees of
+# the clock ports and of the banks stay where the tree builder put them:
+# moving every tree cell out of the columns (run reduced-route-2) added 0.5 ns
+# of skew. The columns are blocked while the moved cells are legalized,
+# because the nearest free sites would otherwise be the channel rows they came
+# from.
 proc tree_cell {inst} {
   return [expr {[regexp {^(clkbuf_|clkload|delaybuf_)} [$inst getName]] ||
     [string match sg13g2_slgcp_* [[$inst getMaster] getName]]}]
@@ -74,11 +78,64 @@ dict for {x0 boxes} $spans {
   lappend columns [list $x0 $y0 $x1 $y1]
 }
 
-set moved [dict create west 0 east 0 below 0 above 0]
-foreach inst [$block getInsts] {
-  if {![tree_cell $inst]} {
-    continue
+# the column that holds a cell, or none
+proc column_of {inst columns} {
+  foreach column $columns {
+    if {[inside [centre $inst] $column]} {
+      return $column
+    }
   }
+  return ""
+}
+
+# a tree cell in a column whose sinks lie mostly outside it
+proc misplaced {inst columns} {
+  set column [column_of $inst $columns]
+  if {$column eq ""} {
+    return 0
+  }
+  lassign [sink_count $inst $column] in_column total
+  return [expr {2 * $in_column <= $total}]
+}
+
+# tree cells below a clock gate
+proc gated_tree {gate} {
+  set found {}
+  set queue [list $gate]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && $load_inst ne $inst && [tree_cell $load_inst]
+            && ![string match sg13g2_slgcp_* [[$load_inst getMaster] getName]]} {
+          lappend found $load_inst
+          lappend queue $load_inst
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# candidates in the order of the block, each once
+set candidates [dict create]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [misplaced $inst $columns]} {
+    foreach cell [list $inst {*}[gated_tree $inst]] {
+      dict set candidates [$cell getName] $cell
+    }
+    incr gates
+  }
+}
+puts "reduced_post_cts: $gates clock gates in the bank columns, [dict size $candidates] cells with their trees"
+
+set moved [dict create west 0 east 0 below 0 above 0]
+foreach inst [dict values $candidates] {
   set point [centre $inst]
   foreach column $columns {
     if {![inside $point $column]} {
