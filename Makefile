@@ -30,7 +30,9 @@ CTS_INPUTS := $(STAMPS)/place flow/post_cts.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl
 ECO_INPUTS := $(STAMPS)/route flow/eco.tcl flow/eco_parasitics.tcl flow/extract.tcl flow/cut_resistance.tcl flow/fastroute.tcl flow/global_route.tcl
 ECO_FINISH_INPUTS := $(STAMPS)/eco flow/eco_finish.tcl flow/eco_parasitics.tcl flow/cut_resistance.tcl
-FINAL_INPUTS := $(STAMPS)/eco_finish
+ECO_FIX_INPUTS := $(STAMPS)/eco_finish flow/eco_fix.tcl flow/eco_parasitics.tcl flow/extract.tcl flow/cut_resistance.tcl flow/fastroute.tcl flow/global_route.tcl
+ECO_FIX_FINISH_INPUTS := $(STAMPS)/eco_fix flow/eco_finish.tcl flow/eco_parasitics.tcl flow/cut_resistance.tcl
+FINAL_INPUTS := $(STAMPS)/eco_fix_finish
 
 # The reduced outline cuts the north strip off the base floorplan, with its
 # settings over the base's.
@@ -60,7 +62,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route eco eco_finish final
+.PHONY: all synth floorplan place cts route eco eco_finish eco_fix eco_fix_finish final
 all: final
 
 ifeq ($(VARIANT),base)
@@ -91,17 +93,26 @@ route: cts
 	$(call stage,route,$(ROUTE_INPUTS),do-route,$(call SETTINGS,routing))
 
 # The ECO step repairs the routed design against its extracted wires at the
-# three corners of sign-off and writes 6_1_fill.odb, from which the final
-# report and the GDS are made.
+# three corners of sign-off and writes 5_4_eco_routed.odb.
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS="slow typ fast",$(call SETTINGS,routing))
 
 # Antenna repair and fill run on the ECO's routed database in a session of
-# their own, which writes 6_1_fill.odb for the final report and the GDS.
+# their own, which writes 5_5_eco_finish.odb.
 eco_finish: eco
-	$(call stage,eco_finish,$(ECO_FINISH_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_5_eco_finish CORNERS="slow typ fast",$(call SETTINGS,finishing))
+	$(call stage,eco_finish,$(ECO_FINISH_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_5_eco_finish ECO_FINISH_SOURCE=5_4_eco_routed ECO_FINISH_RESULT=5_5_eco_finish CORNERS="slow typ fast",$(call SETTINGS,finishing))
 
-final: eco_finish
+# The last misses of the finished layout are fixed where they lie, and only
+# the nets that change are routed again; antenna repair and fill then run
+# once more and write 6_1_fill.odb, from which the final report and the GDS
+# are made.
+eco_fix: eco_finish
+	$(call stage,eco_fix,$(ECO_FIX_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_eco_fix ECO_FIX_SOURCE=5_5_eco_finish CORNERS="slow typ fast",$(call SETTINGS,routing))
+
+eco_fix_finish: eco_fix
+	$(call stage,eco_fix_finish,$(ECO_FIX_FINISH_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_7_eco_fix_finish ECO_FINISH_SOURCE=5_6_eco_fix_routed ECO_FINISH_RESULT=6_1_fill CORNERS="slow typ fast",$(call SETTINGS,finishing))
+
+final: eco_fix_finish
 	$(call stage,final,$(FINAL_INPUTS),do-6_final.sdc do-6_report do-gds,$(call SETTINGS,finishing))
 
 # placed timing at both corners, read afresh from the committed SDC
@@ -219,13 +230,18 @@ scan-shift-bad: scan-shift
 		echo "the scan shift check rejected a broken chain, as it must"; \
 	fi
 
+# scan shift through every chain of the final design
+.PHONY: scan-shift-final
+scan-shift-final: final
+	bash scripts/scan_shift_sim.sh $(RESULTS)/6_final.odb $(BUILD)/scan_shift_final
+
 # floorplan check on the routed design, whose scan paths carry the buffers and
 # delay cells of the hold repair
 FLOORPLAN_FINAL_BAD := $(BUILD)/floorplan_final_bad
 
 .PHONY: check-floorplan-final check-floorplan-final-bad
 check-floorplan-final: final
-	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/2_1_floorplan.odb $(RESULTS)/6_final.odb flow/config.mk
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/2_1_floorplan.odb $(RESULTS)/6_final.odb $(DESIGN_CONFIG)
 
 # A copy of the routed design with one scan path cut ahead of a delay cell
 # must fail the floorplan check on its scan chains alone.
@@ -244,6 +260,13 @@ check-floorplan-final-bad: final
 	else \
 		echo "the floorplan check failed, but not on the cut chain alone"; exit 1; \
 	fi
+
+# release: both outlines rebuilt to GDS at the pinned thread count, the whole
+# sign-off of each, the project's own checks on the final databases and the
+# hand-off views; the last line says whether everything passed
+.PHONY: signoff
+signoff:
+	bash scripts/make_signoff.sh build/make_signoff
 
 include flow/check_clock_tree.mk
 include flow/power_sources.mk

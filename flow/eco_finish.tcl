@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_routed.odb 5_route.sdc
+load_design $::env(ECO_FINISH_SOURCE).odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(LUBECK_SDC)
@@ -54,13 +54,13 @@ check_placement -verbose
 
 # Extraction drops the router's minimum-area patches from the wires, so the
 # database is written first.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_FINISH_RESULT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_FINISH_RESULT).sdc
 
 source [file dirname [info script]]/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_fill.spef
-read_corner_parasitics $::env(RESULTS_DIR)/6_1_fill.spef
+write_spef $::env(RESULTS_DIR)/$::env(ECO_FINISH_RESULT).spef
+read_corner_parasitics $::env(RESULTS_DIR)/$::env(ECO_FINISH_RESULT).spef
 report_corners "after repair and routing"
 report_port_skew [port_registers] "after repair and routing"

@@ -1,0 +1,330 @@
+# Last fixes on the finished layout
+# The ECO (flow/eco.tcl) repairs the routed design in one round, and routing
+# its repaired nets leaves a few misses that only the extracted layout shows:
+# in run signoff-3, hold at the fast corner on one fill request skid entry,
+# slew and capacitance on ten nets whose driver is weak or whose wire is long,
+# and the fill skid's spare entries 0.1 ns later than port skew allows. This
+# stage reads the finished layout with its extracted wires at the three
+# corners of sign-off, fixes each such miss where it lies, and routes only the
+# nets that it changes. Antenna repair and fill follow in a stage of their own
+# (flow/eco_finish.tcl), as after the ECO.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_FIX_SOURCE).odb $::env(ECO_FIX_SOURCE).sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(LUBECK_SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+source [file dirname [info script]]/eco_parasitics.tcl
+
+# The changed nets are routed from a global route, and the resizer estimates
+# them from it.
+source [file dirname [info script]]/fastroute.tcl
+source [file dirname [info script]]/global_route.tcl
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+
+# The extraction reads a copy of the database in a session of its own, since
+# extraction reorders the wires that it reads (flow/eco.tcl).
+set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/$::env(ECO_FIX_SOURCE).odb
+set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/5_6_eco_fix_source.spef
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+  [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
+read_corner_parasitics $::env(EXTRACT_SPEF)
+report_corners "as finished"
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_signature $net]
+  }
+}
+set old_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set old_masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
+}
+
+# insert_buffer -location needs the rows read by the detailed placer. With
+# the fillers removed and the rows read after the incremental global route
+# had started, the first resizer step stopped with EST-0104 (inconsistent
+# parasitics state); in the order of flow/eco.tcl, used here, the same steps
+# ran in a trial.
+check_placement
+global_route -start_incremental
+
+# late port registers
+# Below the fill skid's spare gate, the tree builder and the post-tree leaf
+# split strung five buffers over 600 um: a split buffer (clock_leaf_*) that
+# drives two tree buffers, one of which drives a single leaf buffer 250 fF
+# away. The spare entries came 0.598 ns after the mean arrival at the slow
+# corner (run signoff-3). On the clock path of a port register later than
+# 0.45 ns, below its clock gate, a tree buffer whose loads are all buffers of
+# the tree is taken out, one a round, where its driver then still has at most
+# eight loads, so that the registers behind it come one stage earlier. The
+# buffers at the gates' outputs stay, since the gate itself is weak.
+set port_regs [port_registers]
+report_port_skew $port_regs "as finished"
+set bypassed {}
+set ::empty_nets {}
+for {set round 0} {$round < 6} {incr round} {
+  set taken 0
+  dict for {member offset} [port_offsets $port_regs slow] {
+    if {$offset <= 0.45} {
+      continue
+    }
+    set net [[[$block findInst [dict get $port_regs $member]] findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        break
+      }
+      set buffer [$driver getInst]
+      set master [[$buffer getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+        break
+      }
+      set upstream [[$buffer findITerm A] getNet]
+      if {[regexp {^(clkbuf_|clock_leaf_|delaybuf_)} [$buffer getName]]} {
+        set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
+          expr {[$iterm isInputSignal] ? [$iterm getInst] : ""}
+        }] ""]
+        set tree_loads [llength [lsearch -all -inline -regexp [lmap inst $loads { $inst getName }] {^(clkbuf_|clock_leaf_|clock_gate_buffer|delaybuf_)}]]
+        set upstream_loads [expr {[llength [$upstream getITerms]] - 1}]
+        if {$tree_loads == [llength $loads] && $upstream_loads - 1 + [llength $loads] <= 8} {
+          set name [$buffer getName]
+          set ::load_inst [[lindex $loads 0] getName]
+          remove_buffers $name
+          if {[$block findInst $name] ne "NULL"} {
+            # the resizer keeps buffers of a clock net: the loads are moved
+            # to the upstream net by hand, and the empty net is deleted once
+            # the layout is routed
+            foreach iterm [$net getITerms] {
+              if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $upstream
+              }
+            }
+            odb::dbInst_destroy $buffer
+            lappend ::empty_nets $net
+          }
+          lappend bypassed $name
+          puts [format "eco_fix: %s taken out of the clock path of %s, %.3f ns late" $name $member $offset]
+          incr taken
+          break
+        }
+      }
+      set net $upstream
+    }
+    if {$taken} {
+      break
+    }
+  }
+  if {!$taken} {
+    break
+  }
+  global_route -end_incremental
+  set joined [[[$block findInst $::load_inst] findITerm A] getNet]
+  est::estimate_parasitic_net [get_nets [$joined getName]]
+  sta::delays_invalid
+  global_route -start_incremental
+}
+global_route -end_incremental
+puts "eco_fix: [llength $bypassed] split clock buffers taken out"
+read_sdc $::env(LUBECK_SDC)
+report_port_skew $port_regs "after the clock fixes"
+set latest ""
+dict for {member offset} [port_offsets $port_regs slow] {
+  if {$latest eq "" || $offset > [lindex $latest 1]} {
+    set latest [list [dict get $port_regs $member] $offset]
+  }
+}
+report_checks -path_delay max -to [get_pins "[lindex $latest 0]/D"] -corner slow -format full_clock_expanded \
+  -fields {cap slew fanout} -digits 3
+global_route -start_incremental
+remove_fillers
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# slew and capacitance
+# Each pin over its limit at any corner is mended at its cause. A driver over
+# its capacitance limit, or a cell input whose slew is too slow, gets a buffer
+# beside the net's driver that takes over the whole net. A macro input whose
+# slew is too slow, at the end of a long wire (a window bank's B_WEN and B_MEN
+# 1 mm from their driver) or behind a weak delay cell (B_DIN), gets a buffer
+# at the pin for the macro pins of that net within 100 um of it. The new
+# buffers are strong enough to leave the new nets well inside their limits.
+set violators $::env(RESULTS_DIR)/5_6_eco_fix_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $violators
+set report [open $violators]
+set over_limit {}
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} {
+    lappend over_limit $pin_name
+  }
+}
+close $report
+set handled [dict create]
+set electrical_buffers 0
+foreach pin_name [lsort -unique $over_limit] {
+  if {[dict exists $handled $pin_name]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  set net [$iterm getNet]
+  set driver [driver_of $net]
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+    puts "eco_fix: $pin_name is over its limit with no cell to drive it"
+    continue
+  }
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+    lassign [iterm_centre $iterm] x y
+    set loads {}
+    foreach load [$net getITerms] {
+      lassign [iterm_centre $load] load_x load_y
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]
+          && abs($load_x - $x) + abs($load_y - $y) <= 100.0} {
+        lappend loads [sta_pin $load]
+      }
+    }
+    set where "at the pin"
+  } else {
+    lassign [iterm_centre $driver] x y
+    set loads [lmap load [lsearch -all -inline -not -exact [lmap load [$net getITerms] {
+      expr {[$load isInputSignal] ? $load : ""}
+    }] ""] { sta_pin $load }]
+    set where "beside the driver"
+    dict set handled [get_full_name [sta_pin $driver]] 1
+  }
+  foreach load $loads {
+    dict set handled [get_full_name $load] 1
+  }
+  set net_name [$net getName]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_fix_electrical_$electrical_buffers -net_name eco_fix_electrical_${electrical_buffers}_net
+  puts "eco_fix: $pin_name over its limit on $net_name, buffered $where for [llength $loads] loads"
+  incr electrical_buffers
+}
+puts "eco_fix: $electrical_buffers buffers for slew and capacitance"
+
+# hold
+# Routing the ECO's repaired nets took up to 0.06 ns from their hold slack.
+# Hold is repaired to 0.03 ns at every corner, where setup allows it. The
+# endpoints that the repair leaves (RSZ-0064) get a delay cell before the pin
+# where setup has 0.8 ns to spare, or a small buffer where it has 0.3 ns.
+repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+set hold_cells 0
+for {set round 0} {$round < 3} {incr round} {
+  set short_pins [lmap path_end [find_timing_paths -path_delay min -slack_max 0.03 -group_path_count 2000 -endpoint_path_count 1] {
+    get_full_name [get_property $path_end endpoint]
+  }]
+  set inserted 0
+  foreach name [lsort -unique $short_pins] {
+    set pin [get_pins $name]
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack >= 0.8} {
+      set cell sg13g2_dlygate4sd1_1
+    } elseif {$setup_slack >= 0.3} {
+      set cell sg13g2_buf_1
+    } else {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $pin \
+      -buffer_name eco_fix_hold_$hold_cells -net_name eco_fix_hold_${hold_cells}_net
+    puts [format "eco_fix: %s before %s, hold %.3f ns, setup %.3f ns" $cell $name [get_property $pin slack_min] $setup_slack]
+    incr hold_cells
+    incr inserted
+  }
+  if {!$inserted} {
+    break
+  }
+}
+puts "eco_fix: $hold_cells cells on endpoints that the hold repair left"
+
+# Only new and resized cells move.
+set old_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
+    lappend old_cells $inst
+  }
+}
+foreach inst $old_cells {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement -max_displacement {2000 400}
+foreach inst $old_cells {
+  $inst setPlacementStatus PLACED
+}
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco_fix: $changed nets to route again"
+global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_6_eco_fix_congestion.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+}
+sta::delays_invalid
+report_corners "before routing"
+report_port_skew $port_regs "before routing"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_6_eco_fix_drc.rpt -droute_end_iter 64 -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "eco_fix: the detailed router stopped on the kept wires ($message), so the whole design is routed again"
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route {*}$route_args
+}
+foreach net $::empty_nets {
+  odb::dbNet_destroy $net
+}
+orfs_write_db $::env(RESULTS_DIR)/5_6_eco_fix_routed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_6_eco_fix_routed.sdc

@@ -1,0 +1,66 @@
+#!/bin/bash
+# make signoff: rebuilds both outlines to GDS at the thread count pinned in the
+# Makefile, runs the whole sign-off of each with --record, the project's own
+# checks on the final databases (scan shift, four-state reset, floorplan and
+# scan with utilization, clock tree, pin comparison) and the hand-off views.
+# Every step runs, whatever an earlier one gave, and its log goes to the
+# folder given. The last line names each step that did not pass, or says
+# that everything passed. A step that cannot run counts as not passed.
+set -u
+out=${1:?usage: make_signoff.sh LOG_DIR}
+mkdir -p "$out"
+failed=()
+
+step() {
+  local name=$1
+  shift
+  echo "make signoff: $name ..."
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "make signoff: $name passed"
+  else
+    echo "make signoff: $name did not pass (log $out/$name.log)"
+    failed+=("$name")
+  fi
+}
+
+# A sign-off run passes only with SIGNOFF PASS as its verdict.
+signoff_step() {
+  local variant=$1
+  signoff run signoff/lubeck_ibc.toml -D variant="$variant" --record || return 1
+  grep -q "^SIGNOFF PASS" "$out/signoff-$variant.log"
+}
+
+# The two outlines are built side by side: the reduced one waits only for the
+# base's synthesis, and each stage runs at the Makefile's eight threads.
+make --no-print-directory VARIANT=base synth > "$out/synth.log" 2>&1 || failed+=("synth")
+echo "make signoff: build ..."
+make --no-print-directory VARIANT=base final > "$out/build-base.log" 2>&1 &
+base_pid=$!
+make --no-print-directory VARIANT=reduced final > "$out/build-reduced.log" 2>&1 &
+reduced_pid=$!
+for variant in base reduced; do
+  pid_name=${variant}_pid
+  if wait "${!pid_name}"; then
+    echo "make signoff: build-$variant passed"
+  else
+    echo "make signoff: build-$variant did not pass (log $out/build-$variant.log)"
+    failed+=("build-$variant")
+  fi
+done
+
+for variant in base reduced; do
+  step "signoff-$variant" signoff_step "$variant"
+  step "scan-shift-$variant" make --no-print-directory VARIANT="$variant" scan-shift-final
+  step "floorplan-$variant" make --no-print-directory VARIANT="$variant" check-floorplan-final
+  step "clock-tree-$variant" make --no-print-directory VARIANT="$variant" check-clock CLOCK_ODB=6_final.odb
+  step "views-$variant" make --no-print-directory VARIANT="$variant" views
+done
+step reset-xcheck make --no-print-directory reset-xcheck
+step pins make --no-print-directory check-pins PINS_ODB=6_final.odb
+
+if [ ${#failed[@]} -eq 0 ]; then
+  echo "make signoff: everything passed"
+else
+  echo "make signoff: NOT PASSED: ${failed[*]}"
+  exit 1
+fi
