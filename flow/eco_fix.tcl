@@ -160,6 +160,51 @@ global_route -end_incremental
 puts "eco_fix: [llength $bypassed] split clock buffers taken out"
 read_sdc $::env(LUBECK_SDC)
 report_port_skew $port_regs "after the clock fixes"
+
+# The split and leaf buffers are buf_8. Once a tree buffer is taken out, the
+# buf_8 ahead of it drives that buffer's long wire: in run eco-fix-1,
+# clock_leaf_9 then drove 294 fF with a 0.232 ns slew, and the spare entries
+# were still 0.588 ns late once routed, where the estimate of the new wire had
+# read 0.407 ns. So every buf_8 of the tree on the clock path of a port
+# register later than 0.35 ns, below its gate, becomes a buf_16.
+proc clock_path_buffers {inst_name} {
+  set found {}
+  set net [[[[ord::get_db_block] findInst $inst_name] findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set buffer [$driver getInst]
+    set master [[$buffer getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      break
+    }
+    lappend found $buffer
+    set net [[$buffer findITerm A] getNet]
+  }
+  return $found
+}
+global_route -start_incremental
+set upsized [dict create]
+dict for {member offset} [port_offsets $port_regs slow] {
+  if {$offset <= 0.35} {
+    continue
+  }
+  foreach buffer [clock_path_buffers [dict get $port_regs $member]] {
+    set name [$buffer getName]
+    if {[[$buffer getMaster] getName] eq "sg13g2_buf_8" && [regexp {^(clkbuf_|clock_leaf_|delaybuf_)} $name]
+        && ![dict exists $upsized $name]} {
+      replace_cell $name sg13g2_buf_16
+      dict set upsized $name 1
+      puts [format "eco_fix: %s made a buf_16 on the clock path of %s, %.3f ns late" $name $member $offset]
+    }
+  }
+}
+global_route -end_incremental
+sta::delays_invalid
+read_sdc $::env(LUBECK_SDC)
+report_port_skew $port_regs "after upsizing"
 set latest ""
 dict for {member offset} [port_offsets $port_regs slow] {
   if {$latest eq "" || $offset > [lindex $latest 1]} {
