@@ -235,6 +235,61 @@ foreach line [split [read $report] "\n"] {
   }
 }
 close $report
+# An SRAM output drives at most 64 fF. The ECO buffers the macro outputs over
+# that limit at the pin (flow/eco.tcl), and one that it left just below
+# (A_DOUT[7] of a Y bank) came out at 64.95 fF in sign-off once routed (run
+# signoff-4). Macro outputs within 5% of their limit at any corner are
+# buffered here as well. The limit is the smallest max_capacitance of the
+# macro's Liberty files at the three corners.
+set macro_limits [dict create]
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    if {![regexp {\ycell\s*\(\s*"?(RM_\w+)"?\s*\)} $text -> cell]} {
+      continue
+    }
+    foreach {-> value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $text] {
+      if {![dict exists $macro_limits $cell] || $value < [dict get $macro_limits $cell]} {
+        dict set macro_limits $cell $value
+      }
+    }
+  }
+}
+puts "eco_fix: macro output limits $macro_limits pF"
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    set pin [sta_pin $iterm]
+    set pin_name [get_full_name $pin]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $macro_limits $master]} {
+      utl::error FLW 931 "no capacitance limit read for the macro $master"
+    }
+    set limit [dict get $macro_limits $master]
+    foreach corner $::env(CORNERS) {
+      sta::with_output_to_variable text {
+        report_net -corner $corner -digits 5 [get_full_name [get_nets -of_objects $pin]]
+      }
+      if {![regexp {Total capacitance: *(?:[0-9.]+-)?([0-9.]+)} $text -> cap]} {
+        utl::error FLW 932 "no total capacitance in the net report of $pin_name"
+      }
+      if {$cap > 0.95 * $limit} {
+        lappend over_limit $pin_name
+        puts [format "eco_fix: %s drives %.1f fF at %s, within 5%% of its limit of %.1f fF" $pin_name [expr {$cap * 1e3}] $corner [expr {$limit * 1e3}]]
+        break
+      }
+    }
+  }
+}
+
 set handled [dict create]
 set electrical_buffers 0
 foreach pin_name [lsort -unique $over_limit] {
@@ -244,11 +299,21 @@ foreach pin_name [lsort -unique $over_limit] {
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   set net [$iterm getNet]
   set driver [driver_of $net]
-  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
-    puts "eco_fix: $pin_name is over its limit with no cell to drive it"
+  if {$driver eq ""} {
+    puts "eco_fix: $pin_name is over its limit with no driver"
     continue
   }
-  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+  if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+    # a macro output: one buffer at the pin takes over every load
+    lassign [iterm_centre $iterm] x y
+    set loads [lmap load [lsearch -all -inline -not -exact [lmap load [$net getITerms] {
+      expr {[$load isInputSignal] ? $load : ""}
+    }] ""] { sta_pin $load }]
+    set where "at the macro pin"
+  } elseif {[[[$driver getInst] getMaster] isBlock]} {
+    puts "eco_fix: $pin_name is over its limit behind a macro output"
+    continue
+  } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
     lassign [iterm_centre $iterm] x y
     set loads {}
     foreach load [$net getITerms] {
