@@ -275,12 +275,8 @@ foreach inst [$block getInsts] {
     }
     set limit [dict get $macro_limits $master]
     foreach corner $::env(CORNERS) {
-      sta::with_output_to_variable text {
-        report_net -corner $corner -digits 5 [get_full_name [get_nets -of_objects $pin]]
-      }
-      if {![regexp {Total capacitance: *(?:[0-9.]+-)?([0-9.]+)} $text -> cap]} {
-        utl::error FLW 932 "no total capacitance in the net report of $pin_name"
-      }
+      # pin and wire capacitance of the net in farads, the limit in pF
+      set cap [expr {[[get_nets -of_objects $pin] capacitance [sta::find_scene $corner] max] * 1e12}]
       if {$cap > 0.95 * $limit} {
         lappend over_limit $pin_name
         puts [format "eco_fix: %s drives %.1f fF at %s, within 5%% of its limit of %.1f fF" $pin_name [expr {$cap * 1e3}] $corner [expr {$limit * 1e3}]]
