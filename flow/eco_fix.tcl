@@ -88,8 +88,11 @@ global_route -start_incremental
 # corner (run signoff-3). On the clock path of a port register later than
 # 0.45 ns, below its clock gate, a tree buffer whose loads are all buffers of
 # the tree is taken out, one a round, where its driver then still has at most
-# eight loads, so that the registers behind it come one stage earlier. The
-# buffers at the gates' outputs stay, since the gate itself is weak.
+# eight loads, so that the registers behind it come one stage earlier. Only a
+# buffer driven by another buffer comes out: on the reduced layout the rule
+# took out the root buffer of the plan unit's spare tree, which the clock gate
+# drives directly, and the weak gate then put the entry 1.786 ns late (run
+# reduced-fix-1).
 set port_regs [port_registers]
 report_port_skew $port_regs "as finished"
 set bypassed {}
@@ -118,7 +121,10 @@ for {set round 0} {$round < 6} {incr round} {
         }] ""]
         set tree_loads [llength [lsearch -all -inline -regexp [lmap inst $loads { $inst getName }] {^(clkbuf_|clock_leaf_|clock_gate_buffer|delaybuf_)}]]
         set upstream_loads [expr {[llength [$upstream getITerms]] - 1}]
-        if {$tree_loads == [llength $loads] && $upstream_loads - 1 + [llength $loads] <= 8} {
+        set upstream_driver [driver_of $upstream]
+        set upstream_buffer [expr {$upstream_driver ne ""
+          && [string match sg13g2_buf_* [[[$upstream_driver getInst] getMaster] getName]]}]
+        if {$upstream_buffer && $tree_loads == [llength $loads] && $upstream_loads - 1 + [llength $loads] <= 8} {
           set name [$buffer getName]
           set ::load_inst [[lindex $loads 0] getName]
           remove_buffers $name
