@@ -173,17 +173,60 @@ Global routing now converges with no overflow, in 1.9 minutes, on 32.43% of
 the routing resources. Its wire is still 13% longer than that of the placed
 design (7,132,010 um).
 
+Narrower rule and the routed reduced layout
+-------------------------------------------
+
+The rule of reduced-route-2 also moved the clock ports' delay cells and the
+banks' own trees. ``flow/reduced_post_cts.tcl`` now starts from the clock
+gates that lie in a column with no more than half of their sinks there, and
+moves only those gates and the buffers of their own gated trees that pass
+the same test; the trees of the clock ports and of the banks stay where the
+tree builder put them. Run reduced-route-3 is ``make route VARIANT=reduced``
+with that rule, on the reduced placement of run outline-reduced (commit
+d3f4192, every stage at eight threads):
+
+.. code-block:: text
+
+   reduced_pre_cts: 6111 tie cells held in place
+   reduced_post_cts: 24 clock gates in the bank columns, 954 cells with their trees
+   reduced_post_cts: tree cells moved out of the bank columns: 78 west, 106 east, 0 below, 13 above
+
+   [INFO GRT-0096] Final congestion report:     (reduced-route-3)
+   Metal2          329409        134055           40.70%             0 /  0 /  0
+   Metal3          605946        304211           50.20%             0 /  0 /  0
+   Metal4          810027        206894           25.54%             0 /  0 /  0
+   Metal5         1078317        267966           24.85%             0 /  0 /  0
+   Total          2823699        913126           32.34%             0 /  0 /  0
+
+Global routing converged after 16 extra iterations, and the detailed router
+finished with no violation; the whole route stage took 1 h 55 min.
+
+================================ ================ ================ ================
+figure                           reduced-route-1  reduced-route-2  reduced-route-3
+================================ ================ ================ ================
+tree cells moved                 none             367              197
+global route overflow            5,769            0 (probe)        0
+hold buffers of the tree stage   3,159            4,766            3,326
+setup WNS after the tree stage   -0.109 ns        -0.004 ns        +0.126 ns
+clk skew (own check, 4_cts.odb)  1.096 ns         1.595 ns         1.428 ns
+clk insertion delay (mean)       3.210 ns         3.299 ns         3.258 ns
+SRAM clock pins beyond 0.30 ns   4                7                7
+================================ ================ ================ ================
+
+The clock tree check of reduced-route-3 (``make check-clock VARIANT=reduced``
+on ``4_cts.odb``) fails as the base's does: clk insertion 3.258 ns, skew
+1.428 ns, seven SRAM clock pins beyond 0.30 ns (up to +0.385 ns), reg_clk
+insertion 3.175 ns and skew 0.518 ns.
+
 Open points
 -----------
 
-The move does not only concern the command unit. It took 367 tree cells out
+For reduced-route-2, the move did not only concern the command unit. It took 367 tree cells out
 of every bank column, among them delay cells of the clk tree and buffers of
 the far, window and reconstruction trees, and the clk skew grew by 0.5 ns.
 The hold repair then needed 1,607 more buffers, and hold TNS at placement
-parasitics went from -1.385 to -6.325 ns. A narrower rule, which leaves the
-delay cells and the trees of the clk and clk_regs ports alone, is the next
-step and has not been run. The clock check of the project fails both
-databases on insertion delay and skew, as it fails the base (1.082 ns).
-Detailed routing, the ECO and sign-off were not run for either. The log of
+parasitics went from -1.385 to -6.325 ns. The narrower rule of reduced-route-3 leaves those alone. The clock check of
+the project fails all three databases on insertion delay and skew, as it
+fails the base (1.082 ns). Detailed routing was run for reduced-route-3 only. The log of
 reduced-route-1 reports 918 hold buffers in RSZ-0032, while its database
 holds 3,159 hold cells, and the cause of the difference was not looked for.
