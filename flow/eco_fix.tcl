@@ -208,6 +208,19 @@ dict for {member offset} [port_offsets $port_regs slow] {
   }
 }
 global_route -end_incremental
+# A removal round estimates the joined net again. Where no round ran, the
+# resizer's next step stopped with EST-0104 (inconsistent parasitics state,
+# run reduced-fix-2), so the nets of the resized buffers are estimated alike.
+if {![llength $bypassed]} {
+  foreach name [dict keys $upsized] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        est::estimate_parasitic_net [get_nets [$net getName]]
+      }
+    }
+  }
+}
 sta::delays_invalid
 read_sdc $::env(LUBECK_SDC)
 report_port_skew $port_regs "after upsizing"
