@@ -220,6 +220,8 @@ dict for {member offset} [port_offsets $port_regs slow] {
 report_checks -path_delay max -to [get_pins "[lindex $latest 0]/D"] -corner slow -format full_clock_expanded \
   -fields {cap slew fanout} -digits 3
 global_route -start_incremental
+remove_fillers
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # slew and capacitance
 # Each pin over its limit at any corner is mended at its cause. A driver over
@@ -379,12 +381,7 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco_fix: $hold_cells cells on endpoints that the hold repair left"
 
-# Only new and resized cells move. The fillers are removed here, after the
-# resizer's steps: removed ahead of the first of them, the step stopped with
-# EST-0104 (inconsistent parasitics state) on both layouts (runs
-# eco-fix-trial-2 and reduced-fix-2).
-remove_fillers
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Only new and resized cells move.
 set old_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
