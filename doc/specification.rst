@@ -958,14 +958,16 @@ routed layout used. A later change of the RTL needs a reason from a report, a
 review or a failing test, recorded with the change, and CI runs coverage
 along with the testbench and the mutants.
 
-The whole sign-off run (run signoff-3) judged the final database that the
-ECO and eco_finish stages repaired (run eco-2 on the layout of run route-7,
-every stage at eight threads), in the functional and the shift mode at the
-slow, typical and fast corners, and recorded its figures. It ended with
-SIGNOFF OPEN, and its misses stand in ``signoff/pending``.
+The whole sign-off run (run signoff-5) judged the final database that the
+ECO, eco_finish, eco_fix and eco_fix_finish stages repaired (run eco-fix-4 on
+the layout of run route-7, every stage at eight threads), in the functional
+and the shift mode at the slow, typical and fast corners, and recorded its
+figures. It ended with SIGNOFF PASS for the base outline. The project's own
+rows in ``signoff/pending`` (the clock tree targets and the design review's
+collision) stay open.
 
 ================================== ==============================================
-check                              result (run signoff-3)
+check                              result (run signoff-5)
 ================================== ==============================================
 testbench, eleven runs             pass, ``FIGURE ctu_cycles 1337``
 gate-level runs                    pass on the synthesized and the final netlist
@@ -974,18 +976,20 @@ mutants                            pass, 30 of 30 and 16 of 20 caught
 equivalence                        pass, with ``scan_en`` and ``scan_mode`` at 0
 structure, crossings               pass
 placement, antennas, IR            pass, IR from the 1,215 feed points of the
-                                   integration notes (0.146% on VDD)
+                                   integration notes (0.146% on VSS)
 LVS, DRC, routing check            pass
-setup                              pass at every corner, +0.109 ns at slow
-hold                               -0.012 ns on 2 endpoints at the fast corner,
-                                   met at slow and typical
-slew and capacitance               8 and 10 pins over at the slow corner
+setup                              pass at every corner, +0.104 ns at slow
+hold                               pass at every corner, +0.004 ns at fast
+slew and capacitance               pass
 clock pin slew at typical          pass
-port registers near the mean       12 of 1,212 more than 0.5 ns from the mean
-                                   at the slow corner, up to 0.598 ns
+port registers near the mean       pass, 0.412 ns at the slow corner
 ================================== ==============================================
 
-The project's own checks on the same layout: the floorplan and scan check
+The reduced outline is routed (run reduced-route-3) and has been through the
+ECO and eco_finish stages (run reduced-eco-1); it has no final database and
+no sign-off run yet.
+
+The project's own checks on the base's final database (eco-fix-4): the floorplan and scan check
 passes on the final database, with the chains traced through the hold cells,
 the scan shift simulation passes through all eight chains of the final
 netlist, and the clock tree check, with placement parasitics, misses its

@@ -49,3 +49,17 @@ eco-2c,RTL of a0753a3 (depth 8),ECO on route-7 with every wire cleared after DRT
 eco-2,RTL of a0753a3 (depth 8),eco_finish on eco-2c's routed database: antennas and fill,,,47.01,0.109,0.0,-0.012 (fast),,0 (router),eco_corners.rst
 views-2,RTL of a0753a3 (depth 8),hand-off views of eco-2's final database,,,47.01,0.109,,-0.012 (fast),,,views.rst
 signoff-3,RTL of a0753a3 (depth 8),whole sign-off run on eco-2 (SIGNOFF OPEN),62982 (placed),1387816,47.01,0.109,0.0,-0.012 (2 endpoints at fast),0,0,signoff_3.rst
+reduced-route-3,RTL of a0753a3 (depth 8),route (reduced outline; clock gates and their own trees out of the bank columns),,,53.45,+0.126 (after tree),,3326 hold buffers,0 (16 extra iterations),0 (router),reduced_route.rst
+eco-fix-trial-1,RTL of a0753a3 (depth 8),eco_fix on eco-2 stopped at the first insert_buffer (EST-0104),,,47.01,,,,,,eco_fix.rst
+eco-fix-trial-2,RTL of a0753a3 (depth 8),eco_fix on eco-2 stopped at remove_buffers (EST-0104),,,47.01,,,,,,eco_fix.rst
+eco-fix-1,RTL of a0753a3 (depth 8),eco_fix and eco_fix_finish on eco-2 (port skew 0.588 ns once routed),,,47.01,0.104,0.0,0.003 (fast),,0 (router),eco_fix.rst
+signoff-4,RTL of a0753a3 (depth 8),whole sign-off run on eco-fix-1 stopped after timing (hold and slew met; one macro output at 64.95 fF),,,47.01,0.104,,met,0,,signoff_5.rst
+eco-fix-2,RTL of a0753a3 (depth 8),eco_fix with clock buffer upsizing (stopped in routing to add the macro output margin),,,47.01,,,,,,eco_fix.rst
+eco-fix-3,RTL of a0753a3 (depth 8),eco_fix stopped on its own error FLW-0932,,,47.01,,,,,,eco_fix.rst
+eco-fix-4,RTL of a0753a3 (depth 8),eco_fix and eco_fix_finish on eco-2: final database,,,47.01,0.104,0.0,0.004 (fast),,0 (router),eco_fix.rst
+signoff-5,RTL of a0753a3 (depth 8),whole sign-off run on eco-fix-4 (SIGNOFF PASS),63013 (placed),1388390,47.01,0.104,0.0,0.004 (fast),0,0,signoff_5.rst
+reduced-eco-1,RTL of a0753a3 (depth 8),ECO and eco_finish on reduced-route-3 (setup -0.046 ns; port skew 0.619 ns on 1 register),,,53.45,-0.046,,0.007 (fast),,0 (router),eco_fix.rst
+reduced-fix-1,RTL of a0753a3 (depth 8),eco_fix on reduced-eco-1 (a gated tree's root buffer taken out; stopped),,,53.45,,,,,,eco_fix.rst
+reduced-fix-2,RTL of a0753a3 (depth 8),eco_fix on reduced-eco-1 stopped with EST-0104,,,53.45,,,,,,eco_fix.rst
+reduced-fix-3,RTL of a0753a3 (depth 8),eco_fix on reduced-eco-1 stopped with EST-0104 again,,,53.45,,,,,,eco_fix.rst
+reduced-fix-4,RTL of a0753a3 (depth 8),eco_fix on reduced-eco-1 with the fillers removed late: stopped with EST-0104 again,,,53.45,,,,,,eco_fix.rst

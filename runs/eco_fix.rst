@@ -1,0 +1,164 @@
+Last fixes on the finished layout
+=================================
+
+The stages eco_fix (``flow/eco_fix.tcl``) and eco_fix_finish (the antenna
+repair and fill of ``flow/eco_finish.tcl`` once more) follow eco_finish. They
+read the finished layout with its extracted wires at the three corners of
+sign-off, fix each miss of run signoff-3 where it lies, route only the nets
+that change, and write ``6_1_fill.odb`` for the final stage. Every stage ran
+at eight threads on the finished layout of run eco-2, the one that run
+signoff-3 judged.
+
+The eco_finish stage now writes ``5_5_eco_finish.odb`` where it wrote
+``6_1_fill.odb``, and takes both names from the Makefile. Its script changed
+in those names only, so its database was not made again: the ``6_1_fill``
+files of run eco-2 were copied to ``5_5_eco_finish`` and the stage's stamp was
+written from the new hash (``make eco_finish ORFS=true``). A clean build makes
+the stage again from the committed script.
+
+Runs
+----
+
+================ ======= ===============================================================
+run              commit  outcome
+================ ======= ===============================================================
+eco-fix-trial-1  04d23cf stopped at the first ``insert_buffer`` with EST-0104 after the
+                         split buffer's loads were moved by hand and the buffer deleted
+eco-fix-trial-2  04d23cf stopped at ``remove_buffers`` with EST-0104, with the fillers
+                         removed and the rows read after the incremental global route
+                         had started; a trial on the same database in the order of
+                         ``flow/eco.tcl`` then ran every step, and the script follows it
+eco-fix-1        04d23cf routed: hold, slew and capacitance fixed at the ECO's reading,
+                         port skew 0.588 ns once routed (0.407 ns estimated); judged in
+                         part by run signoff-4
+eco-fix-2        575f37e stopped in routing, to add the macro output margin below
+eco-fix-3        f5de503 stopped on the stage's own error FLW-0932 (the net report
+                         printed nothing into a variable)
+eco-fix-4        9486f5a routed, antennas and fill, final database; judged by run
+                         signoff-5
+================ ======= ===============================================================
+
+What eco-fix-4 did
+------------------
+
+Read at sign-off's parasitics of the finished layout (the readings of
+signoff-3 to the picosecond):
+
+.. code-block:: text
+
+   eco: as finished
+   eco: slow setup 0.109 ns, hold 0.001 ns
+   eco: typ setup 1.855 ns, hold 0.006 ns
+   eco: fast setup 2.482 ns, hold -0.012 ns
+   eco: as finished port skew slow +0.598 ns at u_fill_skid.spare_data[25]$_DFF_P_, 12 of 1212 port registers beyond 0.5 ns
+
+Port skew. Below the fill skid's spare gate, the clock ran through the
+buffer at the gate's output, the gated tree's root, a split buffer
+(``clock_leaf_9``, buf_8) with two tree buffers as loads, and one of those
+(``clkbuf_4_0__f``) driving a single leaf buffer 250 fF away. Tree buffers on
+the clock path of a port register later than 0.45 ns, below its gate, whose
+loads are all tree buffers, come out one a round where their driver keeps at
+most eight loads. In run eco-fix-1 that alone left the buf_8 ahead driving
+the removed buffer's wire (294 fF, 0.232 ns slew), and the entries stayed
+0.588 ns late once routed. Every buf_8 of the tree on the clock path of a
+port register later than 0.35 ns now becomes a buf_16 as well:
+
+.. code-block:: text
+
+   eco_fix: clkbuf_4_0__f_u_fill_skid.spare_clk taken out of the clock path of u_fill_skid.spare_data[11]$_DFF_P_, 0.597 ns late
+   eco_fix: clkbuf_4_1__f_u_fill_skid.spare_clk taken out of the clock path of u_fill_skid.spare_data[13]$_DFF_P_, 0.538 ns late
+   eco_fix: clock_leaf_9_026497 made a buf_16 on the clock path of u_fill_skid.spare_data[0]$_DFF_P_, 0.377 ns late
+   eco_fix: clock_leaf_8_026496 made a buf_16 on the clock path of u_fill_skid.spare_data[11]$_DFF_P_, 0.363 ns late
+   eco_fix: clock_leaf_9_226499 made a buf_16 on the clock path of u_fill_skid.spare_data[11]$_DFF_P_, 0.363 ns late
+   eco_fix: clock_leaf_7_026495 made a buf_16 on the clock path of u_fill_skid.spare_data[13]$_DFF_P_, 0.407 ns late
+   eco_fix: clock_leaf_9_326500 made a buf_16 on the clock path of u_fill_skid.spare_data[13]$_DFF_P_, 0.407 ns late
+   eco: after upsizing port skew slow +0.348 ns at u_fill_skid.spare_data[26]$_DFF_P_, 0 of 1212 port registers beyond 0.5 ns
+
+Slew and capacitance. Every pin over its limit at any corner got a buf_8:
+beside the driver for a driver over its capacitance limit or a slow cell
+input (12 nets: the window bank address bit behind the o21ai_1, far-buffer
+and alignment register outputs, two mux outputs and two placement buffers),
+at the macro pin for the slow B_WEN and B_MEN of one Cr bank (1 mm of wire
+from their buf_8) and B_DIN[29] of two Y banks (behind a delay cell), and at
+the macro output for the two window bank outputs within 5% of 64 fF:
+
+.. code-block:: text
+
+   eco_fix: u_window.u_bank_y_even_lower.sram/A_DOUT[15] drives 61.9 fF at slow, within 5% of its limit of 64.0 fF
+   eco_fix: u_window.u_bank_y_odd_lower.sram/A_DOUT[7] drives 65.0 fF at slow, within 5% of its limit of 64.0 fF
+   eco_fix: 16 buffers for slew and capacitance
+
+A_DOUT[7] at 65.0 fF is over the limit, yet ``report_check_types
+-max_capacitance -violators`` did not list it in this session or in the
+ECO's, while sign-off did (run signoff-4, 64.95 fF). The margin over the
+macro's Liberty limit, read by the script, covers it. Why OpenSTA leaves that
+pin out was not looked into.
+
+Hold. ``repair_timing -hold -hold_margin 0.03`` inserted one buffer and left
+``u_fillreq_skid.spare_data[11]`` (RSZ-0064), which got a dlygate4sd1_1
+before its D pin (7.47 ns of setup slack).
+
+.. code-block:: text
+
+   eco_fix: 54 nets to route again
+   eco: before routing
+   eco: slow setup 0.109 ns, hold 0.048 ns
+   eco: typ setup 1.807 ns, hold 0.078 ns
+   eco: fast setup 2.447 ns, hold 0.030 ns
+   eco: before routing port skew slow +0.334 ns at u_fill_skid.spare_data[30]$_DFF_P_, 0 of 1212 port registers beyond 0.5 ns
+
+The detailed router routed the 54 nets with no marker left. The
+eco_fix_finish stage then ran two antenna rounds (4 nets, then 1) and ended
+with no antenna violation, placed the fill, and read the extracted layout:
+
+.. code-block:: text
+
+   eco: after repair and routing
+   eco: slow setup 0.104 ns, hold 0.048 ns
+   eco: typ setup 1.856 ns, hold 0.054 ns
+   eco: fast setup 2.483 ns, hold 0.004 ns
+   eco: after repair and routing port skew slow +0.412 ns at u_fill_skid.spare_data[30]$_DFF_P_, 0 of 1212 port registers beyond 0.5 ns
+
+No slew or capacitance violator was listed. The routed port skew came out
+0.078 ns above the estimate before routing (0.334 ns); in eco-fix-1 the gap
+was 0.181 ns, from the estimate of the long clock wire of a removed buffer.
+
+The reduced layout
+------------------
+
+Runs reduced-eco-1 are ``make eco_finish VARIANT=reduced`` on the routed
+reduced layout of run reduced-route-3: the ECO read -3.708 ns of setup at the
+slow corner as routed, repaired it to +0.118 ns with its margin, routed 2,594
+changed nets, and eco_finish ended after two antenna rounds with no antenna
+violation:
+
+.. code-block:: text
+
+   eco: as finished
+   eco: slow setup -0.046 ns, hold 0.056 ns
+   eco: typ setup 1.823 ns, hold 0.065 ns
+   eco: fast setup 2.551 ns, hold 0.007 ns
+   eco: as finished port skew slow +0.619 ns at u_cmd.u_plan.spare_request[27]$_DFF_PN0_, 1 of 1210 port registers beyond 0.5 ns
+
+The eco_fix stage did not complete on that layout:
+
+* reduced-fix-1 took out ``clkbuf_0_u_cmd.u_plan.spare_clk``, the root of the
+  plan unit's spare tree, which its clock gate drives directly, and the ECO
+  read the spare entry 1.786 ns late. It was stopped, and since d719a7c a
+  buffer comes out only where another buffer drives it (on the base, both
+  buffers that came out have buffers as drivers, and the rerun of eco_fix on
+  the base at d719a7c printed the same steps and readings as eco-fix-4).
+* reduced-fix-2 took nothing out, made four buf_8 of the tree buf_16, and its
+  first ``insert_buffer`` of the slew and capacitance fixes stopped with
+  EST-0104 (inconsistent parasitics state). Estimating the resized buffers'
+  nets (reduced-fix-3) and removing the fillers after the resizer's steps
+  (reduced-fix-4) stopped at the same step. The cause was not found; on the
+  base, where ``remove_buffers`` was the first resizer step, every later step
+  passed. Both trials were taken out of the script again (c1779c1).
+
+The late register is the plan unit's spare entry, whose gate hangs below 11
+balancing delay buffers of the clk tree (``delaybuf_*``, 1.2 ns): the tree
+builder balanced the gate's clock pin as a sink, and the gate and its own
+tree add 0.65 ns below it. No buffer below that gate qualifies. Taking one of
+the delay buffers above the gate out is the next step; it has not been
+written.
