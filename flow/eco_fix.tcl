@@ -79,6 +79,13 @@ proc iterm_centre {iterm} {
 # ran in a trial.
 check_placement
 global_route -start_incremental
+# Setup is repaired to 0.05 ns first. On the reduced layout, where no clock
+# buffer came out, the first resizer step later in the stage stopped with
+# EST-0104 (inconsistent parasitics state, runs reduced-fix-2 to -4); with
+# this repair as the stage's first resizer step, in the first incremental
+# route, every later step ran (run reduced-fix-5). The base has no setup
+# endpoint below the margin here, so nothing changes there.
+repair_timing -setup -setup_margin 0.05 -verbose
 
 # late port registers
 # Below the fill skid's spare gate, the tree builder and the post-tree leaf
@@ -350,7 +357,6 @@ puts "eco_fix: $electrical_buffers buffers for slew and capacitance"
 # Hold is repaired to 0.03 ns at every corner, where setup allows it. The
 # endpoints that the repair leaves (RSZ-0064) get a delay cell before the pin
 # where setup has 0.8 ns to spare, or a small buffer where it has 0.3 ns.
-repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 set hold_cells 0
 for {set round 0} {$round < 3} {incr round} {
