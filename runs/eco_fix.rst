@@ -140,7 +140,7 @@ violation:
    eco: fast setup 2.551 ns, hold 0.007 ns
    eco: as finished port skew slow +0.619 ns at u_cmd.u_plan.spare_request[27]$_DFF_PN0_, 1 of 1210 port registers beyond 0.5 ns
 
-The eco_fix stage did not complete on that layout:
+The eco_fix stage on that layout:
 
 * reduced-fix-1 took out ``clkbuf_0_u_cmd.u_plan.spare_clk``, the root of the
   plan unit's spare tree, which its clock gate drives directly, and the ECO
@@ -155,6 +155,25 @@ The eco_fix stage did not complete on that layout:
   (reduced-fix-4) stopped at the same step. The cause was not found; on the
   base, where ``remove_buffers`` was the first resizer step, every later step
   passed. Both trials were taken out of the script again (c1779c1).
+* reduced-fix-5 ran a copy of the script with the setup repair moved to the
+  start of the first incremental route, so that it is the stage's first
+  resizer step, as ``remove_buffers`` was on the base. It repaired the one
+  setup endpoint and ran every later step; the committed script has the same
+  code since 6862d7a:
+
+  .. code-block:: text
+
+     eco_fix: 12 buffers for slew and capacitance
+     eco_fix: 1 cells on endpoints that the hold repair left
+     eco_fix: 55 nets to route again
+     eco: before routing
+     eco: slow setup 0.062 ns, hold 0.056 ns
+     eco: typ setup 1.802 ns, hold 0.065 ns
+     eco: fast setup 2.559 ns, hold 0.030 ns
+     eco: before routing port skew slow +0.620 ns at u_cmd.u_plan.spare_request[27]$_DFF_PN0_, 1 of 1210 port registers beyond 0.5 ns
+
+  Its routing was still running when this record was written; the reduced
+  layout has no eco_fix_finish or final database yet.
 
 The late register is the plan unit's spare entry, whose gate hangs below 11
 balancing delay buffers of the clk tree (``delaybuf_*``, 1.2 ns): the tree

@@ -32,10 +32,13 @@ with 29 checks passed, in both modes at the slow, typical and fast corners.
 The reduced outline, the one that tapes out, is not signed off. It is placed,
 its clock tree is built and it is routed with no overflow and no router
 violation (run reduced-route-3), and the ECO and antenna stages ran on it
-(run reduced-eco-1). The eco_fix stage stops on it with EST-0104, its setup
-is -0.046 ns at the slow corner before that stage and one port register is
-0.619 ns after the mean clock arrival, so its final database, views, pin
-comparison on final databases and whole sign-off run do not exist yet.
+(run reduced-eco-1). The eco_fix stage stopped on it with EST-0104 until its
+setup repair became the stage's first resizer step (commit 6862d7a); a copy
+of that script then ran every step (run reduced-fix-5: setup +0.062 ns and
+hold +0.030 ns before routing), whose routing had not ended when this was
+written. One port register stays 0.62 ns after the mean clock arrival. Its
+final database, views, pin comparison on final databases and whole sign-off
+run do not exist yet.
 
 ## Targets and results
 
@@ -118,12 +121,19 @@ Closed:
 
 Open:
 
-* The reduced outline: eco_fix stops with EST-0104 on its layout (runs
-  reduced-fix-2 to reduced-fix-4, `runs/eco_fix.rst`), one port register is
-  0.619 ns after the mean (the plan unit's spare gate hangs below 11
-  balancing delay buffers), and setup reads -0.046 ns at slow before
-  eco_fix. Its final database, pin comparison on final databases, views and
-  whole sign-off run follow once eco_fix runs through.
+* The reduced outline: eco_fix stopped with EST-0104 on its layout (runs
+  reduced-fix-2 to reduced-fix-4, `runs/eco_fix.rst`) until the setup repair
+  became its first resizer step (run reduced-fix-5, not yet routed to the
+  end). One port register is 0.62 ns after the mean (the plan unit's spare
+  gate hangs below 11 balancing delay buffers of the clk tree). Its final
+  database, pin comparison on final databases, views and whole sign-off run
+  are still to come.
+* The base was signed off on the flow of 9486f5a. eco_fix changed since in
+  two places that the base's steps do not reach: a buffer comes out only
+  where a buffer drives it (d719a7c; a rerun of the base's eco_fix at that
+  commit printed the same steps and readings as eco-fix-4), and the setup
+  repair runs first (6862d7a; the base has no endpoint below its margin
+  there). The base has not been rebuilt at 6862d7a.
 * Release 1.0: `make signoff` from a clean clone and `signoff run --release`
   on both outlines have not been run.
 * The clock tree misses the project's own targets for insertion delay, skew
