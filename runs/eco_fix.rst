@@ -145,9 +145,12 @@ The eco_fix stage on that layout:
 * reduced-fix-1 took out ``clkbuf_0_u_cmd.u_plan.spare_clk``, the root of the
   plan unit's spare tree, which its clock gate drives directly, and the ECO
   read the spare entry 1.786 ns late. It was stopped, and since d719a7c a
-  buffer comes out only where another buffer drives it (on the base, both
-  buffers that came out have buffers as drivers, and the rerun of eco_fix on
-  the base at d719a7c printed the same steps and readings as eco-fix-4).
+  buffer comes out only where another buffer drives it. On the base, both
+  buffers that came out have buffers as drivers; ``make views`` reran the
+  base's eco_fix, eco_fix_finish and final stages at d719a7c, which printed
+  the same steps and readings as eco-fix-4 line for line and wrote a
+  ``6_final.odb`` byte for byte equal to the one that run signoff-5 judged
+  (SHA-1 bb6c731de650...).
 * reduced-fix-2 took nothing out, made four buf_8 of the tree buf_16, and its
   first ``insert_buffer`` of the slew and capacitance fixes stopped with
   EST-0104 (inconsistent parasitics state). Estimating the resized buffers'

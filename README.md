@@ -130,8 +130,9 @@ Open:
   are still to come.
 * The base was signed off on the flow of 9486f5a. eco_fix changed since in
   two places that the base's steps do not reach: a buffer comes out only
-  where a buffer drives it (d719a7c; a rerun of the base's eco_fix at that
-  commit printed the same steps and readings as eco-fix-4), and the setup
+  where a buffer drives it (d719a7c; the base's eco_fix, eco_fix_finish and
+  final stages rerun at that commit wrote a final database byte for byte
+  equal to the signed-off one), and the setup
   repair runs first (6862d7a; the base has no endpoint below its margin
   there). The base has not been rebuilt at 6862d7a.
 * Release 1.0: `make signoff` from a clean clone and `signoff run --release`
