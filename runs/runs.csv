@@ -64,3 +64,4 @@ reduced-fix-2,RTL of a0753a3 (depth 8),eco_fix on reduced-eco-1 stopped with EST
 reduced-fix-3,RTL of a0753a3 (depth 8),eco_fix on reduced-eco-1 stopped with EST-0104 again,,,53.45,,,,,,eco_fix.rst
 reduced-fix-4,RTL of a0753a3 (depth 8),eco_fix on reduced-eco-1 with the fillers removed late: stopped with EST-0104 again,,,53.45,,,,,,eco_fix.rst
 reduced-fix-5,RTL of a0753a3 (depth 8),eco_fix on reduced-eco-1 with the setup repair first (script copy equal to that of 6862d7a): past every resizer step; port skew 0.620 ns on 1 register,,,53.45,0.062 (before routing),,0.030 (before routing),,,eco_fix.rst
+views-3,RTL of a0753a3 (depth 8),hand-off views of the signed-off base layout (final database rebuilt at d719a7c equal to signoff-5's),,,47.01,0.104,,0.004 (fast),,,views.rst

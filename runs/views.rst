@@ -103,3 +103,24 @@ The slow-corner slack of the views equals the ECO's own reading after
 routing (runs/eco_corners.rst). The reduced outline still has no views, since
 its layout did not get past global routing after the clock tree
 (runs/reduced_route.rst).
+
+Views of the signed-off base layout
+-----------------------------------
+
+Run views-3 is ``make views`` on the base at commit d719a7c. Its ``final``
+prerequisite first reran the base's eco_fix, eco_fix_finish and final stages,
+since eco_fix's script had changed, and wrote a ``6_final.odb`` byte for byte
+equal to the one that run signoff-5 judged (SHA-1 bb6c731de650...). The views
+were then written, each Liberty in a session of its own corner, and checked:
+
+.. code-block:: text
+
+   PASS lef pins: 1211 in the LEF, 1211 in the database
+   PASS liberty fast pins: 1209 in the model, 1209 signal pins in the database
+   PASS liberty fast arcs: 12 of 12 present
+   VIEWS PASS
+   views: lubeck_ibc_func.sdc reads alone, clocks clk reg_clk, 2408 port delays
+   views: lubeck_ibc_shift.sdc reads alone, clocks clk reg_clk, 2406 port delays
+
+The slow and typical Liberty gave the same lines as the fast one. The reduced
+outline's views have not been built.

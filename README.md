@@ -73,7 +73,7 @@ signoff-5, `runs/runs.csv` every run and `runs/*.rst` the records.
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 16 of 20 | same RTL |
 | control outputs after reset | never unknown | known for 400 cycles after release (`make reset-xcheck`, CI) | same RTL |
 | line and branch coverage | 90% each | pass (99.3% and 98.8%) | same RTL |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked on the eco-2 layout (run views-2); for the signed-off layout see the release section | not built |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked on the signed-off layout (run views-3) | not built |
 
 ## Release 1.0
 
@@ -86,9 +86,11 @@ Release 1.0 is not made. What it needs and where it stands:
   on this machine, and the reduced layout does not yet get through eco_fix.
 * `signoff run --release` has not been run on either outline. The base's
   plain run passes (signoff-5); the reduced outline has no final database.
-* The base's hand-off views of the signed-off layout are being rebuilt by
-  `make views`; the views checked so far are those of the eco-2 layout (run
-  views-2, `runs/views.rst`).
+* The base's hand-off views of the signed-off layout are built and checked
+  (run views-3, `runs/views.rst`): GDS, abstract LEF with all 1,211 pins,
+  Liberty at the slow, typical and fast corners, each written in a session of
+  its own, the final netlist, SPEF per corner and a standalone SDC per mode.
+  The reduced outline's views are not built.
 * The integration notes (`doc/integration.rst`) give the pin table by edge,
   the clocks and the skew between `clk` and `reg_clk`, reset sequencing,
   port budgets, power and the block's IR share, the in-loop filter strip and
