@@ -174,6 +174,157 @@ puts "eco_fix: [llength $bypassed] split clock buffers taken out"
 read_sdc $::env(LUBECK_SDC)
 report_port_skew $port_regs "after the clock fixes"
 
+# late clock gates
+# On the reduced layout the plan unit's spare gate hangs below eleven
+# balancing delay buffers of the clk tree, and its one port register
+# (u_cmd.u_plan.spare_request[27]) came 0.619 ns after the mean arrival at the
+# slow corner, with no tree buffer below the gate that could come out (run
+# reduced-fix-5). The tree builder balanced the gate as a sink, so the gate
+# and its own tree add their delay on top. For a port register still later
+# than 0.45 ns, the buffer that feeds its clock gate alone is connected to a
+# net further up the same path, the one whose arrival at slow brings the
+# register nearest to 0.2 ns after the mean, where every port register below
+# that buffer then stays within 0.45 ns of the mean and the setup slack into
+# the cells below it exceeds the gain by 0.3 ns. Hold from those cells is
+# repaired below with the rest.
+proc slow_arrival {iterm} {
+  set arrival [::clock_arrival::at_vertex [lindex [[sta_pin $iterm] vertices] 0] rise 1]
+  return [expr {[dict get $arrival clk slow] * 1e9}]
+}
+proc clock_cells_below {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm [expr {[string match sg13g2_*lgcp* $master] ? "GCLK" : "X"}]]
+    if {$output ne "NULL" && [string match sg13g2_buf_* $master]} {
+      lappend found {*}[clock_cells_below [$output getNet]]
+    } elseif {$output ne "NULL" && [string match sg13g2_*lgcp* $master]} {
+      # a clock gate's enable is timed against its clock as well
+      lappend found $inst {*}[clock_cells_below [$output getNet]]
+    } else {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set gate_moves {}
+set offsets [port_offsets $port_regs slow]
+dict for {member offset} $offsets {
+  if {$offset <= 0.45} {
+    continue
+  }
+  # the clock gate on the register's clock path, through buffers only
+  set net [[[$block findInst [dict get $port_regs $member]] findITerm CLK] getNet]
+  set gate ""
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set gate [$driver getInst]
+      break
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$gate eq ""} {
+    puts "eco_fix: $member is [format %.3f $offset] ns late with no clock gate on its clock path"
+    continue
+  }
+  set entry_driver [driver_of [[$gate findITerm CLK] getNet]]
+  if {$entry_driver eq "" || ![string match sg13g2_buf_* [[[$entry_driver getInst] getMaster] getName]]
+      || [llength [[$entry_driver getNet] getITerms]] != 2} {
+    puts "eco_fix: [$gate getName] on the clock path of $member has no buffer of its own ahead of it"
+    continue
+  }
+  set entry [$entry_driver getInst]
+  if {[lsearch -exact $gate_moves [$entry getName]] >= 0} {
+    continue
+  }
+  set entry_input [$entry findITerm A]
+  set start [slow_arrival $entry_input]
+  # the port registers and the setup slack below the entry buffer
+  set below [clock_cells_below [$entry_driver getNet]]
+  set below_offsets {}
+  set setup_slack 1e9
+  foreach inst $below {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $offsets $name]} {
+      lappend below_offsets [dict get $offsets $name]
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]
+          && [[$iterm getMTerm] getName] ni {CLK A_CLK B_CLK}} {
+        set slack [get_property [sta_pin $iterm] slack_max]
+        if {$slack ne "INF" && $slack < $setup_slack} {
+          set setup_slack $slack
+        }
+      }
+    }
+  }
+  # the nets further up the path, each with its driver's arrival
+  set best ""
+  set net [$entry_input getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upstream_driver [driver_of $net]
+    if {$upstream_driver eq "" || [[[$upstream_driver getInst] getMaster] isBlock]} {
+      break
+    }
+    set gain [expr {$start - [slow_arrival $upstream_driver]}]
+    set predicted [expr {$offset - $gain}]
+    set fits [expr {$setup_slack - $gain >= 0.3}]
+    foreach other $below_offsets {
+      if {abs($other - $gain) > 0.45} {
+        set fits 0
+      }
+    }
+    if {$fits && ($best eq "" || abs($predicted - 0.2) < abs([lindex $best 2] - 0.2))} {
+      set best [list $net $gain $predicted]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "eco_fix: no net up the tree brings %s (%.3f ns late) within bounds" $member $offset]
+    continue
+  }
+  lassign $best net gain predicted
+  lappend gate_moves [$entry getName] [$entry_input getNet] $net
+  puts [format "eco_fix: %s, which feeds %s, moves from %s to %s: %s %.3f ns late, %.3f ns earlier by arrival, setup slack below %.3f ns" \
+    [$entry getName] [$gate getName] [[$entry_input getNet] getName] [$net getName] $member $offset $gain $setup_slack]
+}
+if {[llength $gate_moves]} {
+  global_route -start_incremental
+  foreach {name old_net new_net} $gate_moves {
+    set input [[$block findInst $name] findITerm A]
+    $input disconnect
+    $input connect $new_net
+  }
+  global_route -end_incremental
+  foreach {name old_net new_net} $gate_moves {
+    est::estimate_parasitic_net [get_nets [$old_net getName]]
+    est::estimate_parasitic_net [get_nets [$new_net getName]]
+  }
+  sta::delays_invalid
+  read_sdc $::env(LUBECK_SDC)
+  report_port_skew $port_regs "after moving clock gate entries"
+}
+puts "eco_fix: [expr {[llength $gate_moves] / 3}] clock gate entries moved up the tree"
+
 # The split and leaf buffers are buf_8. Once a tree buffer is taken out, the
 # buf_8 ahead of it drives that buffer's long wire: in run eco-fix-1,
 # clock_leaf_9 then drove 294 fF with a 0.232 ns slew, and the spare entries
