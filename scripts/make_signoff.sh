@@ -23,10 +23,11 @@ step() {
   fi
 }
 
-# A sign-off run passes only with SIGNOFF PASS as its verdict.
+# A sign-off run passes only with SIGNOFF PASS as its verdict. The two runs go
+# side by side at seven cores each.
 signoff_step() {
   local variant=$1
-  signoff run signoff/lubeck_ibc.toml -D variant="$variant" --record || return 1
+  signoff run signoff/lubeck_ibc.toml -D variant="$variant" -j 7 --record || return 1
   grep -q "^SIGNOFF PASS" "$out/signoff-$variant.log"
 }
 
@@ -48,12 +49,31 @@ for variant in base reduced; do
   fi
 done
 
-for variant in base reduced; do
+# The sign-off and the own checks of each outline run in a shell of their own,
+# the two side by side, and each writes the steps that did not pass to a file.
+variant_steps() {
+  local variant=$1
+  failed=()
   step "signoff-$variant" signoff_step "$variant"
   step "scan-shift-$variant" make --no-print-directory VARIANT="$variant" scan-shift-final
   step "floorplan-$variant" make --no-print-directory VARIANT="$variant" check-floorplan-final
   step "clock-tree-$variant" make --no-print-directory VARIANT="$variant" check-clock CLOCK_ODB=6_final.odb
   step "views-$variant" make --no-print-directory VARIANT="$variant" views
+  printf '%s\n' "${failed[@]}" > "$out/failed-$variant"
+}
+for variant in base reduced; do
+  rm -f "$out/failed-$variant"
+  variant_steps "$variant" &
+done
+wait
+for variant in base reduced; do
+  if [ -f "$out/failed-$variant" ]; then
+    while read -r name; do
+      [ -n "$name" ] && failed+=("$name")
+    done < "$out/failed-$variant"
+  else
+    failed+=("steps-$variant")
+  fi
 done
 step reset-xcheck make --no-print-directory reset-xcheck
 step pins make --no-print-directory check-pins PINS_ODB=6_final.odb
