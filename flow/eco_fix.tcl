@@ -389,16 +389,29 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -
 # 1 mm from their driver) or behind a weak delay cell (B_DIN), gets a buffer
 # at the pin for the macro pins of that net within 100 um of it. The new
 # buffers are strong enough to leave the new nets well inside their limits.
+# A pin within 3% of its limit is mended too: on the reduced layout, a far
+# macro's A_REN at 0.5995 ns against 0.5952 ns and a register output at
+# 300.1 fF against 300 fF were below their limits here and over them in
+# sign-off, after the changed nets were routed and the antenna repair of
+# eco_fix_finish had added its diodes (run reduced-fix-6).
 set violators $::env(RESULTS_DIR)/5_6_eco_fix_electrical.rpt
-report_check_types -max_slew -max_capacitance -violators > $violators
+report_check_types -max_slew -max_capacitance -max_count 1000 -digits 5 > $violators
 set report [open $violators]
 set over_limit {}
+set listed 0
 foreach line [split [read $report] "\n"] {
-  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} {
-    lappend over_limit $pin_name
+  if {[regexp {^(\S+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+) \((VIOLATED|MET)\)} $line -> pin_name limit value]} {
+    incr listed
+    if {$value > 0.97 * $limit} {
+      lappend over_limit $pin_name
+    }
   }
 }
 close $report
+if {!$listed} {
+  utl::error FLW 932 "no slew or capacitance line read from $violators"
+}
+puts "eco_fix: [llength $over_limit] pins within 3% of their slew or capacitance limit"
 # An SRAM output drives at most 64 fF. The ECO buffers the macro outputs over
 # that limit at the pin (flow/eco.tcl), and one that it left just below
 # (A_DOUT[7] of a Y bank) came out at 64.95 fF in sign-off once routed (run
