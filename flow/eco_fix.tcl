@@ -551,6 +551,60 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco_fix: $hold_cells cells on endpoints that the hold repair left"
 
+# Routing the nets of the cells that this stage adds took hold slack that
+# their estimate did not show: in run eco-fix-6, the buffer beside the output
+# of u_recon.write_data[0] (eco_fix_electrical_*) left its capture register
+# at -0.008 ns at the fast corner, estimated at +0.030 ns before routing. An
+# endpoint whose shortest path runs through a cell added here is held to
+# 0.07 ns, with the same delay cells and setup bounds as above.
+set added_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $old_masters [$inst getName]]} {
+    dict set added_cells [string map {\\ {}} [$inst getName]] 1
+  }
+}
+set margin_cells 0
+for {set round 0} {$round < 3} {incr round} {
+  set short_pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0.07 -group_path_count 2000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin_name [string map {\\ {}} [get_full_name [get_property $point pin]]]
+      set slash [string last / $pin_name]
+      if {$slash > 0 && [dict exists $added_cells [string range $pin_name 0 [expr {$slash - 1}]]]} {
+        lappend short_pins [get_full_name [get_property $path_end endpoint]]
+        break
+      }
+    }
+  }
+  set inserted 0
+  foreach name [lsort -unique $short_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "eco_fix: $name is a port, and gets no delay cell"
+      continue
+    }
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack >= 0.8} {
+      set cell sg13g2_dlygate4sd1_1
+    } elseif {$setup_slack >= 0.3} {
+      set cell sg13g2_buf_1
+    } else {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $pin \
+      -buffer_name eco_fix_margin_$margin_cells -net_name eco_fix_margin_${margin_cells}_net
+    dict set added_cells eco_fix_margin_$margin_cells 1
+    puts [format "eco_fix: %s before %s, hold %.3f ns through an added cell, setup %.3f ns" $cell $name [get_property $pin slack_min] $setup_slack]
+    incr margin_cells
+    incr inserted
+  }
+  if {!$inserted} {
+    break
+  }
+}
+puts "eco_fix: $margin_cells cells on endpoints behind cells added here"
+
 # Only new and resized cells move.
 set old_cells {}
 foreach inst [$block getInsts] {
