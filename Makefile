@@ -38,6 +38,7 @@ FINAL_INPUTS := $(STAMPS)/eco_fix_finish
 # settings over the base's.
 ifeq ($(VARIANT),reduced)
 FLOORPLAN_INPUTS += flow/reduced_outline.tcl
+PLACE_INPUTS += $(CURDIR)/build/base/stamps/place scripts/scan_order.py scripts/check_floorplan.py
 CTS_INPUTS += flow/reduced_pre_cts.tcl flow/reduced_post_cts.tcl
 endif
 CONFIG_FILES := flow/config.mk $(if $(filter base,$(VARIANT)),,flow/config_$(VARIANT).mk)
@@ -83,8 +84,16 @@ endif
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),do-floorplan,$(call SETTINGS,floorplan))
 
-place: floorplan
+place: floorplan $(if $(filter base,$(VARIANT)),,scan-order)
 	$(call stage,place,$(PLACE_INPUTS),do-place,$(call SETTINGS,placement))
+
+# Another outline stitches its scan chains in the order of the base's
+# placement, which scripts/scan_order.py writes for it.
+.PHONY: scan-order
+scan-order:
+	@$(MAKE) --no-print-directory VARIANT=base place
+	@mkdir -p $(RESULTS)
+	openroad -python -no_splash -exit scripts/scan_order.py $(CURDIR)/build/base/results/3_place.odb $(RESULTS)/base_scan_order.txt
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),do-cts,$(call SETTINGS,clock tree))

@@ -1,6 +1,6 @@
 # scan chains
 # Eight chains are stitched by location once global placement has spread the
-# flops. Chains start on the reg_clk flops and move to clk through a lockup
+# flops, or in the order of a file that names them (SCAN_ORDER_FILE). Chains start on the reg_clk flops and move to clk through a lockup
 # latch, so a chain crosses the two clocks at most once.
 
 set block [ord::get_db_block]
@@ -80,9 +80,38 @@ foreach inst [$block getInsts] {
     default { utl::error FLW 911 "no clock port found for [$inst getName]" }
   }
 }
-set order [concat \
-  [lsort -integer -index 0 [lsort -real -index 1 $register_flops]] \
-  [lsort -integer -index 0 [lsort -real -index 1 $core_flops]]]
+if {[info exists ::env(SCAN_ORDER_FILE)]} {
+  # Another outline of the same netlist keeps the base's chains: the flops in
+  # the order that scripts/scan_order.py read from the base's placement, so
+  # that every scan input comes from the same cell as in the base.
+  set by_name [dict create]
+  foreach entry [concat $register_flops $core_flops] {
+    dict set by_name [lindex $entry 2] $entry
+  }
+  set order {}
+  set file [open $::env(SCAN_ORDER_FILE)]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^chain [0-9]+: (.*)$} $line -> names]} {
+      continue
+    }
+    foreach name [split $names " "] {
+      if {![dict exists $by_name $name]} {
+        utl::error FLW 912 "$name of $::env(SCAN_ORDER_FILE) is no scan flop of this design, or is listed twice"
+      }
+      lappend order [dict get $by_name $name]
+      dict unset by_name $name
+    }
+  }
+  close $file
+  if {[dict size $by_name]} {
+    utl::error FLW 913 "[dict size $by_name] scan flops are missing from $::env(SCAN_ORDER_FILE)"
+  }
+  puts "scan chains in the order of $::env(SCAN_ORDER_FILE)"
+} else {
+  set order [concat \
+    [lsort -integer -index 0 [lsort -real -index 1 $register_flops]] \
+    [lsort -integer -index 0 [lsort -real -index 1 $core_flops]]]
+}
 set total [llength $order]
 
 # stitching

@@ -32,8 +32,11 @@ signoff_step() {
 }
 
 # The two outlines are built side by side: the reduced one waits only for the
-# base's synthesis, and each stage runs at the Makefile's eight threads.
-make --no-print-directory VARIANT=base synth > "$out/synth.log" 2>&1 || failed+=("synth")
+# base's synthesis and placement, and each stage runs at the Makefile's eight
+# threads.
+# The reduced outline also reads the base's placement for its scan order, so
+# the base is placed first.
+make --no-print-directory VARIANT=base place > "$out/synth.log" 2>&1 || failed+=("synth")
 echo "make signoff: build ..."
 make --no-print-directory VARIANT=base final > "$out/build-base.log" 2>&1 &
 base_pid=$!
