@@ -24,7 +24,7 @@ def paths(report):
 def main():
     run, folder = sys.argv[1], pathlib.Path(sys.argv[2])
     print(f"Worst path per mode, corner and check in run {run} "
-          "(from build/signoff/lubeck_ibc-base/timing/MODE/CORNER/{setup,hold}.rpt)\n")
+          f"(from {folder}/timing/MODE/CORNER/{{setup,hold}}.rpt)\n")
     for mode in ("func", "shift"):
         for corner in ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"):
             for check in ("setup", "hold"):
