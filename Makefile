@@ -38,7 +38,7 @@ FINAL_INPUTS := $(STAMPS)/eco_fix_finish
 # settings over the base's.
 ifeq ($(VARIANT),reduced)
 FLOORPLAN_INPUTS += flow/reduced_outline.tcl
-PLACE_INPUTS += $(CURDIR)/build/base/stamps/place scripts/scan_order.py scripts/check_floorplan.py
+PLACE_INPUTS += $(CURDIR)/build/base/stamps/place scripts/scan_order.py scripts/check_floorplan.py flow/reduced_scan_stitch.tcl
 CTS_INPUTS += flow/reduced_pre_cts.tcl flow/reduced_post_cts.tcl
 endif
 CONFIG_FILES := flow/config.mk $(if $(filter base,$(VARIANT)),,flow/config_$(VARIANT).mk)

@@ -10,6 +10,7 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/reduced_outline.tcl
 # scan-order step reads from the base's placement, so that both outlines
 # have one netlist (the sign-off's frozen logic).
 export SCAN_ORDER_FILE = $(RESULTS_DIR)/base_scan_order.txt
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/reduced_scan_stitch.tcl
 # clock tree
 # The command unit's clock gates and tree buffers are kept out of the bank
 # columns, and the tie cells beside the macro pins stay where the placer put
