@@ -985,9 +985,23 @@ clock pin slew at typical          pass
 port registers near the mean       pass, 0.412 ns at the slow corner
 ================================== ==============================================
 
-The reduced outline is routed (run reduced-route-3) and has been through the
-ECO and eco_finish stages (run reduced-eco-1); it has no final database and
-no sign-off run yet.
+The reduced outline's final database (run reduced-fix-8, flow of commit
+a814ade) had its whole sign-off run (run signoff-reduced-1): every check
+passed but one, the frozen check's logic item. The reduced flow stitches the
+scan chains again in the order of its own placement, so 11,674 flops and
+latches take their scan input from other cells than in the base, and the
+netlist is therefore not the base netlist in scan order, as this section
+requires; in the functional mode the two are equal (equivalence with
+``scan_en`` at 0). The miss stands in ``signoff/pending``. Its cure, stitching
+the reduced placement in the base's chain order, needs the reduced outline
+placed and routed again.
+
+The base's final database made by the flow of a814ade (run eco-fix-7) differs
+from the signed-off one: eco_fix's 3% margin on slew and capacitance put a
+buffer beside ``u_recon.write_data[0]``, and the one endpoint behind it,
+``u_window.y_lower_write_data[0]``, reads -0.008 ns of hold at the fast
+corner once routed. The signed-off base database is the one of run
+eco-fix-4, which the flow of 01446f9 rebuilt byte for byte.
 
 The project's own checks on the base's final database (eco-fix-4): the floorplan and scan check
 passes on the final database, with the chains traced through the hold cells,

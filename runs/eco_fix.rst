@@ -36,6 +36,12 @@ eco-fix-3        f5de503 stopped on the stage's own error FLW-0932 (the net repo
                          printed nothing into a variable)
 eco-fix-4        9486f5a routed, antennas and fill, final database; judged by run
                          signoff-5
+eco-fix-5        01446f9 ``make final`` again: a ``6_final.odb`` byte for byte equal to
+                         eco-fix-4's (SHA-1 bb6c731de650...)
+eco-fix-6        da8a453 with the 3% slew and capacitance margin: hold -0.008 ns at the
+                         fast corner once routed (ECO's reading)
+eco-fix-7        a814ade with the hold margin behind the stage's own cells: hold
+                         -0.008 ns at fast on the same endpoint (ECO's reading)
 ================ ======= ===============================================================
 
 What eco-fix-4 did
@@ -181,6 +187,122 @@ The eco_fix stage on that layout:
 The late register is the plan unit's spare entry, whose gate hangs below 11
 balancing delay buffers of the clk tree (``delaybuf_*``, 1.2 ns): the tree
 builder balanced the gate's clock pin as a sink, and the gate and its own
-tree add 0.65 ns below it. No buffer below that gate qualifies. Taking one of
-the delay buffers above the gate out is the next step; it has not been
-written.
+tree add 0.65 ns below it. No buffer below that gate qualifies.
+
+The late clock gate (reduced-fix-6)
+-----------------------------------
+
+A probe of the reduced layout after eco_finish (its extracted wires, slow
+corner) read the spare gate's path: ``clkbuf_leaf_17_clk`` at (1973, 1440) um
+feeds the leaf buffer ``clock_leaf_58_126997`` at (1608, 1383) um, which alone
+drives the gate, and the gate's 56 cells hold one port register. Above the
+leaf buffer the path runs ``delaybuf_19`` (arrival 2.123 ns), ``delaybuf_12``
+(2.339), ``_13`` (2.447), ``_14`` (2.572), ``_15`` (2.815) and
+``clkbuf_leaf_17`` (3.086). The worst setup slack into the gate's cells is
+1.621 ns, and the worst hold slack from them 0.092 ns at the fast corner.
+
+Since 01446f9, for a port register still later than 0.45 ns, the buffer that
+alone feeds its clock gate is connected to the net further up the same path
+whose arrival brings the register nearest to 0.2 ns after the mean, where
+every port register below stays within 0.45 ns and the setup slack below
+exceeds the gain by 0.3 ns. Hold from the moved cells is left to the stage's
+hold repair. Run reduced-fix-6 is ``make final VARIANT=reduced`` at 01446f9:
+
+.. code-block:: text
+
+   eco_fix: clock_leaf_58_126997, which feeds u_cmd.u_plan.u_spare_gate.gate_cell, moves from clknet_leaf_17_clk to delaynet_14_clk: u_cmd.u_plan.spare_request[27]$_DFF_PN0_ 0.619 ns late, 0.508 ns earlier by arrival, setup slack below 1.621 ns
+   eco: after moving clock gate entries port skew slow +0.442 ns at u_far.write_data[2]$_DFF_PN0_, 0 of 1210 port registers beyond 0.5 ns
+   eco_fix: 12 buffers for slew and capacitance
+   eco_fix: 136 nets to route again
+   eco: after repair and routing
+   eco: slow setup 0.058 ns, hold 0.045 ns
+   eco: typ setup 1.817 ns, hold 0.058 ns
+   eco: fast setup 2.521 ns, hold 0.024 ns
+   eco: after repair and routing port skew slow +0.440 ns at u_far.write_data[2]$_DFF_PN0_, 0 of 1210 port registers beyond 0.5 ns
+
+The base's eco_fix, eco_fix_finish and final stages ran again at 01446f9 by
+make (run eco-fix-5). No port register was past 0.45 ns at the new step, so
+nothing moved, and the setup repair that runs first since 6862d7a changed
+nothing: the ``6_final.odb`` is byte for byte the one that run signoff-5
+judged (SHA-1 bb6c731de650...).
+
+The margin on slew and capacitance (reduced-fix-7, eco-fix-6)
+-------------------------------------------------------------
+
+Run reduced-pre-1 is ``signoff run signoff/lubeck_ibc.toml -D variant=reduced
+--only timing,layout,decks -j 6`` on the final database of reduced-fix-6. All
+16 checks that it ran passed but one (SIGNOFF FAIL, as a partial run):
+placement, antenna, grid, parasitics, slack (setup +0.058 ns, hold +0.029
+ns), corners, power (90.92 mW), macros, exceptions, constrained, clocks,
+sdc, routing, LVS, IR and DRC passed, and electrical failed on two pins at
+the slow corner in both modes:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_far.u_far_p1_high.sram/A_REN 0.5995 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_cmd.u_walk.unit_step_bv_y[13]$_DFF_PN0_/Q 300.1 fF (at most 300)
+
+Neither pin was over its limit at eco_fix's reading of the layout before its
+changes. OpenSTA, reading the final database at the same parasitics, gave
+the same two figures (0.5995 ns, 0.3001 pF), so the pins went over in the
+routing of the changed nets and the antenna repair of eco_fix_finish (three
+diodes). Since da8a453 eco_fix reads the 1,000 worst slew and capacitance
+pins (``report_check_types -max_count 1000``) and mends every pin above 97%
+of its limit, with the same buffers as before; the stage's log still words
+each such pin as "over its limit". On the final database of reduced-fix-6
+that rule picks six pins, the two over among them.
+
+
+Both layouts rebuilt with the margin (reduced-fix-7, eco-fix-6)
+---------------------------------------------------------------
+
+``make final`` at da8a453 on both outlines, side by side at eight threads a
+stage. On the reduced layout 22 pins were within 3% of their limit, 19
+buffers went in (12 before) and 178 nets were routed again; on the base 32
+pins, 28 buffers and 78 nets. The ECO's readings of the finished layouts:
+
+======================= ======================= =======================
+figure                  reduced-fix-7           eco-fix-6 (base)
+======================= ======================= =======================
+setup, slow             +0.058 ns               +0.091 ns
+hold, slow / typ / fast +0.045 / +0.058 /       +0.027 / +0.015 /
+                        +0.024 ns               -0.008 ns
+port skew, slow         0.442 ns, 0 over        0.415 ns, 0 over
+slew or capacitance     none over               none over
+======================= ======================= =======================
+
+The base's miss is one endpoint, ``u_window.y_lower_write_data[0]`` (D), whose
+shortest path runs from ``u_recon.write_data[0]`` through the new buffer
+beside that register's output (``eco_fix_electrical_*``, a buf_8 driving
+191 fF and four loads) and a buf_1. The stage's estimate before routing had
+read +0.030 ns as the worst hold slack of the whole design.
+
+The hold margin behind the stage's own cells (reduced-fix-8, eco-fix-7)
+-----------------------------------------------------------------------
+
+Since a814ade an endpoint whose shortest path runs through a cell that
+eco_fix added gets a delay cell until its hold slack reads 0.07 ns, within
+the same setup bounds as the hold repair's leftovers. ``make final`` at
+a814ade on both outlines:
+
+======================= ======================= =======================
+figure                  reduced-fix-8           eco-fix-7 (base)
+======================= ======================= =======================
+delay cells, that rule  11                      56
+nets routed again       319                     376
+setup, slow             +0.059 ns               +0.042 ns
+hold, slow / typ / fast +0.045 / +0.058 /       +0.015 / +0.012 /
+                        +0.024 ns               -0.008 ns
+port skew, slow         0.438 ns, 0 over        0.385 ns, 0 over
+======================= ======================= =======================
+
+The new cells went almost all before SRAM data and address pins, behind the
+hold repair's own buffers. The base's endpoint of eco-fix-6 got none: its
+estimate before routing was at least 0.07 ns, and it came out at -0.008 ns
+once routed, as before (a probe of the finished layout at sign-off's
+parasitics read the same path, buf_8 at 191 fF). The estimate of a net that
+this stage changes can thus be more than 0.07 ns off in hold. The cure that
+follows from it, a second pass over the routed and extracted layout that
+mends what the first left, is not written; the base at a814ade stands with
+that one miss, and the base that is signed off is eco-fix-4's (run
+signoff-5, made again by make at 01446f9 as eco-fix-5).

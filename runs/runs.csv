@@ -65,3 +65,16 @@ reduced-fix-3,RTL of a0753a3 (depth 8),eco_fix on reduced-eco-1 stopped with EST
 reduced-fix-4,RTL of a0753a3 (depth 8),eco_fix on reduced-eco-1 with the fillers removed late: stopped with EST-0104 again,,,53.45,,,,,,eco_fix.rst
 reduced-fix-5,RTL of a0753a3 (depth 8),eco_fix on reduced-eco-1 with the setup repair first (script copy equal to that of 6862d7a): past every resizer step; port skew 0.620 ns on 1 register,,,53.45,0.062 (before routing),,0.030 (before routing),,,eco_fix.rst
 views-3,RTL of a0753a3 (depth 8),hand-off views of the signed-off base layout (final database rebuilt at d719a7c equal to signoff-5's),,,47.01,0.104,,0.004 (fast),,,views.rst
+eco-fix-5,RTL of a0753a3 (depth 8),base eco_fix/eco_fix_finish/final by make at 01446f9 (6_final.odb equal to signoff-5's),,,47.01,0.104,0.0,0.004 (fast),,0 (router),eco_fix.rst
+reduced-fix-6,RTL of a0753a3 (depth 8),reduced eco_fix/eco_fix_finish/final by make at 01446f9 (clock gate entry moved; port skew 0.440 ns),,,53.45,0.058,0.0,0.024 (fast),,0 (router),eco_fix.rst
+reduced-pre-1,RTL of a0753a3 (depth 8),sign-off timing/layout/decks groups on reduced-fix-6 (electrical: 1 slew and 1 capacitance pin over),,,53.45,0.058,0.0,0.029 (fast),,0,eco_fix.rst
+reduced-fix-7,RTL of a0753a3 (depth 8),reduced rebuilt at da8a453 with the 3% slew and capacitance margin,,,53.45,0.058,0.0,0.024 (fast),,0 (router),eco_fix.rst
+eco-fix-6,RTL of a0753a3 (depth 8),base rebuilt at da8a453 with the 3% margin (hold -0.008 ns at fast),,,47.01,0.091,0.0,-0.008 (fast),,0 (router),eco_fix.rst
+reduced-fix-8,RTL of a0753a3 (depth 8),reduced rebuilt at a814ade with the hold margin behind added cells: final database,,,53.45,0.059,0.0,0.024 (fast),,0 (router),eco_fix.rst
+eco-fix-7,RTL of a0753a3 (depth 8),base rebuilt at a814ade (hold -0.008 ns at fast on one endpoint),,,47.01,0.042,0.0,-0.008 (fast),,0 (router),eco_fix.rst
+views-4,RTL of a0753a3 (depth 8),hand-off views of the reduced layout of reduced-fix-8 (VIEWS PASS),,,53.45,0.059,,0.030 (fast),,,views.rst
+signoff-reduced-1,RTL of a0753a3 (depth 8),whole sign-off run on reduced-fix-8 (SIGNOFF FAIL: frozen logic only; 29 passed),65026 (placed),1426492,53.45,0.059,0.0,0.030 (fast),0,0,signoff_reduced_1.rst
+frozen-pending-1,RTL of a0753a3 (depth 8),frozen check alone on reduced-fix-8 with its pending row (OPEN),,,53.45,,,,,,signoff_reduced_1.rst
+signoff-base-head-1,RTL of a0753a3 (depth 8),whole sign-off run on eco-fix-7 without --record (SIGNOFF FAIL: hold -0.008 ns at fast),,,47.01,0.042,0.0,-0.008 (fast),0,0,signoff_reduced_1.rst
+reduced-order-1,RTL of a0753a3 (depth 8),reduced placement with the base's scan order stitched after global placement (route probe: 18 overflow after 30 iterations),,,53.45,,,,18,,scan_order.rst
+reduced-order-2,RTL of a0753a3 (depth 8),reduced placement with the base's scan order and a second global placement (route probe: 0 overflow; placed setup -0.767 ns),54809,,53.45,-0.767,-0.983,,0,,scan_order.rst

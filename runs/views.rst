@@ -122,5 +122,33 @@ were then written, each Liberty in a session of its own corner, and checked:
    views: lubeck_ibc_func.sdc reads alone, clocks clk reg_clk, 2408 port delays
    views: lubeck_ibc_shift.sdc reads alone, clocks clk reg_clk, 2406 port delays
 
-The slow and typical Liberty gave the same lines as the fast one. The reduced
-outline's views have not been built.
+The slow and typical Liberty gave the same lines as the fast one.
+
+Views of the reduced (tape-out) layout
+--------------------------------------
+
+Run views-4 is ``make views VARIANT=reduced`` at commit a814ade on the final
+database of run reduced-fix-8, the one that run signoff-reduced-1 judged. It
+wrote the GDS, the abstract LEF, the netlist, the SPEF of each corner, the
+three Liberty files (each in a session of its own corner) and both SDCs,
+and checked them:
+
+.. code-block:: text
+
+   views: func at slow, worst setup slack 0.059 ns, worst hold slack 0.045 ns
+   views: func at typ, worst setup slack 1.801 ns, worst hold slack 0.058 ns
+   views: func at fast, worst setup slack 2.529 ns, worst hold slack 0.030 ns
+   PASS lef pins: 1211 in the LEF, 1211 in the database
+   PASS lef directions and layers: 0 pins differ
+   PASS lef supply pins: VDD VSS on TopMetal1
+   PASS lef outline: (3091.2, 1946.7) against the die (3091.2, 1946.7)
+   PASS liberty slow pins: 1209 in the model, 1209 signal pins in the database
+   PASS liberty slow arcs: 12 of 12 present
+   VIEWS PASS
+   views: lubeck_ibc_func.sdc reads alone, clocks clk reg_clk, 2408 port delays
+   views: lubeck_ibc_shift.sdc reads alone, clocks clk reg_clk, 2406 port delays
+
+The typical and fast Liberty gave the same lines as the slow one. The views'
+fast-corner hold slack (+0.030 ns) is 6 ps above the ECO's and sign-off's
+reading (+0.024 ns): the views' SPEF takes the via resistance from the kit's
+tech LEF (see above), which the ECO's extraction does not.

@@ -1,0 +1,95 @@
+Scan order of the reduced outline
+=================================
+
+The sign-off's frozen check holds the reduced outline to the base's netlist:
+only sizes, buffers, inverter pairs, clones and swaps of like pins may
+differ. Run signoff-reduced-1 failed it on 11,674 cells, because
+``flow/scan_stitch.tcl`` stitches the chains after global placement in the
+order of the placement it runs in, and the reduced outline's placement is
+its own (``runs/signoff_reduced_1.rst``).
+
+Since b64a08c the reduced flow keeps the base's chains:
+
+* ``scripts/scan_order.py`` reads the chains of a database, from each
+  ``scan_in`` port to its ``scan_out`` port, through buffers, delay cells,
+  inverters and lockup latches as the floorplan check traces them, and
+  writes one line per chain with the flops in order.
+* The reduced outline's ``place`` stage first runs ``make VARIANT=base
+  place`` and the ``scan-order`` step, which writes that file from the base's
+  placement into the reduced build, and its hash covers the base's place
+  stamp.
+* ``flow/scan_stitch.tcl`` takes its order from the file named by
+  ``SCAN_ORDER_FILE`` (set in ``flow/config_reduced.mk``) and stops with
+  FLW-0912 or FLW-0913 on a flop that the file names twice, that the design
+  lacks, or that the file leaves out. Without the file, as on the base, the
+  order is the placement's, as before.
+* ``make signoff`` places the base before it builds the two outlines side by
+  side, so that the two builds do not both place the base.
+
+What was run:
+
+* The base's place stage ran again with the changed script (its hash
+  changed): its ``3_place.odb`` is byte for byte the one before (SHA-1
+  1ccf17eb1fc6...). The base's later stages were therefore stamped with
+  their new hashes without being run (``make final ORFS=true``).
+* The base's chains read from its placed database and from its final
+  database are the same list.
+* ``make place VARIANT=reduced`` printed "scan chains in the order of
+  .../base_scan_order.txt", and the chains read back from the placed reduced
+  database equal the base's file line for line. In the reduced layout that
+  was signed off (reduced-fix-8), 12,325 of the 12,374 positions differ.
+
+The cost is wire. Half-perimeter wire of all signal nets, and of the nets
+that reach a scan input:
+
+=============================== ============= ==================
+database                        all nets      nets with a scan
+                                              input
+=============================== ============= ==================
+base, placed                    5.278 m       2.371 m
+reduced, placed, base order     6.298 m       3.405 m
+reduced, clock tree of          5.946 m       2.181 m
+reduced-route-3 (own order)
+=============================== ============= ==================
+
+The flops stay where the reduced placement put them, and the chains then run
+between the places the base gave them. The placer does not see the scan
+nets, which are stitched after global placement.
+
+Global placement again with the chains
+--------------------------------------
+
+Run reduced-order-1 is that placement (b64a08c). Its route probe (``make
+route-probe VARIANT=reduced``, up to 30 extra iterations) ended with 18
+overflow, 9,457,704 um of global route wire and 38.51% of the routing
+resources, against no overflow after 6 iterations, 7,132,010 um and 28.73%
+for the reduced placement with its own order (``runs/reduced_place.rst``).
+
+Since then the reduced outline's step after global placement is
+``flow/reduced_scan_stitch.tcl``: it stitches the chains in the base's order
+and runs global placement once more from the placed positions
+(``global_placement -skip_initial_place -routability_driven``), so that the
+placer sees the chains. An incremental run (``-incremental``) does nothing
+here, since every instance is already placed (GPL-0156). Run
+reduced-order-2 is that placement:
+
+=============================== ================ ================ ================
+figure                          own order        base order       base order,
+                                (reduced-place)  (reduced-order-1) placed again
+                                                                  (reduced-order-2)
+=============================== ================ ================ ================
+half-perimeter wire             -                6.298 m          5.235 m
+nets with a scan input          -                3.405 m          1.888 m
+route probe overflow            0 (6 iter.)      18 (30 iter.)    0
+global route wire               7,132,010 um     9,457,704 um     7,314,141 um
+routing resources used          28.73%           38.51%           29.32%
+placed setup WNS, ideal clocks  +0.417 ns        -                -0.767 ns
+=============================== ================ ================ ================
+
+The chains read back from the placed database of reduced-order-2 are the
+base's, line for line. The second placement is routable like the first, but
+it is not timing-driven, and the placed setup slack dropped to -0.767 ns
+(``u_cmd.u_plan.unit_geometry[11]`` to ``u_cmd.u_plan.item_skip``; five
+other endpoints between -0.090 and -0.012 ns), where the reduced placement
+with its own order had +0.417 ns. The clock tree and routing stages repair
+setup, but they have not been run on this placement.

@@ -11,90 +11,102 @@ single-port far-buffer macros. One netlist is laid out in two outlines: the
 base outline, and the reduced outline that tapes out, whose north strip goes
 to the in-loop filter.
 
-![routed base layout](runs/route_layout.png)
+<img src="runs/reduced_layout.png" alt="routed reduced layout" width="600">
 
-The picture shows the signed-off base layout (run eco-fix-4, judged by run
-signoff-5): macros grey, standard cells coloured by unit (command unit red,
-window registers blue, far buffer purple, alignment orange, reconstruction
-green, residual FIFO brown, pass-through pink, registers olive, port skids,
-clock tree and other top-level cells grey). Fill cells are left out. The
-reduced (tape-out) layout is routed (run reduced-route-3) but not yet
-finished, so it has no picture of its own here; its placement is drawn beside
-the base's in `runs/reduced_place.rst`.
+The picture shows the routed reduced (tape-out) layout of run reduced-fix-8,
+the database that run signoff-reduced-1 judged: macros grey, standard cells
+coloured by unit (command unit red, window registers blue, far buffer purple,
+alignment orange, reconstruction green, residual FIFO brown, pass-through
+pink, registers olive, port skids, clock tree and other top-level cells
+grey). Fill cells are left out. The signed-off base layout is drawn the same
+way in `runs/route_layout.png`.
 
 ## Status
 
-The base outline is signed off: the whole `signoff run --record` of its
-final database (run signoff-5, on the flow of commit 9486f5a with the RTL of
-a0753a3, every stage at eight threads) printed `SIGNOFF PASS lubeck_ibc-base`
-with 29 checks passed, in both modes at the slow, typical and fast corners.
+This README's figures come from the runs it names, on the flow of commit
+a814ade unless a row says otherwise, with the RTL of a0753a3.
 
-The reduced outline, the one that tapes out, is not signed off. It is placed,
-its clock tree is built and it is routed with no overflow and no router
-violation (run reduced-route-3), and the ECO and antenna stages ran on it
-(run reduced-eco-1). The eco_fix stage stopped on it with EST-0104 until its
-setup repair became the stage's first resizer step (commit 6862d7a); a copy
-of that script then ran every step (run reduced-fix-5: setup +0.062 ns and
-hold +0.030 ns before routing), whose routing had not ended when this was
-written. One port register stays 0.62 ns after the mean clock arrival. Its
-final database, views, pin comparison on final databases and whole sign-off
-run do not exist yet.
+* The base outline is signed off: the whole `signoff run --record` of its
+  final database (run signoff-5, flow of 9486f5a) printed
+  `SIGNOFF PASS lubeck_ibc-base` with 29 checks passed. `make final` at
+  01446f9 wrote that database again byte for byte (run eco-fix-5).
+* The reduced outline, the one that tapes out, passed 29 of the 30 checks of
+  its whole sign-off run (run signoff-reduced-1, `SIGNOFF FAIL`, failed:
+  frozen). Timing, electrical, clocks, LVS, DRC, IR, power, the bench at
+  1,337 cycles per CTU and every logic check passed. The frozen check's
+  logic item failed because the reduced flow had stitched the scan chains in
+  the order of its own placement, so the netlist is not the base's in scan
+  order. The flow now stitches the reduced placement in the base's order
+  (the `scan-order` step, `runs/scan_order.rst`), and the reduced layout has
+  to be placed, routed and finished again with it; that has not been done.
+* The flow at this commit makes a base whose database is not the signed-off
+  one: eco_fix's 3% margin on slew and capacitance (da8a453), which the
+  reduced outline needed, adds a buffer on the base whose capture register
+  misses hold by 8 ps at the fast corner (run signoff-base-head-1, `SIGNOFF
+  FAIL`, failed: slack).
+* Release 1.0 is not made (see below).
 
 ## Targets and results
 
-Base figures come from run signoff-5 (flow 9486f5a, RTL a0753a3); reduced
-figures name their own run. `runs/signoff.csv` holds the recorded figures of
-signoff-5, `runs/runs.csv` every run and `runs/*.rst` the records.
+Base figures come from run signoff-5 (flow 9486f5a, RTL a0753a3) and reduced
+figures from run signoff-reduced-1 (flow a814ade, RTL a0753a3), unless a
+cell names another run. `runs/signoff.csv` holds the recorded figures of
+both, `runs/runs.csv` every run and `runs/*.rst` the records.
 
 | target | specification | base (measured) | reduced (measured) |
 | --- | --- | --- | --- |
-| sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0, signoff-5), 1,201 (4:4:4, signoff-2) | same netlist; not run on its layout |
+| sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0, signoff-5), 1,201 (4:4:4, signoff-2) | 1,337 (4:2:0) |
 | cycle model, same workload | at most 1,400 | 1,216 (4:2:0), 1,069 (4:4:4), `model/cycle_model.py` | same |
-| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.104 ns at slow, +1.800 at typical, +2.450 at fast | -0.046 ns at slow at the ECO's reading after eco_finish (reduced-eco-1) |
-| hold | met at every corner | +0.048, +0.054 and +0.004 ns at slow, typical and fast | +0.056, +0.065, +0.007 ns (reduced-eco-1, ECO's reading) |
-| scan shift mode | 40 ns, hold at every corner | setup +17.02 ns, hold as in the functional mode | not judged |
-| slew and capacitance | Liberty and SDC limits | pass, no pin over | not judged |
-| clock pin slew | at most 150 ps at typical | pass (90 ps) | not judged |
-| port registers near the mean clock arrival | 0.5 ns | pass, 0.412 ns at slow, 0 of 1,212 over | 0.619 ns at slow on 1 of 1,210 (reduced-eco-1, ECO's reading) |
-| static IR drop | at most 3% per rail, the block's share 1% | pass, 0.146% (VSS) and 0.143% (VDD) from the chip's TopMetal2 feed points every 150 um | not judged |
-| LVS | clean | pass (11 of 11 items) | not judged |
-| DRC | clean, the kit's deck | pass, no marker | not judged |
-| antennas, placement, power grid, routing | clean | pass, no router marker | router clean after reduced-route-3 and reduced-eco-1; not judged |
-| power | reported on the workload | 88.77 mW at the typical corner, 37.6 mW of it in the clock tree | not judged |
-| equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (22 of 22 gate-level items) | not judged |
-| crossings, structure | every crossing and port listed | pass | not judged |
-| cells (planned about 30,000) | at most 60,000 logic cells (the limits) | pass, 39,501 logic cells | same netlist |
+| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.104 ns at slow, +1.800 at typical, +2.450 at fast | +0.059 ns at slow, +1.800 at typical, +2.533 at fast |
+| hold | met at every corner | +0.048, +0.054 and +0.004 ns at slow, typical and fast; the flow of a814ade makes a base at -0.008 ns at fast (signoff-base-head-1) | +0.045, +0.058 and +0.030 ns |
+| scan shift mode | 40 ns, hold at every corner | setup +17.02 ns, hold as in the functional mode | setup +16.68 ns, hold as in the functional mode |
+| slew and capacitance | Liberty and SDC limits | pass, no pin over | pass, no pin over |
+| clock pin slew | at most 150 ps at typical | pass (90 ps) | pass (98 ps) |
+| port registers near the mean clock arrival | 0.5 ns | pass, 0.412 ns at slow, 0 of 1,212 over | pass, 0.438 ns at slow, 0 of 1,210 over |
+| static IR drop | at most 3% per rail, the block's share 1% | pass, 0.146% (VSS) and 0.143% (VDD) from the chip's TopMetal2 feed points every 150 um | pass, 0.166% |
+| LVS | clean | pass (11 of 11 items) | pass (11 of 11 items) |
+| DRC | clean, the kit's deck | pass, no marker | pass, no marker |
+| antennas, placement, power grid, routing | clean | pass, no router marker | pass, no router marker |
+| power | reported on the workload | 88.77 mW at the typical corner, 37.6 mW of it in the clock tree | 90.92 mW, 39.5 mW of it in the clock tree |
+| equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (22 of 22 gate-level items) | pass (22 of 22) |
+| crossings, structure | every crossing and port listed | pass | pass |
+| one netlist for both outlines | the reduced outline keeps the base's netlist (frozen logic, ports, pin order) | - | ports and pin order pass; logic fails, 11,674 cells with another scan input (scan chains stitched in the reduced placement's order); pending |
+| cells (planned about 30,000) | at most 60,000 logic cells (the limits) | pass, 39,501 logic cells | pass, the same 39,501 |
 | outline | die at most 6,840,000 um2 | 6,835,571 um2 | 6,017,639 um2 (3,091.2 by 1,946.7 um; core north edge 264.60 um below the base's, 12.05% of its core) |
-| utilization at floorplan | 47% base, about 53% reduced | 47.01% (floorplan check on the final database) | 53.45% (run outline-reduced) |
-| macros | 16, R0 and MX, none in the north 12% | pass (floorplan check) | at the base's positions |
-| scan | eight chains within 10% | 8 chains of 1,544 to 1,545 flops, traced through the hold cells and flushed in simulation of the final netlist | not run on a final database |
-| pins of the reduced outline | west, south and east unmoved, north in order and x | - | zero differences on the placed and on the routed databases (`make check-pins`, `PINS_ODB=5_route.odb`, reduced-route-3 against route-7); not yet on final databases |
-| clock tree (own targets) | insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | insertion 3.14 ns, skew 1.08 ns, SRAM offset 0.34 ns missed (placement parasitics) | insertion 3.26 ns, skew 1.43 ns, 7 SRAM pins beyond 0.30 ns, on the tree database (reduced-route-3) |
-| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 16 of 20 | same RTL |
+| utilization at floorplan | 47% base, about 53% reduced | 47.01% (floorplan check on the final database) | 53.45% (floorplan check on the final database) |
+| macros | 16, R0 and MX, none in the north 12% | pass (floorplan check) | pass, at the base's positions |
+| scan | eight chains within 10% | 8 chains of 1,544 to 1,545 flops, traced through the hold cells and flushed in simulation of the final netlist | the same on the reduced final netlist |
+| pins of the reduced outline | west, south and east unmoved, north in order and x | - | pass: zero differences on the final databases (`make check-pins PINS_ODB=6_final.odb`, reduced-fix-8 against eco-fix-7) |
+| clock tree (own targets) | insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | insertion 3.14 ns, skew 1.08 ns, SRAM offset 0.34 ns missed (placement parasitics) | insertion 3.26 ns, skew 1.43 ns, 7 SRAM pins beyond 0.30 ns (worst 0.384 ns) missed |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 16 of 20 | same RTL, 30 of 30 and 16 of 20 |
 | control outputs after reset | never unknown | known for 400 cycles after release (`make reset-xcheck`, CI) | same RTL |
-| line and branch coverage | 90% each | pass (99.3% and 98.8%) | same RTL |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked on the signed-off layout (run views-3) | not built |
+| line and branch coverage | 90% each | pass (99.3% and 98.8%) | pass (99.3% and 98.8%) |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked on the signed-off layout (run views-3) | built and checked (run views-4) |
 
 ## Release 1.0
 
 Release 1.0 is not made. What it needs and where it stands:
 
-* `make signoff` exists: it rebuilds both outlines to GDS at eight threads a
-  stage, runs the whole sign-off of each, the own checks and the views, and
+* Neither outline has `SIGNOFF PASS` from one commit: the base's pass is from
+  the flow of 9486f5a (rebuilt identically at 01446f9), and the reduced
+  outline's run fails the frozen check. The flow at a814ade fixes neither
+  the reduced scan order (the step that does is newer and not yet built) nor
+  the base's 8 ps hold miss that its own margin brought.
+* `make signoff` rebuilds both outlines to GDS at eight threads a stage, runs
+  the whole sign-off of both side by side, the own checks and the views, and
   ends with one line naming every step that did not pass. It has not been
-  run from a clean clone: the rebuild alone takes about five hours a layout
-  on this machine, and the reduced layout does not yet get through eco_fix.
-* `signoff run --release` has not been run on either outline. The base's
-  plain run passes (signoff-5); the reduced outline has no final database.
-* The base's hand-off views of the signed-off layout are built and checked
-  (run views-3, `runs/views.rst`): GDS, abstract LEF with all 1,211 pins,
-  Liberty at the slow, typical and fast corners, each written in a session of
-  its own, the final netlist, SPEF per corner and a standalone SDC per mode.
-  The reduced outline's views are not built.
+  run from a clean clone: the rebuild of one outline takes about five hours
+  on this machine (the reduced outline's detailed route alone took 1 h 55
+  min), and the sign-off another 45 minutes.
+* `signoff run --release` has not been run on either outline.
+* The hand-off views of both outlines are built and checked: the base's on
+  the signed-off layout (run views-3) and the reduced outline's on the layout
+  of reduced-fix-8 (run views-4), `runs/views.rst`.
 * The integration notes (`doc/integration.rst`) give the pin table by edge,
   the clocks and the skew between `clk` and `reg_clk`, reset sequencing,
   port budgets, power and the block's IR share, the in-loop filter strip and
-  the reduced outline, and the hand-off views.
+  the reduced outline with its pin comparison on the final databases, and
+  the hand-off views.
 
 ## What is closed and what is open
 
@@ -108,35 +120,40 @@ Closed:
   and the self-checking testbench. The RTL is frozen at a0753a3.
 * The base outline, signed off (run signoff-5): DRC, LVS, routing, antennas,
   IR drop, setup and hold at every corner in both modes, slew, capacitance
-  and port skew. The flow from RTL to GDS at eight threads a stage:
+  and port skew.
+* The reduced outline's layout of run reduced-fix-8 passes every sign-off
+  check but the frozen logic (run signoff-reduced-1): timing at every corner
+  in both modes, slew, capacitance, port skew, LVS, DRC, routing, antennas,
+  IR, the bench and the logic checks; its pins match the base's; its views
+  are built and checked.
+* The flow from RTL to GDS at eight threads a stage for both outlines:
   floorplan, scan, the clock tree with its root, leaf and gate buffers and
   the `reg_clk` balance, global and detailed routing, the ECO at sign-off's
   parasitics, eco_finish, and eco_fix with its second antenna and fill
-  stage. The ECO stages' readings agreed with sign-off to the picosecond.
+  stage. eco_fix moves a late port register's clock gate entry up the tree
+  (01446f9), mends slew and capacitance within 3% of the limit (da8a453) and
+  holds the endpoints behind its own cells to 0.07 ns (a814ade).
 * The project's own checks, each seen to fail on its bad input: floorplan and
   scan targets (on the placed and the final database), the four-state reset
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: a clean clone of d3acff8 with an empty HOME passed 10 of 10 in 22
-  minutes.
+* CI: clean clones with an empty HOME passed 10 of 10 in 22 minutes at
+  d3acff8 and at 8be1774; the run on this section's commit is named in the
+  commit that follows it.
 
 Open:
 
-* The reduced outline: eco_fix stopped with EST-0104 on its layout (runs
-  reduced-fix-2 to reduced-fix-4, `runs/eco_fix.rst`) until the setup repair
-  became its first resizer step (run reduced-fix-5, not yet routed to the
-  end). One port register is 0.62 ns after the mean (the plan unit's spare
-  gate hangs below 11 balancing delay buffers of the clk tree). Its final
-  database, pin comparison on final databases, views and whole sign-off run
-  are still to come.
-* The base was signed off on the flow of 9486f5a. eco_fix changed since in
-  two places that the base's steps do not reach: a buffer comes out only
-  where a buffer drives it (d719a7c; the base's eco_fix, eco_fix_finish and
-  final stages rerun at that commit wrote a final database byte for byte
-  equal to the signed-off one), and the setup
-  repair runs first (6862d7a; the base has no endpoint below its margin
-  there). The base has not been rebuilt at 6862d7a.
+* The reduced outline's netlist differs from the base's in scan order
+  (`signoff/pending` row `lubeck_ibc-reduced:frozen:logic`). The flow now
+  stitches the reduced placement in the base's order; the placed reduced
+  database has exactly the base's chains, with 1.0 m more half-perimeter
+  wire (`runs/scan_order.rst`). The reduced layout has not been routed and
+  finished with it.
+* The flow at a814ade makes a base with one hold miss of 8 ps at the fast
+  corner (run signoff-base-head-1): the estimate of a net that eco_fix
+  changes can be more than 0.07 ns off in hold once routed. A second pass
+  over the routed, extracted layout is the cure found; it is not written.
 * Release 1.0: `make signoff` from a clean clone and `signoff run --release`
   on both outlines have not been run.
 * The clock tree misses the project's own targets for insertion delay, skew
@@ -160,7 +177,8 @@ Open:
   block's 1%.
 * The eco_fix script repeats about 30 lines of the ECO's placement and
   routing steps; sharing them would change the ECO's script and send both
-  layouts through that stage again.
+  layouts through that stage again. eco_fix's log words every pin that its
+  3% margin picks as "over its limit".
 
 ## Repository
 
@@ -210,7 +228,9 @@ or the macro pin, hold with a margin), routing only the nets that change, and
 `make eco_fix_finish` repairs antennas and places the fill again, writing
 `6_1_fill.odb`. `make final` writes the final database and the GDS.
 `VARIANT=reduced` builds the reduced outline from the base's synthesis under
-`build/reduced/`.
+`build/reduced/`, and stitches its scan chains in the order that
+`scripts/scan_order.py` reads from the base's placement (the `scan-order`
+step, which places the base first).
 
 `make signoff` rebuilds both outlines to GDS (side by side, each stage at
 eight threads), runs the whole `signoff run --record` of each, the project's
