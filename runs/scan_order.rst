@@ -93,3 +93,10 @@ it is not timing-driven, and the placed setup slack dropped to -0.767 ns
 other endpoints between -0.090 and -0.012 ns), where the reduced placement
 with its own order had +0.417 ns. The clock tree and routing stages repair
 setup, but they have not been run on this placement.
+
+A timing-driven second placement (``-timing_driven`` added to the same
+command) stopped at its first timing-driven iteration with EST-0104
+(inconsistent parasitics state), the error that eco_fix met in its own
+session. A trial with ``estimate_parasitics -placement`` between the
+stitching and that placement was still running when this was written; the
+committed step stays routability-driven only.

@@ -138,18 +138,20 @@ Closed:
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: clean clones with an empty HOME passed 10 of 10 in 22 minutes at
-  d3acff8 and at 8be1774; the run on this section's commit is named in the
-  commit that follows it.
+* CI: a clean clone of 5d55f8f with an empty HOME passed 10 of 10 in 16
+  minutes (`.ci/run`, the test command `make ci`).
 
 Open:
 
 * The reduced outline's netlist differs from the base's in scan order
   (`signoff/pending` row `lubeck_ibc-reduced:frozen:logic`). The flow now
-  stitches the reduced placement in the base's order; the placed reduced
-  database has exactly the base's chains, with 1.0 m more half-perimeter
-  wire (`runs/scan_order.rst`). The reduced layout has not been routed and
-  finished with it.
+  stitches the reduced placement in the base's order and places it once
+  more with the chains in (f837ce9): the placed reduced database has exactly
+  the base's chains, and its route probe has no overflow, but that second
+  placement is not timing driven and the placed setup slack with ideal
+  clocks fell to -0.767 ns from +0.417 ns (`runs/scan_order.rst`). A
+  timing-driven second placement stopped with EST-0104. The reduced layout
+  has not been routed and finished with the new order.
 * The flow at a814ade makes a base with one hold miss of 8 ps at the fast
   corner (run signoff-base-head-1): the estimate of a net that eco_fix
   changes can be more than 0.07 ns off in hold once routed. A second pass
