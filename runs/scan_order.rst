@@ -98,5 +98,9 @@ A timing-driven second placement (``-timing_driven`` added to the same
 command) stopped at its first timing-driven iteration with EST-0104
 (inconsistent parasitics state), the error that eco_fix met in its own
 session. A trial with ``estimate_parasitics -placement`` between the
-stitching and that placement was still running when this was written; the
-committed step stays routability-driven only.
+stitching and that placement (not committed) ran through: its chains are the
+base's, but its half-perimeter wire is 5.515 m, its placed setup slack with
+ideal clocks -1.560 ns (``u_align.chroma_prediction[41]`` to
+``u_recon.write_data[79]``), and its route probe was still at its 16th extra
+iteration when the probe had to be left, where reduced-order-2 converged
+without any. The committed step stays routability-driven only.

@@ -150,8 +150,9 @@ Open:
   the base's chains, and its route probe has no overflow, but that second
   placement is not timing driven and the placed setup slack with ideal
   clocks fell to -0.767 ns from +0.417 ns (`runs/scan_order.rst`). A
-  timing-driven second placement stopped with EST-0104. The reduced layout
-  has not been routed and finished with the new order.
+  timing-driven second placement was worse (-1.560 ns, and a route probe
+  that did not converge within 16 extra iterations). The reduced layout has
+  not been routed and finished with the new order.
 * The flow at a814ade makes a base with one hold miss of 8 ps at the fast
   corner (run signoff-base-head-1): the estimate of a net that eco_fix
   changes can be more than 0.07 ns off in hold once routed. A second pass
