@@ -38,7 +38,7 @@ FINAL_INPUTS := $(STAMPS)/eco_fix_finish
 # settings over the base's.
 ifeq ($(VARIANT),reduced)
 FLOORPLAN_INPUTS += flow/reduced_outline.tcl
-PLACE_INPUTS += $(CURDIR)/build/base/stamps/place scripts/scan_order.py scripts/check_floorplan.py flow/reduced_scan_stitch.tcl
+PLACE_INPUTS += $(CURDIR)/build/base/stamps/place scripts/scan_order.py scripts/check_floorplan.py
 CTS_INPUTS += flow/reduced_pre_cts.tcl flow/reduced_post_cts.tcl
 endif
 CONFIG_FILES := flow/config.mk $(if $(filter base,$(VARIANT)),,flow/config_$(VARIANT).mk)
@@ -114,9 +114,16 @@ eco_finish: eco
 # The last misses of the finished layout are fixed where they lie, and only
 # the nets that change are routed again; antenna repair and fill then run
 # once more and write 6_1_fill.odb, from which the final report and the GDS
-# are made.
+# are made. The fix runs twice: the second pass reads the first one's routed
+# layout, extracted, and repairs it only where it still misses.
+ECO_FIX_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl CORNERS="slow typ fast"
+ECO_FIX_PASSES := $(ECO_FIX_RUN) RUN_LOG_NAME_STEM=5_6_eco_fix ECO_FIX_PASS=first \
+	ECO_FIX_SOURCE=5_5_eco_finish ECO_FIX_RESULT=5_6_eco_fix_first && \
+	$(ECO_FIX_RUN) RUN_LOG_NAME_STEM=5_6_eco_fix_second ECO_FIX_PASS=second \
+	ECO_FIX_SOURCE=5_6_eco_fix_first ECO_FIX_RESULT=5_6_eco_fix_routed
+
 eco_fix: eco_finish
-	$(call stage,eco_fix,$(ECO_FIX_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_6_eco_fix ECO_FIX_SOURCE=5_5_eco_finish CORNERS="slow typ fast",$(call SETTINGS,routing))
+	$(call stage,eco_fix,$(ECO_FIX_INPUTS),,$(call SETTINGS,routing),$(ECO_FIX_PASSES))
 
 eco_fix_finish: eco_fix
 	$(call stage,eco_fix_finish,$(ECO_FIX_FINISH_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_7_eco_fix_finish ECO_FINISH_SOURCE=5_6_eco_fix_routed ECO_FINISH_RESULT=6_1_fill CORNERS="slow typ fast",$(call SETTINGS,finishing))
@@ -200,6 +207,24 @@ check-floorplan-bad: place
 	else \
 		echo "the floorplan check rejected the damaged design, as it must"; \
 	fi
+
+# The stitch of another outline must refuse an order file that lists a flop
+# twice (FLW-0912) or leaves flops out (FLW-0913).
+.PHONY: scan-order-bad
+scan-order-bad: floorplan scan-order
+	@mkdir -p $(BUILD)/scan_order_bad
+	@awk 'NR == 1 { $$3 = $$4 } 1' $(RESULTS)/base_scan_order.txt > $(BUILD)/scan_order_bad/twice.txt
+	@sed '$$d' $(RESULTS)/base_scan_order.txt > $(BUILD)/scan_order_bad/short.txt
+	@for case in twice:0912 short:0913; do \
+		name=$${case%%:*}; code=$${case##*:}; \
+		if STITCH_ODB=$(RESULTS)/2_floorplan.odb SCAN_ORDER_FILE=$(BUILD)/scan_order_bad/$$name.txt \
+			openroad -no_splash -exit tests/cases/scan_order_bad/stitch.tcl > $(BUILD)/scan_order_bad/$$name.log 2>&1; then \
+			echo "the stitch took the order file $$name.txt"; exit 1; \
+		fi; \
+		grep "FLW-$$code" $(BUILD)/scan_order_bad/$$name.log || \
+			{ echo "the stitch failed on $$name.txt, but not with FLW-$$code"; exit 1; }; \
+		echo "the stitch refused $$name.txt with FLW-$$code, as it must"; \
+	done
 
 # four-state reset check on the RTL
 .PHONY: reset-xcheck reset-xcheck-bad

@@ -6,11 +6,19 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export OUTLINE_NORTH_CUT = 0.12
 export FOOTPRINT_TCL = $(FLOW_DIR)/reduced_outline.tcl
 # placement
-# The scan chains are stitched in the base's order, which the Makefile's
-# scan-order step reads from the base's placement, so that both outlines
-# have one netlist (the sign-off's frozen logic).
+# The scan chains are stitched in the base's order (SCAN_ORDER_FILE), which the
+# Makefile's scan-order step reads from the base's placement, so that both
+# outlines have one netlist (the sign-off's frozen logic). The order needs no
+# placement, so the chains are stitched before global placement, and the one
+# timing-driven placement places them with every other net. Stitched after
+# it, they cost 1.0 m of half-perimeter wire; a second, routability-driven
+# placement with the chains in won that back, but its setup slack fell to
+# -0.767 ns with ideal clocks and, after the clock tree, global routing ended
+# with 22 overflowing GCells at the mouth of the lower far-buffer channel
+# (runs/scan_order.rst).
 export SCAN_ORDER_FILE = $(RESULTS_DIR)/base_scan_order.txt
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/reduced_scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL =
 # clock tree
 # The command unit's clock gates and tree buffers are kept out of the bank
 # columns, and the tie cells beside the macro pins stay where the placer put

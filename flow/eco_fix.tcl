@@ -28,11 +28,57 @@ estimate_parasitics -global_routing
 # The extraction reads a copy of the database in a session of its own, since
 # extraction reorders the wires that it reads (flow/eco.tcl).
 set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/$::env(ECO_FIX_SOURCE).odb
-set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/5_6_eco_fix_source.spef
+set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/$::env(ECO_FIX_RESULT)_source.spef
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
   [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
 read_corner_parasitics $::env(EXTRACT_SPEF)
 report_corners "as finished"
+
+# second pass
+# The stage runs twice. The first pass repairs the finished layout and routes
+# the nets that it changes, judging those nets by their estimate. The second
+# reads the first's routed layout with its extracted wires, and repairs only
+# where that layout misses at some corner: in run eco-fix-7 the first pass
+# buffered u_recon.write_data[0] for its capacitance, the estimate of the new
+# net put the window's write register 0.072 ns above its hold requirement at
+# the fast corner, and routed and extracted it fell 0.008 ns below it. A
+# layout without a miss is kept as it is.
+if {$::env(ECO_FIX_PASS) eq "second"} {
+  set misses {}
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -max -corner $corner] < 0} {
+      lappend misses "setup at $corner"
+    }
+    if {[sta::worst_slack -min -corner $corner] < 0} {
+      lappend misses "hold at $corner"
+    }
+  }
+  # The SDC sets no fanout limit, and the fanout count stopped the session
+  # with a segmentation fault in OpenSTA's fanout check.
+  foreach {kind count} [list slew [sta::max_slew_violation_count] \
+      capacitance [sta::max_capacitance_violation_count]] {
+    if {$count} {
+      lappend misses "$count pins over their $kind limit"
+    }
+  }
+  set port_regs [port_registers]
+  foreach corner $::env(CORNERS) {
+    dict for {name offset} [port_offsets $port_regs $corner] {
+      if {abs($offset) > 0.5} {
+        lappend misses "port skew at $corner"
+        break
+      }
+    }
+  }
+  if {![llength $misses]} {
+    puts "eco_fix: the routed layout misses nothing at any corner, and is kept as it is"
+    foreach suffix {odb sdc} {
+      file copy -force $::env(RESULTS_DIR)/$::env(ECO_FIX_SOURCE).$suffix $::env(RESULTS_DIR)/$::env(ECO_FIX_RESULT).$suffix
+    }
+    exit
+  }
+  puts "eco_fix: the routed layout misses [join $misses {, }], and is repaired again"
+}
 
 proc net_signature {net} {
   set pins {}
@@ -394,7 +440,7 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -
 # 300.1 fF against 300 fF were below their limits here and over them in
 # sign-off, after the changed nets were routed and the antenna repair of
 # eco_fix_finish had added its diodes (run reduced-fix-6).
-set violators $::env(RESULTS_DIR)/5_6_eco_fix_electrical.rpt
+set violators $::env(RESULTS_DIR)/$::env(ECO_FIX_RESULT)_electrical.rpt
 report_check_types -max_slew -max_capacitance -max_count 1000 -digits 5 > $violators
 set report [open $violators]
 set over_limit {}
@@ -473,7 +519,7 @@ foreach pin_name [lsort -unique $over_limit] {
   set net [$iterm getNet]
   set driver [driver_of $net]
   if {$driver eq ""} {
-    puts "eco_fix: $pin_name is over its limit with no driver"
+    puts "eco_fix: $pin_name is near or over its limit with no driver"
     continue
   }
   if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
@@ -484,7 +530,7 @@ foreach pin_name [lsort -unique $over_limit] {
     }] ""] { sta_pin $load }]
     set where "at the macro pin"
   } elseif {[[[$driver getInst] getMaster] isBlock]} {
-    puts "eco_fix: $pin_name is over its limit behind a macro output"
+    puts "eco_fix: $pin_name is near or over its limit behind a macro output"
     continue
   } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
     lassign [iterm_centre $iterm] x y
@@ -511,7 +557,7 @@ foreach pin_name [lsort -unique $over_limit] {
   set net_name [$net getName]
   insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins $loads -location [list $x $y] \
     -buffer_name eco_fix_electrical_$electrical_buffers -net_name eco_fix_electrical_${electrical_buffers}_net
-  puts "eco_fix: $pin_name over its limit on $net_name, buffered $where for [llength $loads] loads"
+  puts "eco_fix: $pin_name near or over its limit on $net_name, buffered $where for [llength $loads] loads"
   incr electrical_buffers
 }
 puts "eco_fix: $electrical_buffers buffers for slew and capacitance"
@@ -554,9 +600,13 @@ puts "eco_fix: $hold_cells cells on endpoints that the hold repair left"
 # Routing the nets of the cells that this stage adds took hold slack that
 # their estimate did not show: in run eco-fix-6, the buffer beside the output
 # of u_recon.write_data[0] (eco_fix_electrical_*) left its capture register
-# at -0.008 ns at the fast corner, estimated at +0.030 ns before routing. An
-# endpoint whose shortest path runs through a cell added here is held to
-# 0.07 ns, with the same delay cells and setup bounds as above.
+# at -0.008 ns at the fast corner, estimated at +0.030 ns before routing. At
+# 0.07 ns the same endpoint was estimated at +0.072 ns and came out at
+# -0.008 ns (run eco-fix-7, and a probe on that run's input): the estimate of the buffer's new 0.19 pF net gave
+# the last cell of the path 0.190 ns where the extracted route gives 0.128 ns.
+# An endpoint whose shortest path runs through a cell added here is held to
+# 0.10 ns, with the same delay cells and setup bounds as above, and the second
+# pass catches what the estimate still hides.
 set added_cells [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $old_masters [$inst getName]]} {
@@ -566,7 +616,7 @@ foreach inst [$block getInsts] {
 set margin_cells 0
 for {set round 0} {$round < 3} {incr round} {
   set short_pins {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0.07 -group_path_count 2000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0.10 -group_path_count 2000 -endpoint_path_count 1] {
     foreach point [get_property $path_end points] {
       set pin_name [string map {\\ {}} [get_full_name [get_property $point pin]]]
       set slash [string last / $pin_name]
@@ -638,7 +688,7 @@ foreach net [$block getNets] {
 }
 puts "eco_fix: $changed nets to route again"
 global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_6_eco_fix_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_FIX_RESULT)_congestion.rpt
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
     est::estimate_parasitic_net [get_nets [$net getName]]
@@ -648,7 +698,7 @@ sta::delays_invalid
 report_corners "before routing"
 report_port_skew $port_regs "before routing"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_6_eco_fix_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_FIX_RESULT)_drc.rpt -droute_end_iter 64 -verbose 1]
 if {[catch {detailed_route {*}$route_args} message]} {
   puts "eco_fix: the detailed router stopped on the kept wires ($message), so the whole design is routed again"
   foreach net [$block getNets] {
@@ -662,5 +712,5 @@ if {[catch {detailed_route {*}$route_args} message]} {
 foreach net $::empty_nets {
   odb::dbNet_destroy $net
 }
-orfs_write_db $::env(RESULTS_DIR)/5_6_eco_fix_routed.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_6_eco_fix_routed.sdc
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_FIX_RESULT).odb
+orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_FIX_RESULT).sdc

@@ -104,3 +104,23 @@ ideal clocks -1.560 ns (``u_align.chroma_prediction[41]`` to
 ``u_recon.write_data[79]``), and its route probe was still at its 16th extra
 iteration when the probe had to be left, where reduced-order-2 converged
 without any. The committed step stays routability-driven only.
+
+The order file is checked
+=========================
+
+``make VARIANT=reduced scan-order-bad`` stitches the reduced floorplan
+database with two damaged copies of the base's order file and expects the
+stitch to stop: one with the first flop of chain 0 named twice, and one
+with the last chain left out. Run scan-order-bad-1 (this commit's flow, on
+the reduced floorplan database):
+
+::
+
+  [ERROR FLW-0912] u_reg_reset.second_stage$_DFF_P_ of .../twice.txt is no scan flop of this design, or is listed twice
+  the stitch refused twice.txt with FLW-0912, as it must
+  [ERROR FLW-0913] 1545 scan flops are missing from .../short.txt
+  the stitch refused short.txt with FLW-0913, as it must
+
+The guard of scripts/scan_order.py against a chain that forks, loops or
+misses its scan_out port has not been seen to fail; no damaged database was
+made for it.
