@@ -94,7 +94,9 @@ foreach net [$block getNets] {
   }
 }
 set old_masters [dict create]
+set old_names [dict create]
 foreach inst [$block getInsts] {
+  dict set old_names [string map {\\ {}} [$inst getName]] 1
   if {[$inst getPlacementStatus] eq "PLACED"} {
     dict set old_masters [$inst getName] [[$inst getMaster] getName]
   }
@@ -602,19 +604,28 @@ puts "eco_fix: $hold_cells cells on endpoints that the hold repair left"
 # of u_recon.write_data[0] (eco_fix_electrical_*) left its capture register
 # at -0.008 ns at the fast corner, estimated at +0.030 ns before routing. At
 # 0.07 ns the same endpoint was estimated at +0.072 ns and came out at
-# -0.008 ns (run eco-fix-7, and a probe on that run's input): the estimate of the buffer's new 0.19 pF net gave
-# the last cell of the path 0.190 ns where the extracted route gives 0.128 ns.
-# An endpoint whose shortest path runs through a cell added here is held to
-# 0.10 ns, with the same delay cells and setup bounds as above, and the second
-# pass catches what the estimate still hides.
-set added_cells [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $old_masters [$inst getName]]} {
-    dict set added_cells [string map {\\ {}} [$inst getName]] 1
+# -0.008 ns (run eco-fix-7, and a probe on that run's input): the estimate
+# of the buffer's new 0.19 pF net gave the last cell of the path 0.190 ns
+# where the extracted route gives 0.128 ns. An endpoint whose shortest path
+# runs through a cell added here is held to 0.10 ns, with the same delay
+# cells and setup bounds as above, and the second pass catches what the
+# estimate still hides. A cell counts as added when the stage's start had no
+# instance of its name; up to 3e8d96b only placed cells were counted, so
+# that the macros and the fixed pass-through registers counted as added, and
+# every macro input below the margin got a delay cell.
+proc added_cells {} {
+  set added [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $::old_names $name]} {
+      dict set added $name 1
+    }
   }
+  return $added
 }
 set margin_cells 0
 for {set round 0} {$round < 3} {incr round} {
+  set added_cells [added_cells]
   set short_pins {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0.10 -group_path_count 2000 -endpoint_path_count 1] {
     foreach point [get_property $path_end points] {
@@ -644,7 +655,6 @@ for {set round 0} {$round < 3} {incr round} {
     set net [get_nets -of_objects $pin]
     insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $pin \
       -buffer_name eco_fix_margin_$margin_cells -net_name eco_fix_margin_${margin_cells}_net
-    dict set added_cells eco_fix_margin_$margin_cells 1
     puts [format "eco_fix: %s before %s, hold %.3f ns through an added cell, setup %.3f ns" $cell $name [get_property $pin slack_min] $setup_slack]
     incr margin_cells
     incr inserted

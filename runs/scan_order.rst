@@ -105,6 +105,84 @@ ideal clocks -1.560 ns (``u_align.chroma_prediction[41]`` to
 iteration when the probe had to be left, where reduced-order-2 converged
 without any. The committed step stays routability-driven only.
 
+Global route of the second placement
+====================================
+
+Run reduced-grt-order-2 took the placement of reduced-order-2 through the
+clock tree stage (setup repaired to +0.019 ns, 3,354 endpoints with hold
+repaired) and into global routing (flow of 5a2be3c, ``make VARIANT=reduced
+final``). Global routing stopped with GRT-0116:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:     (reduced-grt-order-2)
+   Metal2          329409        139473           42.34%             0 /  1 /  5
+   Metal3          605946        301279           49.72%             1 /  0 /  8
+   Metal4          810027        234584           28.96%             0 /  0 /  0
+   Metal5         1078317        255016           23.65%             1 /  0 /  9
+   Total          2823699        930352           32.95%             2 /  1 / 22
+   [INFO GRT-0018] Total wirelength: 8249256 um
+
+The overflow had stayed between 12 and 22 GCells from the 15th extra
+iteration to the 30th, so more iterations would not have cleared it. Every
+overflowing GCell lies at the west mouth of the channel between the two
+lower far-buffer macros (``u_far.u_far_p0_low`` and ``u_far.u_far_p1_low``,
+x 2477 to 2520 um, y 627 to 763 um), one track over, on the far queue's
+nets, buffer nets and a few far clock nets. That channel is closed to the
+north and south by the macros and to the east by the core edge, so every
+net between its cells and the rest of the block runs through the 100 um
+mouth. Nets with cells on both sides of the mouth, read from the tree
+stage's databases (5_1_grt):
+
+========================================= ======== =====================
+placement                                 nets     global route
+========================================= ======== =====================
+base (eco-fix-7's)                        260      converged
+reduced, own order (reduced-fix-8's)      249      converged
+reduced-order-2 (second placement)        285      22 overflow
+========================================= ======== =====================
+
+The increase is in the placement stage's buffers (92 buffer nets across
+against 53 and 60) and the far trees' buffers: the second placement, which
+is not timing driven, spread the far queue's nets over the mouth. Letting
+the detailed router take the residual overflow (``-allow_congestion`` in
+the reduced settings, a trial that was not committed) does not run: the
+flow's global route stage routes again incrementally after its power
+recovery step without that option, and stopped with GRT-0116 a second time.
+
+Chains stitched before the one placement
+========================================
+
+The base's order names the flops and needs no placement, so since 3e8d96b
+the reduced flow stitches it before global placement
+(``PRE_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl``), and the one
+timing-driven and routability-driven placement of the flow places the
+chains with every other net. The second placement is gone. Run
+reduced-order-3 is that placement, taken on through the clock tree and
+global routing:
+
+=============================== ================ ================ ================
+figure                          own order        reduced-order-2  reduced-order-3
+                                (reduced-fix-8)
+=============================== ================ ================ ================
+chains as the base's            no               yes              yes
+placed setup WNS, ideal clocks  +0.417 ns        -0.767 ns        +0.431 ns
+nets across the channel mouth   -                -                147 (placed)
+setup after the tree stage      +0.126 ns        +0.019 ns        -0.079 ns
+global route overflow           0                22 (stopped)     0 (18 extra
+                                                                  iterations)
+global route wire               -                8,249,256 um     7,954,113 um
+routing resources used          32.34%           32.95%           31.42%
+=============================== ================ ================ ================
+
+The chains read back from the placed database of reduced-order-3 by
+scripts/scan_order.py are the base's, byte for byte. The tree stage left 12
+endpoints below zero at slow, led by ``u_window.y_odd_lower_capture[9]``
+(-0.079 ns), a window bank output's capture register, which the resizer
+could not improve with ideal wires; the ECO on the routed design repairs
+setup to 0.10 ns. The 147 nets across the mouth on the placed database
+compare with 219 on the base's placed database.
+
 The order file is checked
 =========================
 
