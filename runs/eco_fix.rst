@@ -42,6 +42,11 @@ eco-fix-6        da8a453 with the 3% slew and capacitance margin: hold -0.008 ns
                          fast corner once routed (ECO's reading)
 eco-fix-7        a814ade with the hold margin behind the stage's own cells: hold
                          -0.008 ns at fast on the same endpoint (ECO's reading)
+eco-fix-8        3e8d96b two passes and a 0.10 ns margin (base): the second pass
+                         repaired the first's routed setup miss; stopped in
+                         eco_fix_finish once the margin's fault below was found
+eco-fix-9        e9efb8c two passes, added cells by name (base): no miss after the
+                         first pass; final database judged by run signoff-6
 ================ ======= ===============================================================
 
 What eco-fix-4 did
@@ -306,3 +311,58 @@ follows from it, a second pass over the routed and extracted layout that
 mends what the first left, is not written; the base at a814ade stands with
 that one miss, and the base that is signed off is eco-fix-4's (run
 signoff-5, made again by make at 01446f9 as eco-fix-5).
+
+Two passes (eco-fix-8, eco-fix-9)
+---------------------------------
+
+A probe on the finished layout that eco-fix-7 started from (the base's
+``5_5_eco_finish``) repeated the stage's steps up to the buffer beside
+``u_recon.write_data[0]`` and read the path to
+``u_window.y_lower_write_data[0]`` at the fast corner: +0.272 ns before the
+buffer, +0.072 ns after it, just above the 0.07 ns margin, so no delay cell
+went there. The estimate of the buffer's new 0.19 pF net gave the last cell
+of the path 0.190 ns; the extracted route of eco-fix-7 gives it 0.128 ns,
+and the endpoint came out at -0.008 ns.
+
+Since 3e8d96b the eco_fix stage runs ``flow/eco_fix.tcl`` twice. The first
+pass works as before on the finished layout and writes
+``5_6_eco_fix_first``. The second reads that routed layout with its extracted
+wires at the three corners and, if setup or hold misses at a corner, a pin
+is over its slew or capacitance limit or a port register is more than 0.5 ns
+from the mean clock arrival, repairs it the same way and routes what it
+changed; with no miss it keeps the layout as it is. The margin behind the
+stage's own cells went up to 0.10 ns.
+
+eco-fix-8 showed a fault of that margin rule: it counted every cell that
+was not placed at the stage's start as added, so the macros (firm) and the
+pass-through registers (locked) counted, and every macro input below the
+margin got a delay cell (148 in the first pass). Since e9efb8c a cell counts
+as added when the stage's start had no instance of its name, taken afresh
+each round. The base, ``make final`` at each commit:
+
+=============================== ================== ==================
+figure                          eco-fix-8          eco-fix-9
+                                (3e8d96b)          (e9efb8c)
+=============================== ================== ==================
+first pass: buffers for slew    28                 28
+and capacitance
+first pass: delay cells behind  148                2
+added cells
+first pass: nets routed again   557                81
+first pass estimate, before     +0.114 / +0.030 ns +0.109 / +0.030 ns
+routing: setup slow / hold fast
+first pass routed, extracted:   -0.024 / +0.018 ns +0.051 / +0.002 ns
+setup slow / hold fast
+second pass                     1 setup buffer,    no miss, layout
+                                13 delay cells,    kept
+                                31 nets routed
+after eco_fix_finish: setup     -                  +0.093 / +0.002 ns
+slow / hold fast (stage's read)
+=============================== ================== ==================
+
+In eco-fix-9 the two delay cells went before ``u_fillreq_skid.spare_data[11]``
+(behind the hold repair's own delay cell) and before
+``u_window.y_lower_write_data[0]``, the endpoint of eco-fix-6 and -7, which
+the estimate now read at +0.171 ns. The estimate before routing and the
+extracted routed layout differ by 58 ps in setup at slow and by 28 ps in hold
+at fast.

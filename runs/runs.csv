@@ -78,3 +78,9 @@ frozen-pending-1,RTL of a0753a3 (depth 8),frozen check alone on reduced-fix-8 wi
 signoff-base-head-1,RTL of a0753a3 (depth 8),whole sign-off run on eco-fix-7 without --record (SIGNOFF FAIL: hold -0.008 ns at fast),,,47.01,0.042,0.0,-0.008 (fast),0,0,signoff_reduced_1.rst
 reduced-order-1,RTL of a0753a3 (depth 8),reduced placement with the base's scan order stitched after global placement (route probe: 18 overflow after 30 iterations),,,53.45,,,,18,,scan_order.rst
 reduced-order-2,RTL of a0753a3 (depth 8),reduced placement with the base's scan order and a second global placement (route probe: 0 overflow; placed setup -0.767 ns),54809,,53.45,-0.767,-0.983,,0,,scan_order.rst
+reduced-grt-order-2,RTL of a0753a3 (depth 8),clock tree and global route of reduced-order-2 (GRT-0116: 22 overflow at the lower far channel's mouth),,,53.45,0.019,,,22,,scan_order.rst
+reduced-order-3,RTL of a0753a3 (depth 8),reduced placement with the base's chains stitched before the one global placement; clock tree and global route (0 overflow),,,53.45,0.431,0.0,,0,,scan_order.rst
+scan-order-bad-1,RTL of a0753a3 (depth 8),stitch with damaged order files (refused: FLW-0912 and FLW-0913),,,,,,,,,scan_order.rst
+eco-fix-8,RTL of a0753a3 (depth 8),base eco_fix in two passes at 3e8d96b (stopped in eco_fix_finish: margin counted macros as added),,,47.01,-0.024 (first pass routed),,0.018 (fast),,,eco_fix.rst
+eco-fix-9,RTL of a0753a3 (depth 8),base rebuilt from eco_fix at e9efb8c: final database,,1388740,47.01,0.093,0.0,0.002 (fast),,0 (router),eco_fix.rst
+signoff-6,RTL of a0753a3 (depth 8),whole sign-off run on eco-fix-9 (SIGNOFF PASS; 29 passed),,1388740,47.01,0.093,0.0,0.002 (fast),0,0,signoff_6.rst
