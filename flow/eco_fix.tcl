@@ -182,7 +182,15 @@ for {set round 0} {$round < 6} {incr round} {
         if {$upstream_buffer && $tree_loads == [llength $loads] && $upstream_loads - 1 + [llength $loads] <= 8} {
           set name [$buffer getName]
           set ::load_inst [[lindex $loads 0] getName]
-          remove_buffers $name
+          # The buffer goes to the resizer as an instance: remove_buffers
+          # quotes a name with escaped brackets once more, finds nothing,
+          # and then works on every buffer of the design (a crash on the
+          # reduced layout at u_cmd.u_queue.g_entry[0]'s tree).
+          set sta_buffer [get_cells -quiet $name]
+          if {[llength $sta_buffer] != 1} {
+            utl::error FLW 933 "tree buffer $name not found in the timing graph"
+          }
+          remove_buffers $sta_buffer
           if {[$block findInst $name] ne "NULL"} {
             # the resizer keeps buffers of a clock net: the loads are moved
             # to the upstream net by hand, and the empty net is deleted once

@@ -23,51 +23,44 @@ way in `runs/route_layout.png`.
 
 ## Status
 
-This README's figures come from the runs it names, on the flow of commit
-a814ade unless a row says otherwise, with the RTL of a0753a3.
+This README's figures come from the runs it names, with the RTL of a0753a3;
+each names its flow commit.
 
-* The base outline is signed off: the whole `signoff run --record` of its
-  final database (run signoff-5, flow of 9486f5a) printed
-  `SIGNOFF PASS lubeck_ibc-base` with 29 checks passed. `make final` at
-  01446f9 wrote that database again byte for byte (run eco-fix-5).
+* The base outline is signed off at the current flow: the whole `signoff run
+  --record` of its final database (run signoff-6, built by `make final` at
+  e9efb8c as run eco-fix-9) printed `SIGNOFF PASS lubeck_ibc-base` with 29
+  checks passed. The earlier pass of run signoff-5 (flow of 9486f5a) stands
+  in the records.
 * The reduced outline, the one that tapes out, passed 29 of the 30 checks of
-  its whole sign-off run (run signoff-reduced-1, `SIGNOFF FAIL`, failed:
-  frozen). Timing, electrical, clocks, LVS, DRC, IR, power, the bench at
-  1,337 cycles per CTU and every logic check passed. The frozen check's
-  logic item failed because the reduced flow had stitched the scan chains in
-  the order of its own placement, so the netlist is not the base's in scan
-  order. The flow now stitches the reduced placement in the base's order
-  (the `scan-order` step, `runs/scan_order.rst`), and the reduced layout has
-  to be placed, routed and finished again with it; that has not been done.
-* The flow at this commit makes a base whose database is not the signed-off
-  one: eco_fix's 3% margin on slew and capacitance (da8a453), which the
-  reduced outline needed, adds a buffer on the base whose capture register
-  misses hold by 8 ps at the fast corner (run signoff-base-head-1, `SIGNOFF
-  FAIL`, failed: slack).
+  its first whole sign-off run (run signoff-reduced-1, flow of a814ade,
+  `SIGNOFF FAIL`, failed: frozen, because its flow had stitched the scan
+  chains in its own order). Since 3e8d96b the reduced flow stitches the
+  base's order before its one global placement (`runs/scan_order.rst`); the
+  reduced layout is being rebuilt with it, and has not yet been signed off.
 * Release 1.0 is not made (see below).
 
 ## Targets and results
 
-Base figures come from run signoff-5 (flow 9486f5a, RTL a0753a3) and reduced
+Base figures come from run signoff-6 (flow e9efb8c, RTL a0753a3) and reduced
 figures from run signoff-reduced-1 (flow a814ade, RTL a0753a3), unless a
 cell names another run. `runs/signoff.csv` holds the recorded figures of
 both, `runs/runs.csv` every run and `runs/*.rst` the records.
 
 | target | specification | base (measured) | reduced (measured) |
 | --- | --- | --- | --- |
-| sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0, signoff-5), 1,201 (4:4:4, signoff-2) | 1,337 (4:2:0) |
+| sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0), 1,201 (4:4:4, signoff-2) | 1,337 (4:2:0) |
 | cycle model, same workload | at most 1,400 | 1,216 (4:2:0), 1,069 (4:4:4), `model/cycle_model.py` | same |
-| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.104 ns at slow, +1.800 at typical, +2.450 at fast | +0.059 ns at slow, +1.800 at typical, +2.533 at fast |
-| hold | met at every corner | +0.048, +0.054 and +0.004 ns at slow, typical and fast; the flow of a814ade makes a base at -0.008 ns at fast (signoff-base-head-1) | +0.045, +0.058 and +0.030 ns |
+| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.093 ns at slow, +1.798 at typical, +2.448 at fast | +0.059 ns at slow, +1.800 at typical, +2.533 at fast |
+| hold | met at every corner | +0.046, +0.052 and +0.002 ns at slow, typical and fast | +0.045, +0.058 and +0.030 ns |
 | scan shift mode | 40 ns, hold at every corner | setup +17.02 ns, hold as in the functional mode | setup +16.68 ns, hold as in the functional mode |
 | slew and capacitance | Liberty and SDC limits | pass, no pin over | pass, no pin over |
 | clock pin slew | at most 150 ps at typical | pass (90 ps) | pass (98 ps) |
-| port registers near the mean clock arrival | 0.5 ns | pass, 0.412 ns at slow, 0 of 1,212 over | pass, 0.438 ns at slow, 0 of 1,210 over |
+| port registers near the mean clock arrival | 0.5 ns | pass, 0.415 ns at slow, 0 of 1,212 over | pass, 0.438 ns at slow, 0 of 1,210 over |
 | static IR drop | at most 3% per rail, the block's share 1% | pass, 0.146% (VSS) and 0.143% (VDD) from the chip's TopMetal2 feed points every 150 um | pass, 0.166% |
 | LVS | clean | pass (11 of 11 items) | pass (11 of 11 items) |
 | DRC | clean, the kit's deck | pass, no marker | pass, no marker |
 | antennas, placement, power grid, routing | clean | pass, no router marker | pass, no router marker |
-| power | reported on the workload | 88.77 mW at the typical corner, 37.6 mW of it in the clock tree | 90.92 mW, 39.5 mW of it in the clock tree |
+| power | reported on the workload | 88.75 mW at the typical corner (37.6 mW of it in the clock tree in signoff-5) | 90.92 mW, 39.5 mW of it in the clock tree |
 | equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (22 of 22 gate-level items) | pass (22 of 22) |
 | crossings, structure | every crossing and port listed | pass | pass |
 | one netlist for both outlines | the reduced outline keeps the base's netlist (frozen logic, ports, pin order) | - | ports and pin order pass; logic fails, 11,674 cells with another scan input (scan chains stitched in the reduced placement's order); pending |
@@ -81,7 +74,7 @@ both, `runs/runs.csv` every run and `runs/*.rst` the records.
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 16 of 20 | same RTL, 30 of 30 and 16 of 20 |
 | control outputs after reset | never unknown | known for 400 cycles after release (`make reset-xcheck`, CI) | same RTL |
 | line and branch coverage | 90% each | pass (99.3% and 98.8%) | pass (99.3% and 98.8%) |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked on the signed-off layout (run views-3) | built and checked (run views-4) |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked on the layout of signoff-5 (run views-3); not yet on that of signoff-6 | built and checked (run views-4) |
 
 ## Release 1.0
 
