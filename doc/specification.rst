@@ -718,6 +718,11 @@ chain never ends on a reset synchronizer flop. The RTL ties each ``scan_out``
 low, and the stitching replaces the tie with a buffer from the last flop of the
 chain.
 
+The reduced outline keeps the base's chains. Its flow reads the chains of the
+base's placed database in order (``scripts/scan_order.py``) and stitches the
+same flops in the same order before its one global placement, so that every
+scan input comes from the same cell as in the base.
+
 In ``scan_mode`` the reset synchronizers are bypassed and the reset inputs act
 directly. The clock gates take their test enable from ``scan_en``, so every
 gate is open during shift. The SRAM BIST ports are tied inactive and the

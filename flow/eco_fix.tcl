@@ -182,28 +182,21 @@ for {set round 0} {$round < 6} {incr round} {
         if {$upstream_buffer && $tree_loads == [llength $loads] && $upstream_loads - 1 + [llength $loads] <= 8} {
           set name [$buffer getName]
           set ::load_inst [[lindex $loads 0] getName]
-          # The buffer goes to the resizer as an instance: remove_buffers
-          # quotes a name with escaped brackets once more, finds nothing,
-          # and then works on every buffer of the design (a crash on the
-          # reduced layout at u_cmd.u_queue.g_entry[0]'s tree).
-          set sta_buffer [get_cells -quiet $name]
-          if {[llength $sta_buffer] != 1} {
-            utl::error FLW 933 "tree buffer $name not found in the timing graph"
-          }
-          remove_buffers $sta_buffer
-          if {[$block findInst $name] ne "NULL"} {
-            # the resizer keeps buffers of a clock net: the loads are moved
-            # to the upstream net by hand, and the empty net is deleted once
-            # the layout is routed
-            foreach iterm [$net getITerms] {
-              if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $upstream
-              }
+          # The buffer is taken out by hand: its loads move to the upstream
+          # net, and its empty output net is deleted once the layout is
+          # routed. Through the resizer (remove_buffers), a name with escaped
+          # brackets found no instance and the resizer then worked on every
+          # buffer of the design, and on the reduced layout the global router
+          # refused the merge of a gated tree's nets (GRT-0013) and stopped
+          # the session (runs/eco_fix.rst).
+          foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+              $iterm disconnect
+              $iterm connect $upstream
             }
-            odb::dbInst_destroy $buffer
-            lappend ::empty_nets $net
           }
+          odb::dbInst_destroy $buffer
+          lappend ::empty_nets $net
           lappend bypassed $name
           puts [format "eco_fix: %s taken out of the clock path of %s, %.3f ns late" $name $member $offset]
           incr taken

@@ -366,3 +366,40 @@ In eco-fix-9 the two delay cells went before ``u_fillreq_skid.spare_data[11]``
 the estimate now read at +0.171 ns. The estimate before routing and the
 extracted routed layout differ by 58 ps in setup at slow and by 28 ps in hold
 at fast.
+
+The reduced outline with the base's chains (reduced-fix-9 to -11)
+-----------------------------------------------------------------
+
+On the reduced layout of run reduced-order-3, routed with no violation and
+finished by the ECO and eco_finish, the finished layout read at slow: setup
+-0.117 ns, hold -0.155 ns at fast, and 92 of 1,212 port registers more than
+0.5 ns after the mean clock arrival, led by the fill skid's
+``out_data[58]`` at +0.760 ns (48 of ``u_fill_skid.out_data``, 42 of its
+spare entries, two command queue entries). The fill skid's head gate hangs
+below a chain of tree buffers that reaches it at 2.43 ns, and five buffer
+stages follow the gate.
+
+==================== ======= ========================================================
+run                  commit  outcome
+==================== ======= ========================================================
+reduced-fix-9        e9efb8c the first tree buffer to come out had a name with
+                             escaped brackets (``clkbuf_3_1_0_u_cmd.u_queue.g_entry\[0\]
+                             .entry_clk``); remove_buffers quoted it once more, found no
+                             instance, worked on every buffer of the design and
+                             crashed the session (segmentation fault)
+reduced-fix-10       92e241d the buffer handed over as an instance: three tree buffers of
+                             the command queue entries came out, then the global
+                             router refused the merge of the nets of entry 4's tree
+                             (GRT-0013, its root net not in its structures) and the
+                             stage stopped
+reduced-fix-11       this    tree buffers taken out by hand: the loads move to the
+                             upstream net, the buffer is deleted, and the empty net
+reduced-fix-11       this    tree buffers taken out by hand: the loads move to the
+                             upstream net, the buffer is deleted, and the empty net
+                             after routing; six came out (four of the command queue
+                             entries, two below the fill skid's head gate)
+eco-fix-10           this    the base at the same flow: after its two tree buffers came
+                             out by hand, the first insert_buffer of the slew step
+                             stopped with EST-0104 (inconsistent parasitics state);
+                             the base's signed-off database stays eco-fix-9's
+==================== ======= ========================================================
