@@ -403,3 +403,41 @@ eco-fix-10           this    the base at the same flow: after its two tree buffe
                              stopped with EST-0104 (inconsistent parasitics state);
                              the base's signed-off database stays eco-fix-9's
 ==================== ======= ========================================================
+
+reduced-fix-11 (commit b692eaa, ``make VARIANT=reduced final`` from the
+reduced-order-3 placement) was stopped in the second pass's detailed route,
+because its layout could not pass sign-off and the session had no time for
+another round. What the two passes read, at sign-off's parasitics for the
+extracted rows and on the stage's estimate for the others:
+
+==================================== =============== ================ ===============
+reading                              setup, slow     hold, worst      port skew, slow
+==================================== =============== ================ ===============
+finished layout (before eco_fix)     -0.117 ns       -0.155 ns (fast) 0.760 ns, 92 over
+first pass, estimate before routing  -0.117 ns       -0.053 ns (fast) 0.509 ns, 12 over
+first pass routed, extracted         -0.111 ns       -0.083 ns (fast) 0.543 ns, 24 over
+second pass, estimate before routing -0.111 ns       +0.030 ns (fast) 0.727 ns, 29 over
+==================================== =============== ================ ===============
+
+The first pass also left 2 pins over their slew limit and 10 over their
+capacitance limit once routed. Three causes were read from the logs and
+are not fixed:
+
+* Setup: the worst endpoints are window bank output capture registers
+  (``u_window.y_odd_lower_capture[8]`` and ``[9]``, -0.111 ns, 22 endpoints
+  at the second pass), which the resizer cannot improve; the clock tree
+  stage had already left ``y_odd_lower_capture[9]`` at -0.079 ns. The path
+  runs from the bank's clock pin through its output, so the bank's clock
+  arrival against its capture registers decides it (the project's own SRAM
+  clock pin target, row clock_tree).
+* Port skew: the fill skid's head gate hangs 2.43 ns into the ``clk`` tree
+  at slow, with five buffer stages below it. Taking tree buffers out, moving
+  the gate's entry and upsizing brought the fill skid to 0.509 ns on the
+  estimate and 0.543 ns routed.
+* The second pass made port skew worse: it took out
+  ``clkbuf_6_15__f_clk_regs`` for ``u_passthru.out_data[107]`` (0.454 ns late),
+  and the pass-through registers that stay on the upstream net, now loaded by
+  that buffer's sinks as well, came out 0.727 ns late
+  (``u_passthru.south_stage[99]``). The rule checks the register that it
+  serves and the driver's load count, not the other port registers below the
+  upstream net, as the gate entry move does.

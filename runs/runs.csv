@@ -84,3 +84,8 @@ scan-order-bad-1,RTL of a0753a3 (depth 8),stitch with damaged order files (refus
 eco-fix-8,RTL of a0753a3 (depth 8),base eco_fix in two passes at 3e8d96b (stopped in eco_fix_finish: margin counted macros as added),,,47.01,-0.024 (first pass routed),,0.018 (fast),,,eco_fix.rst
 eco-fix-9,RTL of a0753a3 (depth 8),base rebuilt from eco_fix at e9efb8c: final database,,1388740,47.01,0.093,0.0,0.002 (fast),,0 (router),eco_fix.rst
 signoff-6,RTL of a0753a3 (depth 8),whole sign-off run on eco-fix-9 (SIGNOFF PASS; 29 passed),,1388740,47.01,0.093,0.0,0.002 (fast),0,0,signoff_6.rst
+reduced-fix-9,RTL of a0753a3 (depth 8),reduced eco_fix at e9efb8c on reduced-order-3 (crashed in remove_buffers),,,53.45,-0.117 (finished),,-0.155 (fast),,,eco_fix.rst
+reduced-fix-10,RTL of a0753a3 (depth 8),reduced eco_fix at 92e241d (stopped: GRT-0013 on a tree buffer merge),,,53.45,-0.117 (finished),,-0.155 (fast),,,eco_fix.rst
+reduced-fix-11,RTL of a0753a3 (depth 8),reduced eco_fix at b692eaa in two passes (stopped in the second pass's routing: setup -0.111 ns and port skew 0.727 ns),,,53.45,-0.111,,-0.083 (fast),,,eco_fix.rst
+eco-fix-10,RTL of a0753a3 (depth 8),base eco_fix at b692eaa (stopped: EST-0104 after the tree buffers came out by hand),,,47.01,,,,,,eco_fix.rst
+ci-b692eaa,RTL of a0753a3 (depth 8),.ci/run on a clean clone of b692eaa with an empty HOME (10 of 10 passed in 18 min),,,,,,,,,
