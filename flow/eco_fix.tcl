@@ -148,13 +148,37 @@ repair_timing -setup -setup_margin 0.05 -verbose
 # took out the root buffer of the plan unit's spare tree, which the clock gate
 # drives directly, and the weak gate then put the entry 1.786 ns late (run
 # reduced-fix-1).
+proc clock_cells_below {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm [expr {[string match sg13g2_*lgcp* $master] ? "GCLK" : "X"}]]
+    if {$output ne "NULL" && [string match sg13g2_buf_* $master]} {
+      lappend found {*}[clock_cells_below [$output getNet]]
+    } elseif {$output ne "NULL" && [string match sg13g2_*lgcp* $master]} {
+      # a clock gate's enable is timed against its clock as well
+      lappend found $inst {*}[clock_cells_below [$output getNet]]
+    } else {
+      lappend found $inst
+    }
+  }
+  return $found
+}
 set port_regs [port_registers]
 report_port_skew $port_regs "as finished"
 set bypassed {}
 set ::empty_nets {}
 for {set round 0} {$round < 6} {incr round} {
   set taken 0
-  dict for {member offset} [port_offsets $port_regs slow] {
+  set offsets_now [port_offsets $port_regs slow]
+  dict for {member offset} $offsets_now {
     if {$offset <= 0.45} {
       continue
     }
@@ -179,7 +203,30 @@ for {set round 0} {$round < 6} {incr round} {
         set upstream_driver [driver_of $upstream]
         set upstream_buffer [expr {$upstream_driver ne ""
           && [string match sg13g2_buf_* [[[$upstream_driver getInst] getMaster] getName]]}]
-        if {$upstream_buffer && $tree_loads == [llength $loads] && $upstream_loads - 1 + [llength $loads] <= 8} {
+        # The other loads of the upstream net take the buffer's loads as
+        # well and come later. In run reduced-fix-11 the rule took out
+        # clkbuf_6_15__f_clk_regs for u_passthru.out_data[107] (0.454 ns late),
+        # and the pass-through registers that the upstream net drove directly
+        # came out 0.727 ns late (u_passthru.south_stage[99]). So the upstream
+        # net must drive tree buffers only, and every other port register
+        # below it must be at most 0.30 ns late.
+        set upstream_tree_only [expr {[llength [lsearch -all -inline -not -regexp [lmap iterm [$upstream getITerms] {
+          expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : "clkbuf_driver"}
+        }] {^(clkbuf_|clock_leaf_|clock_gate_buffer|delaybuf_)}]] == 0}]
+        set siblings_fit 1
+        if {$upstream_tree_only} {
+          set below_buffer [lmap inst [clock_cells_below $net] { string map {\\ {}} [$inst getName] }]
+          foreach inst [clock_cells_below $upstream] {
+            set name [string map {\\ {}} [$inst getName]]
+            if {[dict exists $offsets_now $name] && $name ni $below_buffer && [dict get $offsets_now $name] > 0.30} {
+              set siblings_fit 0
+              puts [format "eco_fix: %s stays, since %s below its upstream net is %.3f ns late" [$buffer getName] $name [dict get $offsets_now $name]]
+              break
+            }
+          }
+        }
+        if {$upstream_buffer && $upstream_tree_only && $siblings_fit && $tree_loads == [llength $loads]
+            && $upstream_loads - 1 + [llength $loads] <= 8} {
           set name [$buffer getName]
           set ::load_inst [[lindex $loads 0] getName]
           # The buffer is taken out by hand: its loads move to the upstream
@@ -239,29 +286,6 @@ report_port_skew $port_regs "after the clock fixes"
 proc slow_arrival {iterm} {
   set arrival [::clock_arrival::at_vertex [lindex [[sta_pin $iterm] vertices] 0] rise 1]
   return [expr {[dict get $arrival clk slow] * 1e9}]
-}
-proc clock_cells_below {net} {
-  set found {}
-  if {$net eq "NULL"} {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set output [$inst findITerm [expr {[string match sg13g2_*lgcp* $master] ? "GCLK" : "X"}]]
-    if {$output ne "NULL" && [string match sg13g2_buf_* $master]} {
-      lappend found {*}[clock_cells_below [$output getNet]]
-    } elseif {$output ne "NULL" && [string match sg13g2_*lgcp* $master]} {
-      # a clock gate's enable is timed against its clock as well
-      lappend found $inst {*}[clock_cells_below [$output getNet]]
-    } else {
-      lappend found $inst
-    }
-  }
-  return $found
 }
 set gate_moves {}
 set offsets [port_offsets $port_regs slow]

@@ -441,3 +441,45 @@ are not fixed:
   (``u_passthru.south_stage[99]``). The rule checks the register that it
   serves and the driver's load count, not the other port registers below the
   upstream net, as the gate entry move does.
+
+est-probe-1: EST-0104 on a small design
+---------------------------------------
+
+Run est-probe-1 (flow of dbff404) reproduced the stop of run eco-fix-10 on
+the flow's own small example design for this kit, routed by the installed
+flow at one thread, with the script ``tests/cases/est0104/probe.tcl`` and its
+``MODE`` setting. The script loads the routed database, routes it globally,
+estimates parasitics from the global route, runs ``repair_timing -setup``,
+takes one buffer out that another buffer drives, estimates the joined net,
+and calls ``insert_buffer`` on it. What each mode printed:
+
+=================== ============================================================ ===========
+mode                edit                                                         insert_buffer
+=================== ============================================================ ===========
+control             none                                                         passed
+none                loads moved to the upstream net, buffer deleted              EST-0104
+destroy_now         the same, and the empty net deleted at once                  EST-0104
+estimate_empty      the same, the empty net estimated as well                    EST-0104
+reest               the same, then ``estimate_parasitics -global_routing``       EST-0104
+outside_grt         the edit made outside the incremental global route           EST-0104
+no_repair_first     no ``repair_timing`` before the edit                         EST-0104
+sta_edit            the edit through OpenSTA's disconnect_pin, connect_pin,      EST-0104
+                    delete_instance and delete_net
+late_destroy        loads moved only; the buffer kept until after insert_buffer  EST-0104
+late_both           as late_destroy, both nets estimated                         EST-0104
+=================== ============================================================ ===========
+
+So a reconnection of load pins by hand, in the database or through OpenSTA,
+leaves the estimator in a state that the resizer's next step refuses, and
+neither a new estimate of every net nor the order of the steps clears it.
+The modes reest and late_destroy were read from the failing line only;
+the cause inside the estimator was not found (the installed build carries
+no source). On the base the removal worked through ``remove_buffers`` up to
+e9efb8c. Not tried: making the removal the stage's last edit, after every
+resizer step, or making it a stage of its own before the layout is loaded
+and extracted.
+
+The same commit changes the removal rule for the cause of reduced-fix-11's
+port skew: a tree buffer comes out only where the upstream net drives tree
+buffers alone and every other port register below the upstream net is at
+most 0.30 ns late at slow. The rule has not been run on either layout.

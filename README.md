@@ -26,17 +26,22 @@ way in `runs/route_layout.png`.
 This README's figures come from the runs it names, with the RTL of a0753a3;
 each names its flow commit.
 
-* The base outline is signed off at the current flow: the whole `signoff run
-  --record` of its final database (run signoff-6, built by `make final` at
-  e9efb8c as run eco-fix-9) printed `SIGNOFF PASS lubeck_ibc-base` with 29
-  checks passed. The earlier pass of run signoff-5 (flow of 9486f5a) stands
-  in the records.
+* The base outline's last whole sign-off run passed: `signoff run --record`
+  of the final database that `make final` built at e9efb8c (runs eco-fix-9
+  and signoff-6) printed `SIGNOFF PASS lubeck_ibc-base` with 29 checks
+  passed. That database is gone: the build cache did not survive a change of
+  machine, and the flow has changed since (b692eaa takes tree buffers out by
+  hand). At the current flow the base's eco_fix stage stops with EST-0104
+  (run eco-fix-10), so the current commit does not rebuild a base that can
+  be signed off. The figures below are signoff-6's, at e9efb8c.
 * The reduced outline, the one that tapes out, passed 29 of the 30 checks of
   its first whole sign-off run (run signoff-reduced-1, flow of a814ade,
   `SIGNOFF FAIL`, failed: frozen, because its flow had stitched the scan
   chains in its own order). Since 3e8d96b the reduced flow stitches the
-  base's order before its one global placement (`runs/scan_order.rst`); the
-  reduced layout is being rebuilt with it, and has not yet been signed off.
+  base's order before its one global placement (`runs/scan_order.rst`); that
+  layout routed with no violation, but its last fixes (run reduced-fix-11)
+  left setup at -0.111 ns and port skew at 0.727 ns, and it has not been
+  signed off.
 * Release 1.0 is not made (see below).
 
 ## Targets and results
@@ -81,10 +86,10 @@ both, `runs/runs.csv` every run and `runs/*.rst` the records.
 Release 1.0 is not made. What it needs and where it stands:
 
 * Neither outline has `SIGNOFF PASS` from one commit: the base's pass is from
-  the flow of 9486f5a (rebuilt identically at 01446f9), and the reduced
-  outline's run fails the frozen check. The flow at a814ade fixes neither
-  the reduced scan order (the step that does is newer and not yet built) nor
-  the base's 8 ps hold miss that its own margin brought.
+  the flow of e9efb8c, the current flow stops the base in eco_fix with
+  EST-0104 (run eco-fix-10, reproduced on a small design in run est-probe-1,
+  `runs/eco_fix.rst`), and the reduced outline with the base's scan order
+  still misses setup and port skew after eco_fix (run reduced-fix-11).
 * `make signoff` rebuilds both outlines to GDS at eight threads a stage, runs
   the whole sign-off of both side by side, the own checks and the views, and
   ends with one line naming every step that did not pass. It has not been
@@ -111,9 +116,10 @@ Closed:
   A11), whose document fixes are in.
 * The reference model, the workload generator, the cycle model, the full RTL
   and the self-checking testbench. The RTL is frozen at a0753a3.
-* The base outline, signed off (run signoff-5): DRC, LVS, routing, antennas,
-  IR drop, setup and hold at every corner in both modes, slew, capacitance
-  and port skew.
+* The base outline, signed off at e9efb8c (run signoff-6, earlier signoff-5):
+  DRC, LVS, routing, antennas, IR drop, setup and hold at every corner in
+  both modes, slew, capacitance and port skew. Its database is not kept, and
+  the current flow does not rebuild it (Open, below).
 * The reduced outline's layout of run reduced-fix-8 passes every sign-off
   check but the frozen logic (run signoff-reduced-1): timing at every corner
   in both modes, slew, capacitance, port skew, LVS, DRC, routing, antennas,
@@ -131,25 +137,32 @@ Closed:
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: a clean clone of 5d55f8f with an empty HOME passed 10 of 10 in 16
+* CI: a clean clone of b692eaa with an empty HOME passed 10 of 10 in 18
   minutes (`.ci/run`, the test command `make ci`).
 
 Open:
 
-* The reduced outline's netlist differs from the base's in scan order
-  (`signoff/pending` row `lubeck_ibc-reduced:frozen:logic`). The flow now
-  stitches the reduced placement in the base's order and places it once
-  more with the chains in (f837ce9): the placed reduced database has exactly
-  the base's chains, and its route probe has no overflow, but that second
-  placement is not timing driven and the placed setup slack with ideal
-  clocks fell to -0.767 ns from +0.417 ns (`runs/scan_order.rst`). A
-  timing-driven second placement was worse (-1.560 ns, and a route probe
-  that did not converge within 16 extra iterations). The reduced layout has
-  not been routed and finished with the new order.
-* The flow at a814ade makes a base with one hold miss of 8 ps at the fast
-  corner (run signoff-base-head-1): the estimate of a net that eco_fix
-  changes can be more than 0.07 ns off in hold once routed. A second pass
-  over the routed, extracted layout is the cure found; it is not written.
+* The reduced outline's signed-off netlist differs from the base's in scan
+  order (`signoff/pending` row `lubeck_ibc-reduced:frozen:logic`). Since
+  3e8d96b the flow stitches the base's order before the reduced outline's
+  one global placement; that placement (run reduced-order-3) has exactly the
+  base's chains and routed with no violation, but eco_fix left setup at
+  -0.111 ns on window bank output capture registers and port skew at
+  0.727 ns (run reduced-fix-11, `runs/eco_fix.rst`).
+* The base's eco_fix at the current flow stops with EST-0104 (inconsistent
+  parasitics state) at its first `insert_buffer` after tree buffers were
+  taken out by hand (run eco-fix-10). A probe on the flow's small example
+  design (`tests/cases/est0104/probe.tcl`, run est-probe-1) shows that any
+  reconnection of an instance's pins made through the database or through
+  OpenSTA's network edits, even without deleting the buffer and even after a
+  full new estimate of parasitics, makes the next `insert_buffer` stop the
+  same way, while the same script without the edit passes. The cure is not
+  found; the removal worked at e9efb8c through `remove_buffers`, which the
+  reduced layout could not use (GRT-0013).
+* Since this commit, a tree buffer comes out only where its upstream net
+  drives tree buffers alone and every other port register below that net
+  is at most 0.30 ns late, against the 0.727 ns that the old rule made on
+  the reduced layout. This rule has not been run on either layout yet.
 * Release 1.0: `make signoff` from a clean clone and `signoff run --release`
   on both outlines have not been run.
 * The clock tree misses the project's own targets for insertion delay, skew
