@@ -963,13 +963,16 @@ routed layout used. A later change of the RTL needs a reason from a report, a
 review or a failing test, recorded with the change, and CI runs coverage
 along with the testbench and the mutants.
 
-The whole sign-off run (run signoff-5) judged the final database that the
-ECO, eco_finish, eco_fix and eco_fix_finish stages repaired (run eco-fix-4 on
-the layout of run route-7, every stage at eight threads), in the functional
-and the shift mode at the slow, typical and fast corners, and recorded its
-figures. It ended with SIGNOFF PASS for the base outline. The project's own
-rows in ``signoff/pending`` (the clock tree targets and the design review's
-collision) stay open.
+The last whole sign-off run of the base (run signoff-6) judged the final
+database that ``make final`` built at commit e9efb8c (run eco-fix-9, every
+stage at eight threads), in the functional and the shift mode at the slow,
+typical and fast corners, and ended with SIGNOFF PASS for the base outline
+(29 checks passed): setup +0.093 ns at slow, hold +0.002 ns at fast, port
+skew 0.415 ns. The table below is the earlier run signoff-5 on the flow of
+9486f5a. That database is not kept, and the flow since b692eaa stops the
+base in eco_fix (run eco-fix-10), so the current commit does not rebuild a
+signed-off base. The project's own rows in ``signoff/pending`` (the clock
+tree targets and the design review's collision) stay open.
 
 ================================== ==============================================
 check                              result (run signoff-5)
@@ -1001,12 +1004,11 @@ requires; in the functional mode the two are equal (equivalence with
 the reduced placement in the base's chain order, needs the reduced outline
 placed and routed again.
 
-The base's final database made by the flow of a814ade (run eco-fix-7) differs
-from the signed-off one: eco_fix's 3% margin on slew and capacitance put a
-buffer beside ``u_recon.write_data[0]``, and the one endpoint behind it,
-``u_window.y_lower_write_data[0]``, reads -0.008 ns of hold at the fast
-corner once routed. The signed-off base database is the one of run
-eco-fix-4, which the flow of 01446f9 rebuilt byte for byte.
+Since commit 3e8d96b the reduced outline stitches the base's chain order
+before its one global placement (run reduced-order-3): the chains equal the
+base's and the layout routed with no violation, but its last fixes (run
+reduced-fix-11) left setup at -0.111 ns and port skew at 0.727 ns, and it has
+not been signed off.
 
 The project's own checks on the base's final database (eco-fix-4): the floorplan and scan check
 passes on the final database, with the chains traced through the hold cells,
