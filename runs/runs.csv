@@ -90,3 +90,4 @@ reduced-fix-11,RTL of a0753a3 (depth 8),reduced eco_fix at b692eaa in two passes
 eco-fix-10,RTL of a0753a3 (depth 8),base eco_fix at b692eaa (stopped: EST-0104 after the tree buffers came out by hand),,,47.01,,,,,,eco_fix.rst
 ci-b692eaa,RTL of a0753a3 (depth 8),.ci/run on a clean clone of b692eaa with an empty HOME (10 of 10 passed in 18 min),,,,,,,,,
 est-probe-1,the flow's small example design,EST-0104 reproduced by hand reconnection in ten modes (control passes),,,,,,,,,eco_fix.rst
+ci-63bd0e6,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 63bd0e6 with an empty HOME (10 of 10 passed in 20.5 min beside two layout builds),,,,,,,,,

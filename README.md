@@ -137,8 +137,8 @@ Closed:
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: a clean clone of b692eaa with an empty HOME passed 10 of 10 in 18
-  minutes (`.ci/run`, the test command `make ci`).
+* CI: a clean clone of 63bd0e6 with an empty HOME passed 10 of 10 in 20.5
+  minutes, beside two layout builds (`.ci/run`, the test command `make ci`).
 
 Open:
 
