@@ -30,7 +30,7 @@ CTS_INPUTS := $(STAMPS)/place flow/post_cts.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl
 ECO_INPUTS := $(STAMPS)/route flow/eco.tcl flow/eco_parasitics.tcl flow/extract.tcl flow/cut_resistance.tcl flow/fastroute.tcl flow/global_route.tcl
 ECO_FINISH_INPUTS := $(STAMPS)/eco flow/eco_finish.tcl flow/eco_parasitics.tcl flow/cut_resistance.tcl
-ECO_FIX_INPUTS := $(STAMPS)/eco_finish flow/eco_fix.tcl flow/eco_parasitics.tcl flow/extract.tcl flow/cut_resistance.tcl flow/fastroute.tcl flow/global_route.tcl
+ECO_FIX_INPUTS := $(STAMPS)/eco_finish flow/eco_fix.tcl flow/eco_fix_clock.tcl flow/eco_fix_repair.tcl flow/eco_parasitics.tcl flow/extract.tcl flow/cut_resistance.tcl flow/fastroute.tcl flow/global_route.tcl
 ECO_FIX_FINISH_INPUTS := $(STAMPS)/eco_fix flow/eco_finish.tcl flow/eco_parasitics.tcl flow/cut_resistance.tcl
 FINAL_INPUTS := $(STAMPS)/eco_fix_finish
 
@@ -114,11 +114,16 @@ eco_finish: eco
 # The last misses of the finished layout are fixed where they lie, and only
 # the nets that change are routed again; antenna repair and fill then run
 # once more and write 6_1_fill.odb, from which the final report and the GDS
-# are made. The fix runs twice: the second pass reads the first one's routed
-# layout, extracted, and repairs it only where it still misses.
+# are made. The fix runs in three passes: the clock pass takes late port
+# registers' tree buffers out and moves late clock gate entries, by hand and
+# in a session of its own; the first pass repairs slew, capacitance and hold
+# on that layout, extracted; the second reads the first one's routed layout,
+# extracted, and repairs it only where it still misses.
 ECO_FIX_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl CORNERS="slow typ fast"
-ECO_FIX_PASSES := $(ECO_FIX_RUN) RUN_LOG_NAME_STEM=5_6_eco_fix ECO_FIX_PASS=first \
-	ECO_FIX_SOURCE=5_5_eco_finish ECO_FIX_RESULT=5_6_eco_fix_first && \
+ECO_FIX_PASSES := $(ECO_FIX_RUN) RUN_LOG_NAME_STEM=5_6_eco_fix_clock ECO_FIX_PASS=clock \
+	ECO_FIX_SOURCE=5_5_eco_finish ECO_FIX_RESULT=5_6_eco_fix_clock && \
+	$(ECO_FIX_RUN) RUN_LOG_NAME_STEM=5_6_eco_fix ECO_FIX_PASS=first \
+	ECO_FIX_SOURCE=5_6_eco_fix_clock ECO_FIX_RESULT=5_6_eco_fix_first && \
 	$(ECO_FIX_RUN) RUN_LOG_NAME_STEM=5_6_eco_fix_second ECO_FIX_PASS=second \
 	ECO_FIX_SOURCE=5_6_eco_fix_first ECO_FIX_RESULT=5_6_eco_fix_routed
 

@@ -483,3 +483,33 @@ The same commit changes the removal rule for the cause of reduced-fix-11's
 port skew: a tree buffer comes out only where the upstream net drives tree
 buffers alone and every other port register below the upstream net is at
 most 0.30 ns late at slow. The rule has not been run on either layout.
+
+est-probe-2: a new session after the hand edit
+----------------------------------------------
+
+Run est-probe-2 (this commit's ``tests/cases/est0104/probe.tcl``, the same
+example design routed by the installed flow at two threads, probe sessions at
+one thread) tried the two ways out that est-probe-1 left untried:
+
+=============== ================================================================ ============
+mode            what the session does                                            result
+=============== ================================================================ ============
+control         no edit, then ``insert_buffer`` on the upstream net              passed
+none            loads moved to the upstream net, buffer deleted, then            EST-0104
+                ``insert_buffer`` on the upstream net (as in est-probe-1)
+replace_after   the same edit, then ``replace_cell`` on the upstream net's       passed
+                driver
+edit_write      the same edit, routed globally and written to a database         passed
+fresh           a new session loads that database and calls ``insert_buffer``    passed
+                on the joined net
+=============== ================================================================ ============
+
+So the state that the resizer refuses lives in the session that made the
+edit, and a session that loads the edited database does not carry it;
+resizing a cell after the edit is accepted. The last-fix stage therefore
+runs in three passes: a clock pass (``flow/eco_fix_clock.tcl``) that takes
+the tree buffers out and moves clock gate entries by hand, upsizes tree
+buffers with ``replace_cell``, and routes what it changed, with no
+``insert_buffer`` after the edits; then the first and second passes
+(``flow/eco_fix_repair.tcl``), which load that layout, extract it, and
+repair slew, capacitance and hold without any hand edit.
