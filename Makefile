@@ -114,14 +114,18 @@ eco_finish: eco
 # The last misses of the finished layout are fixed where they lie, and only
 # the nets that change are routed again; antenna repair and fill then run
 # once more and write 6_1_fill.odb, from which the final report and the GDS
-# are made. The fix runs in three passes: the clock pass takes late port
-# registers' tree buffers out and moves late clock gate entries, by hand and
-# in a session of its own; the first pass repairs slew, capacitance and hold
-# on that layout, extracted; the second reads the first one's routed layout,
+# are made. The fix runs in four passes. Two clock passes take late port
+# registers' tree buffers out and move late clock gate entries and SRAM clock
+# buffers up the tree, by hand and in sessions of their own; the second reads
+# the first one's routed layout, extracted, and keeps it where nothing is
+# left to fix. The first repair pass then mends slew, capacitance and hold on
+# that layout, extracted; the second reads the first one's routed layout,
 # extracted, and repairs it only where it still misses.
 ECO_FIX_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl CORNERS="slow typ fast"
-ECO_FIX_PASSES := $(ECO_FIX_RUN) RUN_LOG_NAME_STEM=5_6_eco_fix_clock ECO_FIX_PASS=clock \
-	ECO_FIX_SOURCE=5_5_eco_finish ECO_FIX_RESULT=5_6_eco_fix_clock && \
+ECO_FIX_PASSES := $(ECO_FIX_RUN) RUN_LOG_NAME_STEM=5_6_eco_fix_clock_first ECO_FIX_PASS=clock \
+	ECO_FIX_SOURCE=5_5_eco_finish ECO_FIX_RESULT=5_6_eco_fix_clock_first && \
+	$(ECO_FIX_RUN) RUN_LOG_NAME_STEM=5_6_eco_fix_clock ECO_FIX_PASS=clock_second \
+	ECO_FIX_SOURCE=5_6_eco_fix_clock_first ECO_FIX_RESULT=5_6_eco_fix_clock && \
 	$(ECO_FIX_RUN) RUN_LOG_NAME_STEM=5_6_eco_fix ECO_FIX_PASS=first \
 	ECO_FIX_SOURCE=5_6_eco_fix_clock ECO_FIX_RESULT=5_6_eco_fix_first && \
 	$(ECO_FIX_RUN) RUN_LOG_NAME_STEM=5_6_eco_fix_second ECO_FIX_PASS=second \

@@ -43,10 +43,10 @@ proc keep_source {} {
 }
 
 # second pass
-# The stage runs in three passes (the Makefile's eco_fix). The clock pass
-# makes the clock fixes below and routes them; the first pass repairs the
-# clock pass's layout and routes the nets that it changes, judging those nets
-# by their estimate. The second
+# The stage runs in four passes (the Makefile's eco_fix). Two clock passes
+# make the clock fixes below and route them; the first repair pass repairs
+# the clock passes' layout and routes the nets that it changes, judging
+# those nets by their estimate. The second
 # reads the first's routed layout with its extracted wires, and repairs only
 # where that layout misses at some corner: in run eco-fix-7 the first pass
 # buffered u_recon.write_data[0] for its capacitance, the estimate of the new
@@ -139,24 +139,30 @@ global_route -start_incremental
 # EST-0104 (inconsistent parasitics state, runs reduced-fix-2 to -4); with
 # this repair as the stage's first resizer step, in the first incremental
 # route, every later step ran (run reduced-fix-5). The base has no setup
-# endpoint below the margin here, so nothing changes there.
-repair_timing -setup -setup_margin 0.05 -verbose
+# endpoint below the margin here, so nothing changes there. The clock passes
+# leave setup to the repair passes.
+if {![string match clock* $::env(ECO_FIX_PASS)]} {
+  repair_timing -setup -setup_margin 0.05 -verbose
+}
 
-# The clock fixes, which reconnect tree buffers and clock gate entries by
-# hand, run in a pass of their own (ECO_FIX_PASS=clock), whose session makes
-# no other edit than resizing tree buffers and routes what it changed. After
-# such a hand edit, the next insert_buffer of the same session stopped with
-# EST-0104 (inconsistent parasitics state) in run eco-fix-10 and on the flow's
-# own small example design in every variant tried (run est-probe-1); a
-# session that loads the edited database has no such state (run est-probe-2).
-# The later passes repair slew, capacitance and hold on the edited layout,
-# extracted, and make no hand edit.
+# The clock fixes, which reconnect tree buffers, clock gate entries and SRAM
+# clock buffers by hand, run in passes of their own (ECO_FIX_PASS=clock and
+# clock_second, the second on the first one's routed layout, extracted),
+# whose sessions make no other edit than resizing tree buffers and route what
+# they changed. After such a hand edit, the next insert_buffer of the same
+# session stopped with EST-0104 (inconsistent parasitics state) in run
+# eco-fix-10 and on the flow's own small example design in every variant
+# tried (run est-probe-1); a session that loads the edited database has no
+# such state (run est-probe-2). The repair passes mend setup, slew,
+# capacitance and hold on the edited layout, extracted, and make no hand
+# edit.
 set port_regs [port_registers]
 report_port_skew $port_regs "as finished"
 set bypassed {}
 set ::empty_nets {}
 set gate_moves {}
-if {$::env(ECO_FIX_PASS) eq "clock"} {
+set macro_moves {}
+if {[string match clock* $::env(ECO_FIX_PASS)]} {
   # it ends the incremental global route opened above
   source [file dirname [info script]]/eco_fix_clock.tcl
 } else {
@@ -221,8 +227,8 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -
 
 # The clock pass keeps a layout that it did not change as it is, and makes
 # no other repair.
-if {$::env(ECO_FIX_PASS) eq "clock"} {
-  if {![llength $bypassed] && ![llength $gate_moves] && ![dict size $upsized]} {
+if {[string match clock* $::env(ECO_FIX_PASS)]} {
+  if {![llength $bypassed] && ![llength $gate_moves] && ![llength $macro_moves] && ![dict size $upsized]} {
     puts "eco_fix: no clock fix is needed, and the layout is kept as it is"
     keep_source
   }

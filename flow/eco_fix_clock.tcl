@@ -260,3 +260,150 @@ if {[llength $gate_moves]} {
   report_port_skew $port_regs "after moving clock gate entries"
 }
 puts "eco_fix: [expr {[llength $gate_moves] / 3}] clock gate entries moved up the tree"
+
+# late SRAM clocks
+# On the reduced layout the tree builder balanced the window banks' clock pins
+# as sinks, behind chains of delay buffers, and the Y odd lower bank's clock
+# pins came 0.61 ns after the mean register arrival at the slow corner, while
+# its output capture registers, below their own clock gate, came 0.21 ns
+# before it. The bank's clock-to-output of 7.0 ns then left the capture
+# registers 0.085 ns short of setup after the tree (run reduced-skew-1) and
+# 0.111 ns short after the last fixes of run reduced-fix-11; the resizer
+# cannot shorten that path. The project's clock tree target puts an SRAM clock
+# pin within 0.30 ns of the register mean. For an SRAM clock pin later than
+# that at slow, whose buffer drives that macro alone, the buffer is connected
+# to a net further up the same path: the one whose arrival brings the pin
+# nearest to the mean, not more than 0.30 ns before it, on a net that then has
+# at most eight loads, where the setup slack into the macro's other inputs
+# exceeds the gain by 0.3 ns and the hold slack from its outputs by 0.1 ns.
+set mean_slow [expr {[dict get [lindex [::clock_arrival::measure clk] 2] slow] * 1e9}]
+set macro_moves {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set offset [expr {[slow_arrival $iterm] - $mean_slow}]
+    if {$offset <= 0.30} {
+      continue
+    }
+    set net [$iterm getNet]
+    set leaf_driver [driver_of $net]
+    set other_loads [lsearch -all -inline -not -exact [lmap load [$net getITerms] {
+      expr {[$load isInputSignal] && [$load getInst] ne $inst ? [$load getInst] : ""}
+    }] ""]
+    if {$leaf_driver eq "" || ![string match sg13g2_buf_* [[[$leaf_driver getInst] getMaster] getName]]
+        || [llength $other_loads]} {
+      puts [format "eco_fix: %s is %.3f ns late and has no buffer of its own" $pin_name $offset]
+      continue
+    }
+    set leaf [$leaf_driver getInst]
+    if {[lsearch -exact $macro_moves [$leaf getName]] >= 0} {
+      continue
+    }
+    set leaf_input [$leaf findITerm A]
+    set start [slow_arrival $leaf_input]
+    set setup_slack 1e9
+    set hold_slack 1e9
+    foreach other [$inst getITerms] {
+      set other_net [$other getNet]
+      if {$other_net eq "NULL" || [$other_net isSpecial] || [[$other getMTerm] getName] in {A_CLK B_CLK}} {
+        continue
+      }
+      if {[$other isInputSignal]} {
+        set slack [get_property [sta_pin $other] slack_max]
+        if {$slack ne "INF" && $slack < $setup_slack} {
+          set setup_slack $slack
+        }
+      } elseif {[$other isOutputSignal]} {
+        set slack [get_property [sta_pin $other] slack_min]
+        if {$slack ne "INF" && $slack < $hold_slack} {
+          set hold_slack $slack
+        }
+      }
+    }
+    set best ""
+    set candidate [$leaf_input getNet]
+    while {1} {
+      set driver [driver_of $candidate]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set candidate [[[$driver getInst] findITerm A] getNet]
+      set upstream_driver [driver_of $candidate]
+      if {$upstream_driver eq "" || [[[$upstream_driver getInst] getMaster] isBlock]} {
+        break
+      }
+      if {[llength [$candidate getITerms]] - 1 >= 8} {
+        continue
+      }
+      set gain [expr {$start - [slow_arrival $upstream_driver]}]
+      set predicted [expr {$offset - $gain}]
+      if {$predicted < -0.30 || $setup_slack - $gain < 0.3 || $hold_slack - $gain < 0.1} {
+        continue
+      }
+      if {$best eq "" || abs($predicted) < abs([lindex $best 2])} {
+        set best [list $candidate $gain $predicted]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco_fix: no net up the tree brings %s (%.3f ns late) within bounds" $pin_name $offset]
+      continue
+    }
+    lassign $best candidate gain predicted
+    lappend macro_moves [$leaf getName] [$leaf_input getNet] $candidate
+    puts [format "eco_fix: %s, which drives %s, moves from %s to %s: %.3f ns late, %.3f ns earlier by arrival, setup slack into the macro %.3f ns, hold slack from it %.3f ns" \
+      [$leaf getName] $pin_name [[$leaf_input getNet] getName] [$candidate getName] $offset $gain $setup_slack $hold_slack]
+  }
+}
+# The delay buffers that drive nothing once the moved buffers have left
+# their nets are taken out, up to the first net that still has a load; their
+# empty nets are deleted once the layout is routed.
+proc remove_unloaded {net} {
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return
+    }
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      return
+    }
+    set upstream [[$buffer findITerm A] getNet]
+    puts "eco_fix: [$buffer getName] drives nothing after the move, and is taken out"
+    odb::dbInst_destroy $buffer
+    lappend ::empty_nets $net
+    set net $upstream
+  }
+}
+if {[llength $macro_moves]} {
+  global_route -start_incremental
+  foreach {name old_net new_net} $macro_moves {
+    set input [[$block findInst $name] findITerm A]
+    $input disconnect
+    $input connect $new_net
+  }
+  foreach {name old_net new_net} $macro_moves {
+    remove_unloaded $old_net
+  }
+  global_route -end_incremental
+  foreach {name old_net new_net} $macro_moves {
+    foreach net [list $old_net $new_net] {
+      if {$net ni $::empty_nets} {
+        est::estimate_parasitic_net [get_nets [$net getName]]
+      }
+    }
+  }
+  sta::delays_invalid
+  read_sdc $::env(LUBECK_SDC)
+}
+puts "eco_fix: [expr {[llength $macro_moves] / 3}] SRAM clock buffers moved up the tree"

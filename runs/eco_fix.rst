@@ -513,3 +513,39 @@ buffers with ``replace_cell``, and routes what it changed, with no
 ``insert_buffer`` after the edits; then the first and second passes
 (``flow/eco_fix_repair.tcl``), which load that layout, extract it, and
 repair slew, capacitance and hold without any hand edit.
+
+reduced-skew-1: the window bank's clock against its capture registers
+---------------------------------------------------------------------
+
+Run reduced-skew-1 read the reduced outline's clock tree database (this
+session's rebuild from 6bdc744 through the tree stage) with placement
+estimates at the three corners. The worst setup endpoint was
+``u_window.y_odd_lower_capture[9]`` at -0.085 ns (slow), on a path from the
+Y odd lower bank's A_CLK through A_DOUT[9]: the bank's clock pin arrived at
+4.057 ns, behind six balancing delay buffers (``delaybuf_23_clk`` to
+``delaybuf_28_clk``) and a leaf buffer, its clock-to-output took 6.993 ns,
+and the capture register's clock, below its own clock gate, arrived at
+3.049 ns. Against the mean register arrival of 3.256 ns, the bank's clock
+pins were 0.61 ns late, those of one far buffer 0.58 ns, and those of two
+more window banks 0.37 ns; 24 capture endpoints of that bank were below
+0.05 ns.
+
+The late SRAM clock rule of the clock passes (``flow/eco_fix_clock.tcl``)
+was run on the same database with its global routing calls left out: it
+moved five buffers that drive one macro's clock pins alone up their own
+path (to ``delaynet_23_clk``, ``delaynet_184_clk`` and
+``delaynet_193_clk``), and took out the thirteen delay buffers that then
+drove nothing. Read again on placement estimates:
+
+=============================== ============== ==============
+figure (slow)                    before         after
+=============================== ============== ==============
+worst SRAM clock pin offset      +0.609 ns      +0.152 ns
+earliest SRAM clock pin offset   -0.176 ns      -0.176 ns
+worst setup slack                -0.085 ns      +0.009 ns
+worst hold slack                 +0.025 ns      +0.025 ns
+=============================== ============== ==============
+
+The worst setup endpoint after it is the fill skid's spare gate enable
+(``fill_valid`` to ``u_fill_skid.spare_gate.gate_cell/GATE``). The rule has
+not yet run on a routed layout.

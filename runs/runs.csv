@@ -92,3 +92,4 @@ ci-b692eaa,RTL of a0753a3 (depth 8),.ci/run on a clean clone of b692eaa with an 
 est-probe-1,the flow's small example design,EST-0104 reproduced by hand reconnection in ten modes (control passes),,,,,,,,,eco_fix.rst
 ci-63bd0e6,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 63bd0e6 with an empty HOME (10 of 10 passed in 20.5 min beside two layout builds),,,,,,,,,
 est-probe-2,the flow's small example design,a new session after the hand edit passes insert_buffer; replace_cell after the edit passes (EST-0104 only in the editing session),,,,,,,,,eco_fix.rst
+reduced-skew-1,RTL of a0753a3 (depth 8),reduced clock tree database read at placement estimates: window bank clock 0.61 ns late; the late SRAM clock rule takes setup from -0.085 to +0.009 ns (not routed),,,,-0.085,,0.025,,,eco_fix.rst
