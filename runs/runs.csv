@@ -93,3 +93,6 @@ est-probe-1,the flow's small example design,EST-0104 reproduced by hand reconnec
 ci-63bd0e6,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 63bd0e6 with an empty HOME (10 of 10 passed in 20.5 min beside two layout builds),,,,,,,,,
 est-probe-2,the flow's small example design,a new session after the hand edit passes insert_buffer; replace_cell after the edit passes (EST-0104 only in the editing session),,,,,,,,,eco_fix.rst
 reduced-skew-1,RTL of a0753a3 (depth 8),reduced clock tree database read at placement estimates: window bank clock 0.61 ns late; the late SRAM clock rule takes setup from -0.085 to +0.009 ns (not routed),,,,-0.085,,0.025,,,eco_fix.rst
+ci-3dca567,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 3dca567 with an empty HOME (10 of 10 passed in 25.1 min beside two layout builds),,,,,,,,,
+eco-fix-11,RTL of a0753a3 (depth 8),base rebuilt from synthesis at 3dca567 (four eco_fix passes): final database,,1388800,47.01,0.092,0.0,0.002 (fast),,0 (router),eco_fix.rst
+signoff-7,RTL of a0753a3 (depth 8),whole sign-off run on eco-fix-11 (SIGNOFF PASS; 29 passed),,1388800,47.01,0.092,0.0,0.002 (fast),0,0,signoff_7.rst
