@@ -96,3 +96,4 @@ reduced-skew-1,RTL of a0753a3 (depth 8),reduced clock tree database read at plac
 ci-3dca567,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 3dca567 with an empty HOME (10 of 10 passed in 25.1 min beside two layout builds),,,,,,,,,
 eco-fix-11,RTL of a0753a3 (depth 8),base rebuilt from synthesis at 3dca567 (four eco_fix passes): final database,,1388800,47.01,0.092,0.0,0.002 (fast),,0 (router),eco_fix.rst
 signoff-7,RTL of a0753a3 (depth 8),whole sign-off run on eco-fix-11 (SIGNOFF PASS; 29 passed),,1388800,47.01,0.092,0.0,0.002 (fast),0,0,signoff_7.rst
+views-5,RTL of a0753a3 (depth 8),hand-off views of the base layout of signoff-7 (VIEWS PASS; each corner in its own session),,,47.01,0.092,,0.002 (fast),,,views.rst

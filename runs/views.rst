@@ -152,3 +152,32 @@ The typical and fast Liberty gave the same lines as the slow one. The views'
 fast-corner hold slack (+0.030 ns) is 6 ps above the ECO's and sign-off's
 reading (+0.024 ns): the views' SPEF takes the via resistance from the kit's
 tech LEF (see above), which the ECO's extraction does not.
+
+Views of the base layout of signoff-7
+-------------------------------------
+
+Run views-5 is ``make VARIANT=base views`` at commit 65df427 (flow of
+3dca567) on the final database that run signoff-7 judged. Each Liberty was
+written in a session that read only its own corner's Liberty files
+(``flow/write_timing_view.tcl``), as the current text of the sign-off
+command's closing notes asks for a block's timing views, and the checks
+passed:
+
+.. code-block:: text
+
+   PASS lef pins: 1211 in the LEF, 1211 in the database
+   PASS liberty slow pins: 1209 in the model, 1209 signal pins in the database
+   PASS liberty slow arcs: 12 of 12 present
+   VIEWS PASS
+   views: func at slow, worst setup slack 0.092 ns, worst hold slack 0.047 ns
+   views: func at typ, worst setup slack 1.807 ns, worst hold slack 0.052 ns
+   views: func at fast, worst setup slack 2.449 ns, worst hold slack 0.002 ns
+   views: lubeck_ibc_func.sdc reads alone, clocks clk reg_clk, 2408 port delays
+   views: lubeck_ibc_shift.sdc reads alone, clocks clk reg_clk, 2406 port delays
+
+The typical and fast Liberty gave the same pin and arc lines as the slow
+one. The slack of each corner's view equals sign-off's for that corner
+(signoff-7: setup +0.092 ns at slow, hold +0.002 ns at fast), so the fast
+view carries the fast corner's delays. The reduced outline's views were not
+rebuilt in this session, since its layout of the same commit did not pass
+sign-off (run signoff-reduced-2).
