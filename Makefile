@@ -114,13 +114,13 @@ eco_finish: eco
 # The last misses of the finished layout are fixed where they lie, and only
 # the nets that change are routed again; antenna repair and fill then run
 # once more and write 6_1_fill.odb, from which the final report and the GDS
-# are made. The fix runs in four passes. Two clock passes take late port
+# are made. The fix runs in five passes. Two clock passes take late port
 # registers' tree buffers out and move late clock gate entries and SRAM clock
 # buffers up the tree, by hand and in sessions of their own; the second reads
 # the first one's routed layout, extracted, and keeps it where nothing is
 # left to fix. The first repair pass then mends slew, capacitance and hold on
-# that layout, extracted; the second reads the first one's routed layout,
-# extracted, and repairs it only where it still misses.
+# that layout, extracted; the second and third each read the one before's
+# routed layout, extracted, and repair it only where it still misses.
 ECO_FIX_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl CORNERS="slow typ fast"
 ECO_FIX_PASSES := $(ECO_FIX_RUN) RUN_LOG_NAME_STEM=5_6_eco_fix_clock_first ECO_FIX_PASS=clock \
 	ECO_FIX_SOURCE=5_5_eco_finish ECO_FIX_RESULT=5_6_eco_fix_clock_first && \
@@ -129,7 +129,9 @@ ECO_FIX_PASSES := $(ECO_FIX_RUN) RUN_LOG_NAME_STEM=5_6_eco_fix_clock_first ECO_F
 	$(ECO_FIX_RUN) RUN_LOG_NAME_STEM=5_6_eco_fix ECO_FIX_PASS=first \
 	ECO_FIX_SOURCE=5_6_eco_fix_clock ECO_FIX_RESULT=5_6_eco_fix_first && \
 	$(ECO_FIX_RUN) RUN_LOG_NAME_STEM=5_6_eco_fix_second ECO_FIX_PASS=second \
-	ECO_FIX_SOURCE=5_6_eco_fix_first ECO_FIX_RESULT=5_6_eco_fix_routed
+	ECO_FIX_SOURCE=5_6_eco_fix_first ECO_FIX_RESULT=5_6_eco_fix_second && \
+	$(ECO_FIX_RUN) RUN_LOG_NAME_STEM=5_6_eco_fix_third ECO_FIX_PASS=third \
+	ECO_FIX_SOURCE=5_6_eco_fix_second ECO_FIX_RESULT=5_6_eco_fix_routed
 
 eco_fix: eco_finish
 	$(call stage,eco_fix,$(ECO_FIX_INPUTS),,$(call SETTINGS,routing),$(ECO_FIX_PASSES))

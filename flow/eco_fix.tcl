@@ -43,17 +43,19 @@ proc keep_source {} {
 }
 
 # second pass
-# The stage runs in four passes (the Makefile's eco_fix). Two clock passes
+# The stage runs in five passes (the Makefile's eco_fix). Two clock passes
 # make the clock fixes below and route them; the first repair pass repairs
 # the clock passes' layout and routes the nets that it changes, judging
-# those nets by their estimate. The second
-# reads the first's routed layout with its extracted wires, and repairs only
+# those nets by their estimate. The second, and then the third, reads the
+# pass before's routed layout with its extracted wires, and repairs only
 # where that layout misses at some corner: in run eco-fix-7 the first pass
 # buffered u_recon.write_data[0] for its capacitance, the estimate of the new
 # net put the window's write register 0.072 ns above its hold requirement at
 # the fast corner, and routed and extracted it fell 0.008 ns below it. A
-# layout without a miss is kept as it is.
-if {$::env(ECO_FIX_PASS) eq "second"} {
+# layout without a miss is kept as it is. On the reduced layout the second
+# pass's own routing left setup at -0.071 ns and ten port buffers over their
+# capacitance limit (run reduced-fix-12), which a third pass mends.
+if {$::env(ECO_FIX_PASS) in {second third}} {
   set misses {}
   foreach corner $::env(CORNERS) {
     if {[sta::worst_slack -max -corner $corner] < 0} {

@@ -108,6 +108,18 @@ foreach pin_name [lsort -unique $over_limit] {
   } elseif {[[[$driver getInst] getMaster] isBlock]} {
     puts "eco_fix: $pin_name is near or over its limit behind a macro output"
     continue
+  } elseif {[llength [$net getBTerms]] && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    # An output port's buffer whose wire to the pin is over its limit
+    # becomes a buf_8: insert_buffer takes no port as a load (RSZ-3015), and
+    # on the reduced layout ten buffers to the ilf_data pins drove up to
+    # 0.356 pF against 0.30 pF (run reduced-fix-12).
+    set driver_name [[$driver getInst] getName]
+    dict set handled [get_full_name [sta_pin $driver]] 1
+    if {[[[$driver getInst] getMaster] getName] ne "sg13g2_buf_8"} {
+      replace_cell $driver_name sg13g2_buf_8
+      puts "eco_fix: $pin_name near or over its limit on [$net getName], a port's net: $driver_name made a buf_8"
+    }
+    continue
   } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
     lassign [iterm_centre $iterm] x y
     set loads {}
@@ -137,6 +149,12 @@ foreach pin_name [lsort -unique $over_limit] {
   incr electrical_buffers
 }
 puts "eco_fix: $electrical_buffers buffers for slew and capacitance"
+
+# The buffers for slew and capacitance lengthen the paths through them: on
+# the reduced layout, setup at slow went from +0.060 ns after the repair
+# above to -0.048 ns once they were in (run reduced-fix-12). Setup is
+# repaired once more, before hold.
+repair_timing -setup -setup_margin 0.05 -verbose
 
 # hold
 # Routing the ECO's repaired nets took up to 0.06 ns from their hold slack.
