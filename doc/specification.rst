@@ -963,16 +963,17 @@ routed layout used. A later change of the RTL needs a reason from a report, a
 review or a failing test, recorded with the change, and CI runs coverage
 along with the testbench and the mutants.
 
-The last whole sign-off run of the base (run signoff-6) judged the final
-database that ``make final`` built at commit e9efb8c (run eco-fix-9, every
-stage at eight threads), in the functional and the shift mode at the slow,
-typical and fast corners, and ended with SIGNOFF PASS for the base outline
-(29 checks passed): setup +0.093 ns at slow, hold +0.002 ns at fast, port
-skew 0.415 ns. The table below is the earlier run signoff-5 on the flow of
-9486f5a. That database is not kept, and the flow since b692eaa stops the
-base in eco_fix (run eco-fix-10), so the current commit does not rebuild a
-signed-off base. The project's own rows in ``signoff/pending`` (the clock
-tree targets and the design review's collision) stay open.
+The last whole sign-off run of the base (run signoff-7) judged the final
+database that ``make final`` built at commit 3dca567 from synthesis on an
+empty build folder (run eco-fix-11, every stage at eight threads), in the
+functional and the shift mode at the slow, typical and fast corners, and
+ended with SIGNOFF PASS for the base outline (29 checks passed): setup
++0.092 ns at slow, hold +0.002 ns at fast, port skew 0.431 ns. The table
+below is the earlier run signoff-5 on the flow of 9486f5a. Commits after
+3dca567 change the last-fix stage and the tree stage for the reduced
+outline's misses, and the base has not been rebuilt through them. The
+project's own rows in ``signoff/pending`` (the clock tree targets and the
+design review's collision) stay open.
 
 ================================== ==============================================
 check                              result (run signoff-5)
@@ -993,24 +994,20 @@ clock pin slew at typical          pass
 port registers near the mean       pass, 0.412 ns at the slow corner
 ================================== ==============================================
 
-The reduced outline's final database (run reduced-fix-8, flow of commit
-a814ade) had its whole sign-off run (run signoff-reduced-1): every check
-passed but one, the frozen check's logic item. The reduced flow stitches the
-scan chains again in the order of its own placement, so 11,674 flops and
-latches take their scan input from other cells than in the base, and the
-netlist is therefore not the base netlist in scan order, as this section
-requires; in the functional mode the two are equal (equivalence with
-``scan_en`` at 0). The miss stands in ``signoff/pending``. Its cure, stitching
-the reduced placement in the base's chain order, needs the reduced outline
-placed and routed again.
+The reduced outline's final database of run reduced-fix-8 (flow of commit
+a814ade, run signoff-reduced-1) passed every check but the frozen check's
+logic item, since its flow stitched the scan chains in the order of its own
+placement. Since commit 3e8d96b the reduced outline stitches the base's
+chain order before its one global placement. Rebuilt that way at 3dca567
+(run reduced-fix-12), its final database keeps the base's netlist (the
+frozen check's logic, ports and pin order pass with 0 changes), and its
+whole sign-off run (run signoff-reduced-2) failed on setup (-0.071 ns at
+slow on one clock gate enable), on nine output port buffers over their
+capacitance limit and on five nets over the fanout limit of 8. The fixes
+are committed after that run and have not yet been run through the flow on
+the reduced outline, so it is not signed off.
 
-Since commit 3e8d96b the reduced outline stitches the base's chain order
-before its one global placement (run reduced-order-3): the chains equal the
-base's and the layout routed with no violation, but its last fixes (run
-reduced-fix-11) left setup at -0.111 ns and port skew at 0.727 ns, and it has
-not been signed off.
-
-The project's own checks on the base's final database (eco-fix-4): the floorplan and scan check
+The project's own checks on the base's final database (eco-fix-11): the floorplan and scan check
 passes on the final database, with the chains traced through the hold cells,
 the scan shift simulation passes through all eight chains of the final
 netlist, and the clock tree check, with placement parasitics, misses its

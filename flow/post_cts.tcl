@@ -146,6 +146,59 @@ foreach net [$block getNets] {
     incr split
   }
 }
+
+# A split of loads spread wide gives more than eight groups, and the net's
+# driver then drove them all: on the reduced outline,
+# clknet_0_u_pic_skid.spare_clk (32 loads, 559 um) got 11 leaf buffers, over
+# the fanout limit of 8 in sign-off (run signoff-reduced-2). Such a driver's
+# loads are grouped again, by halves of their box into groups of at most
+# eight, each behind one more buffer, until it drives eight at most.
+proc split_wide {group_members} {
+  if {[llength $group_members] <= 8} {
+    return [list $group_members]
+  }
+  set index [expr {[tcl::mathfunc::max {*}[lmap m $group_members { lindex $m 1 }]] - [tcl::mathfunc::min {*}[lmap m $group_members { lindex $m 1 }]]
+    >= [tcl::mathfunc::max {*}[lmap m $group_members { lindex $m 2 }]] - [tcl::mathfunc::min {*}[lmap m $group_members { lindex $m 2 }]] ? 1 : 2}]
+  set sorted [lsort -real -index $index $group_members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_wide [lrange $sorted 0 [expr {$half - 1}]]] [split_wide [lrange $sorted $half end]]]
+}
+for {set level 0} {$level < 3} {incr level} {
+  set wide {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"
+        && [llength [lsearch -all [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]] > 8} {
+      lappend wide $net
+    }
+  }
+  if {![llength $wide]} {
+    break
+  }
+  foreach net $wide {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend loads [list $iterm [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+      }
+    }
+    set groups [split_wide $loads]
+    set index 0
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]] / [llength $group]}]
+      set pins [lmap member $group {
+        set iterm [lindex $member 0]
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_leaf_${split}_$index -net_name clock_leaf_${split}_${index}_net
+      incr index
+    }
+    puts [format "post_cts: %s drove %d loads, now %d buffers of one more level" [$net getName] [llength $loads] [llength $groups]]
+    incr split
+  }
+}
 estimate_parasitics -placement
 
 # reg_clk balance

@@ -84,3 +84,29 @@ a buffer at the end of a long wire is slow (0.38 to 0.49 ns here). One of them
 sits ahead of a clock gate, so it delays the whole gated tree. The leaves need
 to be split before the builder balances the tree, or the gates left out of
 the grouping, and the branches balanced again.
+
+cts-fanout-1: a second level of leaf buffers
+--------------------------------------------
+
+Run signoff-reduced-2 found three clock nets of the reduced outline over
+the fanout limit of 8: the tree stage's leaf split had given
+``clknet_0_u_pic_skid.spare_clk`` (32 loads over 559 um) 11 leaf buffers,
+and ``clknet_0_u_recon.residual_clk`` and ``clknet_0_u_pic_stage.spare_clk``
+10 each, since the split makes groups of at most eight within 150 um and
+the loads lay wider than eight such groups. The tree stage
+(``flow/post_cts.tcl``) now groups the loads of a driver left with more than
+eight again, by halves of their box, each group behind one more buffer,
+until it drives eight at most.
+
+Run cts-fanout-1 ran the tree stage alone at this commit on both outlines
+(``make VARIANT=reduced cts`` and ``make VARIANT=base cts``, eight threads,
+from the placements of 3dca567):
+
+* reduced: the three nets got one more level of two buffers each, and no
+  net of the tree database has more than eight loads (counted with an odb
+  script over every signal and clock net);
+* base: no net needed a second level, and the tree database came out byte
+  for byte equal to the one of 3dca567 that led to signoff-7 (SHA-1
+  1dbba9106d23...).
+
+The reduced outline has not been routed from the new tree database.

@@ -549,3 +549,71 @@ worst hold slack                 +0.025 ns      +0.025 ns
 The worst setup endpoint after it is the fill skid's spare gate enable
 (``fill_valid`` to ``u_fill_skid.spare_gate.gate_cell/GATE``). The rule has
 not yet run on a routed layout.
+
+Four passes at 3dca567: eco-fix-11 (base) and reduced-fix-12 (reduced)
+-----------------------------------------------------------------------
+
+Both outlines were rebuilt from synthesis on an empty build folder at commit
+3dca567, every stage at eight threads, the two side by side, and ran the
+last-fix stage in its four passes (two clock passes, two repair passes).
+
+========================================= ======================= =======================
+reading (the stage's own, extracted)      eco-fix-11 (base)       reduced-fix-12
+========================================= ======================= =======================
+as finished: setup slow / hold fast       +0.109 / -0.012 ns      -0.119 / -0.067 ns
+as finished: port skew slow               0.598 ns, 12 over       0.767 ns, 116 over
+first clock pass: tree buffers out        2 (fill skid spare)     6 (command queue
+                                                                  entries, fill skid head)
+first clock pass: SRAM clock buffers      0                       5 moved, 17 delay
+moved up the tree                                                 buffers taken out
+first clock pass routed: port skew slow   0.429 ns, 0 over        0.513 ns, 6 over
+second clock pass                         nothing to fix, kept    2 tree buffers out, 2
+                                                                  leaf buffers buf_16;
+                                                                  0.426 ns before routing
+first repair pass: slew/cap buffers       28                      22 (10 port buffers
+                                                                  skipped, RSZ-3015)
+second repair pass                        no miss, kept           setup -0.037, hold and
+                                                                  cap misses; repaired
+sign-off of the final database            signoff-7: PASS         signoff-reduced-2: FAIL
+========================================= ======================= =======================
+
+On the reduced layout the late SRAM clock rule worked as on the tree
+database of reduced-skew-1: the Y odd lower bank's capture registers, which
+had missed setup in every earlier reduced run with the base's scan order, no
+longer appear among the worst paths. What the reduced layout still missed
+(run signoff-reduced-2, ``runs/signoff_reduced_2.rst``):
+
+* Setup -0.071 ns at slow on the enable of the command queue entry 4 clock
+  gate (``u_cmd.u_decode.state[3]`` to ``u_cmd.u_queue.g_entry[4].u_gate``).
+  The second repair pass brought setup to +0.060 ns, and its own buffers for
+  slew and capacitance (one beside ``u_far.luma_a_group[30]``, one at
+  ``A_ADDR[4]`` of two Cb banks) took it to -0.048 ns before routing.
+* Ten output port buffers of the ``ilf_data`` pins on the north edge drive
+  up to 0.356 pF against their 0.30 pF limit. The stage's slew and
+  capacitance step called ``insert_buffer`` with the port as the only load,
+  which the resizer refuses (RSZ-3015, no loads specified), so nothing was
+  done.
+* Fanout over 8 on three clock nets: the tree stage's leaf split gave
+  ``clknet_0_u_pic_skid.spare_clk`` (32 loads over 559 um) 11 leaf
+  buffers, and ``u_pic_stage.spare_clk`` and ``u_recon.residual_clk`` 10;
+  and on two signal nets (``_54410_/Y`` 11, ``wire35663/X`` 10).
+
+reduced-fix-probe-1: a third repair pass on reduced-fix-12
+----------------------------------------------------------
+
+Run reduced-fix-probe-1 ran the stage's script once more as a repair pass
+on reduced-fix-12's routed layout (``5_6_eco_fix_routed``), with two steps
+that commit eaa14d2 then added to ``flow/eco_fix_repair.tcl``: an output
+port's buffer over its limit becomes a buf_8 (``replace_cell``), and setup
+is repaired once more after the slew and capacitance buffers. It made the
+ten port buffers buf_8, and setup stayed at +0.060 ns before routing. Its
+routed layout, extracted and read by the same script once more, gave setup
++0.060 ns at slow and no pin over its slew or capacitance limit. That
+reading showed hold at -0.083 ns at fast, but the hold repair that followed
+found three endpoints and ended at +0.030 ns with no cell added, as the
+stage's reading of reduced-fix-12's second pass had done while sign-off
+read +0.020 ns at fast on its final database; the cause of that first
+hold reading was not looked into. The probe's databases are not
+part of any signed-off result. eaa14d2 also adds a third repair pass to the
+stage, since the second pass's own routing left misses on the reduced
+layout. Neither change has been run through ``make`` on either outline.

@@ -97,3 +97,7 @@ ci-3dca567,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 3dca567 with an 
 eco-fix-11,RTL of a0753a3 (depth 8),base rebuilt from synthesis at 3dca567 (four eco_fix passes): final database,,1388800,47.01,0.092,0.0,0.002 (fast),,0 (router),eco_fix.rst
 signoff-7,RTL of a0753a3 (depth 8),whole sign-off run on eco-fix-11 (SIGNOFF PASS; 29 passed),,1388800,47.01,0.092,0.0,0.002 (fast),0,0,signoff_7.rst
 views-5,RTL of a0753a3 (depth 8),hand-off views of the base layout of signoff-7 (VIEWS PASS; each corner in its own session),,,47.01,0.092,,0.002 (fast),,,views.rst
+reduced-fix-12,RTL of a0753a3 (depth 8),reduced rebuilt from synthesis at 3dca567 (four eco_fix passes): final database,,,53.45,-0.071,,0.020 (fast),,0 (router),eco_fix.rst
+reduced-fix-probe-1,RTL of a0753a3 (depth 8),third repair pass with the port buffer and setup steps of eaa14d2 on reduced-fix-12 (probe: setup +0.060 ns and no cap miss on the extracted reading),,,53.45,0.060,,,,,eco_fix.rst
+signoff-reduced-2,RTL of a0753a3 (depth 8),whole sign-off run on reduced-fix-12 (SIGNOFF FAIL: setup -0.071 ns; 9 capacitance and 3 fanout pins; the frozen pending row has nothing left to excuse; 27 passed),,1433500,53.45,-0.071,,0.020 (fast),0,0,signoff_reduced_2.rst
+cts-fanout-1,RTL of a0753a3 (depth 8),tree stage alone with the second level of leaf buffers: reduced no net over eight loads; base tree database byte-equal to that of 3dca567,,,,,,,,,clock_leaves.rst

@@ -13,93 +13,98 @@ to the in-loop filter.
 
 <img src="runs/reduced_layout.png" alt="routed reduced layout" width="600">
 
-The picture shows the routed reduced (tape-out) layout of run reduced-fix-8,
-the database that run signoff-reduced-1 judged: macros grey, standard cells
-coloured by unit (command unit red, window registers blue, far buffer purple,
-alignment orange, reconstruction green, residual FIFO brown, pass-through
-pink, registers olive, port skids, clock tree and other top-level cells
-grey). Fill cells are left out. The signed-off base layout is drawn the same
-way in `runs/route_layout.png`.
+The picture shows the routed reduced (tape-out) layout of run
+reduced-fix-12 (flow of 3dca567), the database that run signoff-reduced-2
+judged: macros grey, standard cells coloured by unit (command unit red,
+window registers blue, far buffer purple, alignment orange, reconstruction
+green, residual FIFO brown, pass-through pink, registers olive, port skids,
+clock tree and other top-level cells grey). Fill cells are left out. The
+signed-off base layout of run signoff-7 is drawn the same way in
+`runs/route_layout.png`. Both pictures are written by
+`scripts/layout_picture.py`.
 
 ## Status
 
 This README's figures come from the runs it names, with the RTL of a0753a3;
-each names its flow commit.
+each names its flow commit. The current commit's flow differs from 3dca567
+in the last-fix stage and the tree stage (below, Open); neither outline has
+been rebuilt through those changes.
 
-* The base outline's last whole sign-off run passed: `signoff run --record`
-  of the final database that `make final` built at e9efb8c (runs eco-fix-9
-  and signoff-6) printed `SIGNOFF PASS lubeck_ibc-base` with 29 checks
-  passed. That database is gone: the build cache did not survive a change of
-  machine, and the flow has changed since (b692eaa takes tree buffers out by
-  hand). At the current flow the base's eco_fix stage stops with EST-0104
-  (run eco-fix-10), so the current commit does not rebuild a base that can
-  be signed off. The figures below are signoff-6's, at e9efb8c.
-* The reduced outline, the one that tapes out, passed 29 of the 30 checks of
-  its first whole sign-off run (run signoff-reduced-1, flow of a814ade,
-  `SIGNOFF FAIL`, failed: frozen, because its flow had stitched the scan
-  chains in its own order). Since 3e8d96b the reduced flow stitches the
-  base's order before its one global placement (`runs/scan_order.rst`); that
-  layout routed with no violation, but its last fixes (run reduced-fix-11)
-  left setup at -0.111 ns and port skew at 0.727 ns, and it has not been
-  signed off.
+* The base outline is signed off at commit 3dca567: `signoff run --record`
+  of the final database that `make VARIANT=base final` rebuilt from
+  synthesis on an empty build folder (runs eco-fix-11 and signoff-7,
+  `runs/signoff_7.rst`) printed `SIGNOFF PASS lubeck_ibc-base` with 29
+  checks passed. Its hand-off views are rebuilt and checked (run views-5).
+* The reduced outline, the one that tapes out, rebuilt at the same commit
+  with the base's scan order (run reduced-fix-12), keeps the base's netlist:
+  the frozen check's logic, ports and pin order pass with 0 changes. Its
+  whole sign-off run (signoff-reduced-2, `runs/signoff_reduced_2.rst`)
+  printed `SIGNOFF FAIL` with 27 checks passed: setup -0.071 ns at slow on
+  one clock gate enable, nine output port buffers over their capacitance
+  limit and five nets over the fanout limit of 8; the pending row for the
+  old scan-order difference had nothing left to excuse and is removed.
 * Release 1.0 is not made (see below).
 
 ## Targets and results
 
-Base figures come from run signoff-6 (flow e9efb8c, RTL a0753a3) and reduced
-figures from run signoff-reduced-1 (flow a814ade, RTL a0753a3), unless a
-cell names another run. `runs/signoff.csv` holds the recorded figures of
+Base figures come from run signoff-7 (flow 3dca567, RTL a0753a3) and reduced
+figures from run signoff-reduced-2 (the same flow and RTL), unless a cell
+names another run. `runs/signoff.csv` holds the recorded figures of
 both, `runs/runs.csv` every run and `runs/*.rst` the records.
 
 | target | specification | base (measured) | reduced (measured) |
 | --- | --- | --- | --- |
 | sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0), 1,201 (4:4:4, signoff-2) | 1,337 (4:2:0) |
 | cycle model, same workload | at most 1,400 | 1,216 (4:2:0), 1,069 (4:4:4), `model/cycle_model.py` | same |
-| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.093 ns at slow, +1.798 at typical, +2.448 at fast | +0.059 ns at slow, +1.800 at typical, +2.533 at fast |
-| hold | met at every corner | +0.046, +0.052 and +0.002 ns at slow, typical and fast | +0.045, +0.058 and +0.030 ns |
-| scan shift mode | 40 ns, hold at every corner | setup +17.02 ns, hold as in the functional mode | setup +16.68 ns, hold as in the functional mode |
-| slew and capacitance | Liberty and SDC limits | pass, no pin over | pass, no pin over |
-| clock pin slew | at most 150 ps at typical | pass (90 ps) | pass (98 ps) |
-| port registers near the mean clock arrival | 0.5 ns | pass, 0.415 ns at slow, 0 of 1,212 over | pass, 0.438 ns at slow, 0 of 1,210 over |
-| static IR drop | at most 3% per rail, the block's share 1% | pass, 0.146% (VSS) and 0.143% (VDD) from the chip's TopMetal2 feed points every 150 um | pass, 0.166% |
+| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.092 ns at slow, +1.798 at typical, +2.450 at fast | missed: -0.071 ns at slow (a clock gate enable, 2 endpoints), +1.551 at typical, +2.330 at fast |
+| hold | met at every corner | +0.047, +0.052 and +0.002 ns at slow, typical and fast | +0.060, +0.051 and +0.020 ns |
+| scan shift mode | 40 ns, hold at every corner | setup +17.02 ns, hold as in the functional mode | setup +16.08 ns, hold as in the functional mode |
+| slew and capacitance, fanout | Liberty and SDC limits | pass, no pin over | missed: 9 output port buffers over 300 fF (worst 355.6 fF), 5 nets over the fanout of 8 |
+| clock pin slew | at most 150 ps at typical | pass (90 ps) | pass (95 ps) |
+| port registers near the mean clock arrival | 0.5 ns | pass, 0.431 ns at slow, 0 of 1,212 over | pass, 0.437 ns at slow, 0 of 1,212 over |
+| static IR drop | at most 3% per rail, the block's share 1% | pass, 0.146% (VSS) and 0.143% (VDD) from the chip's TopMetal2 feed points every 150 um | pass, 0.201% (VSS) and 0.185% (VDD) |
 | LVS | clean | pass (11 of 11 items) | pass (11 of 11 items) |
 | DRC | clean, the kit's deck | pass, no marker | pass, no marker |
 | antennas, placement, power grid, routing | clean | pass, no router marker | pass, no router marker |
-| power | reported on the workload | 88.75 mW at the typical corner (37.6 mW of it in the clock tree in signoff-5) | 90.92 mW, 39.5 mW of it in the clock tree |
+| power | reported on the workload | 88.75 mW at the typical corner, 37.6 mW of it in the clock tree | 91.78 mW |
 | equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (22 of 22 gate-level items) | pass (22 of 22) |
 | crossings, structure | every crossing and port listed | pass | pass |
-| one netlist for both outlines | the reduced outline keeps the base's netlist (frozen logic, ports, pin order) | - | ports and pin order pass; logic fails, 11,674 cells with another scan input (scan chains stitched in the reduced placement's order); pending |
+| one netlist for both outlines | the reduced outline keeps the base's netlist (frozen logic, ports, pin order) | - | pass: logic, ports and pin order with 0 changes against the base's final database (scan chains stitched in the base's order) |
 | cells (planned about 30,000) | at most 60,000 logic cells (the limits) | pass, 39,501 logic cells | pass, the same 39,501 |
 | outline | die at most 6,840,000 um2 | 6,835,571 um2 | 6,017,639 um2 (3,091.2 by 1,946.7 um; core north edge 264.60 um below the base's, 12.05% of its core) |
 | utilization at floorplan | 47% base, about 53% reduced | 47.01% (floorplan check on the final database) | 53.45% (floorplan check on the final database) |
 | macros | 16, R0 and MX, none in the north 12% | pass (floorplan check) | pass, at the base's positions |
-| scan | eight chains within 10% | 8 chains of 1,544 to 1,545 flops, traced through the hold cells and flushed in simulation of the final netlist | the same on the reduced final netlist |
-| pins of the reduced outline | west, south and east unmoved, north in order and x | - | pass: zero differences on the final databases (`make check-pins PINS_ODB=6_final.odb`, reduced-fix-8 against eco-fix-7) |
-| clock tree (own targets) | insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | insertion 3.14 ns, skew 1.08 ns, SRAM offset 0.34 ns missed (placement parasitics) | insertion 3.26 ns, skew 1.43 ns, 7 SRAM pins beyond 0.30 ns (worst 0.384 ns) missed |
+| scan | eight chains within 10% | 8 chains of 1,544 to 1,545 flops, traced through the hold cells and flushed in simulation of the final netlist | the same on the reduced final database of reduced-fix-12 (floorplan check, and the scan shift simulation through all eight chains) |
+| pins of the reduced outline | west, south and east unmoved, north in order and x | - | pass: zero differences on the final databases (`make check-pins PINS_ODB=6_final.odb`, reduced-fix-12 against eco-fix-11) |
+| clock tree (own targets) | insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | insertion 3.14 ns, skew 1.08 ns, SRAM offset 0.34 ns missed (placement parasitics, final database of signoff-7) | not measured on reduced-fix-12; at its tree stage the SRAM clock pins were up to 0.61 ns late, and the last-fix stage moved five SRAM clock buffers (run reduced-skew-1) |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 16 of 20 | same RTL, 30 of 30 and 16 of 20 |
 | control outputs after reset | never unknown | known for 400 cycles after release (`make reset-xcheck`, CI) | same RTL |
 | line and branch coverage | 90% each | pass (99.3% and 98.8%) | pass (99.3% and 98.8%) |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked on the layout of signoff-5 (run views-3); not yet on that of signoff-6 | built and checked (run views-4) |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked on the layout of signoff-7, one corner a session (run views-5) | built and checked on the layout of reduced-fix-8 (run views-4); not rebuilt |
 
 ## Release 1.0
 
 Release 1.0 is not made. What it needs and where it stands:
 
-* Neither outline has `SIGNOFF PASS` from one commit: the base's pass is from
-  the flow of e9efb8c, the current flow stops the base in eco_fix with
-  EST-0104 (run eco-fix-10, reproduced on a small design in run est-probe-1,
-  `runs/eco_fix.rst`), and the reduced outline with the base's scan order
-  still misses setup and port skew after eco_fix (run reduced-fix-11).
+* Both outlines need `SIGNOFF PASS` from one commit. The base has it at
+  3dca567 (signoff-7); the reduced outline at that commit failed
+  (signoff-reduced-2). The fixes for its misses are committed after it
+  (eaa14d2 in the last-fix stage, the tree stage's second level of leaf
+  buffers) and were run only as probes (runs reduced-fix-probe-1 and
+  cts-fanout-1); both outlines must be rebuilt through them.
 * `make signoff` rebuilds both outlines to GDS at eight threads a stage, runs
   the whole sign-off of both side by side, the own checks and the views, and
   ends with one line naming every step that did not pass. It has not been
-  run from a clean clone: the rebuild of one outline takes about five hours
-  on this machine (the reduced outline's detailed route alone took 1 h 55
-  min), and the sign-off another 45 minutes.
+  run from a clean clone. This session's rebuild of both outlines from
+  synthesis took four hours (base) and nearly five (reduced) side by side,
+  synthesis to eco_finish about 2 h 40 min for the base and the four
+  last-fix passes about 50 minutes, and each
+  sign-off run 41 to 45 minutes.
 * `signoff run --release` has not been run on either outline.
-* The hand-off views of both outlines are built and checked: the base's on
-  the signed-off layout (run views-3) and the reduced outline's on the layout
-  of reduced-fix-8 (run views-4), `runs/views.rst`.
+* The base's hand-off views are built and checked on the layout of
+  signoff-7 (run views-5), each corner's Liberty in a session of its own;
+  the reduced outline's views date from the layout of reduced-fix-8 (run
+  views-4) and were not rebuilt, `runs/views.rst`.
 * The integration notes (`doc/integration.rst`) give the pin table by edge,
   the clocks and the skew between `clk` and `reg_clk`, reset sequencing,
   port budgets, power and the block's IR share, the in-loop filter strip and
@@ -116,53 +121,63 @@ Closed:
   A11), whose document fixes are in.
 * The reference model, the workload generator, the cycle model, the full RTL
   and the self-checking testbench. The RTL is frozen at a0753a3.
-* The base outline, signed off at e9efb8c (run signoff-6, earlier signoff-5):
-  DRC, LVS, routing, antennas, IR drop, setup and hold at every corner in
-  both modes, slew, capacitance and port skew. Its database is not kept, and
-  the current flow does not rebuild it (Open, below).
-* The reduced outline's layout of run reduced-fix-8 passes every sign-off
-  check but the frozen logic (run signoff-reduced-1): timing at every corner
-  in both modes, slew, capacitance, port skew, LVS, DRC, routing, antennas,
-  IR, the bench and the logic checks; its pins match the base's; its views
-  are built and checked.
-* The flow from RTL to GDS at eight threads a stage for both outlines:
-  floorplan, scan, the clock tree with its root, leaf and gate buffers and
-  the `reg_clk` balance, global and detailed routing, the ECO at sign-off's
-  parasitics, eco_finish, and eco_fix with its second antenna and fill
-  stage. eco_fix moves a late port register's clock gate entry up the tree
-  (01446f9), mends slew and capacitance within 3% of the limit (da8a453) and
-  holds the endpoints behind its own cells to 0.07 ns (a814ade).
-* The project's own checks, each seen to fail on its bad input: floorplan and
+* The base outline, signed off at 3dca567 on a database rebuilt from
+  synthesis on an empty build folder (run signoff-7, earlier signoff-6 at
+  e9efb8c): DRC, LVS, routing, antennas, IR drop, setup and hold at every
+  corner in both modes, slew, capacitance, fanout and port skew; the
+  floorplan and scan check and the scan shift simulation pass on it, and
+  its hand-off views are rebuilt (run views-5).
+* The reduced outline keeps the base's netlist: stitched in the base's scan
+  order, its final database of run reduced-fix-12 passes the frozen check's
+  logic, ports and pin order with 0 changes, and the pin comparison, DRC,
+  LVS, routing, antennas, IR, port skew, hold and the bench and logic checks
+  pass on it (run signoff-reduced-2). The pending row for the old
+  scan-order difference is removed.
+* The last-fix stage's stop with EST-0104 (run eco-fix-10) is cured: the
+  hand edits of the clock tree run in passes of their own, and a session
+  that loads the edited database takes `insert_buffer` again (runs
+  est-probe-2, eco-fix-11).
+* The window banks' late clock (the Y odd lower bank's clock pins 0.61 ns
+  after the register mean, its capture registers -0.085 ns at the tree
+  stage): the clock passes move an SRAM's own clock buffer up its path and
+  take out the delay buffers left driving nothing (runs reduced-skew-1,
+  reduced-fix-12).
+* The flow from RTL to GDS at eight threads a stage for both outlines, and
+  the project's own checks, each seen to fail on its bad input: floorplan and
   scan targets (on the placed and the final database), the four-state reset
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: a clean clone of 63bd0e6 with an empty HOME passed 10 of 10 in 20.5
-  minutes, beside two layout builds (`.ci/run`, the test command `make ci`).
+* CI: a clean clone of 3dca567 with an empty HOME passed 10 of 10 in 25.1
+  minutes beside two layout builds (`.ci/run`, the test command `make ci`);
+  the result for the last commit is in the line below.
 
 Open:
 
-* The reduced outline's signed-off netlist differs from the base's in scan
-  order (`signoff/pending` row `lubeck_ibc-reduced:frozen:logic`). Since
-  3e8d96b the flow stitches the base's order before the reduced outline's
-  one global placement; that placement (run reduced-order-3) has exactly the
-  base's chains and routed with no violation, but eco_fix left setup at
-  -0.111 ns on window bank output capture registers and port skew at
-  0.727 ns (run reduced-fix-11, `runs/eco_fix.rst`).
-* The base's eco_fix at the current flow stops with EST-0104 (inconsistent
-  parasitics state) at its first `insert_buffer` after tree buffers were
-  taken out by hand (run eco-fix-10). A probe on the flow's small example
-  design (`tests/cases/est0104/probe.tcl`, run est-probe-1) shows that any
-  reconnection of an instance's pins made through the database or through
-  OpenSTA's network edits, even without deleting the buffer and even after a
-  full new estimate of parasitics, makes the next `insert_buffer` stop the
-  same way, while the same script without the edit passes. The cure is not
-  found; the removal worked at e9efb8c through `remove_buffers`, which the
-  reduced layout could not use (GRT-0013).
-* Since this commit, a tree buffer comes out only where its upstream net
-  drives tree buffers alone and every other port register below that net
-  is at most 0.30 ns late, against the 0.727 ns that the old rule made on
-  the reduced layout. This rule has not been run on either layout yet.
+* The reduced outline is not signed off (run signoff-reduced-2): setup
+  -0.071 ns at slow on the enable of a command queue entry's clock gate,
+  which the second repair pass had brought to +0.060 ns before its own slew
+  and capacitance buffers lengthened the path; nine buffers of the
+  `ilf_data` output ports over their 300 fF limit, which the stage could not
+  buffer because the resizer takes no port as a load (RSZ-3015); three clock
+  nets over the fanout limit of 8 from the tree stage's leaf split; and two
+  signal nets over it (`_54410_/Y`, `wire35663/X`), whose stage was not
+  traced.
+* The fixes for the first three are committed but not yet run through
+  `make` on either outline: eaa14d2 in the last-fix stage (port buffers
+  become buf_8, setup repaired again after the slew and capacitance
+  buffers, a third repair pass; a probe pass on the reduced layout read
+  setup +0.060 ns and no capacitance miss, run reduced-fix-probe-1), and a
+  second level of leaf buffers in the tree stage (run cts-fanout-1: no net
+  over eight loads on the reduced tree database, and the base's tree
+  database byte for byte equal to that of 3dca567, `runs/clock_leaves.rst`).
+  The base's signed-off database is from 3dca567, before both; on the base
+  the new last-fix steps have nothing to act on in the logs of eco-fix-11
+  (no port buffer near its limit, setup +0.109 ns before routing against
+  the 0.05 ns margin), but the base has not been rebuilt through them.
+* The last-fix stage's own hold reading of a routed layout read -0.083 ns
+  at fast where its hold repair then found +0.030 ns with no change and
+  sign-off +0.020 ns; the cause of the first reading was not looked into.
 * Release 1.0: `make signoff` from a clean clone and `signoff run --release`
   on both outlines have not been run.
 * The clock tree misses the project's own targets for insertion delay, skew
@@ -232,8 +247,12 @@ design against sign-off's parasitics at the slow, typical and fast corners,
 balances the clocks of early port registers and routes the changed nets
 again; `make eco_finish` repairs antennas and places the fill. `make eco_fix`
 reads that finished layout at the three corners and fixes what is left where
-it lies (late port registers' clock paths, slew and capacitance at the driver
-or the macro pin, hold with a margin), routing only the nets that change, and
+it lies, routing only the nets that change, in five passes, each a session
+of its own that reads the pass before's layout extracted: two clock passes
+(late port registers' and SRAMs' clock paths, edited by hand) and three
+repair passes (setup, slew and capacitance at the driver, the macro pin or
+the port buffer, hold with a margin; the second and third act only on a
+miss), and
 `make eco_fix_finish` repairs antennas and places the fill again, writing
 `6_1_fill.odb`. `make final` writes the final database and the GDS.
 `VARIANT=reduced` builds the reduced outline from the base's synthesis under
