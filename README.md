@@ -199,6 +199,13 @@ Open:
 * The power grid departs from the plan: Metal5 straps run only over the SRAMs
   (`runs/pdn_channels.rst`). The review found the drop well within the
   block's 1%.
+* Repeated code found by the duplicates tool and left as it is: the clock
+  pass applies gate entry moves and SRAM clock buffer moves with the same
+  twenty lines (`flow/eco_fix_clock.tcl`), and the tree stage's second level
+  of leaf buffers repeats the leaf split's ten insertion lines
+  (`flow/post_cts.tcl`); folding each into a procedure changes stage inputs
+  that both outlines must be rebuilt through anyway, and was left to that
+  rebuild.
 * The eco_fix script repeats about 30 lines of the ECO's placement and
   routing steps; sharing them would change the ECO's script and send both
   layouts through that stage again. eco_fix's log words every pin that its
