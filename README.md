@@ -95,7 +95,9 @@ Release 1.0 is not made. What it needs and where it stands:
 * `make signoff` rebuilds both outlines to GDS at eight threads a stage, runs
   the whole sign-off of both side by side, the own checks and the views, and
   ends with one line naming every step that did not pass. It has not been
-  run from a clean clone. This session's rebuild of both outlines from
+  run from a clean clone. The stage hashes include the RTL files' absolute
+  paths, so a clone in another folder rebuilds every stage rather than
+  reusing a build cache. This session's rebuild of both outlines from
   synthesis took four hours (base) and nearly five (reduced) side by side,
   synthesis to eco_finish about 2 h 40 min for the base and the four
   last-fix passes about 50 minutes, and each
