@@ -101,3 +101,4 @@ reduced-fix-12,RTL of a0753a3 (depth 8),reduced rebuilt from synthesis at 3dca56
 reduced-fix-probe-1,RTL of a0753a3 (depth 8),third repair pass with the port buffer and setup steps of eaa14d2 on reduced-fix-12 (probe: setup +0.060 ns and no cap miss on the extracted reading),,,53.45,0.060,,,,,eco_fix.rst
 signoff-reduced-2,RTL of a0753a3 (depth 8),whole sign-off run on reduced-fix-12 (SIGNOFF FAIL: setup -0.071 ns; 9 capacitance and 3 fanout pins; the frozen pending row has nothing left to excuse; 27 passed),,1433500,53.45,-0.071,,0.020 (fast),0,0,signoff_reduced_2.rst
 cts-fanout-1,RTL of a0753a3 (depth 8),tree stage alone with the second level of leaf buffers: reduced no net over eight loads; base tree database byte-equal to that of 3dca567,,,,,,,,,clock_leaves.rst
+ci-549a2c9,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 549a2c9 with an empty HOME (10 of 10 passed in 20.8 min),,,,,,,,,

@@ -150,9 +150,10 @@ Closed:
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: a clean clone of 3dca567 with an empty HOME passed 10 of 10 in 25.1
-  minutes beside two layout builds (`.ci/run`, the test command `make ci`);
-  the result for the last commit is in the line below.
+* CI: a clean clone of 549a2c9 (the commits after it change only the
+  README) with an empty HOME passed 10 of 10 in 20.8 minutes (`.ci/run`,
+  the test command `make ci`); earlier, 3dca567 passed in 25.1 minutes
+  beside two layout builds.
 
 Open:
 
