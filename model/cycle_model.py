@@ -1,8 +1,10 @@
 import argparse
+import bisect
 import random
 from dataclasses import dataclass, field
 
-from ibc_model import CTU_SIZE, pu_count, pu_of_step, transform_units, unpack_command
+from ibc_model import (CTU_SIZE, OK, check_reference, pu_count, pu_of_step, pu_rects, reference_area, transform_units,
+                       unpack_command)
 from workload import area_shares, make_stream
 
 BUDGET = 1400
@@ -17,8 +19,13 @@ QUEUE_UNITS = 16
 WRITE_TO_READ = 8
 ISSUE_TO_ACCEPTED = 8
 
+# A chroma block of Hc rows takes Hc + 3 reads a column, and each read from the
+# fourth on gives a result. The dummy rows of an even vertical vector take their
+# issue cycle like the others.
 CHROMA_LEAD_ROWS = 3
-CHROMA_AHEAD_ROWS = 2
+RESULT_QUEUE = 8
+RESULT_LEAD = 3
+RESULT_TAKEN = 4
 
 LUMA = 0
 CHROMA = 1
@@ -34,16 +41,21 @@ class Step:
     window: list = field(default_factory=list)
     writes: list = field(default_factory=list)
     far: list = field(default_factory=list)
-    run: int = -1
-    row: int = -1
     chroma_read: int = -1
 
 
 @dataclass
+class ChromaRead:
+    unit: int
+    near: bool
+    produce: bool
+    window: list = field(default_factory=list)
+
+
+@dataclass
 class Run:
-    lead: int
+    first: int
     per_row: int
-    reads: list
 
 
 @dataclass
@@ -72,14 +84,16 @@ def decode_units(commands):
 
 
 class Workload:
-    """Steps, far groups and chroma runs of one legal stream, in walk order."""
+    """Steps, far groups and chroma reads of one stream, in walk order."""
 
-    def __init__(self, commands, width_ctus, chroma_420):
+    def __init__(self, commands, width_ctus, height_ctus, chroma_420):
         self.width_ctus = width_ctus
+        self.height_ctus = height_ctus
         self.chroma_420 = chroma_420
         self.steps = []
-        self.runs = []
+        self.reads = []
         self.segments = {}
+        self.previous = None
         for unit, (ctu, fields, vectors) in enumerate(decode_units(commands)):
             self.add_unit(unit, ctu, fields, vectors)
         self.order_far_groups()
@@ -96,10 +110,10 @@ class Workload:
         span = CTU_SIZE if plane == LUMA or not self.chroma_420 else CTU_SIZE // 2
         return (row // span) * self.width_ctus + group * 4 // span
 
-    def attach(self, step, key, plane, row, groups):
+    def attach(self, step, key, plane, row, groups, error=False):
         window = []
         for group in sorted(groups):
-            if not self.is_far(plane, row, group, step.ctu):
+            if error or not self.is_far(plane, row, group, step.ctu):
                 window.append((plane, row, group))
                 continue
             segment = self.segments.setdefault(key, Segment(step.unit, set()))
@@ -115,6 +129,21 @@ class Workload:
         part = fields["part"]
         cu = ((ctu % self.width_ctus) * CTU_SIZE + fields["x"] * 8, (ctu // self.width_ctus) * CTU_SIZE + fields["y"] * 8, size, part)
 
+        # A unit is near when a reference area meets the coding unit before it.
+        # A prediction unit in error reads every group from the window.
+        near = False
+        errors = []
+        ctu_x, ctu_y = ctu % self.width_ctus, ctu // self.width_ctus
+        for rect, vector in zip(pu_rects(cu[0], cu[1], size, part), vectors):
+            area = reference_area(rect, *vector, self.chroma_420)
+            errors.append(check_reference(area, ctu_x, ctu_y, cu[0], cu[1], self.width_ctus, self.height_ctus) is not OK)
+            if self.previous is not None:
+                left, top, previous_size = self.previous
+                x0, y0, x1, y1 = area
+                if x0 < left + previous_size and x1 >= left and y0 < top + previous_size and y1 >= top:
+                    near = True
+        self.previous = (cu[0], cu[1], size)
+
         for tu_index, (dx, dy, tu_size) in enumerate(transform_units(size, fields["tu_depth"])):
             tu = (tu_index, cu[0] + dx, cu[1] + dy, tu_size)
             runs = {}
@@ -129,13 +158,14 @@ class Workload:
                         pu = pu_of_step(x, y, *cu)
                         bv_x, bv_y = vectors[pu]
                         groups = {(x + bv_x) // 4, (x + bv_x + 3) // 4}
-                        step.window += self.attach(step, (unit, tu_index, LUMA, y, pu), LUMA, y + bv_y, groups)
+                        step.window += self.attach(step, (unit, tu_index, LUMA, y, pu), LUMA, y + bv_y, groups,
+                                                   errors[pu])
                         if self.chroma_420:
-                            self.add_chroma(step, runs, unit, tu, cu, vectors)
+                            self.add_chroma(step, runs, unit, near, tu, cu, vectors, errors)
                     self.steps.append(step)
         self.steps[-1].last_of_ctu = bool(fields["last"])
 
-    def new_run(self, tu, cu, section, vectors):
+    def new_run(self, tu, cu, section, unit, near):
         _, tu_x, tu_y, tu_size = tu
         cu_x, cu_y, size, part = cu
         top, bottom = tu_y, tu_y + tu_size
@@ -143,41 +173,41 @@ class Workload:
             top = max(top, cu_y + section * size // 2)
             bottom = min(bottom, cu_y + (section + 1) * size // 2)
         columns = [pu_of_step(tu_x + c, top, *cu) for c in range(0, tu_size, 4)]
-        lead = CHROMA_LEAD_ROWS if any(vectors[pu][1] & 1 for pu in columns) else 0
         per_row = tu_size // 4
-        run = Run(lead, per_row, [[] for _ in range((lead + (bottom - top) // 2) * per_row)])
-        self.runs.append(run)
-        return len(self.runs) - 1, top, columns, run
+        rows = (bottom - top) // 2
+        run = Run(len(self.reads), per_row)
+        for row in range(rows + CHROMA_LEAD_ROWS):
+            for _ in range(per_row):
+                self.reads.append(ChromaRead(unit, near, row >= CHROMA_LEAD_ROWS))
+        return run, top, rows, columns
 
-    def add_chroma(self, step, runs, unit, tu, cu, vectors):
+    def add_chroma(self, step, runs, unit, near, tu, cu, vectors, errors):
         # a 2NxN boundary inside the transform unit restarts the vertical filter
         section = pu_of_step(tu[1], step.y, *cu) if cu[3] == 1 else 0
         if section not in runs:
-            runs[section] = self.new_run(tu, cu, section, vectors)
-        run_index, top, columns, run = runs[section]
-        column = (step.x - tu[1]) // 4
-        output_row = (step.y - top) // 2
-        step.run = run_index
-        step.row = output_row
+            runs[section] = self.new_run(tu, cu, section, unit, near)
+        run, top, rows, columns = runs[section]
         if step.y % 2:
             return
-        step.chroma_read = (run.lead + output_row) * run.per_row + column
+        column = (step.x - tu[1]) // 4
+        output_row = (step.y - top) // 2
+        step.chroma_read = run.first + (CHROMA_LEAD_ROWS + output_row) * run.per_row + column
 
-        # the first output row also takes the lead rows
+        # the first output row also takes the lead rows; an even vector reads
+        # source rows 1 to Hc, and rows 0, Hc + 1 and Hc + 2 are dummies
         pu = columns[column]
         bv_x, bv_y = vectors[pu]
-        odd_lead = CHROMA_LEAD_ROWS if bv_y & 1 else 0
-        first_source = top // 2 + (bv_y >> 1) - (1 if bv_y & 1 else 0)
+        first_source = top // 2 + (bv_y >> 1) - 1
         u = step.x // 2 + (bv_x >> 1)
         samples = range(u - 1, u + 4) if bv_x & 1 else range(u, u + 2)
         groups = {sample // 4 for sample in samples}
-        first = 0 if output_row == 0 else run.lead + output_row
-        for reader_row in range(first, run.lead + output_row + 1):
-            offset = reader_row - (run.lead - odd_lead)
-            if offset < 0:
+        first = 0 if output_row == 0 else CHROMA_LEAD_ROWS + output_row
+        for reader_row in range(first, CHROMA_LEAD_ROWS + output_row + 1):
+            if not bv_y & 1 and (reader_row == 0 or reader_row > rows):
                 continue
             key = (unit, tu[0], CHROMA, section, reader_row, pu)
-            run.reads[reader_row * run.per_row + column] = self.attach(step, key, CHROMA, first_source + offset, groups)
+            read = self.reads[run.first + reader_row * run.per_row + column]
+            read.window = self.attach(step, key, CHROMA, first_source + reader_row, groups, errors[pu])
 
     def order_far_groups(self):
         # far groups in the order the issue stage consumes them, cut into request chunks
@@ -209,17 +239,6 @@ class Workload:
         self.unit_ctus = {}
         for key, segment in self.segments.items():
             self.unit_ctus.setdefault(segment.unit, set()).update(segment.ctus)
-
-        # for every step, the chroma run in progress or the next one, and its output row
-        self.current_run = [None] * len(self.steps)
-        upcoming = len(self.runs)
-        for index in range(len(self.steps) - 1, -1, -1):
-            step = self.steps[index]
-            if step.run >= 0:
-                upcoming = step.run
-                self.current_run[index] = (step.run, step.row)
-            else:
-                self.current_run[index] = (upcoming, -1)
 
 
 @dataclass
@@ -304,25 +323,24 @@ class CycleModel:
 
     def read_chroma(self, cycle, issue):
         work = self.work
-        if self.reader_run >= len(work.runs):
+        if self.reader >= len(work.reads):
             return
-        run = work.runs[self.reader_run]
-        current_run, current_row = work.current_run[issue]
-        # The reader may run two rows past the row in use and fetch the lead rows
-        # of the next run, which takes a second filter history.
-        row = self.reader_read // run.per_row
-        if self.reader_run == current_run:
-            limit = run.lead + max(current_row, 0) + CHROMA_AHEAD_ROWS
-        elif self.reader_run == current_run + 1 and current_row >= 0:
-            limit = run.lead
-        else:
+        read = work.reads[self.reader]
+
+        # unit m + 1 starts once luma's next step lies in it, or before that when it is not near
+        front = work.steps[issue].unit
+        if read.unit > front + 1 or (read.unit == front + 1 and read.near):
             return
-        if row > limit or any(self.readable.get(key, 0) > cycle for key in run.reads[self.reader_read]):
+
+        # a result is held from its read until luma takes it in F4
+        taken = bisect.bisect_left(self.taken, cycle)
+        if read.produce and self.produced - taken >= RESULT_QUEUE:
             return
-        self.reader_read += 1
-        if self.reader_read == len(run.reads):
-            self.reader_run += 1
-            self.reader_read = 0
+        if any(self.readable.get(key, 0) > cycle for key in read.window):
+            return
+        self.read_cycle[self.reader] = cycle
+        self.produced += read.produce
+        self.reader += 1
 
     def stall_reason(self, step, cycle):
         if step.far and step.far[-1] >= self.far_read:
@@ -330,9 +348,10 @@ class CycleModel:
             return "fill" if arrival is None or arrival + 1 > cycle else "far read"
         if any(self.readable.get(key, 0) > cycle for key in step.window):
             return "in flight"
-        if step.chroma_read >= 0 and (self.reader_run < step.run
-                                      or (self.reader_run == step.run and self.reader_read <= step.chroma_read)):
-            return "chroma"
+        if step.chroma_read >= 0:
+            read_cycle = self.read_cycle[step.chroma_read]
+            if read_cycle is None or read_cycle + RESULT_LEAD > cycle:
+                return "chroma"
         return None
 
     def run(self):
@@ -348,8 +367,10 @@ class CycleModel:
         self.next_chunk = 0
         self.next_in_chunk = 0
         self.far_read = 0
-        self.reader_run = 0
-        self.reader_read = 0
+        self.reader = 0
+        self.read_cycle = [None] * len(work.reads)
+        self.produced = 0
+        self.taken = []
 
         issue = 0
         cycle = 0
@@ -368,6 +389,8 @@ class CycleModel:
                     self.readable[key] = cycle + WRITE_TO_READ
                 if step.last_of_ctu:
                     self.ctu_accepted[step.ctu] = cycle + ISSUE_TO_ACCEPTED
+                if step.chroma_read >= 0:
+                    self.taken.append(cycle + RESULT_TAKEN)
                 issue += 1
             cycle += 1
         return cycle
@@ -375,7 +398,7 @@ class CycleModel:
 
 def simulate(width_ctus, height_ctus, chroma_420, seed, **settings):
     commands, _ = make_stream(width_ctus, height_ctus, chroma_420, seed)
-    work = Workload(commands, width_ctus, chroma_420)
+    work = Workload(commands, width_ctus, height_ctus, chroma_420)
     model = CycleModel(work, seed, **settings)
     cycles = model.run()
     return cycles, model, area_shares(commands, chroma_420, width_ctus)

@@ -468,7 +468,7 @@ def far_batch_case():
 def write_span(name, picture):
     # The fill latency of the model is its own random draw, so only cases
     # without far groups have a cycle count that the bench can hold exactly.
-    work = Workload(picture.commands, picture.width, picture.chroma_420)
+    work = Workload(picture.commands, picture.width, picture.height, picture.chroma_420)
     if work.far_order:
         raise SystemExit(f"{name}: far groups in a case with a cycle count")
     model = CycleModel(work, seed=1)
@@ -500,10 +500,15 @@ def column_case(shared):
     return picture
 
 
-def self_reference_case():
+def self_reference_case(chroma_420=False):
     # Units that read their own rows are in error, and the scoreboard still
-    # holds each read until the word it reads has been written.
-    picture = Picture(2, 1, False, 62)
+    # holds each read until the word it reads has been written. In 4:2:0 the
+    # vectors of 4 and 5 rows up also hold the chroma reader's reads.
+    picture = Picture(2, 1, chroma_420, 63 if chroma_420 else 62)
+    if chroma_420:
+        vectors, second_depth = ((0, -4), (0, -5)), 1
+    else:
+        vectors, second_depth = ((0, -3), (-4, -1)), 0
     picture.direct_ctu()
     picture.direct(0, 0, 32)
     picture.direct(32, 0, 32)
@@ -511,9 +516,9 @@ def self_reference_case():
     blocks = sorted(((i, j) for j in range(4) for i in range(4)), key=lambda block: z_index(*block))
     for index, (i, j) in enumerate(blocks):
         if index < 8:
-            picture.copy(32 + 8 * i, 32 + 8 * j, 8, (0, -3), tu_depth=1)
+            picture.copy(32 + 8 * i, 32 + 8 * j, 8, vectors[0], tu_depth=1)
         else:
-            picture.copy(32 + 8 * i, 32 + 8 * j, 8, (-4, -1), last=index == len(blocks) - 1)
+            picture.copy(32 + 8 * i, 32 + 8 * j, 8, vectors[1], tu_depth=second_depth, last=index == len(blocks) - 1)
     return picture
 
 
@@ -556,6 +561,8 @@ def main():
         write_span(name, picture)
     write_case("span_errors_444", self_reference_case(), ERR_NOT_READY)
     write_span("span_errors_444", self_reference_case())
+    write_case("span_errors_420", self_reference_case(True), ERR_NOT_READY)
+    write_span("span_errors_420", self_reference_case(True))
 
 
 if __name__ == "__main__":

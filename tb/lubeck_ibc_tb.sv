@@ -1201,9 +1201,12 @@ module lubeck_ibc_tb;
     expect_span(model_span, "span_chain_444");
     run_picture("span_errors_444");
     expect_span(model_span, "span_errors_444");
+    run_picture("span_errors_420");
+    expect_span(model_span, "span_errors_420");
 
-    // The cycle model leaves out the chroma lane at the start of each unit,
-    // which both pictures have alike, so only their difference is held to it.
+    // Both pictures take a cycle a unit more than the cycle model, where the
+    // chroma reader waits for room in the result queue, so only their
+    // difference is held to it.
     run_picture("span_columns_shared_420");
     shared_span = step_span;
     shared_model = model_span;

@@ -55,7 +55,7 @@ both, `runs/runs.csv` every run and `runs/*.rst` the records.
 | target | specification | base (measured) | reduced (measured) |
 | --- | --- | --- | --- |
 | sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0), 1,201 (4:4:4, signoff-2) | 1,337 (4:2:0) |
-| cycle model, same workload | at most 1,400 | 1,216 (4:2:0), 1,069 (4:4:4), `model/cycle_model.py` | same |
+| cycle model, same workload | at most 1,400 | 1,264 (4:2:0), 1,069 (4:4:4), `model/cycle_model.py` | same |
 | core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.092 ns at slow, +1.798 at typical, +2.450 at fast | missed: -0.071 ns at slow (a clock gate enable, 2 endpoints), +1.551 at typical, +2.330 at fast |
 | hold | met at every corner | +0.047, +0.052 and +0.002 ns at slow, typical and fast | +0.060, +0.051 and +0.020 ns |
 | scan shift mode | 40 ns, hold at every corner | setup +17.02 ns, hold as in the functional mode | setup +16.08 ns, hold as in the functional mode |
