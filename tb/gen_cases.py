@@ -522,6 +522,21 @@ def self_reference_case(chroma_420=False):
     return picture
 
 
+def halves_case(lower_vector):
+    # 2NxN units whose upper half reads its own rows one step to the left, so
+    # the second step of each row waits for the first, while the chroma
+    # reader's lead rows of the lower half read the rows being written.
+    picture = Picture(2, 1, True, 64)
+    picture.direct_ctu()
+    picture.direct(0, 0, 32)
+    picture.direct(32, 0, 32)
+    picture.direct(0, 32, 32)
+    blocks = sorted(((i, j) for j in range(4) for i in range(4)), key=lambda block: z_index(*block))
+    for index, (i, j) in enumerate(blocks):
+        picture.copy(32 + 8 * i, 32 + 8 * j, 8, (-4, 0), lower_vector, part=1, last=index == len(blocks) - 1)
+    return picture
+
+
 def main():
     stream_case("workload_444", 8, 8, False, 1)
     stream_case("workload_420", 8, 8, True, 2)
@@ -563,6 +578,9 @@ def main():
     write_span("span_errors_444", self_reference_case())
     write_case("span_errors_420", self_reference_case(True), ERR_NOT_READY)
     write_span("span_errors_420", self_reference_case(True))
+    for rows in (4, 6):
+        write_case(f"span_halves_{rows}_420", halves_case((0, -rows)), ERR_NOT_READY)
+        write_span(f"span_halves_{rows}_420", halves_case((0, -rows)))
 
 
 if __name__ == "__main__":

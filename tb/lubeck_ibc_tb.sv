@@ -1204,14 +1204,19 @@ module lubeck_ibc_tb;
     run_picture("span_errors_420");
     expect_span(model_span, "span_errors_420");
 
-    // Both pictures take a cycle a unit more than the cycle model, where the
-    // chroma reader waits for room in the result queue, so only their
-    // difference is held to it.
+    // Each pair takes about a cycle a unit more than the cycle model in both
+    // pictures, where the chroma reader waits for room in the result queue or
+    // for luma to enter the next unit, so only the difference is held to it.
     run_picture("span_columns_shared_420");
     shared_span = step_span;
     shared_model = model_span;
     run_picture("span_columns_apart_420");
     expect_span(shared_span - shared_model + model_span, "span_columns_apart_420 against span_columns_shared_420");
+    run_picture("span_halves_4_420");
+    shared_span = step_span;
+    shared_model = model_span;
+    run_picture("span_halves_6_420");
+    expect_span(shared_span - shared_model + model_span, "span_halves_6_420 against span_halves_4_420");
 
     expect_idle("walk_tail");
   endtask
