@@ -17,12 +17,18 @@ cycle-count cases), the second on that of commit cf37baa, which adds
 ``span_errors_444``. The draw is the same as in
 the CI run, so every survivor below was drawn again.
 
-================ =========== ================ ============ ============
-draw             bar         CI run, f804e7e  mutants-h1a  mutants-h1b
-================ =========== ================ ============ ============
-all modules      26 of 30    29               29           30
-control logic    14 of 20    14               16           16
-================ =========== ================ ============ ============
+Runs mutants-h2 and mutants-h3 are the same command on the branch
+mutant-tests with ``--out build/mut_1`` and ``--out build/mut_2``, the first on
+commit dd33e01 (the chroma reader of the cycle model and ``span_errors_420``),
+the second on commit a931e26, which adds the pair ``span_halves_4_420`` and
+``span_halves_6_420``. The draw is again the same.
+
+================ =========== ================ ============ ============ ============ ============
+draw             bar         CI run, f804e7e  mutants-h1a  mutants-h1b  mutants-h2   mutants-h3
+================ =========== ================ ============ ============ ============ ============
+all modules      26 of 30    29               29           30           30           30
+control logic    14 of 20    14               16           16           17           18
+================ =========== ================ ============ ============ ============ ============
 
 Run mutants-h1b took 532 s and run mutants-h1a 571 s. The results of
 mutants-h1b are in ``build/mutants_h1/mutants/mutants.csv``::
@@ -33,20 +39,32 @@ mutants-h1b are in ``build/mutants_h1/mutants/mutants.csv``::
         note: survivor 103 (control): rtl/ibc_far.sv:90: '{1'b0, tail_count} + {4'b0, log_count_q} <= 9'd255' stuck at 1 ...
         note: survivor 106 (control): rtl/ibc_chroma_walk.sv:474: the value after 'stay_flight = 1'b1;' stuck at 0 ...
 
+Run mutants-h2 took 506 s and left 90, 91 and 103. Run mutants-h3 took 503 s,
+and its results are in ``build/mut_2/mutants/mutants.csv``::
+
+    PASS  mutants      2 of 2 items passed, 503 s
+        note: survivor 91 (control): rtl/ibc_align.sv:80: u_cmd.u_chroma.luma_issue stuck at 1 ...
+        note: survivor 103 (control): rtl/ibc_far.sv:90: '{1'b0, tail_count} + {4'b0, log_count_q} <= 9'd255' stuck at 1 ...
+
+Mutant 106 fails ``+test=walk`` with ``span_errors_420: 2159 cycles from the
+first step to the last, expected 2379`` and mutant 90 with
+``span_halves_6_420 against span_halves_4_420: 2595 cycles from the first
+step to the last, expected 2641``.
+
 Survivors of the CI run
 -----------------------
 
 ====== ============================================= ============================= ====================
-number mutant                                        test                          result (mutants-h1b)
+number mutant                                        test                          result (mutants-h3)
 ====== ============================================= ============================= ====================
 2      ibc_walk: row bit 1 stuck at 1 in the compare ``span_errors_444``           caught, walk
        with the step three cycles ahead
 101    ibc_chroma_walk: row compare with the luma    ``span_columns_shared_420``   caught, walk
        step of the same cycle inverted               against ``_apart_420``
 98     ibc_regs: wready while a B response waits     one write at a time           caught, reg_reset
-90     ibc_chroma_walk: slot 4 valid stuck at 1 in   none found                    survives
-       the compare of a waiting read
-106    ibc_chroma_walk: a waiting read is never      none found                    survives
+90     ibc_chroma_walk: slot 4 valid stuck at 1 in   ``span_halves_4_420``         caught, walk
+       the compare of a waiting read                 against ``_6_420``
+106    ibc_chroma_walk: a waiting read is never      ``span_errors_420``           caught, walk
        compared with the steps in flight
 91     ibc_align: f1_shift loads in every cycle      ``make                        survives, proved
                                                      prove-align-f1-shift``        equal at the outputs
@@ -90,17 +108,60 @@ model's, which is zero. Mutant 101 stalls a chroma read whenever luma writes
 another row of its group in the same cycle, and the shared picture then takes
 2,074 cycles.
 
-The model and the RTL disagree in 4:2:0, so only the difference is held
-there. Both column pictures take 15 cycles more than the model, one at the
-start of each IBC unit after the first, where the first luma step waits for
-its chroma result. The RTL takes 2,640 cycles against the model's 2,136 on
-``walk_hazard_420`` and 1,027 against 1,024 on ``register_start_0``. The
-specification asks for a chroma result issued at least three cycles before
-the step that takes it, which the model leaves out, but adding that rule to a
-copy of the model did not close the gap, because the model's reader also runs
-further ahead at those unit starts. In 4:4:4 the model and the RTL agreed on
-every case without far groups that was compared: ``walk_hazard_444``, the two
-held cases and 105 scratch pictures of units in error.
+In ``span_errors_420`` the same 16 units are 4:2:0, eight with vector
+(0, -4) and eight with (0, -5), all with 4x4 transform units. The lead rows of
+the chroma reader then read chroma rows that luma has just written, and a
+scratch probe counted 279 cycles in which a chroma read was held by the
+scoreboard alone. The model gives 2,379 cycles, as the RTL takes. Mutant 106
+lets such a read go after its first cycle of waiting, and the picture takes
+2,159 cycles.
+
+``span_halves_4_420`` and ``span_halves_6_420`` are 16 2NxN units of 8x8 in
+error. The upper half has vector (-4, 0), so the second step of each row waits
+for the first, and the lower half has (0, -4) or (0, -6), so the reader's lead
+rows of the lower half read the chroma rows that the upper half writes. Both
+take 2,595 cycles against the model's 2,577, and the difference is held.
+Mutant 90 compares a waiting chroma read with slot 4 even when no step is in
+it. That slot then still holds the waiting second step of the row, which
+writes the word the read wants, so the read waits until that step has been
+written as well. The first picture then takes 2,641 cycles and the second
+2,595.
+
+Cycle model in 4:2:0
+~~~~~~~~~~~~~~~~~~~~
+
+The chroma reader of the cycle model was written from the plan and departed
+from the specification in four ways. It gave a block with an even vertical
+vector no lead or dummy rows, where *Lubeck-IBC specification*, section Chroma
+reader, reads Hc + 3 source rows for every block. It let the reader run two
+rows ahead, where the specification bounds it by the room in the 8-entry
+result queue. It let luma take a result issued in the cycle before, where
+section Issue and scoreboard asks for three cycles. And it let the reader
+take only the lead rows of the next block, where the specification lets it
+start the next coding unit unless that unit is near. The model now follows
+both sections, and it reads every group of a prediction unit in error from
+the window, as section Errors states. Every case that ``tb/gen_cases.py``
+wrote before is written again unchanged, and the 4:2:0 workload of the model
+rises from 1,216 to 1,264 cycles a CTU.
+
+The RTL still takes more cycles than the model in most 4:2:0 pictures of
+units with block vectors, about one a unit. Its reader decides in the cycle
+before, as the luma walker does, but from a copy of the luma front that is
+itself registered and from the count of reserved results, so it sees luma
+enter the next unit two cycles late and a result taken one cycle late. Both
+only hold a read back, and the specification states neither. A scratch copy of
+the model with these two delays matched the RTL on every picture compared:
+the column pair (2,063), ``walk_hazard_420`` (2,640), ``register_start_0``
+(1,027) and 784 scratch pictures of 4:2:0 units in error, 550 of them drawn at
+random. The model as committed matched 5 of the 550. Without a reason in the
+documents the delays stay out of the model, so the bench holds a 4:2:0 count
+only where the model matches (``span_errors_420``) and otherwise the
+difference of a pair. With both delays the model's 4:2:0 workload would be
+1,272 cycles a CTU, against 1,337 for the RTL.
+
+In 4:4:4 the model and the RTL agreed on every case without far groups that
+was compared: ``walk_hazard_444``, the two held cases and 105 scratch pictures
+of units in error.
 
 Register port
 ~~~~~~~~~~~~~
@@ -136,24 +197,20 @@ cycles must fail on it. ``make prove-align-f1-shift`` with ``PROOF_DIR`` in a
 scratch folder printed ``successful proof by k-induction`` after 246 s, and
 the bad copy failed at step 2.
 
-Survivors without a test
-~~~~~~~~~~~~~~~~~~~~~~~~
+Tests in units in error
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Mutants 90 and 106 change only how a chroma read that waits is compared with
-the luma steps in flight. A probe in a scratch copy of the bench counted the
-cycles in which a chroma read was held by the scoreboard and by nothing else,
-and found none in the eleven bench runs. The compare matched in 16 cycles of
-the 4:2:0 workload, each time on a read that the unit order held as well. The
+the luma steps in flight, and no legal picture was found in which that shows.
+A probe in a scratch copy of the bench counted no cycle in which a chroma read
+was held by the scoreboard and by nothing else in the eleven bench runs. The
 reader starts a unit that references the unit before only once luma has
 issued all of it, and it reads the reference area from the top, while the
-last luma writes of that unit lie at its bottom.
+last luma writes of that unit lie at its bottom. Both tests therefore use
+units in error, whose samples are unspecified, and hold the cycle count.
 
-Pictures of 4:2:0 units in error that read their own rows make reads wait,
-and mutant 106, run from the sign-off's mutated netlist, then shortens them
-(from 2,236 to 2,160 cycles from the first step to the last for 8x8 units with
-4x4 transform units and vector (0, -4)). The model matched the RTL on only 14
-of 96 such scratch pictures, none of which the mutant changes, so no count is
-held. Mutant 90 changed none of the 96 pictures and no bench run.
+Survivors without a test
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The request-log limit (mutant 103) binds only when one entry reaches 256
 groups, which one batch of a single plane can do (``walk_far_batch``). The RTL
@@ -162,8 +219,18 @@ and the 8-bit count wraps to 0. The beat counter of ``ibc_far`` wraps alike
 and ends that entry after 256 beats, so both route every beat the same way,
 and ``walk_far_batch`` passes on the mutant. The extra entry could show at the
 ports only through the request timing of a log that is full at that moment,
-which no case reached. Note that the specification's merge rule has no limit,
-so the mutant follows its text.
+which no case reached. A scratch probe found that the two never meet. In
+4:2:0 the planner sends chroma and luma requests in turn, so the log reached
+63 entries (``workload_420``, ``backpressure_420``, ``reset_far_420``) but no
+entry came near 255 groups. In 4:4:4 the limit bound 9 times in
+``workload_444`` and 7 in ``walk_far_batch``, with at most 4 entries in the
+log. *Lubeck-IBC interface* leaves the timing of fill requests free, and the
+cycle model has no request log and draws its own fill latency, so even a
+picture in which both meet would give no count to hold. A proof at the
+outputs of ``ibc_far`` alone fails, because its inputs can fill the log with
+entries of one plane, and a proof under the planner's limits was not
+attempted. Note that the specification's merge rule has no limit, so the
+mutant follows its text.
 
 The fresh_ok path at distance 1 (a chroma read of the next unit reaching an
 empty issue stage while luma is still in the unit before) was never taken. The
@@ -171,5 +238,5 @@ same probe counted no such cycle in the eleven bench runs, the workload
 included. A test would need the parser to hold back the next unit's commands,
 and the mutant is not in the current draw.
 
-These survivors stay as weaknesses of the test set. Mutant 91 alone is proved
+Mutant 103 stays as a weakness of the test set. Mutant 91 alone is proved
 equal at the outputs.

@@ -77,7 +77,7 @@ both, `runs/runs.csv` every run and `runs/*.rst` the records.
 | scan | eight chains within 10% | 8 chains of 1,544 to 1,545 flops, traced through the hold cells and flushed in simulation of the final netlist | the same on the reduced final database of reduced-fix-12 (floorplan check, and the scan shift simulation through all eight chains) |
 | pins of the reduced outline | west, south and east unmoved, north in order and x | - | pass: zero differences on the final databases (`make check-pins PINS_ODB=6_final.odb`, reduced-fix-12 against eco-fix-11) |
 | clock tree (own targets) | insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | insertion 3.14 ns, skew 1.08 ns, SRAM offset 0.34 ns missed (placement parasitics, final database of signoff-7) | not measured on reduced-fix-12; at its tree stage the SRAM clock pins were up to 0.61 ns late, and the last-fix stage moved five SRAM clock buffers (run reduced-skew-1) |
-| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 16 of 20 | same RTL, 30 of 30 and 16 of 20 |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 (run mutants-h3; 16 of 20 in signoff-7) | same RTL and bench |
 | control outputs after reset | never unknown | known for 400 cycles after release (`make reset-xcheck`, CI) | same RTL |
 | line and branch coverage | 90% each | pass (99.3% and 98.8%) | pass (99.3% and 98.8%) |
 | hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked on the layout of signoff-7, one corner a session (run views-5) | built and checked on the layout of reduced-fix-8 (run views-4); not rebuilt |
@@ -195,10 +195,13 @@ Open:
   output at 65.0 fF against its 64 fF limit, which sign-off did; eco_fix
   buffers macro outputs within 5% of the Liberty limit that it reads itself
   (`runs/eco_fix.rst`). Why OpenSTA leaves the pin out was not looked into.
-* Three mutants of the chroma scoreboard compares and the request-log merge
-  limit survive, and one (the alignment's f1_shift) is proved equal
-  (`runs/mutants.rst`). The cycle model and the RTL differ by about a cycle a
-  unit in 4:2:0 pictures with block-vector prediction.
+* The mutant of the request-log merge limit survives, and the alignment's
+  f1_shift mutant is proved equal (`runs/mutants.rst`).
+* The RTL's chroma reader sees luma enter the next unit two cycles late and a
+  result taken one cycle late, which the specification does not state. In
+  4:2:0 pictures with block vectors the RTL therefore takes about a cycle a
+  unit more than the cycle model, and the bench holds such counts only as the
+  difference of two pictures (`runs/mutants.rst`, Cycle model in 4:2:0).
 * The power grid departs from the plan: Metal5 straps run only over the SRAMs
   (`runs/pdn_channels.rst`). The review found the drop well within the
   block's 1%.
