@@ -226,10 +226,10 @@ entry came near 255 groups. In 4:4:4 the limit bound 9 times in
 ``workload_444`` and 7 in ``walk_far_batch``, with at most 4 entries in the
 log. *Lubeck-IBC interface* leaves the timing of fill requests free, and the
 cycle model has no request log and draws its own fill latency, so even a
-picture in which both meet would give no count to hold. A proof at the
-outputs of ``ibc_far`` alone fails, because its inputs can fill the log with
-entries of one plane, and a proof under the planner's limits was not
-attempted. Note that the specification's merge rule has no limit, so the
+picture in which both meet would give no count to hold. No proof was run.
+At the outputs of ``ibc_far`` alone the two differ, because free inputs can
+fill the log while one entry passes 255 groups, and a proof under the
+planner's limits was not set up. Note that the specification's merge rule has no limit, so the
 mutant follows its text.
 
 The fresh_ok path at distance 1 (a chroma read of the next unit reaching an
