@@ -17,8 +17,8 @@ cycle-count cases), the second on that of commit cf37baa, which adds
 ``span_errors_444``. The draw is the same as in
 the CI run, so every survivor below was drawn again.
 
-Runs mutants-h2 and mutants-h3 are the same command on the branch
-mutant-tests with ``--out build/mut_1`` and ``--out build/mut_2``, the first on
+Runs mutants-h2 and mutants-h3 are the same command with ``--out
+build/mut_1`` and ``--out build/mut_2``, the first on
 commit dd33e01 (the chroma reader of the cycle model and ``span_errors_420``),
 the second on commit a931e26, which adds the pair ``span_halves_4_420`` and
 ``span_halves_6_420``. The draw is again the same.
