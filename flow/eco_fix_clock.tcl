@@ -276,8 +276,13 @@ puts "eco_fix: [expr {[llength $gate_moves] / 3}] clock gate entries moved up th
 # nearest to the mean, not more than 0.30 ns before it, on a net that then has
 # at most eight loads, where the setup slack into the macro's other inputs
 # exceeds the gain by 0.3 ns and the hold slack from its outputs by 0.1 ns.
+# An SRAM whose late clock pins share their net with other sinks has no such
+# buffer, and on the reduced layout of the second leaf level the Cr even upper
+# bank came 0.61 ns after the mean and its capture registers missed setup by
+# 0.525 ns. Its clock pins themselves then move up the path by the same rule.
 set mean_slow [expr {[dict get [lindex [::clock_arrival::measure clk] 2] slow] * 1e9}]
 set macro_moves {}
+set moved {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -293,20 +298,38 @@ foreach inst [$block getInsts] {
     }
     set net [$iterm getNet]
     set leaf_driver [driver_of $net]
-    set other_loads [lsearch -all -inline -not -exact [lmap load [$net getITerms] {
-      expr {[$load isInputSignal] && [$load getInst] ne $inst ? [$load getInst] : ""}
-    }] ""]
-    if {$leaf_driver eq "" || ![string match sg13g2_buf_* [[[$leaf_driver getInst] getMaster] getName]]
-        || [llength $other_loads]} {
-      puts [format "eco_fix: %s is %.3f ns late and has no buffer of its own" $pin_name $offset]
+    if {$leaf_driver eq "" || ![string match sg13g2_buf_* [[[$leaf_driver getInst] getMaster] getName]]} {
+      puts [format "eco_fix: %s is %.3f ns late and not driven by a buffer" $pin_name $offset]
       continue
     }
-    set leaf [$leaf_driver getInst]
-    if {[lsearch -exact $macro_moves [$leaf getName]] >= 0} {
+    set macro_pins {}
+    set other_loads 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {[$load getInst] eq $inst} {
+        lappend macro_pins $load
+      } else {
+        incr other_loads
+      }
+    }
+    if {$other_loads} {
+      # the macro's clock pins move
+      set moving $macro_pins
+      set start [slow_arrival $iterm]
+      set from $net
+    } else {
+      # the buffer that drives the macro alone moves
+      set moving [list [[$leaf_driver getInst] findITerm A]]
+      set start [slow_arrival [lindex $moving 0]]
+      set from [[lindex $moving 0] getNet]
+    }
+    set key "[$inst getName] [$net getName]"
+    if {$key in $moved} {
       continue
     }
-    set leaf_input [$leaf findITerm A]
-    set start [slow_arrival $leaf_input]
+    lappend moved $key
     set setup_slack 1e9
     set hold_slack 1e9
     foreach other [$inst getITerms] {
@@ -327,7 +350,7 @@ foreach inst [$block getInsts] {
       }
     }
     set best ""
-    set candidate [$leaf_input getNet]
+    set candidate $from
     while {1} {
       set driver [driver_of $candidate]
       if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
@@ -338,7 +361,7 @@ foreach inst [$block getInsts] {
       if {$upstream_driver eq "" || [[[$upstream_driver getInst] getMaster] isBlock]} {
         break
       }
-      if {[llength [$candidate getITerms]] - 1 >= 8} {
+      if {[llength [$candidate getITerms]] - 1 + [llength $moving] > 8} {
         continue
       }
       set gain [expr {$start - [slow_arrival $upstream_driver]}]
@@ -355,9 +378,10 @@ foreach inst [$block getInsts] {
       continue
     }
     lassign $best candidate gain predicted
-    lappend macro_moves [$leaf getName] [$leaf_input getNet] $candidate
-    puts [format "eco_fix: %s, which drives %s, moves from %s to %s: %.3f ns late, %.3f ns earlier by arrival, setup slack into the macro %.3f ns, hold slack from it %.3f ns" \
-      [$leaf getName] $pin_name [[$leaf_input getNet] getName] [$candidate getName] $offset $gain $setup_slack $hold_slack]
+    lappend macro_moves $moving $from $candidate
+    set names [lmap pin $moving {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}]
+    puts [format "eco_fix: %s, for %s, moves from %s to %s: %.3f ns late, %.3f ns earlier by arrival, setup slack into the macro %.3f ns, hold slack from it %.3f ns" \
+      [join $names] $pin_name [$from getName] [$candidate getName] $offset $gain $setup_slack $hold_slack]
   }
 }
 # The delay buffers that drive nothing once the moved buffers have left
@@ -387,16 +411,17 @@ proc remove_unloaded {net} {
 }
 if {[llength $macro_moves]} {
   global_route -start_incremental
-  foreach {name old_net new_net} $macro_moves {
-    set input [[$block findInst $name] findITerm A]
-    $input disconnect
-    $input connect $new_net
+  foreach {pins old_net new_net} $macro_moves {
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $new_net
+    }
   }
-  foreach {name old_net new_net} $macro_moves {
+  foreach {pins old_net new_net} $macro_moves {
     remove_unloaded $old_net
   }
   global_route -end_incremental
-  foreach {name old_net new_net} $macro_moves {
+  foreach {pins old_net new_net} $macro_moves {
     foreach net [list $old_net $new_net] {
       if {$net ni $::empty_nets} {
         est::estimate_parasitic_net [get_nets [$net getName]]
@@ -406,4 +431,4 @@ if {[llength $macro_moves]} {
   sta::delays_invalid
   read_sdc $::env(LUBECK_SDC)
 }
-puts "eco_fix: [expr {[llength $macro_moves] / 3}] SRAM clock buffers moved up the tree"
+puts "eco_fix: [expr {[llength $macro_moves] / 3}] SRAM clock buffers or pin groups moved up the tree"
