@@ -963,17 +963,18 @@ routed layout used. A later change of the RTL needs a reason from a report, a
 review or a failing test, recorded with the change, and CI runs coverage
 along with the testbench and the mutants.
 
-The last whole sign-off run of the base (run signoff-7) judged the final
-database that ``make final`` built at commit 3dca567 from synthesis on an
-empty build folder (run eco-fix-11, every stage at eight threads), in the
-functional and the shift mode at the slow, typical and fast corners, and
+The last whole sign-off run of the base (run signoff-8, from a checkout of
+commit 8c63931) judged the final database that ``make final`` rebuilt at
+commit bbde3b0 (run eco-fix-12, every stage at eight threads), which is byte
+for byte equal to that of run signoff-7 at 3dca567. It covered the
+functional and the shift mode at the slow, typical and fast corners and
 ended with SIGNOFF PASS for the base outline (29 checks passed): setup
-+0.092 ns at slow, hold +0.002 ns at fast, port skew 0.431 ns. The table
-below is the earlier run signoff-5 on the flow of 9486f5a. Commits after
-3dca567 change the last-fix stage and the tree stage for the reduced
-outline's misses, and the base has not been rebuilt through them. The
-project's own rows in ``signoff/pending`` (the clock tree targets and the
-design review's collision) stay open.
++0.092 ns at slow, hold +0.002 ns at fast, port skew 0.431 ns, 30 of 30 and
+18 of 20 mutants caught. The table below is the earlier run signoff-5 on
+the flow of 9486f5a. Commit 27ae537 changes the last-fix stage's clock pass
+for the reduced outline's late window bank, and the base has not been
+rebuilt through it. The project's own rows in ``signoff/pending`` (the
+clock tree targets and the design review's collision) stay open.
 
 ================================== ==============================================
 check                              result (run signoff-5)
@@ -1003,11 +1004,14 @@ chain order before its one global placement. Rebuilt that way at 3dca567
 frozen check's logic, ports and pin order pass with 0 changes), and its
 whole sign-off run (run signoff-reduced-2) failed on setup (-0.071 ns at
 slow on one clock gate enable), on nine output port buffers over their
-capacitance limit and on five nets over the fanout limit of 8. The fixes
-are committed after that run and have not yet been run through the flow on
-the reduced outline, so it is not signed off.
+capacitance limit and on three clock nets over the fanout limit of 8.
+Rebuilt at bbde3b0 with the fixes (run reduced-fix-13), its window bank
+clock came 0.61 ns late on a leaf net shared with other sinks, which the
+clock pass did not move (setup -0.525 ns). Commit 27ae537 moves such pins,
+and the rebuild through it (run reduced-fix-14) had not reached sign-off,
+so the reduced outline is not signed off.
 
-The project's own checks on the base's final database (eco-fix-11): the floorplan and scan check
+The project's own checks on the base's final database (eco-fix-12): the floorplan and scan check
 passes on the final database, with the chains traced through the hold cells,
 the scan shift simulation passes through all eight chains of the final
 netlist, and the clock tree check, with placement parasitics, misses its

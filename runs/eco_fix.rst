@@ -617,3 +617,54 @@ hold reading was not looked into. The probe's databases are not
 part of any signed-off result. eaa14d2 also adds a third repair pass to the
 stage, since the second pass's own routing left misses on the reduced
 layout. Neither change has been run through ``make`` on either outline.
+
+Five passes at bbde3b0: eco-fix-12 (base), reduced-fix-13 and -14
+-----------------------------------------------------------------
+
+Run eco-fix-12 is ``make VARIANT=base final`` at bbde3b0, from the routing
+stage on (the tree database was unchanged, ``runs/clock_leaves.rst``), at
+eight threads a stage, beside the reduced runs. Of the last-fix stage's five
+passes, the second clock pass found nothing to fix, the first repair pass
+added 28 slew and capacitance buffers and one hold cell, and the second and
+third repair passes found no miss and kept the layout. Its final database
+is byte for byte equal to that of eco-fix-11 (SHA-1 4e564ad4...), so the
+steps added since 3dca567 have nothing to act on in the base.
+
+Run reduced-fix-13 is ``make VARIANT=reduced final`` at the same commit,
+started beside it. Its finished layout read setup -0.525 ns at slow and
+port skew 0.884 ns with 144 port registers over 0.5 ns. The worst path is
+a window bank read into its capture register, whose clock comes 1.29 ns
+before the bank's:
+
+.. code-block:: text
+
+   3.922    3.922   clock network delay (propagated)
+   0.000    3.922 ^ u_window.u_bank_cr_even_upper.sram/A_CLK
+   7.041   10.963 ^ u_window.u_bank_cr_even_upper.sram/A_DOUT[7]
+   0.211   11.174 ^ wire31196/X (sg13g2_buf_8)
+   2.636   11.106   clock network delay (propagated)
+  -0.525            slack (VIOLATED)
+   eco_fix: u_window.u_bank_cr_even_upper.sram/A_CLK is 0.608 ns late and has no buffer of its own
+
+With the tree stage's second level of leaf buffers, the bank's two clock
+pins share a leaf net with other sinks, so the late SRAM rule, which moves
+only a buffer that drives one macro alone, left them. The first clock pass
+took the port skew to 0.427 ns; setup stayed at -0.525 ns, which no repair
+pass can shorten, and the run was stopped in the second clock pass.
+
+Since 27ae537 the clock pass moves such a macro's clock pins themselves up
+their path, by the same bounds (nearest to the register mean, not more
+than 0.30 ns before it, at most eight loads on the new net, and the macro's
+own setup and hold slack). Probe run probe-clock-sram-1 ran the changed
+clock pass on reduced-fix-13's finished layout: it moved seven SRAM clock
+buffers or pin groups, the Cr even upper bank's pins 0.587 ns earlier, and
+read setup -0.272 ns before routing. Its routed layout, extracted with the
+kit's rules by a scratch script and read at slow, put the bank's capture
+register at +0.08 ns and left four logic endpoints of the command unit
+below zero (``u_cmd.u_queue.walk_pointer[4]`` -0.27 ns), which are the
+repair passes' work.
+
+Run reduced-fix-14 is ``make VARIANT=reduced final`` at 27ae537 from the
+last-fix stage on. Its first clock pass gave the probe's moves and
+readings, the second read setup -0.274 ns and moved nothing more, and the
+first repair pass read setup +0.088 ns and hold +0.033 ns before routing.

@@ -102,3 +102,8 @@ reduced-fix-probe-1,RTL of a0753a3 (depth 8),third repair pass with the port buf
 signoff-reduced-2,RTL of a0753a3 (depth 8),whole sign-off run on reduced-fix-12 (SIGNOFF FAIL: setup -0.071 ns; 9 capacitance and 3 fanout pins; the frozen pending row has nothing left to excuse; 27 passed),,1433500,53.45,-0.071,,0.020 (fast),0,0,signoff_reduced_2.rst
 cts-fanout-1,RTL of a0753a3 (depth 8),tree stage alone with the second level of leaf buffers: reduced no net over eight loads; base tree database byte-equal to that of 3dca567,,,,,,,,,clock_leaves.rst
 ci-549a2c9,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 549a2c9 with an empty HOME (10 of 10 passed in 20.8 min),,,,,,,,,
+mutants-h3,RTL of a0753a3 (depth 8),mutant check on the bench of a931e26 (30 of 30 and 18 of 20; survivors 91 and 103),,,,,,,,,mutants.rst
+eco-fix-12,RTL of a0753a3 (depth 8),base rebuilt from routing at bbde3b0 (five eco_fix passes): final database byte-equal to eco-fix-11,,1388800,47.01,0.092,0.0,0.002 (fast),,0 (router),eco_fix.rst
+signoff-8,RTL of a0753a3 (depth 8),whole sign-off run on eco-fix-12 from a checkout of 8c63931 (SIGNOFF PASS; 29 passed),,1388800,47.01,0.092,0.0,0.002 (fast),0,0,signoff_8.rst
+reduced-fix-13,RTL of a0753a3 (depth 8),reduced rebuilt from routing at bbde3b0 (stopped in the second clock pass: setup -0.525 ns at a window bank whose clock pins share a leaf net),,,53.45,-0.525,,-0.207 (fast),,,eco_fix.rst
+probe-clock-sram-1,RTL of a0753a3 (depth 8),clock pass of 27ae537 on reduced-fix-13's finished layout (seven SRAM clock moves; setup -0.272 ns before routing),,,53.45,-0.272,,,,,eco_fix.rst

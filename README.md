@@ -15,39 +15,42 @@ to the in-loop filter.
 
 The picture shows the routed reduced (tape-out) layout of run
 reduced-fix-12 (flow of 3dca567), the database that run signoff-reduced-2
-judged: macros grey, standard cells coloured by unit (command unit red,
+judged, which is not the current flow's layout. Macros are grey and standard cells coloured by unit (command unit red,
 window registers blue, far buffer purple, alignment orange, reconstruction
 green, residual FIFO brown, pass-through pink, registers olive, port skids,
 clock tree and other top-level cells grey). Fill cells are left out. The
-signed-off base layout of run signoff-7 is drawn the same way in
+signed-off base layout of runs signoff-7 and signoff-8 (one database) is drawn the same way in
 `runs/route_layout.png`. Both pictures are written by
 `scripts/layout_picture.py`.
 
 ## Status
 
 This README's figures come from the runs it names, with the RTL of a0753a3;
-each names its flow commit. The current commit's flow differs from 3dca567
-in the last-fix stage and the tree stage (below, Open); neither outline has
-been rebuilt through those changes.
+each names its flow commit. The current commit, 27ae537 or later, changes the
+last-fix stage's clock pass after the base's last rebuild (below, Open).
 
-* The base outline is signed off at commit 3dca567: `signoff run --record`
-  of the final database that `make VARIANT=base final` rebuilt from
-  synthesis on an empty build folder (runs eco-fix-11 and signoff-7,
-  `runs/signoff_7.rst`) printed `SIGNOFF PASS lubeck_ibc-base` with 29
-  checks passed. Its hand-off views are rebuilt and checked (run views-5).
-* The reduced outline, the one that tapes out, rebuilt at the same commit
-  with the base's scan order (run reduced-fix-12), keeps the base's netlist:
-  the frozen check's logic, ports and pin order pass with 0 changes. Its
-  whole sign-off run (signoff-reduced-2, `runs/signoff_reduced_2.rst`)
-  printed `SIGNOFF FAIL` with 27 checks passed: setup -0.071 ns at slow on
-  one clock gate enable, nine output port buffers over their capacitance
-  limit and five nets over the fanout limit of 8; the pending row for the
-  old scan-order difference had nothing left to excuse and is removed.
+* The base outline is signed off: `signoff run --record` from a checkout of
+  8c63931 (run signoff-8, `runs/signoff_8.rst`) printed
+  `SIGNOFF PASS lubeck_ibc-base` with 29 checks passed, on the final
+  database that `make VARIANT=base final` rebuilt at bbde3b0 (run
+  eco-fix-12). That database is byte for byte equal to the one built from
+  synthesis on an empty build folder at 3dca567 (runs eco-fix-11 and
+  signoff-7), so its hand-off views of run views-5 stand.
+* The reduced outline, the one that tapes out, is not signed off. Its last
+  whole sign-off run (signoff-reduced-2, flow of 3dca567,
+  `runs/signoff_reduced_2.rst`) printed `SIGNOFF FAIL` with 27 checks
+  passed; the frozen check's logic, ports and pin order pass there with 0
+  changes. Rebuilt through the fixes at bbde3b0 (run reduced-fix-13), a
+  window bank's clock pins came 0.61 ns late on a shared leaf net (setup
+  -0.525 ns at slow), which commit 27ae537 fixes in the clock pass; the
+  rebuild through it (run reduced-fix-14) reached the last repair passes
+  with setup +0.123 ns but port skew 0.62 ns at slow, and was not signed off.
 * Release 1.0 is not made (see below).
 
 ## Targets and results
 
-Base figures come from run signoff-7 (flow 3dca567, RTL a0753a3) and reduced
+Base figures come from run signoff-8 (database of eco-fix-12, byte-equal to
+that of signoff-7 at 3dca567; RTL a0753a3) and reduced
 figures from run signoff-reduced-2 (the same flow and RTL), unless a cell
 names another run. `runs/signoff.csv` holds the recorded figures of
 both, `runs/runs.csv` every run and `runs/*.rst` the records.
@@ -59,7 +62,7 @@ both, `runs/runs.csv` every run and `runs/*.rst` the records.
 | core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.092 ns at slow, +1.798 at typical, +2.450 at fast | missed: -0.071 ns at slow (a clock gate enable, 2 endpoints), +1.551 at typical, +2.330 at fast |
 | hold | met at every corner | +0.047, +0.052 and +0.002 ns at slow, typical and fast | +0.060, +0.051 and +0.020 ns |
 | scan shift mode | 40 ns, hold at every corner | setup +17.02 ns, hold as in the functional mode | setup +16.08 ns, hold as in the functional mode |
-| slew and capacitance, fanout | Liberty and SDC limits | pass, no pin over | missed: 9 output port buffers over 300 fF (worst 355.6 fF), 5 nets over the fanout of 8 |
+| slew and capacitance, fanout | Liberty and SDC limits | pass, no pin over | missed: 9 output port buffers over 300 fF (worst 355.6 fF), 3 clock nets over the fanout of 8 |
 | clock pin slew | at most 150 ps at typical | pass (90 ps) | pass (95 ps) |
 | port registers near the mean clock arrival | 0.5 ns | pass, 0.431 ns at slow, 0 of 1,212 over | pass, 0.437 ns at slow, 0 of 1,212 over |
 | static IR drop | at most 3% per rail, the block's share 1% | pass, 0.146% (VSS) and 0.143% (VDD) from the chip's TopMetal2 feed points every 150 um | pass, 0.201% (VSS) and 0.185% (VDD) |
@@ -86,12 +89,11 @@ both, `runs/runs.csv` every run and `runs/*.rst` the records.
 
 Release 1.0 is not made. What it needs and where it stands:
 
-* Both outlines need `SIGNOFF PASS` from one commit. The base has it at
-  3dca567 (signoff-7); the reduced outline at that commit failed
-  (signoff-reduced-2). The fixes for its misses are committed after it
-  (eaa14d2 in the last-fix stage, the tree stage's second level of leaf
-  buffers) and were run only as probes (runs reduced-fix-probe-1 and
-  cts-fanout-1); both outlines must be rebuilt through them.
+* Both outlines need `SIGNOFF PASS` from one commit. The base has it on the
+  database of bbde3b0 and 3dca567 (signoff-8, signoff-7); the reduced
+  outline has not passed at any commit. Its current misses are the port
+  skew of the fill skid's output registers (0.62 ns at slow in the last
+  repair passes of reduced-fix-14) and whatever its sign-off then shows.
 * `make signoff` rebuilds both outlines to GDS at eight threads a stage, runs
   the whole sign-off of both side by side, the own checks and the views, and
   ends with one line naming every step that did not pass. It has not been
@@ -101,7 +103,9 @@ Release 1.0 is not made. What it needs and where it stands:
   synthesis took four hours (base) and nearly five (reduced) side by side,
   synthesis to eco_finish about 2 h 40 min for the base and the four
   last-fix passes about 50 minutes, and each
-  sign-off run 41 to 45 minutes.
+  sign-off run 41 to 55 minutes. A whole `make signoff` from a clean clone
+  therefore takes about six hours, as long as a working session's landing
+  window, and has to start at its beginning.
 * `signoff run --release` has not been run on either outline.
 * The base's hand-off views are built and checked on the layout of
   signoff-7 (run views-5), each corner's Liberty in a session of its own;
@@ -123,9 +127,10 @@ Closed:
   A11), whose document fixes are in.
 * The reference model, the workload generator, the cycle model, the full RTL
   and the self-checking testbench. The RTL is frozen at a0753a3.
-* The base outline, signed off at 3dca567 on a database rebuilt from
-  synthesis on an empty build folder (run signoff-7, earlier signoff-6 at
-  e9efb8c): DRC, LVS, routing, antennas, IR drop, setup and hold at every
+* The base outline, signed off on a database rebuilt from synthesis on an
+  empty build folder at 3dca567 and again, byte for byte equal, from the
+  routing stage at bbde3b0 (runs signoff-7 and signoff-8, earlier signoff-6
+  at e9efb8c): DRC, LVS, routing, antennas, IR drop, setup and hold at every
   corner in both modes, slew, capacitance, fanout and port skew; the
   floorplan and scan check and the scan shift simulation pass on it, and
   its hand-off views are rebuilt (run views-5).
@@ -143,7 +148,16 @@ Closed:
   after the register mean, its capture registers -0.085 ns at the tree
   stage): the clock passes move an SRAM's own clock buffer up its path and
   take out the delay buffers left driving nothing (runs reduced-skew-1,
-  reduced-fix-12).
+  reduced-fix-12). Since 27ae537 they move an SRAM's clock pins themselves
+  where they share a leaf net with other sinks (the Cr even upper bank of
+  reduced-fix-13, 0.61 ns late, setup -0.525 ns; run probe-clock-sram-1).
+* Mutants 90 and 106 of the chroma scoreboard compares are caught by new
+  walk cases held to the cycle model, whose chroma reader now follows the
+  specification (run mutants-h3: 30 of 30 and 18 of 20).
+* The two signal nets over eight loads on the reduced layout
+  (`_54410_/Y`, `wire35663/X`) carry eight antenna diodes each from the
+  antenna repair; sign-off counts diodes as capacitance and not as fanout,
+  and its fanout item of signoff-reduced-2 listed only the three clock nets.
 * The flow from RTL to GDS at eight threads a stage for both outlines, and
   the project's own checks, each seen to fail on its bad input: floorplan and
   scan targets (on the placed and the final database), the four-state reset
@@ -157,32 +171,25 @@ Closed:
 
 Open:
 
-* The reduced outline is not signed off (run signoff-reduced-2): setup
-  -0.071 ns at slow on the enable of a command queue entry's clock gate,
-  which the second repair pass had brought to +0.060 ns before its own slew
-  and capacitance buffers lengthened the path; nine buffers of the
-  `ilf_data` output ports over their 300 fF limit, which the stage could not
-  buffer because the resizer takes no port as a load (RSZ-3015); three clock
-  nets over the fanout limit of 8 from the tree stage's leaf split; and two
-  signal nets over it (`_54410_/Y`, `wire35663/X`), whose stage was not
-  traced.
-* The fixes for the first three are committed but not yet run through
-  `make` on either outline: eaa14d2 in the last-fix stage (port buffers
-  become buf_8, setup repaired again after the slew and capacitance
-  buffers, a third repair pass; a probe pass on the reduced layout read
-  setup +0.060 ns and no capacitance miss, run reduced-fix-probe-1), and a
-  second level of leaf buffers in the tree stage (run cts-fanout-1: no net
-  over eight loads on the reduced tree database, and the base's tree
-  database byte for byte equal to that of 3dca567, `runs/clock_leaves.rst`).
-  The base's signed-off database is from 3dca567, before both; on the base
-  the new last-fix steps have nothing to act on in the logs of eco-fix-11
-  (no port buffer near its limit, setup +0.109 ns before routing against
-  the 0.05 ns margin), but the base has not been rebuilt through them.
+* The reduced outline is not signed off. Run signoff-reduced-2 (flow of
+  3dca567) failed on setup, the `ilf_data` port buffers' capacitance and
+  three clock nets' fanout; the fixes (eaa14d2, the tree stage's second
+  leaf level) were run through `make` at bbde3b0 (run reduced-fix-13),
+  where a window bank's clock pins, late on a shared leaf net, left setup at
+  -0.525 ns. With the clock pass of 27ae537 (run reduced-fix-14) the repair
+  passes read setup +0.123 ns and hold -0.024 ns at fast on the routed
+  layout, but port skew 0.62 ns at slow on 18 of the fill skid's output
+  registers, below the skid's head clock gate: the gate entry rule found no
+  net up the tree within its bounds, and the tree buffer rule left the leaf
+  buffers, since other registers below them were as late. The second leaf
+  level of the tree stage put these registers one buffer deeper than in
+  reduced-fix-12 (0.437 ns there). No sign-off run has judged reduced-fix-14.
 * The last-fix stage's own hold reading of a routed layout read -0.083 ns
   at fast where its hold repair then found +0.030 ns with no change and
   sign-off +0.020 ns; the cause of the first reading was not looked into.
 * Release 1.0: `make signoff` from a clean clone and `signoff run --release`
-  on both outlines have not been run.
+  on both outlines have not been run; a whole `make signoff` takes about
+  six hours here.
 * The clock tree misses the project's own targets for insertion delay, skew
   and SRAM clock offset on both outlines (`signoff/pending`, row
   clock_tree).
@@ -206,7 +213,7 @@ Open:
   (`runs/pdn_channels.rst`). The review found the drop well within the
   block's 1%.
 * Repeated code found by the duplicates tool and left as it is: the clock
-  pass applies gate entry moves and SRAM clock buffer moves with the same
+  pass applies gate entry moves and SRAM clock moves with nearly the same
   twenty lines (`flow/eco_fix_clock.tcl`), and the tree stage's second level
   of leaf buffers repeats the leaf split's ten insertion lines
   (`flow/post_cts.tcl`); folding each into a procedure changes stage inputs
