@@ -164,10 +164,9 @@ Closed:
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: a clean clone of 549a2c9 (the commits after it change only the
-  README) with an empty HOME passed 10 of 10 in 20.8 minutes (`.ci/run`,
-  the test command `make ci`); earlier, 3dca567 passed in 25.1 minutes
-  beside two layout builds.
+* CI: a clean clone of 27ae537 with an empty HOME passed 10 of 10 in 17.5
+  minutes beside a layout build and a sign-off run (`.ci/run`, the test
+  command `make ci`); earlier, 549a2c9 passed in 20.8 minutes.
 
 Open:
 
