@@ -668,3 +668,17 @@ Run reduced-fix-14 is ``make VARIANT=reduced final`` at 27ae537 from the
 last-fix stage on. Its first clock pass gave the probe's moves and
 readings, the second read setup -0.274 ns and moved nothing more, and the
 first repair pass read setup +0.088 ns and hold +0.033 ns before routing.
+The second repair pass read the first one's routed layout, extracted, at
+setup +0.123 ns at slow and hold -0.024 ns at fast, and port skew 0.621 ns
+at slow with 18 of the fill skid's output registers over 0.5 ns, below the
+skid's head clock gate. The second clock pass had read 0.572 ns there on
+the first clock pass's routed layout, against 0.427 ns estimated before
+routing, and found no move within its bounds: the gate entry rule found no
+net up the tree that keeps every port register below the gate within
+0.45 ns, and the tree buffer rule kept the leaf buffers, since registers
+below their upstream nets were as late. The subtree's buffers are those of
+reduced-fix-12, whose finished layout started at 0.767 ns with 116
+registers over, against 0.884 ns with 144 here; the cause of that
+difference was not traced. The repair passes make no clock edit, so the
+reduced layout of this run is expected to miss port skew at sign-off. The
+run had not reached sign-off when this record was written.

@@ -108,3 +108,4 @@ signoff-8,RTL of a0753a3 (depth 8),whole sign-off run on eco-fix-12 from a check
 reduced-fix-13,RTL of a0753a3 (depth 8),reduced rebuilt from routing at bbde3b0 (stopped in the second clock pass: setup -0.525 ns at a window bank whose clock pins share a leaf net),,,53.45,-0.525,,-0.207 (fast),,,eco_fix.rst
 probe-clock-sram-1,RTL of a0753a3 (depth 8),clock pass of 27ae537 on reduced-fix-13's finished layout (seven SRAM clock moves; setup -0.272 ns before routing),,,53.45,-0.272,,,,,eco_fix.rst
 ci-27ae537,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 27ae537 with an empty HOME (10 of 10 passed in 17.5 min),,,,,,,,,
+reduced-fix-14,RTL of a0753a3 (depth 8),reduced eco_fix at 27ae537 (second repair pass reading: setup +0.123 ns; port skew 0.621 ns at slow on 18 fill skid registers; not signed off),,,53.45,0.123,,-0.024 (fast),,,eco_fix.rst

@@ -180,9 +180,13 @@ Open:
   layout, but port skew 0.62 ns at slow on 18 of the fill skid's output
   registers, below the skid's head clock gate: the gate entry rule found no
   net up the tree within its bounds, and the tree buffer rule left the leaf
-  buffers, since other registers below them were as late. The second leaf
-  level of the tree stage put these registers one buffer deeper than in
-  reduced-fix-12 (0.437 ns there). No sign-off run has judged reduced-fix-14.
+  buffers, since other registers below them were as late. The clock passes
+  estimate this subtree 0.15 ns early before routing (0.427 ns, against
+  0.572 ns routed and extracted). Its buffers are the same as in
+  reduced-fix-12, where sign-off read 0.437 ns; the layout as finished
+  started worse here (0.884 ns with 144 registers over, against 0.767 ns
+  with 116), and why was not traced. No sign-off run has judged
+  reduced-fix-14.
 * The last-fix stage's own hold reading of a routed layout read -0.083 ns
   at fast where its hold repair then found +0.030 ns with no change and
   sign-off +0.020 ns; the cause of the first reading was not looked into.
