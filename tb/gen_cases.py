@@ -500,6 +500,16 @@ def column_case(shared):
     return picture
 
 
+def direct_except_last_quarter(picture):
+    # a direct CTU, then direct 32x32 units but the last, whose 8x8 blocks
+    # are returned in z order
+    picture.direct_ctu()
+    picture.direct(0, 0, 32)
+    picture.direct(32, 0, 32)
+    picture.direct(0, 32, 32)
+    return sorted(((i, j) for j in range(4) for i in range(4)), key=lambda block: z_index(*block))
+
+
 def self_reference_case(chroma_420=False):
     # Units that read their own rows are in error, and the scoreboard still
     # holds each read until the word it reads has been written. In 4:2:0 the
@@ -509,11 +519,7 @@ def self_reference_case(chroma_420=False):
         vectors, second_depth = ((0, -4), (0, -5)), 1
     else:
         vectors, second_depth = ((0, -3), (-4, -1)), 0
-    picture.direct_ctu()
-    picture.direct(0, 0, 32)
-    picture.direct(32, 0, 32)
-    picture.direct(0, 32, 32)
-    blocks = sorted(((i, j) for j in range(4) for i in range(4)), key=lambda block: z_index(*block))
+    blocks = direct_except_last_quarter(picture)
     for index, (i, j) in enumerate(blocks):
         if index < 8:
             picture.copy(32 + 8 * i, 32 + 8 * j, 8, vectors[0], tu_depth=1)
@@ -527,11 +533,7 @@ def halves_case(lower_vector):
     # the second step of each row waits for the first, while the chroma
     # reader's lead rows of the lower half read the rows being written.
     picture = Picture(2, 1, True, 64)
-    picture.direct_ctu()
-    picture.direct(0, 0, 32)
-    picture.direct(32, 0, 32)
-    picture.direct(0, 32, 32)
-    blocks = sorted(((i, j) for j in range(4) for i in range(4)), key=lambda block: z_index(*block))
+    blocks = direct_except_last_quarter(picture)
     for index, (i, j) in enumerate(blocks):
         picture.copy(32 + 8 * i, 32 + 8 * j, 8, (-4, 0), lower_vector, part=1, last=index == len(blocks) - 1)
     return picture
