@@ -87,6 +87,7 @@ foreach inst [$block getInsts] {
 
 set handled [dict create]
 set electrical_buffers 0
+set port_buffers {}
 foreach pin_name [lsort -unique $over_limit] {
   if {[dict exists $handled $pin_name]} {
     continue
@@ -116,8 +117,8 @@ foreach pin_name [lsort -unique $over_limit] {
     set driver_name [[$driver getInst] getName]
     dict set handled [get_full_name [sta_pin $driver]] 1
     if {[[[$driver getInst] getMaster] getName] ne "sg13g2_buf_8"} {
-      replace_cell $driver_name sg13g2_buf_8
-      puts "eco_fix: $pin_name near or over its limit on [$net getName], a port's net: $driver_name made a buf_8"
+      lappend port_buffers $driver_name
+      puts "eco_fix: $pin_name near or over its limit on [$net getName], a port's net: $driver_name becomes a buf_8"
     }
     continue
   } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
@@ -256,3 +257,11 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 puts "eco_fix: $margin_cells cells on endpoints behind cells added here"
+
+# Output port buffers are resized last. A repair_timing after a replace_cell
+# with no insert_buffer between them stopped with EST-0104 (inconsistent
+# parasitics state) in the second repair pass of run reduced-fix-14.
+foreach name $port_buffers {
+  replace_cell $name sg13g2_buf_8
+}
+puts "eco_fix: [llength $port_buffers] output port buffers made buf_8"

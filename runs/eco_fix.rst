@@ -680,5 +680,37 @@ below their upstream nets were as late. The subtree's buffers are those of
 reduced-fix-12, whose finished layout started at 0.767 ns with 116
 registers over, against 0.884 ns with 144 here; the cause of that
 difference was not traced. The repair passes make no clock edit, so the
-reduced layout of this run is expected to miss port skew at sign-off. The
-run had not reached sign-off when this record was written.
+reduced layout of this run would miss port skew at sign-off.
+
+The second repair pass then stopped, and with it the stage:
+
+.. code-block:: text
+
+   eco_fix: output6732/X near or over its limit on ilf_data[17], a port's net: output6732 made a buf_8
+   eco_fix: 0 buffers for slew and capacitance
+   [INFO RSZ-0098] No setup violations found
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: eco_fix.tcl, 239 EST-0104
+
+The first repair pass had resized ten output port buffers and then inserted
+35 buffers for slew and capacitance before the same ``repair_timing``, and
+ran through; here the one ``replace_cell`` was the last edit before it.
+The run reached no sign-off.
+
+Probe run probe-port-last-1 ran the second repair pass again on
+reduced-fix-14's first-pass layout (``5_6_eco_fix_first``) from a scratch
+copy of the flow scripts, in which the output port buffers are resized
+after every other repair of the pass. It ran through the repairs without
+EST-0104 and read, before routing:
+
+.. code-block:: text
+
+   eco_fix: output6732/X near or over its limit on ilf_data[17], a port's net: output6732 becomes a buf_8
+   eco_fix: 1 output port buffers made buf_8
+   eco: slow setup 0.089 ns, hold 0.060 ns
+   eco: fast setup 2.367 ns, hold 0.032 ns
+
+It was stopped during routing. The change is in ``flow/eco_fix_repair.tcl``
+since the commit that follows this record; no ``make`` run has used it, and
+the port skew of the fill skid's registers is left as it was.
+

@@ -108,4 +108,6 @@ signoff-8,RTL of a0753a3 (depth 8),whole sign-off run on eco-fix-12 from a check
 reduced-fix-13,RTL of a0753a3 (depth 8),reduced rebuilt from routing at bbde3b0 (stopped in the second clock pass: setup -0.525 ns at a window bank whose clock pins share a leaf net),,,53.45,-0.525,,-0.207 (fast),,,eco_fix.rst
 probe-clock-sram-1,RTL of a0753a3 (depth 8),clock pass of 27ae537 on reduced-fix-13's finished layout (seven SRAM clock moves; setup -0.272 ns before routing),,,53.45,-0.272,,,,,eco_fix.rst
 ci-27ae537,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 27ae537 with an empty HOME (10 of 10 passed in 17.5 min),,,,,,,,,
-reduced-fix-14,RTL of a0753a3 (depth 8),reduced eco_fix at 27ae537 (second repair pass reading: setup +0.123 ns; port skew 0.621 ns at slow on 18 fill skid registers; not signed off),,,53.45,0.123,,-0.024 (fast),,,eco_fix.rst
+reduced-fix-14,RTL of a0753a3 (depth 8),reduced eco_fix at 27ae537 (stopped in the second repair pass with EST-0104 after an output port buffer replace_cell; its reading: setup +0.123 ns and port skew 0.621 ns at slow on 18 fill skid registers),,,53.45,0.123,,-0.024 (fast),,,eco_fix.rst
+ci-faeaa67,RTL of a0753a3 (depth 8),.ci/run on a clean clone of faeaa67 with an empty HOME (10 of 10 passed in 14.7 min),,,,,,,,,
+probe-port-last-1,RTL of a0753a3 (depth 8),second repair pass on reduced-fix-14's first-pass layout with the port buffers resized last (no EST-0104; setup +0.089 ns and hold +0.032 ns before routing; stopped in routing),,,53.45,0.089,,0.032 (fast),,,eco_fix.rst

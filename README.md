@@ -43,8 +43,9 @@ last-fix stage's clock pass after the base's last rebuild (below, Open).
   changes. Rebuilt through the fixes at bbde3b0 (run reduced-fix-13), a
   window bank's clock pins came 0.61 ns late on a shared leaf net (setup
   -0.525 ns at slow), which commit 27ae537 fixes in the clock pass; the
-  rebuild through it (run reduced-fix-14) reached the last repair passes
-  with setup +0.123 ns but port skew 0.62 ns at slow, and was not signed off.
+  rebuild through it (run reduced-fix-14) stopped in its second repair pass
+  with EST-0104, having read setup +0.123 ns but port skew 0.62 ns at slow
+  on the first pass's routed layout, and was not signed off.
 * Release 1.0 is not made (see below).
 
 ## Targets and results
@@ -93,7 +94,8 @@ Release 1.0 is not made. What it needs and where it stands:
   database of bbde3b0 and 3dca567 (signoff-8, signoff-7); the reduced
   outline has not passed at any commit. Its current misses are the port
   skew of the fill skid's output registers (0.62 ns at slow in the last
-  repair passes of reduced-fix-14) and whatever its sign-off then shows.
+  repair passes of reduced-fix-14), the last-fix stage's stop with EST-0104
+  after an output port buffer's resize, and whatever its sign-off then shows.
 * `make signoff` rebuilds both outlines to GDS at eight threads a stage, runs
   the whole sign-off of both side by side, the own checks and the views, and
   ends with one line naming every step that did not pass. It has not been
@@ -164,9 +166,10 @@ Closed:
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: a clean clone of 27ae537 with an empty HOME passed 10 of 10 in 17.5
-  minutes beside a layout build and a sign-off run (`.ci/run`, the test
-  command `make ci`); earlier, 549a2c9 passed in 20.8 minutes.
+* CI: a clean clone of faeaa67 with an empty HOME passed 10 of 10 in 14.7
+  minutes (`.ci/run`, the test command `make ci`); the later commits change
+  the records, the README and the last-fix stage, which CI does not run.
+  Earlier, 27ae537 passed in 17.5 minutes beside a layout build.
 
 Open:
 
@@ -175,9 +178,15 @@ Open:
   three clock nets' fanout; the fixes (eaa14d2, the tree stage's second
   leaf level) were run through `make` at bbde3b0 (run reduced-fix-13),
   where a window bank's clock pins, late on a shared leaf net, left setup at
-  -0.525 ns. With the clock pass of 27ae537 (run reduced-fix-14) the repair
-  passes read setup +0.123 ns and hold -0.024 ns at fast on the routed
-  layout, but port skew 0.62 ns at slow on 18 of the fill skid's output
+  -0.525 ns. With the clock pass of 27ae537 (run reduced-fix-14) the second
+  repair pass read setup +0.123 ns and hold -0.024 ns at fast on the routed
+  layout, and then stopped with EST-0104 (inconsistent parasitics state) in
+  the `repair_timing` that followed its one `replace_cell` of an output
+  port buffer, with no `insert_buffer` between them; the first pass, whose
+  ten such resizes were followed by 35 inserted buffers, ran through. Since
+  the commit after faeaa67 the port buffers are resized last in each pass,
+  which ran through on the same input (probe run probe-port-last-1). The
+  same reading showed port skew 0.62 ns at slow on 18 of the fill skid's output
   registers, below the skid's head clock gate: the gate entry rule found no
   net up the tree within its bounds, and the tree buffer rule left the leaf
   buffers, since other registers below them were as late. The clock passes
