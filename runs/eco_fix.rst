@@ -711,6 +711,6 @@ EST-0104 and read, before routing:
    eco: fast setup 2.367 ns, hold 0.032 ns
 
 It was stopped during routing. The change is in ``flow/eco_fix_repair.tcl``
-since the commit that follows this record; no ``make`` run has used it, and
+since 39b6dfc; no ``make`` run has used it, and
 the port skew of the fill skid's registers is left as it was.
 

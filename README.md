@@ -95,7 +95,8 @@ Release 1.0 is not made. What it needs and where it stands:
   outline has not passed at any commit. Its current misses are the port
   skew of the fill skid's output registers (0.62 ns at slow in the last
   repair passes of reduced-fix-14), the last-fix stage's stop with EST-0104
-  after an output port buffer's resize, and whatever its sign-off then shows.
+  after an output port buffer's resize (changed in 39b6dfc, run only as a
+  probe), and whatever its sign-off then shows.
 * `make signoff` rebuilds both outlines to GDS at eight threads a stage, runs
   the whole sign-off of both side by side, the own checks and the views, and
   ends with one line naming every step that did not pass. It has not been
@@ -184,7 +185,7 @@ Open:
   the `repair_timing` that followed its one `replace_cell` of an output
   port buffer, with no `insert_buffer` between them; the first pass, whose
   ten such resizes were followed by 35 inserted buffers, ran through. Since
-  the commit after faeaa67 the port buffers are resized last in each pass,
+  39b6dfc the port buffers are resized last in each pass,
   which ran through on the same input (probe run probe-port-last-1). The
   same reading showed port skew 0.62 ns at slow on 18 of the fill skid's output
   registers, below the skid's head clock gate: the gate entry rule found no
