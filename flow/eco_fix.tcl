@@ -163,6 +163,7 @@ report_port_skew $port_regs "as finished"
 set bypassed {}
 set ::empty_nets {}
 set gate_moves {}
+set leaf_moves {}
 set macro_moves {}
 if {[string match clock* $::env(ECO_FIX_PASS)]} {
   # it ends the incremental global route opened above
@@ -230,7 +231,7 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -
 # The clock pass keeps a layout that it did not change as it is, and makes
 # no other repair.
 if {[string match clock* $::env(ECO_FIX_PASS)]} {
-  if {![llength $bypassed] && ![llength $gate_moves] && ![llength $macro_moves] && ![dict size $upsized]} {
+  if {![llength $bypassed] && ![llength $leaf_moves] && ![llength $gate_moves] && ![llength $macro_moves] && ![dict size $upsized]} {
     puts "eco_fix: no clock fix is needed, and the layout is kept as it is"
     keep_source
   }

@@ -134,6 +134,362 @@ puts "eco_fix: [llength $bypassed] split clock buffers taken out"
 read_sdc $::env(LUBECK_SDC)
 report_port_skew $port_regs "after the clock fixes"
 
+# arrival at a pin at the slow corner, in ns
+proc slow_arrival {iterm} {
+  set arrival [::clock_arrival::at_vertex [lindex [[sta_pin $iterm] vertices] 0] rise 1]
+  return [expr {[dict get $arrival clk slow] * 1e9}]
+}
+
+# The tree buffers that drive nothing once the moved buffers have left their
+# nets are taken out, up to the first net that still has a load; their empty
+# nets are deleted once the layout is routed.
+proc remove_unloaded {net} {
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return
+    }
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      return
+    }
+    set upstream [[$buffer findITerm A] getNet]
+    puts "eco_fix: [$buffer getName] drives nothing after the move, and is taken out"
+    odb::dbInst_destroy $buffer
+    lappend ::empty_nets $net
+    set net $upstream
+  }
+}
+# late leaves of a gated tree
+# Below the fill skid's head gate on the reduced layout, the post-tree leaf
+# split left four leaf buffers beside their registers, 300 to 360 um north of
+# the tree buffers that drive them, which sit about 300 um south of the gate:
+# the clock went south and came back north through two or three more stages,
+# and 18 out_data registers came 0.62 ns after the mean at the slow corner once
+# routed (run reduced-fix-14), where the gate's own buffer drives a net 40 to
+# 140 um from those leaves 0.42 to 0.55 ns earlier. For a port register later
+# than 0.45 ns at slow below a clock gate, the leaf buffer that drives its
+# clock pin, and only registers, is connected to another net of the same gated
+# tree that a tree buffer drives, with fewer than eight loads: the one whose
+# predicted arrival brings the latest port register below the leaf nearest to
+# 0.2 ns after the mean, where every port register below the leaf then stays
+# within 0.45 ns of the mean, the leaf gains at least 0.1 ns, and the setup
+# slack into the registers below exceeds the gain by 0.1 ns. The margin is less
+# than the gate rule's 0.3 ns, since these registers' setup comes from their
+# input ports through hold delay cells that their lateness called for (run
+# reduced-fix-14: fill_data[62] to out_data[62] at 0.474 ns through four delay
+# cells of 0.7 ns each), and in probe probe-leaf-1 a margin of 0.3 ns kept the
+# leaf of out_data[62] where it was. Where the setup slack below is short of
+# the gain and 0.1 ns, the hold delay cells on the short setup paths are taken
+# out, as far as hold allows (below): the hold repair put them there when these
+# registers' clock came later still, and in probe probe-leaf-4 the fill skid's
+# out_data registers below clock_leaf_196 kept 0.196 ns of setup behind such
+# cells, with 0.5 ns of hold slack at fast. The repair passes repair setup and
+# hold after. The arrival at the leaf on the new net is predicted as the
+# arrival at that net's driver plus 0.4 ps per um of Manhattan distance from it
+# (this tree's routed wires at slow, run reduced-fix-14: 0.27 to 0.38 ps per
+# um). Hold from the registers below is repaired with the rest; tree buffers
+# that then drive nothing are taken out.
+proc tree_nets_below {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[tree_nets_below $output]
+      }
+    }
+  }
+  return $found
+}
+proc input_loads {net} {
+  return [llength [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : ""}
+  }] ""]]
+}
+# Freeing setup slack: the hold delay cells (hold*, dlygate) on the setup
+# paths at slow into the data pins of the given registers, for every path
+# whose slack is below the limit, are taken out one by one from the path's
+# start until the path's slack plus their slow delays reaches the limit, where
+# at every corner the worst hold path through each cell so taken keeps 0.1 ns
+# of slack after the fast delays of all cells taken from it. The result lists
+# each cell with its slow delay, or is "none" where the limit can't be reached.
+proc cell_delays {path_end} {
+  set delays {}
+  set previous {}
+  foreach point [get_property $path_end points] {
+    set pin [get_full_name [get_property $point pin]]
+    set arrival [get_property $point arrival]
+    set inst [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {[llength $previous] && [lindex $previous 0] eq $inst} {
+      lappend delays $inst [expr {$arrival - [lindex $previous 1]}]
+    }
+    set previous [list $inst $arrival]
+  }
+  return $delays
+}
+proc is_hold_cell {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  return [expr {$inst ne "NULL" && [string match hold* $name]
+    && [string match sg13g2_dlygate* [[$inst getMaster] getName]]}]
+}
+# per corner, the worst hold path through a hold cell: its slack and the
+# delay of every cell on it
+proc hold_paths {name} {
+  if {![info exists ::hold_path_cache]} {
+    set ::hold_path_cache [dict create]
+  }
+  if {![dict exists $::hold_path_cache $name]} {
+    set found {}
+    foreach corner $::env(CORNERS) {
+      foreach path_end [find_timing_paths -path_delay min -through [get_pins $name/X] -corner $corner] {
+        lappend found [list [get_property $path_end slack] [cell_delays $path_end]]
+      }
+    }
+    dict set ::hold_path_cache $name $found
+  }
+  return [dict get $::hold_path_cache $name]
+}
+proc holds_allow {taken} {
+  foreach name $taken {
+    foreach path [hold_paths $name] {
+      lassign $path slack delays
+      set lost 0.0
+      foreach {cell delay} $delays {
+        if {$cell in $taken} {
+          set lost [expr {$lost + $delay}]
+        }
+      }
+      if {$slack - $lost < 0.1} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc free_setup {insts limit already} {
+  set taken {}
+  set delays_taken [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]
+          || [[$iterm getMTerm] getName] in {CLK A_CLK B_CLK}} {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      set slack [get_property $pin slack_max]
+      if {$slack eq "INF" || $slack >= $limit} {
+        continue
+      }
+      # The paths are read out first: a later find_timing_paths frees the
+      # path ends of the one before.
+      set paths {}
+      foreach path_end [find_timing_paths -path_delay max -to $pin -corner slow -group_path_count 10 -endpoint_path_count 10 -slack_max $limit] {
+        lappend paths [list [get_property $path_end slack] [cell_delays $path_end]]
+      }
+      foreach path $paths {
+        lassign $path path_slack path_delays
+        set freed 0.0
+        set cells {}
+        foreach {cell delay} $path_delays {
+          if {[is_hold_cell $cell]} {
+            lappend cells $cell $delay
+            if {$cell in $taken || $cell in $already} {
+              set freed [expr {$freed + $delay}]
+            }
+          }
+        }
+        foreach {cell delay} $cells {
+          if {$path_slack + $freed >= $limit} {
+            break
+          }
+          if {$cell in $taken || $cell in $already || ![holds_allow [concat $taken $already [list $cell]]]} {
+            continue
+          }
+          lappend taken $cell
+          dict set delays_taken $cell $delay
+          set freed [expr {$freed + $delay}]
+        }
+        if {$path_slack + $freed < $limit} {
+          return none
+        }
+      }
+    }
+  }
+  return $delays_taken
+}
+set offsets [port_offsets $port_regs slow]
+set leaves_seen {}
+set added_loads [dict create]
+set removed_holds {}
+dict for {member offset} $offsets {
+  if {$offset <= 0.45} {
+    continue
+  }
+  set leaf_net [[[$block findInst [dict get $port_regs $member]] findITerm CLK] getNet]
+  set leaf_driver [driver_of $leaf_net]
+  if {$leaf_driver eq ""} {
+    continue
+  }
+  set leaf [$leaf_driver getInst]
+  if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]
+      || ![regexp {^(clkbuf_|clock_leaf_|delaybuf_)} [$leaf getName]] || [$leaf getName] in $leaves_seen} {
+    continue
+  }
+  lappend leaves_seen [$leaf getName]
+  if {[llength [tree_nets_below $leaf_net]] > 1} {
+    puts "eco_fix: [$leaf getName], the leaf of $member, drives tree buffers too and stays"
+    continue
+  }
+  # the clock gate above the leaf, through buffers only
+  set gate ""
+  set net [[$leaf findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set gate [$driver getInst]
+      break
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$gate eq ""} {
+    puts "eco_fix: [$leaf getName], the leaf of $member, has no clock gate above it and stays"
+    continue
+  }
+  set leaf_input [$leaf findITerm A]
+  set from [$leaf_input getNet]
+  set start [slow_arrival $leaf_input]
+  lassign [iterm_centre $leaf_input] leaf_x leaf_y
+  # the port registers and the setup slack below the leaf
+  set below_offsets {}
+  set setup_slack 1e9
+  foreach inst [clock_cells_below $leaf_net] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $offsets $name]} {
+      lappend below_offsets [dict get $offsets $name]
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]
+          && [[$iterm getMTerm] getName] ni {CLK A_CLK B_CLK}} {
+        set slack [get_property [sta_pin $iterm] slack_max]
+        if {$slack ne "INF" && $slack < $setup_slack} {
+          set setup_slack $slack
+        }
+      }
+    }
+  }
+  set latest [tcl::mathfunc::max {*}$below_offsets]
+  set best ""
+  set largest_gain -1e9
+  set below_insts [clock_cells_below $leaf_net]
+  foreach candidate [tree_nets_below [[$gate findITerm GCLK] getNet]] {
+    set driver [driver_of $candidate]
+    if {$candidate eq $from || $candidate eq $leaf_net || $driver eq ""
+        || ![regexp {^(clkbuf_|clock_leaf_|clock_gate_buffer|delaybuf_)} [[$driver getInst] getName]]} {
+      continue
+    }
+    set loads [expr {[input_loads $candidate] + ([dict exists $added_loads $candidate] ? [dict get $added_loads $candidate] : 0)}]
+    if {$loads >= 8} {
+      continue
+    }
+    lassign [iterm_centre $driver] driver_x driver_y
+    set predicted_input [expr {[slow_arrival $driver] + 0.0004 * (abs($leaf_x - $driver_x) + abs($leaf_y - $driver_y))}]
+    set gain [expr {$start - $predicted_input}]
+    set largest_gain [expr {max($largest_gain, $gain)}]
+    set predicted [expr {$latest - $gain}]
+    set fits [expr {$gain >= 0.1}]
+    foreach other $below_offsets {
+      if {abs($other - $gain) > 0.45} {
+        set fits 0
+      }
+    }
+    if {!$fits || ($best ne "" && abs($predicted - 0.2) >= abs([lindex $best 2] - 0.2))} {
+      continue
+    }
+    set freeing {}
+    if {$setup_slack - $gain < 0.1} {
+      set freeing [free_setup $below_insts [expr {$gain + 0.1}] $removed_holds]
+      if {$freeing eq "none"} {
+        continue
+      }
+    }
+    set best [list $candidate $gain $predicted $freeing]
+  }
+  if {$best eq ""} {
+    puts [format "eco_fix: no net of the gated tree of %s brings %s (%.3f ns late) within bounds: setup slack below %.3f ns, largest gain %.3f ns" \
+      [$gate getName] [$leaf getName] $latest $setup_slack $largest_gain]
+    continue
+  }
+  lassign $best candidate gain predicted freeing
+  dict incr added_loads $candidate
+  lappend leaf_moves [$leaf getName] $from $candidate
+  puts [format "eco_fix: %s, the leaf of %s, moves from %s to %s: latest port register below %.3f ns late, %.3f ns earlier by prediction, setup slack below %.3f ns" \
+    [$leaf getName] $member [$from getName] [$candidate getName] $latest $gain $setup_slack]
+  foreach {name slow_delay} $freeing {
+    lappend removed_holds $name
+    puts [format "eco_fix: hold delay cell %s (%.3f ns at slow) is taken out of the setup paths into the registers of %s" $name $slow_delay [$leaf getName]]
+  }
+}
+if {[llength $leaf_moves]} {
+  global_route -start_incremental
+  foreach {name old_net new_net} $leaf_moves {
+    set input [[$block findInst $name] findITerm A]
+    $input disconnect
+    $input connect $new_net
+  }
+  foreach {name old_net new_net} $leaf_moves {
+    remove_unloaded $old_net
+  }
+  set hold_inputs {}
+  foreach name $removed_holds {
+    set cell [$block findInst $name]
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $cell
+    lappend ::empty_nets $output
+    lappend hold_inputs $input
+  }
+  global_route -end_incremental
+  foreach {name old_net new_net} $leaf_moves {
+    foreach net [list $old_net $new_net] {
+      if {$net ni $::empty_nets} {
+        est::estimate_parasitic_net [get_nets [$net getName]]
+      }
+    }
+  }
+  foreach net [lsort -unique $hold_inputs] {
+    if {$net ni $::empty_nets} {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+  }
+  sta::delays_invalid
+  read_sdc $::env(LUBECK_SDC)
+  report_port_skew $port_regs "after moving late leaves"
+}
+puts "eco_fix: [expr {[llength $leaf_moves] / 3}] leaf buffers moved within their gated trees"
+
 # late clock gates
 # On the reduced layout the plan unit's spare gate hangs below eleven
 # balancing delay buffers of the clk tree, and its one port register
@@ -147,10 +503,6 @@ report_port_skew $port_regs "after the clock fixes"
 # that buffer then stays within 0.45 ns of the mean and the setup slack into
 # the cells below it exceeds the gain by 0.3 ns. Hold from those cells is
 # repaired below with the rest.
-proc slow_arrival {iterm} {
-  set arrival [::clock_arrival::at_vertex [lindex [[sta_pin $iterm] vertices] 0] rise 1]
-  return [expr {[dict get $arrival clk slow] * 1e9}]
-}
 set offsets [port_offsets $port_regs slow]
 dict for {member offset} $offsets {
   if {$offset <= 0.45} {
@@ -382,31 +734,6 @@ foreach inst [$block getInsts] {
     set names [lmap pin $moving {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}]
     puts [format "eco_fix: %s, for %s, moves from %s to %s: %.3f ns late, %.3f ns earlier by arrival, setup slack into the macro %.3f ns, hold slack from it %.3f ns" \
       [join $names] $pin_name [$from getName] [$candidate getName] $offset $gain $setup_slack $hold_slack]
-  }
-}
-# The delay buffers that drive nothing once the moved buffers have left
-# their nets are taken out, up to the first net that still has a load; their
-# empty nets are deleted once the layout is routed.
-proc remove_unloaded {net} {
-  while {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        return
-      }
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return
-    }
-    set buffer [$driver getInst]
-    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-      return
-    }
-    set upstream [[$buffer findITerm A] getNet]
-    puts "eco_fix: [$buffer getName] drives nothing after the move, and is taken out"
-    odb::dbInst_destroy $buffer
-    lappend ::empty_nets $net
-    set net $upstream
   }
 }
 if {[llength $macro_moves]} {
