@@ -714,3 +714,95 @@ It was stopped during routing. The change is in ``flow/eco_fix_repair.tcl``
 since 39b6dfc; no ``make`` run has used it, and
 the port skew of the fill skid's registers is left as it was.
 
+
+Late leaves of a gated tree (68301bc)
+-------------------------------------
+
+A scratch script read reduced-fix-14's clock-pass layout
+(``5_6_eco_fix_clock``, with the extraction its first repair pass made, at
+slow) from the fill skid's head gate down. The late registers hang below
+four leaf buffers that the post-tree leaf split put beside them, north of
+the gate, while the tree buffers that drive those leaves sit 300 to 360 um
+south, where the split grouped the skid's other registers:
+
+.. code-block:: text
+
+   gate u_fill_skid.head_gate.gate_cell loc 2851200 1013040 CLK -0.488 GCLK -0.285
+     clock_gate_buffer_831244 sg13g2_buf_16 at (2851 1017) in -0.285 out -0.120 fanout 5
+       clock_leaf_194_231548 sg13g2_buf_16 at (2815 730) in 0.006 out 0.208 fanout 2
+         clkbuf_4_2_0_u_fill_skid.head_clk sg13g2_buf_16 at (2798 730) in 0.210 out 0.335 fanout 1
+           clock_leaf_196_031552 sg13g2_buf_16 at (2834 1055) in 0.433 out 0.616 fanout 6
+             6 sinks 0.618 .. 0.619
+
+(arrivals in ns from the mean register arrival.) The gate's own buffer
+drives a net 40 to 140 um from those leaves 0.42 to 0.55 ns earlier. The
+clock passes now move such a leaf: for a port register later than 0.45 ns
+at slow below a clock gate, the leaf that drives it (and only registers)
+is connected to another net of the same gated tree with fewer than eight
+loads, the one whose predicted arrival brings the latest port register
+below it nearest to 0.2 ns, where every port register below stays within
+0.45 ns and the gain is at least 0.1 ns (``flow/eco_fix_clock.tcl``, late
+leaves of a gated tree). The arrival on the new net is predicted from its
+driver's arrival and 0.4 ps per um of distance.
+
+The registers' setup slack limits the move. Their data comes from the fill
+port through hold delay cells that the hold repair added while their clock
+came later still: ``fill_data[62]`` to ``out_data[62]`` had 0.474 ns of
+setup at slow through four ``dlygate4sd3_1`` of 0.7 ns each, and 0.509 ns
+of hold slack at fast. Where the setup slack is short of the gain and
+0.1 ns, the rule takes those cells out of the short setup paths as far as
+hold allows: at every corner the worst hold path through each cell keeps
+0.1 ns after the fast delays of all cells taken from it.
+
+Probe runs, each from a scratch copy of the flow scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - pass and input
+     - result
+   * - probe-leaf-1
+     - first clock pass on reduced-fix-14's ``5_5_eco_finish``, setup margin
+       0.3 ns and no hold cell removal
+     - clock_leaf_192 moved (0.172 ns predicted); clock_leaf_196's
+       registers stayed at 0.551 ns, held by setup; stopped
+   * - probe-leaf-2
+     - the same with a setup margin of 0.1 ns
+     - the same moves; stopped in routing
+   * - probe-leaf-3
+     - second clock pass on reduced-fix-14's ``5_6_eco_fix_clock_first``
+     - clock_leaf_192 and clock_leaf_193 moved to the gate's buffer net;
+       0.545 ns at slow before routing, 6 over. Ran through; a scratch
+       extraction of its routed layout read their registers at +0.07 ns
+       (predicted +0.08 ns), clock_leaf_196's at 0.616 ns and
+       clock_leaf_195's at 0.497 ns
+   * - probe-leaf-4
+     - as probe-leaf-3, reporting the limit
+     - clock_leaf_196: setup slack below 0.196 ns, largest gain 0.480 ns;
+       clock_leaf_195: 0.015 ns and 0.361 ns; stopped
+   * - probe-leaf-5
+     - with the hold cell removal
+     - segmentation fault: the removal's hold path search freed the path
+       ends of the setup search it was called from
+   * - probe-leaf-6
+     - as probe-leaf-5, the setup paths read out before the hold search
+     - four leaves moved, nine hold cells (0.61 to 0.68 ns at slow) and
+       three tree buffers out; before routing: port skew 0.427 ns at slow
+       with none over 0.5 ns, setup -0.274 ns at slow (the command unit's
+       endpoints that the repair passes mend), hold +0.006 ns at fast;
+       stopped in routing
+
+.. code-block:: text
+
+   eco_fix: clock_leaf_196_031552, the leaf of u_fill_skid.out_data[49]$_DFF_P_, moves from clknet_4_2_0_u_fill_skid.head_clk to clock_gate_buffer_8_net31238: latest port register below 0.572 ns late, 0.480 ns earlier by prediction, setup slack below 0.196 ns
+   eco_fix: hold delay cell hold36461 (0.632 ns at slow) is taken out of the setup paths into the registers of clock_leaf_196_031552
+   eco: after moving late leaves port skew slow +0.427 ns at u_cmd.u_queue.g_entry[0].entry[40]$_DFF_PN0_, 0 of 1212 port registers beyond 0.5 ns
+
+Weakness, listed: the prediction of the new wire is a distance rule read
+off one tree; the probe-leaf-3 routing agreed within 0.01 ns for two leaves
+on the gate's buffer net, and the routed readings of reduced-fix-14 came
+0.15 ns later than the estimate before routing elsewhere in the same
+subtree. The second clock pass reads the first one's routed layout and
+applies the rule again; nothing reads the second pass's own moves before
+the repair passes, which make no clock edit.

@@ -111,3 +111,9 @@ ci-27ae537,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 27ae537 with an 
 reduced-fix-14,RTL of a0753a3 (depth 8),reduced eco_fix at 27ae537 (stopped in the second repair pass with EST-0104 after an output port buffer replace_cell; its reading: setup +0.123 ns and port skew 0.621 ns at slow on 18 fill skid registers),,,53.45,0.123,,-0.024 (fast),,,eco_fix.rst
 ci-faeaa67,RTL of a0753a3 (depth 8),.ci/run on a clean clone of faeaa67 with an empty HOME (10 of 10 passed in 14.7 min),,,,,,,,,
 probe-port-last-1,RTL of a0753a3 (depth 8),second repair pass on reduced-fix-14's first-pass layout with the port buffers resized last (no EST-0104; setup +0.089 ns and hold +0.032 ns before routing; stopped in routing),,,53.45,0.089,,0.032 (fast),,,eco_fix.rst
+probe-leaf-1,RTL of a0753a3 (depth 8),first clock pass with the leaf rule (setup margin 0.3 ns) on reduced-fix-14's finished layout (one leaf moved; clock_leaf_196 held by setup; stopped),,,53.45,,,,,,eco_fix.rst
+probe-leaf-2,RTL of a0753a3 (depth 8),the same with a setup margin of 0.1 ns (the same move; stopped in routing),,,53.45,,,,,,eco_fix.rst
+probe-leaf-3,RTL of a0753a3 (depth 8),second clock pass with the leaf rule on reduced-fix-14's first clock pass layout (two leaves moved; routed: their registers at +0.07 ns; clock_leaf_196's at 0.616 ns),,,53.45,,,,,,eco_fix.rst
+probe-leaf-4,RTL of a0753a3 (depth 8),as probe-leaf-3 reporting the limit (setup slack 0.196 ns below clock_leaf_196; stopped),,,53.45,,,,,,eco_fix.rst
+probe-leaf-5,RTL of a0753a3 (depth 8),as probe-leaf-3 with the hold cell removal (segmentation fault: path ends freed by a later search),,,53.45,,,,,,eco_fix.rst
+probe-leaf-6,RTL of a0753a3 (depth 8),as probe-leaf-5 with the paths read out first (four leaves moved; nine hold cells out; port skew 0.427 ns at slow before routing; stopped in routing),,,53.45,-0.274,,0.006 (fast),,,eco_fix.rst
