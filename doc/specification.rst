@@ -963,18 +963,20 @@ routed layout used. A later change of the RTL needs a reason from a report, a
 review or a failing test, recorded with the change, and CI runs coverage
 along with the testbench and the mutants.
 
-The last whole sign-off run of the base (run signoff-8, from a checkout of
-commit 8c63931) judged the final database that ``make final`` rebuilt at
-commit bbde3b0 (run eco-fix-12, every stage at eight threads), which is byte
-for byte equal to that of run signoff-7 at 3dca567. It covered the
-functional and the shift mode at the slow, typical and fast corners and
-ended with SIGNOFF PASS for the base outline (29 checks passed): setup
-+0.092 ns at slow, hold +0.002 ns at fast, port skew 0.431 ns, 30 of 30 and
-18 of 20 mutants caught. The table below is the earlier run signoff-5 on
-the flow of 9486f5a. Commit 27ae537 changes the last-fix stage's clock pass
-for the reduced outline's late window bank, and the base has not been
-rebuilt through it. The project's own rows in ``signoff/pending`` (the
-clock tree targets and the design review's collision) stay open.
+The last whole sign-off runs of both outlines, from the checkout of commit
+23b724f (flow of 68301bc), each covered the functional and the shift mode at
+the slow, typical and fast corners and ended with SIGNOFF PASS. The base
+(run signoff-9, 29 checks passed) judged the final database that
+``make final`` rebuilt at 68301bc from the last-fix stage on (run
+eco-fix-13, every stage at eight threads), byte for byte equal to that of
+runs signoff-7 and signoff-8: setup +0.092 ns at slow, hold +0.002 ns at
+fast, port skew 0.431 ns, 30 of 30 and 18 of 20 mutants caught. The reduced
+outline (run signoff-reduced-3, 30 checks passed, the frozen check
+included) judged the database of run reduced-fix-15: setup +0.107 ns at
+slow, hold +0.034 ns at fast, port skew 0.429 ns. The table below is the
+earlier run signoff-5 on the flow of 9486f5a. The project's own rows in
+``signoff/pending`` (the clock tree targets and the design review's
+collision) stay open.
 
 ================================== ==============================================
 check                              result (run signoff-5)
@@ -999,21 +1001,18 @@ The reduced outline's final database of run reduced-fix-8 (flow of commit
 a814ade, run signoff-reduced-1) passed every check but the frozen check's
 logic item, since its flow stitched the scan chains in the order of its own
 placement. Since commit 3e8d96b the reduced outline stitches the base's
-chain order before its one global placement. Rebuilt that way at 3dca567
-(run reduced-fix-12), its final database keeps the base's netlist (the
-frozen check's logic, ports and pin order pass with 0 changes), and its
-whole sign-off run (run signoff-reduced-2) failed on setup (-0.071 ns at
-slow on one clock gate enable), on nine output port buffers over their
-capacitance limit and on three clock nets over the fanout limit of 8.
-Rebuilt at bbde3b0 with the fixes (run reduced-fix-13), its window bank
-clock came 0.61 ns late on a leaf net shared with other sinks, which the
-clock pass did not move (setup -0.525 ns). Commit 27ae537 moves such pins,
-and the rebuild through it (run reduced-fix-14) had not reached sign-off,
-so the reduced outline is not signed off.
+chain order before its one global placement. Its run signoff-reduced-2
+(flow of 3dca567) failed on setup, output port buffer capacitance and clock
+net fanout, reduced-fix-13 on a window bank's late clock and reduced-fix-14
+on the port skew of the fill skid's output registers; the last-fix stage's
+clock passes of 27ae537 and 68301bc move those clocks, and run
+signoff-reduced-3 passed.
 
-The project's own checks on the base's final database (eco-fix-12): the floorplan and scan check
-passes on the final database, with the chains traced through the hold cells,
-the scan shift simulation passes through all eight chains of the final
-netlist, and the clock tree check, with placement parasitics, misses its
-targets for insertion delay (3.14 ns against 2.5 ns at the slow corner), skew
-(1.08 ns against 0.5 ns) and SRAM clock offset (0.34 ns against 0.30 ns).
+The project's own checks on both final databases (eco-fix-13 and
+reduced-fix-15): the floorplan and scan check passes, with the chains traced
+through the hold cells, the pin comparison of the two outlines shows no
+difference, the scan shift simulation passes through all eight chains of
+each final netlist, and the clock tree check, with placement parasitics,
+misses its targets for insertion delay (3.14 ns base and 3.28 ns reduced
+against 2.5 ns at the slow corner), skew (1.08 and 1.44 ns against 0.5 ns)
+and SRAM clock offset (0.34 and 0.65 ns against 0.30 ns).

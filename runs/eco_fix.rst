@@ -806,3 +806,49 @@ on the gate's buffer net, and the routed readings of reduced-fix-14 came
 subtree. The second clock pass reads the first one's routed layout and
 applies the rule again; nothing reads the second pass's own moves before
 the repair passes, which make no clock edit.
+
+Runs reduced-fix-15 and eco-fix-13 (68301bc)
+--------------------------------------------
+
+Run reduced-fix-15 is ``make VARIANT=reduced final`` at 68301bc, from the
+last-fix stage on (earlier stages those of reduced-fix-14); run eco-fix-13
+is ``make VARIANT=base final`` at the same commit beside it, also from the
+last-fix stage on. Each took about two hours, eight threads a stage.
+
+Reduced, port skew at slow by pass (``eco:`` lines of the stage's logs):
+
+.. code-block:: text
+
+   5_6_eco_fix_clock_first  as finished        +0.884 ns, 144 of 1212 over
+                            tree buffer rule   +0.551 ns, 6 over
+                            leaf rule          clock_leaf_192 and clock_leaf_196 moved, five hold cells out: +0.438 ns
+                            before routing     +0.428 ns, 0 over
+   5_6_eco_fix_clock        as finished        +0.517 ns, 6 over (routed and extracted)
+                            leaf rule          clock_leaf_193 and clock_leaf_195 moved, six hold cells out: +0.427 ns
+   5_6_eco_fix (first repair)  as finished     +0.426 ns, 0 over; setup -0.274 ns, before routing +0.096 ns
+   5_6_eco_fix_second       as finished        +0.428 ns; setup +0.107 ns; hold -0.024 ns at fast, "repaired again"
+   5_6_eco_fix_third        as finished        +0.429 ns; setup +0.107 ns; hold -0.024 ns at fast, "repaired again"
+   5_7_eco_fix_finish       after routing      +0.429 ns at slow, +0.301 typical, +0.242 fast
+
+Sign-off then read port skew 0.429 ns at slow and passed (signoff-reduced-3).
+The before-routing estimate and the routed reading agree within 0.01 ns
+here, where they differed by 0.15 ns in reduced-fix-14: the moved leaves
+hang on short nets beside them.
+
+The hold reading at the top of the second and third repair passes was
+-0.024 ns at fast, and each pass's hold repair, a few steps later in the
+same session, then found no hold violation (``RSZ-0033``) with its margin
+of 0.03 ns, and read +0.032 ns before routing with no hold change. A
+scratch script that extracted the final database and read it with the fast
+corner alone found +0.034 ns, and sign-off read +0.034 ns. The first
+reading of each pass is therefore pessimistic by about 0.06 ns at fast; it
+made the second and third passes route again where nothing needed it. The
+cause (the three corners read together, or the global-routing estimates the
+session sets before reading the extraction) was not traced; it is the
+same kind as the -0.083 ns reading of an earlier run.
+
+The base: the clock passes took out the same two split buffers as before
+and found no late leaf (0.382 ns after the tree buffer rule) and no late
+SRAM clock; the repair passes found nothing to repair. Its final database
+is byte for byte equal to that of eco-fix-11 and eco-fix-12 (SHA-1
+4e564ad46c64...), and run signoff-9 passed on it.

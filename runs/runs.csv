@@ -117,3 +117,8 @@ probe-leaf-3,RTL of a0753a3 (depth 8),second clock pass with the leaf rule on re
 probe-leaf-4,RTL of a0753a3 (depth 8),as probe-leaf-3 reporting the limit (setup slack 0.196 ns below clock_leaf_196; stopped),,,53.45,,,,,,eco_fix.rst
 probe-leaf-5,RTL of a0753a3 (depth 8),as probe-leaf-3 with the hold cell removal (segmentation fault: path ends freed by a later search),,,53.45,,,,,,eco_fix.rst
 probe-leaf-6,RTL of a0753a3 (depth 8),as probe-leaf-5 with the paths read out first (four leaves moved; nine hold cells out; port skew 0.427 ns at slow before routing; stopped in routing),,,53.45,-0.274,,0.006 (fast),,,eco_fix.rst
+reduced-fix-15,RTL of a0753a3 (depth 8),reduced rebuilt from the last-fix stage at 68301bc (four leaves moved; port skew 0.429 ns at slow),,1449360,53.45,0.107,0.0,0.034 (fast),,0 (router),eco_fix.rst
+eco-fix-13,RTL of a0753a3 (depth 8),base rebuilt from the last-fix stage at 68301bc: final database byte-equal to eco-fix-11 and eco-fix-12,,1388800,47.01,0.092,0.0,0.002 (fast),,0 (router),eco_fix.rst
+signoff-9,RTL of a0753a3 (depth 8),whole sign-off run on eco-fix-13 from a checkout of 23b724f (SIGNOFF PASS; 29 passed),,1388800,47.01,0.092,0.0,0.002 (fast),0,0,signoff_9.rst
+signoff-reduced-3,RTL of a0753a3 (depth 8),whole sign-off run on reduced-fix-15 from a checkout of 23b724f (SIGNOFF PASS; 30 passed),,1449360,53.45,0.107,0.0,0.034 (fast),0,0,signoff_reduced_3.rst
+views-6,RTL of a0753a3 (depth 8),make VARIANT=reduced views at 23b724f on reduced-fix-15 (VIEWS PASS),,,,,,,,,views.rst

@@ -181,3 +181,33 @@ one. The slack of each corner's view equals sign-off's for that corner
 view carries the fast corner's delays. The reduced outline's views were not
 rebuilt in this session, since its layout of the same commit did not pass
 sign-off (run signoff-reduced-2).
+
+Views of the signed-off reduced layout
+--------------------------------------
+
+Run views-6 is ``make VARIANT=reduced views`` at commit 23b724f on the
+final database that run signoff-reduced-3 judged (reduced-fix-15). Every
+view was written and checked:
+
+.. code-block:: text
+
+   views: func at slow, worst setup slack 0.107 ns, worst hold slack 0.068 ns
+   views: func at typ, worst setup slack 1.591 ns, worst hold slack 0.056 ns
+   views: func at fast, worst setup slack 2.330 ns, worst hold slack 0.032 ns
+   PASS lef pins: 1211 in the LEF, 1211 in the database
+   PASS lef directions and layers: 0 pins differ
+   PASS lef supply pins: VDD VSS on TopMetal1
+   PASS lef outline: (3091.2, 1946.7) against the die (3091.2, 1946.7)
+   PASS lef obstructions: Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+   PASS liberty slow pins: 1209 in the model, 1209 signal pins in the database
+   PASS liberty slow directions: 0 pins differ
+   PASS liberty slow arcs: 12 of 12 present
+   VIEWS PASS
+   views: lubeck_ibc_func.sdc reads alone, clocks clk reg_clk, 2408 port delays
+   views: lubeck_ibc_shift.sdc reads alone, clocks clk reg_clk, 2406 port delays
+
+The typical and fast Liberty gave the same supply pin, pin, direction and
+arc lines as the slow one. Each corner's view gives sign-off's setup slack
+of that corner within 3 ps (signoff-reduced-3: +0.107, +1.590 and +2.333
+ns) and its hold slack at fast 2 ps below sign-off's +0.034 ns. The views
+took 9 minutes.

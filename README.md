@@ -14,106 +14,100 @@ to the in-loop filter.
 <img src="runs/reduced_layout.png" alt="routed reduced layout" width="600">
 
 The picture shows the routed reduced (tape-out) layout of run
-reduced-fix-12 (flow of 3dca567), the database that run signoff-reduced-2
-judged, which is not the current flow's layout. Macros are grey and standard cells coloured by unit (command unit red,
+reduced-fix-15 (flow of 68301bc), the database that run signoff-reduced-3
+signed off. Macros are grey and standard cells coloured by unit (command unit red,
 window registers blue, far buffer purple, alignment orange, reconstruction
 green, residual FIFO brown, pass-through pink, registers olive, port skids,
 clock tree and other top-level cells grey). Fill cells are left out. The
-signed-off base layout of runs signoff-7 and signoff-8 (one database) is drawn the same way in
+signed-off base layout of runs signoff-7, signoff-8 and signoff-9 (one database) is drawn the same way in
 `runs/route_layout.png`. Both pictures are written by
 `scripts/layout_picture.py`.
 
 ## Status
 
 This README's figures come from the runs it names, with the RTL of a0753a3;
-each names its flow commit. The current commit, 27ae537 or later, changes the
-last-fix stage's clock pass after the base's last rebuild (below, Open).
+each names its flow commit. Both outlines are signed off from one commit,
+23b724f (flow of 68301bc); later commits change records and documents only.
 
-* The base outline is signed off: `signoff run --record` from a checkout of
-  8c63931 (run signoff-8, `runs/signoff_8.rst`) printed
-  `SIGNOFF PASS lubeck_ibc-base` with 29 checks passed, on the final
-  database that `make VARIANT=base final` rebuilt at bbde3b0 (run
-  eco-fix-12). That database is byte for byte equal to the one built from
-  synthesis on an empty build folder at 3dca567 (runs eco-fix-11 and
-  signoff-7), so its hand-off views of run views-5 stand.
-* The reduced outline, the one that tapes out, is not signed off. Its last
-  whole sign-off run (signoff-reduced-2, flow of 3dca567,
-  `runs/signoff_reduced_2.rst`) printed `SIGNOFF FAIL` with 27 checks
-  passed; the frozen check's logic, ports and pin order pass there with 0
-  changes. Rebuilt through the fixes at bbde3b0 (run reduced-fix-13), a
-  window bank's clock pins came 0.61 ns late on a shared leaf net (setup
-  -0.525 ns at slow), which commit 27ae537 fixes in the clock pass; the
-  rebuild through it (run reduced-fix-14) stopped in its second repair pass
-  with EST-0104, having read setup +0.123 ns but port skew 0.62 ns at slow
-  on the first pass's routed layout, and was not signed off.
-* Release 1.0 is not made (see below).
+* The reduced outline, the one that tapes out, is signed off:
+  `signoff run --record` from the checkout of 23b724f (run
+  signoff-reduced-3, `runs/signoff_reduced_3.rst`) printed
+  `SIGNOFF PASS lubeck_ibc-reduced` with 30 checks passed, on the final
+  database that `make VARIANT=reduced final` rebuilt at 68301bc from the
+  last-fix stage on (run reduced-fix-15). The frozen check (logic, ports and
+  pin order against the base) passes, and so do the pin comparison, the
+  floorplan and scan check at 53.45% and the scan shift simulation; its
+  hand-off views are rebuilt and checked (run views-6).
+* The base outline is signed off from the same checkout (run signoff-9,
+  `runs/signoff_9.rst`): `SIGNOFF PASS lubeck_ibc-base` with 29 checks
+  passed, on the database that `make VARIANT=base final` rebuilt at 68301bc
+  (run eco-fix-13), byte for byte equal to that of signoff-7 and signoff-8.
+* The project's clock tree check misses its own targets on both outlines
+  (pending row clock_tree), and the review collision row stays pending.
+* Release 1.0 is not made (see below): `make signoff` from a clean clone
+  and `signoff run --release` have not been run.
 
 ## Targets and results
 
-Base figures come from run signoff-8 (database of eco-fix-12, byte-equal to
-that of signoff-7 at 3dca567; RTL a0753a3) and reduced
-figures from run signoff-reduced-2 (the same flow and RTL), unless a cell
-names another run. `runs/signoff.csv` holds the recorded figures of
+Base figures come from run signoff-9 (database of eco-fix-13, byte-equal to
+that of signoff-7 and signoff-8; RTL a0753a3) and reduced figures from run
+signoff-reduced-3 (database of reduced-fix-15), both from the checkout of
+23b724f, unless a cell names another run. `runs/signoff.csv` holds the recorded figures of
 both, `runs/runs.csv` every run and `runs/*.rst` the records.
 
 | target | specification | base (measured) | reduced (measured) |
 | --- | --- | --- | --- |
 | sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0), 1,201 (4:4:4, signoff-2) | 1,337 (4:2:0) |
 | cycle model, same workload | at most 1,400 | 1,264 (4:2:0), 1,069 (4:4:4), `model/cycle_model.py` | same |
-| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.092 ns at slow, +1.798 at typical, +2.450 at fast | missed: -0.071 ns at slow (a clock gate enable, 2 endpoints), +1.551 at typical, +2.330 at fast |
-| hold | met at every corner | +0.047, +0.052 and +0.002 ns at slow, typical and fast | +0.060, +0.051 and +0.020 ns |
-| scan shift mode | 40 ns, hold at every corner | setup +17.02 ns, hold as in the functional mode | setup +16.08 ns, hold as in the functional mode |
-| slew and capacitance, fanout | Liberty and SDC limits | pass, no pin over | missed: 9 output port buffers over 300 fF (worst 355.6 fF), 3 clock nets over the fanout of 8 |
-| clock pin slew | at most 150 ps at typical | pass (90 ps) | pass (95 ps) |
-| port registers near the mean clock arrival | 0.5 ns | pass, 0.431 ns at slow, 0 of 1,212 over | pass, 0.437 ns at slow, 0 of 1,212 over |
-| static IR drop | at most 3% per rail, the block's share 1% | pass, 0.146% (VSS) and 0.143% (VDD) from the chip's TopMetal2 feed points every 150 um | pass, 0.201% (VSS) and 0.185% (VDD) |
+| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.092 ns at slow, +1.798 at typical, +2.450 at fast | +0.107 ns at slow, +1.590 at typical, +2.333 at fast |
+| hold | met at every corner | +0.047, +0.052 and +0.002 ns at slow, typical and fast | +0.068, +0.056 and +0.034 ns |
+| scan shift mode | 40 ns, hold at every corner | setup +17.02 ns, hold as in the functional mode | setup +16.16 ns, hold as in the functional mode |
+| slew and capacitance, fanout | Liberty and SDC limits | pass, no pin over | pass, no pin over (worst 60.5 fF of 64 at a window bank output; fanout at most 7) |
+| clock pin slew | at most 150 ps at typical | pass (90 ps) | pass (142.7 ps) |
+| port registers near the mean clock arrival | 0.5 ns | pass, 0.431 ns at slow, 0 of 1,212 over | pass, 0.429 ns at slow, 0 of 1,212 over |
+| static IR drop | at most 3% per rail, the block's share 1% | pass, 0.146% (VSS) and 0.143% (VDD) from the chip's TopMetal2 feed points every 150 um | pass, 0.196% (VSS) and 0.177% (VDD) |
 | LVS | clean | pass (11 of 11 items) | pass (11 of 11 items) |
 | DRC | clean, the kit's deck | pass, no marker | pass, no marker |
 | antennas, placement, power grid, routing | clean | pass, no router marker | pass, no router marker |
-| power | reported on the workload | 88.75 mW at the typical corner, 37.6 mW of it in the clock tree | 91.78 mW |
+| power | reported on the workload | 88.75 mW at the typical corner, 37.6 mW of it in the clock tree | 92.01 mW |
 | equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (22 of 22 gate-level items) | pass (22 of 22) |
 | crossings, structure | every crossing and port listed | pass | pass |
-| one netlist for both outlines | the reduced outline keeps the base's netlist (frozen logic, ports, pin order) | - | pass: logic, ports and pin order with 0 changes against the base's final database (scan chains stitched in the base's order) |
+| one netlist for both outlines | the reduced outline keeps the base's netlist (frozen logic, ports, pin order) | - | pass: logic, ports and pin order (frozen check, 3 of 3 items; scan chains stitched in the base's order) |
 | cells (planned about 30,000) | at most 60,000 logic cells (the limits) | pass, 39,501 logic cells | pass, the same 39,501 |
 | outline | die at most 6,840,000 um2 | 6,835,571 um2 | 6,017,639 um2 (3,091.2 by 1,946.7 um; core north edge 264.60 um below the base's, 12.05% of its core) |
 | utilization at floorplan | 47% base, about 53% reduced | 47.01% (floorplan check on the final database) | 53.45% (floorplan check on the final database) |
 | macros | 16, R0 and MX, none in the north 12% | pass (floorplan check) | pass, at the base's positions |
-| scan | eight chains within 10% | 8 chains of 1,544 to 1,545 flops, traced through the hold cells and flushed in simulation of the final netlist | the same on the reduced final database of reduced-fix-12 (floorplan check, and the scan shift simulation through all eight chains) |
-| pins of the reduced outline | west, south and east unmoved, north in order and x | - | pass: zero differences on the final databases (`make check-pins PINS_ODB=6_final.odb`, reduced-fix-12 against eco-fix-11) |
-| clock tree (own targets) | insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | insertion 3.14 ns, skew 1.08 ns, SRAM offset 0.34 ns missed (placement parasitics, final database of signoff-7) | not measured on reduced-fix-12; at its tree stage the SRAM clock pins were up to 0.61 ns late, and the last-fix stage moved five SRAM clock buffers (run reduced-skew-1) |
-| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 (run mutants-h3; 16 of 20 in signoff-7) | same RTL and bench |
+| scan | eight chains within 10% | 8 chains of 1,544 to 1,545 flops, traced through the hold cells and flushed in simulation of the final netlist | the same on the final database of reduced-fix-15 (floorplan check, and the scan shift simulation through all eight chains) |
+| pins of the reduced outline | west, south and east unmoved, north in order and x | - | pass: zero differences on the final databases (`make check-pins PINS_ODB=6_final.odb`, reduced-fix-15 against eco-fix-13) |
+| clock tree (own targets) | insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | insertion 3.14 ns, skew 1.08 ns, SRAM offset 0.34 ns missed (placement parasitics, final database of signoff-9) | insertion 3.28 ns, skew 1.44 ns, seven SRAM clock pins 0.53 to 0.65 ns early missed (placement parasitics, final database of signoff-reduced-3) |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 (signoff-9; run mutants-h3) | 30 of 30 and 18 of 20 |
 | control outputs after reset | never unknown | known for 400 cycles after release (`make reset-xcheck`, CI) | same RTL |
 | line and branch coverage | 90% each | pass (99.3% and 98.8%) | pass (99.3% and 98.8%) |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked on the layout of signoff-7, one corner a session (run views-5) | built and checked on the layout of reduced-fix-8 (run views-4); not rebuilt |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked on the layout of signoff-7, one corner a session (run views-5) | built and checked on the layout of signoff-reduced-3, one corner a session (run views-6) |
 
 ## Release 1.0
 
 Release 1.0 is not made. What it needs and where it stands:
 
-* Both outlines need `SIGNOFF PASS` from one commit. The base has it on the
-  database of bbde3b0 and 3dca567 (signoff-8, signoff-7); the reduced
-  outline has not passed at any commit. Its current misses are the port
-  skew of the fill skid's output registers (0.62 ns at slow in the last
-  repair passes of reduced-fix-14), the last-fix stage's stop with EST-0104
-  after an output port buffer's resize (changed in 39b6dfc, run only as a
-  probe), and whatever its sign-off then shows.
+* Both outlines have `SIGNOFF PASS` from one commit, 23b724f (runs
+  signoff-9 and signoff-reduced-3), on databases that `make` rebuilt from
+  the last-fix stage on at eight threads a stage, reusing the cached
+  earlier stages.
 * `make signoff` rebuilds both outlines to GDS at eight threads a stage, runs
   the whole sign-off of both side by side, the own checks and the views, and
   ends with one line naming every step that did not pass. It has not been
   run from a clean clone. The stage hashes include the RTL files' absolute
   paths, so a clone in another folder rebuilds every stage rather than
-  reusing a build cache. This session's rebuild of both outlines from
-  synthesis took four hours (base) and nearly five (reduced) side by side,
-  synthesis to eco_finish about 2 h 40 min for the base and the four
-  last-fix passes about 50 minutes, and each
-  sign-off run 41 to 55 minutes. A whole `make signoff` from a clean clone
-  therefore takes about six hours, as long as a working session's landing
-  window, and has to start at its beginning.
+  reusing a build cache. A rebuild of both outlines from synthesis took
+  four hours (base) and nearly five (reduced) side by side, and the last-fix
+  stage through the final database about two hours for each here, so a
+  whole `make signoff` from a clean clone takes about six hours, as long as
+  a working session's landing window, and has to start at its beginning.
 * `signoff run --release` has not been run on either outline.
-* The base's hand-off views are built and checked on the layout of
-  signoff-7 (run views-5), each corner's Liberty in a session of its own;
-  the reduced outline's views date from the layout of reduced-fix-8 (run
-  views-4) and were not rebuilt, `runs/views.rst`.
+* Hand-off views: the base's are built and checked on the layout of
+  signoff-7, -8 and -9 (one database, run views-5), the reduced outline's on
+  the layout of signoff-reduced-3 (run views-6), each corner's Liberty in a
+  session of its own (`runs/views.rst`).
 * The integration notes (`doc/integration.rst`) give the pin table by edge,
   the clocks and the skew between `clk` and `reg_clk`, reset sequencing,
   port budgets, power and the block's IR share, the in-loop filter strip and
@@ -132,17 +126,31 @@ Closed:
   and the self-checking testbench. The RTL is frozen at a0753a3.
 * The base outline, signed off on a database rebuilt from synthesis on an
   empty build folder at 3dca567 and again, byte for byte equal, from the
-  routing stage at bbde3b0 (runs signoff-7 and signoff-8, earlier signoff-6
-  at e9efb8c): DRC, LVS, routing, antennas, IR drop, setup and hold at every
+  routing stage at bbde3b0 and from the last-fix stage at 68301bc (runs
+  signoff-7, signoff-8 and signoff-9, earlier signoff-6 at e9efb8c): DRC, LVS, routing, antennas, IR drop, setup and hold at every
   corner in both modes, slew, capacitance, fanout and port skew; the
   floorplan and scan check and the scan shift simulation pass on it, and
   its hand-off views are rebuilt (run views-5).
-* The reduced outline keeps the base's netlist: stitched in the base's scan
-  order, its final database of run reduced-fix-12 passes the frozen check's
-  logic, ports and pin order with 0 changes, and the pin comparison, DRC,
-  LVS, routing, antennas, IR, port skew, hold and the bench and logic checks
-  pass on it (run signoff-reduced-2). The pending row for the old
-  scan-order difference is removed.
+* The reduced (tape-out) outline, signed off from the checkout of 23b724f
+  on the database of run reduced-fix-15 (run signoff-reduced-3, 30 checks
+  passed): it keeps the base's netlist (frozen check of logic, ports and pin
+  order, scan chains stitched in the base's order), and DRC, LVS, routing,
+  antennas, IR drop, setup and hold at every corner in both modes, slew,
+  capacitance, fanout and port skew pass; the pin comparison, the floorplan
+  and scan check (53.45%) and the scan shift simulation pass on it, and its
+  hand-off views are rebuilt and checked (run views-6).
+* The reduced outline's port skew: 18 of the fill skid's output registers
+  came 0.62 ns late at slow below the skid's head gate (run reduced-fix-14),
+  behind leaf buffers that the leaf split left 300 um from their tree
+  buffers. Since 68301bc the clock passes move such a leaf to an earlier net
+  of its own gated tree and take the hold delay cells that its lateness had
+  called for out of the registers' setup paths, as far as hold allows at
+  every corner (probes probe-leaf-1 to -6, `runs/eco_fix.rst`);
+  reduced-fix-15 read 0.429 ns, and so did sign-off.
+* The reduced outline's setup (-0.071 ns in signoff-reduced-2), output port
+  buffer capacitance and clock net fanout misses, and the repair passes'
+  stop with EST-0104 after an output port buffer's resize (port buffers are
+  resized last since 39b6dfc; reduced-fix-15 ran through).
 * The last-fix stage's stop with EST-0104 (run eco-fix-10) is cured: the
   hand edits of the clock tree run in passes of their own, and a session
   that loads the edited database takes `insert_buffer` again (runs
@@ -160,7 +168,8 @@ Closed:
 * The two signal nets over eight loads on the reduced layout
   (`_54410_/Y`, `wire35663/X`) carry eight antenna diodes each from the
   antenna repair; sign-off counts diodes as capacitance and not as fanout,
-  and its fanout item of signoff-reduced-2 listed only the three clock nets.
+  and its fanout item of signoff-reduced-2 listed only the three clock nets
+  (signoff-reduced-3: none).
 * The flow from RTL to GDS at eight threads a stage for both outlines, and
   the project's own checks, each seen to fail on its bad input: floorplan and
   scan targets (on the placed and the final database), the four-state reset
@@ -170,36 +179,21 @@ Closed:
 * CI: a clean clone of faeaa67 with an empty HOME passed 10 of 10 in 14.7
   minutes (`.ci/run`, the test command `make ci`); the later commits change
   the records, the README and the last-fix stage, which CI does not run.
-  Earlier, 27ae537 passed in 17.5 minutes beside a layout build.
 
 Open:
 
-* The reduced outline is not signed off. Run signoff-reduced-2 (flow of
-  3dca567) failed on setup, the `ilf_data` port buffers' capacitance and
-  three clock nets' fanout; the fixes (eaa14d2, the tree stage's second
-  leaf level) were run through `make` at bbde3b0 (run reduced-fix-13),
-  where a window bank's clock pins, late on a shared leaf net, left setup at
-  -0.525 ns. With the clock pass of 27ae537 (run reduced-fix-14) the second
-  repair pass read setup +0.123 ns and hold -0.024 ns at fast on the routed
-  layout, and then stopped with EST-0104 (inconsistent parasitics state) in
-  the `repair_timing` that followed its one `replace_cell` of an output
-  port buffer, with no `insert_buffer` between them; the first pass, whose
-  ten such resizes were followed by 35 inserted buffers, ran through. Since
-  39b6dfc the port buffers are resized last in each pass,
-  which ran through on the same input (probe run probe-port-last-1). The
-  same reading showed port skew 0.62 ns at slow on 18 of the fill skid's output
-  registers, below the skid's head clock gate: the gate entry rule found no
-  net up the tree within its bounds, and the tree buffer rule left the leaf
-  buffers, since other registers below them were as late. The clock passes
-  estimate this subtree 0.15 ns early before routing (0.427 ns, against
-  0.572 ns routed and extracted). Its buffers are the same as in
-  reduced-fix-12, where sign-off read 0.437 ns; the layout as finished
-  started worse here (0.884 ns with 144 registers over, against 0.767 ns
-  with 116), and why was not traced. No sign-off run has judged
-  reduced-fix-14.
-* The last-fix stage's own hold reading of a routed layout read -0.083 ns
-  at fast where its hold repair then found +0.030 ns with no change and
-  sign-off +0.020 ns; the cause of the first reading was not looked into.
+* The last-fix stage's own hold reading of a routed layout is pessimistic at
+  fast: -0.083 ns in an earlier run (sign-off +0.020 ns), and -0.024 ns in
+  the second and third repair passes of reduced-fix-15, where the same
+  session's hold repair then found no violation and sign-off read
+  +0.034 ns. The passes routed again where nothing needed it; the cause was
+  not traced (`runs/eco_fix.rst`).
+* Weaknesses of the clock passes' leaf rule (68301bc), listed: the new
+  wire's delay is predicted by a distance rule read off one tree, and
+  nothing reads the second clock pass's own moves routed before the repair
+  passes, which make no clock edit. On reduced-fix-15 the estimate and the
+  routed reading agreed within 0.01 ns, and the moved subtree's clock pin
+  slew reached 142.7 ps at typical against 150 ps.
 * Release 1.0: `make signoff` from a clean clone and `signoff run --release`
   on both outlines have not been run; a whole `make signoff` takes about
   six hours here.
@@ -227,7 +221,8 @@ Open:
   block's 1%.
 * Repeated code found by the duplicates tool and left as it is: the clock
   pass applies gate entry moves and SRAM clock moves with nearly the same
-  twenty lines (`flow/eco_fix_clock.tcl`), and the tree stage's second level
+  twenty lines, and its gate entry rule and leaf rule find the clock gate
+  above a net with the same eighteen lines (`flow/eco_fix_clock.tcl`), and the tree stage's second level
   of leaf buffers repeats the leaf split's ten insertion lines
   (`flow/post_cts.tcl`); folding each into a procedure changes stage inputs
   that both outlines must be rebuilt through anyway, and was left to that
