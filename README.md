@@ -176,9 +176,9 @@ Closed:
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: a clean clone of faeaa67 with an empty HOME passed 10 of 10 in 14.7
-  minutes (`.ci/run`, the test command `make ci`); the later commits change
-  the records, the README and the last-fix stage, which CI does not run.
+* CI: a clean clone of 450aa75 with an empty HOME passed 10 of 10 in 18.4
+  minutes (`.ci/run`, the test command `make ci`); the commits after it
+  change only records.
 
 Open:
 
