@@ -188,7 +188,7 @@ check-pins-bad:
 # checks
 .PHONY: ci ci-model ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad
 ci:
-	@CHECK_LOGS=$(BUILD)/ci_logs bash scripts/run_checks.sh ci-model ci-signoff "reset-xcheck reset-xcheck-bad" \
+	@CHECK_LOGS=$(BUILD)/ci_logs bash scripts/run_checks.sh ci-model ci-signoff "reset-xcheck reset-xcheck-bad" "far-log far-log-mutant" \
 		--after place ci-place ci-early ci-floorplan check-floorplan-bad "scan-shift scan-shift-bad"
 
 ci-model:
@@ -348,3 +348,29 @@ PROOF_DIR ?= $(BUILD)/proofs
 .PHONY: prove-align-f1-shift
 prove-align-f1-shift:
 	bash tests/proofs/prove_align_f1_shift.sh $(PROOF_DIR)/align_f1_shift
+
+# far buffer request log, with an entry taken past 255 groups
+FAR_LOG_MUTANT := $(BUILD)/far_log_mutant
+
+.PHONY: far-log far-log-mutant
+far-log:
+	bash scripts/far_log.sh rtl $(BUILD)/far_log
+
+# A copy of the RTL in which a request joins the newest entry of its batch and plane
+# whatever that entry already counts must fail the bench.
+far-log-mutant:
+	@rm -rf $(FAR_LOG_MUTANT) && mkdir -p $(FAR_LOG_MUTANT)/rtl
+	cp rtl/*.sv $(FAR_LOG_MUTANT)/rtl/
+	sed -i "90s/{1'b0, tail_count} + {4'b0, log_count_q} <= 9'd255/1'b1/" $(FAR_LOG_MUTANT)/rtl/ibc_far.sv
+	@if cmp -s rtl/ibc_far.sv $(FAR_LOG_MUTANT)/rtl/ibc_far.sv; then \
+		echo "the group limit was not removed, so the mutant is void"; exit 1; \
+	fi
+	@if bash scripts/far_log.sh $(FAR_LOG_MUTANT)/rtl $(FAR_LOG_MUTANT) > $(FAR_LOG_MUTANT)/bench.log 2>&1; then \
+		echo "the far log bench passed RTL without the group limit"; exit 1; \
+	fi
+	@grep -m1 '^ERROR far_log' $(FAR_LOG_MUTANT)/bench.log || true
+	@if grep -q '^ERROR far_log' $(FAR_LOG_MUTANT)/bench.log; then \
+		echo "the far log bench rejected RTL without the group limit, as it must"; \
+	else \
+		echo "the far log bench failed on the mutant, but on no check of its own"; exit 1; \
+	fi

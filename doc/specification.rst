@@ -401,7 +401,11 @@ Fill and read
 Every request accepted on ``fillreq_`` enters a request log of 64 entries,
 each with the batch parity, the plane and the number of groups. A request of
 the same batch and plane as the newest entry joins that entry, unless the entry
-is already being answered. The log routes each fill beat to its pair and plane.
+is already being answered or would then count more than 255 groups, in which
+case the request starts an entry of its own. The log routes each fill beat to
+its pair and plane. The far buffer gives the planner room for another request
+while the log, counting the requests on their way to it, holds fewer than 63
+entries.
 
 The read side follows the fill within the batch being filled, so every batch
 can be read as its beats arrive, and a step never waits for the rest of a

@@ -68,7 +68,9 @@ number mutant                                        test                       
        compared with the steps in flight
 91     ibc_align: f1_shift loads in every cycle      ``make                        survives, proved
                                                      prove-align-f1-shift``        equal at the outputs
-103    ibc_far: request-log merge limit stuck at 1   none found                    survives
+103    ibc_far: request-log merge limit stuck at 1   ``make far-log`` (unit bench  caught by the unit
+                                                     of ``ibc_far``)               bench, survives the
+                                                                                   top-level bench
 \-     ibc_chroma_walk: fresh_ok distance 1 stuck    none found                    not drawn
 ====== ============================================= ============================= ====================
 
@@ -209,28 +211,51 @@ issued all of it, and it reads the reference area from the top, while the
 last luma writes of that unit lie at its bottom. Both tests therefore use
 units in error, whose samples are unspecified, and hold the cycle count.
 
-Survivors without a test
-~~~~~~~~~~~~~~~~~~~~~~~~
+Request-log limit
+~~~~~~~~~~~~~~~~~
 
 The request-log limit (mutant 103) binds only when one entry reaches 256
 groups, which one batch of a single plane can do (``walk_far_batch``). The RTL
 then keeps the last request in an entry of its own, while the mutant joins it
-and the 8-bit count wraps to 0. The beat counter of ``ibc_far`` wraps alike
-and ends that entry after 256 beats, so both route every beat the same way,
-and ``walk_far_batch`` passes on the mutant. The extra entry could show at the
-ports only through the request timing of a log that is full at that moment,
-which no case reached. A scratch probe found that the two never meet. In
-4:2:0 the planner sends chroma and luma requests in turn, so the log reached
-63 entries (``workload_420``, ``backpressure_420``, ``reset_far_420``) but no
-entry came near 255 groups. In 4:4:4 the limit bound 9 times in
-``workload_444`` and 7 in ``walk_far_batch``, with at most 4 entries in the
-log. *Lubeck-IBC interface* leaves the timing of fill requests free, and the
-cycle model has no request log and draws its own fill latency, so even a
-picture in which both meet would give no count to hold. No proof was run.
-At the outputs of ``ibc_far`` alone the two differ, because free inputs can
-fill the log while one entry passes 255 groups, and a proof under the
-planner's limits was not set up. Note that the specification's merge rule has no limit, so the
-mutant follows its text.
+and the 8-bit count wraps to 0. The beat counter of ``ibc_far`` compares in
+8 bits alike and ends that entry after 256 beats, so both route every beat the
+same way, and ``walk_far_batch`` passes on the mutant. The extra entry shows
+only in the log's room, and no top-level picture fills the log while one entry
+passes 255 groups: in 4:2:0 the planner sends chroma and luma requests in
+turn, so the log reached 63 entries (``workload_420``, ``backpressure_420``,
+``reset_far_420``) but no entry came near 255 groups, and in 4:4:4 the limit
+bound 9 times in ``workload_444`` and 7 in ``walk_far_batch`` with at most 4
+entries in the log.
+
+*Lubeck-IBC specification*, section Fill and read, now states both rules that
+the RTL follows: a request that would take the newest entry past 255 groups
+starts an entry of its own, and the far buffer gives room for another request
+while the log, counting the requests on their way, holds fewer than 63
+entries. ``tb/far_log_tb.sv`` is a self-checking bench of ``ibc_far`` alone
+(``make far-log``, in CI). It tags every fill beat and checks that each lands
+in its own batch, pair and plane and comes out in order on its read stream,
+that the read queues follow arrivals and pops, and that ``log_room`` falls at
+exactly 63 entries of its model of the joining rule and is high below. Its
+cases push a luma entry and a chroma entry past 255 groups while the log is
+nearly full, a 4:4:4 entry past 255, requests that meet the last beat of the
+entry they could join, and 30 random 4:2:0 batches (764 requests, 6,443
+beats, 11 entries started at the limit, 1.9 s). ``make far-log-mutant`` runs
+it on a copy of the RTL with the limit stuck at 1 and passes only if the bench
+fails on one of its own checks. The first is::
+
+    ERROR far_log luma limit, cycle 411: request past 255 groups in batch 1:
+    log_room is 1 with 63 entries in the log, and it fell at 63 entries before
+
+Only the room check catches the mutant, for the reason above. By hand, copies
+that join across planes, across batches, or into the entry being answered
+failed the bench too. The bench takes the read side's port timing from
+``ibc_walk`` and a fill latency of at least two cycles, neither of which the
+specification states, and it sees only the batch parity that the log keeps.
+The sign-off command's mutant draw runs the top-level bench alone, so it
+still counts mutant 103 as a survivor.
+
+fresh_ok at distance 1
+~~~~~~~~~~~~~~~~~~~~~~
 
 The fresh_ok path at distance 1 (a chroma read of the next unit reaching an
 empty issue stage while luma is still in the unit before) was never taken. The
@@ -238,5 +263,4 @@ same probe counted no such cycle in the eleven bench runs, the workload
 included. A test would need the parser to hold back the next unit's commands,
 and the mutant is not in the current draw.
 
-Mutant 103 stays as a weakness of the test set. Mutant 91 alone is proved
-equal at the outputs.
+Mutant 91 alone is proved equal at the outputs.

@@ -209,8 +209,12 @@ Open:
   output at 65.0 fF against its 64 fF limit, which sign-off did; eco_fix
   buffers macro outputs within 5% of the Liberty limit that it reads itself
   (`runs/eco_fix.rst`). Why OpenSTA leaves the pin out was not looked into.
-* The mutant of the request-log merge limit survives, and the alignment's
-  f1_shift mutant is proved equal (`runs/mutants.rst`).
+* The mutant of the request-log merge limit survives the top-level bench
+  that the sign-off command's draw runs. The unit bench of the far buffer
+  (`make far-log`, in CI) catches it, since the specification now states the
+  255-group limit of a log entry and the log's room, and `make
+  far-log-mutant` shows that (`runs/mutants.rst`, Request-log limit). The
+  alignment's f1_shift mutant is proved equal.
 * The RTL's chroma reader sees luma enter the next unit two cycles late and a
   result taken one cycle late, which the specification does not state. In
   4:2:0 pictures with block vectors the RTL therefore takes about a cycle a
@@ -256,10 +260,11 @@ The test command is `make ci`. It runs the model tests and the cycle model,
 `signoff run signoff/lubeck_ibc.toml --only lock,design,bench,mutants,coverage`,
 the flow through placement with its constraint, macro and supply checks,
 `signoff run --early` on the placed database, the floorplan check, the
-four-state reset check on the RTL and the scan shift simulation on the placed
-netlist, and each of those three checks again on its bad input (a damaged
-database, RTL with one reset removed, a netlist with one chain cut), where it
-must fail. The checks that need no layout run beside the flow, and once
+four-state reset check on the RTL, the unit bench of the far buffer's
+request log and the scan shift simulation on the placed netlist, and each of
+those four checks again on its bad input (a damaged database, RTL with one
+reset removed, RTL without the log's group limit, a netlist with one chain
+cut), where it must fail. The checks that need no layout run beside the flow, and once
 `make place` has passed, the checks of the placed design run side by side
 (the scan shift simulation before its bad case). The output of every check
 goes to its own log in `build/base/ci_logs/` and is printed in a fixed order
