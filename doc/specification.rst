@@ -324,13 +324,26 @@ C6    (9 P - Q + 128) >> 8, clip, into the 8-entry result queue
 ===== ===========================================================================
 
 The luma step of an even row takes its two chroma results from the queue in F4.
-The reader issues a producing read only while the queue has room for its result.
 
-The reader may run ahead of luma into the next unit. It may start unit m + 1
-once the next luma step not yet issued lies in m + 1, or while that step still
-lies in m when m + 1 is not near. A near unit references the unit just before
-it, and the scoreboard can protect those samples only once luma has issued
-the steps that write them.
+The reader decides in cycle t - 1 whether its candidate read issues in cycle t,
+from registered state, as the luma walker does. The room in the result queue
+and the position of luma reach that decision late, which can only hold a read
+back.
+
+A producing read issues in cycle t only while fewer than 8 results are
+reserved in the queue. The count includes every producing read issued up to
+cycle t - 1, and a result leaves it only when luma took that result in F4 of
+cycle t - 2 or earlier. A result taken in cycle t - 1 therefore still blocks
+its entry for cycle t.
+
+The reader may run ahead of luma into the next unit. It may issue a read of
+unit m + 1 in cycle t if the luma front lies in m + 1 or later, or if it lies
+in m and m + 1 is not near. The luma front is the unit of the first luma step
+that had not been issued at the start of cycle t - 2. The luma walker registers
+it and the reader registers its decision again, so the reader sees luma enter a
+unit two cycles late. A near unit references the unit just before it, and the
+scoreboard can protect those samples only once luma has issued the steps that
+write them.
 
 Far buffer
 ----------

@@ -26,6 +26,7 @@ CHROMA_LEAD_ROWS = 3
 RESULT_QUEUE = 8
 RESULT_LEAD = 3
 RESULT_TAKEN = 4
+FRONT_DELAY = 2
 
 LUMA = 0
 CHROMA = 1
@@ -321,19 +322,20 @@ class CycleModel:
                 batch.free_at = cycle + 1
             self.far_read += 1
 
-    def read_chroma(self, cycle, issue):
+    def read_chroma(self, cycle, front_step):
         work = self.work
         if self.reader >= len(work.reads):
             return
         read = work.reads[self.reader]
 
         # unit m + 1 starts once luma's next step lies in it, or before that when it is not near
-        front = work.steps[issue].unit
+        front = work.steps[front_step].unit
         if read.unit > front + 1 or (read.unit == front + 1 and read.near):
             return
 
-        # a result is held from its read until luma takes it in F4
-        taken = bisect.bisect_left(self.taken, cycle)
+        # a result is held from its read until luma takes it in F4, and its
+        # entry takes a new read two cycles after that F4
+        taken = bisect.bisect_left(self.taken, cycle - 1)
         if read.produce and self.produced - taken >= RESULT_QUEUE:
             return
         if any(self.readable.get(key, 0) > cycle for key in read.window):
@@ -372,14 +374,18 @@ class CycleModel:
         self.produced = 0
         self.taken = []
 
+        # The chroma reader sees the luma front of two cycles before, because
+        # the walker registers it and the reader registers its decision.
         issue = 0
         cycle = 0
+        fronts = [0] * FRONT_DELAY
         while issue < len(work.steps):
             step = work.steps[issue]
 
             self.request(cycle, step.unit)
             self.read_far(cycle, issue)
-            self.read_chroma(cycle, issue)
+            self.read_chroma(cycle, fronts[0])
+            fronts = fronts[1:] + [issue]
 
             reason = self.stall_reason(step, cycle)
             if reason:

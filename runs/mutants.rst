@@ -104,9 +104,8 @@ where no legal reference area can start, and no legal case was found.
 units of 16x16 in the second CTU with the same steps and chroma reads. In the
 shared picture each unit copies the block above the unit walked before it, so
 the chroma reader reads the columns that luma is writing, and in the apart
-picture each copies the left CTU. The model gives 2,048 cycles for both and
-the RTL takes 2,063 for both. The bench holds their difference to the
-model's, which is zero. Mutant 101 stalls a chroma read whenever luma writes
+picture each copies the left CTU. The model and the RTL give 2,063 cycles for
+both, and the bench holds each (see Cycle model in 4:2:0). Mutant 101 stalls a chroma read whenever luma writes
 another row of its group in the same cycle, and the shared picture then takes
 2,074 cycles.
 
@@ -122,7 +121,7 @@ lets such a read go after its first cycle of waiting, and the picture takes
 error. The upper half has vector (-4, 0), so the second step of each row waits
 for the first, and the lower half has (0, -4) or (0, -6), so the reader's lead
 rows of the lower half read the chroma rows that the upper half writes. Both
-take 2,595 cycles against the model's 2,577, and the difference is held.
+take 2,595 cycles, as the model gives, and the bench holds each.
 Mutant 90 compares a waiting chroma read with slot 4 even when no step is in
 it. That slot then still holds the waiting second step of the row, which
 writes the word the read wants, so the read waits until that step has been
@@ -146,20 +145,52 @@ the window, as section Errors states. Every case that ``tb/gen_cases.py``
 wrote before is written again unchanged, and the 4:2:0 workload of the model
 rises from 1,216 to 1,264 cycles a CTU.
 
-The RTL still takes more cycles than the model in most 4:2:0 pictures of
+The RTL then still took more cycles than the model in most 4:2:0 pictures of
 units with block vectors, about one a unit. Its reader decides in the cycle
 before, as the luma walker does, but from a copy of the luma front that is
 itself registered and from the count of reserved results, so it sees luma
 enter the next unit two cycles late and a result taken one cycle late. Both
-only hold a read back, and the specification states neither. A scratch copy of
-the model with these two delays matched the RTL on every picture compared:
-the column pair (2,063), ``walk_hazard_420`` (2,640), ``register_start_0``
-(1,027) and 784 scratch pictures of 4:2:0 units in error, 550 of them drawn at
-random. The model as committed matched 5 of the 550. Without a reason in the
-documents the delays stay out of the model, so the bench holds a 4:2:0 count
-only where the model matches (``span_errors_420``) and otherwise the
-difference of a pair. With both delays the model's 4:2:0 workload would be
-1,272 cycles a CTU, against 1,337 for the RTL.
+only hold a read back. A scratch copy of the model with these two delays
+matched the RTL on 784 scratch pictures of 4:2:0 units in error, 550 of them
+drawn at random, where the model without them matched 5 of the 550.
+
+Section Chroma reader now states both delays, and the model follows them. It
+gives the reader the luma front of two cycles before, and the entry of a
+result takes a new read two cycles after the F4 that takes the result, where
+it took one a cycle after. ``make ci-model`` passes its 33 tests, and
+the model's 4:2:0 workload rises from 1,264 to 1,272 cycles a CTU, against
+1,337 for the RTL. The 4:4:4 workload stays at 1,069.
+
+``tb/gen_cases.py`` now writes a new ``span.hex`` for the column pair and the
+halves pair, and every other file it writes is unchanged. The table gives the
+model before and after the change and the RTL for every 4:2:0 picture of the
+bench without far groups. The RTL figures of the pictures that the bench does
+not hold were printed by a scratch copy of the bench.
+
+=========================== ============ =========== =======
+picture                     model before model after RTL
+=========================== ============ =========== =======
+``register_start_0`` to 2   1,024        1,027       1,027
+``errors_size``             1,024        1,024       1,024
+``walk_hazard_420``         2,596        2,640       2,640
+``span_errors_420``         2,379        2,379       2,379
+``span_columns_shared_420`` 2,048        2,063       2,063
+``span_columns_apart_420``  2,048        2,063       2,063
+``span_halves_4_420``       2,577        2,595       2,595
+``span_halves_6_420``       2,577        2,595       2,595
+=========================== ============ =========== =======
+
+The model now matches the RTL on all of them, so the walk run holds both
+pairs exactly, as it holds ``span_errors_420``, and no longer as the
+difference of two pictures. ``signoff run signoff/lubeck_ibc.toml
+--only bench`` passed 15 of 15 items in 68 s with ``bench_ctu_cycles`` 1,337.
+In scratch builds of that bench on mutated RTL, mutant 90 fails with
+``span_halves_4_420: 2641 cycles from the first step to the last, expected
+2595`` and mutant 101 with 2,074 against 2,063 on ``span_columns_shared_420``
+and 2,367 against 2,379 on ``span_errors_420``. Run mutants-h4, ``signoff run
+--only lock,design,bench,mutants,coverage`` with the changed bench, caught 30
+of 30 and 18 of 20 (survivors 91 and 103, as before) in 517 s. ``review_chain_420``, a case of the review bench, now gives
+2,648 cycles in the model instead of 2,631, and no bench holds its count.
 
 In 4:4:4 the model and the RTL agreed on every case without far groups that
 was compared: ``walk_hazard_444``, the two held cases and 105 scratch pictures

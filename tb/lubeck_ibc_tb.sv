@@ -1175,8 +1175,6 @@ module lubeck_ibc_tb;
   endtask
 
   task automatic run_walk();
-    longint shared_span;
-    longint shared_model;
     // START while BUSY and a PIC_SIZE write in mid-picture act on nothing
     begin_picture("walk_transform");
     start_picture();
@@ -1204,19 +1202,15 @@ module lubeck_ibc_tb;
     run_picture("span_errors_420");
     expect_span(model_span, "span_errors_420");
 
-    // Each pair takes about a cycle a unit more than the cycle model in both
-    // pictures, where the chroma reader waits for room in the result queue or
-    // for luma to enter the next unit, so only the difference is held to it.
+    // chroma reader stalls
     run_picture("span_columns_shared_420");
-    shared_span = step_span;
-    shared_model = model_span;
+    expect_span(model_span, "span_columns_shared_420");
     run_picture("span_columns_apart_420");
-    expect_span(shared_span - shared_model + model_span, "span_columns_apart_420 against span_columns_shared_420");
+    expect_span(model_span, "span_columns_apart_420");
     run_picture("span_halves_4_420");
-    shared_span = step_span;
-    shared_model = model_span;
+    expect_span(model_span, "span_halves_4_420");
     run_picture("span_halves_6_420");
-    expect_span(shared_span - shared_model + model_span, "span_halves_6_420 against span_halves_4_420");
+    expect_span(model_span, "span_halves_6_420");
 
     expect_idle("walk_tail");
   endtask

@@ -58,7 +58,7 @@ both, `runs/runs.csv` every run and `runs/*.rst` the records.
 | target | specification | base (measured) | reduced (measured) |
 | --- | --- | --- | --- |
 | sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0), 1,201 (4:4:4, signoff-2) | 1,337 (4:2:0) |
-| cycle model, same workload | at most 1,400 | 1,264 (4:2:0), 1,069 (4:4:4), `model/cycle_model.py` | same |
+| cycle model, same workload | at most 1,400 | 1,272 (4:2:0), 1,069 (4:4:4), `model/cycle_model.py` | same |
 | core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.092 ns at slow, +1.798 at typical, +2.450 at fast | +0.107 ns at slow, +1.590 at typical, +2.333 at fast |
 | hold | met at every corner | +0.047, +0.052 and +0.002 ns at slow, typical and fast | +0.068, +0.056 and +0.034 ns |
 | scan shift mode | 40 ns, hold at every corner | setup +17.02 ns, hold as in the functional mode | setup +16.16 ns, hold as in the functional mode |
@@ -165,6 +165,12 @@ Closed:
 * Mutants 90 and 106 of the chroma scoreboard compares are caught by new
   walk cases held to the cycle model, whose chroma reader now follows the
   specification (run mutants-h3: 30 of 30 and 18 of 20).
+* The specification states the chroma reader's two late inputs (it sees luma
+  enter a unit two cycles late and a result taken one cycle late), and the
+  cycle model follows them. The model then matches the RTL on every 4:2:0
+  picture of the bench without far groups, and the walk run holds the column
+  and halves pairs exactly instead of as differences (`runs/mutants.rst`,
+  Cycle model in 4:2:0).
 * The two signal nets over eight loads on the reduced layout
   (`_54410_/Y`, `wire35663/X`) carry eight antenna diodes each from the
   antenna repair; sign-off counts diodes as capacitance and not as fanout,
@@ -215,11 +221,6 @@ Open:
   255-group limit of a log entry and the log's room, and `make
   far-log-mutant` shows that (`runs/mutants.rst`, Request-log limit). The
   alignment's f1_shift mutant is proved equal.
-* The RTL's chroma reader sees luma enter the next unit two cycles late and a
-  result taken one cycle late, which the specification does not state. In
-  4:2:0 pictures with block vectors the RTL therefore takes about a cycle a
-  unit more than the cycle model, and the bench holds such counts only as the
-  difference of two pictures (`runs/mutants.rst`, Cycle model in 4:2:0).
 * The power grid departs from the plan: Metal5 straps run only over the SRAMs
   (`runs/pdn_channels.rst`). The review found the drop well within the
   block's 1%.
