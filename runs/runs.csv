@@ -123,3 +123,6 @@ signoff-9,RTL of a0753a3 (depth 8),whole sign-off run on eco-fix-13 from a check
 signoff-reduced-3,RTL of a0753a3 (depth 8),whole sign-off run on reduced-fix-15 from a checkout of 23b724f (SIGNOFF PASS; 30 passed),,1449360,53.45,0.107,0.0,0.034 (fast),0,0,signoff_reduced_3.rst
 views-6,RTL of a0753a3 (depth 8),make VARIANT=reduced views at 23b724f on reduced-fix-15 (VIEWS PASS),,,,,,,,,views.rst
 ci-450aa75,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 450aa75 with an empty HOME (10 of 10 passed in 18.4 min),,,,,,,,,
+release-reduced-1,RTL of a0753a3 (depth 8),signoff run --release on reduced-fix-15 from a checkout of aba48d4 (SIGNOFF PASS; 31 passed),,1449360,53.45,0.107,0.0,0.034 (fast),0,0,release.rst
+release-base-1,RTL of a0753a3 (depth 8),signoff run --release on eco-fix-13 from a checkout of aba48d4 (SIGNOFF PASS; 30 passed),,1388800,47.01,0.092,0.0,0.002 (fast),0,0,release.rst
+mutants-h4,RTL of a0753a3 (depth 8),signoff run --only lock design bench mutants coverage with the walk run holding both chroma pairs exactly (30 of 30 and 18 of 20),,,,,,,,,mutants.rst
