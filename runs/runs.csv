@@ -126,3 +126,5 @@ ci-450aa75,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 450aa75 with an 
 release-reduced-1,RTL of a0753a3 (depth 8),signoff run --release on reduced-fix-15 from a checkout of aba48d4 (SIGNOFF PASS; 31 passed),,1449360,53.45,0.107,0.0,0.034 (fast),0,0,release.rst
 release-base-1,RTL of a0753a3 (depth 8),signoff run --release on eco-fix-13 from a checkout of aba48d4 (SIGNOFF PASS; 30 passed),,1388800,47.01,0.092,0.0,0.002 (fast),0,0,release.rst
 mutants-h4,RTL of a0753a3 (depth 8),signoff run --only lock design bench mutants coverage with the walk run holding both chroma pairs exactly (30 of 30 and 18 of 20),,,,,,,,,mutants.rst
+probe-hold-1,RTL of a0753a3 (depth 8),scratch reading of reduced-fix-15 with three corners together (hold fast -0.024 ns) and with fast alone (+0.026 ns): input delay reference pin differs by 0.050 ns,,,,,,,,,eco_fix.rst
+ci-bd3ee64,RTL of a0753a3 (depth 8),.ci/run on a clean clone of bd3ee64 with an empty HOME beside make signoff (12 of 12 passed in 20.0 min),,,,,,,,,

@@ -192,8 +192,12 @@ Open:
   fast: -0.083 ns in an earlier run (sign-off +0.020 ns), and -0.024 ns in
   the second and third repair passes of reduced-fix-15, where the same
   session's hold repair then found no violation and sign-off read
-  +0.034 ns. The passes routed again where nothing needed it; the cause was
-  not traced (`runs/eco_fix.rst`).
+  +0.034 ns. The passes routed again where nothing needed it. The cause is
+  the input delays' reference register, which the port budgets pick as the
+  one nearest the clock's mean arrival at every corner of the session: with
+  the three corners read together it lies 0.050 ns before the fast mean
+  (run probe-hold-1, `runs/eco_fix.rst`). Setting the port delays per
+  corner changes the stage and is left for the next rebuild.
 * Weaknesses of the clock passes' leaf rule (68301bc), listed: the new
   wire's delay is predicted by a distance rule read off one tree, and
   nothing reads the second clock pass's own moves routed before the repair
