@@ -2,8 +2,11 @@ Release 1.0
 ===========
 
 Release 1.0 is commit aba48d4. Its RTL is that of a0753a3 and its flow that
-of 68301bc, and both outlines were signed off from 23b724f, whose RTL, flow,
-constraints and sign-off configuration aba48d4 keeps unchanged.
+of 68301bc, and its RTL, flow, constraints and sign-off configuration are
+those of 23b724f, from which both outlines were signed off before. From a
+clean clone of aba48d4, ``make signoff`` (run make-signoff-1) rebuilt both
+outlines and signed off both, and its reduced database is the tape-out
+layout of the release.
 
 Release bars
 ------------
@@ -40,3 +43,95 @@ those of signoff-reduced-3 and signoff-9, and the record check, which the
 recorded runs left out, passes on both. Nothing in ``signoff/pending`` names
 a sign-off check. Its two rows, clock_tree and review_collision, are the
 project's own and stay open (see below).
+
+make signoff from a clean clone
+-------------------------------
+
+Run make-signoff-1 is ``make signoff`` in a clone of aba48d4 made with
+``git clone``, whose ``build`` folder was a link to an empty folder. It
+started at 13:20 and ended after 5 h 51 min with::
+
+    make signoff: NOT PASSED: clock-tree-base clock-tree-reduced
+
+Every other step passed: both builds, both sign-off runs, the scan shift,
+floorplan and view steps of each outline, the four-state reset check and the
+pin comparison. The two clock tree steps are the project's own targets that
+stand in ``signoff/pending`` (row clock_tree). Synthesis and the base's placement ran first,
+then the two outlines side by side at eight threads a stage, beside the two
+release runs above and one CI run. The base's final database was written
+after 3 h 54 min, the reduced outline's after 4 h 51 min.
+
+The base rebuilt byte for byte the database that signoff-7, -8 and -9 signed
+off. The reduced outline rebuilt every stage up to routing byte for byte
+equal, and departed at the ECO:
+
+================================ ============ ==============
+database (SHA-1, first digits)   signed off   make-signoff-1
+================================ ============ ==============
+synthesis netlist (both)         0dd3c9da     0dd3c9da
+base placement                   1ccf17eb     1ccf17eb
+base clock tree                  1dbba910     1dbba910
+base route                       cb42ea86     cb42ea86
+base ECO, routed                 746ada9b     746ada9b
+base antenna and fill            2f0029c0     2f0029c0
+base final                       4e564ad4     4e564ad4
+reduced placement                c2334168     c2334168
+reduced clock tree               0fee00ea     0fee00ea
+reduced route                    3683c246     3683c246
+reduced ECO, routed              c0ef0809     54fe9df9
+reduced antenna and fill         3ce69e0f     e0e327ba
+reduced final                    4ff67090     5757418b
+================================ ============ ==============
+
+The ECO (``flow/eco.tcl``) buffers each macro output over its capacitance
+limit, and orders those pins with ``lsort -unique`` on the database handles.
+A handle's text holds a memory address, so the order, and with it the names
+``eco_pin_0`` to ``eco_pin_19`` given to the buffers, can differ between two
+builds of the same inputs. In the reduced rebuild the same 20 pins were
+buffered, four of them in another order, and the routed layout differed
+from there on (the router's violation counts already differ in its first
+iterations). The base's
+12 pins came in the same order. Sorting the pins by name fixes it, but
+changes the ECO stage, so both outlines would be rebuilt and signed off
+again. It is left for that rebuild and listed in the README.
+
+Both whole sign-off runs of make-signoff-1 passed, with ``--record``, so
+``runs/signoff.csv`` now holds the reduced figures of the rebuilt database
+(the base's are unchanged):
+
+.. code-block:: text
+
+   SIGNOFF PASS lubeck_ibc-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lubeck_ibc-reduced: 30 passed; not applicable: rebuilt, levels, faults, record
+
+====================================== ======================= =======================
+reduced figure                         signoff-reduced-3       make-signoff-1
+                                       (4ff67090)              (5757418b)
+====================================== ======================= =======================
+setup, slow / typical / fast           +0.107 / +1.590 /       +0.129 / +1.576 /
+                                       +2.333 ns               +2.326 ns
+hold, slow / typical / fast            +0.068 / +0.056 /       +0.060 / +0.051 /
+                                       +0.034 ns               +0.034 ns
+port skew clk, slow (limit 0.5 ns)     0.429 ns                0.499 ns
+clock pin slew, typical (limit 150 ps) 142.7 ps                145.9 ps
+capacitance, slow (limit 64 fF)        no pin over             no pin over (60.8 fF)  
+IR drop VSS / VDD                      0.196 / 0.177 %         0.196 / 0.177 %
+power, workload at typical             92.01 mW                92.04 mW
+bench cycles per CTU                   1,337                   1,337
+====================================== ======================= =======================
+
+The rebuilt reduced layout passes with a thinner port skew margin: 0.499 ns
+at ``u_fill_skid.spare_data[2]`` against 0.5 ns, where reduced-fix-15 had
+0.429 ns. Worst paths of each mode and corner are in
+``runs/make_signoff_1_reduced_paths.txt``; the base's equal those of
+signoff-9.
+
+The project's own checks on both final databases: the scan shift
+simulation through all eight chains and the floorplan and scan check
+(utilization 47.01% and 53.45%) passed on both, and so did the four-state
+reset check and the pin comparison (zero differences: 299 west, 273 south
+and 246 east pins in place, 391 north pins in order and x). The clock tree check failed on both, as
+its pending row states, with the same figures as before (base insertion
+3.141 ns and skew 1.082 ns, reduced insertion 3.276 ns and skew 1.438 ns,
+seven Cr and Y odd upper SRAM clock pins 0.55 to 0.65 ns before the mean).
+``make views`` built and checked the views of both outlines (VIEWS PASS).

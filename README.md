@@ -13,9 +13,9 @@ to the in-loop filter.
 
 <img src="runs/reduced_layout.png" alt="routed reduced layout" width="600">
 
-The picture shows the routed reduced (tape-out) layout of run
-reduced-fix-15 (flow of 68301bc), the database that run signoff-reduced-3
-signed off. Macros are grey and standard cells coloured by unit (command unit red,
+The picture shows the routed reduced (tape-out) layout of Release 1.0,
+the database that `make signoff` rebuilt and signed off from a clean clone of
+aba48d4 (run make-signoff-1). Macros are grey and standard cells coloured by unit (command unit red,
 window registers blue, far buffer purple, alignment orange, reconstruction
 green, residual FIFO brown, pass-through pink, registers olive, port skids,
 clock tree and other top-level cells grey). Fill cells are left out. The
@@ -25,51 +25,51 @@ signed-off base layout of runs signoff-7, signoff-8 and signoff-9 (one database)
 
 ## Status
 
-This README's figures come from the runs it names, with the RTL of a0753a3;
-each names its flow commit. Both outlines are signed off from one commit,
-23b724f (flow of 68301bc); later commits change records and documents only.
+Release 1.0 is commit aba48d4 (RTL of a0753a3, flow of 68301bc). Later
+commits change tests, the cycle model and documents only; none changes the
+RTL, the flow, the constraints or the sign-off configuration.
 
-* The reduced outline, the one that tapes out, is signed off:
-  `signoff run --record` from the checkout of 23b724f (run
-  signoff-reduced-3, `runs/signoff_reduced_3.rst`) printed
-  `SIGNOFF PASS lubeck_ibc-reduced` with 30 checks passed, on the final
-  database that `make VARIANT=reduced final` rebuilt at 68301bc from the
-  last-fix stage on (run reduced-fix-15). The frozen check (logic, ports and
-  pin order against the base) passes, and so do the pin comparison, the
-  floorplan and scan check at 53.45% and the scan shift simulation; its
-  hand-off views are rebuilt and checked (run views-6).
-* The base outline is signed off from the same checkout (run signoff-9,
-  `runs/signoff_9.rst`): `SIGNOFF PASS lubeck_ibc-base` with 29 checks
-  passed, on the database that `make VARIANT=base final` rebuilt at 68301bc
-  (run eco-fix-13), byte for byte equal to that of signoff-7 and signoff-8.
-* The project's clock tree check misses its own targets on both outlines
-  (pending row clock_tree), and the review collision row stays pending.
-* Release 1.0 is not made (see below): `make signoff` from a clean clone
-  and `signoff run --release` have not been run.
+* `make signoff` from a clean clone of aba48d4 (run make-signoff-1,
+  `runs/release.rst`) rebuilt both outlines from synthesis and printed
+  `SIGNOFF PASS` for both in whole recorded sign-off runs: the reduced
+  (tape-out) outline with 30 checks passed, the frozen check included, and
+  the base with 29. The scan shift simulation, the floorplan and scan
+  check, the four-state reset check, the pin comparison and the hand-off
+  views passed; it ended with `NOT PASSED: clock-tree-base
+  clock-tree-reduced`, the project's own clock tree targets.
+* `signoff run --release` printed `SIGNOFF PASS` on both outlines from the
+  checkout of aba48d4 (runs release-reduced-1 and release-base-1, on the
+  databases of signoff-reduced-3 and signoff-9).
+* The base database of make-signoff-1 is byte for byte that of signoff-7 to
+  signoff-9. The reduced one differs from the ECO stage on, because the ECO
+  orders the macro pins that it buffers by database handle (listed below).
+* Open: the clock tree's own targets on both outlines (pending row
+  clock_tree) and the window bank read collision (row review_collision).
 
 ## Targets and results
 
-Base figures come from run signoff-9 (database of eco-fix-13, byte-equal to
-that of signoff-7 and signoff-8; RTL a0753a3) and reduced figures from run
-signoff-reduced-3 (database of reduced-fix-15), both from the checkout of
-23b724f, unless a cell names another run. `runs/signoff.csv` holds the recorded figures of
+Figures come from run make-signoff-1, `make signoff` from a clean clone of
+the release commit aba48d4 (RTL a0753a3, flow of 68301bc), unless a cell
+names another run. Its base database is byte for byte that of signoff-7 to
+signoff-9, and its reduced database was rebuilt from the ECO stage on with
+another layout (`runs/release.rst`). `runs/signoff.csv` holds the recorded figures of
 both, `runs/runs.csv` every run and `runs/*.rst` the records.
 
 | target | specification | base (measured) | reduced (measured) |
 | --- | --- | --- | --- |
 | sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0), 1,201 (4:4:4, signoff-2) | 1,337 (4:2:0) |
 | cycle model, same workload | at most 1,400 | 1,272 (4:2:0), 1,069 (4:4:4), `model/cycle_model.py` | same |
-| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.092 ns at slow, +1.798 at typical, +2.450 at fast | +0.107 ns at slow, +1.590 at typical, +2.333 at fast |
-| hold | met at every corner | +0.047, +0.052 and +0.002 ns at slow, typical and fast | +0.068, +0.056 and +0.034 ns |
+| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.092 ns at slow, +1.798 at typical, +2.450 at fast | +0.129 ns at slow, +1.576 at typical, +2.326 at fast |
+| hold | met at every corner | +0.047, +0.052 and +0.002 ns at slow, typical and fast | +0.060, +0.051 and +0.034 ns |
 | scan shift mode | 40 ns, hold at every corner | setup +17.02 ns, hold as in the functional mode | setup +16.16 ns, hold as in the functional mode |
-| slew and capacitance, fanout | Liberty and SDC limits | pass, no pin over | pass, no pin over (worst 60.5 fF of 64 at a window bank output; fanout at most 7) |
-| clock pin slew | at most 150 ps at typical | pass (90 ps) | pass (142.7 ps) |
-| port registers near the mean clock arrival | 0.5 ns | pass, 0.431 ns at slow, 0 of 1,212 over | pass, 0.429 ns at slow, 0 of 1,212 over |
+| slew and capacitance, fanout | Liberty and SDC limits | pass, no pin over | pass, no pin over (worst 60.8 fF of 64 at a window bank output; fanout at most 5) |
+| clock pin slew | at most 150 ps at typical | pass (90 ps) | pass (145.9 ps) |
+| port registers near the mean clock arrival | 0.5 ns | pass, 0.431 ns at slow, 0 of 1,212 over | pass, 0.499 ns at slow, 0 of 1,212 over |
 | static IR drop | at most 3% per rail, the block's share 1% | pass, 0.146% (VSS) and 0.143% (VDD) from the chip's TopMetal2 feed points every 150 um | pass, 0.196% (VSS) and 0.177% (VDD) |
 | LVS | clean | pass (11 of 11 items) | pass (11 of 11 items) |
 | DRC | clean, the kit's deck | pass, no marker | pass, no marker |
 | antennas, placement, power grid, routing | clean | pass, no router marker | pass, no router marker |
-| power | reported on the workload | 88.75 mW at the typical corner, 37.6 mW of it in the clock tree | 92.01 mW |
+| power | reported on the workload | 88.75 mW at the typical corner, 37.6 mW of it in the clock tree | 92.04 mW |
 | equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (22 of 22 gate-level items) | pass (22 of 22) |
 | crossings, structure | every crossing and port listed | pass | pass |
 | one netlist for both outlines | the reduced outline keeps the base's netlist (frozen logic, ports, pin order) | - | pass: logic, ports and pin order (frozen check, 3 of 3 items; scan chains stitched in the base's order) |
@@ -77,42 +77,48 @@ both, `runs/runs.csv` every run and `runs/*.rst` the records.
 | outline | die at most 6,840,000 um2 | 6,835,571 um2 | 6,017,639 um2 (3,091.2 by 1,946.7 um; core north edge 264.60 um below the base's, 12.05% of its core) |
 | utilization at floorplan | 47% base, about 53% reduced | 47.01% (floorplan check on the final database) | 53.45% (floorplan check on the final database) |
 | macros | 16, R0 and MX, none in the north 12% | pass (floorplan check) | pass, at the base's positions |
-| scan | eight chains within 10% | 8 chains of 1,544 to 1,545 flops, traced through the hold cells and flushed in simulation of the final netlist | the same on the final database of reduced-fix-15 (floorplan check, and the scan shift simulation through all eight chains) |
-| pins of the reduced outline | west, south and east unmoved, north in order and x | - | pass: zero differences on the final databases (`make check-pins PINS_ODB=6_final.odb`, reduced-fix-15 against eco-fix-13) |
-| clock tree (own targets) | insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | insertion 3.14 ns, skew 1.08 ns, SRAM offset 0.34 ns missed (placement parasitics, final database of signoff-9) | insertion 3.28 ns, skew 1.44 ns, seven SRAM clock pins 0.53 to 0.65 ns early missed (placement parasitics, final database of signoff-reduced-3) |
-| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 (signoff-9; run mutants-h3) | 30 of 30 and 18 of 20 |
+| scan | eight chains within 10% | 8 chains of 1,544 to 1,545 flops, traced through the hold cells and flushed in simulation of the final netlist | the same on the final database (floorplan check, and the scan shift simulation through all eight chains) |
+| pins of the reduced outline | west, south and east unmoved, north in order and x | - | pass: zero differences on the final databases (`make check-pins PINS_ODB=6_final.odb` in make-signoff-1) |
+| clock tree (own targets) | insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | insertion 3.14 ns, skew 1.08 ns, SRAM offset 0.34 ns missed (placement parasitics, final database) | insertion 3.28 ns, skew 1.44 ns, seven SRAM clock pins 0.53 to 0.65 ns early missed (placement parasitics, final database) |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 (also run mutants-h4 with the later bench) | 30 of 30 and 18 of 20 |
 | control outputs after reset | never unknown | known for 400 cycles after release (`make reset-xcheck`, CI) | same RTL |
 | line and branch coverage | 90% each | pass (99.3% and 98.8%) | pass (99.3% and 98.8%) |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked on the layout of signoff-7, one corner a session (run views-5) | built and checked on the layout of signoff-reduced-3, one corner a session (run views-6) |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked, one corner a session | built and checked, one corner a session |
 
 ## Release 1.0
 
-Release 1.0 is not made. What it needs and where it stands:
+Release 1.0 is commit aba48d4 (RTL of a0753a3, flow of 68301bc). Both
+outlines pass sign-off from it, and the release bars pass on both
+(`runs/release.rst`).
 
-* Both outlines have `SIGNOFF PASS` from one commit, 23b724f (runs
-  signoff-9 and signoff-reduced-3), on databases that `make` rebuilt from
-  the last-fix stage on at eight threads a stage, reusing the cached
-  earlier stages.
-* `make signoff` rebuilds both outlines to GDS at eight threads a stage, runs
-  the whole sign-off of both side by side, the own checks and the views, and
-  ends with one line naming every step that did not pass. It has not been
-  run from a clean clone. The stage hashes include the RTL files' absolute
-  paths, so a clone in another folder rebuilds every stage rather than
-  reusing a build cache. A rebuild of both outlines from synthesis took
-  four hours (base) and nearly five (reduced) side by side, and the last-fix
-  stage through the final database about two hours for each here, so a
-  whole `make signoff` from a clean clone takes about six hours, as long as
-  a working session's landing window, and has to start at its beginning.
-* `signoff run --release` has not been run on either outline.
-* Hand-off views: the base's are built and checked on the layout of
-  signoff-7, -8 and -9 (one database, run views-5), the reduced outline's on
-  the layout of signoff-reduced-3 (run views-6), each corner's Liberty in a
-  session of its own (`runs/views.rst`).
-* The integration notes (`doc/integration.rst`) give the pin table by edge,
-  the clocks and the skew between `clk` and `reg_clk`, reset sequencing,
-  port budgets, power and the block's IR share, the in-loop filter strip and
-  the reduced outline with its pin comparison on the final databases, and
-  the hand-off views.
+* `make signoff` from a clean clone of aba48d4, with an empty build folder
+  (run make-signoff-1), rebuilt both outlines from synthesis at eight
+  threads a stage, ran the whole recorded sign-off of each and the project's
+  own checks and views, and ended after 5 h 51 min with `make signoff: NOT
+  PASSED: clock-tree-base clock-tree-reduced`. Both sign-off runs printed
+  `SIGNOFF PASS` (base 29 passed, reduced 30 passed, setup +0.129 ns and
+  hold +0.034 ns, port skew 0.499 ns against 0.5 ns), and every other step
+  passed. The two clock tree steps are the project's own targets in the
+  pending list. The reduced database of this run (SHA-1 5757418b...) is the
+  tape-out layout.
+* `signoff run --release` printed `SIGNOFF PASS` on both outlines from the
+  checkout of aba48d4 (runs release-reduced-1, 31 passed, and
+  release-base-1, 30 passed), on the databases of signoff-reduced-3 and
+  signoff-9.
+* Still open at the release, and listed below with their best figures: the
+  project's own clock tree targets (`signoff/pending` row clock_tree) and
+  the window bank read collision (row review_collision). Neither is a
+  sign-off check.
+* Hand-off, for chip integration: the GDS, the abstract LEF with every pin,
+  Liberty timing models at the slow, typical and fast corners, the final
+  netlist, SPEF per corner and one standalone SDC per mode, built by
+  `make views` for both outlines (the reduced one is the tape-out view), and
+  the integration notes (`doc/integration.rst`). Nothing generated is
+  committed; `make views` rebuilds them from the final databases.
+* Commits after aba48d4 change tests, the cycle model and documents only:
+  the unit bench of the far buffer's request log, the specification's
+  statements of the request-log limit and of the chroma reader's late
+  inputs, the cycle model that follows them, and records.
 
 ## What is closed and what is open
 
@@ -130,10 +136,16 @@ Closed:
   signoff-7, signoff-8 and signoff-9, earlier signoff-6 at e9efb8c): DRC, LVS, routing, antennas, IR drop, setup and hold at every
   corner in both modes, slew, capacitance, fanout and port skew; the
   floorplan and scan check and the scan shift simulation pass on it, and
-  its hand-off views are rebuilt (run views-5).
+  its hand-off views are rebuilt (run views-5). `make signoff` from a
+  clean clone of aba48d4 rebuilt the same database byte for byte and signed
+  it off again (run make-signoff-1).
+* Release 1.0 (aba48d4): `make signoff` from a clean clone (run
+  make-signoff-1) and `signoff run --release` on both outlines
+  (`runs/release.rst`).
 * The reduced (tape-out) outline, signed off from the checkout of 23b724f
   on the database of run reduced-fix-15 (run signoff-reduced-3, 30 checks
-  passed): it keeps the base's netlist (frozen check of logic, ports and pin
+  passed), and again on the database that make-signoff-1 rebuilt from a
+  clean clone of aba48d4 (30 checks passed): it keeps the base's netlist (frozen check of logic, ports and pin
   order, scan chains stitched in the base's order), and DRC, LVS, routing,
   antennas, IR drop, setup and hold at every corner in both modes, slew,
   capacitance, fanout and port skew pass; the pin comparison, the floorplan
@@ -182,12 +194,22 @@ Closed:
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: a clean clone of 450aa75 with an empty HOME passed 10 of 10 in 18.4
-  minutes (`.ci/run`, the test command `make ci`); the commits after it
-  change only records.
+* CI: a clean clone of bd3ee64 with an empty HOME passed 12 of 12 in 20.0
+  minutes beside make-signoff-1 (`.ci/run`, the test command `make ci`); the
+  commits after it change only records and documents.
 
 Open:
 
+* The ECO stage orders the macro outputs that it buffers with `lsort` on
+  database handles, whose text holds a memory address (`flow/eco.tcl`), so
+  two builds of the same inputs can name the buffers differently and route
+  differently. make-signoff-1 rebuilt the reduced outline's same 20 buffers
+  in another order and a different layout from the ECO on (SHA-1
+  5757418b... against 4ff67090...), which passed sign-off with port skew
+  0.499 ns against 0.5 ns at slow (reduced-fix-15: 0.429 ns) and clock pin
+  slew 145.9 ps against 150 ps at typical. Sorting by pin name changes the
+  ECO stage, and both outlines would then be rebuilt and signed off again,
+  so it is left for that rebuild (`runs/release.rst`).
 * The last-fix stage's own hold reading of a routed layout is pessimistic at
   fast: -0.083 ns in an earlier run (sign-off +0.020 ns), and -0.024 ns in
   the second and third repair passes of reduced-fix-15, where the same
@@ -203,10 +225,7 @@ Open:
   nothing reads the second clock pass's own moves routed before the repair
   passes, which make no clock edit. On reduced-fix-15 the estimate and the
   routed reading agreed within 0.01 ns, and the moved subtree's clock pin
-  slew reached 142.7 ps at typical against 150 ps.
-* Release 1.0: `make signoff` from a clean clone and `signoff run --release`
-  on both outlines have not been run; a whole `make signoff` takes about
-  six hours here.
+  slew reached 142.7 ps at typical against 150 ps (145.9 ps in make-signoff-1).
 * The clock tree misses the project's own targets for insertion delay, skew
   and SRAM clock offset on both outlines (`signoff/pending`, row
   clock_tree).
