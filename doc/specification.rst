@@ -980,8 +980,16 @@ routed layout used. A later change of the RTL needs a reason from a report, a
 review or a failing test, recorded with the change, and CI runs coverage
 along with the testbench and the mutants.
 
-The last whole sign-off runs of both outlines, from the checkout of commit
-23b724f (flow of 68301bc), each covered the functional and the shift mode at
+Release 1.0 is commit aba48d4. ``make signoff`` from a clean clone of it
+(run make-signoff-1) rebuilt both outlines from synthesis and ended both
+whole sign-off runs with SIGNOFF PASS: the base on the same database as
+signoff-9, and the reduced outline on a rebuilt database with setup
++0.129 ns at slow, hold +0.034 ns at fast and port skew 0.499 ns. Its own
+checks passed except the clock tree targets, and ``signoff run --release``
+passed on both outlines.
+
+Before it, the whole sign-off runs of both outlines from the checkout of
+commit 23b724f (flow of 68301bc) each covered the functional and the shift mode at
 the slow, typical and fast corners and ended with SIGNOFF PASS. The base
 (run signoff-9, 29 checks passed) judged the final database that
 ``make final`` rebuilt at 68301bc from the last-fix stage on (run
