@@ -135,3 +135,22 @@ its pending row states, with the same figures as before (base insertion
 3.141 ns and skew 1.082 ns, reduced insertion 3.276 ns and skew 1.438 ns,
 seven Cr and Y odd upper SRAM clock pins 0.55 to 0.65 ns before the mean).
 ``make views`` built and checked the views of both outlines (VIEWS PASS).
+
+Release bars on the rebuilt reduced database
+--------------------------------------------
+
+Run release-reduced-2 is ``signoff run signoff/lubeck_ibc.toml -D
+variant=reduced -j 7 --release`` in the clone of make-signoff-1, on its
+rebuilt reduced database (SHA-1 5757418b...), after ``make signoff`` had
+ended. It took 37 minutes and passed, the record check held against the
+figures that make-signoff-1 recorded:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 2102 s
+   PASS  drc          3 of 3 items passed, 2197 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lubeck_ibc-reduced: 31 passed; not applicable: rebuilt, levels, faults
+
+The base's release run release-base-1 judged the same database as
+make-signoff-1, byte for byte.

@@ -129,3 +129,5 @@ mutants-h4,RTL of a0753a3 (depth 8),signoff run --only lock design bench mutants
 probe-hold-1,RTL of a0753a3 (depth 8),scratch reading of reduced-fix-15 with three corners together (hold fast -0.024 ns) and with fast alone (+0.026 ns): input delay reference pin differs by 0.050 ns,,,,,,,,,eco_fix.rst
 ci-bd3ee64,RTL of a0753a3 (depth 8),.ci/run on a clean clone of bd3ee64 with an empty HOME beside make signoff (12 of 12 passed in 20.0 min),,,,,,,,,
 make-signoff-1,RTL of a0753a3 (depth 8),make signoff from a clean clone of aba48d4 in 5 h 51 min: both outlines rebuilt and SIGNOFF PASS (base 29 and reduced 30 passed; base database byte-equal to signoff-9's; reduced rebuilt from the ECO on); own checks pass except the clock tree targets,,1449290,53.45,0.129,0.0,0.034 (fast),0,0,release.rst
+release-reduced-2,RTL of a0753a3 (depth 8),signoff run --release on make-signoff-1's reduced database in its clone of aba48d4 (SIGNOFF PASS; 31 passed),,1449290,53.45,0.129,0.0,0.034 (fast),0,0,release.rst
+ci-47adae5,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 47adae5 with an empty HOME beside release-reduced-2 (12 of 12 passed in 17.9 min),,,,,,,,,

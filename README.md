@@ -39,7 +39,8 @@ RTL, the flow, the constraints or the sign-off configuration.
   clock-tree-reduced`, the project's own clock tree targets.
 * `signoff run --release` printed `SIGNOFF PASS` on both outlines from the
   checkout of aba48d4 (runs release-reduced-1 and release-base-1, on the
-  databases of signoff-reduced-3 and signoff-9).
+  databases of signoff-reduced-3 and signoff-9), and on the tape-out
+  database of make-signoff-1 (run release-reduced-2, 31 passed).
 * The base database of make-signoff-1 is byte for byte that of signoff-7 to
   signoff-9. The reduced one differs from the ECO stage on, because the ECO
   orders the macro pins that it buffers by database handle (listed below).
@@ -104,7 +105,9 @@ outlines pass sign-off from it, and the release bars pass on both
 * `signoff run --release` printed `SIGNOFF PASS` on both outlines from the
   checkout of aba48d4 (runs release-reduced-1, 31 passed, and
   release-base-1, 30 passed), on the databases of signoff-reduced-3 and
-  signoff-9.
+  signoff-9, and on the tape-out database of make-signoff-1 (run
+  release-reduced-2, 31 passed). The base database of make-signoff-1 is
+  that of signoff-9.
 * Still open at the release, and listed below with their best figures: the
   project's own clock tree targets (`signoff/pending` row clock_tree) and
   the window bank read collision (row review_collision). Neither is a
@@ -194,9 +197,9 @@ Closed:
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: a clean clone of bd3ee64 with an empty HOME passed 12 of 12 in 20.0
-  minutes beside make-signoff-1 (`.ci/run`, the test command `make ci`); the
-  commits after it change only records and documents.
+* CI: a clean clone of 47adae5 with an empty HOME passed 12 of 12 in 17.9
+  minutes (`.ci/run`, the test command `make ci`); the commit after it
+  changes only records.
 
 Open:
 
