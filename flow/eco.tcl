@@ -239,13 +239,20 @@ foreach line [split [read $report] "\n"] {
   if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
     set inst [$block findInst $inst_name]
     if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-      lappend over_limit [$inst findITerm $pin_name]
+      lappend over_limit "$inst_name/$pin_name"
     }
   }
 }
 close $report
+# Pins are taken in the order of their names, so that two builds of the same
+# inputs name and place the buffers alike (a handle's text holds a memory
+# address, and ordering by it let make-signoff-1 buffer four pins of the
+# reduced outline in another order than the signed-off build).
 set pin_buffers 0
-foreach iterm [lsort -unique $over_limit] {
+foreach pin_name [lsort -dictionary -unique $over_limit] {
+  set slash [string last / $pin_name]
+  set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] \
+    findITerm [string range $pin_name [expr {$slash + 1}] end]]
   set net [$iterm getNet]
   set loads {}
   foreach load [$net getITerms] {
