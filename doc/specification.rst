@@ -134,6 +134,9 @@ reader's end-of-unit decision. A walked unit takes at least two cycles, which
 hides the refill. A skipped unit costs two cycles instead of one, which the
 planner and the chroma reader can afford because they run ahead of luma.
 
+The luma walker and the chroma reader can each issue from a unit six cycles
+after the cycle in which the decoder pushes it.
+
 Walk order and source selection
 -------------------------------
 

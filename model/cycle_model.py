@@ -1,5 +1,6 @@
 import argparse
 import bisect
+import math
 import random
 from dataclasses import dataclass, field
 
@@ -27,6 +28,15 @@ RESULT_QUEUE = 8
 RESULT_LEAD = 3
 RESULT_TAKEN = 4
 FRONT_DELAY = 2
+
+# A command that the bench holds back until pic_ has taken a given step is
+# taken by the decoder PIC_LATENCY + HOLD_TO_TAKE cycles after that step's F0.
+# The unit is pushed after one cycle for the CU command, three for each PU
+# command and one for the push, and both walkers can issue from it
+# PUSH_TO_ISSUE cycles after the push.
+PIC_LATENCY = 9
+HOLD_TO_TAKE = 2
+PUSH_TO_ISSUE = 6
 
 LUMA = 0
 CHROMA = 1
@@ -66,17 +76,20 @@ class Segment:
     groups: list = field(default_factory=list)
 
 
-def decode_units(commands):
+def decode_units(commands, holds=None):
     units = []
     ctu = 0
     index = 0
     while index < len(commands):
         fields = unpack_command(commands[index])
+        fields["hold"] = holds[index] if holds else 0
         index += 1
         vectors = []
         if fields["ibc"]:
             for _ in range(pu_count(fields["part"])):
                 command = unpack_command(commands[index])
+                if holds and holds[index]:
+                    raise ValueError(f"command {index}: only a CU command can be held")
                 vectors.append((command["bv_x"], command["bv_y"]))
                 index += 1
         units.append((ctu, fields, vectors))
@@ -87,7 +100,7 @@ def decode_units(commands):
 class Workload:
     """Steps, far groups and chroma reads of one stream, in walk order."""
 
-    def __init__(self, commands, width_ctus, height_ctus, chroma_420):
+    def __init__(self, commands, width_ctus, height_ctus, chroma_420, holds=None):
         self.width_ctus = width_ctus
         self.height_ctus = height_ctus
         self.chroma_420 = chroma_420
@@ -95,7 +108,11 @@ class Workload:
         self.reads = []
         self.segments = {}
         self.previous = None
-        for unit, (ctu, fields, vectors) in enumerate(decode_units(commands)):
+        self.holds = []
+        self.decode_cycles = []
+        for unit, (ctu, fields, vectors) in enumerate(decode_units(commands, holds)):
+            self.holds.append(fields["hold"])
+            self.decode_cycles.append(1 + 3 * len(vectors))
             self.add_unit(unit, ctu, fields, vectors)
         self.order_far_groups()
 
@@ -256,7 +273,7 @@ class CycleModel:
         self.rng = random.Random(seed)
         self.queue_units = queue_units
         self.pair_groups = pair_groups
-        self.stalls = {"fill": 0, "far read": 0, "in flight": 0, "chroma": 0}
+        self.stalls = {"fill": 0, "far read": 0, "in flight": 0, "chroma": 0, "command": 0}
         self.requests = 0
         self.batches = []
 
@@ -322,11 +339,29 @@ class CycleModel:
                 batch.free_at = cycle + 1
             self.far_read += 1
 
+    def unit_ready(self, unit, cycle):
+        # Push cycles are found in unit order, as far as the steps that held
+        # commands wait for have issued. A unit that follows no held command is
+        # taken to be queued in time, and its push is minus infinity.
+        work = self.work
+        while len(self.pushes) <= unit:
+            index = len(self.pushes)
+            take = self.pushes[-1] + 1 if self.pushes else -math.inf
+            hold = work.holds[index]
+            if hold:
+                if len(self.issue_cycles) < hold:
+                    return False
+                take = max(take, self.issue_cycles[hold - 1] + PIC_LATENCY + HOLD_TO_TAKE)
+            self.pushes.append(take + work.decode_cycles[index])
+        return self.pushes[unit] + PUSH_TO_ISSUE <= cycle
+
     def read_chroma(self, cycle, front_step):
         work = self.work
         if self.reader >= len(work.reads):
             return
         read = work.reads[self.reader]
+        if not self.unit_ready(read.unit, cycle):
+            return
 
         # unit m + 1 starts once luma's next step lies in it, or before that when it is not near
         front = work.steps[front_step].unit
@@ -345,6 +380,8 @@ class CycleModel:
         self.reader += 1
 
     def stall_reason(self, step, cycle):
+        if not self.unit_ready(step.unit, cycle):
+            return "command"
         if step.far and step.far[-1] >= self.far_read:
             arrival = self.arrival[self.far_read]
             return "fill" if arrival is None or arrival + 1 > cycle else "far read"
@@ -373,6 +410,8 @@ class CycleModel:
         self.read_cycle = [None] * len(work.reads)
         self.produced = 0
         self.taken = []
+        self.pushes = []
+        self.issue_cycles = []
 
         # The chroma reader sees the luma front of two cycles before, because
         # the walker registers it and the reader registers its decision.
@@ -397,6 +436,7 @@ class CycleModel:
                     self.ctu_accepted[step.ctu] = cycle + ISSUE_TO_ACCEPTED
                 if step.chroma_read >= 0:
                     self.taken.append(cycle + RESULT_TAKEN)
+                self.issue_cycles.append(cycle)
                 issue += 1
             cycle += 1
         return cycle

@@ -71,7 +71,9 @@ number mutant                                        test                       
 103    ibc_far: request-log merge limit stuck at 1   ``make far-log`` (unit bench  caught by the unit
                                                      of ``ibc_far``)               bench, survives the
                                                                                    top-level bench
-\-     ibc_chroma_walk: fresh_ok distance 1 stuck    none found                    not drawn
+\-     ibc_chroma_walk: fresh_ok distance 1 stuck    ``span_held_420``             caught, walk, in a
+       at 0                                                                        scratch build (not
+                                                                                   drawn)
 ====== ============================================= ============================= ====================
 
 Cycle counts
@@ -288,10 +290,86 @@ still counts mutant 103 as a survivor.
 fresh_ok at distance 1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The fresh_ok path at distance 1 (a chroma read of the next unit reaching an
-empty issue stage while luma is still in the unit before) was never taken. The
-same probe counted no such cycle in the eleven bench runs, the workload
-included. A test would need the parser to hold back the next unit's commands,
-and the mutant is not in the current draw.
+The chroma reader takes a read of the next unit through ``fresh_ok`` when its
+issue stage is empty, luma is still in the unit before and the next unit is
+not near. The issue stage is empty only when the unit queue holds nothing past
+the reader's unit. The decoder pushes a unit within eight cycles of its CU
+command, and luma takes at least 16 cycles for any unit, so with the parser
+always valid the queue runs dry only at the start of a picture. The probe of
+the eleven bench runs found no such cycle.
+
+The parser of the testbench can now hold commands back. A case may carry
+``holds.hex`` with one line per command, the number of ``pic_`` words that
+must have been taken before the command is sent. The valid/ready handshake of
+*Lubeck-IBC interface* lets the parser keep ``cmd_valid`` low for any number
+of cycles, and the held ``cmd_valid`` never depends on ``cmd_ready``.
+
+``span_held_420`` is a direct CTU followed by 16 units of 16x16. The CU
+command of each unit is held until luma is 26 steps from the end of the unit
+before. The even units copy the left CTU with vector (-64, 0), and the odd
+units copy the unit just before with (-16, 0), which makes them near. A scratch
+probe in a copy of ``ibc_chroma_walk`` counted 8 cycles in the walk run in
+which a read of a unit that is not near reached the empty issue stage at
+distance 1 with ``fresh_ok`` set, and each of these reads issued in the next
+cycle. In 8 more cycles the first read of a near unit arrived the same way and
+waited 9 cycles, until the reader saw luma in its unit. With random flow
+(seed 2) the case took the path 7 times. No other case of the eleven runs took
+it, and ``backpressure_420`` had one arrival of a near unit. Holds from 19 to
+33 steps before the end of the unit before all take the path, so 26 lies in
+the middle.
+
+The cycle model had no command timing, because it took the unit queue to be
+always ahead of both readers. It now reads the holds. The step whose word
+releases a held command reaches ``pic_`` in the ninth cycle after its F0 (W1,
+``u_pic_stage``, ``u_pic_skid``), the bench raises ``cmd_valid`` after that
+edge, and the port register adds a cycle, so the decoder takes the command 11
+cycles after that F0. The decoder then spends one cycle on the CU command and
+three on each PU command and pushes the unit in the next cycle, as section
+Command decoder of *Lubeck-IBC specification* states. Either reader can issue
+from the unit six cycles after the push. For the luma walker these are the
+head register and its four stages. The specification had not stated the
+chroma reader's stages ahead of C0. Its section Command decoder now gives six
+cycles for both readers, which is what the RTL takes, and the model follows
+it. A unit that follows no held command is queued in
+time as before, so every other file that ``tb/gen_cases.py`` writes is
+unchanged, and the model's workload stays at 1,069 and 1,272 cycles a CTU.
+
+The model matched the RTL on 40 scratch 4:2:0 pictures with units of 8x8,
+16x16 and 32x32 in all three partitions, split and unsplit, held between 4 and
+48 steps before the end of the unit before. It also matched on the picture of
+``span_held_420`` with 13 holds between 16 and 36 steps, and with all units
+copying the left CTU on 7 holds between 12 and 40 steps. ``test_held_command``
+in ``tests/test_model.py`` keeps four 4:4:4 pictures of one held 64x64 unit,
+which the RTL also took in the cycles that the model gives.
+
+Scratch copies of the RTL each changed the line of ``fresh_ok`` alone, and
+were built with the sign-off command's own Verilator line and the changed
+bench. Each ran all eleven bench runs.
+
+=================================== ================== ======================
+RTL                                 ``span_held_420``  runs that fail
+=================================== ================== ======================
+as frozen                           2,256              none
+distance 1 term stuck at 0          2,264              walk
+near ignored                        2,248              walk
+distance 1 term stuck at 1          2,248              walk, workload
+=================================== ================== ======================
+
+The first mutant fails with ``span_held_420: 2264 cycles from the first step
+to the last, expected 2256``. Each of the 8 reads of a unit that is not near
+waits one cycle, because the next cycle's ``stay_ok`` accepts it. When only
+near is ignored, each near unit's first read goes at once, but the reads after
+it still wait for luma through ``issue_ok``, so each near unit gains one cycle.
+No data word differs in either. With the whole term stuck at 1, any unit is
+accepted into an empty issue stage. The walk run then also fails on both
+halves pictures (2,594 cycles against 2,595), and ``workload_420`` fails on
+its data (``pic word 53248 at x 64 y 384``). The first two mutants fail no
+other check of the eleven runs.
+
+``python3 tb/gen_cases.py`` wrote the new case and left every other file
+unchanged. ``make ci-model`` passed its 38 tests. ``signoff run
+signoff/lubeck_ibc.toml --only bench`` passed 15 of 15 items in 33 s with
+``bench_ctu_cycles`` 1,337. The mutant is not in the sign-off draw, so the
+bars are unchanged, and the mutant and coverage checks were not run again.
 
 Mutant 91 alone is proved equal at the outputs.

@@ -59,6 +59,7 @@ class Picture:
         self.random = random.Random(seed)
         self.commands = []
         self.residuals = []
+        self.holds = None
 
     def samples(self, low, high):
         rows = []
@@ -125,6 +126,12 @@ def write_case(name, picture, expect_flags=0, pic_size=None):
         raise SystemExit(f"{name}: model flags {flags:#x}, case built for {expect_flags:#x}")
     write_result(name, picture.width, picture.height, picture.chroma_420, picture.commands, picture.residuals,
                  result, pic_size)
+    if picture.holds:
+        with open(CASES / name / "holds.hex", "w") as stream:
+            stream.write(NOTE + "\n")
+            stream.write("// pic_ words taken before the parser sends each command\n")
+            for value in picture.holds:
+                stream.write(f"{value:08x}\n")
     return result
 
 
@@ -468,7 +475,7 @@ def far_batch_case():
 def write_span(name, picture):
     # The fill latency of the model is its own random draw, so only cases
     # without far groups have a cycle count that the bench can hold exactly.
-    work = Workload(picture.commands, picture.width, picture.height, picture.chroma_420)
+    work = Workload(picture.commands, picture.width, picture.height, picture.chroma_420, picture.holds)
     if work.far_order:
         raise SystemExit(f"{name}: far groups in a case with a cycle count")
     model = CycleModel(work, seed=1)
@@ -539,6 +546,23 @@ def halves_case(lower_vector):
     return picture
 
 
+def held_case():
+    # 16x16 units whose commands the parser holds back until luma is 26 steps
+    # from the end of the unit before, so the chroma reader finds its issue
+    # stage empty while luma finishes that unit. Every second unit copies the
+    # unit before it and is near.
+    picture = Picture(2, 1, True, 65)
+    picture.direct_ctu()
+    holds = {}
+    blocks = sorted(((i, j) for j in range(4) for i in range(4)), key=lambda block: z_index(*block))
+    for index, (i, j) in enumerate(blocks):
+        holds[len(picture.commands)] = len(picture.residuals) - 26
+        vector = (-16, 0) if index % 2 else (-64, 0)
+        picture.copy(16 * i, 16 * j, 16, vector, last=index == len(blocks) - 1)
+    picture.holds = [holds.get(index, 0) for index in range(len(picture.commands))]
+    return picture
+
+
 def main():
     stream_case("workload_444", 8, 8, False, 1)
     stream_case("workload_420", 8, 8, True, 2)
@@ -583,6 +607,8 @@ def main():
     for rows in (4, 6):
         write_case(f"span_halves_{rows}_420", halves_case((0, -rows)), ERR_NOT_READY)
         write_span(f"span_halves_{rows}_420", halves_case((0, -rows)))
+    write_case("span_held_420", held_case())
+    write_span("span_held_420", held_case())
 
 
 if __name__ == "__main__":

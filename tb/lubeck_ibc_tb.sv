@@ -172,6 +172,8 @@ module lubeck_ibc_tb;
   int case_ctus = 0;
   logic [31:0] span_memory [1];
   longint model_span = 0;
+  logic [31:0] hold_memory [MAX_COMMANDS];
+  bit command_holds = 1'b0;
   int ctu_words [MAX_CTUS * MAX_CTUS];
   int ctu_accepted [MAX_CTUS * MAX_CTUS];
 
@@ -182,6 +184,7 @@ module lubeck_ibc_tb;
   bit picture_running = 1'b0;
   bit outputs_complete = 1'b0;
   int command_index = 0;
+  int parser_words = 0;
   int residual_index = 0;
   int pic_index = 0;
   int ilf_index = 0;
@@ -317,6 +320,12 @@ module lubeck_ibc_tb;
   end
 
   // parser
+  // a held command waits until pic_ has taken the words on its line of holds.hex. the parser
+  // counts them itself, because pic_index moves in another process on the same edge.
+  function automatic bit command_held();
+    return command_holds && parser_words < int'(hold_memory[command_index]);
+  endfunction
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_valid <= 1'b0;
@@ -325,8 +334,12 @@ module lubeck_ibc_tb;
         command_index++;
         progress_cycle = cycle;
       end
+      if (checking && pic_valid && pic_ready) begin
+        parser_words++;
+      end
       if (!cmd_valid || cmd_ready) begin
-        if (stream_enable && command_index < command_count && (!random_flow || chance(valid_percent))) begin
+        if (stream_enable && command_index < command_count && !command_held()
+            && (!random_flow || chance(valid_percent))) begin
           cmd_valid <= 1'b1;
           cmd_data <= command_memory[command_index];
         end else begin
@@ -810,6 +823,10 @@ module lubeck_ibc_tb;
     $readmemh({directory, "commands.hex"}, command_memory, 0, command_count - 1);
     $readmemh({directory, "residuals.hex"}, residual_memory, 0, residual_count - 1);
     $readmemh({directory, "words.hex"}, word_memory, 0, word_count - 1);
+    command_holds = file_exists({directory, "holds.hex"});
+    if (command_holds) begin
+      $readmemh({directory, "holds.hex"}, hold_memory, 0, command_count - 1);
+    end
 
     for (int ctu = 0; ctu < MAX_CTUS * MAX_CTUS; ctu++) begin
       ctu_words[ctu] = 0;
@@ -820,6 +837,7 @@ module lubeck_ibc_tb;
     end
 
     command_index = 0;
+    parser_words = 0;
     residual_index = 0;
     pic_index = 0;
     ilf_index = 0;
@@ -1211,6 +1229,10 @@ module lubeck_ibc_tb;
     expect_span(model_span, "span_halves_4_420");
     run_picture("span_halves_6_420");
     expect_span(model_span, "span_halves_6_420");
+
+    // held commands, so chroma reads reach an empty issue stage
+    run_picture("span_held_420");
+    expect_span(model_span, "span_held_420");
 
     expect_idle("walk_tail");
   endtask

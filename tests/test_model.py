@@ -5,6 +5,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
+from cycle_model import CycleModel, Workload
 from ibc_model import IbcModel, pack_cu, pack_pu, pack_residual, unpack_word, walk_steps
 from workload import make_stream
 
@@ -272,3 +273,32 @@ def test_workload_is_legal(chroma_420):
     assert result.ctu_count == 6
     assert len(result.words) == len(residuals) == 6 * 1024
     assert all(checked for _, _, _, checked in result.words)
+
+
+# cycle model
+
+@pytest.mark.parametrize("part, held_words, expected", [
+    (0, 1024, 2068),
+    (1, 1024, 2071),
+    (0, 1019, 2063),
+    (2, 994, 2048),
+])
+def test_held_command(part, held_words, expected):
+    # the 64x64 unit after a direct CTU waits for its CU command, which the
+    # bench sends once pic_ has taken held_words steps
+    commands = [pack_cu(x=0, y=0, size=3, last=1),
+                pack_cu(x=0, y=0, size=3, part=part, tu_depth=1, ibc=1, last=1)]
+    commands += [pack_pu(-64, 0)] * (1 if part == 0 else 2)
+    holds = [0, held_words] + [0] * (len(commands) - 2)
+
+    model = CycleModel(Workload(commands, 2, 1, False, holds), seed=1)
+
+    assert model.run() == expected
+    assert model.stalls["command"] == expected - 2048
+
+
+def test_held_pu_command_is_refused():
+    commands = [pack_cu(x=0, y=0, size=0, ibc=1, last=1), pack_pu(-8, 0)]
+
+    with pytest.raises(ValueError):
+        Workload(commands, 1, 1, False, [0, 16])
