@@ -237,10 +237,15 @@ Open:
   `signoff/pending` row review_collision). The read data is discarded, but
   the macro has no conflict handling; the fix, gating each bank's enable by
   the use of its word, is an RTL change and needs both layouts rebuilt.
-* OpenSTA's `report_check_types -max_capacitance` did not list a window bank
-  output at 65.0 fF against its 64 fF limit, which sign-off did; eco_fix
-  buffers macro outputs within 5% of the Liberty limit that it reads itself
-  (`runs/eco_fix.rst`). Why OpenSTA leaves the pin out was not looked into.
+* OpenSTA's `report_check_types -max_capacitance -violators` leaves out a
+  pin whose capacitance slack lies within 1 fF of zero (run probe-cap-1:
+  two window bank outputs at -0.96 and -0.03 fF listed as violated without
+  `-violators` and missing with it, in sessions of one and of three
+  corners). The ECO reads its macro outputs from that list, so it buffers
+  such a pin only if it is at least 1 fF over. The last-fix stage reads the
+  limits without `-violators`, buffers every macro output within 5% of its
+  limit and took both in make-signoff-2's base build
+  (`runs/eco_fix.rst`). The ECO's list is left as it is.
 * The mutant of the request-log merge limit survives the top-level bench
   that the sign-off command's draw runs. The unit bench of the far buffer
   (`make far-log`, in CI) catches it, since the specification now states the
