@@ -983,6 +983,15 @@ routed layout used. A later change of the RTL needs a reason from a report, a
 review or a failing test, recorded with the change, and CI runs coverage
 along with the testbench and the mutants.
 
+Release 1.1 is commit a90f443, whose ECO buffers the macro outputs in the
+order of their pin names. ``make signoff`` from a clean clone of it (run
+make-signoff-2) rebuilt both outlines, and the whole sign-off runs ended with
+SIGNOFF PASS: the base in that run (setup +0.075 ns at slow, hold +0.004 ns
+at fast, port skew 0.425 ns), and the reduced outline in run
+signoff-reduced-4 on the same database, after the out-of-memory killer had
+stopped the first attempt (setup +0.111 ns, hold +0.032 ns, port skew
+0.438 ns). Its own checks passed except the clock tree targets.
+
 Release 1.0 is commit aba48d4. ``make signoff`` from a clean clone of it
 (run make-signoff-1) rebuilt both outlines from synthesis and ended both
 whole sign-off runs with SIGNOFF PASS: the base on the same database as

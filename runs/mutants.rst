@@ -370,6 +370,9 @@ other check of the eleven runs.
 unchanged. ``make ci-model`` passed its 38 tests. ``signoff run
 signoff/lubeck_ibc.toml --only bench`` passed 15 of 15 items in 33 s with
 ``bench_ctu_cycles`` 1,337. The mutant is not in the sign-off draw, so the
-bars are unchanged, and the mutant and coverage checks were not run again.
+bars are unchanged. Run mutants-h5, ``signoff run signoff/lubeck_ibc.toml
+--only lock,design,bench,mutants,coverage -j 2`` on this bench, passed all
+five checks: bench 15 of 15, coverage 3 of 3, and the draw 30 of 30 and 18
+of 20 (survivors 91 and 103, as before) in 478 s.
 
 Mutant 91 alone is proved equal at the outputs.

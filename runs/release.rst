@@ -1,5 +1,121 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit a90f443. Its RTL is that of a0753a3, and its flow
+differs from that of Release 1.0 in one place: the ECO takes the macro
+outputs that it buffers in the order of their pin names, where it took them
+in the order of their database handles. From a clean clone of a90f443,
+``make signoff`` (run make-signoff-2) rebuilt both outlines, and its
+reduced database is the tape-out layout of the release.
+
+make signoff from a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run make-signoff-2 is ``make signoff`` in a clone of a90f443 made with
+``git clone``, on a machine with an empty build cache, whose ``build`` folder
+was a link to an empty folder. It started at 20:41 and ended after 3 h 8 min
+with::
+
+    make signoff: NOT PASSED: clock-tree-base signoff-reduced clock-tree-reduced
+
+Synthesis and the base's placement took 10 minutes, and the two outlines
+then ran side by side at eight threads a stage. The base's final database
+was written after 1 h 54 min and the reduced one's after 2 h 32 min, with
+nothing else on the machine (make-signoff-1 took 3 h 54 min and 4 h 51 min
+beside two release runs and a CI run).
+
+Both builds, the base's sign-off run, the scan shift, floorplan and view
+steps of both outlines, the four-state reset check and the pin comparison
+passed. The two clock tree steps are the project's own targets that stand in
+``signoff/pending`` (row clock_tree), with the same figures as before. The
+reduced sign-off step did not run to its end: the kernel's out-of-memory
+killer stopped it after its routing check (``Killed``, 11.4 GB resident),
+while the base's sign-off and a repeat of the reduced ECO stage (eco-repeat-1,
+below) ran beside it. Run signoff-reduced-4 is the same command, ``signoff
+run signoff/lubeck_ibc.toml -D variant=reduced -j 7 --record``, in the same
+clone on the same database, started once the repeat had ended. It took
+27 minutes beside the base's views and release run.
+
+.. code-block:: text
+
+   SIGNOFF PASS lubeck_ibc-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lubeck_ibc-reduced: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every stage up to routing rebuilt the databases of make-signoff-1 and of the
+signed-off builds byte for byte, on another machine. From the ECO on both
+outlines differ, because the macro outputs are now buffered in name order:
+
+================================ ============ ============== ==============
+database (SHA-1, first digits)   signed off   make-signoff-1 make-signoff-2
+                                 (1.0)
+================================ ============ ============== ==============
+base placement                   1ccf17eb     1ccf17eb       1ccf17eb
+base clock tree                  1dbba910     1dbba910       1dbba910
+base route                       cb42ea86     cb42ea86       cb42ea86
+base ECO, routed                 746ada9b     746ada9b       5a604376
+base antenna and fill            2f0029c0     2f0029c0       fa49c0cf
+base final                       4e564ad4     4e564ad4       5af69f8e
+reduced placement                c2334168     c2334168       c2334168
+reduced clock tree               0fee00ea     0fee00ea       0fee00ea
+reduced route                    3683c246     3683c246       3683c246
+reduced ECO, routed              c0ef0809     54fe9df9       d4d5d8aa
+reduced antenna and fill         3ce69e0f     e0e327ba       e14960dc
+reduced final                    4ff67090     5757418b       b5ae0afe
+================================ ============ ============== ==============
+
+The ECO buffered 11 window bank outputs of the base and 20 of the reduced
+outline, in name order. Run eco-repeat-1 ran the reduced ECO stage again,
+with the flow's own command at eight threads, from a copy of make-signoff-2's
+routed database in another folder. Its routed ECO database has the same
+SHA-1 (d4d5d8aa...), so the stage now rebuilds its result exactly. One repeat
+of one stage is the whole of this evidence.
+
+The figures of the two whole sign-off runs, against the signed-off
+databases of Release 1.0:
+
+====================================== ================ ================ ================ ================
+figure                                 base, 1.0        base,            reduced, 1.0     reduced,
+                                       (signoff-9)      make-signoff-2   (make-signoff-1) signoff-reduced-4
+====================================== ================ ================ ================ ================
+setup, slow / typical / fast (ns)      +0.092 / +1.798  +0.075 / +1.815  +0.129 / +1.576  +0.111 / +1.593
+                                       / +2.450         / +2.459         / +2.326         / +2.335
+hold, slow / typical / fast (ns)       +0.047 / +0.052  +0.046 / +0.055  +0.060 / +0.051  +0.056 / +0.047
+                                       / +0.002         / +0.004         / +0.034         / +0.032
+port skew clk, slow (limit 0.5 ns)     0.431 ns         0.425 ns         0.499 ns         0.438 ns
+clock pin slew, typical (limit 150 ps) 90 ps            90.4 ps          145.9 ps         142.8 ps
+capacitance, slow (limit 64 fF)        no pin over      58.8 fF          60.8 fF          60.7 fF
+IR drop VSS / VDD                      0.146 / 0.143 %  0.146 / 0.143 %  0.196 / 0.177 %  0.196 / 0.177 %
+power, workload at typical             88.75 mW         88.75 mW         92.04 mW         92.02 mW
+bench cycles per CTU                   1,337            1,337            1,337            1,337
+====================================== ================ ================ ================ ================
+
+The reduced outline's port skew margin is back to 62 ps from the 1 ps of
+make-signoff-1, and its clock pin slew to 7.2 ps under the limit. The base's
+fast hold margin stays thin at 3.9 ps, on the far buffer's write address to
+its macro. Worst paths of each mode and corner are in
+``runs/make_signoff_2_paths.txt``.
+
+The project's own checks on both final databases: the scan shift
+simulation through all eight chains (12,358 flops) and the floorplan and
+scan check (utilization 47.01% and 53.45%) passed on both, and so did the
+four-state reset check and the pin comparison (zero differences: 299 west,
+273 south and 246 east pins in place, 391 north pins in order and x). The
+clock tree check failed on both, as its pending row states, with the same
+figures as before. ``make views`` built and checked the views of both
+outlines, each corner's timing model in a session of its own.
+
+Release bars
+~~~~~~~~~~~~
+
+Runs release-base-2 and release-reduced-3, ``signoff run
+signoff/lubeck_ibc.toml -D variant=VARIANT --release``, on the two databases
+of make-signoff-2 in its clone, had not ended when this record was written.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit aba48d4. Its RTL is that of a0753a3 and its flow that
 of 68301bc, and its RTL, flow, constraints and sign-off configuration are
@@ -9,7 +125,7 @@ outlines and signed off both, and its reduced database is the tape-out
 layout of the release.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 Runs release-reduced-1 and release-base-1 are ``signoff run
 signoff/lubeck_ibc.toml -D variant=VARIANT --release`` from the checkout of
@@ -45,7 +161,7 @@ a sign-off check. Its two rows, clock_tree and review_collision, are the
 project's own and stay open (see below).
 
 make signoff from a clean clone
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run make-signoff-1 is ``make signoff`` in a clone of aba48d4 made with
 ``git clone``, whose ``build`` folder was a link to an empty folder. It
@@ -137,7 +253,7 @@ seven Cr and Y odd upper SRAM clock pins 0.55 to 0.65 ns before the mean).
 ``make views`` built and checked the views of both outlines (VIEWS PASS).
 
 Release bars on the rebuilt reduced database
---------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run release-reduced-2 is ``signoff run signoff/lubeck_ibc.toml -D
 variant=reduced -j 7 --release`` in the clone of make-signoff-1, on its

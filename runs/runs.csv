@@ -131,3 +131,9 @@ ci-bd3ee64,RTL of a0753a3 (depth 8),.ci/run on a clean clone of bd3ee64 with an 
 make-signoff-1,RTL of a0753a3 (depth 8),make signoff from a clean clone of aba48d4 in 5 h 51 min: both outlines rebuilt and SIGNOFF PASS (base 29 and reduced 30 passed; base database byte-equal to signoff-9's; reduced rebuilt from the ECO on); own checks pass except the clock tree targets,,1449290,53.45,0.129,0.0,0.034 (fast),0,0,release.rst
 release-reduced-2,RTL of a0753a3 (depth 8),signoff run --release on make-signoff-1's reduced database in its clone of aba48d4 (SIGNOFF PASS; 31 passed),,1449290,53.45,0.129,0.0,0.034 (fast),0,0,release.rst
 ci-47adae5,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 47adae5 with an empty HOME beside release-reduced-2 (12 of 12 passed in 17.9 min),,,,,,,,,
+mutants-h5,RTL of a0753a3 (depth 8),signoff run --only lock design bench mutants coverage on the bench of f49b226 with span_held_420 (bench 15 of 15; 30 of 30 and 18 of 20),,,,,,,,,mutants.rst
+probe-cap-1,RTL of a0753a3 (depth 8),scratch reading of make-signoff-2's base route database: report_check_types -max_capacitance -violators leaves out the two window bank outputs within 1 fF of their limit (-0.96 and -0.03 fF),,,,,,,,,eco_fix.rst
+ci-90e2b37,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 90e2b37 with an empty HOME beside make-signoff-2 (12 of 12 passed in 8.7 min),,,,,,,,,
+make-signoff-2,RTL of a0753a3 (depth 8),make signoff from a clean clone of a90f443 on an empty build cache in 3 h 8 min: both outlines rebuilt; base SIGNOFF PASS (29 passed); reduced sign-off step killed by the out-of-memory killer; own checks pass except the clock tree targets,,1388760,47.01,0.075,0.0,0.004 (fast),0,0,release.rst
+eco-repeat-1,RTL of a0753a3 (depth 8),the reduced ECO stage run again at eight threads from a copy of make-signoff-2's routed database: routed ECO database byte-equal (d4d5d8aa),,,,,,,,,release.rst
+signoff-reduced-4,RTL of a0753a3 (depth 8),whole recorded sign-off of make-signoff-2's reduced database in its clone of a90f443 (SIGNOFF PASS; 30 passed),,1449178,53.45,0.111,0.0,0.032 (fast),0,0,release.rst

@@ -13,9 +13,9 @@ to the in-loop filter.
 
 <img src="runs/reduced_layout.png" alt="routed reduced layout" width="600">
 
-The picture shows the routed reduced (tape-out) layout of Release 1.0,
-the database that `make signoff` rebuilt and signed off from a clean clone of
-aba48d4 (run make-signoff-1). Macros are grey and standard cells coloured by unit (command unit red,
+The picture shows the routed reduced (tape-out) layout of Release 1.1,
+the database that `make signoff` rebuilt from a clean clone of a90f443 (run
+make-signoff-2) and that run signoff-reduced-4 signed off. Macros are grey and standard cells coloured by unit (command unit red,
 window registers blue, far buffer purple, alignment orange, reconstruction
 green, residual FIFO brown, pass-through pink, registers olive, port skids,
 clock tree and other top-level cells grey). Fill cells are left out. The
@@ -25,52 +25,54 @@ signed-off base layout of runs signoff-7, signoff-8 and signoff-9 (one database)
 
 ## Status
 
-Release 1.0 is commit aba48d4 (RTL of a0753a3, flow of 68301bc). Later
-commits change tests, the cycle model and documents only; none changes the
-RTL, the flow, the constraints or the sign-off configuration.
+Release 1.1 is commit a90f443 (RTL of a0753a3). Its flow differs from
+Release 1.0's (aba48d4) only in the ECO, which now buffers the macro outputs
+over their capacitance limit in the order of their pin names. Later commits
+change tests, the cycle model and documents only.
 
-* `make signoff` from a clean clone of aba48d4 (run make-signoff-1,
-  `runs/release.rst`) rebuilt both outlines from synthesis and printed
-  `SIGNOFF PASS` for both in whole recorded sign-off runs: the reduced
-  (tape-out) outline with 30 checks passed, the frozen check included, and
-  the base with 29. The scan shift simulation, the floorplan and scan
-  check, the four-state reset check, the pin comparison and the hand-off
-  views passed; it ended with `NOT PASSED: clock-tree-base
-  clock-tree-reduced`, the project's own clock tree targets.
-* `signoff run --release` printed `SIGNOFF PASS` on both outlines from the
-  checkout of aba48d4 (runs release-reduced-1 and release-base-1, on the
-  databases of signoff-reduced-3 and signoff-9), and on the tape-out
-  database of make-signoff-1 (run release-reduced-2, 31 passed).
-* The base database of make-signoff-1 is byte for byte that of signoff-7 to
-  signoff-9. The reduced one differs from the ECO stage on, because the ECO
-  orders the macro pins that it buffers by database handle (listed below).
+* `make signoff` from a clean clone of a90f443 on an empty build cache (run
+  make-signoff-2, 3 h 8 min, `runs/release.rst`) rebuilt both outlines
+  from synthesis. The base's whole recorded sign-off printed `SIGNOFF PASS`
+  (29 passed). The reduced one was stopped by the out-of-memory killer
+  while a repeat of the ECO stage ran beside it, and the same command on
+  the same database in the same clone (run signoff-reduced-4) printed
+  `SIGNOFF PASS` (30 passed, the frozen check included). The scan shift
+  simulation, the floorplan and scan check, the four-state reset check,
+  the pin comparison and the hand-off views passed. The run ended with
+  `NOT PASSED: clock-tree-base signoff-reduced clock-tree-reduced`.
+* `signoff run --release` on the two databases of make-signoff-2 (runs
+  release-base-2 and release-reduced-3) had not ended at this commit.
+* A second run of the reduced ECO stage from the same routed database gave
+  the same database byte for byte (run eco-repeat-1). Every stage up to
+  routing rebuilt Release 1.0's databases byte for byte on another machine.
 * Open: the clock tree's own targets on both outlines (pending row
   clock_tree) and the window bank read collision (row review_collision).
 
 ## Targets and results
 
-Figures come from run make-signoff-1, `make signoff` from a clean clone of
-the release commit aba48d4 (RTL a0753a3, flow of 68301bc), unless a cell
-names another run. Its base database is byte for byte that of signoff-7 to
-signoff-9, and its reduced database was rebuilt from the ECO stage on with
-another layout (`runs/release.rst`). `runs/signoff.csv` holds the recorded figures of
-both, `runs/runs.csv` every run and `runs/*.rst` the records.
+Figures come from the databases that run make-signoff-2, `make signoff`
+from a clean clone of the release commit a90f443 (RTL a0753a3), built and
+checked: the base's from make-signoff-2's own sign-off run and the reduced
+outline's from run signoff-reduced-4 on the same clone and database, unless
+a cell names another run (`runs/release.rst`). `runs/signoff.csv` holds the
+recorded figures of both, `runs/runs.csv` every run and `runs/*.rst` the
+records.
 
 | target | specification | base (measured) | reduced (measured) |
 | --- | --- | --- | --- |
 | sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0), 1,201 (4:4:4, signoff-2) | 1,337 (4:2:0) |
 | cycle model, same workload | at most 1,400 | 1,272 (4:2:0), 1,069 (4:4:4), `model/cycle_model.py` | same |
-| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.092 ns at slow, +1.798 at typical, +2.450 at fast | +0.129 ns at slow, +1.576 at typical, +2.326 at fast |
-| hold | met at every corner | +0.047, +0.052 and +0.002 ns at slow, typical and fast | +0.060, +0.051 and +0.034 ns |
-| scan shift mode | 40 ns, hold at every corner | setup +17.02 ns, hold as in the functional mode | setup +16.16 ns, hold as in the functional mode |
-| slew and capacitance, fanout | Liberty and SDC limits | pass, no pin over | pass, no pin over (worst 60.8 fF of 64 at a window bank output; fanout at most 5) |
-| clock pin slew | at most 150 ps at typical | pass (90 ps) | pass (145.9 ps) |
-| port registers near the mean clock arrival | 0.5 ns | pass, 0.431 ns at slow, 0 of 1,212 over | pass, 0.499 ns at slow, 0 of 1,212 over |
+| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.075 ns at slow, +1.815 at typical, +2.459 at fast | +0.111 ns at slow, +1.593 at typical, +2.335 at fast |
+| hold | met at every corner | +0.046, +0.055 and +0.004 ns at slow, typical and fast | +0.056, +0.047 and +0.032 ns |
+| scan shift mode | 40 ns, hold at every corner | setup +17.03 ns, hold as in the functional mode | setup +16.17 ns, hold as in the functional mode |
+| slew and capacitance, fanout | Liberty and SDC limits | pass, no pin over (worst 58.8 fF of 64 at a window bank output) | pass, no pin over (worst 60.7 fF of 64 at a window bank output; fanout at most 5) |
+| clock pin slew | at most 150 ps at typical | pass (90.4 ps) | pass (142.8 ps) |
+| port registers near the mean clock arrival | 0.5 ns | pass, 0.425 ns at slow, 0 of 1,212 over | pass, 0.438 ns at slow, 0 of 1,212 over |
 | static IR drop | at most 3% per rail, the block's share 1% | pass, 0.146% (VSS) and 0.143% (VDD) from the chip's TopMetal2 feed points every 150 um | pass, 0.196% (VSS) and 0.177% (VDD) |
 | LVS | clean | pass (11 of 11 items) | pass (11 of 11 items) |
 | DRC | clean, the kit's deck | pass, no marker | pass, no marker |
 | antennas, placement, power grid, routing | clean | pass, no router marker | pass, no router marker |
-| power | reported on the workload | 88.75 mW at the typical corner, 37.6 mW of it in the clock tree | 92.04 mW |
+| power | reported on the workload | 88.75 mW at the typical corner (37.6 mW of it in the clock tree in signoff-9) | 92.02 mW |
 | equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (22 of 22 gate-level items) | pass (22 of 22) |
 | crossings, structure | every crossing and port listed | pass | pass |
 | one netlist for both outlines | the reduced outline keeps the base's netlist (frozen logic, ports, pin order) | - | pass: logic, ports and pin order (frozen check, 3 of 3 items; scan chains stitched in the base's order) |
@@ -79,12 +81,37 @@ both, `runs/runs.csv` every run and `runs/*.rst` the records.
 | utilization at floorplan | 47% base, about 53% reduced | 47.01% (floorplan check on the final database) | 53.45% (floorplan check on the final database) |
 | macros | 16, R0 and MX, none in the north 12% | pass (floorplan check) | pass, at the base's positions |
 | scan | eight chains within 10% | 8 chains of 1,544 to 1,545 flops, traced through the hold cells and flushed in simulation of the final netlist | the same on the final database (floorplan check, and the scan shift simulation through all eight chains) |
-| pins of the reduced outline | west, south and east unmoved, north in order and x | - | pass: zero differences on the final databases (`make check-pins PINS_ODB=6_final.odb` in make-signoff-1) |
+| pins of the reduced outline | west, south and east unmoved, north in order and x | - | pass: zero differences on the final databases (`make check-pins PINS_ODB=6_final.odb` in make-signoff-2) |
 | clock tree (own targets) | insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | insertion 3.14 ns, skew 1.08 ns, SRAM offset 0.34 ns missed (placement parasitics, final database) | insertion 3.28 ns, skew 1.44 ns, seven SRAM clock pins 0.53 to 0.65 ns early missed (placement parasitics, final database) |
-| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 (also run mutants-h4 with the later bench) | 30 of 30 and 18 of 20 |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 (the same with the bench of f49b226, run mutants-h5) | 30 of 30 and 18 of 20 |
 | control outputs after reset | never unknown | known for 400 cycles after release (`make reset-xcheck`, CI) | same RTL |
 | line and branch coverage | 90% each | pass (99.3% and 98.8%) | pass (99.3% and 98.8%) |
 | hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked, one corner a session | built and checked, one corner a session |
+
+## Release 1.1
+
+Release 1.1 is commit a90f443 (RTL of a0753a3). The ECO takes the macro
+outputs that it buffers in the order of their pin names, so that two builds
+of the same inputs give the same layout. This changes both layouts from the
+ECO on, and both were rebuilt and signed off again (`runs/release.rst`).
+
+* `make signoff` from a clean clone of a90f443, with an empty build folder
+  on a machine with no build cache (run make-signoff-2), rebuilt both
+  outlines from synthesis at eight threads a stage in 3 h 8 min. The base's
+  sign-off printed `SIGNOFF PASS` (29 passed). The reduced outline's was
+  killed by the out-of-memory killer, and run signoff-reduced-4, the same
+  command on the same database in the same clone, printed `SIGNOFF PASS`
+  (30 passed; setup +0.111 ns, hold +0.032 ns, port skew 0.438 ns against
+  0.5 ns). Every other step passed except the project's own clock tree
+  targets. The reduced database of this run (SHA-1 b5ae0afe...) is the
+  tape-out layout.
+* `signoff run --release` on both databases of make-signoff-2 (runs
+  release-base-2 and release-reduced-3) had not ended at this commit.
+* Still open, and listed below with their best figures: the project's own
+  clock tree targets (`signoff/pending` row clock_tree) and the window bank
+  read collision (row review_collision). Neither is a sign-off check.
+* Hand-off: as for Release 1.0 below, rebuilt by `make views` from the
+  final databases of make-signoff-2 (VIEWS PASS for both).
 
 ## Release 1.0
 
@@ -141,14 +168,26 @@ Closed:
   floorplan and scan check and the scan shift simulation pass on it, and
   its hand-off views are rebuilt (run views-5). `make signoff` from a
   clean clone of aba48d4 rebuilt the same database byte for byte and signed
-  it off again (run make-signoff-1).
+  it off again (run make-signoff-1). Release 1.1's ECO order changed the
+  base layout from the ECO on, and make-signoff-2 signed that database off
+  (29 passed, setup +0.075 ns, hold +0.004 ns at fast).
 * Release 1.0 (aba48d4): `make signoff` from a clean clone (run
   make-signoff-1) and `signoff run --release` on both outlines
   (`runs/release.rst`).
+* Release 1.1 (a90f443): `make signoff` from a clean clone (run
+  make-signoff-2, with the reduced sign-off run again as signoff-reduced-4)
+  and `signoff run --release` on both outlines (`runs/release.rst`).
+* The ECO's order of the macro outputs that it buffers. It took them in the
+  order of their database handles, whose text holds a memory address, so
+  make-signoff-1 buffered four reduced pins in another order than the
+  signed-off build and routed another layout. Since a90f443 it takes them
+  in the order of their pin names, and a second run of the reduced ECO stage
+  gave the same database byte for byte (run eco-repeat-1).
 * The reduced (tape-out) outline, signed off from the checkout of 23b724f
   on the database of run reduced-fix-15 (run signoff-reduced-3, 30 checks
   passed), and again on the database that make-signoff-1 rebuilt from a
-  clean clone of aba48d4 (30 checks passed): it keeps the base's netlist (frozen check of logic, ports and pin
+  clean clone of aba48d4 (30 checks passed), and on Release 1.1's
+  database of make-signoff-2 (run signoff-reduced-4, 30 checks passed): it keeps the base's netlist (frozen check of logic, ports and pin
   order, scan chains stitched in the base's order), and DRC, LVS, routing,
   antennas, IR drop, setup and hold at every corner in both modes, slew,
   capacitance, fanout and port skew pass; the pin comparison, the floorplan
@@ -197,22 +236,12 @@ Closed:
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: a clean clone of 47adae5 with an empty HOME passed 12 of 12 in 17.9
-  minutes (`.ci/run`, the test command `make ci`); the commit after it
-  changes only records.
+* CI: a clean clone of 90e2b37 with an empty HOME passed 12 of 12 in 8.7
+  minutes beside make-signoff-2 (`.ci/run`, the test command `make ci`);
+  the commits after it change only records and documents.
 
 Open:
 
-* The ECO stage orders the macro outputs that it buffers with `lsort` on
-  database handles, whose text holds a memory address (`flow/eco.tcl`), so
-  two builds of the same inputs can name the buffers differently and route
-  differently. make-signoff-1 rebuilt the reduced outline's same 20 buffers
-  in another order and a different layout from the ECO on (SHA-1
-  5757418b... against 4ff67090...), which passed sign-off with port skew
-  0.499 ns against 0.5 ns at slow (reduced-fix-15: 0.429 ns) and clock pin
-  slew 145.9 ps against 150 ps at typical. Sorting by pin name changes the
-  ECO stage, and both outlines would then be rebuilt and signed off again,
-  so it is left for that rebuild (`runs/release.rst`).
 * The last-fix stage's own hold reading of a routed layout is pessimistic at
   fast: -0.083 ns in an earlier run (sign-off +0.020 ns), and -0.024 ns in
   the second and third repair passes of reduced-fix-15, where the same
@@ -222,13 +251,17 @@ Open:
   one nearest the clock's mean arrival at every corner of the session: with
   the three corners read together it lies 0.050 ns before the fast mean
   (run probe-hold-1, `runs/eco_fix.rst`). Setting the port delays per
-  corner changes the stage and is left for the next rebuild.
+  corner changes the stage, and was not taken into Release 1.1, whose
+  rebuild was kept to the ECO order alone.
 * Weaknesses of the clock passes' leaf rule (68301bc), listed: the new
   wire's delay is predicted by a distance rule read off one tree, and
   nothing reads the second clock pass's own moves routed before the repair
   passes, which make no clock edit. On reduced-fix-15 the estimate and the
   routed reading agreed within 0.01 ns, and the moved subtree's clock pin
-  slew reached 142.7 ps at typical against 150 ps (145.9 ps in make-signoff-1).
+  slew reached 142.7 ps at typical against 150 ps (145.9 ps in
+  make-signoff-1, 142.8 ps in signoff-reduced-4).
+* The base's fast hold margin is thin: +0.004 ns in make-signoff-2
+  (+0.002 ns in signoff-9), on the far buffer's write address to its macro.
 * The clock tree misses the project's own targets for insertion delay, skew
   and SRAM clock offset on both outlines (`signoff/pending`, row
   clock_tree).
@@ -260,12 +293,12 @@ Open:
   twenty lines, and its gate entry rule and leaf rule find the clock gate
   above a net with the same eighteen lines (`flow/eco_fix_clock.tcl`), and the tree stage's second level
   of leaf buffers repeats the leaf split's ten insertion lines
-  (`flow/post_cts.tcl`); folding each into a procedure changes stage inputs
-  that both outlines must be rebuilt through anyway, and was left to that
-  rebuild.
+  (`flow/post_cts.tcl`). Folding each into a procedure changes stage
+  inputs, and Release 1.1's rebuild was kept to the ECO order alone, so
+  they stay for a later rebuild.
 * The eco_fix script repeats about 30 lines of the ECO's placement and
-  routing steps; sharing them would change the ECO's script and send both
-  layouts through that stage again. eco_fix's log words every pin that its
+  routing steps. Sharing them changes both stages' scripts, which Release
+  1.1 did not take in. eco_fix's log words every pin that its
   3% margin picks as "over its limit".
 
 ## Repository
