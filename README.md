@@ -19,8 +19,8 @@ make-signoff-2) and that run signoff-reduced-4 signed off. Macros are grey and s
 window registers blue, far buffer purple, alignment orange, reconstruction
 green, residual FIFO brown, pass-through pink, registers olive, port skids,
 clock tree and other top-level cells grey). Fill cells are left out. The
-signed-off base layout of runs signoff-7, signoff-8 and signoff-9 (one database) is drawn the same way in
-`runs/route_layout.png`. Both pictures are written by
+base layout of Release 1.1, signed off in make-signoff-2, is drawn the same
+way in `runs/route_layout.png`. Both pictures are written by
 `scripts/layout_picture.py`.
 
 ## Status
@@ -145,10 +145,11 @@ outlines pass sign-off from it, and the release bars pass on both
   `make views` for both outlines (the reduced one is the tape-out view), and
   the integration notes (`doc/integration.rst`). Nothing generated is
   committed; `make views` rebuilds them from the final databases.
-* Commits after aba48d4 change tests, the cycle model and documents only:
-  the unit bench of the far buffer's request log, the specification's
+* Commits after aba48d4 change tests, the cycle model and documents only
+  (the unit bench of the far buffer's request log, the specification's
   statements of the request-log limit and of the chroma reader's late
-  inputs, the cycle model that follows them, and records.
+  inputs, the cycle model that follows them, and records), except a90f443,
+  which changes the ECO's order and is Release 1.1 (above).
 
 ## What is closed and what is open
 
