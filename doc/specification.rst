@@ -990,7 +990,9 @@ SIGNOFF PASS: the base in that run (setup +0.075 ns at slow, hold +0.004 ns
 at fast, port skew 0.425 ns), and the reduced outline in run
 signoff-reduced-4 on the same database, after the out-of-memory killer had
 stopped the first attempt (setup +0.111 ns, hold +0.032 ns, port skew
-0.438 ns). Its own checks passed except the clock tree targets.
+0.438 ns). Its own checks passed except the clock tree targets, and
+``signoff run --release`` passed on both outlines (runs release-base-2 and
+release-reduced-3).
 
 Release 1.0 is commit aba48d4. ``make signoff`` from a clean clone of it
 (run make-signoff-1) rebuilt both outlines from synthesis and ended both

@@ -110,9 +110,33 @@ outlines, each corner's timing model in a session of its own.
 Release bars
 ~~~~~~~~~~~~
 
-Runs release-base-2 and release-reduced-3, ``signoff run
-signoff/lubeck_ibc.toml -D variant=VARIANT --release``, on the two databases
-of make-signoff-2 in its clone, had not ended when this record was written.
+Runs release-base-2 and release-reduced-3 are ``signoff run
+signoff/lubeck_ibc.toml -D variant=VARIANT --release --out
+build/release_VARIANT`` in make-signoff-2's clone of a90f443, on its two final
+databases. The base run used five cores and took 23 minutes beside
+signoff-reduced-4, and the reduced run seven cores and 17 minutes. Neither
+was recorded. The kit's extra DRC rules are left out at a release of over
+10,000 cells.
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1091 s
+   PASS  drc          3 of 3 items passed, 1389 s
+   PASS  mutants      2 of 2 items passed, 1390 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_ctu_cycles=1337 ... power_mw=88.752 period_ns=8.47 setup_slack_ns=0.07541 hold_slack_ns=0.003913 ...
+   SIGNOFF PASS lubeck_ibc-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  drc          3 of 3 items passed, 1016 s
+   PASS  lvs          11 of 11 items passed, 1046 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_ctu_cycles=1337 ... power_mw=92.017 period_ns=8.47 setup_slack_ns=0.11119 hold_slack_ns=0.031678 ...
+   SIGNOFF PASS lubeck_ibc-reduced: 31 passed; not applicable: rebuilt, levels, faults
+
+Both reports give ``"release": true`` and nothing not run. The record check
+compares each run's figures with those that make-signoff-2 (base) and
+signoff-reduced-4 (reduced) recorded in ``runs/signoff.csv``, and passes on
+both. Nothing in ``signoff/pending`` names a sign-off check.
 
 Release 1.0
 -----------

@@ -137,3 +137,5 @@ ci-90e2b37,RTL of a0753a3 (depth 8),.ci/run on a clean clone of 90e2b37 with an 
 make-signoff-2,RTL of a0753a3 (depth 8),make signoff from a clean clone of a90f443 on an empty build cache in 3 h 8 min: both outlines rebuilt; base SIGNOFF PASS (29 passed); reduced sign-off step killed by the out-of-memory killer; own checks pass except the clock tree targets,,1388760,47.01,0.075,0.0,0.004 (fast),0,0,release.rst
 eco-repeat-1,RTL of a0753a3 (depth 8),the reduced ECO stage run again at eight threads from a copy of make-signoff-2's routed database: routed ECO database byte-equal (d4d5d8aa),,,,,,,,,release.rst
 signoff-reduced-4,RTL of a0753a3 (depth 8),whole recorded sign-off of make-signoff-2's reduced database in its clone of a90f443 (SIGNOFF PASS; 30 passed),,1449178,53.45,0.111,0.0,0.032 (fast),0,0,release.rst
+release-base-2,RTL of a0753a3 (depth 8),signoff run --release on make-signoff-2's base database in its clone of a90f443 (SIGNOFF PASS; 30 passed),,1388760,47.01,0.075,0.0,0.004 (fast),0,0,release.rst
+release-reduced-3,RTL of a0753a3 (depth 8),signoff run --release on make-signoff-2's reduced database in its clone of a90f443 (SIGNOFF PASS; 31 passed),,1449178,53.45,0.111,0.0,0.032 (fast),0,0,release.rst

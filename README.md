@@ -40,8 +40,9 @@ change tests, the cycle model and documents only.
   simulation, the floorplan and scan check, the four-state reset check,
   the pin comparison and the hand-off views passed. The run ended with
   `NOT PASSED: clock-tree-base signoff-reduced clock-tree-reduced`.
-* `signoff run --release` on the two databases of make-signoff-2 (runs
-  release-base-2 and release-reduced-3) had not ended at this commit.
+* `signoff run --release` printed `SIGNOFF PASS` on both databases of
+  make-signoff-2 in its clone (runs release-base-2, 30 passed, and
+  release-reduced-3, 31 passed, the record check included).
 * A second run of the reduced ECO stage from the same routed database gave
   the same database byte for byte (run eco-repeat-1). Every stage up to
   routing rebuilt Release 1.0's databases byte for byte on another machine.
@@ -105,8 +106,10 @@ ECO on, and both were rebuilt and signed off again (`runs/release.rst`).
   0.5 ns). Every other step passed except the project's own clock tree
   targets. The reduced database of this run (SHA-1 b5ae0afe...) is the
   tape-out layout.
-* `signoff run --release` on both databases of make-signoff-2 (runs
-  release-base-2 and release-reduced-3) had not ended at this commit.
+* `signoff run --release` printed `SIGNOFF PASS` on both databases of
+  make-signoff-2 in its clone: release-base-2 (30 passed) and
+  release-reduced-3 (31 passed), each with the record check, which compares
+  the figures with those recorded by make-signoff-2 and signoff-reduced-4.
 * Still open, and listed below with their best figures: the project's own
   clock tree targets (`signoff/pending` row clock_tree) and the window bank
   read collision (row review_collision). Neither is a sign-off check.
