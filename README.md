@@ -240,9 +240,10 @@ Closed:
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: a clean clone of 90e2b37 with an empty HOME passed 12 of 12 in 8.7
-  minutes beside make-signoff-2 (`.ci/run`, the test command `make ci`);
-  the commits after it change only records and documents.
+* CI: a clean clone of fbbeabb with an empty HOME passed 12 of 12 in 11.0
+  minutes beside a repeat of the reduced last stages (`.ci/run`, the test
+  command `make ci`), as did 90e2b37 in 8.7 minutes beside make-signoff-2.
+  The commits after fbbeabb change only records.
 
 Open:
 
