@@ -70,8 +70,35 @@ The ECO buffered 11 window bank outputs of the base and 20 of the reduced
 outline, in name order. Run eco-repeat-1 ran the reduced ECO stage again,
 with the flow's own command at eight threads, from a copy of make-signoff-2's
 routed database in another folder. Its routed ECO database has the same
-SHA-1 (d4d5d8aa...), so the stage now rebuilds its result exactly. One repeat
-of one stage is the whole of this evidence.
+SHA-1 (d4d5d8aa...), so the stage now rebuilds its result exactly.
+
+Run eco-repeat-2 carried that copy on through the later stages, with the
+commands that ``make -n VARIANT=reduced final`` prints in the clone and the
+build folder replaced by the copy's, and ran the base the same way from a
+copy of its routed database, beside it at eight threads each and beside a CI
+run. Every database that the two chains wrote equals make-signoff-2's byte
+for byte:
+
+============================== ============ ============
+database (SHA-1, first digits) base         reduced
+============================== ============ ============
+ECO, routed                    5a604376     d4d5d8aa
+antenna and fill               fa49c0cf     e14960dc
+first clock pass               36f76436     8fe635a0
+second clock pass              36f76436     e4884e93
+first repair pass              4b9c15e9     842aab7a
+second repair pass             4b9c15e9     1372d88e
+last-fix routed                4b9c15e9     e43c8bfc
+final                          5af69f8e     b5ae0afe
+============================== ============ ============
+
+So the flow now rebuilds both signed-off databases from the routed database
+on, and make-signoff-1 and -2 rebuilt every stage up to routing byte for
+byte on two machines. The two GDS files of each outline differ in 2,752
+bytes, all in the stream's date records, which hold the time of writing.
+KLayout's ``strmcmp`` finds no difference between them (exit code 0 for
+both outlines), and it does report one between the base and the reduced GDS
+(exit code 1, ``Instances differ in cell lubeck_ibc``).
 
 The figures of the two whole sign-off runs, against the signed-off
 databases of Release 1.0:

@@ -140,3 +140,4 @@ signoff-reduced-4,RTL of a0753a3 (depth 8),whole recorded sign-off of make-signo
 release-base-2,RTL of a0753a3 (depth 8),signoff run --release on make-signoff-2's base database in its clone of a90f443 (SIGNOFF PASS; 30 passed),,1388760,47.01,0.075,0.0,0.004 (fast),0,0,release.rst
 release-reduced-3,RTL of a0753a3 (depth 8),signoff run --release on make-signoff-2's reduced database in its clone of a90f443 (SIGNOFF PASS; 31 passed),,1449178,53.45,0.111,0.0,0.032 (fast),0,0,release.rst
 ci-fbbeabb,RTL of a0753a3 (depth 8),.ci/run on a clean clone of fbbeabb with an empty HOME beside eco-repeat-2 (12 of 12 passed in 11.0 min),,,,,,,,,
+eco-repeat-2,RTL of a0753a3 (depth 8),both outlines run again from copies of make-signoff-2's routed databases through the ECO and every later stage at eight threads: every database byte-equal (finals 5af69f8e and b5ae0afe); GDS equal by strmcmp (date records differ),,,,,,,,,release.rst

@@ -43,9 +43,11 @@ change tests, the cycle model and documents only.
 * `signoff run --release` printed `SIGNOFF PASS` on both databases of
   make-signoff-2 in its clone (runs release-base-2, 30 passed, and
   release-reduced-3, 31 passed, the record check included).
-* A second run of the reduced ECO stage from the same routed database gave
-  the same database byte for byte (run eco-repeat-1). Every stage up to
-  routing rebuilt Release 1.0's databases byte for byte on another machine.
+* A second run of both outlines from their routed databases through the
+  ECO and every later stage gave the same databases byte for byte, and
+  GDS files that differ only in their date records (runs eco-repeat-1 and
+  eco-repeat-2). Every stage up to routing rebuilt Release 1.0's databases
+  byte for byte on another machine.
 * Open: the clock tree's own targets on both outlines (pending row
   clock_tree) and the window bank read collision (row review_collision).
 
@@ -185,8 +187,9 @@ Closed:
   order of their database handles, whose text holds a memory address, so
   make-signoff-1 buffered four reduced pins in another order than the
   signed-off build and routed another layout. Since a90f443 it takes them
-  in the order of their pin names, and a second run of the reduced ECO stage
-  gave the same database byte for byte (run eco-repeat-1).
+  in the order of their pin names, and second runs of both outlines from
+  the routed database to the final one gave the same databases byte for
+  byte (runs eco-repeat-1 and eco-repeat-2).
 * The reduced (tape-out) outline, signed off from the checkout of 23b724f
   on the database of run reduced-fix-15 (run signoff-reduced-3, 30 checks
   passed), and again on the database that make-signoff-1 rebuilt from a
