@@ -24,8 +24,8 @@ module ibc_chroma_walk (
   input  logic        far_arriving,
   output logic        issue,
   output logic        produce,
-  output logic        read_upper,
-  output logic        read_lower,
+  output logic [1:0]  read_upper,
+  output logic [1:0]  read_lower,
   output logic        read_half,
   output logic [8:0]  read_address_even,
   output logic [8:0]  read_address_odd,
@@ -549,8 +549,15 @@ module ibc_chroma_walk (
 
   assign produce = issue && candidate_produce;
   assign far_pop = c1_pops;
-  assign read_upper = issue && candidate_need_window && !candidate_half;
-  assign read_lower = issue && candidate_need_window && candidate_half;
+  // each bank of the pair is read only for a word that the step takes from the window,
+  // as in the luma walker (bank index 0 even, 1 odd)
+  logic [1:0] bank_use;
+  assign bank_use[0] = (!candidate_far_a && !candidate_parity)
+                    || (candidate_key_b_valid && !candidate_far_b && candidate_parity);
+  assign bank_use[1] = (!candidate_far_a && candidate_parity)
+                    || (candidate_key_b_valid && !candidate_far_b && !candidate_parity);
+  assign read_upper = {2{issue && candidate_need_window && !candidate_half}} & bank_use;
+  assign read_lower = {2{issue && candidate_need_window && candidate_half}} & bank_use;
   assign read_half = candidate_half;
   assign read_address_even = candidate_address_even;
   assign read_address_odd = candidate_address_odd;

@@ -44,13 +44,13 @@ module ibc_cmd (
   output logic [9:0]  fillreq_x,
   output logic [10:0] fillreq_y,
   output logic [4:0]  fillreq_count,
-  output logic        luma_read_upper,
-  output logic        luma_read_lower,
+  output logic [1:0]  luma_read_upper,
+  output logic [1:0]  luma_read_lower,
   output logic        luma_read_half,
   output logic [8:0]  luma_read_address_even,
   output logic [8:0]  luma_read_address_odd,
-  output logic        chroma_read_upper,
-  output logic        chroma_read_lower,
+  output logic [1:0]  chroma_read_upper,
+  output logic [1:0]  chroma_read_lower,
   output logic        chroma_read_half,
   output logic [8:0]  chroma_read_address_even,
   output logic [8:0]  chroma_read_address_odd,
@@ -242,10 +242,10 @@ module ibc_cmd (
   logic [3:0] luma_candidate_group;
   logic luma_candidate_chroma_fifo;
   logic [4:0] front_pointer;
-  logic luma_chroma_upper;
-  logic luma_chroma_lower;
-  logic chroma_walk_upper;
-  logic chroma_walk_lower;
+  logic [1:0] luma_chroma_upper;
+  logic [1:0] luma_chroma_lower;
+  logic [1:0] chroma_walk_upper;
+  logic [1:0] chroma_walk_lower;
   logic luma_half;
   logic chroma_half;
   logic [8:0] luma_even;
@@ -381,8 +381,8 @@ module ibc_cmd (
   assign luma_read_half = luma_half;
   assign luma_read_address_even = luma_even;
   assign luma_read_address_odd = luma_odd;
-  assign chroma_read_upper = luma_chroma_upper || chroma_walk_upper;
-  assign chroma_read_lower = luma_chroma_lower || chroma_walk_lower;
+  assign chroma_read_upper = luma_chroma_upper | chroma_walk_upper;
+  assign chroma_read_lower = luma_chroma_lower | chroma_walk_lower;
   assign chroma_read_half = chroma_half;
   assign chroma_read_address_even = chroma_even;
   assign chroma_read_address_odd = chroma_odd;

@@ -28,10 +28,10 @@ module ibc_walk (
   output logic        marker_done,
   output logic        marker_picture_end,
   output logic        issue,
-  output logic        read_upper,
-  output logic        read_lower,
-  output logic        chroma_read_upper,
-  output logic        chroma_read_lower,
+  output logic [1:0]  read_upper,
+  output logic [1:0]  read_lower,
+  output logic [1:0]  chroma_read_upper,
+  output logic [1:0]  chroma_read_lower,
   output logic        read_half,
   output logic [8:0]  read_address_even,
   output logic [8:0]  read_address_odd,
@@ -606,11 +606,21 @@ module ibc_walk (
     end
   end
 
+  // Each bank of the pair is read only for a word that the step takes from the window:
+  // group a lies in the bank of the step's parity, group b in the other. The scoreboard
+  // compares just these words, so a word written at this edge is never read at it
+  // (bank index 0 even, 1 odd).
+  logic [1:0] bank_use;
+  assign bank_use[0] = (!candidate_far_a && !candidate_parity)
+                    || (candidate_key_b_valid && !candidate_far_b && candidate_parity);
+  assign bank_use[1] = (!candidate_far_a && candidate_parity)
+                    || (candidate_key_b_valid && !candidate_far_b && !candidate_parity);
+
   // in 4:4:4 the chroma banks are read with the luma banks
-  assign read_upper = issue && candidate_need_window && !candidate_half;
-  assign read_lower = issue && candidate_need_window && candidate_half;
-  assign chroma_read_upper = issue && candidate_reads_chroma && !candidate_half;
-  assign chroma_read_lower = issue && candidate_reads_chroma && candidate_half;
+  assign read_upper = {2{issue && candidate_need_window && !candidate_half}} & bank_use;
+  assign read_lower = {2{issue && candidate_need_window && candidate_half}} & bank_use;
+  assign chroma_read_upper = {2{issue && candidate_reads_chroma && !candidate_half}} & bank_use;
+  assign chroma_read_lower = {2{issue && candidate_reads_chroma && candidate_half}} & bank_use;
   assign read_half = candidate_half;
   assign read_address_even = candidate_address_even;
   assign read_address_odd = candidate_address_odd;

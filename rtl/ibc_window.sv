@@ -3,12 +3,12 @@ module ibc_window (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         chroma_420,
-  input  logic         luma_read_upper,
-  input  logic         luma_read_lower,
+  input  logic [1:0]   luma_read_upper,
+  input  logic [1:0]   luma_read_lower,
   input  logic [8:0]   luma_read_address_even,
   input  logic [8:0]   luma_read_address_odd,
-  input  logic         chroma_read_upper,
-  input  logic         chroma_read_lower,
+  input  logic [1:0]   chroma_read_upper,
+  input  logic [1:0]   chroma_read_lower,
   input  logic [8:0]   chroma_read_address_even,
   input  logic [8:0]   chroma_read_address_odd,
   output logic [127:0] luma_capture,
@@ -275,7 +275,7 @@ module ibc_window (
   logic [31:0] y_even_upper_capture;
   logic y_even_upper_capture_clk;
 
-  assign y_even_upper_read = luma_read_upper;
+  assign y_even_upper_read = luma_read_upper[0];
 
   ibc_sram_2p u_bank_y_even_upper (
     .clk(clk),
@@ -315,7 +315,7 @@ module ibc_window (
   logic [31:0] y_odd_upper_capture;
   logic y_odd_upper_capture_clk;
 
-  assign y_odd_upper_read = luma_read_upper;
+  assign y_odd_upper_read = luma_read_upper[1];
 
   ibc_sram_2p u_bank_y_odd_upper (
     .clk(clk),
@@ -355,7 +355,7 @@ module ibc_window (
   logic [31:0] y_even_lower_capture;
   logic y_even_lower_capture_clk;
 
-  assign y_even_lower_read = luma_read_lower;
+  assign y_even_lower_read = luma_read_lower[0];
 
   ibc_sram_2p u_bank_y_even_lower (
     .clk(clk),
@@ -395,7 +395,7 @@ module ibc_window (
   logic [31:0] y_odd_lower_capture;
   logic y_odd_lower_capture_clk;
 
-  assign y_odd_lower_read = luma_read_lower;
+  assign y_odd_lower_read = luma_read_lower[1];
 
   ibc_sram_2p u_bank_y_odd_lower (
     .clk(clk),
@@ -435,7 +435,7 @@ module ibc_window (
   logic [31:0] cb_even_upper_capture;
   logic cb_even_upper_capture_clk;
 
-  assign cb_even_upper_read = chroma_read_upper;
+  assign cb_even_upper_read = chroma_read_upper[0];
 
   ibc_sram_2p u_bank_cb_even_upper (
     .clk(clk),
@@ -475,7 +475,7 @@ module ibc_window (
   logic [31:0] cb_odd_upper_capture;
   logic cb_odd_upper_capture_clk;
 
-  assign cb_odd_upper_read = chroma_read_upper;
+  assign cb_odd_upper_read = chroma_read_upper[1];
 
   ibc_sram_2p u_bank_cb_odd_upper (
     .clk(clk),
@@ -515,7 +515,7 @@ module ibc_window (
   logic [31:0] cb_even_lower_capture;
   logic cb_even_lower_capture_clk;
 
-  assign cb_even_lower_read = chroma_read_lower;
+  assign cb_even_lower_read = chroma_read_lower[0];
 
   ibc_sram_2p u_bank_cb_even_lower (
     .clk(clk),
@@ -555,7 +555,7 @@ module ibc_window (
   logic [31:0] cb_odd_lower_capture;
   logic cb_odd_lower_capture_clk;
 
-  assign cb_odd_lower_read = chroma_read_lower;
+  assign cb_odd_lower_read = chroma_read_lower[1];
 
   ibc_sram_2p u_bank_cb_odd_lower (
     .clk(clk),
@@ -595,7 +595,7 @@ module ibc_window (
   logic [31:0] cr_even_upper_capture;
   logic cr_even_upper_capture_clk;
 
-  assign cr_even_upper_read = chroma_read_upper;
+  assign cr_even_upper_read = chroma_read_upper[0];
 
   ibc_sram_2p u_bank_cr_even_upper (
     .clk(clk),
@@ -635,7 +635,7 @@ module ibc_window (
   logic [31:0] cr_odd_upper_capture;
   logic cr_odd_upper_capture_clk;
 
-  assign cr_odd_upper_read = chroma_read_upper;
+  assign cr_odd_upper_read = chroma_read_upper[1];
 
   ibc_sram_2p u_bank_cr_odd_upper (
     .clk(clk),
@@ -675,7 +675,7 @@ module ibc_window (
   logic [31:0] cr_even_lower_capture;
   logic cr_even_lower_capture_clk;
 
-  assign cr_even_lower_read = chroma_read_lower;
+  assign cr_even_lower_read = chroma_read_lower[0];
 
   ibc_sram_2p u_bank_cr_even_lower (
     .clk(clk),
@@ -715,7 +715,7 @@ module ibc_window (
   logic [31:0] cr_odd_lower_capture;
   logic cr_odd_lower_capture_clk;
 
-  assign cr_odd_lower_read = chroma_read_lower;
+  assign cr_odd_lower_read = chroma_read_lower[1];
 
   ibc_sram_2p u_bank_cr_odd_lower (
     .clk(clk),

@@ -198,13 +198,13 @@ module lubeck_ibc #(
   logic [9:0] request_x;
   logic [10:0] request_y;
   logic [4:0] request_count;
-  logic luma_read_upper;
-  logic luma_read_lower;
+  logic [1:0] luma_read_upper;
+  logic [1:0] luma_read_lower;
   logic luma_read_half;
   logic [8:0] luma_read_address_even;
   logic [8:0] luma_read_address_odd;
-  logic chroma_read_upper;
-  logic chroma_read_lower;
+  logic [1:0] chroma_read_upper;
+  logic [1:0] chroma_read_lower;
   logic chroma_read_half;
   logic [8:0] chroma_read_address_even;
   logic [8:0] chroma_read_address_odd;

@@ -767,15 +767,15 @@ module review_tb;
     half = dut.u_cmd.u_walk.candidate_half;
 
     if (core_sync2 && armed) begin
-      // luma read enables in the cycle of the decision, for every word the step uses, and
-      // never for a held step
+      // luma read enables in the cycle of the decision, for exactly the words the step takes
+      // from the window, and never for a held step
       allowed = {{2{issue && need && half}}, {2{issue && need && !half}}};
       used = bank_use(half, dut.u_cmd.u_walk.candidate_parity, dut.u_cmd.u_walk.candidate_shift != 0,
                       dut.u_cmd.u_walk.candidate_far_a, dut.u_cmd.u_walk.candidate_far_b) & allowed;
-      if ((luma_bank_read & ~allowed) != 0 || (used & ~luma_bank_read) != 0) begin
+      if (luma_bank_read != used) begin
         fail($sformatf("luma read enables %b with issue %b, window %b, half %b", luma_bank_read, issue, need, half));
       end
-      if (!chroma_420 && ((cb_bank_read & ~allowed) != 0 || (used & ~cb_bank_read) != 0)) begin
+      if (!chroma_420 && cb_bank_read != used) begin
         fail($sformatf("4:4:4 chroma read enables %b with issue %b", cb_bank_read, issue));
       end
       if (cb_bank_read !== cr_bank_read) begin
@@ -828,7 +828,7 @@ module review_tb;
         allowed = {{2{chroma_issue && chroma_need && chroma_half}}, {2{chroma_issue && chroma_need && !chroma_half}}};
         used = bank_use(chroma_half, dut.u_cmd.u_chroma.candidate_parity, dut.u_cmd.u_chroma.candidate_key_b_valid,
                         dut.u_cmd.u_chroma.candidate_far_a, dut.u_cmd.u_chroma.candidate_far_b) & allowed;
-        if ((cb_bank_read & ~allowed) != 0 || (used & ~cb_bank_read) != 0) begin
+        if (cb_bank_read != used) begin
           fail($sformatf("chroma read enables %b with issue %b, window %b", cb_bank_read, chroma_issue, chroma_need));
         end
         chroma_reads += (cb_bank_read != 0) ? 1 : 0;
