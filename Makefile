@@ -188,7 +188,7 @@ check-pins-bad:
 # checks
 .PHONY: ci ci-model ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad
 ci:
-	@CHECK_LOGS=$(BUILD)/ci_logs bash scripts/run_checks.sh ci-model ci-signoff "reset-xcheck reset-xcheck-bad" "far-log far-log-mutant" \
+	@CHECK_LOGS=$(BUILD)/ci_logs bash scripts/run_checks.sh ci-model ci-signoff "reset-xcheck reset-xcheck-bad" "far-log far-log-mutant" review-collision \
 		--after place ci-place ci-early ci-floorplan check-floorplan-bad "scan-shift scan-shift-bad"
 
 ci-model:
@@ -329,8 +329,8 @@ review:
 review-bad:
 	bash scripts/review_bad.sh $(REVIEW_DIR)_bad
 
-# A bank read at the edge that writes the same word. It fails on the frozen RTL and
-# stands in signoff/pending.
+# A bank read at the edge that writes the same word, counted on every bank; any one
+# fails it (it failed on the RTL before each bank's enable took the use of its word).
 review-collision:
 	bash scripts/review_bench.sh rtl $(REVIEW_DIR)_collision collision
 

@@ -318,18 +318,15 @@ Where requests meet
   chroma word, and a read of either half waits alike. A prediction therefore
   always uses the samples as reconstructed.
 * Window read and write of a word that the fetch does not use, at one edge:
-  this can happen. Every window read enables both banks of its pair, while
-  the stall compares only the groups that the step uses. A step that uses one
-  group (in luma, a step whose shift is 0) still reads the word of the next
-  group on the same row from the bank of the other parity. When the step
-  issued 7 cycles before writes that word, the read and the write fall on the
-  same edge. The alignment discards the word read, but later fetches use the
-  word written. The kit's simulation model stores the write and returns the
-  old word. The datasheet of the macro states that its two ports include no
-  conflict handling, and it defines neither the read nor the write at such an
-  edge. This stays an open fault of the RTL, row ``review_collision`` of
-  ``signoff/pending`` (``make review-collision``), until each bank's read
-  enable is gated by the use of its word in both readers.
+  this cannot happen, because such a word is not read. Each bank of a pair is
+  read only for a word that the step takes from the window: the word of the
+  step's first group, in the bank of its parity, unless that group comes from
+  the far buffer, and the word of the next group, in the other bank, when the
+  step needs it and it does not come from the far buffer. These are the words
+  that the stall compares, in the luma walker and in the chroma reader alike.
+  The datasheet of the macro states that its two ports include no conflict
+  handling; the review test ``collision`` (``make review-collision``) counts
+  every read and write of one word at one edge and fails on any.
 * Each window bank has one writer, the reconstruction, and one reader, the
   luma fetch, or in 4:2:0 the chroma fetch for the chroma banks.
 * A fill beat and a far read of the same far macro pair in one cycle: the beat

@@ -11,7 +11,8 @@ mkdir -p "$work"
 # name, file, sed expression, test
 faults=(
     "scoreboard_short|ibc_walk.sv|495s/slot < 6/slot < 5/|distance"
-    "enable_ungated|ibc_walk.sv|610,611s/= issue \&\& candidate_need_window/= candidate_valid \&\& candidate_need_window/|stall"
+    "enable_ungated|ibc_walk.sv|s/= {2{issue \&\& candidate_need_window/= {2{candidate_valid \&\& candidate_need_window/|stall"
+    "bank_use_ignored|ibc_walk.sv|s/\(candidate_need_window .*}}\) \& bank_use;/\1;/|collision"
     "residual_short|ibc_walk.sv|535,536s/residual_next > /residual_next >= /|residual"
     "buffer_short|ibc_walk.sv|531s/+ {3'b0, flight_valid_q\[4\]}/+ 4'd0/|output"
     "far_short|ibc_walk.sv|533s/ - {2'b0, f1_pops}//|far"
