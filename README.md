@@ -27,8 +27,15 @@ way in `runs/route_layout.png`. Both pictures are written by
 
 Release 1.1 is commit a90f443 (RTL of a0753a3). Its flow differs from
 Release 1.0's (aba48d4) only in the ECO, which now buffers the macro outputs
-over their capacitance limit in the order of their pin names. Later commits
-change tests, the cycle model and documents only.
+over their capacitance limit in the order of their pin names. Commits up to
+b4ab157 change tests, the cycle model and documents only. Commit 069096a
+changes the RTL after Release 1.1: each window bank is read only for a word
+that the step takes from the window, which removes the same-edge read and
+write of one word that the design review found (row A2 of
+`doc/design_review.rst`, `make review-collision`: 0 on every bank, was 22 Y
+and 22 Cb in review_chain_444). Release 1.1's layouts predate it; the
+figures below are Release 1.1's until both outlines are rebuilt and signed
+off at the new RTL.
 
 * `make signoff` from a clean clone of a90f443 on an empty build cache (run
   make-signoff-2, 3 h 8 min, `runs/release.rst`) rebuilt both outlines
@@ -49,7 +56,7 @@ change tests, the cycle model and documents only.
   eco-repeat-2). Every stage up to routing rebuilt Release 1.0's databases
   byte for byte on another machine.
 * Open: the clock tree's own targets on both outlines (pending row
-  clock_tree) and the window bank read collision (row review_collision).
+  clock_tree), and layouts and sign-off at the RTL of 069096a.
 
 ## Targets and results
 
@@ -165,7 +172,8 @@ Closed:
   including the review of the as-built departures from the plan (rows A1 to
   A11), whose document fixes are in.
 * The reference model, the workload generator, the cycle model, the full RTL
-  and the self-checking testbench. The RTL is frozen at a0753a3.
+  and the self-checking testbench. The RTL was frozen at a0753a3 and changed
+  once since, at 069096a, for review row A2.
 * The base outline, signed off on a database rebuilt from synthesis on an
   empty build folder at 3dca567 and again, byte for byte equal, from the
   routing stage at bbde3b0 and from the last-fix stage at 68301bc (runs
@@ -273,11 +281,11 @@ Open:
 * The clock tree misses the project's own targets for insertion delay, skew
   and SRAM clock offset on both outlines (`signoff/pending`, row
   clock_tree).
-* A window read of the unused word of a bank pair can fall on the edge that
-  writes it (`make review-collision`, row A2 of the review,
-  `signoff/pending` row review_collision). The read data is discarded, but
-  the macro has no conflict handling; the fix, gating each bank's enable by
-  the use of its word, is an RTL change and needs both layouts rebuilt.
+* Release 1.1's layouts carry the RTL of a0753a3, in which a window read of
+  the unused word of a bank pair can fall on the edge that writes it (row A2
+  of the review). The RTL of 069096a reads each bank only for a word the
+  step takes (`make review-collision` passes, and runs in CI); layouts and
+  sign-off at that RTL are not yet recorded.
 * OpenSTA's `report_check_types -max_capacitance -violators` leaves out a
   pin whose capacitance slack lies within 1 fF of zero (run probe-cap-1:
   two window bank outputs at -0.96 and -0.03 fF listed as violated without
