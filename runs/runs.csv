@@ -143,3 +143,4 @@ ci-fbbeabb,RTL of a0753a3 (depth 8),.ci/run on a clean clone of fbbeabb with an 
 eco-repeat-2,RTL of a0753a3 (depth 8),both outlines run again from copies of make-signoff-2's routed databases through the ECO and every later stage at eight threads: every database byte-equal (finals 5af69f8e and b5ae0afe); GDS equal by strmcmp (date records differ),,,,,,,,,release.rst
 review-collision-2,RTL of 069096a (depth 8),make review-collision and make review on the RTL of 069096a: 0 same-edge reads and writes of one word on every bank (a0753a3: 22 Y and 22 Cb in review_chain_444; 3 Cb in review_chain_420); the eight review tests pass with the same holds and counts; make review-bad 9 of 9 faulty copies fail,,,,,,,,,
 bench-069096a,RTL of 069096a (depth 8),"signoff run --only lock,design,bench,mutants,coverage on 069096a (SIGNOFF PARTIAL, 5 passed; 30 of 30 and 18 of 20 mutants with the same two survivors; bench_ctu_cycles 1337)",,,,,,,,,
+ci-f79eedf,RTL of 069096a (depth 8),.ci/run on a clean clone of f79eedf with an empty HOME beside make-signoff-3 (13 of 13 passed in 9.8 min),,,,,,,,,
