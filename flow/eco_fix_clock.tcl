@@ -178,8 +178,13 @@ proc remove_unloaded {net} {
 # tree that a tree buffer drives, with fewer than eight loads: the one whose
 # predicted arrival brings the latest port register below the leaf nearest to
 # 0.2 ns after the mean, where every port register below the leaf then stays
-# within 0.45 ns of the mean, the leaf gains at least 0.1 ns, and the setup
-# slack into the registers below exceeds the gain by 0.1 ns. The margin is less
+# within 0.45 ns of the mean, the leaf gains at least 0.05 ns, and the setup
+# slack into the registers below exceeds the gain by 0.1 ns. (The least gain was
+# 0.1 ns until the base build of the RTL of 069096a left clock_leaf_61 below
+# the ilf skid's head gate 0.524 ns late at slow, over the 0.5 ns port skew
+# limit, where the best net of its gated tree gained 0.090 ns by prediction;
+# the prediction agreed with the routed reading within 0.01 ns on
+# reduced-fix-15.) The margin is less
 # than the gate rule's 0.3 ns, since these registers' setup comes from their
 # input ports through hold delay cells that their lateness called for (run
 # reduced-fix-14: fill_data[62] to out_data[62] at 0.474 ns through four delay
@@ -413,7 +418,7 @@ dict for {member offset} $offsets {
     set gain [expr {$start - $predicted_input}]
     set largest_gain [expr {max($largest_gain, $gain)}]
     set predicted [expr {$latest - $gain}]
-    set fits [expr {$gain >= 0.1}]
+    set fits [expr {$gain >= 0.05}]
     foreach other $below_offsets {
       if {abs($other - $gain) > 0.45} {
         set fits 0
