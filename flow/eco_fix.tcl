@@ -32,6 +32,17 @@ set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/$::env(ECO_FIX_RESULT)_source.spef
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
   [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
 read_corner_parasitics $::env(EXTRACT_SPEF)
+# The port budgets take the register nearest the mean clock arrival as their
+# reference (at_mean_arrival). The SDC read above picked it before the
+# extracted wires were loaded. In the reduced build of 7f0b60e the register so
+# picked came 0.7 ns after the extracted mean, so that this stage read hold at
+# the output ports at -1.06 ns and setup into the picture skid's clock gate
+# enable at -0.73 ns, where sign-off, which reads the wires before the SDC,
+# sees neither, and the second repair pass stopped in repair_timing with
+# RSZ-0074 while it mended them. The SDC is read again on the extracted wires,
+# as sign-off reads it.
+sta::delays_invalid
+read_sdc $::env(LUBECK_SDC)
 report_corners "as finished"
 
 # A pass with nothing to change writes its source as its result.
