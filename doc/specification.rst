@@ -169,8 +169,8 @@ A step issued in cycle t passes through the stages below.
 ===== ======= ================================================================
 stage cycle   work
 ===== ======= ================================================================
-F0    t       issue, read enables of each bank half and addresses at the
-              SRAM pins
+F0    t       issue, read enables of the banks whose words the step takes
+              from the window, and addresses at the SRAM pins
 F1    t + 1   SRAM access (6.56 ns at the slow corner) into the capture
               register of each bank, far queue pop into the far group
               registers beside the far buffer
@@ -978,10 +978,18 @@ the one that tapes out, and it is signed off under the same limits as the base.
 Verification status
 -------------------
 
-The RTL is frozen at the state of commit a0753a3, which every run of the
-routed layout used. A later change of the RTL needs a reason from a report, a
-review or a failing test, recorded with the change, and CI runs coverage
-along with the testbench and the mutants.
+The RTL was frozen at the state of commit a0753a3, which every run of the
+routed layout up to Release 1.1 used. A later change of the RTL needs a reason
+from a report, a review or a failing test, recorded with the change, and CI
+runs coverage along with the testbench and the mutants. The one change since
+is commit 069096a, for the design review's row A2: each window bank is read
+only for a word that the step takes from the window (section Pipeline, F0).
+The testbench, coverage and mutant draw of the sign-off command pass on it
+with the same catches (30 of 30, 18 of 20), and ``make review-collision``
+finds no read and write of one word at one edge. Both outlines were rebuilt
+at it; the runs and their results are in the record of releases
+(``runs/release.rst``, After Release 1.1), and Release 1.1 below stays the
+release.
 
 Release 1.1 is commit a90f443, whose ECO buffers the macro outputs in the
 order of their pin names. ``make signoff`` from a clean clone of it (run

@@ -1,6 +1,108 @@
 Releases
 ========
 
+After Release 1.1: the RTL of 069096a
+-------------------------------------
+
+Commit 069096a changes the RTL for the design review's row A2: each window
+bank is read only for a word that the step takes from the window. Both
+outlines were rebuilt at it, in one clone (``/work/release2``, a ``git
+clone`` of main whose ``build`` folder was a link to an empty folder), in
+three steps. None of them is a release: the release bars were not run, and
+Release 1.1 stays the release.
+
+* make-signoff-3: ``make signoff`` at 069096a, started at 02:00. Synthesis
+  to routing took 30 minutes for the base and 41 for the reduced outline.
+  The base's last-fix stage read port skew of 0.524 to 0.525 ns at slow on
+  ``u_ilf_skid.out_data[13]`` in every one of its five passes, over the
+  0.5 ns limit: the clock pass found no net of the ilf skid's gated tree
+  that moved its leaf (clock_leaf_61) earlier by the rule's least gain of
+  0.1 ns (the best gained 0.090 ns by prediction), and the repair passes
+  make no clock edit. The run was stopped by hand at 03:44, with the
+  reduced outline in its first repair pass.
+* make-signoff-4: ``make signoff`` in the same clone after a fast-forward to
+  7f0b60e, whose clock pass moves such a leaf for a least gain of 0.05 ns.
+  Every stage through the ECO's antenna and fill kept its database (inputs
+  unchanged). The base's first clock pass moved clock_leaf_61 (0.087 ns by
+  prediction) and clock_leaf_60 (0.118 ns), the routed layout read port
+  skew 0.454 to 0.459 ns, and the whole recorded sign-off of that base
+  database printed ``SIGNOFF PASS`` (29 passed). The reduced outline's
+  clock passes wrote the same databases as make-signoff-3's (SHA-1
+  18bb0d69... for both, so the new least gain did not act there), and so
+  did its first repair pass (3bcff096...). Its second repair pass stopped in
+  ``repair_timing`` with RSZ-0074 (no global route tree for a buffer it had
+  just inserted) while it mended setup at the picture skid's clock gate
+  enable (-0.732 ns) and hold at the output ports (-1.064 ns at slow), the
+  stage's own readings. The run's reduced steps were stopped by hand.
+* The cause of those readings: the port budgets' reference register
+  (``at_mean_arrival`` of the SDC) was picked when the stage read the SDC,
+  before the extracted wires were loaded. On the reduced layout after the
+  clock passes, that register (``u_recon.residual[130]``) reaches its
+  clock at 4.025 ns at slow with the wires, 1.19 ns after their mean of
+  2.836 ns (scratch OpenSTA sessions at slow), so every output port read
+  its hold against a clock that late. The database after the first repair
+  pass, read with the wires loaded first as sign-off reads it, gives hold
+  +0.082 ns and setup -0.179 ns at slow. Since b228dd4 the last-fix stage
+  reads the SDC again once the wires are loaded. (The comment in
+  ``flow/eco_fix.tcl`` and the commit message give the offset as 0.7 ns;
+  the measured figure is 1.19 ns.)
+* At b228dd4, in the same clone: ``make VARIANT=reduced final`` (run
+  reduced-fix-16) rebuilt the reduced outline's last-fix stage and the
+  stages after it, and make-signoff-4's own check steps rebuilt the base's
+  (the base's final database came out byte-equal to that of 7f0b60e,
+  287fbdae...). The
+  reduced last-fix stage now read hold +0.091 ns and setup -0.176 ns at
+  slow, and no repair pass met that setup miss: 29 capture registers of the
+  Cr odd upper window bank (``u_window.cr_odd_upper_capture[*]``), worst
+  -0.183 ns.
+
+The setup miss on the reduced outline lies in the clock: the bank's clock
+pins arrive at 3.152 ns at slow, through a chain of six delay buffers below
+``clkbuf_3_0_0_clk`` (delaybuf_194, 193, 188 to 192; delaybuf_192 drives six
+loads and the pin sees a slew of 0.405 ns), while its capture registers'
+gated tree reaches them at 2.240 ns. The first clock pass had moved both
+clock pins of this bank and of the Cr even upper bank onto delaybuf_192's
+net, from a leaf 0.673 ns later than the register mean, by the rule that
+aims an SRAM's clock at the mean; that rule does not look at the capture
+registers' own arrival, which lies about 0.6 ns before the mean here.
+
+Results at the RTL of 069096a:
+
+================================== ========================= =========================
+figure                             base (make-signoff-4,     reduced
+                                   database 287fbdae...)     (signoff-reduced-5)
+================================== ========================= =========================
+verdict                            SIGNOFF PASS, 29 passed   SIGNOFF FAIL, 29 passed,
+                                                             slack failed
+setup, slow / typical / fast (ns)  +0.177 / +1.843 / +2.487  -0.183 / +1.723 / +2.385
+hold, slow / typical / fast (ns)   +0.103 / +0.075 / +0.029  +0.091 / +0.060 / +0.015
+port skew clk, slow (limit 0.5 ns) 0.459 ns                  0.421 ns
+clock pin slew, typical            78.5 ps                   99.7 ps
+IR drop VSS / VDD                  0.154 / 0.161 %           0.177 / 0.173 %
+power, workload at typical         86.86 mW                  89.80 mW
+bench cycles per CTU               1,337                     1,337
+own checks                         scan shift, floorplan     scan shift, floorplan
+                                   (47.01%), views, reset    (53.45%) pass; pin
+                                   check, pin comparison     comparison passes
+                                   pass; clock tree misses   (make-signoff-4); clock
+                                                             tree misses
+================================== ========================= =========================
+
+The reduced miss is 22 endpoints, 1.584 ns in all, every one a capture
+register of the Cr odd upper bank; the last-fix stage read the same
+-0.183 ns in its third pass. It stands in ``signoff/pending``. Power fell
+from Release 1.1's 88.75 and 92.02 mW, as the banks read only the words
+used. The clock tree check (placement parasitics) gives base insertion
+3.005 ns and skew 1.334 ns, reduced 2.974 ns and 1.600 ns (pending row
+clock_tree).
+
+Database SHA-1s (first digits) of these builds: base placement e6f9ab86,
+clock tree bc56be42, route b9f9c0f0, ECO routed b57deba2, antenna and fill
+1a1648ca, final 287fbdae; reduced placement a4a058ea, clock tree ec6a3e4d,
+route 91f968fe, ECO routed 820b6e58, antenna and fill cbc0b627, final
+0c1f396e.
+
+
 Release 1.1
 -----------
 

@@ -25,17 +25,43 @@ way in `runs/route_layout.png`. Both pictures are written by
 
 ## Status
 
-Release 1.1 is commit a90f443 (RTL of a0753a3). Its flow differs from
-Release 1.0's (aba48d4) only in the ECO, which now buffers the macro outputs
-over their capacitance limit in the order of their pin names. Commits up to
-b4ab157 change tests, the cycle model and documents only. Commit 069096a
-changes the RTL after Release 1.1: each window bank is read only for a word
-that the step takes from the window, which removes the same-edge read and
-write of one word that the design review found (row A2 of
-`doc/design_review.rst`, `make review-collision`: 0 on every bank, was 22 Y
-and 22 Cb in review_chain_444). Release 1.1's layouts predate it; the
-figures below are Release 1.1's until both outlines are rebuilt and signed
-off at the new RTL.
+Release 1.1 is commit a90f443 (RTL of a0753a3), and its reduced database of
+run make-signoff-2 is the tape-out layout. The table of targets below gives
+Release 1.1's figures.
+
+Main has moved on from it (`runs/release.rst`, After Release 1.1):
+
+* Commit 069096a changes the RTL for the design review's row A2: each window
+  bank is read only for a word that the step takes from the window
+  (`make review-collision`: no read and write of one word at one edge, was
+  22 Y and 22 Cb in review_chain_444). The sign-off command's bench,
+  coverage and mutants pass on it (30 of 30, 18 of 20; run bench-069096a),
+  and CI runs the collision test.
+* Two flow changes followed from the rebuild at that RTL: the clock pass
+  moves a late port register's leaf for a least gain of 0.05 ns (7f0b60e;
+  the base read port skew 0.525 ns without it, run make-signoff-3), and the
+  last-fix stage reads the SDC again once the extracted wires are loaded,
+  so that the port budgets' reference register is picked as in sign-off
+  (b228dd4; the reduced outline's stage read output port hold at
+  -1.06 ns against a reference register 1.19 ns late, and stopped with
+  RSZ-0074, runs make-signoff-4 and probe-ref-1).
+* Base outline at the new RTL: `SIGNOFF PASS`, 29 passed (make-signoff-4 on
+  the database that b228dd4 rebuilds byte for byte, 287fbdae...): setup
+  +0.177 ns at slow, hold +0.029 ns at fast, port skew 0.459 ns, IR drop
+  0.154/0.161%, 86.86 mW. Scan shift, floorplan (47.01%), views, the reset
+  check and the pin comparison pass; the clock tree targets do not.
+* Reduced outline at the new RTL: `SIGNOFF FAIL` on one item (run
+  signoff-reduced-5, 29 passed): setup -0.183 ns at slow on 22 capture
+  registers of the Cr odd upper window bank, whose clock pins the last-fix
+  stage's SRAM rule put 0.91 ns after those registers' own clock. It stands
+  in `signoff/pending`. Hold +0.015 ns, port skew 0.421 ns, DRC, LVS, IR
+  drop and the rest pass, as do scan shift, floorplan (53.45%) and the pin
+  comparison.
+* Not done at the new RTL: `make signoff` from a clean clone in one run,
+  and the release bars. A release at this RTL needs the reduced setup miss
+  mended first.
+
+Release 1.1, as signed off:
 
 * `make signoff` from a clean clone of a90f443 on an empty build cache (run
   make-signoff-2, 3 h 8 min, `runs/release.rst`) rebuilt both outlines
@@ -55,8 +81,8 @@ off at the new RTL.
   GDS files that differ only in their date records (runs eco-repeat-1 and
   eco-repeat-2). Every stage up to routing rebuilt Release 1.0's databases
   byte for byte on another machine.
-* Open: the clock tree's own targets on both outlines (pending row
-  clock_tree), and layouts and sign-off at the RTL of 069096a.
+* Open at Release 1.1: the clock tree's own targets on both outlines
+  (pending row clock_tree).
 
 ## Targets and results
 
@@ -174,6 +200,9 @@ Closed:
 * The reference model, the workload generator, the cycle model, the full RTL
   and the self-checking testbench. The RTL was frozen at a0753a3 and changed
   once since, at 069096a, for review row A2.
+* The base outline at the RTL of 069096a: `SIGNOFF PASS` on the database
+  that the flow of b228dd4 rebuilds byte for byte (make-signoff-4), with
+  its own checks except the clock tree targets.
 * The base outline, signed off on a database rebuilt from synthesis on an
   empty build folder at 3dca567 and again, byte for byte equal, from the
   routing stage at bbde3b0 and from the last-fix stage at 68301bc (runs
@@ -281,11 +310,25 @@ Open:
 * The clock tree misses the project's own targets for insertion delay, skew
   and SRAM clock offset on both outlines (`signoff/pending`, row
   clock_tree).
+* The reduced outline at the RTL of 069096a misses setup at slow by
+  0.183 ns on 22 capture registers of the Cr odd upper window bank (run
+  signoff-reduced-5; `signoff/pending`). The last-fix stage's SRAM rule
+  moved the Cr upper pair's clock pins onto a net at the end of six delay
+  buffers, to bring them to the register mean, and does not look at the
+  capture registers' own gated tree, about 0.6 ns before the mean there;
+  the repair passes cannot mend a clock. Moving that bank's pins two
+  buffers up (delaybuf_193's net, read at 2.336 ns against 3.003 ns at the
+  driver of the net they are on) would gain about 0.65 ns by those
+  arrivals; this was read off the timing report and not run.
 * Release 1.1's layouts carry the RTL of a0753a3, in which a window read of
-  the unused word of a bank pair can fall on the edge that writes it (row A2
-  of the review). The RTL of 069096a reads each bank only for a word the
-  step takes (`make review-collision` passes, and runs in CI); layouts and
-  sign-off at that RTL are not yet recorded.
+  the unused word of a bank pair can fall on the edge that writes it (row
+  A2 of the review); main's RTL (069096a) does not.
+* The ECO and its antenna and fill stage still read the SDC before the
+  extracted wires, so their port budgets' reference register can be picked
+  off the extracted mean as the last-fix stage's was before b228dd4; the
+  last-fix stage now reads it again on the wires. The comment in
+  `flow/eco_fix.tcl` and the message of b228dd4 give that register's
+  offset as 0.7 ns; the measured figure is 1.19 ns (run probe-ref-1).
 * OpenSTA's `report_check_types -max_capacitance -violators` leaves out a
   pin whose capacitance slack lies within 1 fF of zero (run probe-cap-1:
   two window bank outputs at -0.96 and -0.03 fF listed as violated without
