@@ -66,7 +66,10 @@ net, from a leaf 0.673 ns later than the register mean, by the rule that
 aims an SRAM's clock at the mean; that rule does not look at the capture
 registers' own arrival, which lies about 0.6 ns before the mean here.
 
-Results at the RTL of 069096a:
+Results at the RTL of 069096a. Run signoff-10 repeated the base's whole
+recorded sign-off from the checkout of b228dd4 on the same database and
+gave the same figures (SIGNOFF PASS, 29 passed); ``runs/signoff.csv`` holds
+the figures that signoff-10 and signoff-reduced-5 recorded.
 
 ================================== ========================= =========================
 figure                             base (make-signoff-4,     reduced

@@ -46,7 +46,8 @@ Main has moved on from it (`runs/release.rst`, After Release 1.1):
   -1.06 ns against a reference register 1.19 ns late, and stopped with
   RSZ-0074, runs make-signoff-4 and probe-ref-1).
 * Base outline at the new RTL: `SIGNOFF PASS`, 29 passed (make-signoff-4 on
-  the database that b228dd4 rebuilds byte for byte, 287fbdae...): setup
+  the database that b228dd4 rebuilds byte for byte, 287fbdae..., and again
+  from the checkout of b228dd4, run signoff-10): setup
   +0.177 ns at slow, hold +0.029 ns at fast, port skew 0.459 ns, IR drop
   0.154/0.161%, 86.86 mW. Scan shift, floorplan (47.01%), views, the reset
   check and the pin comparison pass; the clock tree targets do not.
@@ -280,10 +281,11 @@ Closed:
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: a clean clone of fbbeabb with an empty HOME passed 12 of 12 in 11.0
-  minutes beside a repeat of the reduced last stages (`.ci/run`, the test
-  command `make ci`), as did 90e2b37 in 8.7 minutes beside make-signoff-2.
-  The commits after fbbeabb change only records.
+* CI: a clean clone of 49baa20 with an empty HOME passed 13 of 13 in 10.0
+  minutes beside a sign-off run (`.ci/run`, the test command `make ci`; the
+  collision test is the 13th), as did f79eedf in 9.8 minutes. The commits
+  after 49baa20 change only records. Earlier: fbbeabb, 12 of 12 in 11.0
+  minutes.
 
 Open:
 
