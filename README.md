@@ -91,9 +91,11 @@ Figures come from the databases that run make-signoff-2, `make signoff`
 from a clean clone of the release commit a90f443 (RTL a0753a3), built and
 checked: the base's from make-signoff-2's own sign-off run and the reduced
 outline's from run signoff-reduced-4 on the same clone and database, unless
-a cell names another run (`runs/release.rst`). `runs/signoff.csv` holds the
-recorded figures of both, `runs/runs.csv` every run and `runs/*.rst` the
-records.
+a cell names another run (`runs/release.rst`). These are Release 1.1's
+figures; main's, at the RTL of 069096a, are in Status above.
+`runs/signoff.csv` holds the figures last recorded (signoff-10 and
+signoff-reduced-5, at b228dd4; Release 1.1's are in that file at a90f443),
+`runs/runs.csv` every run and `runs/*.rst` the records.
 
 | target | specification | base (measured) | reduced (measured) |
 | --- | --- | --- | --- |
