@@ -88,8 +88,8 @@ own checks                         scan shift, floorplan     scan shift, floorpl
                                    (47.01%), views, reset    (53.45%) pass; pin
                                    check, pin comparison     comparison passes
                                    pass; clock tree misses   (make-signoff-4); clock
-                                                             tree misses; views not
-                                                             built
+                                                             tree misses; views
+                                                             pass (VIEWS PASS)
 ================================== ========================= =========================
 
 The reduced miss is 22 endpoints, 1.584 ns in all, every one a capture

@@ -57,7 +57,8 @@ Main has moved on from it (`runs/release.rst`, After Release 1.1):
   stage's SRAM rule put 0.91 ns after those registers' own clock. It stands
   in `signoff/pending`. Hold +0.015 ns, port skew 0.421 ns, DRC, LVS, IR
   drop and the rest pass, as do scan shift, floorplan (53.45%) and the pin
-  comparison; its hand-off views were not built at this RTL.
+  comparison, and its hand-off views build and pass their check (VIEWS
+  PASS, `make VARIANT=reduced views` at b228dd4).
 * Not done at the new RTL: `make signoff` from a clean clone in one run,
   and the release bars. A release at this RTL needs the reduced setup miss
   mended first.
