@@ -100,6 +100,15 @@ used. The clock tree check (placement parasitics) gives base insertion
 3.005 ns and skew 1.334 ns, reduced 2.974 ns and 1.600 ns (pending row
 clock_tree).
 
+Probe probe-sram-move-1 read reduced-fix-16's final database in a scratch
+OpenSTA session at slow with the flow's nominal SPEF, in which the worst
+setup is -0.073 ns (sign-off reads the wires at 1.12 times the
+capacitance, -0.183 ns). With the Cr odd upper bank's two clock pins
+reconnected to delaybuf_193's net (and no wire drawn for them), its
+capture paths read +0.767 ns, and the Cr even upper bank's capture paths
+then lead at -0.017 ns: both banks of the pair need the move. Nothing was
+written back.
+
 Database SHA-1s (first digits) of these builds: base placement e6f9ab86,
 clock tree bc56be42, route b9f9c0f0, ECO routed b57deba2, antenna and fill
 1a1648ca, final 287fbdae; reduced placement a4a058ea, clock tree ec6a3e4d,

@@ -151,3 +151,4 @@ reduced-fix-16,RTL of 069096a (depth 8),"make VARIANT=reduced final at b228dd4 i
 signoff-reduced-5,RTL of 069096a (depth 8),"whole recorded sign-off of reduced-fix-16's database at b228dd4 (SIGNOFF FAIL: 29 passed, slack failed: setup -0.183 ns at slow on 22 endpoints; hold +0.015 ns, port skew 0.421 ns, DRC and LVS pass)",,1432316,53.45,-0.183,-1.584,0.015 (fast),0,0,release.rst
 signoff-10,RTL of 069096a (depth 8),whole recorded sign-off of the base database 287fbdae from the checkout of b228dd4 in the clone of make-signoff-4 (SIGNOFF PASS; 29 passed; the same figures as make-signoff-4's sign-off of the same database),,1395695,47.01,0.177,0.0,0.029 (fast),0,0,release.rst
 ci-49baa20,RTL of 069096a (depth 8),.ci/run on a clean clone of 49baa20 with an empty HOME beside signoff-10 (13 of 13 passed in 10.0 min),,,,,,,,,
+probe-sram-move-1,RTL of 069096a (depth 8),"scratch OpenSTA at slow on reduced-fix-16's final database with its nominal SPEF (worst setup -0.073 ns there, -0.183 ns at sign-off's 1.12 times capacitance): the Cr odd upper bank's two clock pins reconnected to delaybuf_193's net (no wire for them) give its capture paths +0.767 ns, and the Cr even upper bank's capture paths then lead at -0.017 ns; nothing written",,,,,,,,,release.rst

@@ -321,10 +321,11 @@ Open:
   moved the Cr upper pair's clock pins onto a net at the end of six delay
   buffers, to bring them to the register mean, and does not look at the
   capture registers' own gated tree, about 0.6 ns before the mean there;
-  the repair passes cannot mend a clock. Moving that bank's pins two
-  buffers up (delaybuf_193's net, read at 2.336 ns against 3.003 ns at the
-  driver of the net they are on) would gain about 0.65 ns by those
-  arrivals; this was read off the timing report and not run.
+  the repair passes cannot mend a clock. In a scratch timing session
+  (probe-sram-move-1, nominal wires, no wire for the moved pins), that
+  bank's clock pins moved two buffers up, to delaybuf_193's net, gave its
+  capture paths +0.767 ns, and the Cr even upper bank then led at
+  -0.017 ns; both banks of the pair need the move, as a scripted ECO.
 * Release 1.1's layouts carry the RTL of a0753a3, in which a window read of
   the unused word of a bank pair can fall on the edge that writes it (row
   A2 of the review); main's RTL (069096a) does not.
