@@ -18,7 +18,7 @@ Release 1.1 stays the release.
   0.5 ns limit: the clock pass found no net of the ilf skid's gated tree
   that moved its leaf (clock_leaf_61) earlier by the rule's least gain of
   0.1 ns (the best gained 0.090 ns by prediction), and the repair passes
-  make no clock edit. The run was stopped by hand at 03:44, with the
+  make no clock edit. The run was stopped at 03:44, with the
   reduced outline in its first repair pass.
 * make-signoff-4: ``make signoff`` in the same clone after a fast-forward to
   7f0b60e, whose clock pass moves such a leaf for a least gain of 0.05 ns.
@@ -33,7 +33,7 @@ Release 1.1 stays the release.
   ``repair_timing`` with RSZ-0074 (no global route tree for a buffer it had
   just inserted) while it mended setup at the picture skid's clock gate
   enable (-0.732 ns) and hold at the output ports (-1.064 ns at slow), the
-  stage's own readings. The run's reduced steps were stopped by hand.
+  stage's own readings. The run's reduced steps were stopped.
 * The cause of those readings: the port budgets' reference register
   (``at_mean_arrival`` of the SDC) was picked when the stage read the SDC,
   before the extracted wires were loaded. On the reduced layout after the

@@ -144,7 +144,7 @@ eco-repeat-2,RTL of a0753a3 (depth 8),both outlines run again from copies of mak
 review-collision-2,RTL of 069096a (depth 8),make review-collision and make review on the RTL of 069096a: 0 same-edge reads and writes of one word on every bank (a0753a3: 22 Y and 22 Cb in review_chain_444; 3 Cb in review_chain_420); the eight review tests pass with the same holds and counts; make review-bad 9 of 9 faulty copies fail,,,,,,,,,
 bench-069096a,RTL of 069096a (depth 8),"signoff run --only lock,design,bench,mutants,coverage on 069096a (SIGNOFF PARTIAL, 5 passed; 30 of 30 and 18 of 20 mutants with the same two survivors; bench_ctu_cycles 1337)",,,,,,,,,
 ci-f79eedf,RTL of 069096a (depth 8),.ci/run on a clean clone of f79eedf with an empty HOME beside make-signoff-3 (13 of 13 passed in 9.8 min),,,,,,,,,
-make-signoff-3,RTL of 069096a (depth 8),"make signoff in a clean clone of 069096a: synthesis to routing in 30 (base) and 41 (reduced) minutes; stopped by hand at 03:44 after the base's last-fix stage read port skew 0.524-0.525 ns at slow (u_ilf_skid.out_data[13]) in all five passes",,,,,,,,,release.rst
+make-signoff-3,RTL of 069096a (depth 8),"make signoff in a clean clone of 069096a: synthesis to routing in 30 (base) and 41 (reduced) minutes; stopped at 03:44 after the base's last-fix stage read port skew 0.524-0.525 ns at slow (u_ilf_skid.out_data[13]) in all five passes",,,,,,,,,release.rst
 make-signoff-4,RTL of 069096a (depth 8),"make signoff in the same clone at 7f0b60e (stages through antenna and fill unchanged): base SIGNOFF PASS (29 passed; port skew 0.459 ns); reduced last-fix stage stopped with RSZ-0074 in its second repair pass; its check steps rebuilt the base at b228dd4 byte-equal (287fbdae) and passed scan shift, floorplan (47.01%), views, reset check and pin comparison; clock tree targets missed",,1395690,47.01,0.177,0.0,0.029 (fast),0,0,release.rst
 probe-ref-1,RTL of 069096a (depth 8),"scratch OpenSTA at slow on the reduced databases of make-signoff-4: SDC read before the extracted wires picks u_recon.residual[130] as the port budgets' reference, whose clock comes at 4.025 ns against the extracted mean of 2.836 ns (output port hold -1.091 ns); read after them, hold +0.082 ns and setup -0.179 ns",,,,,,,,,release.rst
 reduced-fix-16,RTL of 069096a (depth 8),"make VARIANT=reduced final at b228dd4 in the clone of make-signoff-4 (last-fix stage and after): last-fix readings hold +0.091 ns, setup -0.176 to -0.183 ns at slow (Cr odd upper bank capture), not met by the repair passes; scan shift, floorplan (53.45%) and views (make VARIANT=reduced views) pass, clock tree targets missed",,1432316,53.45,-0.183,-1.584,0.015 (fast),0,0,release.rst
