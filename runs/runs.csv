@@ -152,3 +152,4 @@ signoff-reduced-5,RTL of 069096a (depth 8),"whole recorded sign-off of reduced-f
 signoff-10,RTL of 069096a (depth 8),whole recorded sign-off of the base database 287fbdae from the checkout of b228dd4 in the clone of make-signoff-4 (SIGNOFF PASS; 29 passed; the same figures as make-signoff-4's sign-off of the same database),,1395695,47.01,0.177,0.0,0.029 (fast),0,0,release.rst
 ci-49baa20,RTL of 069096a (depth 8),.ci/run on a clean clone of 49baa20 with an empty HOME beside signoff-10 (13 of 13 passed in 10.0 min),,,,,,,,,
 probe-sram-move-1,RTL of 069096a (depth 8),"scratch OpenSTA at slow on reduced-fix-16's final database with its nominal SPEF (worst setup -0.073 ns there, -0.183 ns at sign-off's 1.12 times capacitance): the Cr odd upper bank's two clock pins reconnected to delaybuf_193's net (no wire for them) give its capture paths +0.767 ns, and the Cr even upper bank's capture paths then lead at -0.017 ns; nothing written",,,,,,,,,release.rst
+ci-70a1403,RTL of 069096a (depth 8),.ci/run on a clean clone of 70a1403 with an empty HOME (13 of 13 passed in 8.1 min),,,,,,,,,

@@ -284,11 +284,11 @@ Closed:
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: a clean clone of 49baa20 with an empty HOME passed 13 of 13 in 10.0
-  minutes beside a sign-off run (`.ci/run`, the test command `make ci`; the
-  collision test is the 13th), as did f79eedf in 9.8 minutes. The commits
-  after 49baa20 change only records. Earlier: fbbeabb, 12 of 12 in 11.0
-  minutes.
+* CI: a clean clone of 70a1403 with an empty HOME passed 13 of 13 in 8.1
+  minutes (`.ci/run`, the test command `make ci`; the collision test is the
+  13th), as did 49baa20 in 10.0 minutes beside a sign-off run and f79eedf
+  in 9.8 minutes. The commits after 70a1403 change only records. Earlier:
+  fbbeabb, 12 of 12 in 11.0 minutes.
 
 Open:
 
