@@ -20,7 +20,7 @@ module ibc_chroma_walk (
   input  logic [5:0]  luma_row,
   input  logic [3:0]  luma_group,
   input  logic [3:0]  fifo_reserved,
-  input  logic [2:0]  far_count,
+  input  logic [3:0]  far_count,
   input  logic        far_arriving,
   output logic        issue,
   output logic        produce,
@@ -499,7 +499,7 @@ module ibc_chroma_walk (
   logic [1:0] incoming_pops;
   logic incoming_produce;
   logic [1:0] c1_pops;
-  logic [3:0] far_next;
+  logic [4:0] far_next;
   logic stay_ok;
   logic issue_ok;
   logic fresh_ok;
@@ -508,7 +508,7 @@ module ibc_chroma_walk (
   assign incoming_near = spare_valid ? spare_bundle[51] : next_bundle[51];
   assign incoming_pops = spare_valid ? spare_bundle[35:34] : next_bundle[35:34];
   assign incoming_produce = spare_valid ? spare_bundle[4] : next_bundle[4];
-  assign far_next = {1'b0, far_count} + {3'b0, far_arriving} - {2'b0, c1_pops};
+  assign far_next = {1'b0, far_count} + {4'b0, far_arriving} - {3'b0, c1_pops};
 
   // a unit may be read ahead of luma only when it does not touch the unit luma is finishing
   function automatic logic order_ok(input logic [4:0] unit, input logic near, input logic [4:0] front);
@@ -519,13 +519,13 @@ module ibc_chroma_walk (
 
   assign stay_ok = order_ok(candidate_unit, candidate_near, front_pointer)
                 && (!candidate_produce || fifo_reserved < 4'd8)
-                && far_next >= {2'b0, candidate_pops};
+                && far_next >= {3'b0, candidate_pops};
   assign issue_ok = order_ok(incoming_unit, incoming_near, front_pointer)
                  && (!incoming_produce || {1'b0, fifo_reserved} + {4'b0, candidate_produce} < 5'd8)
-                 && far_next >= {2'b0, candidate_pops} + {2'b0, incoming_pops};
+                 && far_next >= {3'b0, candidate_pops} + {3'b0, incoming_pops};
   assign fresh_ok = order_ok(incoming_unit, incoming_near, front_pointer)
                  && (!incoming_produce || fifo_reserved < 4'd8)
-                 && far_next >= {2'b0, incoming_pops};
+                 && far_next >= {3'b0, incoming_pops};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

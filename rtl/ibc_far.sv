@@ -12,10 +12,10 @@ module ibc_far (
   output logic        log_room,
   input  logic [1:0]  plan_batch,
   output logic [1:0]  fill_batch,
-  output logic [2:0]  luma_count,
-  output logic        luma_arriving,
+  output logic [3:0]  luma_count,
+  output logic [1:0]  luma_arriving,
   input  logic [1:0]  luma_pop,
-  output logic [2:0]  chroma_count,
+  output logic [3:0]  chroma_count,
   output logic        chroma_arriving,
   input  logic [1:0]  chroma_pop,
   input  logic        chroma_420,
@@ -134,17 +134,23 @@ module ibc_far (
   logic batch_complete;
   logic write_valid;
   logic write_pair;
+  logic [1:0] write_half;
   logic [7:0] write_address;
   logic [95:0] write_data;
   logic write_clk;
 
+  // in 4:2:0 a luma group is 32 bits, so two share a word: the even group in the low
+  // macro and the odd one in the low bits of the high macro, each written alone
+  logic luma_packed;
+  logic fill_packed;
+  assign luma_packed = chroma_420;
+  assign fill_packed = luma_packed && !log_head_chroma;
+
   assign fill_pair = fill_batch[0];
-  // the fill and the reader share the single port of the pair being filled. a beat goes
-  // first, except in the cycle after it held a read back, so that neither side starves.
-  // the beat therefore never waits on the read decision, which comes late in the cycle.
-  logic fill_yield;
-  assign fill_ready = !log_empty && log_head_batch == fill_pair && !pair_full[fill_pair]
-                   && !(fill_yield && read_pair == fill_pair);
+  // the fill and the reader share the single port of the pair being filled. a beat always
+  // goes first, because a fill that falls behind stalls every later read. the reader waits
+  // at most for the rest of the batch, and the beat never waits on the read decision.
+  assign fill_ready = !log_empty && log_head_batch == fill_pair && !pair_full[fill_pair];
   assign fill_accept = fill_valid && fill_ready;
   assign fill_last_beat = beats_taken + 8'd1 == log_head_count;
   assign batch_complete = plan_batch != fill_batch && (log_empty || log_head_batch != fill_pair)
@@ -160,12 +166,20 @@ module ibc_far (
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pair <= 1'b0;
+      write_half <= '0;
       write_address <= '0;
       write_data <= '0;
     end else begin
       write_pair <= fill_pair;
-      write_address <= log_head_chroma ? 8'(9'd255 - fill_chroma) : fill_luma[7:0];
-      write_data <= fill_data;
+      write_half <= fill_packed ? {fill_luma[0], !fill_luma[0]} : 2'b11;
+      if (log_head_chroma)
+        write_address <= 8'(9'd255 - fill_chroma);
+      else if (fill_packed)
+        write_address <= fill_luma[8:1];
+      else
+        write_address <= fill_luma[7:0];
+      write_data[47:0] <= fill_data[47:0];
+      write_data[95:48] <= fill_packed ? {16'b0, fill_data[31:0]} : fill_data[95:48];
     end
   end
 
@@ -175,8 +189,9 @@ module ibc_far (
   logic [8:0] read_chroma;
   logic luma_left;
   logic chroma_left;
-  logic [2:0] luma_flight;
-  logic [2:0] chroma_flight;
+  logic [3:0] luma_flight;
+  logic [3:0] chroma_flight;
+  logic luma_two;
   logic luma_space;
   logic chroma_space;
   logic prefer_chroma;
@@ -185,6 +200,8 @@ module ibc_far (
   logic [7:0] read_address;
   logic [1:0] read_stream;
   logic read_stream_pair;
+  logic read_two;
+  logic read_odd;
 
   // the reader follows the fill within the batch being filled
   // the limits of the read pair are registered, so the reader sees a beat a cycle after it
@@ -202,8 +219,11 @@ module ibc_far (
   assign chroma_limit = pair_full[read_pair] ? pair_chroma_groups[read_pair] : fill_chroma;
   assign luma_left = read_luma != luma_limit_q;
   assign chroma_left = read_chroma != chroma_limit_q;
-  assign luma_space = {1'b0, luma_count} + luma_flight < 4'd4;
-  assign chroma_space = {1'b0, chroma_count} + chroma_flight < 4'd4;
+  // a queue entry is free again five cycles after its read is chosen, so each stream may
+  // have up to 8 groups queued or in flight to keep one read a cycle going
+  assign luma_space = {1'b0, luma_count} + {1'b0, luma_flight} <= 5'd6;
+  assign chroma_space = {1'b0, chroma_count} + {1'b0, chroma_flight} < 5'd8;
+  assign luma_two = luma_packed && !read_luma[0] && read_luma[8:1] != luma_limit_q[8:1];
   logic luma_pick;
   logic chroma_pick;
   logic read_blocked;
@@ -237,8 +257,9 @@ module ibc_far (
       read_address <= '0;
       read_stream <= '0;
       read_stream_pair <= 1'b0;
+      read_two <= 1'b0;
+      read_odd <= 1'b0;
       log_room <= 1'b0;
-      fill_yield <= 1'b0;
       read_settled <= 1'b0;
       luma_limit_q <= '0;
       chroma_limit_q <= '0;
@@ -246,7 +267,6 @@ module ibc_far (
       log_write <= log_write + {6'b0, log_push_q && !log_merge};
       log_room <= log_used + {6'b0, log_push_q} + {6'b0, log_push} < 7'd63;
       write_valid <= fill_accept;
-      fill_yield <= read_blocked && (luma_pick || chroma_pick);
       read_settled <= !batch_read;
       luma_limit_q <= luma_limit;
       chroma_limit_q <= chroma_limit;
@@ -273,11 +293,18 @@ module ibc_far (
       end
 
       read_valid <= read_luma_now || read_chroma_now;
-      read_address <= read_chroma_now ? 8'(9'd255 - read_chroma) : read_luma[7:0];
+      if (read_chroma_now)
+        read_address <= 8'(9'd255 - read_chroma);
+      else if (luma_packed)
+        read_address <= read_luma[8:1];
+      else
+        read_address <= read_luma[7:0];
       read_stream <= {read_chroma_now, read_luma_now};
       read_stream_pair <= read_pair;
+      read_two <= luma_two;
+      read_odd <= luma_packed && read_luma[0];
       if (read_luma_now)
-        read_luma <= read_luma + 9'd1;
+        read_luma <= read_luma + (luma_two ? 9'd2 : 9'd1);
       if (read_chroma_now)
         read_chroma <= read_chroma + 9'd1;
       if (read_luma_now || read_chroma_now)
@@ -296,8 +323,8 @@ module ibc_far (
   logic [47:0] p0_high_data;
   logic [47:0] p1_low_data;
   logic [47:0] p1_high_data;
-  logic p0_enable;
-  logic p1_enable;
+  logic p0_read;
+  logic p1_read;
   logic p0_write;
   logic p1_write;
   logic [7:0] p0_address;
@@ -305,14 +332,14 @@ module ibc_far (
 
   assign p0_write = write_valid && !write_pair;
   assign p1_write = write_valid && write_pair;
-  assign p0_enable = p0_write || (read_valid && !read_stream_pair);
-  assign p1_enable = p1_write || (read_valid && read_stream_pair);
+  assign p0_read = read_valid && !read_stream_pair;
+  assign p1_read = read_valid && read_stream_pair;
   assign p0_address = p0_write ? write_address : read_address;
   assign p1_address = p1_write ? write_address : read_address;
 
   ibc_sram_1p u_far_p0_low (
     .clk(clk),
-    .en(p0_enable),
+    .en((p0_write && write_half[0]) || p0_read),
     .wr(p0_write),
     .addr(p0_address),
     .wr_data(write_data[47:0]),
@@ -321,7 +348,7 @@ module ibc_far (
 
   ibc_sram_1p u_far_p0_high (
     .clk(clk),
-    .en(p0_enable),
+    .en((p0_write && write_half[1]) || p0_read),
     .wr(p0_write),
     .addr(p0_address),
     .wr_data(write_data[95:48]),
@@ -330,7 +357,7 @@ module ibc_far (
 
   ibc_sram_1p u_far_p1_low (
     .clk(clk),
-    .en(p1_enable),
+    .en((p1_write && write_half[0]) || p1_read),
     .wr(p1_write),
     .addr(p1_address),
     .wr_data(write_data[47:0]),
@@ -339,40 +366,46 @@ module ibc_far (
 
   ibc_sram_1p u_far_p1_high (
     .clk(clk),
-    .en(p1_enable),
+    .en((p1_write && write_half[1]) || p1_read),
     .wr(p1_write),
     .addr(p1_address),
     .wr_data(write_data[95:48]),
     .rd_data(p1_high_data)
   );
 
-  // far read registers: one small queue per stream
+  // far read registers: one queue of 8 groups per stream
   // the read pointers are one-hot, because each drives the head and the next-head mux of
   // every bit of its queue
-  function automatic logic [3:0] advance(input logic [3:0] pointer, input logic [1:0] count);
-    advance = 4'((({pointer, pointer} << count) >> 4));
+  function automatic logic [7:0] advance(input logic [7:0] pointer, input logic [1:0] count);
+    advance = 8'((({pointer, pointer} << count) >> 8));
   endfunction
 
   logic [1:0] data_stream;
   logic data_pair;
+  logic data_two;
+  logic data_odd;
   logic [95:0] read_data;
-  logic [95:0] luma_entries [4];
-  logic [63:0] chroma_entries [4];
-  logic [1:0] luma_write;
-  logic [3:0] luma_read;
-  logic [1:0] chroma_write;
-  logic [3:0] chroma_read;
+  logic [95:0] luma_entries [8];
+  logic [63:0] chroma_entries [8];
+  logic [2:0] luma_write;
+  logic [7:0] luma_read;
+  logic [2:0] chroma_write;
+  logic [7:0] chroma_read;
+  logic [1:0] luma_groups_in;
 
   assign read_data = data_pair ? {p1_high_data, p1_low_data} : {p0_high_data, p0_low_data};
+  assign luma_groups_in = {1'b0, data_stream[0]} + {1'b0, data_stream[0] && data_two};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_stream <= '0;
       data_pair <= 1'b0;
+      data_two <= 1'b0;
+      data_odd <= 1'b0;
       luma_write <= '0;
-      luma_read <= 4'd1;
+      luma_read <= 8'd1;
       chroma_write <= '0;
-      chroma_read <= 4'd1;
+      chroma_read <= 8'd1;
       luma_count <= '0;
       chroma_count <= '0;
       luma_flight <= '0;
@@ -380,42 +413,52 @@ module ibc_far (
     end else begin
       data_stream <= read_valid ? read_stream : 2'b00;
       data_pair <= read_stream_pair;
-      luma_write <= luma_write + {1'b0, data_stream[0]};
-      chroma_write <= chroma_write + {1'b0, data_stream[1]};
+      data_two <= read_two;
+      data_odd <= read_odd;
+      luma_write <= luma_write + {1'b0, luma_groups_in};
+      chroma_write <= chroma_write + {2'b0, data_stream[1]};
       luma_read <= advance(luma_read, luma_pop);
       chroma_read <= advance(chroma_read, chroma_pop);
-      luma_count <= luma_count + {2'b0, data_stream[0]} - {1'b0, luma_pop};
-      chroma_count <= chroma_count + {2'b0, data_stream[1]} - {1'b0, chroma_pop};
-      luma_flight <= luma_flight + {2'b0, read_luma_now} - {2'b0, data_stream[0]};
-      chroma_flight <= chroma_flight + {2'b0, read_chroma_now} - {2'b0, data_stream[1]};
+      luma_count <= luma_count + {2'b0, luma_groups_in} - {2'b0, luma_pop};
+      chroma_count <= chroma_count + {3'b0, data_stream[1]} - {2'b0, chroma_pop};
+      luma_flight <= luma_flight + {2'b0, read_luma_now && luma_two, read_luma_now && !luma_two} - {2'b0, luma_groups_in};
+      chroma_flight <= chroma_flight + {3'b0, read_chroma_now} - {3'b0, data_stream[1]};
     end
   end
 
-  for (genvar slot = 0; slot < 4; slot++) begin : g_queue
+  for (genvar slot = 0; slot < 8; slot++) begin : g_queue
+    logic luma_first;
+    logic luma_second;
     logic luma_clk;
     logic chroma_clk;
     logic [95:0] luma_entry;
     logic [63:0] chroma_entry;
 
+    assign luma_first = luma_write == 3'(slot);
+    assign luma_second = data_two && luma_write + 3'd1 == 3'(slot);
+
     ibc_clock_gate u_luma_gate (
       .clk(clk),
-      .enable(data_stream[0] && luma_write == 2'(slot)),
+      .enable(data_stream[0] && (luma_first || luma_second)),
       .test_enable(scan_en),
       .gated_clk(luma_clk)
     );
 
     ibc_clock_gate u_chroma_gate (
       .clk(clk),
-      .enable(data_stream[1] && chroma_write == 2'(slot)),
+      .enable(data_stream[1] && chroma_write == 3'(slot)),
       .test_enable(scan_en),
       .gated_clk(chroma_clk)
     );
 
+    // the odd group of a packed word comes from the high macro
     always_ff @(posedge luma_clk or negedge rst_n) begin
-      if (!rst_n)
+      if (!rst_n) begin
         luma_entry <= '0;
-      else
-        luma_entry <= read_data;
+      end else begin
+        luma_entry[95:32] <= read_data[95:32];
+        luma_entry[31:0] <= luma_second || data_odd ? read_data[79:48] : read_data[31:0];
+      end
     end
 
     always_ff @(posedge chroma_clk or negedge rst_n) begin
@@ -429,7 +472,7 @@ module ibc_far (
     assign chroma_entries[slot] = chroma_entry;
   end
 
-  assign luma_arriving = data_stream[0];
+  assign luma_arriving = luma_groups_in;
   assign chroma_arriving = data_stream[1];
 
   // F1: groups for alignment
@@ -445,11 +488,11 @@ module ibc_far (
     luma_head_next = '0;
     far_chroma_head = '0;
     far_chroma_head_next = '0;
-    for (int slot = 0; slot < 4; slot++) begin
+    for (int slot = 0; slot < 8; slot++) begin
       luma_head = luma_head | (luma_entries[slot] & {96{luma_read[slot]}});
-      luma_head_next = luma_head_next | (luma_entries[(slot + 1) % 4] & {96{luma_read[slot]}});
+      luma_head_next = luma_head_next | (luma_entries[(slot + 1) % 8] & {96{luma_read[slot]}});
       far_chroma_head = far_chroma_head | (chroma_entries[slot] & {64{chroma_read[slot]}});
-      far_chroma_head_next = far_chroma_head_next | (chroma_entries[(slot + 1) % 4] & {64{chroma_read[slot]}});
+      far_chroma_head_next = far_chroma_head_next | (chroma_entries[(slot + 1) % 8] & {64{chroma_read[slot]}});
     end
   end
 

@@ -19,8 +19,8 @@ module ibc_walk (
   input  logic [4:0]  residual_level,
   input  logic        residual_push,
   input  logic [3:0]  output_used_next,
-  input  logic [2:0]  far_count,
-  input  logic        far_arriving,
+  input  logic [3:0]  far_count,
+  input  logic [1:0]  far_arriving,
   input  logic [3:0]  chroma_credit,
   input  logic        chroma_credit_add,
   input  logic        output_empty,
@@ -511,7 +511,7 @@ module ibc_walk (
   logic [2:0] residual_pending;
   logic [3:0] output_pending;
   logic [5:0] residual_next;
-  logic [3:0] far_next;
+  logic [4:0] far_next;
   logic [4:0] credit_next;
   logic residual_ok_stay;
   logic residual_ok_issue;
@@ -530,15 +530,15 @@ module ibc_walk (
   assign output_pending = {1'b0, residual_pending} + {3'b0, flight_valid_q[2]} + {3'b0, flight_valid_q[3]}
                         + {3'b0, flight_valid_q[4]};
   assign residual_next = {1'b0, residual_level} + {5'b0, residual_push} - {5'b0, flight_valid_q[2]};
-  assign far_next = {1'b0, far_count} + {3'b0, far_arriving} - {2'b0, f1_pops};
+  assign far_next = {1'b0, far_count} + {3'b0, far_arriving} - {3'b0, f1_pops};
   assign credit_next = {1'b0, chroma_credit} + {4'b0, chroma_credit_add};
   assign residual_ok_stay = residual_next > {3'b0, residual_pending};
   assign residual_ok_issue = residual_next > {3'b0, residual_pending} + 6'd1;
   assign output_ok_stay = {1'b0, output_used_next} + {1'b0, output_pending} < 5'd8;
   assign output_ok_issue = {1'b0, output_used_next} + {1'b0, output_pending} < 5'd7;
-  assign far_ok_stay = far_next >= {2'b0, candidate_pops};
-  assign far_ok_issue = far_next >= {2'b0, candidate_pops} + {2'b0, incoming_pops};
-  assign far_ok_fresh = far_next >= {2'b0, incoming_pops};
+  assign far_ok_stay = far_next >= {3'b0, candidate_pops};
+  assign far_ok_issue = far_next >= {3'b0, candidate_pops} + {3'b0, incoming_pops};
+  assign far_ok_fresh = far_next >= {3'b0, incoming_pops};
   assign chroma_ok_stay = !candidate_chroma_fifo || credit_next != 5'd0;
   assign chroma_ok_issue = !incoming_chroma_fifo || credit_next > {4'b0, candidate_chroma_fifo};
   assign chroma_ok_fresh = !incoming_chroma_fifo || credit_next != 5'd0;

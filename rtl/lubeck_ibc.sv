@@ -183,10 +183,10 @@ module lubeck_ibc #(
   logic [118:0] stage_pic_data;
   logic [3:0] output_used_next;
   logic output_empty;
-  logic far_luma_arriving;
+  logic [1:0] far_luma_arriving;
   logic far_chroma_arriving;
-  logic [2:0] far_luma_count;
-  logic [2:0] far_chroma_count;
+  logic [3:0] far_luma_count;
+  logic [3:0] far_chroma_count;
   logic [1:0] far_luma_pop;
   logic [1:0] far_chroma_pop;
   logic [1:0] fill_batch;

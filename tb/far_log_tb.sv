@@ -24,10 +24,10 @@ module far_log_tb;
   logic         log_room;
   logic [1:0]   plan_batch = '0;
   logic [1:0]   fill_batch;
-  logic [2:0]   luma_count;
-  logic         luma_arriving;
+  logic [3:0]   luma_count;
+  logic [1:0]   luma_arriving;
   logic [1:0]   luma_pop = '0;
-  logic [2:0]   chroma_count;
+  logic [3:0]   chroma_count;
   logic         chroma_arriving;
   logic [1:0]   chroma_pop = '0;
   logic         chroma_420 = 1'b1;
@@ -322,21 +322,21 @@ module far_log_tb;
   int luma_arrived = 0;
   logic [31:0] luma_a_before;
   logic [63:0] chroma_a_before;
-  logic [2:0] luma_count_before = '0;
-  logic luma_arriving_before = 1'b0;
+  logic [3:0] luma_count_before = '0;
+  logic [1:0] luma_arriving_before = '0;
 
   always @(negedge clk) begin
     beat_record first;
     beat_record second;
 
     if (rst_n) begin
-      if (luma_count !== luma_count_before + 3'(luma_arriving_before) - 3'(luma_pop))
+      if (luma_count !== luma_count_before + 4'(luma_arriving_before) - 4'(luma_pop))
         report($sformatf("luma_count is %0d after %0d with %0d arriving and %0d popped",
                          luma_count, luma_count_before, luma_arriving_before, luma_pop));
-      if (luma_count > 3'd4)
+      if (luma_count > 4'd8)
         report($sformatf("luma_count is %0d", luma_count));
       if (luma_arriving) begin
-        luma_arrived++;
+        luma_arrived += int'(luma_arriving);
         if (luma_arrived > luma_accepted)
           report("a luma group arrived in the read queue before its beat was taken");
       end
@@ -377,8 +377,8 @@ module far_log_tb;
         luma_stage = 0;
       end
 
-      if (luma_stage == 0 && luma_count > 3'd0 && chance(100 - read_pause)) begin
-        luma_take = luma_count >= 3'd2 && chance(50) ? 2 : 1;
+      if (luma_stage == 0 && luma_count > 4'd0 && chance(100 - read_pause)) begin
+        luma_take = luma_count >= 4'd2 && chance(50) ? 2 : 1;
         luma_issue = 1'b1;
         luma_load_a = luma_take == 2;
         luma_a_from_head = luma_take == 2;
@@ -396,7 +396,7 @@ module far_log_tb;
   int chroma_take = 0;
   int chroma_arrived = 0;
   logic [63:0] chroma_a_kept;
-  logic [2:0] chroma_count_before = '0;
+  logic [3:0] chroma_count_before = '0;
   logic chroma_arriving_before = 1'b0;
 
   always @(negedge clk) begin
@@ -404,10 +404,10 @@ module far_log_tb;
     beat_record second;
 
     if (rst_n) begin
-      if (chroma_count !== chroma_count_before + 3'(chroma_arriving_before) - 3'(chroma_pop))
+      if (chroma_count !== chroma_count_before + 4'(chroma_arriving_before) - 4'(chroma_pop))
         report($sformatf("chroma_count is %0d after %0d with %0d arriving and %0d popped",
                          chroma_count, chroma_count_before, chroma_arriving_before, chroma_pop));
-      if (chroma_count > 3'd4)
+      if (chroma_count > 4'd8)
         report($sformatf("chroma_count is %0d", chroma_count));
       if (chroma_arriving) begin
         chroma_arrived++;
@@ -443,7 +443,7 @@ module far_log_tb;
         chroma_stage = 0;
       end
 
-      if (chroma_420 && chroma_stage == 0 && chroma_count > 3'd0 && chance(100 - read_pause)) begin
+      if (chroma_420 && chroma_stage == 0 && chroma_count > 4'd0 && chance(100 - read_pause)) begin
         chroma_take = chroma_count >= 3'd2 && chance(50) ? 2 : 1;
         chroma_issue = 1'b1;
         chroma_load_a = chroma_take == 2;
