@@ -70,7 +70,8 @@
       "+test=walk +flow=random +seed=2",
       "+test=chroma420 +flow=random +seed=3",
       "+test=errors +flow=random +seed=4",
-      "+test=core_reset +flow=random +seed=5"
+      "+test=core_reset +flow=random +seed=5",
+      "+test=far_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,6 +14,7 @@ DEFAULTS = {
     "split": (0.70, 0.60, 0.50),
     "part_shares": (0.60, 0.20, 0.20),
     "odd_share": 0.30,
+    "tu_depths": (0, 0, 1, 1, 2, 3),
     "act_share": 0.30,
     "lossless_share": 0.15,
     "clip_share": 0.03,
@@ -39,6 +40,8 @@ def make_stream(width_ctus, height_ctus, chroma_420, seed, kind="workload", **op
                     (default 0.70, 0.60, 0.50)
     part_shares     shares of 2Nx2N, 2NxN and Nx2N among IBC units
     odd_share       4:2:0 only, chance of an odd vector component (default 0.30)
+    tu_depths       tu_depth values drawn from with equal chance, so repeats
+                    weight a depth (default 0, 0, 1, 1, 2, 3)
     act_share       4:4:4 only, chance of act on an IBC unit (default 0.30)
     lossless_share  chance of lossless on an IBC unit (default 0.15)
     clip_share      chance of a large IBC residual that forces clipping
@@ -114,7 +117,7 @@ class _Generator:
         cu_x, cu_y = ctu_x * CTU_SIZE + x, ctu_y * CTU_SIZE + y
         category = self.choose_category(size * size)
         fields = {"x": x // 8, "y": y // 8, "size": size.bit_length() - 4, "last": last,
-                  "tu_depth": rng.choice((0, 0, 1, 1, 2, 3))}
+                  "tu_depth": rng.choice(settings["tu_depths"])}
 
         vectors = None
         if category != DIRECT:

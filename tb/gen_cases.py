@@ -472,6 +472,23 @@ def far_batch_case():
     return picture
 
 
+def far_rate_case(name, vector, tu_depth, copies, counted, latency=(64, 256)):
+    # 6 by 2 CTUs of one 64x64 unit each, direct but for the CTUs in copies.
+    # rate.hex names the two CTU ends that the bench counts between, the far
+    # row width and the fill latency.
+    direct = ({"x": 0, "y": 0, "size": 3}, [])
+    copy = ({"x": 0, "y": 0, "size": 3, "ibc": 1, "tu_depth": tu_depth}, [vector])
+    ctus = [[copy if ctu in copies else direct] for ctu in range(12)]
+    commands, residuals = make_stream(6, 2, False, 71, kind="directed", ctus=ctus)
+    result = IbcModel(6, 2, False).run(commands, residuals)
+    write_result(name, 6, 2, False, commands, residuals, result)
+    with open(CASES / name / "rate.hex", "w") as stream:
+        stream.write(NOTE + "\n")
+        stream.write("// first and last CTU end counted, far row width, fill latency low and high\n")
+        for value in (*counted, min(32, 64 >> tu_depth), *latency):
+            stream.write(f"{value:08x}\n")
+
+
 def write_span(name, picture):
     # The fill latency of the model is its own random draw, so only cases
     # without far groups have a cycle count that the bench can hold exactly.
@@ -566,6 +583,11 @@ def held_case():
 def main():
     stream_case("workload_444", 8, 8, False, 1)
     stream_case("workload_420", 8, 8, True, 2)
+    for seed in (5, 6, 7):
+        stream_case(f"workload_420_dense_{seed}", 8, 8, True, seed, split=(0.75, 0.60, 0.50),
+                    part_shares=(0.40, 0.30, 0.30), odd_share=0.50, tu_depths=(0, 1, 2, 3))
+    for seed in (8, 9, 10):
+        stream_case(f"workload_420_{seed}", 8, 8, True, seed)
     stream_case("backpressure_444", 3, 2, False, 3)
     stream_case("backpressure_420", 3, 2, True, 4)
 
@@ -594,6 +616,16 @@ def main():
     write_case("walk_hazard_444", hazard_case(False, 56))
     write_case("walk_hazard_420", hazard_case(True, 57))
     write_case("walk_far_batch", far_batch_case())
+
+    # A vector to the right takes the last CTU's reference off the picture, so that unit is in
+    # error and reads the window at full rate. The count stops at the CTU before it.
+    above = range(6, 12)
+    left = range(3, 6)
+    far_rate_case("far_rate_above", (0, -64), 1, above, (6, 11), (0, 0))
+    far_rate_case("far_rate_above_shift", (3, -64), 1, above, (6, 10), (0, 0))
+    far_rate_case("far_rate_left", (-128, 0), 1, left, (2, 5), (0, 0))
+    far_rate_case("far_rate_left_shift", (-130, 0), 1, left, (2, 5))
+    far_rate_case("far_rate_above_rows_16", (5, -64), 2, above, (6, 10))
 
     for name, picture in (("span_chain_444", hazard_case(False, 59)),
                           ("span_columns_shared_420", column_case(True)),

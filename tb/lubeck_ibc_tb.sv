@@ -7,6 +7,7 @@ module lubeck_ibc_tb;
   localparam int MAX_CTUS = 16;
   localparam int PLANE_GROUPS = MAX_CTUS * 16;
   localparam int CHROMA_GROUPS = MAX_CTUS * 8;
+  localparam int CTU_CYCLE_LIMIT = 1400;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_PIC_SIZE = 12'h004;
@@ -176,6 +177,13 @@ module lubeck_ibc_tb;
   bit command_holds = 1'b0;
   int ctu_words [MAX_CTUS * MAX_CTUS];
   int ctu_accepted [MAX_CTUS * MAX_CTUS];
+  int ctu_filtered [MAX_CTUS * MAX_CTUS];
+  longint ctu_end [MAX_CTUS * MAX_CTUS];
+  logic [31:0] rate_memory [5];
+  bit rate_case = 1'b0;
+  int rate_first = 0;
+  int rate_last = 0;
+  int rate_width = 0;
 
   // stream progress
   bit stream_enable = 1'b0;
@@ -210,6 +218,8 @@ module lubeck_ibc_tb;
   fill_request_t fill_queue [$];
   int fill_beat = 0;
   int fill_requests = 0;
+  int fill_latency_low = 64;
+  int fill_latency_high = 256;
   bit fillreq_checked = 1'b0;
 
   // register manager
@@ -427,14 +437,38 @@ module lubeck_ibc_tb;
     end
   endfunction
 
+  function automatic int word_ctu(input logic [9:0] x, input logic [10:0] y);
+    if (int'(x) >= pic_width * 16 || int'(y) >= pic_height * 64) begin
+      return -1;
+    end
+    return int'(y) / 64 * pic_width + int'(x) / 16;
+  endfunction
+
+  // a CTU ends when the later of the two ports takes its last step
+  function automatic void count_end(input int ctu);
+    if (ctu_accepted[ctu] == ctu_words[ctu] && ctu_filtered[ctu] == ctu_words[ctu]) begin
+      ctu_end[ctu] = cycle;
+    end
+  endfunction
+
+  function automatic void count_filtered(input logic [9:0] x, input logic [10:0] y);
+    int ctu;
+    ctu = word_ctu(x, y);
+    if (ctu >= 0) begin
+      ctu_filtered[ctu]++;
+      count_end(ctu);
+    end
+  endfunction
+
   function automatic void store_word(input logic [9:0] x, input logic [10:0] y, input logic [95:0] data);
     int ctu;
     int chroma_index;
-    if (int'(x) >= pic_width * 16 || int'(y) >= pic_height * 64) begin
+    ctu = word_ctu(x, y);
+    if (ctu < 0) begin
       return;
     end
-    ctu = int'(y) / 64 * pic_width + int'(x) / 16;
     ctu_accepted[ctu]++;
+    count_end(ctu);
     plane_memory[int'(y) * PLANE_GROUPS + int'(x)] = data;
     if (chroma_420 && !y[0]) begin
       chroma_index = int'(y) / 2 * CHROMA_GROUPS + int'(x) / 2;
@@ -472,6 +506,7 @@ module lubeck_ibc_tb;
     end
     if (checking && ilf_valid && ilf_ready) begin
       check_word("ilf", ilf_index, ilf_x, ilf_y, ilf_data);
+      count_filtered(ilf_x, ilf_y);
       ilf_index++;
       progress_cycle = cycle;
     end
@@ -517,7 +552,7 @@ module lubeck_ibc_tb;
         request.x = int'(fillreq_x);
         request.y = int'(fillreq_y);
         request.count = int'(fillreq_count);
-        request.due = cycle + longint'($urandom_range(256, 64));
+        request.due = cycle + longint'($urandom_range(fill_latency_high, fill_latency_low));
         fill_queue.push_back(request);
         fill_requests++;
       end
@@ -827,10 +862,23 @@ module lubeck_ibc_tb;
     if (command_holds) begin
       $readmemh({directory, "holds.hex"}, hold_memory, 0, command_count - 1);
     end
+    rate_case = file_exists({directory, "rate.hex"});
+    fill_latency_low = 64;
+    fill_latency_high = 256;
+    if (rate_case) begin
+      $readmemh({directory, "rate.hex"}, rate_memory);
+      rate_first = int'(rate_memory[0]);
+      rate_last = int'(rate_memory[1]);
+      rate_width = int'(rate_memory[2]);
+      fill_latency_low = int'(rate_memory[3]);
+      fill_latency_high = int'(rate_memory[4]);
+    end
 
     for (int ctu = 0; ctu < MAX_CTUS * MAX_CTUS; ctu++) begin
       ctu_words[ctu] = 0;
       ctu_accepted[ctu] = 0;
+      ctu_filtered[ctu] = 0;
+      ctu_end[ctu] = 0;
     end
     for (int index = 0; index < word_count; index++) begin
       ctu_words[int'(word_memory[index][116:106]) / 64 * pic_width + int'(word_memory[index][105:96]) / 16]++;
@@ -948,23 +996,52 @@ module lubeck_ibc_tb;
 
   // runs
   task automatic run_workload();
-    longint cycles [2];
+    string names [$];
+    longint cycles;
     longint worst;
-    string names [2];
-    names[0] = "workload_444";
-    names[1] = "workload_420";
-    cycle_limit = 600000;
+    names = '{"workload_444", "workload_420", "workload_420_dense_5", "workload_420_dense_6",
+              "workload_420_dense_7", "workload_420_8", "workload_420_9", "workload_420_10"};
     worst = 0;
     foreach (names[index]) begin
+      cycle_limit = cycle + 300000;
       run_picture(names[index]);
-      cycles[index] = (end_cycle - start_cycle + longint'(case_ctus) - 1) / longint'(case_ctus);
+      cycles = (end_cycle - start_cycle + longint'(case_ctus) - 1) / longint'(case_ctus);
       $display("%s: %0d CTUs in %0d cycles, %0d cycles per CTU", names[index], case_ctus, end_cycle - start_cycle,
-               cycles[index]);
-      if (cycles[index] > worst) begin
-        worst = cycles[index];
+               cycles);
+      if (cycles > CTU_CYCLE_LIMIT) begin
+        fail($sformatf("%s: %0d cycles per CTU, above %0d", names[index], cycles, CTU_CYCLE_LIMIT));
+      end
+      if (cycles > worst) begin
+        worst = cycles;
       end
     end
     $display("FIGURE ctu_cycles %0d", worst);
+  endtask
+
+  // a far row of w pixels may take w/4 + 1 reads, so a CTU of such rows may take 1024 (w + 4) / w cycles
+  task automatic run_far_rate();
+    string names [$];
+    longint cycles;
+    longint bound;
+    names = '{"far_rate_above", "far_rate_above_shift", "far_rate_left", "far_rate_left_shift",
+              "far_rate_above_rows_16"};
+    foreach (names[index]) begin
+      cycle_limit = cycle + 100000;
+      run_picture(names[index]);
+      if (!rate_case) begin
+        fail({"no rate.hex for ", names[index]});
+        continue;
+      end
+      cycles = (ctu_end[rate_last] - ctu_end[rate_first] + longint'(rate_last - rate_first) - 1)
+               / longint'(rate_last - rate_first);
+      // w/4 + 1 reads a row, and two cycles at each change of batch of 256 groups
+      bound = 1032 * longint'(rate_width + 4) / longint'(rate_width);
+      $display("%s: %0d cycles per CTU over CTUs %0d to %0d, bound %0d for far rows of %0d", names[index], cycles,
+               rate_first + 1, rate_last, bound, rate_width);
+      if (cycles > bound) begin
+        fail($sformatf("%s: %0d cycles per CTU, above the far path bound of %0d", names[index], cycles, bound));
+      end
+    end
   endtask
 
   task automatic run_backpressure();
@@ -1260,6 +1337,7 @@ module lubeck_ibc_tb;
       "errors": run_errors();
       "chroma420": run_chroma();
       "walk": run_walk();
+      "far_rate": run_far_rate();
       default: fail({"unknown test ", test});
     endcase
 
