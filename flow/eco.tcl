@@ -27,6 +27,10 @@ set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/5_route.spef
 exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
   [file dirname [info script]]/extract.tcl >@ stdout 2>@ stderr
 read_corner_parasitics $::env(RESULTS_DIR)/5_route.spef
+# the port budgets' reference register is picked on the extracted wires, as in
+# sign-off (flow/eco_fix.tcl)
+sta::delays_invalid
+read_sdc $::env(LUBECK_SDC)
 
 report_corners "as routed"
 

@@ -62,5 +62,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/$::env(ECO_FINISH_RESULT).spef
 read_corner_parasitics $::env(RESULTS_DIR)/$::env(ECO_FINISH_RESULT).spef
+sta::delays_invalid
+read_sdc $::env(LUBECK_SDC)
 report_corners "after repair and routing"
 report_port_skew [port_registers] "after repair and routing"

@@ -35,7 +35,7 @@ read_corner_parasitics $::env(EXTRACT_SPEF)
 # The port budgets take the register nearest the mean clock arrival as their
 # reference (at_mean_arrival). The SDC read above picked it before the
 # extracted wires were loaded. In the reduced build of 7f0b60e the register so
-# picked came 0.7 ns after the extracted mean, so that this stage read hold at
+# picked came 1.19 ns after the extracted mean, so that this stage read hold at
 # the output ports at -1.06 ns and setup into the picture skid's clock gate
 # enable at -0.73 ns, where sign-off, which reads the wires before the SDC,
 # sees neither, and the second repair pass stopped in repair_timing with

@@ -637,6 +637,14 @@ puts "eco_fix: [expr {[llength $gate_moves] / 3}] clock gate entries moved up th
 # buffer, and on the reduced layout of the second leaf level the Cr even upper
 # bank came 0.61 ns after the mean and its capture registers missed setup by
 # 0.525 ns. Its clock pins themselves then move up the path by the same rule.
+# The net nearest the mean is not always enough: at the RTL of 069096a the
+# reduced build moved the Cr upper banks onto a net 0.32 ns after the mean,
+# while their capture registers' gated tree came 0.59 ns before it, and
+# sign-off read setup at -0.183 ns on those registers (run signoff-reduced-5).
+# A net is therefore taken only if the setup slack from the macro's outputs,
+# plus the gain, reaches 0.1 ns. Where no net within 0.30 ns of the mean does
+# that, the nearest net that does is taken, and failing that the one with the
+# largest gain.
 set mean_slow [expr {[dict get [lindex [::clock_arrival::measure clk] 2] slow] * 1e9}]
 set macro_moves {}
 set moved {}
@@ -689,6 +697,7 @@ foreach inst [$block getInsts] {
     lappend moved $key
     set setup_slack 1e9
     set hold_slack 1e9
+    set output_setup 1e9
     foreach other [$inst getITerms] {
       set other_net [$other getNet]
       if {$other_net eq "NULL" || [$other_net isSpecial] || [[$other getMTerm] getName] in {A_CLK B_CLK}} {
@@ -704,9 +713,15 @@ foreach inst [$block getInsts] {
         if {$slack ne "INF" && $slack < $hold_slack} {
           set hold_slack $slack
         }
+        set slack [get_property [sta_pin $other] slack_max]
+        if {$slack ne "INF" && $slack < $output_setup} {
+          set output_setup $slack
+        }
       }
     }
     set best ""
+    set best_far ""
+    set best_gain ""
     set candidate $from
     while {1} {
       set driver [driver_of $candidate]
@@ -723,12 +738,27 @@ foreach inst [$block getInsts] {
       }
       set gain [expr {$start - [slow_arrival $upstream_driver]}]
       set predicted [expr {$offset - $gain}]
-      if {$predicted < -0.30 || $setup_slack - $gain < 0.3 || $hold_slack - $gain < 0.1} {
+      if {$setup_slack - $gain < 0.3 || $hold_slack - $gain < 0.1} {
         continue
       }
-      if {$best eq "" || abs($predicted) < abs([lindex $best 2])} {
-        set best [list $candidate $gain $predicted]
+      set entry [list $candidate $gain $predicted]
+      if {$output_setup + $gain >= 0.1} {
+        if {$predicted >= -0.30 && ($best eq "" || abs($predicted) < abs([lindex $best 2]))} {
+          set best $entry
+        }
+        if {$best_far eq "" || abs($predicted) < abs([lindex $best_far 2])} {
+          set best_far $entry
+        }
       }
+      if {$best_gain eq "" || $gain > [lindex $best_gain 1]} {
+        set best_gain $entry
+      }
+    }
+    if {$best eq ""} {
+      set best $best_far
+    }
+    if {$best eq ""} {
+      set best $best_gain
     }
     if {$best eq ""} {
       puts [format "eco_fix: no net up the tree brings %s (%.3f ns late) within bounds" $pin_name $offset]
@@ -737,8 +767,8 @@ foreach inst [$block getInsts] {
     lassign $best candidate gain predicted
     lappend macro_moves $moving $from $candidate
     set names [lmap pin $moving {expr {"[[$pin getInst] getName]/[[$pin getMTerm] getName]"}}]
-    puts [format "eco_fix: %s, for %s, moves from %s to %s: %.3f ns late, %.3f ns earlier by arrival, setup slack into the macro %.3f ns, hold slack from it %.3f ns" \
-      [join $names] $pin_name [$from getName] [$candidate getName] $offset $gain $setup_slack $hold_slack]
+    puts [format "eco_fix: %s, for %s, moves from %s to %s: %.3f ns late, %.3f ns earlier by arrival, setup slack into the macro %.3f ns, hold slack from it %.3f ns, setup slack from it %.3f ns" \
+      [join $names] $pin_name [$from getName] [$candidate getName] $offset $gain $setup_slack $hold_slack $output_setup]
   }
 }
 if {[llength $macro_moves]} {
