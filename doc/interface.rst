@@ -59,10 +59,12 @@ bits      field        meaning
 15        last         1 for the last coding unit of its CTU
 14        ibc          1 for an IBC coding unit, 0 for a direct coding unit
 13        lossless     1 for a lossless coding unit (``cu_transquant_bypass``)
-12        act          1 when the residual is in YCgCo space (4:4:4 only)
+12        act          1 when the residual is in YCgCo space (4:4:4 only). The words
+                       of a direct coding unit are converted too.
 11:10     tu_depth     transform split depth
 9:8       part         0: 2Nx2N, 1: 2NxN (upper and lower halves), 2: Nx2N (left and
-                       right halves), 3: reserved
+                       right halves), 3: reserved. Ignored in a direct coding unit,
+                       except 3.
 7:6       size         coding unit size, 8 << size luma samples (8 to 64)
 5:3       y            vertical position in the CTU, in units of 8 luma samples
 2:0       x            horizontal position in the CTU, in units of 8 luma samples
@@ -179,17 +181,22 @@ A prediction unit gets at most one error flag. ``ERR_NOT_READY`` is not checked
 when the area already lies partly outside the picture, so ``ERR_OUTSIDE`` takes
 precedence.
 
-A prediction unit in error sets its flag in ``STATUS``, counts once in
-``ERROR_COUNT`` and is processed with a prediction taken from whatever the
-buffers hold. Its output samples are unspecified, their number and positions
-are not. A command of kind 2 or 3, a CU command with ``part`` 3 or a coding unit
-that does not fit in the CTU sets ``ERR_COMMAND`` and is dropped with its PU
-commands. A CU command that arrives while PU commands of the previous coding
-unit are still expected also sets ``ERR_COMMAND``. The previous coding unit is
-then dropped, and the CU command starts a new one. A dropped coding unit takes
-no residual words and sends no step on ``pic_`` or ``ilf_``, so the inverse
-transform must send no words for it. When it has ``last`` set, it still ends its
-CTU. The block never stalls on an error.
+A prediction unit in error sets its flag in ``STATUS`` and counts once in
+``ERROR_COUNT`` before the first step of its coding unit leaves the block, and
+is processed with a prediction taken from whatever the buffers hold. Its output
+samples are unspecified, their number and positions are not. A CU command with
+``part`` 3 or a coding unit that does not fit in the CTU sets ``ERR_COMMAND``
+and is dropped with its PU commands, which up to the next CU command do not set
+it again. A command of kind 2 or 3 sets ``ERR_COMMAND`` and is dropped alone,
+and a coding unit that waits for PU commands goes on waiting. A CU command that
+arrives while PU commands of the previous coding unit are still expected also
+sets ``ERR_COMMAND``. The previous coding unit is then dropped, and the CU
+command starts a new one. When the dropped unit was the last of the picture,
+the CU command is kept for the next picture. A prediction unit checked before
+its coding unit is dropped keeps its flag and its count. A dropped coding
+unit takes no residual words and sends no step on ``pic_`` or ``ilf_``, so the
+inverse transform must send no words for it. When it has ``last`` set, it still
+ends its CTU. The block never stalls on an error.
 
 Picture stream (``pic_``, east edge) and in-loop filter port (``ilf_``, north edge)
 -----------------------------------------------------------------------------------
@@ -217,10 +224,9 @@ separately, so one can run ahead of the other. ``ilf_`` can lead ``pic_`` by
 up to 12 steps, and ``pic_`` can lead ``ilf_`` by up to 10. The review bench
 reached both bounds with each port stopped in turn (``make review``, test
 ``output``, ``FIGURE ilf_lead 12`` and ``FIGURE pic_lead 10``). A port that is
-that far ahead has no step to offer until the other port takes one. The
-memory fabric must therefore never make ``pic_ready`` wait for ``ilf_`` to run
-more than 12 steps ahead, and the in-loop filter must never make
-``ilf_ready`` wait for ``pic_`` to run more than 10 steps ahead.
+that far ahead has no step to offer until the other port takes one. Neither
+the memory fabric nor the in-loop filter may make its ready wait for the other
+port.
 
 Far fill (``fill_`` and ``fillreq_``, east edge)
 ------------------------------------------------
@@ -287,7 +293,8 @@ address name         type  reset    fields
 ======= ============ ===== ======== ==========================================
 0x000   ID           RO    see text ``0x1BC0_0100``
 0x004   PIC_SIZE     RW    0        [5:0] width in CTUs, [12:8] height in CTUs,
-                                    [16] chroma format (0: 4:4:4, 1: 4:2:0)
+                                    [16] chroma format (0: 4:4:4, 1: 4:2:0),
+                                    other bits read 0
 0x008   CONTROL      WO    0        [0] START, [1] CLEAR_ERRORS; reads 0
 0x00C   STATUS       RO    0        [0] BUSY, [1] DONE, [4] ERR_OUTSIDE,
                                     [5] ERR_NOT_READY, [6] ERR_COMMAND
@@ -298,10 +305,12 @@ address name         type  reset    fields
 Writing 1 to START samples ``PIC_SIZE`` and starts a picture: BUSY rises, DONE
 falls and ``CTU_COUNT`` returns to 0. ``cmd_ready`` and ``res_ready`` stay low
 while no picture is in progress, so commands and residual words wait for
-START. The picture ends when the last step of its last CTU has been accepted on
-both ``pic_`` and ``ilf_``: BUSY falls and DONE rises. START while BUSY is ignored. CLEAR_ERRORS clears the three
-error flags and ``ERROR_COUNT``. A width or height of 0, or over 40 and 25, is
-taken as 1 and sets ``ERR_COMMAND``.
+START. While a picture is in progress, the residual port may also take words
+that follow its last word, and the next picture uses them. The picture ends
+when the last step of its last CTU has been accepted on both ``pic_`` and
+``ilf_``: BUSY falls and DONE rises. START while BUSY is ignored. CLEAR_ERRORS
+clears the three error flags and ``ERROR_COUNT``. A width or height of 0, or
+over 40 and 25, is taken as 1 and sets ``ERR_COMMAND``.
 
 STATUS, CTU_COUNT and ERROR_COUNT are kept in the core domain and read
 directly. The core acts on each START and CLEAR_ERRORS write once.
@@ -345,6 +354,9 @@ Where requests meet
   ignored, even when the picture ends in that cycle. The manager must read
   BUSY low, or DONE high, before it writes START.
 * START and CLEAR_ERRORS in one write: both act.
+* START and CLEAR_ERRORS act on the ``clk`` edge after the ``reg_clk`` edge at
+  which ``s_axi_bvalid`` of their write rises, so a read whose address is
+  accepted after that edge sees their effect.
 * START uses ``PIC_SIZE`` as left by the writes accepted before it.
 * CLEAR_ERRORS in mid-picture clears the flags and ``ERROR_COUNT`` at once.
   An error found in the same ``clk`` cycle is kept: its flag stays set and, for
@@ -370,7 +382,8 @@ Where requests meet
   flags and the counters are cleared, and every valid and ready of the core
   interfaces falls. The registers keep their values. The pass-through bus keeps
   flowing. The neighbours on the core interfaces are reset with ``rst_n``.
-* A START written while ``rst_n`` is low is lost. One written in the cycles
-  around its release may or may not act, and never acts twice.
+* A START whose ``s_axi_bvalid`` rises while ``rst_n`` is low is lost, and one
+  whose ``s_axi_bvalid`` rises a ``clk`` cycle or more after ``rst_n`` rises
+  acts. Between the two it may or may not act, and it never acts twice.
 * ``rst_n`` and ``reg_rst_n`` low together: each domain is reset as by its own
   reset alone, and the two may be released in either order.

@@ -10,10 +10,10 @@ pictures at 60 Hz, 8 bits per sample, in 4:4:4 and 4:2:0.
 
 Every coding block of a CTU passes through the block in decoding order. A
 coding block that does not use IBC arrives as a direct command, and its
-finished samples come through the residual port with a prediction of zero and
-no colour transform. The window and the picture stream therefore hold every
-sample of the picture. Ports, registers, the walk order, the word formats and
-the arithmetic are those of *Lubeck-IBC interface*.
+finished samples come through the residual port with a prediction of zero. The
+window and the picture stream therefore hold every sample of the picture.
+Ports, registers, the walk order, the word formats and the arithmetic are those
+of *Lubeck-IBC interface*.
 
 Data flow
 ---------
@@ -576,6 +576,8 @@ reset. When such a unit has ``last`` set, a marker unit takes its place in the
 queue and closes the CTU. The luma walker waits until the pipeline, the output
 buffer and the port skids are empty, and then reports the end of the CTU, and
 of the picture if it was the last, as if both ports had taken its last step.
+``CTU_COUNT``, BUSY and DONE then change later than for a CTU that ends on a
+step, after a delay that is not fixed.
 
 The decoder stops accepting commands once the last unit of the picture has
 been queued, and ``cmd_ready`` falls. The command skid may by then hold up to

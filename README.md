@@ -110,7 +110,7 @@ signoff-reduced-5, at b228dd4; Release 1.1's are in that file at a90f443),
 | port registers near the mean clock arrival | 0.5 ns | pass, 0.425 ns at slow, 0 of 1,212 over | pass, 0.438 ns at slow, 0 of 1,212 over |
 | static IR drop | at most 3% per rail, the block's share 1% | pass, 0.146% (VSS) and 0.143% (VDD) from the chip's TopMetal2 feed points every 150 um | pass, 0.196% (VSS) and 0.177% (VDD) |
 | LVS | clean | pass (11 of 11 items) | pass (11 of 11 items) |
-| DRC | clean, the kit's deck | pass, no marker | pass, no marker |
+| DRC | clean, the kit's deck | pass, no marker in the main rules (the extra rules were not run, as sign-off leaves them out above 10,000 cells) | pass, no marker in the main rules (extra rules not run) |
 | antennas, placement, power grid, routing | clean | pass, no router marker | pass, no router marker |
 | power | reported on the workload | 88.75 mW at the typical corner (37.6 mW of it in the clock tree in signoff-9) | 92.02 mW |
 | equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (22 of 22 gate-level items) | pass (22 of 22) |
