@@ -339,8 +339,7 @@ Where requests meet
 * Each window bank has one writer, the reconstruction, and one reader, the
   luma fetch, or in 4:2:0 the chroma fetch for the chroma banks.
 * A fill beat and a far read of the same far macro pair in one cycle: the beat
-  is written first, except in the cycle after a beat held a read back. The
-  read then goes, and the beat waits in the ``fill_`` skid.
+  is written first, and the read waits.
 * A far read of a group before its fill beat has arrived cannot happen: a
   group is read at the earliest in the cycle after its beat is written. The
   beats of a batch are written into a pair only once the pair's previous batch

@@ -352,8 +352,12 @@ Far buffer
 ----------
 
 The far buffer has four ``RM_IHPSG13_1P_256x48_c2_bm_bist`` macros. Two macros
-side by side form a pair that holds 256 groups of 96 bits, one group of all
-three components and one fill beat.
+side by side, low and high, form a pair of 256 words of 96 bits. In 4:4:4 a
+word holds one group of all three components, which is one fill beat. In
+4:2:0 a word holds one chroma group (Cb and Cr) or two luma groups, the even
+group in the low macro and the odd group in the low 32 bits of the high
+macro. Each luma beat is then written into its own macro alone, and one read
+returns both groups of the word.
 
 Planner
 ~~~~~~~
@@ -373,7 +377,8 @@ Batches
 Batch j is stored in pair j mod 2 and holds at most 256 groups. Luma groups
 fill the pair from address 0 upward and chroma groups from address 255
 downward, each in arrival order. This is walk order, because the fetch block
-answers requests in order with groups in ascending x.
+answers requests in order with groups in ascending x. Packed luma groups take
+half as many words, so a batch always fits its pair.
 
 A batch is closed:
 
@@ -427,19 +432,25 @@ The read side follows the fill within the batch being filled, so every batch
 can be read as its beats arrive, and a step never waits for the rest of a
 batch. A pair takes the beats of its next batch only after the batch before it
 has been read completely. The macros are single-port, and the fill and the
-read side share the port of the pair being filled. A fill beat goes first,
-except in the cycle after it held a read back. In that cycle the pair takes
-no beat, the read goes and the beat waits in the fill skid. Neither side can
-starve the other, and the ready that the far buffer gives the fill skid does
+read side share the port of the pair being filled. A fill beat always goes
+first, so the fill never falls behind for a read, and a read waits at most for
+the rest of the batch. The ready that the far buffer gives the fill skid does
 not wait on the read decision, which settles late in the cycle. The read
 limits of each pair are registered, so a group can be read from the cycle
 after its beat is written, and the read side skips the first cycle after it
 finishes a batch.
 
-Luma and chroma reads alternate when both streams have groups left, and each
-stream has a read queue of 4 groups. In raster order the second group of a step
-is kept for the next step, so a far row of w pixels costs at most w/4 + 1 reads
-and the far path runs at w/(w + 4) of the peak rate.
+Luma and chroma reads alternate when both streams have groups left. Each
+stream has a read queue of 8 groups. A queue entry is free again five cycles
+after its read is chosen (the read, the queue write, the walker's registered
+check, the pop in F1 and the count), so a stream reads only while its queued
+and in-flight groups leave room: luma at most 6 before a read, which may bring
+two groups, and chroma at most 7. In raster order the second group of a step
+is kept for the next step, so a far row of w pixels costs at most w/4 + 1
+reads, one a cycle. A CTU whose rows all come from the far buffer therefore
+takes at most 1,024 (w + 4)/w cycles in 4:4:4, and two more at each change of batch,
+which is 1,161 for rows of 32 and 1,290 for rows of 16. In 4:2:0 the luma
+reads are halved by the packed words, and the chroma reads share the port.
 
 Reconstruction and output buffer
 --------------------------------
@@ -491,7 +502,7 @@ scoreboard                   7                row and group
 output buffer                8                119 bits
 chroma result queue          8                two results of two components
 chroma delay line            24               horizontal sums of one read
-far read queue               4 per stream     96 bits luma, 64 bits chroma
+far read queue               8 per stream     96 bits luma, 64 bits chroma
 far group registers          A and B per      32 bits luma, 64 bits chroma
                              stream
 request log                  64               batch parity, plane, count
@@ -504,9 +515,10 @@ port skids                   2                width of the port
 allows any depth from 8 to 16. The first synthesis counted 43,223 logic cells
 without buffers at a depth of 12 and 41,999 at a depth of 8. The depth is set
 to 8, which is the allowed depth closest to the estimate of 30,000 cells. After
-the changes for placed timing, synthesis gives 39,520 logic cells without
-buffers at a depth of 8. The throughput figures below were measured at that
-depth.
+the changes for placed timing, synthesis gave 39,520 logic cells without
+buffers at a depth of 8, and with the far read queues of 8 groups and the
+packed 4:2:0 luma words (commit c241246) it gives 42,011. The throughput
+figures below were measured at a depth of 8.
 
 Throughput
 ----------
@@ -528,28 +540,47 @@ fill latency                      64 to 256 cycles, one beat a cycle
 outputs                           always ready
 ================================= ==========================================
 
-Far rows run at about 80% of the peak rate and 4:2:0 chroma lead rows cost
-about 5%. With 20 cycles a CTU of fixed overhead, the estimate is
-1,024 x (0.25 + 0.55 x 1.05 + 0.20 x 1.25) + 20, about 1,120 cycles a CTU,
-against the specification's limit of 1,400. The estimate leaves out fill
-stalls, which the cycle model (``model/cycle_model.py``) counts.
+A window or direct step takes one cycle. A far step in 4:4:4 takes at most
+(w + 4)/w cycles for rows of w pixels (section Fill and read), 1.125 for rows
+of 32 and 2 for rows of 4. In 4:2:0 the chroma reader reads Hc + 3 source
+rows for a block of Hc chroma rows, and its far groups take the same port as
+the luma groups, so the far steps of small units cost the most. The cycle
+model (``model/cycle_model.py``) estimates the plan with one group a read and
+counts fill stalls. It does not model the packed 4:2:0 luma words.
 
-The testbench's workload run (``+test=workload``) measures the RTL. For each
-format it counts the cycles from the acceptance of the first command of the
-picture to the acceptance of the last step on both output ports, divided by the
-number of CTUs, and prints ``FIGURE ctu_cycles N`` with the larger of the two
-means. The same run writes the switching activity for the power and IR
+The testbench's workload run (``+test=workload``) measures the RTL on eight
+pictures of 8 by 8 CTUs. The first two are drawn by the project's workload
+generator with its own shares (coding tree splits of 0.70, 0.60 and 0.50 at
+64, 32 and 16, partitions 2Nx2N, 2NxN and Nx2N at 0.6, 0.2 and 0.2, a vector
+component odd at 0.30 in 4:2:0). Three 4:2:0 pictures split at 0.75, 0.60 and
+0.50, take the partitions at 0.4, 0.3 and 0.3, make half of the vector
+components odd and draw ``tu_depth`` evenly from 0 to 3 (dense). Three more
+4:2:0 pictures use the generator's shares with other seeds. For each picture
+the run counts the cycles from the acceptance of the first command to the
+acceptance of the last step on both output ports, divided by the number of
+CTUs. A picture over 1,400 fails the run, and ``FIGURE ctu_cycles N`` gives
+the largest. The same run writes the switching activity for the power and IR
 analysis.
 
-================= ================
-format            cycles per CTU
-================= ================
-4:4:4             1,201
-4:2:0             1,337
-================= ================
+======================== ======= ================
+picture                  seed    cycles per CTU
+======================== ======= ================
+4:4:4                    1       1,121
+4:2:0                    2       1,223
+4:2:0 dense              5       1,315
+4:2:0 dense              6       1,317
+4:2:0 dense              7       1,315
+4:2:0                    8       1,194
+4:2:0                    9       1,174
+4:2:0                    10      1,224
+======================== ======= ================
 
-The 4:2:0 figure leaves about 4.5% of margin. Luma and chroma share the far
-read bandwidth there, and the chroma reader must lead luma at every unit start.
+The worst picture leaves 5.9% of margin. The far-rate run (``+test=far_rate``)
+holds five 4:4:4 pictures of 6 by 2 CTUs, whose far CTUs are one 64 by 64 IBC
+unit of far rows, to the bound of section Fill and read. It reads 1,031 and
+1,032 cycles per CTU for aligned rows of 32, 1,161 for rows of 32 at a
+horizontal offset of 2 or 3, against 1,161, and 1,290 for rows of 16 at an
+offset of 1, against 1,290.
 
 Errors
 ------
@@ -992,6 +1023,15 @@ finds no read and write of one word at one edge. Both outlines were rebuilt
 at it; the runs and their results are in the record of releases
 (``runs/release.rst``, After Release 1.1), and Release 1.1 below stays the
 release.
+
+The second change is commit c241246, for two throughput figures that the
+RTL of 069096a missed: far rows ran at 80% of the peak rate, because a read
+queue of 4 groups could not cover its own five-cycle loop, and 4:2:0 workload
+draws with many small units and odd vectors exceeded 1,400 cycles per CTU on
+the far buffer's port. The read queues hold 8 groups, two 4:2:0 luma groups
+share a far buffer word, and a fill beat always goes first (section Fill and
+read). The far-rate run and the dense 4:2:0 workload pictures of section
+Throughput fail on the RTL before it and pass on it.
 
 Release 1.1 is commit a90f443, whose ECO buffers the macro outputs in the
 order of their pin names. ``make signoff`` from a clean clone of it (run
