@@ -147,14 +147,26 @@ module ibc_far (
   assign fill_packed = luma_packed && !log_head_chroma;
 
   assign fill_pair = fill_batch[0];
-  // the fill and the reader share the single port of the pair being filled. a beat always
-  // goes first, because a fill that falls behind stalls every later read. the reader waits
-  // at most for the rest of the batch, and the beat never waits on the read decision.
-  assign fill_ready = !log_empty && log_head_batch == fill_pair && !pair_full[fill_pair];
-  assign fill_accept = fill_valid && fill_ready;
   assign fill_last_beat = beats_taken + 8'd1 == log_head_count;
   assign batch_complete = plan_batch != fill_batch && (log_empty || log_head_batch != fill_pair)
                        && (fill_luma != 9'd0 || fill_chroma != 9'd0);
+
+  // the first beat of the next batch is taken in the cycle that closes the batch before it,
+  // so that the fill loses no cycle at a change of batch
+  logic fill_next;
+  logic fill_target;
+  logic [8:0] fill_luma_base;
+  logic [8:0] fill_chroma_base;
+  assign fill_next = batch_complete && !log_empty && !pair_full[!fill_pair];
+  assign fill_target = fill_next ? !fill_pair : fill_pair;
+  assign fill_luma_base = fill_next ? 9'd0 : fill_luma;
+  assign fill_chroma_base = fill_next ? 9'd0 : fill_chroma;
+
+  // the fill and the reader share the single port of the pair being filled. a beat always
+  // goes first, because a fill that falls behind stalls every later read. the reader waits
+  // at most for the rest of the batch, and the beat never waits on the read decision.
+  assign fill_ready = (!log_empty && log_head_batch == fill_pair && !pair_full[fill_pair]) || fill_next;
+  assign fill_accept = fill_valid && fill_ready;
 
   ibc_clock_gate u_write_gate (
     .clk(clk),
@@ -170,14 +182,14 @@ module ibc_far (
       write_address <= '0;
       write_data <= '0;
     end else begin
-      write_pair <= fill_pair;
-      write_half <= fill_packed ? {fill_luma[0], !fill_luma[0]} : 2'b11;
+      write_pair <= fill_target;
+      write_half <= fill_packed ? {fill_luma_base[0], !fill_luma_base[0]} : 2'b11;
       if (log_head_chroma)
-        write_address <= 8'(9'd255 - fill_chroma);
+        write_address <= 8'(9'd255 - fill_chroma_base);
       else if (fill_packed)
-        write_address <= fill_luma[8:1];
+        write_address <= fill_luma_base[8:1];
       else
-        write_address <= fill_luma[7:0];
+        write_address <= fill_luma_base[7:0];
       write_data[47:0] <= fill_data[47:0];
       write_data[95:48] <= fill_packed ? {16'b0, fill_data[31:0]} : fill_data[95:48];
     end
@@ -204,19 +216,18 @@ module ibc_far (
   logic read_odd;
 
   // the reader follows the fill within the batch being filled
-  // the limits of the read pair are registered, so the reader sees a beat a cycle after it
-  // is written. a limit only grows within a batch, so the late copy only holds reads back.
-  // the cycle after a change of read pair has no limit yet and is skipped.
+  // the limits of both pairs are registered, so the reader sees a beat a cycle after it is
+  // written. a limit only grows within a batch, so the late copy only holds reads back. a
+  // pair that is neither full nor being filled has a limit of 0.
   logic read_live;
-  logic read_settled;
-  logic [8:0] luma_limit;
-  logic [8:0] chroma_limit;
+  logic [8:0] pair_luma_limit [2];
+  logic [8:0] pair_chroma_limit [2];
   logic [8:0] luma_limit_q;
   logic [8:0] chroma_limit_q;
   assign read_pair = read_batch[0];
-  assign read_live = read_settled && (pair_full[read_pair] || read_batch == fill_batch);
-  assign luma_limit = pair_full[read_pair] ? pair_luma_groups[read_pair] : fill_luma;
-  assign chroma_limit = pair_full[read_pair] ? pair_chroma_groups[read_pair] : fill_chroma;
+  assign read_live = pair_full[read_pair] || read_batch == fill_batch;
+  assign luma_limit_q = pair_luma_limit[read_pair];
+  assign chroma_limit_q = pair_chroma_limit[read_pair];
   assign luma_left = read_luma != luma_limit_q;
   assign chroma_left = read_chroma != chroma_limit_q;
   // a queue entry is free again five cycles after its read is chosen, so each stream may
@@ -229,10 +240,19 @@ module ibc_far (
   logic read_blocked;
   assign luma_pick = read_live && luma_left && luma_space && !(prefer_chroma && chroma_left && chroma_space);
   assign chroma_pick = read_live && chroma_left && chroma_space && !luma_pick;
-  assign read_blocked = fill_accept && read_pair == fill_pair;
+  assign read_blocked = fill_accept && read_pair == fill_target;
   assign read_luma_now = luma_pick && !read_blocked;
   assign read_chroma_now = chroma_pick && !read_blocked;
-  assign batch_read = read_settled && pair_full[read_pair] && !luma_left && !chroma_left;
+
+  // the reader moves to the next batch in the cycle of the last read of a full pair, so a
+  // change of batch costs no read cycle
+  logic [8:0] luma_after;
+  logic luma_done;
+  logic chroma_done;
+  assign luma_after = read_luma + (luma_two ? 9'd2 : 9'd1);
+  assign luma_done = read_luma_now ? luma_after == luma_limit_q : !luma_left;
+  assign chroma_done = read_chroma_now ? read_chroma + 9'd1 == chroma_limit_q : !chroma_left;
+  assign batch_read = pair_full[read_pair] && luma_done && chroma_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -260,22 +280,40 @@ module ibc_far (
       read_two <= 1'b0;
       read_odd <= 1'b0;
       log_room <= 1'b0;
-      read_settled <= 1'b0;
-      luma_limit_q <= '0;
-      chroma_limit_q <= '0;
+      pair_luma_limit[0] <= '0;
+      pair_luma_limit[1] <= '0;
+      pair_chroma_limit[0] <= '0;
+      pair_chroma_limit[1] <= '0;
     end else begin
       log_write <= log_write + {6'b0, log_push_q && !log_merge};
       log_room <= log_used + {6'b0, log_push_q} + {6'b0, log_push} < 7'd63;
       write_valid <= fill_accept;
-      read_settled <= !batch_read;
-      luma_limit_q <= luma_limit;
-      chroma_limit_q <= chroma_limit;
+      for (int pair = 0; pair < 2; pair++) begin
+        if (pair_full[pair]) begin
+          pair_luma_limit[pair] <= pair_luma_groups[pair];
+          pair_chroma_limit[pair] <= pair_chroma_groups[pair];
+        end else if (fill_pair == 1'(pair)) begin
+          pair_luma_limit[pair] <= fill_luma;
+          pair_chroma_limit[pair] <= fill_chroma;
+        end else begin
+          pair_luma_limit[pair] <= '0;
+          pair_chroma_limit[pair] <= '0;
+        end
+      end
 
+      if (batch_complete) begin
+        pair_full[fill_pair] <= 1'b1;
+        pair_luma_groups[fill_pair] <= fill_luma;
+        pair_chroma_groups[fill_pair] <= fill_chroma;
+        fill_luma <= '0;
+        fill_chroma <= '0;
+        fill_batch <= fill_batch + 2'd1;
+      end
       if (fill_accept) begin
         if (log_head_chroma)
-          fill_chroma <= fill_chroma + 9'd1;
+          fill_chroma <= fill_chroma_base + 9'd1;
         else
-          fill_luma <= fill_luma + 9'd1;
+          fill_luma <= fill_luma_base + 9'd1;
         if (fill_last_beat) begin
           beats_taken <= '0;
           log_read <= log_read + 7'd1;
@@ -283,13 +321,6 @@ module ibc_far (
         end else begin
           beats_taken <= beats_taken + 8'd1;
         end
-      end else if (batch_complete) begin
-        pair_full[fill_pair] <= 1'b1;
-        pair_luma_groups[fill_pair] <= fill_luma;
-        pair_chroma_groups[fill_pair] <= fill_chroma;
-        fill_luma <= '0;
-        fill_chroma <= '0;
-        fill_batch <= fill_batch + 2'd1;
       end
 
       read_valid <= read_luma_now || read_chroma_now;
@@ -304,7 +335,7 @@ module ibc_far (
       read_two <= luma_two;
       read_odd <= luma_packed && read_luma[0];
       if (read_luma_now)
-        read_luma <= read_luma + (luma_two ? 9'd2 : 9'd1);
+        read_luma <= luma_after;
       if (read_chroma_now)
         read_chroma <= read_chroma + 9'd1;
       if (read_luma_now || read_chroma_now)

@@ -15,7 +15,7 @@ faults=(
     "bank_use_ignored|ibc_walk.sv|s/\(candidate_need_window .*}}\) \& bank_use;/\1;/|collision"
     "residual_short|ibc_walk.sv|535,536s/residual_next > /residual_next >= /|residual"
     "buffer_short|ibc_walk.sv|531s/+ {3'b0, flight_valid_q\[4\]}/+ 4'd0/|output"
-    "far_short|ibc_walk.sv|533s/ - {2'b0, f1_pops}//|far"
+    "far_short|ibc_walk.sv|/assign far_next/s/ - {3'b0, f1_pops}//|far"
     "ends_at_stage|lubeck_ibc.sv|s/pic_ctu_done <= pic_valid \&\& pic_ready \&\& pic_ctu_end;/pic_ctu_done <= stage_pic_valid \&\& stage_pic_ready \&\& stage_pic_data[117];/|pic_stage"
     "stage_not_reset|lubeck_ibc.sv|/u_pic_stage (/,/rst_n_sync/s/\.rst_n(rst_n_sync)/.rst_n(1'b1)/|core_reset"
     "size_not_reset|ibc_regs.sv|109d|reg_reset"

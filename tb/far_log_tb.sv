@@ -268,6 +268,7 @@ module far_log_tb;
 
   // fill side
   logic [BEAT_BITS-1:0] held;
+  logic [15:0] last_taken_batch = '1;
   bit holding = 1'b0;
   int fill_budget = 0;
   int fill_pause = 0;
@@ -298,9 +299,12 @@ module far_log_tb;
       fill_valid = holding;
       fill_data = holding ? beat_word(beat) : '1;
 
+      // the first beat of a batch may be taken in the cycle that closes the batch before it
       if (holding && fill_ready) begin
-        if (fill_batch !== 2'(beat.batch))
+        if (fill_batch !== 2'(beat.batch)
+            && !(fill_batch + 2'd1 == 2'(beat.batch) && beat.batch != last_taken_batch))
           report($sformatf("%s was taken with fill_batch %0d", beat_name(beat), fill_batch));
+        last_taken_batch = beat.batch;
         if (beat.chroma) begin
           chroma_expected.push_back(beat);
           chroma_accepted++;
