@@ -472,20 +472,23 @@ def far_batch_case():
     return picture
 
 
-def far_rate_case(name, vector, tu_depth, copies, counted, latency=(64, 256)):
-    # 6 by 2 CTUs of one 64x64 unit each, direct but for the CTUs in copies.
-    # rate.hex names the two CTU ends that the bench counts between, the far
-    # row width and the fill latency.
+def far_rate_case(name, vector, tu_depth, copies, counted, latency=(64, 256), small=(), allowance=4):
+    # 6 by 2 CTUs of one 64x64 unit each, direct but for the CTUs in copies
+    # and the CTUs in small, which hold 64 direct 8x8 units. rate.hex names the
+    # two CTU ends that the bench counts between, the far row width, the fill
+    # latency and the cycles per CTU allowed above 1,024 (w + 4)/w.
     direct = ({"x": 0, "y": 0, "size": 3}, [])
     copy = ({"x": 0, "y": 0, "size": 3, "ibc": 1, "tu_depth": tu_depth}, [vector])
-    ctus = [[copy if ctu in copies else direct] for ctu in range(12)]
+    blocks = sorted(((i, j) for j in range(8) for i in range(8)), key=lambda block: z_index(*block))
+    eights = [({"x": i, "y": j, "size": 0}, []) for i, j in blocks]
+    ctus = [[copy] if ctu in copies else eights if ctu in small else [direct] for ctu in range(12)]
     commands, residuals = make_stream(6, 2, False, 71, kind="directed", ctus=ctus)
     result = IbcModel(6, 2, False).run(commands, residuals)
     write_result(name, 6, 2, False, commands, residuals, result)
     with open(CASES / name / "rate.hex", "w") as stream:
         stream.write(NOTE + "\n")
-        stream.write("// first and last CTU end counted, far row width, fill latency low and high\n")
-        for value in (*counted, min(32, 64 >> tu_depth), *latency):
+        stream.write("// first and last CTU end counted, far row width, fill latency low and high, allowance\n")
+        for value in (*counted, min(32, 64 >> tu_depth), *latency, allowance):
             stream.write(f"{value:08x}\n")
 
 
@@ -626,6 +629,9 @@ def main():
     far_rate_case("far_rate_left", (-128, 0), 1, left, (2, 5), (0, 0))
     far_rate_case("far_rate_left_shift", (-130, 0), 1, left, (2, 5))
     far_rate_case("far_rate_above_rows_16", (5, -64), 2, above, (6, 10))
+    # a far CTU behind 64 small units, whose fill cannot lead the reads: they
+    # wait for the fill latency and the rest of the first batch
+    far_rate_case("far_rate_catch_up", (-62, -64), 1, {7}, (6, 7), (256, 256), small={6}, allowance=4 + 256 + 256)
 
     for name, picture in (("span_chain_444", hazard_case(False, 59)),
                           ("span_columns_shared_420", column_case(True)),

@@ -179,11 +179,12 @@ module lubeck_ibc_tb;
   int ctu_accepted [MAX_CTUS * MAX_CTUS];
   int ctu_filtered [MAX_CTUS * MAX_CTUS];
   longint ctu_end [MAX_CTUS * MAX_CTUS];
-  logic [31:0] rate_memory [5];
+  logic [31:0] rate_memory [6];
   bit rate_case = 1'b0;
   int rate_first = 0;
   int rate_last = 0;
   int rate_width = 0;
+  int rate_allowance = 0;
 
   // stream progress
   bit stream_enable = 1'b0;
@@ -872,6 +873,7 @@ module lubeck_ibc_tb;
       rate_width = int'(rate_memory[2]);
       fill_latency_low = int'(rate_memory[3]);
       fill_latency_high = int'(rate_memory[4]);
+      rate_allowance = int'(rate_memory[5]);
     end
 
     for (int ctu = 0; ctu < MAX_CTUS * MAX_CTUS; ctu++) begin
@@ -1024,7 +1026,7 @@ module lubeck_ibc_tb;
     longint cycles;
     longint bound;
     names = '{"far_rate_above", "far_rate_above_shift", "far_rate_left", "far_rate_left_shift",
-              "far_rate_above_rows_16"};
+              "far_rate_above_rows_16", "far_rate_catch_up"};
     foreach (names[index]) begin
       cycle_limit = cycle + 100000;
       run_picture(names[index]);
@@ -1034,8 +1036,8 @@ module lubeck_ibc_tb;
       end
       cycles = (ctu_end[rate_last] - ctu_end[rate_first] + longint'(rate_last - rate_first) - 1)
                / longint'(rate_last - rate_first);
-      // w/4 + 1 reads a row, and two cycles at each change of batch of 256 groups
-      bound = 1032 * longint'(rate_width + 4) / longint'(rate_width);
+      // w/4 + 1 reads a row, one a cycle, and the case's allowance for unit starts and waits
+      bound = 1024 * longint'(rate_width + 4) / longint'(rate_width) + longint'(rate_allowance);
       $display("%s: %0d cycles per CTU over CTUs %0d to %0d, bound %0d for far rows of %0d", names[index], cycles,
                rate_first + 1, rate_last, bound, rate_width);
       if (cycles > bound) begin
