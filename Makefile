@@ -374,3 +374,20 @@ far-log-mutant:
 	else \
 		echo "the far log bench failed on the mutant, but on no check of its own"; exit 1; \
 	fi
+	@# a second copy reads both groups of a packed 4:2:0 luma word even when its odd half
+	@# has not been written in the batch
+	@rm -rf $(FAR_LOG_MUTANT)_packed && mkdir -p $(FAR_LOG_MUTANT)_packed/rtl
+	cp rtl/*.sv $(FAR_LOG_MUTANT)_packed/rtl/
+	sed -i "/assign luma_two =/s/ && read_luma\[8:1\] != luma_limit_q\[8:1\]//" $(FAR_LOG_MUTANT)_packed/rtl/ibc_far.sv
+	@if cmp -s rtl/ibc_far.sv $(FAR_LOG_MUTANT)_packed/rtl/ibc_far.sv; then \
+		echo "the packed read limit was not removed, so the mutant is void"; exit 1; \
+	fi
+	@if bash scripts/far_log.sh $(FAR_LOG_MUTANT)_packed/rtl $(FAR_LOG_MUTANT)_packed > $(FAR_LOG_MUTANT)_packed/bench.log 2>&1; then \
+		echo "the far log bench passed RTL that reads an unwritten half of a packed word"; exit 1; \
+	fi
+	@grep -m1 '^ERROR far_log' $(FAR_LOG_MUTANT)_packed/bench.log || true
+	@if grep -q '^ERROR far_log' $(FAR_LOG_MUTANT)_packed/bench.log; then \
+		echo "the far log bench rejected RTL that reads an unwritten half of a packed word, as it must"; \
+	else \
+		echo "the far log bench failed on the packed mutant, but on no check of its own"; exit 1; \
+	fi

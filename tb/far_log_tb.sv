@@ -100,11 +100,17 @@ module far_log_tb;
   int requests_sent = 0;
   int beats_accepted = 0;
   int batch = 0;
+  int odd_batches = 0;
+  int odd_after_even = 0;
 
   task automatic finish_run();
+    // a packed word whose odd half belongs to an earlier batch, or to no batch since power-up
+    if (odd_after_even == 0)
+      report("no batch with an odd luma count followed an even one in its pair");
     if (errors == 0) begin
-      $display("PASS far_log: %0d requests, %0d beats in %0d batches, %0d new entries at the %0d-group limit, log_room fell at %0d entries",
-               requests_sent, beats_accepted, batch + 1, splits, ENTRY_LIMIT, room_limit);
+      $display("PASS far_log: %0d requests, %0d beats in %0d batches, %0d new entries at the %0d-group limit, log_room fell at %0d entries, %0d batches with an odd luma count (%0d after an even one in the pair)",
+               requests_sent, beats_accepted, batch + 1, splits, ENTRY_LIMIT, room_limit, odd_batches,
+               odd_after_even);
       $finish;
     end
     $display("FAIL far_log: %0d failed checks, the first one above", errors);
@@ -258,8 +264,16 @@ module far_log_tb;
   // the planner moves to its next batch two cycles after its last request at the earliest,
   // and the fill side takes the batch as closed as soon as it sees the change. an earlier
   // change would close a batch whose last request has not reached the log yet.
+  int pair_luma [2] = '{0, 0};
+
   task automatic close_batch();
     repeat (2) @(negedge clk);
+    if (plane_index[0] % 2 == 1) begin
+      odd_batches++;
+      if (pair_luma[batch % 2] > 0 && pair_luma[batch % 2] % 2 == 0)
+        odd_after_even++;
+    end
+    pair_luma[batch % 2] = plane_index[0];
     batch++;
     batch_groups = 0;
     plane_index = '{0, 0};
