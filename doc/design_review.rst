@@ -9,7 +9,10 @@ routes called for. Each of those is a fault, and its fix is part of
 *Lubeck-IBC specification*, *Lubeck-IBC interface* or
 *Lubeck-IBC integration notes*. Rows A1 to A11 come from an independent review
 of the design as built, at the places where it departs from the plan and at the
-cases that bind there. A row of severity none records a case that holds, with
+cases that bind there. Rows B1 to B5 come from a review of the far buffer
+change of commits c241246 and 31ce07a (packed 4:2:0 luma words, read queues
+of 8 groups, fill beats first), by a reviewer who had only the requirements
+and the plan. A row of severity none records a case that holds, with
 the run that shows it.
 
 Runs are those of the testbench (``+test=NAME``). The random-flow repeats run
@@ -436,6 +439,66 @@ open until the test or run that covers it exists and passes.
        take the figures of run signoff-2.
      - run signoff-2 (IR drop), and ``make review-ir`` on its voltage maps
      - closed: both documents give the figures of run signoff-2
+   * - B1
+     - medium
+     - A 4:4:4 far CTU of one 64x64 unit at (-62, -64) behind a CTU of 64
+       direct 8x8 units, fill latency 256. The 16-unit queue lets the planner
+       lead by about 240 cycles, so the reads catch up with the fill, and with
+       fill beats first they wait for the rest of the first batch. The CTU takes
+       about 1,436 cycles, not the stated bound, and the specification said
+       both that a step never waits for the rest of a batch and that a read
+       waits at most for it.
+     - None in the RTL: under the earlier rule, a beat yielding every other
+       cycle to a held read, the same CTU took 2,332 cycles and every far CTU
+       ran at half rate behind the fill. The specification states when the
+       rate holds (the fill leads the reads) and the wait when it does not.
+     - ``far_rate`` (case ``far_rate_catch_up``, 1,459 cycles against an
+       allowance of the fill latency and one batch)
+     - closed
+   * - B2
+     - medium
+     - The odd luma group of a packed word is written into the high macros,
+       which face the upper far channel, while ``fill_data[31:0]`` enters
+       across the lower one, and the luma read queue takes the odd group from
+       the high macros. 32 write bits and 32 read bits now cross between the
+       channels through the corridor, where early global routes overflowed
+       (runs route-0, route-1 and route-4).
+     - None in the plan; the layout at the RTL of 31ce07a decides.
+     - run make-signoff-5 (global route overflow and the routed corridor)
+     - open until that run has routed
+   * - B3
+     - high if built as first written
+     - A batch closes on an odd luma count (the batch-closing rule after a
+       request of 3 groups), so the last word's odd half holds a group of an
+       earlier batch, or nothing since power-up. A read of both halves would
+       push that stale group into the queue, and far groups are not on the
+       scoreboard.
+     - The read pointers and limits count groups, and a read returns two
+       groups only when the odd one belongs to the batch and has been
+       written. The specification says so (Fill and read).
+     - far log bench (15 of 38 batches end on an odd luma count, 7 of them
+       after an even one in the same pair), and ``make far-log-mutant``,
+       whose copy that reads both halves whatever the limit fails
+     - closed
+   * - B4
+     - medium
+     - A request of the same batch and plane reaches the log in the cycle in
+       which the newest entry's only beat arrives. If that entry counted as
+       not being answered, the request would join an entry that retires on its
+       old count.
+     - A request joins the newest entry only while the log also holds an
+       older one, since the oldest entry is the one being answered. The
+       specification says so (Fill and read).
+     - far log bench (every beat routed to its pair and plane, 11 entries
+       split at the 255-group limit)
+     - closed
+   * - B5
+     - low
+     - The interface gives ``fillreq_count`` as 1 to 17, while the planner
+       sends at most 9 groups a request.
+     - None made in this change.
+     - none
+     - open
 
 One risk was raised without a failing case. Each 80 um pair channel carries the
 pins of two banks, and the notes of the kit record stacked SRAMs failing

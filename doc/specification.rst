@@ -426,19 +426,29 @@ is already being answered or would then count more than 255 groups, in which
 case the request starts an entry of its own. The log routes each fill beat to
 its pair and plane. The far buffer gives the planner room for another request
 while the log, counting the requests on their way to it, holds fewer than 63
-entries.
+entries. A request joins the newest entry only while the log also holds an
+older one, because the oldest entry is the one being answered.
 
-The read side follows the fill within the batch being filled, so every batch
-can be read as its beats arrive, and a step never waits for the rest of a
-batch. A pair takes the beats of its next batch only after the batch before it
-has been read completely. The macros are single-port, and the fill and the
-read side share the port of the pair being filled. A fill beat always goes
-first, so the fill never falls behind for a read, and a read waits at most for
-the rest of the batch. The ready that the far buffer gives the fill skid does
-not wait on the read decision, which settles late in the cycle. The read
-limits of each pair are registered, so a group can be read from the cycle
-after its beat is written, and the read side skips the first cycle after it
-finishes a batch.
+The read side follows the fill within the batch being filled, so a batch can
+be read before all of its beats have arrived. A pair takes the beats of its
+next batch only after the batch before it has been read completely. The
+macros are single-port, and the fill and the read side share the port of the
+pair being filled. A fill beat always goes first, so the fill never falls
+behind for a read, and a read of that pair waits while its beats keep
+arriving, at most for the rest of the batch. The ready that the far buffer
+gives the fill skid does not wait on the read decision, which settles late in
+the cycle. The read limits of both pairs are registered, so a group can be
+read from the cycle after its beat is written. The read side moves to the
+next batch in the cycle of the last read of a full pair, and the fill takes
+the first beat of the next batch in the cycle that closes the batch before
+it, so a change of batch costs neither side a cycle.
+
+The read pointers and limits count groups. A packed luma read returns two
+groups only when the odd group of the word belongs to the batch and has been
+written, and otherwise the even group alone. The next read then takes the odd
+group of the same word. Even and odd are the group's place in the batch in
+arrival order, not the parity of its x position, and a half left over from an
+earlier batch is never read.
 
 Luma and chroma reads alternate when both streams have groups left. Each
 stream has a read queue of 8 groups. A queue entry is free again five cycles
@@ -447,10 +457,17 @@ check, the pop in F1 and the count), so a stream reads only while its queued
 and in-flight groups leave room: luma at most 6 before a read, which may bring
 two groups, and chroma at most 7. In raster order the second group of a step
 is kept for the next step, so a far row of w pixels costs at most w/4 + 1
-reads, one a cycle. A CTU whose rows all come from the far buffer therefore
-takes at most 1,024 (w + 4)/w cycles in 4:4:4, and two more at each change of batch,
-which is 1,161 for rows of 32 and 1,290 for rows of 16. In 4:2:0 the luma
-reads are halved by the packed words, and the chroma reads share the port.
+reads, one a cycle, and the far path runs at w/(w + 4) of the peak rate once
+the fill leads the reads. A 4:4:4 CTU whose rows all come from the far buffer
+then takes 1,024 (w + 4)/w cycles and a few more where its unit starts. In
+4:2:0 the luma reads are halved by the packed words, and the chroma reads share
+the port.
+
+The reads catch up with the fill when the planner cannot lead them by the fill
+latency, for example at a far CTU behind a CTU of small units, whose 16 queue
+entries cover only about 240 cycles of steps. The first reads then wait for
+the fill latency and for the rest of the first batch, and after that the fill
+leads by a batch.
 
 Reconstruction and output buffer
 --------------------------------
@@ -565,22 +582,32 @@ analysis.
 ======================== ======= ================
 picture                  seed    cycles per CTU
 ======================== ======= ================
-4:4:4                    1       1,121
-4:2:0                    2       1,223
+4:4:4                    1       1,117
+4:2:0                    2       1,220
 4:2:0 dense              5       1,315
-4:2:0 dense              6       1,317
-4:2:0 dense              7       1,315
-4:2:0                    8       1,194
-4:2:0                    9       1,174
-4:2:0                    10      1,224
+4:2:0 dense              6       1,316
+4:2:0 dense              7       1,312
+4:2:0                    8       1,192
+4:2:0                    9       1,175
+4:2:0                    10      1,225
 ======================== ======= ================
 
-The worst picture leaves 5.9% of margin. The far-rate run (``+test=far_rate``)
-holds five 4:4:4 pictures of 6 by 2 CTUs, whose far CTUs are one 64 by 64 IBC
-unit of far rows, to the bound of section Fill and read. It reads 1,031 and
-1,032 cycles per CTU for aligned rows of 32, 1,161 for rows of 32 at a
-horizontal offset of 2 or 3, against 1,161, and 1,290 for rows of 16 at an
-offset of 1, against 1,290.
+The worst picture leaves 6.0% of margin. The far-rate run (``+test=far_rate``)
+walks six 4:4:4 pictures of 6 by 2 CTUs whose far CTUs are one 64 by 64 IBC
+unit of far rows. It holds each to 1,024 (w + 4)/w cycles per CTU plus an
+allowance of 4 for the unit starts, and the case whose reads catch up with
+the fill to a further 256 for the fill latency and 256 for the first batch.
+
+========================== ========== ====== ============ ========
+case                       vector     rows   cycles/CTU   bound
+========================== ========== ====== ============ ========
+``far_rate_above``         (0, -64)   32     1,024        1,156
+``far_rate_above_shift``   (3, -64)   32     1,152        1,156
+``far_rate_left``          (-128, 0)  32     1,024        1,156
+``far_rate_left_shift``    (-130, 0)  32     1,153        1,156
+``far_rate_above_rows_16`` (5, -64)   16     1,282        1,284
+``far_rate_catch_up``      (-62, -64) 32     1,459        1,668
+========================== ========== ====== ============ ========
 
 Errors
 ------
@@ -1024,14 +1051,15 @@ at it; the runs and their results are in the record of releases
 (``runs/release.rst``, After Release 1.1), and Release 1.1 below stays the
 release.
 
-The second change is commit c241246, for two throughput figures that the
+The second change is commits c241246 and 31ce07a, for two throughput figures that the
 RTL of 069096a missed: far rows ran at 80% of the peak rate, because a read
 queue of 4 groups could not cover its own five-cycle loop, and 4:2:0 workload
 draws with many small units and odd vectors exceeded 1,400 cycles per CTU on
 the far buffer's port. The read queues hold 8 groups, two 4:2:0 luma groups
 share a far buffer word, and a fill beat always goes first (section Fill and
-read). The far-rate run and the dense 4:2:0 workload pictures of section
-Throughput fail on the RTL before it and pass on it.
+read). Commit 31ce07a then removed the cycles lost at a change of batch. The
+far-rate run and the dense 4:2:0 workload pictures of section Throughput fail
+on the RTL before these changes and pass on it.
 
 Release 1.1 is commit a90f443, whose ECO buffers the macro outputs in the
 order of their pin names. ``make signoff`` from a clean clone of it (run
