@@ -463,9 +463,15 @@ open until the test or run that covers it exists and passes.
        the high macros. 32 write bits and 32 read bits now cross between the
        channels through the corridor, where early global routes overflowed
        (runs route-0, route-1 and route-4).
-     - None in the plan; the layout at the RTL of 31ce07a decides.
-     - run make-signoff-5 (global route overflow and the routed corridor)
-     - open until that run has routed
+     - None yet. The global routes at the RTL of 31ce07a stopped with an
+       overflow of 1,863 (base) and 2,019 (reduced), every GCell over the
+       far stack; with packing off a probe read 440, but the 4:2:0 workload
+       then misses 1,400. Removing the crossing (odd groups kept in entry
+       bits of the upper channel, smaller queues, or a path through the
+       stack) is not done.
+     - runs make-signoff-5, probe-route-xa and probe-route-xb
+       (``runs/far_stack_route.rst``)
+     - open
    * - B3
      - high if built as first written
      - A batch closes on an odd luma count (the batch-closing rule after a

@@ -953,7 +953,11 @@ channel (p0 in MX, p1 in R0), and the high macros face the upper channel, 20 um
 above. Both macros of a channel take the same half of the fill beat and feed
 the same half of the read select, so those wires cross the channel and never
 the stack. Only the address, enable and write of each pair run from one
-channel to the other, through the corridor. The far channels are 100 um wide,
+channel to the other, through the corridor. The packed 4:2:0 luma words of
+commit c241246 break this rule: the odd group is written from
+``fill_data[31:0]`` into the high macros and read from them into the low
+bits of the luma read queue, 64 nets between the channels, and the global
+routes at that RTL overflowed over the stack (section Verification status). The far channels are 100 um wide,
 and the stack is centred on the middle of the Y pairs. After snapping it runs
 from y = 521.85 to 1,218.76 um, with channels of 100.25 um and a gap of
 21.29 um. A far macro is
@@ -1059,7 +1063,17 @@ the far buffer's port. The read queues hold 8 groups, two 4:2:0 luma groups
 share a far buffer word, and a fill beat always goes first (section Fill and
 read). Commit 31ce07a then removed the cycles lost at a change of batch. The
 far-rate run and the dense 4:2:0 workload pictures of section Throughput fail
-on the RTL before these changes and pass on it.
+on the RTL before these changes and pass on it, and the sign-off command's
+testbench, coverage and mutant draw pass on it (30 of 30, 18 of 20).
+
+No layout exists at this RTL. ``make signoff`` at it (run make-signoff-5)
+stopped in global routing on both outlines, with an overflow of 1,863 on the
+base and 2,019 on the reduced outline, all over the far stack, where the
+packed words and the larger queues add nets and gated clocks between the far
+channels (``runs/far_stack_route.rst``, design review row B2). Without the
+packed words the routes come much closer (440 in a probe) but the 4:2:0
+workload misses its figure, so the RTL keeps them until the crossing is
+removed.
 
 Release 1.1 is commit a90f443, whose ECO buffers the macro outputs in the
 order of their pin names. ``make signoff`` from a clean clone of it (run

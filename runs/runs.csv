@@ -153,3 +153,9 @@ signoff-10,RTL of 069096a (depth 8),whole recorded sign-off of the base database
 ci-49baa20,RTL of 069096a (depth 8),.ci/run on a clean clone of 49baa20 with an empty HOME beside signoff-10 (13 of 13 passed in 10.0 min),,,,,,,,,
 probe-sram-move-1,RTL of 069096a (depth 8),"scratch OpenSTA at slow on reduced-fix-16's final database with its nominal SPEF (worst setup -0.073 ns there, -0.183 ns at sign-off's 1.12 times capacitance): the Cr odd upper bank's two clock pins reconnected to delaybuf_193's net (no wire for them) give its capture paths +0.767 ns, and the Cr even upper bank's capture paths then lead at -0.017 ns; nothing written",,,,,,,,,release.rst
 ci-70a1403,RTL of 069096a (depth 8),.ci/run on a clean clone of 70a1403 with an empty HOME (13 of 13 passed in 8.1 min),,,,,,,,,
+probe-far-draws-1,RTL of 0d0cb13 to 31ce07a (scratch),"28 scratch 4:2:0 draws of 8 by 8 CTUs (24 with splits 0.75/0.6/0.5, partitions 0.4/0.3/0.3, odd components 0.5; 4 with the generator's defaults), Verilator: worst cycles per CTU 1,473 at 0d0cb13; 1,387 with queues of 8 and packed luma words; 1,330 with fill beats first; 1,327 at 31ce07a; 1,404 at 31ce07a with packing off",,,,,,,,,far_stack_route.rst
+bench-31ce07a,RTL of 31ce07a (depth 8),"signoff run --only lock,design,bench,mutants,coverage on the working tree of a478635 (all pass; 30 of 30 and 18 of 20 mutants, survivors 91 and 103; bench_ctu_cycles 1316)",,,,,,,,,
+ci-17c3ac5,RTL of 31ce07a (depth 8),.ci/run on a clean clone of 17c3ac5 with an empty HOME beside make-signoff-5 (13 of 13 passed in 10.9 min),,,,,,,,,
+make-signoff-5,RTL of 31ce07a (depth 8),"make signoff in a clone of a478635 on an empty build folder: synthesis 42,011 logic cells, placement and clock tree of both outlines; global routing stopped with GRT-0116 on both (base overflow 1,863, reduced 2,019, all over the far stack); no sign-off",42011,,,,,,1863 (base) / 2019 (reduced),,far_stack_route.rst
+probe-route-xa,RTL of 31ce07a with split queue clock gates and a chroma queue of 6 (scratch),base synthesis to global routing: GRT-0116,,,,,,,2069,,far_stack_route.rst
+probe-route-xb,as probe-route-xa with packing off (scratch),base synthesis to global routing: GRT-0116,,,,,,,440,,far_stack_route.rst

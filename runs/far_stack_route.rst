@@ -1,0 +1,75 @@
+Far stack routing at the RTL of 31ce07a
+=======================================
+
+Run make-signoff-5 is ``make signoff`` in a clone of a478635 (RTL of
+31ce07a: packed 4:2:0 luma words, far read queues of 8 groups, fill beats
+first, no cycle lost at a change of batch), with an empty build folder.
+Synthesis gave 42,011 logic cells without buffers (39,520 at 069096a).
+Placement and the clock tree ran, and global routing of both outlines
+stopped after its 30 extra iterations:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+========= =============== ==================
+layer     base overflow   reduced overflow
+========= =============== ==================
+Metal2    563             543
+Metal3    264             230
+Metal4    884             1,136
+Metal5    152             110
+total     1,863           2,019
+========= =============== ==================
+
+Every overflowing GCell of the base lies over the far stack, x 2,500 to
+3,110 um and y 529 to 1,226 um (``runs/far_stack_congestion.png``, base
+left and reduced right, overflow in yellow to red). The far macros block
+Metal1 to Metal4 over their whole 596 um width, and the stack stands against
+the east core edge, so a net from the lower far channel to the upper one
+must go round the west end of the stack. The nets named most often in the
+congestion report are the gated clocks of the far read queue entries (789
+mentions), the fill beat bits ``beat_data[31:0]`` (546) and the queue
+entries themselves (530).
+
+The packed words put such nets where the plan had none. *Lubeck-IBC
+specification*, Bank pairs, keeps each half of the fill beat and of the read
+select in its own channel, with only the address, enable and write of each
+pair crossing. A packed odd luma group is written from ``fill_data[31:0]``,
+which enters at the lower channel, into the high macros, which face the
+upper one, and is read from them into the low bits of a queue entry: 32
+write and 32 read nets cross. The queues of 8 groups also put 1,280 flops
+and 16 gated clocks into the two channels, against 640 and 8 before.
+
+Two probes ran the base from synthesis to global routing in scratch copies,
+at eight threads:
+
+================ ====================================================== ===========
+run              RTL                                                    overflow
+================ ====================================================== ===========
+make-signoff-5   31ce07a                                                1,863
+probe-route-xa   31ce07a, each queue entry's low and high bits behind   2,069
+                 clock gates of their own, chroma queue of 6
+probe-route-xb   as probe-route-xa, with packing off (luma_packed 0)    440
+probe-route-e1   31ce07a with queues of 4 groups (not functional at     see below
+                 speed, routing only)
+probe-route-e2   31ce07a with packing off                               see below
+================ ====================================================== ===========
+
+Packing costs about 1,600 of the overflow, and the larger queues the rest.
+Without packing the design does not meet the throughput: in 28 scratch 4:2:0
+draws of the workload's definition (24 with splits of 0.75, 0.6 and 0.5,
+partitions 0.4, 0.3 and 0.3 and half of the vector components odd, and 4 with
+the generator's defaults), 31ce07a with packing off reads up to 1,404 cycles
+per CTU, and 31ce07a up to 1,327. The read priority between the streams did
+not change that: on the RTL of probe-route-xb, the emptier stream first, luma
+first and chroma first read 1,408, 1,415 and 1,408 on the worst draw.
+
+No detailed routing, ECO or sign-off ran at this RTL, and no database of it
+exists. Release 1.1's databases stay the tape-out layout. A layout at this
+RTL needs the crossing removed, for example by reading the odd group into
+entry bits that already lie in the upper channel and selecting it at the far
+group registers, whose 4:4:4 chroma inputs already come from there, by queues
+that hold fewer flops in the channels (a shorter read-to-pop loop), or by a
+floorplan that leaves a vertical path through the stack. None of these was
+tried.

@@ -29,39 +29,41 @@ Release 1.1 is commit a90f443 (RTL of a0753a3), and its reduced database of
 run make-signoff-2 is the tape-out layout. The table of targets below gives
 Release 1.1's figures.
 
-Main has moved on from it (`runs/release.rst`, After Release 1.1):
+Main (figures from commit a478635 and later) has moved on from it:
 
-* Commit 069096a changes the RTL for the design review's row A2: each window
-  bank is read only for a word that the step takes from the window
-  (`make review-collision`: no read and write of one word at one edge, was
-  22 Y and 22 Cb in review_chain_444). The sign-off command's bench,
-  coverage and mutants pass on it (30 of 30, 18 of 20; run bench-069096a),
-  and CI runs the collision test.
-* Two flow changes followed from the rebuild at that RTL: the clock pass
-  moves a late port register's leaf for a least gain of 0.05 ns (7f0b60e;
-  the base read port skew 0.525 ns without it, run make-signoff-3), and the
-  last-fix stage reads the SDC again once the extracted wires are loaded,
-  so that the port budgets' reference register is picked as in sign-off
-  (b228dd4; the reduced outline's stage read output port hold at
-  -1.06 ns against a reference register 1.19 ns late, and stopped with
-  RSZ-0074, runs make-signoff-4 and probe-ref-1).
-* Base outline at the new RTL: `SIGNOFF PASS`, 29 passed (make-signoff-4 on
-  the database that b228dd4 rebuilds byte for byte, 287fbdae..., and again
-  from the checkout of b228dd4, run signoff-10): setup
-  +0.177 ns at slow, hold +0.029 ns at fast, port skew 0.459 ns, IR drop
-  0.154/0.161%, 86.86 mW. Scan shift, floorplan (47.01%), views, the reset
-  check and the pin comparison pass; the clock tree targets do not.
-* Reduced outline at the new RTL: `SIGNOFF FAIL` on one item (run
-  signoff-reduced-5, 29 passed): setup -0.183 ns at slow on 22 capture
-  registers of the Cr odd upper window bank, whose clock pins the last-fix
-  stage's SRAM rule put 0.91 ns after those registers' own clock. It stands
-  in `signoff/pending`. Hold +0.015 ns, port skew 0.421 ns, DRC, LVS, IR
-  drop and the rest pass, as do scan shift, floorplan (53.45%) and the pin
-  comparison, and its hand-off views build and pass their check (VIEWS
-  PASS, `make VARIANT=reduced views` at b228dd4).
-* Not done at the new RTL: `make signoff` from a clean clone in one run,
-  and the release bars. A release at this RTL needs the reduced setup miss
-  mended first.
+* The RTL of 31ce07a (commits c241246 and 31ce07a) meets the throughput
+  figures that the RTL of 069096a missed. The far read queues hold 8
+  groups, so a far row costs w/4 + 1 reads at one a cycle; two 4:2:0 luma
+  groups share a far buffer word; a fill beat always goes first; and a
+  change of batch costs no cycle. The bench's workload run now measures
+  eight pictures of 8 by 8 CTUs, three of them dense 4:2:0 draws with half
+  of the vector components odd, and holds each to 1,400: the worst reads
+  1,316 cycles per CTU (was 1,450 on the old RTL), 4:4:4 1,117. The new
+  far-rate run holds six far-row pictures to 1,024 (w + 4)/w cycles per CTU
+  plus a stated allowance (1,152 and 1,153 for offset rows of 32, 1,282 for
+  rows of 16). In 28 scratch 4:2:0 draws the worst was 1,327 (run
+  probe-far-draws-1). The sign-off command's lock, design, bench, coverage
+  and mutants pass on it (30 of 30, 18 of 20; run bench-31ce07a).
+* There is no layout at this RTL. `make signoff` at a478635 (run
+  make-signoff-5) stopped in global routing on both outlines (overflow
+  1,863 base, 2,019 reduced, all over the far stack): the packed words send
+  64 nets between the two far channels, round the west end of the stack,
+  and the larger queues add flops and gated clocks there
+  (`runs/far_stack_route.rst`, review row B2, pending row route_far_stack).
+  So nothing at this RTL is signed off, and neither outline was rebuilt.
+* Commit 7203256 changes the ECO stages (the SDC is read again on the
+  extracted wires, and the SRAM clock rule also holds the setup slack from
+  the macro, the cause of the reduced setup miss at 069096a). It has not run
+  on a layout.
+* Earlier on main: commit 069096a changed the RTL for the design review's
+  row A2 (each window bank is read only for a word that the step takes from
+  the window); at it the base outline passed sign-off and the reduced one
+  missed setup by 0.183 ns (runs make-signoff-4, signoff-10,
+  signoff-reduced-5, `runs/release.rst`).
+* Documents: the interface now says that neither output consumer may make
+  its ready wait for the other port, that a direct unit with `act` set is
+  converted, and closes the gaps around START, CLEAR_ERRORS, `PIC_SIZE`,
+  `part` and the reference checks.
 
 Release 1.1, as signed off:
 
@@ -100,8 +102,9 @@ signoff-reduced-5, at b228dd4; Release 1.1's are in that file at a90f443),
 
 | target | specification | base (measured) | reduced (measured) |
 | --- | --- | --- | --- |
-| sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0), 1,201 (4:4:4, signoff-2) | 1,337 (4:2:0) |
-| cycle model, same workload | at most 1,400 | 1,272 (4:2:0), 1,069 (4:4:4), `model/cycle_model.py` | same |
+| sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0), 1,201 (4:4:4, signoff-2); main's RTL (31ce07a, no layout): 1,316 worst of seven 4:2:0 pictures, 1,117 (4:4:4, run bench-31ce07a) | 1,337 (4:2:0) |
+| far path rate | w/(w + 4) of the peak rate | the RTL of 069096a: 1,284 cycles per CTU for aligned far rows of 32 against 1,152 (far-rate run), not measured at Release 1.1's RTL; main's RTL: 1,024, and 1,152 and 1,153 for offset rows of 32 against 1,152 and an allowance of 4 for unit starts (far-rate run) | same RTL as the base |
+| cycle model, same workload | at most 1,400 | 1,272 (4:2:0), 1,069 (4:4:4), `model/cycle_model.py`; the model reads one group a read and does not follow main's packed words | same |
 | core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.075 ns at slow, +1.815 at typical, +2.459 at fast | +0.111 ns at slow, +1.593 at typical, +2.335 at fast |
 | hold | met at every corner | +0.046, +0.055 and +0.004 ns at slow, typical and fast | +0.056, +0.047 and +0.032 ns |
 | scan shift mode | 40 ns, hold at every corner | setup +17.03 ns, hold as in the functional mode | setup +16.17 ns, hold as in the functional mode |
@@ -200,10 +203,15 @@ Closed:
 * The specification (`doc/specification.rst`, `doc/interface.rst`,
   `doc/integration.rst`) and the review table (`doc/design_review.rst`),
   including the review of the as-built departures from the plan (rows A1 to
-  A11), whose document fixes are in.
+  A11), whose document fixes are in, and the review of the far buffer change
+  (rows B1 to B5; B2 and B5 stay open).
 * The reference model, the workload generator, the cycle model, the full RTL
   and the self-checking testbench. The RTL was frozen at a0753a3 and changed
-  once since, at 069096a, for review row A2.
+  since at 069096a, for review row A2, and at c241246 and 31ce07a for the
+  far path rate and the 4:2:0 workload, each change with a test that fails
+  before it (the collision test; the far-rate run and the dense workload
+  pictures; `make far-log-mutant`'s copy that reads an unwritten half of a
+  packed word).
 * The base outline at the RTL of 069096a: `SIGNOFF PASS` on the database
   that the flow of b228dd4 rebuilds byte for byte (make-signoff-4), with
   its own checks except the clock tree targets.
@@ -284,11 +292,10 @@ Closed:
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: a clean clone of 70a1403 with an empty HOME passed 13 of 13 in 8.1
-  minutes (`.ci/run`, the test command `make ci`; the collision test is the
-  13th), as did 49baa20 in 10.0 minutes beside a sign-off run and f79eedf
-  in 9.8 minutes. The commits after 70a1403 change only records. Earlier:
-  fbbeabb, 12 of 12 in 11.0 minutes.
+* CI: a clean clone of 17c3ac5 (RTL of 31ce07a) with an empty HOME passed
+  13 of 13 in 10.9 minutes beside make-signoff-5 (`.ci/run`, the test
+  command `make ci`). Earlier: 70a1403 in 8.1 minutes, 49baa20 in 10.0
+  minutes, f79eedf in 9.8 minutes.
 
 Open:
 
@@ -315,9 +322,14 @@ Open:
 * The clock tree misses the project's own targets for insertion delay, skew
   and SRAM clock offset on both outlines (`signoff/pending`, row
   clock_tree).
-* The reduced outline at the RTL of 069096a misses setup at slow by
+* No layout at main's RTL (31ce07a): global routing stops with overflow over
+  the far stack on both outlines (run make-signoff-5, pending row
+  route_far_stack, review row B2). Until the packed words' 64 nets between
+  the far channels are removed, no outline is rebuilt or signed off at this
+  RTL, and the throughput fix does not reach a layout.
+* At the RTL of 069096a the reduced outline missed setup at slow by
   0.183 ns on 22 capture registers of the Cr odd upper window bank (run
-  signoff-reduced-5; `signoff/pending`). The last-fix stage's SRAM rule
+  signoff-reduced-5). The last-fix stage's SRAM rule
   moved the Cr upper pair's clock pins onto a net at the end of six delay
   buffers, to bring them to the register mean, and does not look at the
   capture registers' own gated tree, about 0.6 ns before the mean there;
@@ -329,12 +341,24 @@ Open:
 * Release 1.1's layouts carry the RTL of a0753a3, in which a window read of
   the unused word of a bank pair can fall on the edge that writes it (row
   A2 of the review); main's RTL (069096a) does not.
-* The ECO and its antenna and fill stage still read the SDC before the
-  extracted wires, so their port budgets' reference register can be picked
-  off the extracted mean as the last-fix stage's was before b228dd4; the
-  last-fix stage now reads it again on the wires. The comment in
-  `flow/eco_fix.tcl` and the message of b228dd4 give that register's
-  offset as 0.7 ns; the measured figure is 1.19 ns (run probe-ref-1).
+* Commit 7203256 has the ECO and its antenna and fill stage read the SDC
+  again on the extracted wires, and the SRAM clock rule hold the setup slack
+  from the macro; neither has run on a layout. The message of b228dd4 gives
+  the reference register's offset as 0.7 ns; the measured figure is
+  1.19 ns (run probe-ref-1), which the comment in `flow/eco_fix.tcl` now
+  gives.
+* A far CTU whose fill cannot lead its reads, behind a CTU of small units at
+  a fill latency of 256, takes 1,459 cycles (review row B1; far-rate case
+  `far_rate_catch_up`). The specification states the wait.
+* The interface gives `fillreq_count` as 1 to 17, while the planner sends at
+  most 9 groups (review row B5). Two sentences outside the document changes
+  of e503954 were left as they are: the interface's "its residual
+  words carry the finished samples" for a direct unit, which `act` now
+  converts, and the specification's Errors sentence on a PU command that
+  arrives while no coding unit waits, beside the interface's new rule that
+  the PU commands of a dropped unit do not set ERR_COMMAND again.
+* The power figure of a layout at main's RTL will come from the new
+  workload run, seven of whose eight pictures are 4:2:0.
 * OpenSTA's `report_check_types -max_capacitance -violators` leaves out a
   pin whose capacitance slack lies within 1 fF of zero (run probe-cap-1:
   two window bank outputs at -0.96 and -0.03 fF listed as violated without
