@@ -51,12 +51,17 @@ make-signoff-5   31ce07a                                                1,863
 probe-route-xa   31ce07a, each queue entry's low and high bits behind   2,069
                  clock gates of their own, chroma queue of 6
 probe-route-xb   as probe-route-xa, with packing off (luma_packed 0)    440
-probe-route-e1   31ce07a with queues of 4 groups (not functional at     see below
-                 speed, routing only)
-probe-route-e2   31ce07a with packing off                               see below
+probe-route-e1   31ce07a with queues of 4 groups and room rules for     0
+                 them (routing only: the far rate then misses)
+probe-route-e2   31ce07a with packing off                               42
 ================ ====================================================== ===========
 
-Packing costs about 1,600 of the overflow, and the larger queues the rest.
+The packed words alone route: with the queues at 4 groups, as before
+c241246, global routing converged with no overflow in 6 minutes
+(probe-route-e1). The queues of 8 alone nearly do (42, probe-route-e2). It is
+the two together, the larger queues filling the channels that the packed nets
+must also leave, that overflow, and splitting each entry's clock gate by
+channel made it worse (2,069 against 1,863).
 Without packing the design does not meet the throughput: in 28 scratch 4:2:0
 draws of the workload's definition (24 with splits of 0.75, 0.6 and 0.5,
 partitions 0.4, 0.3 and 0.3 and half of the vector components odd, and 4 with
@@ -67,9 +72,11 @@ first and chroma first read 1,408, 1,415 and 1,408 on the worst draw.
 
 No detailed routing, ECO or sign-off ran at this RTL, and no database of it
 exists. Release 1.1's databases stay the tape-out layout. A layout at this
-RTL needs the crossing removed, for example by reading the odd group into
-entry bits that already lie in the upper channel and selecting it at the far
-group registers, whose 4:4:4 chroma inputs already come from there, by queues
-that hold fewer flops in the channels (a shorter read-to-pop loop), or by a
-floorplan that leaves a vertical path through the stack. None of these was
-tried.
+RTL therefore needs queues that hold fewer flops in the far channels, or the
+packed read kept in entry bits that already lie in the upper channel and
+selected at the far group registers, whose 4:4:4 chroma inputs already come
+from there. The queues cannot simply shrink: with 4 groups and a room check
+that also subtracts the F1 pop, 4:4:4 far rows of 32 at an offset read 1,280
+cycles per CTU (80%), and the dense 4:2:0 draws up to 1,393 (scratch run).
+Narrow luma entries, with 4:4:4 chroma taken through the chroma queue, would
+keep 8 luma entries at 32 bits. None of these was built.

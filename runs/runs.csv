@@ -159,3 +159,5 @@ ci-17c3ac5,RTL of 31ce07a (depth 8),.ci/run on a clean clone of 17c3ac5 with an 
 make-signoff-5,RTL of 31ce07a (depth 8),"make signoff in a clone of a478635 on an empty build folder: synthesis 42,011 logic cells, placement and clock tree of both outlines; global routing stopped with GRT-0116 on both (base overflow 1,863, reduced 2,019, all over the far stack); no sign-off",42011,,,,,,1863 (base) / 2019 (reduced),,far_stack_route.rst
 probe-route-xa,RTL of 31ce07a with split queue clock gates and a chroma queue of 6 (scratch),base synthesis to global routing: GRT-0116,,,,,,,2069,,far_stack_route.rst
 probe-route-xb,as probe-route-xa with packing off (scratch),base synthesis to global routing: GRT-0116,,,,,,,440,,far_stack_route.rst
+probe-route-e1,RTL of 31ce07a with queues of 4 groups (scratch; far rate not met),base synthesis to global routing: converged with no overflow in 6 min,,,,,,,0,,far_stack_route.rst
+probe-route-e2,RTL of 31ce07a with packing off (scratch),base synthesis to global routing: GRT-0116,,,,,,,42,,far_stack_route.rst
