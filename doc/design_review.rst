@@ -465,11 +465,11 @@ open until the test or run that covers it exists and passes.
        (runs route-0, route-1 and route-4).
      - None yet. The global routes at the RTL of 31ce07a stopped with an
        overflow of 1,863 (base) and 2,019 (reduced), every GCell over the
-       far stack; with packing off a probe read 440, but the 4:2:0 workload
-       then misses 1,400. Removing the crossing (odd groups kept in entry
-       bits of the upper channel, smaller queues, or a path through the
-       stack) is not done.
-     - runs make-signoff-5, probe-route-xa and probe-route-xb
+       far stack. The packed words alone routed with queues of 4 groups
+       (probe-route-e1, no overflow), and the queues of 8 alone nearly did
+       (probe-route-e2, 42), but each misses a throughput figure. Queues
+       with fewer flops in the channels are not built.
+     - runs make-signoff-5 and probe-route-xa, -xb, -e1 and -e2
        (``runs/far_stack_route.rst``)
      - open
    * - B3

@@ -1070,10 +1070,11 @@ No layout exists at this RTL. ``make signoff`` at it (run make-signoff-5)
 stopped in global routing on both outlines, with an overflow of 1,863 on the
 base and 2,019 on the reduced outline, all over the far stack, where the
 packed words and the larger queues add nets and gated clocks between the far
-channels (``runs/far_stack_route.rst``, design review row B2). Without the
-packed words the routes come much closer (440 in a probe) but the 4:2:0
-workload misses its figure, so the RTL keeps them until the crossing is
-removed.
+channels (``runs/far_stack_route.rst``, design review row B2). In probes
+the packed words routed with the earlier queues of 4 groups (no overflow),
+and the queues of 8 nearly routed without the packed words (42), but each of
+those misses a throughput figure. The RTL keeps both until the queues take
+fewer flops in the channels.
 
 Release 1.1 is commit a90f443, whose ECO buffers the macro outputs in the
 order of their pin names. ``make signoff`` from a clean clone of it (run
