@@ -48,8 +48,11 @@ Main (figures from commit a478635 and later) has moved on from it:
   make-signoff-5) stopped in global routing on both outlines (overflow
   1,863 base, 2,019 reduced, all over the far stack): the packed words send
   64 nets between the two far channels, round the west end of the stack,
-  and the larger queues add flops and gated clocks there
-  (`runs/far_stack_route.rst`, review row B2, pending row route_far_stack).
+  and the larger queues add flops and gated clocks there. In probes the
+  packed words routed with the earlier queues of 4 groups (no overflow) and
+  the queues of 8 nearly routed without them (42), but each of those misses
+  a throughput figure (`runs/far_stack_route.rst`, review row B2, pending
+  row route_far_stack).
   So nothing at this RTL is signed off, and neither outline was rebuilt.
 * Commit 7203256 changes the ECO stages (the SDC is read again on the
   extracted wires, and the SRAM clock rule also holds the setup slack from
