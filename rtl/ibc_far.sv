@@ -416,7 +416,7 @@ module ibc_far (
   logic data_two;
   logic data_odd;
   logic [95:0] read_data;
-  logic [95:0] luma_entries [8];
+  logic [31:0] luma_entries [8];
   logic [63:0] chroma_entries [8];
   logic [2:0] luma_write;
   logic [7:0] luma_read;
@@ -425,6 +425,13 @@ module ibc_far (
   logic [1:0] luma_groups_in;
 
   assign read_data = data_pair ? {p1_high_data, p1_low_data} : {p0_high_data, p0_low_data};
+
+  // in 4:4:4 the chroma components of each luma group go to the chroma queue, which then
+  // moves in step with the luma queue, so a luma entry holds only its 32 luma bits
+  logic chroma_in;
+  logic [1:0] chroma_out;
+  assign chroma_in = chroma_420 ? data_stream[1] : data_stream[0];
+  assign chroma_out = chroma_420 ? chroma_pop : luma_pop;
   assign luma_groups_in = {1'b0, data_stream[0]} + {1'b0, data_stream[0] && data_two};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -447,9 +454,9 @@ module ibc_far (
       data_two <= read_two;
       data_odd <= read_odd;
       luma_write <= luma_write + {1'b0, luma_groups_in};
-      chroma_write <= chroma_write + {2'b0, data_stream[1]};
+      chroma_write <= chroma_write + {2'b0, chroma_in};
       luma_read <= advance(luma_read, luma_pop);
-      chroma_read <= advance(chroma_read, chroma_pop);
+      chroma_read <= advance(chroma_read, chroma_out);
       luma_count <= luma_count + {2'b0, luma_groups_in} - {2'b0, luma_pop};
       chroma_count <= chroma_count + {3'b0, data_stream[1]} - {2'b0, chroma_pop};
       luma_flight <= luma_flight + {2'b0, read_luma_now && luma_two, read_luma_now && !luma_two} - {2'b0, luma_groups_in};
@@ -462,7 +469,7 @@ module ibc_far (
     logic luma_second;
     logic luma_clk;
     logic chroma_clk;
-    logic [95:0] luma_entry;
+    logic [31:0] luma_entry;
     logic [63:0] chroma_entry;
 
     assign luma_first = luma_write == 3'(slot);
@@ -477,7 +484,7 @@ module ibc_far (
 
     ibc_clock_gate u_chroma_gate (
       .clk(clk),
-      .enable(data_stream[1] && chroma_write == 3'(slot)),
+      .enable(chroma_in && chroma_write == 3'(slot)),
       .test_enable(scan_en),
       .gated_clk(chroma_clk)
     );
@@ -487,8 +494,7 @@ module ibc_far (
       if (!rst_n) begin
         luma_entry <= '0;
       end else begin
-        luma_entry[95:32] <= read_data[95:32];
-        luma_entry[31:0] <= luma_second || data_odd ? read_data[79:48] : read_data[31:0];
+        luma_entry <= luma_second || data_odd ? read_data[79:48] : read_data[31:0];
       end
     end
 
@@ -509,8 +515,8 @@ module ibc_far (
   // F1: groups for alignment
   // the group registers are loaded here, beside the read queues, so that the long wire to
   // the spine starts at a flop and not at the queue select
-  logic [95:0] luma_head;
-  logic [95:0] luma_head_next;
+  logic [31:0] luma_head;
+  logic [31:0] luma_head_next;
   logic [63:0] far_chroma_head;
   logic [63:0] far_chroma_head_next;
 
@@ -520,8 +526,8 @@ module ibc_far (
     far_chroma_head = '0;
     far_chroma_head_next = '0;
     for (int slot = 0; slot < 8; slot++) begin
-      luma_head = luma_head | (luma_entries[slot] & {96{luma_read[slot]}});
-      luma_head_next = luma_head_next | (luma_entries[(slot + 1) % 8] & {96{luma_read[slot]}});
+      luma_head = luma_head | (luma_entries[slot] & {32{luma_read[slot]}});
+      luma_head_next = luma_head_next | (luma_entries[(slot + 1) % 8] & {32{luma_read[slot]}});
       far_chroma_head = far_chroma_head | (chroma_entries[slot] & {64{chroma_read[slot]}});
       far_chroma_head_next = far_chroma_head_next | (chroma_entries[(slot + 1) % 8] & {64{chroma_read[slot]}});
     end
@@ -589,14 +595,14 @@ module ibc_far (
     if (!rst_n)
       luma_a_group <= '0;
     else
-      luma_a_group <= f1_a_from_head ? luma_head[31:0] : luma_b_group;
+      luma_a_group <= f1_a_from_head ? luma_head : luma_b_group;
   end
 
   always_ff @(posedge luma_b_clk or negedge rst_n) begin
     if (!rst_n)
       luma_b_group <= '0;
     else
-      luma_b_group <= f1_b_from_head1 ? luma_head_next[31:0] : luma_head[31:0];
+      luma_b_group <= f1_b_from_head1 ? luma_head_next : luma_head;
   end
 
   // in 4:4:4 the chroma groups arrive with the luma group of the step
@@ -604,16 +610,12 @@ module ibc_far (
   logic chroma_load_b_now;
   logic chroma_a_head;
   logic chroma_b_head1;
-  logic [63:0] chroma_head;
-  logic [63:0] chroma_head_next;
   logic chroma_a_clk;
   logic chroma_b_clk;
   assign chroma_load_a_now = chroma_420 ? c1_valid && c1_load_a : f1_valid && f1_load_a;
   assign chroma_load_b_now = chroma_420 ? c1_valid && c1_load_b : f1_valid && f1_load_b;
   assign chroma_a_head = chroma_420 ? c1_a_from_head : f1_a_from_head;
   assign chroma_b_head1 = chroma_420 ? c1_b_from_head1 : f1_b_from_head1;
-  assign chroma_head = chroma_420 ? far_chroma_head : luma_head[95:32];
-  assign chroma_head_next = chroma_420 ? far_chroma_head_next : luma_head_next[95:32];
 
   ibc_clock_gate u_chroma_a_gate (
     .clk(clk),
@@ -633,14 +635,14 @@ module ibc_far (
     if (!rst_n)
       chroma_a_group <= '0;
     else
-      chroma_a_group <= chroma_a_head ? chroma_head : chroma_b_group;
+      chroma_a_group <= chroma_a_head ? far_chroma_head : chroma_b_group;
   end
 
   always_ff @(posedge chroma_b_clk or negedge rst_n) begin
     if (!rst_n)
       chroma_b_group <= '0;
     else
-      chroma_b_group <= chroma_b_head1 ? chroma_head_next : chroma_head;
+      chroma_b_group <= chroma_b_head1 ? far_chroma_head_next : far_chroma_head;
   end
 
 endmodule
