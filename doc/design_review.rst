@@ -467,11 +467,13 @@ open until the test or run that covers it exists and passes.
        overflow of 1,863 (base) and 2,019 (reduced), every GCell over the
        far stack. The packed words alone routed with queues of 4 groups
        (probe-route-e1, no overflow), and the queues of 8 alone nearly did
-       (probe-route-e2, 42), but each misses a throughput figure. Queues
-       with fewer flops in the channels are not built.
-     - runs make-signoff-5 and probe-route-xa, -xb, -e1 and -e2
-       (``runs/far_stack_route.rst``)
-     - open
+       (probe-route-e2, 42), but each misses a throughput figure. Commit
+       9b5cdb9 cuts each luma queue entry to its 32 luma bits, with 4:4:4
+       chroma taken through the chroma queue (768 flops against 1,280), and
+       its base global route converged with no overflow (probe-route-e3).
+     - runs make-signoff-5, probe-route-xa, -xb, -e1, -e2 and -e3, and
+       make-signoff-6 (``runs/far_stack_route.rst``)
+     - open until make-signoff-6 has routed
    * - B3
      - high if built as first written
      - A batch closes on an odd luma count (the batch-closing rule after a

@@ -451,7 +451,10 @@ arrival order, not the parity of its x position, and a half left over from an
 earlier batch is never read.
 
 Luma and chroma reads alternate when both streams have groups left. Each
-stream has a read queue of 8 groups. A queue entry is free again five cycles
+stream has a read queue of 8 groups. A luma entry holds the 32 luma bits of
+its group, all from the low macros. In 4:4:4 the chroma components of each
+luma group go to the chroma queue, which then takes an entry with every luma
+group and pops with luma. A queue entry is free again five cycles
 after its read is chosen (the read, the queue write, the walker's registered
 check, the pop in F1 and the count), so a stream reads only while its queued
 and in-flight groups leave room: luma at most 6 before a read, which may bring
@@ -519,7 +522,7 @@ scoreboard                   7                row and group
 output buffer                8                119 bits
 chroma result queue          8                two results of two components
 chroma delay line            24               horizontal sums of one read
-far read queue               8 per stream     96 bits luma, 64 bits chroma
+far read queue               8 per stream     32 bits luma, 64 bits chroma
 far group registers          A and B per      32 bits luma, 64 bits chroma
                              stream
 request log                  64               batch parity, plane, count
@@ -957,7 +960,9 @@ channel to the other, through the corridor. The packed 4:2:0 luma words of
 commit c241246 break this rule: the odd group is written from
 ``fill_data[31:0]`` into the high macros and read from them into the low
 bits of the luma read queue, 64 nets between the channels, and the global
-routes at that RTL overflowed over the stack (section Verification status). The far channels are 100 um wide,
+routes at that RTL overflowed over the stack. With the luma queue entries cut
+to their 32 luma bits (commit 9b5cdb9) the queues hold 768 flops, and the
+global routes converge (section Verification status). The far channels are 100 um wide,
 and the stack is centred on the middle of the Y pairs. After snapping it runs
 from y = 521.85 to 1,218.76 um, with channels of 100.25 um and a gap of
 21.29 um. A far macro is
@@ -1055,8 +1060,8 @@ at it; the runs and their results are in the record of releases
 (``runs/release.rst``, After Release 1.1), and Release 1.1 below stays the
 release.
 
-The second change is commits c241246 and 31ce07a, for two throughput figures that the
-RTL of 069096a missed: far rows ran at 80% of the peak rate, because a read
+The second change is commits c241246, 31ce07a and 9b5cdb9, for two
+throughput figures that the RTL of 069096a missed: far rows ran at 80% of the peak rate, because a read
 queue of 4 groups could not cover its own five-cycle loop, and 4:2:0 workload
 draws with many small units and odd vectors exceeded 1,400 cycles per CTU on
 the far buffer's port. The read queues hold 8 groups, two 4:2:0 luma groups
@@ -1066,15 +1071,18 @@ far-rate run and the dense 4:2:0 workload pictures of section Throughput fail
 on the RTL before these changes and pass on it, and the sign-off command's
 testbench, coverage and mutant draw pass on it (30 of 30, 18 of 20).
 
-No layout exists at this RTL. ``make signoff`` at it (run make-signoff-5)
+No layout exists at the RTL of 31ce07a. ``make signoff`` at it (run make-signoff-5)
 stopped in global routing on both outlines, with an overflow of 1,863 on the
 base and 2,019 on the reduced outline, all over the far stack, where the
 packed words and the larger queues add nets and gated clocks between the far
 channels (``runs/far_stack_route.rst``, design review row B2). In probes
 the packed words routed with the earlier queues of 4 groups (no overflow),
 and the queues of 8 nearly routed without the packed words (42), but each of
-those misses a throughput figure. The RTL keeps both until the queues take
-fewer flops in the channels.
+those misses a throughput figure. Commit 9b5cdb9 therefore keeps both and
+cuts each luma entry to its 32 luma bits, with 4:4:4 chroma taken through the
+chroma queue: 768 flops in the queues, against 1,280 at 31ce07a and 640
+before. Its base global route converged with no overflow (probe-route-e3),
+and the throughput figures are unchanged.
 
 Release 1.1 is commit a90f443, whose ECO buffers the macro outputs in the
 order of their pin names. ``make signoff`` from a clean clone of it (run

@@ -54,6 +54,8 @@ probe-route-xb   as probe-route-xa, with packing off (luma_packed 0)    440
 probe-route-e1   31ce07a with queues of 4 groups and room rules for     0
                  them (routing only: the far rate then misses)
 probe-route-e2   31ce07a with packing off                               42
+probe-route-e3   9b5cdb9: luma entries of 32 bits, 4:4:4 chroma through 0
+                 the chroma queue
 ================ ====================================================== ===========
 
 The packed words alone route: with the queues at 4 groups, as before
@@ -71,12 +73,19 @@ not change that: on the RTL of probe-route-xb, the emptier stream first, luma
 first and chroma first read 1,408, 1,415 and 1,408 on the worst draw.
 
 No detailed routing, ECO or sign-off ran at this RTL, and no database of it
-exists. Release 1.1's databases stay the tape-out layout. A layout at this
-RTL therefore needs queues that hold fewer flops in the far channels, or the
+exists. Release 1.1's databases stay the tape-out layout. Commit 9b5cdb9 takes the first of the ways below: a luma entry kept all 96
+bits of its word only because in 4:4:4 the chroma components came from the
+luma head. They now go to the chroma queue, which in 4:4:4 takes an entry
+with every luma group and pops with luma, so the queues hold 768 flops and
+no luma queue clock crosses the stack. Its base global route converged with
+no overflow in 6 minutes (probe-route-e3), with the same throughput figures.
+Run make-signoff-6 builds both outlines at it (section below).
+
+The ways considered: queues that hold fewer flops in the far channels, or the
 packed read kept in entry bits that already lie in the upper channel and
 selected at the far group registers, whose 4:4:4 chroma inputs already come
 from there. The queues cannot simply shrink: with 4 groups and a room check
 that also subtracts the F1 pop, 4:4:4 far rows of 32 at an offset read 1,280
 cycles per CTU (80%), and the dense 4:2:0 draws up to 1,393 (scratch run).
-Narrow luma entries, with 4:4:4 chroma taken through the chroma queue, would
-keep 8 luma entries at 32 bits. None of these was built.
+Narrow luma entries, with 4:4:4 chroma taken through the chroma queue, keep
+8 luma entries at 32 bits; that is the one built.

@@ -161,3 +161,6 @@ probe-route-xa,RTL of 31ce07a with split queue clock gates and a chroma queue of
 probe-route-xb,as probe-route-xa with packing off (scratch),base synthesis to global routing: GRT-0116,,,,,,,440,,far_stack_route.rst
 probe-route-e1,RTL of 31ce07a with queues of 4 groups (scratch; far rate not met),base synthesis to global routing: converged with no overflow in 6 min,,,,,,,0,,far_stack_route.rst
 probe-route-e2,RTL of 31ce07a with packing off (scratch),base synthesis to global routing: GRT-0116,,,,,,,42,,far_stack_route.rst
+probe-route-e3,RTL of 9b5cdb9 (depth 8),base synthesis to global routing in a scratch copy: converged with no overflow in 6 min,,,,,,,0,,far_stack_route.rst
+bench-9b5cdb9,RTL of 9b5cdb9 (depth 8),"signoff run --only lock,design,bench,mutants,coverage on the working tree that 9b5cdb9 committed (all pass; 30 of 30 and 18 of 20 mutants, survivors 91 and 103; bench_ctu_cycles 1316)",,,,,,,,,
+ci-ee2ff78,RTL of 31ce07a (depth 8),.ci/run on a clean clone of ee2ff78 with an empty HOME (13 of 13 passed in 12.0 min),,,,,,,,,
