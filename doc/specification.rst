@@ -536,8 +536,9 @@ allows any depth from 8 to 16. The first synthesis counted 43,223 logic cells
 without buffers at a depth of 12 and 41,999 at a depth of 8. The depth is set
 to 8, which is the allowed depth closest to the estimate of 30,000 cells. After
 the changes for placed timing, synthesis gave 39,520 logic cells without
-buffers at a depth of 8, and with the far read queues of 8 groups and the
-packed 4:2:0 luma words (commit c241246) it gives 42,011. The throughput
+buffers at a depth of 8, with the far read queues of 8 groups and the
+packed 4:2:0 luma words (commit c241246) 42,011, and with the 32-bit luma
+queue entries of commit 9b5cdb9 it gives 40,610. The throughput
 figures below were measured at a depth of 8.
 
 Throughput
