@@ -473,7 +473,8 @@ open until the test or run that covers it exists and passes.
        its base global route converged with no overflow (probe-route-e3).
      - runs make-signoff-5, probe-route-xa, -xb, -e1, -e2 and -e3, and
        make-signoff-6 (``runs/far_stack_route.rst``)
-     - open until make-signoff-6 has routed
+     - closed for routing: make-signoff-6 routed both outlines at 9b5cdb9
+       with no overflow and no detailed-route violation
    * - B3
      - high if built as first written
      - A batch closes on an odd luma count (the batch-closing rule after a

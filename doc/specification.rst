@@ -1083,7 +1083,10 @@ those misses a throughput figure. Commit 9b5cdb9 therefore keeps both and
 cuts each luma entry to its 32 luma bits, with 4:4:4 chroma taken through the
 chroma queue: 768 flops in the queues, against 1,280 at 31ce07a and 640
 before. Its base global route converged with no overflow (probe-route-e3),
-and the throughput figures are unchanged.
+and the throughput figures are unchanged. ``make signoff`` at 9b5cdb9 (run
+make-signoff-6) routed both outlines with no overflow and no detailed-route
+violation. No sign-off has run at this RTL, and Release 1.1 stays the
+release.
 
 Release 1.1 is commit a90f443, whose ECO buffers the macro outputs in the
 order of their pin names. ``make signoff`` from a clean clone of it (run

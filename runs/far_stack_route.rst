@@ -89,3 +89,47 @@ that also subtracts the F1 pop, 4:4:4 far rows of 32 at an offset read 1,280
 cycles per CTU (80%), and the dense 4:2:0 draws up to 1,393 (scratch run).
 Narrow luma entries, with 4:4:4 chroma taken through the chroma queue, keep
 8 luma entries at 32 bits; that is the one built.
+
+make-signoff-6
+--------------
+
+Run make-signoff-6 is ``make signoff`` in a clone of 9b5cdb9 with an empty
+build folder, started at 19:59. Synthesis gave 40,610 logic cells without
+buffers. Both outlines routed:
+
+============================== ============== ==============
+step                           base           reduced
+============================== ============== ==============
+global route overflow          0              0
+global route time              8 min          14 min
+detailed route violations      0              0
+detailed route wire (um)       6,733,093      6,764,652
+detailed route time            36 min         38 min
+============================== ============== ==============
+
+The ECO stage then read the routed layouts (its own readings, with the SDC
+read again on the extracted wires since 7203256):
+
+.. code-block:: text
+
+   base     eco: slow setup -2.501 ns, hold -0.374 ns
+   base     eco: as routed port skew slow +0.583 ns at u_fillreq_skid.out_valid$_DFF_PN0_, 10 of 1209 port registers beyond 0.5 ns
+   reduced  eco: slow setup -8.733 ns, hold -2.750 ns
+   reduced  eco: as routed port skew slow +3.317 ns at u_fill_skid.spare_data[50]$_DFF_P_, 221 of 1209 port registers beyond 0.5 ns
+
+The base reading lies within what earlier ECOs repaired (-3.545 ns in run
+eco-corners). The reduced one does not: after its tree stage the reduced
+outline read -0.111 ns on five endpoints, and a port skew of 3.3 ns at the
+fill skid's spare entries points at their clock after routing, or at the
+port budgets' reference register now picked on the extracted wires. Neither
+was examined.
+
+The run was ended at 22:20 so that this work could land within the session.
+The base outline was then in its last-fix stage: after the ECO and its
+antenna and fill stage it read setup -1.035 ns at slow, hold +0.081, +0.051
+and -0.023 ns at slow, typical and fast, and port skew 0.585 ns at
+``u_fill_skid.out_valid``, and its first clock pass had moved two port
+register leaves and the clock buffers of three window banks (the SRAM rule
+of 7203256, which now also reads the setup slack from the macro, 0.67 to
+0.88 ns there). The reduced outline was still in its ECO stage. No final
+database, GDS or sign-off run came from make-signoff-6.

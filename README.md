@@ -29,9 +29,9 @@ Release 1.1 is commit a90f443 (RTL of a0753a3), and its reduced database of
 run make-signoff-2 is the tape-out layout. The table of targets below gives
 Release 1.1's figures.
 
-Main (figures from commit a478635 and later) has moved on from it:
+Main (RTL of 9b5cdb9) has moved on from it:
 
-* The RTL of 31ce07a (commits c241246 and 31ce07a) meets the throughput
+* The RTL of 9b5cdb9 (commits c241246, 31ce07a and 9b5cdb9) meets the throughput
   figures that the RTL of 069096a missed. The far read queues hold 8
   groups, so a far row costs w/4 + 1 reads at one a cycle; two 4:2:0 luma
   groups share a far buffer word; a fill beat always goes first; and a
@@ -43,21 +43,32 @@ Main (figures from commit a478635 and later) has moved on from it:
   plus a stated allowance (1,152 and 1,153 for offset rows of 32, 1,282 for
   rows of 16). In 28 scratch 4:2:0 draws the worst was 1,327 (run
   probe-far-draws-1). The sign-off command's lock, design, bench, coverage
-  and mutants pass on it (30 of 30, 18 of 20; run bench-31ce07a).
-* There is no layout at this RTL. `make signoff` at a478635 (run
+  and mutants pass on it (30 of 30, 18 of 20; runs bench-31ce07a and
+  bench-9b5cdb9).
+* The layout of 31ce07a did not route: `make signoff` at a478635 (run
   make-signoff-5) stopped in global routing on both outlines (overflow
-  1,863 base, 2,019 reduced, all over the far stack): the packed words send
+  1,863 base, 2,019 reduced, all over the far stack). The packed words send
   64 nets between the two far channels, round the west end of the stack,
-  and the larger queues add flops and gated clocks there. In probes the
-  packed words routed with the earlier queues of 4 groups (no overflow) and
-  the queues of 8 nearly routed without them (42), but each of those misses
-  a throughput figure (`runs/far_stack_route.rst`, review row B2, pending
-  row route_far_stack).
-  So nothing at this RTL is signed off, and neither outline was rebuilt.
+  and the queues of 8 groups had doubled the flops and gated clocks there.
+  Commit 9b5cdb9 cuts each luma queue entry to its 32 luma bits and takes
+  4:4:4 chroma through the chroma queue (768 queue flops against 1,280),
+  with the same throughput, and its global routes converge with no overflow
+  (probe-route-e3, `runs/far_stack_route.rst`, review row B2).
+* Run make-signoff-6 (`make signoff` in a clean clone of 9b5cdb9) routed
+  both outlines with no global-route overflow and no detailed-route
+  violation. It was ended at 22:20, with the base outline in its last-fix
+  stage (after the ECO: setup -1.035 ns at slow, hold -0.023 ns at fast,
+  port skew 0.585 ns) and the reduced outline in its ECO stage, which read
+  its routed layout at -8.733 ns setup at slow and 3.317 ns port skew at
+  the fill skid's spare entries, not yet examined.
+  Nothing at this RTL is signed off yet, and Release 1.1's databases stay
+  the tape-out layout (pending row layout_9b5cdb9).
 * Commit 7203256 changes the ECO stages (the SDC is read again on the
   extracted wires, and the SRAM clock rule also holds the setup slack from
-  the macro, the cause of the reduced setup miss at 069096a). It has not run
-  on a layout.
+  the macro, the cause of the reduced setup miss at 069096a). The ECO stages
+  of make-signoff-6 ran with it, and the SRAM rule moved three window
+  banks' clock buffers in the base's last-fix stage, whose result was not
+  reached.
 * Earlier on main: commit 069096a changed the RTL for the design review's
   row A2 (each window bank is read only for a word that the step takes from
   the window); at it the base outline passed sign-off and the reduced one
@@ -325,11 +336,12 @@ Open:
 * The clock tree misses the project's own targets for insertion delay, skew
   and SRAM clock offset on both outlines (`signoff/pending`, row
   clock_tree).
-* No layout at main's RTL (31ce07a): global routing stops with overflow over
-  the far stack on both outlines (run make-signoff-5, pending row
-  route_far_stack, review row B2). Until the packed words' 64 nets between
-  the far channels are removed, no outline is rebuilt or signed off at this
-  RTL, and the throughput fix does not reach a layout.
+* No signed-off layout at main's RTL (9b5cdb9). Run make-signoff-6 routed
+  both outlines (no overflow, no detailed-route violation); the ECO reads
+  the reduced routed layout at -8.733 ns setup at slow and 3.317 ns port
+  skew at the fill skid's spare entries, not examined (pending row
+  layout_9b5cdb9, `runs/far_stack_route.rst`). The RTL of 31ce07a did not
+  route (run make-signoff-5).
 * At the RTL of 069096a the reduced outline missed setup at slow by
   0.183 ns on 22 capture registers of the Cr odd upper window bank (run
   signoff-reduced-5). The last-fix stage's SRAM rule
@@ -346,7 +358,7 @@ Open:
   A2 of the review); main's RTL (069096a) does not.
 * Commit 7203256 has the ECO and its antenna and fill stage read the SDC
   again on the extracted wires, and the SRAM clock rule hold the setup slack
-  from the macro; neither has run on a layout. The message of b228dd4 gives
+  from the macro; make-signoff-6 ran them, but reached no final database. The message of b228dd4 gives
   the reference register's offset as 0.7 ns; the measured figure is
   1.19 ns (run probe-ref-1), which the comment in `flow/eco_fix.tcl` now
   gives.
