@@ -165,3 +165,4 @@ probe-route-e3,RTL of 9b5cdb9 (depth 8),base synthesis to global routing in a sc
 bench-9b5cdb9,RTL of 9b5cdb9 (depth 8),"signoff run --only lock,design,bench,mutants,coverage on the working tree that 9b5cdb9 committed (all pass; 30 of 30 and 18 of 20 mutants, survivors 91 and 103; bench_ctu_cycles 1316)",,,,,,,,,
 ci-ee2ff78,RTL of 31ce07a (depth 8),.ci/run on a clean clone of ee2ff78 with an empty HOME (13 of 13 passed in 12.0 min),,,,,,,,,
 make-signoff-6,RTL of 9b5cdb9 (depth 8),"make signoff in a clean clone of 9b5cdb9 on an empty build folder, ended at 22:20 for the landing: both outlines routed (global route overflow 0; detailed route 0 violations, 6,733,093 and 6,764,652 um); base after the ECO and its antenna and fill stage setup -1.035 ns at slow, port skew 0.585 ns, then in its last-fix stage; reduced in its ECO stage, which read the routed layout at -8.733 ns setup and 3.317 ns port skew at slow; no final database or sign-off",40610,,,-1.035 (base after ECO),,-0.023 (base after ECO; fast),0,0,far_stack_route.rst
+ci-2f73165,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 2f73165 with an empty HOME (13 of 13 passed in 12.5 min),,,,,,,,,
