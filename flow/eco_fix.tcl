@@ -154,8 +154,13 @@ global_route -start_incremental
 # route, every later step ran (run reduced-fix-5). The base has no setup
 # endpoint below the margin here, so nothing changes there. The clock passes
 # leave setup to the repair passes.
+# The repair only resizes cells: on the base layout of 9b5cdb9 it stopped
+# with RSZ-0074 (a net with a global route to one of its two pins) on the
+# output net of a nand4 whose loads it had just buffered, with pin swaps and
+# without them (run make-signoff-7), and a resized cell keeps its nets.
+set ::setup_moves {-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
 if {![string match clock* $::env(ECO_FIX_PASS)]} {
-  repair_timing -setup -setup_margin 0.05 -verbose
+  repair_timing -setup -setup_margin 0.05 {*}$::setup_moves -verbose
 }
 
 # The clock fixes, which reconnect tree buffers, clock gate entries and SRAM

@@ -154,8 +154,8 @@ puts "eco_fix: $electrical_buffers buffers for slew and capacitance"
 # The buffers for slew and capacitance lengthen the paths through them: on
 # the reduced layout, setup at slow went from +0.060 ns after the repair
 # above to -0.048 ns once they were in (run reduced-fix-12). Setup is
-# repaired once more, before hold.
-repair_timing -setup -setup_margin 0.05 -verbose
+# repaired once more, before hold, by resizing only (flow/eco_fix.tcl).
+repair_timing -setup -setup_margin 0.05 {*}$::setup_moves -verbose
 
 # hold
 # Routing the ECO's repaired nets took up to 0.06 ns from their hold slack.
