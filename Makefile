@@ -40,6 +40,7 @@ ifeq ($(VARIANT),reduced)
 FLOORPLAN_INPUTS += flow/reduced_outline.tcl
 PLACE_INPUTS += $(CURDIR)/build/base/stamps/place scripts/scan_order.py scripts/check_floorplan.py
 CTS_INPUTS += flow/reduced_pre_cts.tcl flow/reduced_post_cts.tcl
+ROUTE_INPUTS += flow/reduced_global_route.tcl
 endif
 CONFIG_FILES := flow/config.mk $(if $(filter base,$(VARIANT)),,flow/config_$(VARIANT).mk)
 

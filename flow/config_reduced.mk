@@ -25,3 +25,7 @@ export POST_GLOBAL_PLACE_TCL =
 # them (runs/reduced_route.rst).
 export PRE_CTS_TCL = $(FLOW_DIR)/reduced_pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/reduced_post_cts.tcl
+# routing
+# Lighter global-route layer adjustments than the base's, since the base's
+# sent far-buffer nets round the far stack (runs/far_queue_place.rst).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/reduced_global_route.tcl
