@@ -85,6 +85,32 @@ foreach inst [$block getInsts] {
   }
 }
 
+# slow stages on setup misses
+# The setup repair below only resizes cells (flow/eco_fix.tcl). On the base
+# layout of 9b5cdb9 it left seven far-buffer endpoints at -0.32 ns, each
+# behind a gate without a larger size (a nand3_1 into u_far.write_address[3]
+# with 0.172 pF of wire, 2.31 ns of slew and 1.85 ns of delay; run
+# make-signoff-7). On the worst path to each endpoint below the setup margin,
+# a load pin whose slew passes 1.0 ns has its net buffered beside the driver,
+# as the pins near their limits are.
+set slow_stages 0
+foreach path_end [find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 200 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= 1.0} {
+      continue
+    }
+    set pin_name [get_full_name $pin]
+    if {[lsearch -exact $over_limit $pin_name] < 0} {
+      lappend over_limit $pin_name
+      incr slow_stages
+      puts [format "eco_fix: %s on a setup path (slack %.3f ns) has %.2f ns of slew" $pin_name \
+        [get_property $path_end slack] [get_property $pin slew_max]]
+    }
+  }
+}
+puts "eco_fix: $slow_stages slow stages on setup paths"
+
 set handled [dict create]
 set electrical_buffers 0
 set port_buffers {}
