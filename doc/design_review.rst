@@ -471,10 +471,20 @@ open until the test or run that covers it exists and passes.
        9b5cdb9 cuts each luma queue entry to its 32 luma bits, with 4:4:4
        chroma taken through the chroma queue (768 flops against 1,280), and
        its base global route converged with no overflow (probe-route-e3).
-     - runs make-signoff-5, probe-route-xa, -xb, -e1, -e2 and -e3, and
-       make-signoff-6 (``runs/far_stack_route.rst``)
-     - closed for routing: make-signoff-6 routed both outlines at 9b5cdb9
-       with no overflow and no detailed-route violation
+       make-signoff-6 routed both outlines at 9b5cdb9 with no overflow, but
+       the reduced global route got there by sending far-buffer nets round
+       the stack (1.0 pF on a queue data net, -8.7 ns once routed). Laying
+       the queue flops out in their channels or in the corridor routed worse
+       (probes probe-far-queue-1 to -4); lighter global-route layer
+       adjustments on the reduced outline removed the detours
+       (probe-route-adj-2, -0.003 ns estimated), and make-signoff-7 routed
+       it at -1.378 ns before the ECO, with no net over 0.5 pF.
+     - runs make-signoff-5, probe-route-xa, -xb, -e1, -e2 and -e3,
+       make-signoff-6 (``runs/far_stack_route.rst``), the probes of
+       ``runs/far_queue_place.rst`` and make-signoff-7
+       (``runs/make_signoff_7.rst``)
+     - closed for routing: both outlines route at 9b5cdb9 with no overflow,
+       no detailed-route violation and no detour round the stack
    * - B3
      - high if built as first written
      - A batch closes on an odd luma count (the batch-closing rule after a

@@ -1045,6 +1045,15 @@ height to the new north edge. A pin comparison of the reduced database against
 the base database must show exactly that for every pin. The reduced outline is
 the one that tapes out, and it is signed off under the same limits as the base.
 
+The reduced outline's global route derates Metal2 to Metal5 by 0.45, 0.40,
+0.10 and 0.10 (``flow/reduced_global_route.tcl``), where the base keeps 0.65,
+0.50, 0.15 and 0.15. At the RTL of 9b5cdb9, with the base's figures, the
+reduced global route after the clock tree used all its extra iterations and
+sent far-buffer nets round the far stack, as far as the window columns (up
+to 1.0 pF on a queue data net, -8.7 ns of setup once routed); with the
+lighter ones the same database converged with no such detour
+(``runs/far_queue_place.rst``).
+
 Verification status
 -------------------
 
@@ -1085,8 +1094,16 @@ chroma queue: 768 flops in the queues, against 1,280 at 31ce07a and 640
 before. Its base global route converged with no overflow (probe-route-e3),
 and the throughput figures are unchanged. ``make signoff`` at 9b5cdb9 (run
 make-signoff-6) routed both outlines with no overflow and no detailed-route
-violation. No sign-off has run at this RTL, and Release 1.1 stays the
-release.
+violation, but the reduced route went round the far stack (-8.7 ns once
+routed). With the reduced outline's own layer adjustments (section Outline
+change) and two changes to the last-fix stage (setup repaired by resizing
+only, and the slow stages of setup misses buffered), run make-signoff-7
+took both outlines to their final databases (``runs/make_signoff_7.rst``).
+The base's whole sign-off failed only its die goal: the core, sized from
+the netlist at 47%, grew to a die of 6,880,241 um2 against the 6,840,000
+fixed at the freeze. The reduced outline's whole sign-off passed (setup
++0.020 ns at slow, hold +0.027 ns at fast, port skew 0.305 ns). The release
+bars were not run at this RTL, and Release 1.1 stays the release.
 
 Release 1.1 is commit a90f443, whose ECO buffers the macro outputs in the
 order of their pin names. ``make signoff`` from a clean clone of it (run

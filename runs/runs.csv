@@ -166,3 +166,15 @@ bench-9b5cdb9,RTL of 9b5cdb9 (depth 8),"signoff run --only lock,design,bench,mut
 ci-ee2ff78,RTL of 31ce07a (depth 8),.ci/run on a clean clone of ee2ff78 with an empty HOME (13 of 13 passed in 12.0 min),,,,,,,,,
 make-signoff-6,RTL of 9b5cdb9 (depth 8),"make signoff in a clean clone of 9b5cdb9 on an empty build folder, ended at 22:20 for the landing: both outlines routed (global route overflow 0; detailed route 0 violations, 6,733,093 and 6,764,652 um); base after the ECO and its antenna and fill stage setup -1.035 ns at slow, port skew 0.585 ns, then in its last-fix stage; reduced in its ECO stage, which read the routed layout at -8.733 ns setup and 3.317 ns port skew at slow; no final database or sign-off",40610,,,-1.035 (base after ECO),,-0.023 (base after ECO; fast),0,0,far_stack_route.rst
 ci-2f73165,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 2f73165 with an empty HOME (13 of 13 passed in 12.5 min),,,,,,,,,
+probe-far-queue-1,RTL of 9b5cdb9 (depth 8),"reduced outline, all 768 far queue flops laid out in their far channels before global placement and locked during it; placement +0.382 ns with ideal clocks; global route after the clock tree stopped at extra iteration 15 (6,645 overflowing GCells in its report, all over the far stack)",,,,+0.382 (placement),,,,,far_queue_place.rst
+probe-far-queue-2,RTL of 9b5cdb9 (depth 8),"reduced outline, the 512 chroma queue flops in their channels; make route-probe (no clock tree): overflow 3,299 after 30 extra iterations, 8,046,093 um",,,,,,,3299,,far_queue_place.rst
+probe-far-queue-3,RTL of 9b5cdb9 (depth 8),"reduced outline, the 512 chroma queue flops in the corridor level with their channels; make route-probe: overflow 67 after 30 extra iterations, 7,698,938 um; a timing probe of the same placement (probe-far-queue-3t) estimated -6.253 ns with ideal clocks",,,,-6.253 (global route estimate),,,67,,far_queue_place.rst
+probe-far-queue-4,RTL of 9b5cdb9 (depth 8),"reduced outline, as probe-far-queue-3 with the 256 luma flops between the two groups; make route-probe: overflow 628, 7,957,692 um",,,,,,,628,,far_queue_place.rst
+probe-route-adj-0,RTL of 9b5cdb9 (depth 8),"reduced placement of make-signoff-6, global route with the base's adjustments and estimate with ideal clocks: converged in 12 extra iterations, +0.009 ns, 64 slew misses",,,,+0.009 (global route estimate),,,0,,far_queue_place.rst
+probe-route-adj-0b,RTL of 9b5cdb9 (depth 8),"as probe-route-adj-0 with adjustments 0.45/0.40/0.10/0.10 on Metal2 to Metal5: 8 iterations, +0.126 ns, 62 slew misses",,,,+0.126 (global route estimate),,,0,,far_queue_place.rst
+probe-route-adj-1,RTL of 9b5cdb9 (depth 8),"reduced clock-tree database of make-signoff-6, base adjustments: 30 iterations, overflow 1, -4.404 ns with ideal clocks, 349 slew misses",,,,-4.404 (global route estimate),,,1,,far_queue_place.rst
+probe-route-adj-2,RTL of 9b5cdb9 (depth 8),"as probe-route-adj-1 with adjustments 0.45/0.40/0.10/0.10: 15 iterations, overflow 0, -0.003 ns, 67 slew misses",,,,-0.003 (global route estimate),,,0,,far_queue_place.rst
+ci-98e3e60,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 98e3e60 with an empty HOME (13 of 13 passed in 13.9 min),,,,,,,,,
+make-signoff-7,RTL of 9b5cdb9 (depth 8),"make-signoff-6's build continued stage by stage in its clone, flow of 57831bc: base last-fix stage run again three times (RSZ-0074 twice, then resizing only and slow stages buffered), final; reduced placement and tree rebuilt byte for byte, routed with its own layer adjustments (15 extra iterations, 0 detailed-route violations), ECO -1.378 ns as routed, final; own checks pass but the clock tree targets on both",40608,,,+0.061 (base) / +0.020 (reduced),,+0.024 (base) / +0.027 (reduced; fast),0,0,make_signoff_7.rst
+signoff-11,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=base -j 7 --record on make-signoff-7's base final database: SIGNOFF FAIL, 28 passed, goals failed (die_area_um2 6.8802e+06 against 6.84e+06)",40608,,,+0.061,,+0.024 (fast),,0,make_signoff_7.rst
+signoff-reduced-6,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=reduced -j 8 --record on make-signoff-7's reduced final database: SIGNOFF PASS, 30 passed",40608,,,+0.020,,+0.027 (fast),,0,make_signoff_7.rst

@@ -47,28 +47,44 @@ Main (RTL of 9b5cdb9) has moved on from it:
   bench-9b5cdb9).
 * The layout of 31ce07a did not route: `make signoff` at a478635 (run
   make-signoff-5) stopped in global routing on both outlines (overflow
-  1,863 base, 2,019 reduced, all over the far stack). The packed words send
-  64 nets between the two far channels, round the west end of the stack,
-  and the queues of 8 groups had doubled the flops and gated clocks there.
-  Commit 9b5cdb9 cuts each luma queue entry to its 32 luma bits and takes
-  4:4:4 chroma through the chroma queue (768 queue flops against 1,280),
-  with the same throughput, and its global routes converge with no overflow
-  (probe-route-e3, `runs/far_stack_route.rst`, review row B2).
-* Run make-signoff-6 (`make signoff` in a clean clone of 9b5cdb9) routed
-  both outlines with no global-route overflow and no detailed-route
-  violation. It was ended at 22:20, with the base outline in its last-fix
-  stage (after the ECO: setup -1.035 ns at slow, hold -0.023 ns at fast,
-  port skew 0.585 ns) and the reduced outline in its ECO stage, which read
-  its routed layout at -8.733 ns setup at slow and 3.317 ns port skew at
-  the fill skid's spare entries, not yet examined.
-  Nothing at this RTL is signed off yet, and Release 1.1's databases stay
-  the tape-out layout (pending row layout_9b5cdb9).
+  1,863 base, 2,019 reduced, all over the far stack). Commit 9b5cdb9 cuts
+  each luma queue entry to its 32 luma bits and takes 4:4:4 chroma through
+  the chroma queue (768 queue flops against 1,280), with the same
+  throughput (`runs/far_stack_route.rst`, review row B2).
+* Run make-signoff-7 (`runs/make_signoff_7.rst`, flow of 57831bc) took both outlines of
+  9b5cdb9 to their final databases, continuing make-signoff-6's build. The
+  reduced global route of make-signoff-6 had sent far-buffer nets round
+  the far stack (1.0 pF on a net, -8.7 ns once routed); the reduced outline
+  now routes with lighter layer adjustments of its own (commit 98e3e60,
+  `runs/far_queue_place.rst`, where four layouts of the queue flops that
+  routed worse are recorded too). The last-fix stage now repairs setup by
+  resizing only, since `repair_timing` stopped there with RSZ-0074 (commit
+  a8040c2), and buffers the slow stages of setup misses (commit 57831bc).
+* Base outline of make-signoff-7: the whole recorded sign-off ended
+  `SIGNOFF FAIL`, with 28 checks passed and the die goal failed: the core
+  is sized from the netlist at 47%, and the larger netlist of 9b5cdb9 gave
+  a die of 6,880,241 um2 against the 6,840,000 fixed at the freeze (pending
+  row `lubeck_ibc-base:goals:die_area_um2`). Setup +0.061 ns at slow, hold
+  +0.024 ns at fast, port skew 0.389 ns, IR drop 0.156%, 91.87 mW, DRC and
+  LVS clean. The scan shift simulation, the floorplan and scan check and
+  the hand-off views passed on it; the clock tree's own targets did not
+  (insertion 2.98 ns, skew 1.10 ns, four SRAM clock pins up to 0.48 ns
+  early).
+* Reduced (tape-out) outline of make-signoff-7: the whole recorded sign-off
+  printed `SIGNOFF PASS lubeck_ibc-reduced: 30 passed` (the frozen check
+  included). Setup +0.020 ns at slow, hold +0.027 ns at fast, port skew
+  0.305 ns, IR drop 0.162%, 94.67 mW on the workload, die 6,059,769 um2,
+  DRC and LVS clean. Its scan shift simulation, floorplan and scan check,
+  pin comparison and hand-off views passed; the clock tree's own targets
+  did not (insertion 3.22 ns, skew 1.38 ns). The picture
+  `runs/reduced_layout_9b5cdb9.png` shows its final database.
+  `signoff run --release` was not run at this RTL, so Release 1.1 stays
+  the release, and the base outline must be rebuilt at the frozen outline
+  before a release (pending row above).
 * Commit 7203256 changes the ECO stages (the SDC is read again on the
   extracted wires, and the SRAM clock rule also holds the setup slack from
   the macro, the cause of the reduced setup miss at 069096a). The ECO stages
-  of make-signoff-6 ran with it, and the SRAM rule moved three window
-  banks' clock buffers in the base's last-fix stage, whose result was not
-  reached.
+  of make-signoff-6 and make-signoff-7 ran with it.
 * Earlier on main: commit 069096a changed the RTL for the design review's
   row A2 (each window bank is read only for a word that the step takes from
   the window); at it the base outline passed sign-off and the reduced one
@@ -109,7 +125,7 @@ from a clean clone of the release commit a90f443 (RTL a0753a3), built and
 checked: the base's from make-signoff-2's own sign-off run and the reduced
 outline's from run signoff-reduced-4 on the same clone and database, unless
 a cell names another run (`runs/release.rst`). These are Release 1.1's
-figures; main's, at the RTL of 069096a, are in Status above.
+figures; main's, at the RTL of 9b5cdb9 (run make-signoff-7), are in Status above.
 `runs/signoff.csv` holds the figures last recorded (signoff-10 and
 signoff-reduced-5, at b228dd4; Release 1.1's are in that file at a90f443),
 `runs/runs.csv` every run and `runs/*.rst` the records.
@@ -218,7 +234,7 @@ Closed:
   `doc/integration.rst`) and the review table (`doc/design_review.rst`),
   including the review of the as-built departures from the plan (rows A1 to
   A11), whose document fixes are in, and the review of the far buffer change
-  (rows B1 to B5; B2 and B5 stay open).
+  (rows B1 to B5; B5 stays open).
 * The reference model, the workload generator, the cycle model, the full RTL
   and the self-checking testbench. The RTL was frozen at a0753a3 and changed
   since at 069096a, for review row A2, and at c241246 and 31ce07a for the
@@ -337,12 +353,17 @@ Open:
 * The clock tree misses the project's own targets for insertion delay, skew
   and SRAM clock offset on both outlines (`signoff/pending`, row
   clock_tree).
-* No signed-off layout at main's RTL (9b5cdb9). Run make-signoff-6 routed
-  both outlines (no overflow, no detailed-route violation); the ECO reads
-  the reduced routed layout at -8.733 ns setup at slow and 3.317 ns port
-  skew at the fill skid's spare entries, not examined (pending row
-  layout_9b5cdb9, `runs/far_stack_route.rst`). The RTL of 31ce07a did not
-  route (run make-signoff-5).
+* At main's RTL (9b5cdb9) the base outline misses its die goal (6,880,241
+  um2 against 6,840,000; pending row `lubeck_ibc-base:goals:die_area_um2`):
+  the floorplan sizes the core from the netlist, where the outline should
+  stay the one fixed at the freeze. Both outlines need a rebuild from the
+  floorplan for that, then the release bars (run make-signoff-7,
+  `runs/make_signoff_7.rst`). The reduced outline signed off at this RTL
+  in the same run.
+* The last-fix stage's setup repair only resizes cells, because
+  `repair_timing` stopped with RSZ-0074 when it buffered (a tool fault seen
+  twice on one net); slow stages of setup misses are buffered by the
+  stage's own rule instead (commit 57831bc).
 * At the RTL of 069096a the reduced outline missed setup at slow by
   0.183 ns on 22 capture registers of the Cr odd upper window bank (run
   signoff-reduced-5). The last-fix stage's SRAM rule
@@ -359,7 +380,7 @@ Open:
   A2 of the review); main's RTL (069096a) does not.
 * Commit 7203256 has the ECO and its antenna and fill stage read the SDC
   again on the extracted wires, and the SRAM clock rule hold the setup slack
-  from the macro; make-signoff-6 ran them, but reached no final database. The message of b228dd4 gives
+  from the macro; make-signoff-7 reached final databases with them. The message of b228dd4 gives
   the reference register's offset as 0.7 ns; the measured figure is
   1.19 ns (run probe-ref-1), which the comment in `flow/eco_fix.tcl` now
   gives.
