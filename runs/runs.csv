@@ -178,3 +178,4 @@ ci-98e3e60,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 98e3e60 with an 
 make-signoff-7,RTL of 9b5cdb9 (depth 8),"make-signoff-6's build continued stage by stage in its clone, flow of 57831bc: base last-fix stage run again three times (RSZ-0074 twice, then resizing only and slow stages buffered), final; reduced placement and tree rebuilt byte for byte, routed with its own layer adjustments (15 extra iterations, 0 detailed-route violations), ECO -1.378 ns as routed, final; own checks pass but the clock tree targets on both",40608,,,+0.061 (base) / +0.020 (reduced),,+0.024 (base) / +0.027 (reduced; fast),0,0,make_signoff_7.rst
 signoff-11,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=base -j 7 --record on make-signoff-7's base final database: SIGNOFF FAIL, 28 passed, goals failed (die_area_um2 6.8802e+06 against 6.84e+06)",40608,,,+0.061,,+0.024 (fast),,0,make_signoff_7.rst
 signoff-reduced-6,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=reduced -j 8 --record on make-signoff-7's reduced final database: SIGNOFF PASS, 30 passed",40608,,,+0.020,,+0.027 (fast),,0,make_signoff_7.rst
+ci-8dfa1e1,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 8dfa1e1 with an empty HOME (13 of 13 passed in 9.8 min),,,,,,,,,
