@@ -41,6 +41,11 @@ export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.47
+# The outline fixed at the RTL freeze: 6,408 sites by 581 rows, a core of
+# 3,075.84 by 2,196.18 um and a base die of 3,091.20 by 2,211.30 um
+# (specification, Core size). The floorplan check holds the utilization
+# that results within one point of the figure above.
+export FLOORPLAN_CORE_SIZE = 6408 581
 export FLOORPLAN_ASPECT = 1.4
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl

@@ -40,8 +40,16 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set site [[lindex [$db getLibs] 0] findSite CoreSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+# The outline was fixed at the RTL freeze (FLOORPLAN_CORE_SIZE, in sites and
+# rows); without it the core is sized from the netlist at the utilization.
+if {[info exists ::env(FLOORPLAN_CORE_SIZE)] && $::env(FLOORPLAN_CORE_SIZE) ne ""} {
+  lassign $::env(FLOORPLAN_CORE_SIZE) core_sites core_rows
+  set core_width [expr {$core_sites * $site_width}]
+  set core_height [expr {$core_rows * $row_height}]
+} else {
+  set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+  set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+}
 
 # The margin leaves room for the edge pins and lands the core on the site grid.
 set margin_x [expr {16 * $site_width}]
@@ -50,5 +58,6 @@ set margin_y [expr {2 * $row_height}]
 set ::env(CORE_AREA) [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}]]
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.3f mm2) at %.0f%%" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height / 1e6}] [expr {100 * $utilization}]]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.3f mm2) at %.2f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
