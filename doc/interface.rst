@@ -84,7 +84,8 @@ others    reserved     must be 0, ignored
 
 An IBC coding unit with ``part`` 0 takes one PU command, and with ``part`` 1 or 2
 two, the first for the upper or left half. A direct coding unit takes none, its
-prediction is zero and its residual words carry the finished samples.
+prediction is zero and its residual words carry its samples, in YCgCo space
+when ``act`` is set.
 
 Transform units are squares of size ``min(32, cu_size >> tu_depth)``, but not
 below 4. The coding unit is covered by its transform units in z-scan order.

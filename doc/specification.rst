@@ -534,11 +534,8 @@ port skids                   2                width of the port
 ``RES_FIFO_DEPTH`` is the sizing parameter of the block, and the specification
 allows any depth from 8 to 16. The first synthesis counted 43,223 logic cells
 without buffers at a depth of 12 and 41,999 at a depth of 8. The depth is set
-to 8, which is the allowed depth closest to the estimate of 30,000 cells. After
-the changes for placed timing, synthesis gave 39,520 logic cells without
-buffers at a depth of 8, with the far read queues of 8 groups and the
-packed 4:2:0 luma words (commit c241246) 42,011, and with the 32-bit luma
-queue entries of commit 9b5cdb9 it gives 40,610. The throughput
+to 8, which is the allowed depth closest to the estimate of 30,000 cells. At
+that depth synthesis gives 40,610 logic cells without buffers. The throughput
 figures below were measured at a depth of 8.
 
 Throughput
@@ -561,9 +558,8 @@ fill latency                      64 to 256 cycles, one beat a cycle
 outputs                           always ready
 ================================= ==========================================
 
-A window or direct step takes one cycle. A far step in 4:4:4 takes at most
-(w + 4)/w cycles for rows of w pixels (section Fill and read), 1.125 for rows
-of 32 and 2 for rows of 4. In 4:2:0 the chroma reader reads Hc + 3 source
+A window or direct step takes one cycle. Far steps run at the rate of section
+Fill and read. In 4:2:0 the chroma reader reads Hc + 3 source
 rows for a block of Hc chroma rows, and its far groups take the same port as
 the luma groups, so the far steps of small units cost the most. The cycle
 model (``model/cycle_model.py``) estimates the plan with one group a read and
@@ -619,8 +615,8 @@ Errors
 The reference checks, the error flags and the handling of bad commands are
 defined in *Lubeck-IBC interface*, section Reference checks. The decoder checks
 a prediction unit in the cycle after it forms its reference area. A PU command
-that arrives while no coding unit waits for one is dropped with
-``ERR_COMMAND`` as well.
+that arrives while no coding unit waits for one is dropped, and sets
+``ERR_COMMAND`` unless the last CU command of the picture was dropped.
 
 A prediction unit in error is walked like any other, but every group is read
 from the window at the address that the wrap gives. It sends no fill request
@@ -956,14 +952,12 @@ The far macros pair up by half. The low macros of both pairs face the lower
 channel (p0 in MX, p1 in R0), and the high macros face the upper channel, 20 um
 above. Both macros of a channel take the same half of the fill beat and feed
 the same half of the read select, so those wires cross the channel and never
-the stack. Only the address, enable and write of each pair run from one
-channel to the other, through the corridor. The packed 4:2:0 luma words of
-commit c241246 break this rule: the odd group is written from
-``fill_data[31:0]`` into the high macros and read from them into the low
-bits of the luma read queue, 64 nets between the channels, and the global
-routes at that RTL overflowed over the stack. With the luma queue entries cut
-to their 32 luma bits (commit 9b5cdb9) the queues hold 768 flops, and the
-global routes converge (section Verification status). The far channels are 100 um wide,
+the stack. The nets that run from one channel to the other, through the
+corridor, are the address, enable and write of each pair and the odd group of
+a packed 4:2:0 luma word, which is written from ``fill_data[31:0]`` into the
+high macros and read from them into the luma read queue, 32 write and 32 read
+nets. The luma queue entries hold their 32 luma bits, 768 flops in the
+queues. The far channels are 100 um wide,
 and the stack is centred on the middle of the Y pairs. After snapping it runs
 from y = 521.85 to 1,218.76 um, with channels of 100.25 um and a gap of
 21.29 um. A far macro is
