@@ -864,8 +864,14 @@ lower left corner of the core.
 Core size
 ~~~~~~~~~
 
-The core is sized from the synthesized netlist at 47% utilization and a ratio
-of 1.4, counting standard cells and macros over the core.
+The core is held at the outline fixed at the RTL freeze: 6,408 sites by 581
+rows, 3,075.84 by 2,196.18 um, in a base die of 3,091.20 by 2,211.30 um
+(6,835,571 um2, within the die goal of 6,840,000 um2). That outline was sized
+from the netlist of the freeze at 47% utilization and a ratio of 1.4,
+counting standard cells and macros over the core. The table gives the
+estimate from the first synthesis. The current netlist fills 47.31% of the
+core (1,104,667 um2 of cells as placed and 2,091,201 um2 of macros), and the
+floorplan check holds the utilization within one point of 47%.
 
 ================================= =================================== ==================
 quantity                          derivation                          value
@@ -884,10 +890,8 @@ The first synthesis reports 3,050,955 um2 at a depth of 12, of which
 standard cells. The floorplan script counts the macros by their LEF outline and
 the netlist as it will be placed. It leaves out the synthesis buffers, which
 are removed after the floorplan, counts each tie cell once per load, and counts
-every flop at the area of its scan version. The width, the height and the zone
-edges below are therefore estimates until the floorplan of the real netlist
-has run. The flow snaps the width to whole sites (0.48 um) and the height to
-whole rows (3.78 um).
+every flop at the area of its scan version. The flow snaps the width to whole
+sites (0.48 um) and the height to whole rows (3.78 um).
 
 Zones
 ~~~~~
