@@ -91,9 +91,11 @@ Main (RTL of 9b5cdb9) has moved on from it:
   missed setup by 0.183 ns (runs make-signoff-4, signoff-10,
   signoff-reduced-5, `runs/release.rst`).
 * Documents: the interface now says that neither output consumer may make
-  its ready wait for the other port, that a direct unit with `act` set is
-  converted, and closes the gaps around START, CLEAR_ERRORS, `PIC_SIZE`,
-  `part` and the reference checks.
+  its ready wait for the other port, that a direct unit's residual words
+  are in YCgCo space when `act` is set, and closes the gaps around START,
+  CLEAR_ERRORS, `PIC_SIZE`, `part` and the reference checks; the
+  specification's Errors section gives the same outcome as the interface
+  for PU commands after a dropped coding unit.
 
 Release 1.1, as signed off:
 
@@ -388,12 +390,7 @@ Open:
   a fill latency of 256, takes 1,459 cycles (review row B1; far-rate case
   `far_rate_catch_up`). The specification states the wait.
 * The interface gives `fillreq_count` as 1 to 17, while the planner sends at
-  most 9 groups (review row B5). Two sentences outside the document changes
-  of e503954 were left as they are: the interface's "its residual
-  words carry the finished samples" for a direct unit, which `act` now
-  converts, and the specification's Errors sentence on a PU command that
-  arrives while no coding unit waits, beside the interface's new rule that
-  the PU commands of a dropped unit do not set ERR_COMMAND again.
+  most 9 groups (review row B5).
 * The power figure of a layout at main's RTL will come from the new
   workload run, seven of whose eight pictures are 4:2:0.
 * OpenSTA's `report_check_types -max_capacitance -violators` leaves out a
