@@ -42,6 +42,13 @@ PLACE_INPUTS += $(CURDIR)/build/base/stamps/place scripts/scan_order.py scripts/
 CTS_INPUTS += flow/reduced_pre_cts.tcl flow/reduced_post_cts.tcl
 ROUTE_INPUTS += flow/reduced_global_route.tcl
 endif
+# The base outline's global route takes the lighter layer adjustments of its
+# own script (flow/base_global_route.tcl). It is named here, and not in the
+# routing section of flow/config.mk, which the reduced outline reads too.
+ifeq ($(VARIANT),base)
+ROUTE_INPUTS += flow/base_global_route.tcl
+BASE_ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/base_global_route.tcl
+endif
 CONFIG_FILES := flow/config.mk $(if $(filter base,$(VARIANT)),,flow/config_$(VARIANT).mk)
 
 # Each stage hashes only its own part of the settings, so that a placement
@@ -100,7 +107,7 @@ cts: place
 	$(call stage,cts,$(CTS_INPUTS),do-cts,$(call SETTINGS,clock tree))
 
 route: cts
-	$(call stage,route,$(ROUTE_INPUTS),do-route,$(call SETTINGS,routing))
+	$(call stage,route,$(ROUTE_INPUTS),$(BASE_ROUTE_SETTINGS) do-route,$(call SETTINGS,routing))
 
 # The ECO step repairs the routed design against its extracted wires at the
 # three corners of sign-off and writes 5_4_eco_routed.odb.
