@@ -179,3 +179,6 @@ make-signoff-7,RTL of 9b5cdb9 (depth 8),"make-signoff-6's build continued stage 
 signoff-11,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=base -j 7 --record on make-signoff-7's base final database: SIGNOFF FAIL, 28 passed, goals failed (die_area_um2 6.8802e+06 against 6.84e+06)",40608,,,+0.061,,+0.024 (fast),,0,make_signoff_7.rst
 signoff-reduced-6,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=reduced -j 8 --record on make-signoff-7's reduced final database: SIGNOFF PASS, 30 passed",40608,,,+0.020,,+0.027 (fast),,0,make_signoff_7.rst
 ci-8dfa1e1,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 8dfa1e1 with an empty HOME (13 of 13 passed in 9.8 min),,,,,,,,,
+ci-758bcbb,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 758bcbb with an empty HOME (13 of 13 passed in 9.9 min),,,,,,,,,
+probe-route-base-adj-a,RTL of 9b5cdb9 (depth 8),"global route of make-signoff-8's base CTS database (outline fixed at the freeze) at four threads with the reduced outline's layer adjustments 0.45/0.40/0.10/0.10: converged after 7 extra iterations, 7.98 m of wire; estimated with global-route parasitics, 32 slew and 4 capacitance misses",,,,-0.506,-3.2,,0,,make_signoff_8.rst
+probe-route-base-adj-b,RTL of 9b5cdb9 (depth 8),"the same with Metal3 0.45 and Metal5 0.10 only (Metal2 0.65 and Metal4 0.15 kept): converged after 14 extra iterations, 8.09 m of wire; 42 slew and 6 capacitance misses",,,,-0.435,-3.2,,0,,make_signoff_8.rst
