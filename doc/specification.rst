@@ -1043,14 +1043,13 @@ height to the new north edge. A pin comparison of the reduced database against
 the base database must show exactly that for every pin. The reduced outline is
 the one that tapes out, and it is signed off under the same limits as the base.
 
-The reduced outline's global route derates Metal2 to Metal5 by 0.45, 0.40,
-0.10 and 0.10 (``flow/reduced_global_route.tcl``), where the base keeps 0.65,
-0.50, 0.15 and 0.15. At the RTL of 9b5cdb9, with the base's figures, the
-reduced global route after the clock tree used all its extra iterations and
-sent far-buffer nets round the far stack, as far as the window columns (up
-to 1.0 pF on a queue data net, -8.7 ns of setup once routed); with the
-lighter ones the same database converged with no such detour
-(``runs/far_queue_place.rst``).
+The global routes of both outlines after the clock tree derate Metal2 to
+Metal5 by 0.45, 0.40, 0.10 and 0.10 (``flow/reduced_global_route.tcl`` and
+``flow/base_global_route.tcl``); the ECO stages' incremental routes keep the
+0.65, 0.50, 0.15 and 0.15 of ``flow/global_route.tcl``. With the heavier
+figures after the clock tree, the reduced route sent far-buffer nets round
+the far stack and the base route at the outline fixed at the freeze did not
+converge (``runs/far_queue_place.rst``, ``runs/make_signoff_8.rst``).
 
 Verification status
 -------------------
