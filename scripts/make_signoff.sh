@@ -23,11 +23,14 @@ step() {
   fi
 }
 
-# A sign-off run passes only with SIGNOFF PASS as its verdict. The two runs go
-# side by side at seven cores each.
+# A sign-off run passes only with SIGNOFF PASS as its verdict. The two runs
+# take turns, each at seven cores, and the own checks of the outline that
+# went first run beside the second: side by side, the out-of-memory killer
+# stopped one of them in runs make-signoff-2 and make-signoff-8 (11 GB
+# resident in each).
 signoff_step() {
   local variant=$1
-  signoff run signoff/lubeck_ibc.toml -D variant="$variant" -j 7 --record || return 1
+  flock "$out/signoff.lock" signoff run signoff/lubeck_ibc.toml -D variant="$variant" -j 7 --record || return 1
   grep -q "^SIGNOFF PASS" "$out/signoff-$variant.log"
 }
 

@@ -482,7 +482,8 @@ miss), and
 step, which places the base first).
 
 `make signoff` rebuilds both outlines to GDS (side by side, each stage at
-eight threads), runs the whole `signoff run --record` of each, the project's
+eight threads), runs the whole `signoff run --record` of each, one after the
+other, the project's
 own checks on the final databases (scan shift, four-state reset, floorplan
 and scan with utilization, clock tree, pin comparison) and the hand-off views,
 and ends with a line that says whether everything passed or names each step
