@@ -1054,123 +1054,52 @@ converge (``runs/far_queue_place.rst``, ``runs/make_signoff_8.rst``).
 Verification status
 -------------------
 
-The RTL was frozen at the state of commit a0753a3, which every run of the
-routed layout up to Release 1.1 used. A later change of the RTL needs a reason
-from a report, a review or a failing test, recorded with the change, and CI
-runs coverage along with the testbench and the mutants. The one change since
-is commit 069096a, for the design review's row A2: each window bank is read
-only for a word that the step takes from the window (section Pipeline, F0).
-The testbench, coverage and mutant draw of the sign-off command pass on it
-with the same catches (30 of 30, 18 of 20), and ``make review-collision``
-finds no read and write of one word at one edge. Both outlines were rebuilt
-at it; the runs and their results are in the record of releases
-(``runs/release.rst``, After Release 1.1), and Release 1.1 below stays the
-release.
+The RTL was frozen at the state of commit a0753a3. A change of the RTL after
+the freeze needs a reason from a report, a review or a failing test, recorded
+with the change, and CI runs coverage along with the testbench and the
+mutants. Two changes were made:
 
-The second change is commits c241246, 31ce07a and 9b5cdb9, for two
-throughput figures that the RTL of 069096a missed: far rows ran at 80% of the peak rate, because a read
-queue of 4 groups could not cover its own five-cycle loop, and 4:2:0 workload
-draws with many small units and odd vectors exceeded 1,400 cycles per CTU on
-the far buffer's port. The read queues hold 8 groups, two 4:2:0 luma groups
-share a far buffer word, and a fill beat always goes first (section Fill and
-read). Commit 31ce07a then removed the cycles lost at a change of batch. The
-far-rate run and the dense 4:2:0 workload pictures of section Throughput fail
-on the RTL before these changes and pass on it, and the sign-off command's
-testbench, coverage and mutant draw pass on it (30 of 30, 18 of 20).
+* Commit 069096a, for the design review's row A2: each window bank is read
+  only for a word that the step takes from the window (section Pipeline,
+  F0). ``make review-collision`` finds no read and write of one word at one
+  edge.
+* Commits c241246, 31ce07a and 9b5cdb9, for two figures that the RTL before
+  them missed: far rows ran at 80% of the peak rate, because a read queue of
+  4 groups could not cover its own five-cycle loop, and 4:2:0 workload draws
+  with many small units and odd vectors exceeded 1,400 cycles per CTU on the
+  far buffer's port. The far-rate run and the dense 4:2:0 workload pictures
+  of section Throughput fail on the RTL before these changes and pass on it.
 
-No layout exists at the RTL of 31ce07a. ``make signoff`` at it (run make-signoff-5)
-stopped in global routing on both outlines, with an overflow of 1,863 on the
-base and 2,019 on the reduced outline, all over the far stack, where the
-packed words and the larger queues add nets and gated clocks between the far
-channels (``runs/far_stack_route.rst``, design review row B2). In probes
-the packed words routed with the earlier queues of 4 groups (no overflow),
-and the queues of 8 nearly routed without the packed words (42), but each of
-those misses a throughput figure. Commit 9b5cdb9 therefore keeps both and
-cuts each luma entry to its 32 luma bits, with 4:4:4 chroma taken through the
-chroma queue: 768 flops in the queues, against 1,280 at 31ce07a and 640
-before. Its base global route converged with no overflow (probe-route-e3),
-and the throughput figures are unchanged. ``make signoff`` at 9b5cdb9 (run
-make-signoff-6) routed both outlines with no overflow and no detailed-route
-violation, but the reduced route went round the far stack (-8.7 ns once
-routed). With the reduced outline's own layer adjustments (section Outline
-change) and two changes to the last-fix stage (setup repaired by resizing
-only, and the slow stages of setup misses buffered), run make-signoff-7
-took both outlines to their final databases (``runs/make_signoff_7.rst``).
-The base's whole sign-off failed only its die goal: the core, sized from
-the netlist at 47%, grew to a die of 6,880,241 um2 against the 6,840,000
-fixed at the freeze. The reduced outline's whole sign-off passed (setup
-+0.020 ns at slow, hold +0.027 ns at fast, port skew 0.305 ns). The release
-bars were not run at this RTL, and Release 1.1 stays the release.
+The outline stays the one fixed at the freeze (section Core size).
 
-Release 1.1 is commit a90f443, whose ECO buffers the macro outputs in the
-order of their pin names. ``make signoff`` from a clean clone of it (run
-make-signoff-2) rebuilt both outlines, and the whole sign-off runs ended with
-SIGNOFF PASS: the base in that run (setup +0.075 ns at slow, hold +0.004 ns
-at fast, port skew 0.425 ns), and the reduced outline in run
-signoff-reduced-4 on the same database, after the out-of-memory killer had
-stopped the first attempt (setup +0.111 ns, hold +0.032 ns, port skew
-0.438 ns). Its own checks passed except the clock tree targets, and
-``signoff run --release`` passed on both outlines (runs release-base-2 and
-release-reduced-3).
+The current release is Release 1.2 (RTL of 9b5cdb9, flow of bdf374c). Run
+make-signoff-8 built both outlines with that flow; the whole sign-off of
+each passed (runs signoff-13 and signoff-reduced-8), and the project's own
+checks passed on both except the clock tree targets. The release bars
+(``signoff run --release`` on both databases), the runs and every earlier
+release are recorded in ``runs/release.rst``.
 
-Release 1.0 is commit aba48d4. ``make signoff`` from a clean clone of it
-(run make-signoff-1) rebuilt both outlines from synthesis and ended both
-whole sign-off runs with SIGNOFF PASS: the base on the same database as
-signoff-9, and the reduced outline on a rebuilt database with setup
-+0.129 ns at slow, hold +0.034 ns at fast and port skew 0.499 ns. Its own
-checks passed except the clock tree targets, and ``signoff run --release``
-passed on both outlines.
+================================== ======================== ========================
+check                              base (signoff-13)        reduced
+                                                            (signoff-reduced-8)
+================================== ======================== ========================
+testbench                          pass, worst workload     pass, the same
+                                   picture 1,316 cycles
+                                   per CTU
+gate-level runs                    pass on the synthesized  pass
+                                   and the final netlist
+coverage                           99.4% of lines, 99.0%    the same
+                                   of branches
+mutants                            30 of 30, 18 of 20       the same
+equivalence, structure, crossings  pass                     pass
+frozen logic, ports, pin order     -                        pass
+setup at slow                      +0.139 ns                +0.065 ns
+hold at fast                       +0.004 ns                +0.028 ns
+port registers near the mean       0.324 ns                 0.419 ns
+IR drop                            0.166%                   0.181%
+LVS, DRC, routing check            pass                     pass
+die                                6,835,571 um2            6,017,639 um2
+================================== ======================== ========================
 
-Before it, the whole sign-off runs of both outlines from the checkout of
-commit 23b724f (flow of 68301bc) each covered the functional and the shift mode at
-the slow, typical and fast corners and ended with SIGNOFF PASS. The base
-(run signoff-9, 29 checks passed) judged the final database that
-``make final`` rebuilt at 68301bc from the last-fix stage on (run
-eco-fix-13, every stage at eight threads), byte for byte equal to that of
-runs signoff-7 and signoff-8: setup +0.092 ns at slow, hold +0.002 ns at
-fast, port skew 0.431 ns, 30 of 30 and 18 of 20 mutants caught. The reduced
-outline (run signoff-reduced-3, 30 checks passed, the frozen check
-included) judged the database of run reduced-fix-15: setup +0.107 ns at
-slow, hold +0.034 ns at fast, port skew 0.429 ns. The table below is the
-earlier run signoff-5 on the flow of 9486f5a. The project's own rows in
-``signoff/pending`` (the clock tree targets and the design review's
-collision) stay open.
-
-================================== ==============================================
-check                              result (run signoff-5)
-================================== ==============================================
-testbench, eleven runs             pass, ``FIGURE ctu_cycles 1337``
-gate-level runs                    pass on the synthesized and the final netlist
-coverage                           pass, 99.3% of lines and 98.8% of branches
-mutants                            pass, 30 of 30 and 16 of 20 caught
-equivalence                        pass, with ``scan_en`` and ``scan_mode`` at 0
-structure, crossings               pass
-placement, antennas, IR            pass, IR from the 1,215 feed points of the
-                                   integration notes (0.146% on VSS)
-LVS, DRC, routing check            pass
-setup                              pass at every corner, +0.104 ns at slow
-hold                               pass at every corner, +0.004 ns at fast
-slew and capacitance               pass
-clock pin slew at typical          pass
-port registers near the mean       pass, 0.412 ns at the slow corner
-================================== ==============================================
-
-The reduced outline's final database of run reduced-fix-8 (flow of commit
-a814ade, run signoff-reduced-1) passed every check but the frozen check's
-logic item, since its flow stitched the scan chains in the order of its own
-placement. Since commit 3e8d96b the reduced outline stitches the base's
-chain order before its one global placement. Its run signoff-reduced-2
-(flow of 3dca567) failed on setup, output port buffer capacitance and clock
-net fanout, reduced-fix-13 on a window bank's late clock and reduced-fix-14
-on the port skew of the fill skid's output registers; the last-fix stage's
-clock passes of 27ae537 and 68301bc move those clocks, and run
-signoff-reduced-3 passed.
-
-The project's own checks on both final databases (eco-fix-13 and
-reduced-fix-15): the floorplan and scan check passes, with the chains traced
-through the hold cells, the pin comparison of the two outlines shows no
-difference, the scan shift simulation passes through all eight chains of
-each final netlist, and the clock tree check, with placement parasitics,
-misses its targets for insertion delay (3.14 ns base and 3.28 ns reduced
-against 2.5 ns at the slow corner), skew (1.08 and 1.44 ns against 0.5 ns)
-and SRAM clock offset (0.34 and 0.65 ns against 0.30 ns).
+The project's own clock tree targets are missed on both outlines (insertion
+delay, skew and SRAM clock offset; ``signoff/pending``, row clock_tree).

@@ -1,6 +1,39 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is made from run make-signoff-8. Its RTL is that of 9b5cdb9: the far read queues of 8 groups, the
+packed 4:2:0 luma words and the luma queue entries of 32 bits (the reason is
+in the specification, section Verification status). Its flow is that of
+bdf374c, which holds the core at the outline fixed at the freeze and gives
+the base outline's global route the reduced outline's layer adjustments;
+later commits change records, documents and ``scripts/make_signoff.sh``
+(the two sign-off runs take turns), which is not a stage input.
+
+Run make-signoff-8 (``runs/make_signoff_8.rst``) built both outlines at
+bdf374c from the floorplan on, with the synthesis of make-signoff-7 kept
+(inputs unchanged). It is not a clean-clone run: the base's route stage was
+continued by ``make VARIANT=base final`` after its first global route
+failed, and the sign-off steps of ``make signoff`` were run again alone
+(signoff-13 and signoff-reduced-8), after the pending row for the base die
+was removed and after the out-of-memory killer had stopped the reduced
+one. Every database comes from the committed flow of bdf374c, stage by
+stage.
+
+* Whole recorded sign-off: ``SIGNOFF PASS`` on both final databases, base
+  in run signoff-13 (29 passed) and reduced in run
+  signoff-reduced-8 (30 passed, the frozen check included).
+* ``signoff run --release`` on the same databases, in the same clone at the
+  commit that records the figures of signoff-13 and signoff-reduced-8:
+  not yet run at this commit.
+* Own checks (make-signoff-8): scan shift, floorplan and scan, four-state
+  reset, pin comparison and hand-off views pass; the clock tree targets do
+  not (pending row clock_tree).
+* The reduced database of make-signoff-8 (SHA-1 8dd4723f...) is the
+  tape-out layout of Release 1.2.
+
 After Release 1.1: the RTL of 069096a
 -------------------------------------
 

@@ -182,3 +182,8 @@ ci-8dfa1e1,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 8dfa1e1 with an 
 ci-758bcbb,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 758bcbb with an empty HOME (13 of 13 passed in 9.9 min),,,,,,,,,
 probe-route-base-adj-a,RTL of 9b5cdb9 (depth 8),"global route of make-signoff-8's base CTS database (outline fixed at the freeze) at four threads with the reduced outline's layer adjustments 0.45/0.40/0.10/0.10: converged after 7 extra iterations, 7.98 m of wire; estimated with global-route parasitics, 32 slew and 4 capacitance misses",,,,-0.506,-3.2,,0,,make_signoff_8.rst
 probe-route-base-adj-b,RTL of 9b5cdb9 (depth 8),"the same with Metal3 0.45 and Metal5 0.10 only (Metal2 0.65 and Metal4 0.15 kept): converged after 14 extra iterations, 8.09 m of wire; 42 slew and 6 capacitance misses",,,,-0.435,-3.2,,0,,make_signoff_8.rst
+make-signoff-8,RTL of 9b5cdb9 (depth 8),"make signoff in a clone of b2a1589, make-signoff-7's build cache (synthesis kept): base global route stopped with 11 overflowing GCells (GRT-0116); reduced built to final; base continued at bdf374c (lighter layer adjustments) from its route stage: 0 overflow, 0 detailed-route violations on both; make signoff at bdf374c then ran the sign-off steps and own checks: all own checks pass but the clock tree targets",40608,,47.31 (base) / 53.79 (reduced),+0.139 (base) / +0.065 (reduced),,+0.004 (base) / +0.028 (reduced; fast),0,0,make_signoff_8.rst
+signoff-12,RTL of 9b5cdb9 (depth 8),"make-signoff-8's base sign-off step (-j 7 --record): SIGNOFF FAIL, 28 passed, goals failed only because the pending die row had nothing left to hold",40608,,,+0.139,,+0.004 (fast),,0,make_signoff_8.rst
+signoff-reduced-7,RTL of 9b5cdb9 (depth 8),"make-signoff-8's reduced sign-off step (-j 7 --record), beside signoff-12: stopped by the out-of-memory killer after its equivalence check (python3, 11.3 GB resident); no verdict",40608,,,,,,,,make_signoff_8.rst
+signoff-reduced-8,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=reduced -j 8 --record alone on make-signoff-8's reduced final database, at 5b30a7e: SIGNOFF PASS, 30 passed",40608,,,+0.065,,+0.028 (fast),,0,make_signoff_8.rst
+signoff-13,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=base -j 8 --record alone on make-signoff-8's base final database, at 5b30a7e (pending die row removed): SIGNOFF PASS, 29 passed",40608,,,+0.139,,+0.004 (fast),,0,make_signoff_8.rst

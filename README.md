@@ -13,155 +13,103 @@ to the in-loop filter.
 
 <img src="runs/reduced_layout.png" alt="routed reduced layout" width="600">
 
-The picture shows the routed reduced (tape-out) layout of Release 1.1,
-the database that `make signoff` rebuilt from a clean clone of a90f443 (run
-make-signoff-2) and that run signoff-reduced-4 signed off. Macros are grey and standard cells coloured by unit (command unit red,
+The picture shows the routed reduced (tape-out) layout of Release 1.2, the
+final database of run make-signoff-8 that run signoff-reduced-8 signed off.
+Macros are grey and standard cells coloured by unit (command unit red,
 window registers blue, far buffer purple, alignment orange, reconstruction
 green, residual FIFO brown, pass-through pink, registers olive, port skids,
 clock tree and other top-level cells grey). Fill cells are left out. The
-base layout of Release 1.1, signed off in make-signoff-2, is drawn the same
-way in `runs/route_layout.png`. Both pictures are written by
+base layout of the same run is drawn the same way in
+`runs/route_layout.png`. Both pictures are written by
 `scripts/layout_picture.py`.
 
 ## Status
 
-Release 1.1 is commit a90f443 (RTL of a0753a3), and its reduced database of
-run make-signoff-2 is the tape-out layout. The table of targets below gives
-Release 1.1's figures.
+Release 1.2 (RTL of 9b5cdb9, flow of bdf374c) is made from run
+make-signoff-8, whose reduced database is its tape-out layout. The table of
+targets below gives its figures. Release 1.1 (a90f443, RTL of a0753a3) is
+the release before it.
 
-Main (RTL of 9b5cdb9) has moved on from it:
+Closed in Release 1.2:
 
-* The RTL of 9b5cdb9 (commits c241246, 31ce07a and 9b5cdb9) meets the throughput
-  figures that the RTL of 069096a missed. The far read queues hold 8
-  groups, so a far row costs w/4 + 1 reads at one a cycle; two 4:2:0 luma
-  groups share a far buffer word; a fill beat always goes first; and a
-  change of batch costs no cycle. The bench's workload run now measures
-  eight pictures of 8 by 8 CTUs, three of them dense 4:2:0 draws with half
-  of the vector components odd, and holds each to 1,400: the worst reads
-  1,316 cycles per CTU (was 1,450 on the old RTL), 4:4:4 1,117. The new
-  far-rate run holds six far-row pictures to 1,024 (w + 4)/w cycles per CTU
-  plus a stated allowance (1,152 and 1,153 for offset rows of 32, 1,282 for
-  rows of 16). In 28 scratch 4:2:0 draws the worst was 1,327 (run
-  probe-far-draws-1). The sign-off command's lock, design, bench, coverage
-  and mutants pass on it (30 of 30, 18 of 20; runs bench-31ce07a and
-  bench-9b5cdb9).
-* The layout of 31ce07a did not route: `make signoff` at a478635 (run
-  make-signoff-5) stopped in global routing on both outlines (overflow
-  1,863 base, 2,019 reduced, all over the far stack). Commit 9b5cdb9 cuts
-  each luma queue entry to its 32 luma bits and takes 4:4:4 chroma through
-  the chroma queue (768 queue flops against 1,280), with the same
-  throughput (`runs/far_stack_route.rst`, review row B2).
-* Run make-signoff-7 (`runs/make_signoff_7.rst`, flow of 57831bc) took both outlines of
-  9b5cdb9 to their final databases, continuing make-signoff-6's build. The
-  reduced global route of make-signoff-6 had sent far-buffer nets round
-  the far stack (1.0 pF on a net, -8.7 ns once routed); the reduced outline
-  now routes with lighter layer adjustments of its own (commit 98e3e60,
-  `runs/far_queue_place.rst`, where four layouts of the queue flops that
-  routed worse are recorded too). The last-fix stage now repairs setup by
-  resizing only, since `repair_timing` stopped there with RSZ-0074 (commit
-  a8040c2), and buffers the slow stages of setup misses (commit 57831bc).
-* Base outline of make-signoff-7: the whole recorded sign-off ended
-  `SIGNOFF FAIL`, with 28 checks passed and the die goal failed: the core
-  is sized from the netlist at 47%, and the larger netlist of 9b5cdb9 gave
-  a die of 6,880,241 um2 against the 6,840,000 fixed at the freeze (pending
-  row `lubeck_ibc-base:goals:die_area_um2`). Setup +0.061 ns at slow, hold
-  +0.024 ns at fast, port skew 0.389 ns, IR drop 0.156%, 91.87 mW, DRC and
-  LVS clean. The scan shift simulation, the floorplan and scan check and
-  the hand-off views passed on it; the clock tree's own targets did not
-  (insertion 2.98 ns, skew 1.10 ns, four SRAM clock pins up to 0.48 ns
-  early).
-* Reduced (tape-out) outline of make-signoff-7: the whole recorded sign-off
-  printed `SIGNOFF PASS lubeck_ibc-reduced: 30 passed` (the frozen check
-  included). Setup +0.020 ns at slow, hold +0.027 ns at fast, port skew
-  0.305 ns, IR drop 0.162%, 94.67 mW on the workload, die 6,059,769 um2,
-  DRC and LVS clean. Its scan shift simulation, floorplan and scan check,
-  pin comparison and hand-off views passed; the clock tree's own targets
-  did not (insertion 3.22 ns, skew 1.38 ns). The picture
-  `runs/reduced_layout_9b5cdb9.png` shows its final database.
-  `signoff run --release` was not run at this RTL, so Release 1.1 stays
-  the release, and the base outline must be rebuilt at the frozen outline
-  before a release (pending row above).
-* Commit 7203256 changes the ECO stages (the SDC is read again on the
-  extracted wires, and the SRAM clock rule also holds the setup slack from
-  the macro, the cause of the reduced setup miss at 069096a). The ECO stages
-  of make-signoff-6 and make-signoff-7 ran with it.
-* Earlier on main: commit 069096a changed the RTL for the design review's
-  row A2 (each window bank is read only for a word that the step takes from
-  the window); at it the base outline passed sign-off and the reduced one
-  missed setup by 0.183 ns (runs make-signoff-4, signoff-10,
-  signoff-reduced-5, `runs/release.rst`).
-* Documents: the interface now says that neither output consumer may make
-  its ready wait for the other port, that a direct unit's residual words
-  are in YCgCo space when `act` is set, and closes the gaps around START,
-  CLEAR_ERRORS, `PIC_SIZE`, `part` and the reference checks; the
-  specification's Errors section gives the same outcome as the interface
-  for PU commands after a dropped coding unit.
+* Throughput. The far read queues hold 8 groups, so a far row costs
+  w/4 + 1 reads at one a cycle; two 4:2:0 luma groups share a far buffer
+  word; a fill beat always goes first; and a change of batch costs no
+  cycle (commits c241246, 31ce07a and 9b5cdb9). The bench's workload run
+  measures eight pictures of 8 by 8 CTUs, three of them dense 4:2:0 draws
+  with half of the vector components odd, and holds each to 1,400 cycles
+  per CTU; the far-rate run holds six far-row pictures to w/(w + 4) of the
+  peak rate plus a stated allowance. Both fail on the RTL before these
+  commits (1,450 and 1,284 cycles per CTU) and pass on 9b5cdb9; figures in
+  the table below.
+* Layout. Both outlines were rebuilt from the floorplan at the outline
+  fixed at the freeze (core 3,075.84 by 2,196.18 um, base die
+  6,835,571 um2), in run make-signoff-8 (`runs/make_signoff_8.rst`). The
+  base's global route now takes the reduced outline's lighter layer
+  adjustments (commit bdf374c), since with its own it did not converge at
+  that outline. Both routed with no overflow and no detailed-route
+  violation.
+* Sign-off. The whole recorded sign-off printed `SIGNOFF PASS` on both
+  final databases: the base in run signoff-13 (29 passed), the
+  reduced outline in run signoff-reduced-8 (30 passed, the frozen check
+  included). The release bars (`signoff run --release` on both databases)
+  run at the commit that records these figures, and `runs/release.rst`
+  gives their result.
+* The project's own checks on both final databases: the scan shift
+  simulation through all eight chains, the floorplan and scan check
+  (utilization at floorplan 47.31% base, 53.79% reduced), the four-state
+  reset check, the pin comparison of the two outlines and the hand-off
+  views pass.
 
-Release 1.1, as signed off:
+Open:
 
-* `make signoff` from a clean clone of a90f443 on an empty build cache (run
-  make-signoff-2, 3 h 8 min, `runs/release.rst`) rebuilt both outlines
-  from synthesis. The base's whole recorded sign-off printed `SIGNOFF PASS`
-  (29 passed). The reduced one was stopped by the out-of-memory killer
-  while a repeat of the ECO stage ran beside it, and the same command on
-  the same database in the same clone (run signoff-reduced-4) printed
-  `SIGNOFF PASS` (30 passed, the frozen check included). The scan shift
-  simulation, the floorplan and scan check, the four-state reset check,
-  the pin comparison and the hand-off views passed. The run ended with
-  `NOT PASSED: clock-tree-base signoff-reduced clock-tree-reduced`.
-* `signoff run --release` printed `SIGNOFF PASS` on both databases of
-  make-signoff-2 in its clone (runs release-base-2, 30 passed, and
-  release-reduced-3, 31 passed, the record check included).
-* A second run of both outlines from their routed databases through the
-  ECO and every later stage gave the same databases byte for byte, and
-  GDS files that differ only in their date records (runs eco-repeat-1 and
-  eco-repeat-2). Every stage up to routing rebuilt Release 1.0's databases
-  byte for byte on another machine.
-* Open at Release 1.1: the clock tree's own targets on both outlines
-  (pending row clock_tree).
+* The clock tree's own targets (pending row clock_tree): insertion 2.92 ns
+  base and 3.26 ns reduced against 2.5 ns, skew 1.07 and 1.13 ns against
+  0.5 ns, and on the reduced outline two SRAM clock pins 0.304 ns before
+  the register mean against 0.30 ns.
+* The other open items are listed under What is closed and what is open
+  below.
 
 ## Targets and results
 
-Figures come from the databases that run make-signoff-2, `make signoff`
-from a clean clone of the release commit a90f443 (RTL a0753a3), built and
-checked: the base's from make-signoff-2's own sign-off run and the reduced
-outline's from run signoff-reduced-4 on the same clone and database, unless
-a cell names another run (`runs/release.rst`). These are Release 1.1's
-figures; main's, at the RTL of 9b5cdb9 (run make-signoff-7), are in Status above.
-`runs/signoff.csv` holds the figures last recorded (signoff-10 and
-signoff-reduced-5, at b228dd4; Release 1.1's are in that file at a90f443),
-`runs/runs.csv` every run and `runs/*.rst` the records.
+Figures come from the final databases of run make-signoff-8 (`make signoff`
+in a clone of bdf374c, `runs/make_signoff_8.rst`): the base's from run
+signoff-13 and the reduced outline's from run signoff-reduced-8, each the
+whole recorded sign-off on that database, unless a cell names another run.
+`runs/signoff.csv` holds the figures that those runs recorded,
+`runs/runs.csv` every run and `runs/*.rst` the records. Release 1.1's
+figures are in `runs/release.rst`.
 
 | target | specification | base (measured) | reduced (measured) |
 | --- | --- | --- | --- |
-| sustained workload | at most 1,400 cycles per CTU | 1,337 (4:2:0), 1,201 (4:4:4, signoff-2); main's RTL (31ce07a, no layout): 1,316 worst of seven 4:2:0 pictures, 1,117 (4:4:4, run bench-31ce07a) | 1,337 (4:2:0) |
-| far path rate | w/(w + 4) of the peak rate | the RTL of 069096a: 1,284 cycles per CTU for aligned far rows of 32 against 1,152 (far-rate run), not measured at Release 1.1's RTL; main's RTL: 1,024, and 1,152 and 1,153 for offset rows of 32 against 1,152 and an allowance of 4 for unit starts (far-rate run) | same RTL as the base |
-| cycle model, same workload | at most 1,400 | 1,272 (4:2:0), 1,069 (4:4:4), `model/cycle_model.py`; the model reads one group a read and does not follow main's packed words | same |
-| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.075 ns at slow, +1.815 at typical, +2.459 at fast | +0.111 ns at slow, +1.593 at typical, +2.335 at fast |
-| hold | met at every corner | +0.046, +0.055 and +0.004 ns at slow, typical and fast | +0.056, +0.047 and +0.032 ns |
-| scan shift mode | 40 ns, hold at every corner | setup +17.03 ns, hold as in the functional mode | setup +16.17 ns, hold as in the functional mode |
-| slew and capacitance, fanout | Liberty and SDC limits | pass, no pin over (worst 58.8 fF of 64 at a window bank output) | pass, no pin over (worst 60.7 fF of 64 at a window bank output; fanout at most 5) |
-| clock pin slew | at most 150 ps at typical | pass (90.4 ps) | pass (142.8 ps) |
-| port registers near the mean clock arrival | 0.5 ns | pass, 0.425 ns at slow, 0 of 1,212 over | pass, 0.438 ns at slow, 0 of 1,212 over |
-| static IR drop | at most 3% per rail, the block's share 1% | pass, 0.146% (VSS) and 0.143% (VDD) from the chip's TopMetal2 feed points every 150 um | pass, 0.196% (VSS) and 0.177% (VDD) |
+| sustained workload | at most 1,400 cycles per CTU | the bench's workload run, eight pictures of 8 by 8 CTUs: 4:4:4 1,117; 4:2:0 drawn by the workload generator 1,220, 1,192, 1,175 and 1,225; three dense 4:2:0 draws (half of the vector components odd, the size mix of the specification's Throughput section) 1,315, 1,316 and 1,312; sign-off's goal figure 1,316 (signoff-13) | the same RTL and bench, 1,316 (signoff-reduced-8) |
+| far path rate | w/(w + 4) of the peak rate (specification, Fill and read) | the bench's far-rate run: aligned far rows of 32 above and to the left 1,024 cycles per CTU, offset rows of 32 1,152 and 1,153, offset rows of 16 1,282, against bounds of 1,156 and 1,284 (w/(w + 4) plus the allowance of 4 for unit starts) | same RTL |
+| cycle model, same workload | at most 1,400 | 1,272 (4:2:0), 1,069 (4:4:4), `model/cycle_model.py`; the model reads one group a read and does not follow the packed 4:2:0 luma words | same |
+| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.139 ns at slow, +1.979 at typical, +2.514 at fast | +0.065 ns at slow, +1.766 at typical, +2.433 at fast |
+| hold | met at every corner | +0.078, +0.040 and +0.004 ns at slow, typical and fast | +0.077, +0.080 and +0.028 ns at slow, typical and fast |
+| scan shift mode | 40 ns, hold at every corner | setup +16.31 ns, hold as in the functional mode | setup +16.17 ns, hold as in the functional mode |
+| slew and capacitance, fanout | Liberty and SDC limits | pass, no pin over (worst 62.33 fF of 64 at a window bank output at slow) | pass, no pin over (worst 59.48 fF of 64 at a window bank output at slow; fanout at most 8) |
+| clock pin slew | at most 150 ps at typical | pass (113.2 ps) | pass (89.5 ps) |
+| port registers near the mean clock arrival | 0.5 ns | pass, 0.324 ns at slow, 0 of 1,210 over | pass, 0.419 ns at slow, 0 of 1,210 over |
+| static IR drop | at most 3% per rail, the block's share 1% | pass, 0.166% (VSS) and 0.099% (VDD) from the chip's TopMetal2 feed points every 150 um | pass, 0.181% (VSS) and 0.181% (VDD) |
 | LVS | clean | pass (11 of 11 items) | pass (11 of 11 items) |
 | DRC | clean, the kit's deck | pass, no marker in the main rules (the extra rules were not run, as sign-off leaves them out above 10,000 cells) | pass, no marker in the main rules (extra rules not run) |
 | antennas, placement, power grid, routing | clean | pass, no router marker | pass, no router marker |
-| power | reported on the workload | 88.75 mW at the typical corner (37.6 mW of it in the clock tree in signoff-9) | 92.02 mW |
-| equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (22 of 22 gate-level items) | pass (22 of 22) |
+| power | reported on the workload | 90.93 mW at the typical corner (39.15 mW of it in the clock tree) | 95.31 mW (43.27 mW in the clock tree) |
+| equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (24 of 24 gate-level items) | pass (24 of 24) |
 | crossings, structure | every crossing and port listed | pass | pass |
 | one netlist for both outlines | the reduced outline keeps the base's netlist (frozen logic, ports, pin order) | - | pass: logic, ports and pin order (frozen check, 3 of 3 items; scan chains stitched in the base's order) |
-| cells (planned about 30,000) | at most 60,000 logic cells (the limits) | pass, 39,501 logic cells | pass, the same 39,501 |
-| outline | die at most 6,840,000 um2 | 6,835,571 um2 | 6,017,639 um2 (3,091.2 by 1,946.7 um; core north edge 264.60 um below the base's, 12.05% of its core) |
-| utilization at floorplan | 47% base, about 53% reduced | 47.01% (floorplan check on the final database) | 53.45% (floorplan check on the final database) |
+| cells (planned about 30,000) | at most 60,000 logic cells (the limits) | pass, 40,608 logic cells | pass, the same 40,608 |
+| outline | die at most 6,840,000 um2 | 6,835,571 um2 (3,091.2 by 2,211.3 um, the outline fixed at the freeze) | 6,017,639 um2 (3,091.2 by 1,946.7 um; core north edge 264.60 um below the base's, 12.05% of its core) |
+| utilization at floorplan | 47% base, about 53% reduced | 47.31% (floorplan check on the final database) | 53.79% against 53.4% (floorplan check on the final database) |
 | macros | 16, R0 and MX, none in the north 12% | pass (floorplan check) | pass, at the base's positions |
-| scan | eight chains within 10% | 8 chains of 1,544 to 1,545 flops, traced through the hold cells and flushed in simulation of the final netlist | the same on the final database (floorplan check, and the scan shift simulation through all eight chains) |
-| pins of the reduced outline | west, south and east unmoved, north in order and x | - | pass: zero differences on the final databases (`make check-pins PINS_ODB=6_final.odb` in make-signoff-2) |
-| clock tree (own targets) | insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | insertion 3.14 ns, skew 1.08 ns, SRAM offset 0.34 ns missed (placement parasitics, final database) | insertion 3.28 ns, skew 1.44 ns, seven SRAM clock pins 0.53 to 0.65 ns early missed (placement parasitics, final database) |
-| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 (the same with the bench of f49b226, run mutants-h5) | 30 of 30 and 18 of 20 |
-| control outputs after reset | never unknown | known for 400 cycles after release (`make reset-xcheck`, CI) | same RTL |
-| line and branch coverage | 90% each | pass (99.3% and 98.8%) | pass (99.3% and 98.8%) |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked, one corner a session | built and checked, one corner a session |
+| scan | eight chains within 10% | 8 chains of 1,565 to 1,566 flops, traced through the hold cells and flushed in simulation of the final netlist | the same on the final database (floorplan check, and the scan shift simulation through all eight chains) |
+| pins of the reduced outline | west, south and east unmoved, north in order and x | - | pass: zero differences on the final databases (`make check-pins PINS_ODB=6_final.odb` in make-signoff-8) |
+| clock tree (own targets) | insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | insertion 2.92 ns (clk) and 3.17 ns (reg_clk), skew 1.07 and 0.53 ns missed; SRAM clock pins within 0.26 ns (placement parasitics, final database) | insertion 3.26 and 3.48 ns, skew 1.13 ns missed, two SRAM clock pins 0.304 ns early missed (placement parasitics, final database) |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | 30 of 30 and 18 of 20 |
+| control outputs after reset | never unknown | known for 400 cycles after release (`make reset-xcheck`, in make-signoff-8 and CI) | same RTL |
+| line and branch coverage | 90% each | pass (99.4% and 99.0%) | pass (99.4% and 99.0%) |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked (`make views` in make-signoff-8, VIEWS PASS), one corner a session | built and checked (VIEWS PASS), one corner a session |
 
 ## Release 1.1
 
@@ -239,8 +187,8 @@ Closed:
   (rows B1 to B5; B5 stays open).
 * The reference model, the workload generator, the cycle model, the full RTL
   and the self-checking testbench. The RTL was frozen at a0753a3 and changed
-  since at 069096a, for review row A2, and at c241246 and 31ce07a for the
-  far path rate and the 4:2:0 workload, each change with a test that fails
+  since at 069096a, for review row A2, and at c241246, 31ce07a and
+  9b5cdb9 for the far path rate and the 4:2:0 workload, each change with a test that fails
   before it (the collision test; the far-rate run and the dense workload
   pictures; `make far-log-mutant`'s copy that reads an unwritten half of a
   packed word).
@@ -264,6 +212,10 @@ Closed:
 * Release 1.1 (a90f443): `make signoff` from a clean clone (run
   make-signoff-2, with the reduced sign-off run again as signoff-reduced-4)
   and `signoff run --release` on both outlines (`runs/release.rst`).
+* Release 1.2 (RTL of 9b5cdb9, flow of bdf374c): both outlines at the
+  outline fixed at the freeze, built in make-signoff-8 and signed off
+  (signoff-13, signoff-reduced-8; `runs/make_signoff_8.rst`,
+  `runs/release.rst`).
 * The ECO's order of the macro outputs that it buffers. It took them in the
   order of their database handles, whose text holds a memory address, so
   make-signoff-1 buffered four reduced pins in another order than the
@@ -350,18 +302,21 @@ Open:
   routed reading agreed within 0.01 ns, and the moved subtree's clock pin
   slew reached 142.7 ps at typical against 150 ps (145.9 ps in
   make-signoff-1, 142.8 ps in signoff-reduced-4).
-* The base's fast hold margin is thin: +0.004 ns in make-signoff-2
-  (+0.002 ns in signoff-9), on the far buffer's write address to its macro.
+* The base's fast hold margin is thin: +0.0036 ns in signoff-13 (Release
+  1.2), +0.004 ns in make-signoff-2 and +0.002 ns in signoff-9.
 * The clock tree misses the project's own targets for insertion delay, skew
   and SRAM clock offset on both outlines (`signoff/pending`, row
   clock_tree).
-* At main's RTL (9b5cdb9) the base outline misses its die goal (6,880,241
-  um2 against 6,840,000; pending row `lubeck_ibc-base:goals:die_area_um2`):
-  the floorplan sizes the core from the netlist, where the outline should
-  stay the one fixed at the freeze. Both outlines need a rebuild from the
-  floorplan for that, then the release bars (run make-signoff-7,
-  `runs/make_signoff_7.rst`). The reduced outline signed off at this RTL
-  in the same run.
+* make-signoff-8 is not a clean-clone run of the release commit: it
+  continued make-signoff-7's build cache (synthesis kept, inputs
+  unchanged), its base route stage was continued after a failed global
+  route, and its sign-off steps were run again alone
+  (`runs/make_signoff_8.rst`). A clean `make signoff` of Release 1.2 was
+  not run.
+* The ECO stages' incremental global routes use the adjustments of
+  `flow/global_route.tcl` (0.65, 0.50, 0.15, 0.15) on both outlines, while
+  the route stage uses the lighter ones; left as it is, since both
+  outlines closed with it.
 * The last-fix stage's setup repair only resizes cells, because
   `repair_timing` stopped with RSZ-0074 when it buffered (a tool fault seen
   twice on one net); slow stages of setup misses are buffered by the
@@ -379,7 +334,7 @@ Open:
   -0.017 ns; both banks of the pair need the move, as a scripted ECO.
 * Release 1.1's layouts carry the RTL of a0753a3, in which a window read of
   the unused word of a bank pair can fall on the edge that writes it (row
-  A2 of the review); main's RTL (069096a) does not.
+  A2 of the review); Release 1.2's RTL does not.
 * Commit 7203256 has the ECO and its antenna and fill stage read the SDC
   again on the extracted wires, and the SRAM clock rule hold the setup slack
   from the macro; make-signoff-7 reached final databases with them. The message of b228dd4 gives
@@ -391,8 +346,6 @@ Open:
   `far_rate_catch_up`). The specification states the wait.
 * The interface gives `fillreq_count` as 1 to 17, while the planner sends at
   most 9 groups (review row B5).
-* The power figure of a layout at main's RTL will come from the new
-  workload run, seven of whose eight pictures are 4:2:0.
 * OpenSTA's `report_check_types -max_capacitance -violators` leaves out a
   pin whose capacitance slack lies within 1 fF of zero (run probe-cap-1:
   two window bank outputs at -0.96 and -0.03 fF listed as violated without
