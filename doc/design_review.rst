@@ -484,7 +484,9 @@ open until the test or run that covers it exists and passes.
        ``runs/far_queue_place.rst`` and make-signoff-7
        (``runs/make_signoff_7.rst``)
      - closed for routing: both outlines route at 9b5cdb9 with no overflow,
-       no detailed-route violation and no detour round the stack
+       no detailed-route violation and no detour round the stack, and both
+       signed off at the outline fixed at the freeze (make-signoff-8,
+       ``runs/make_signoff_8.rst``)
    * - B3
      - high if built as first written
      - A batch closes on an odd luma count (the batch-closing rule after a

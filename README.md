@@ -384,7 +384,7 @@ Open:
 | `rtl/` | SystemVerilog, one module per file, top `lubeck_ibc` |
 | `tb/` | self-checking testbench `lubeck_ibc_tb`, the reset and scan shift benches, and `tb/gen_cases.py`, which writes `tests/cases/` from the reference model |
 | `model/` | bit-accurate reference model, workload generator and cycle model |
-| `flow/` | constraints by mode (`lubeck_ibc_func.sdc`, `lubeck_ibc_shift.sdc`) and the flow's own (`lubeck_ibc_flow.sdc`), ORFS settings of both outlines, the floorplan, macro, pin, power-grid, scan, clock-tree, routing, ECO and hand-off view scripts |
+| `flow/` | constraints by mode (`lubeck_ibc_func.sdc`, `lubeck_ibc_shift.sdc`) and the flow's own (`lubeck_ibc_flow.sdc`), ORFS settings of both outlines, the floorplan, macro, pin, power-grid, scan, clock-tree, routing, ECO and hand-off view scripts; `flow/probes/` holds the far-queue placement probe scripts of `runs/far_queue_place.rst`, which neither the build nor CI uses, written for and run at commit 98e3e60 (hooked in as the reduced outline's PRE_ and POST_GLOBAL_PLACE_TCL) |
 | `signoff/` | sign-off configuration of both outlines, the specification's limits, the generated IR feed points and the pending list |
 | `scripts/` | floorplan check, pin comparison, layout picture, IR feed point generator, reset and scan shift checks, check runner, `make signoff` |
 | `doc/` | specification, interface, integration notes, review table |
