@@ -4,8 +4,8 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 is made from run make-signoff-8. Its RTL is that of 9b5cdb9: the far read queues of 8 groups, the
-packed 4:2:0 luma words and the luma queue entries of 32 bits (the reason is
+Release 1.2 is made from run make-signoff-8. Its RTL is that of 9b5cdb9:
+the far read queues of 8 groups, the packed 4:2:0 luma words and the luma queue entries of 32 bits (the reason is
 in the specification, section Verification status). Its flow is that of
 bdf374c, which holds the core at the outline fixed at the freeze and gives
 the base outline's global route the reduced outline's layer adjustments;
@@ -19,8 +19,10 @@ continued by ``make VARIANT=base final`` after its first global route
 failed, and the sign-off steps of ``make signoff`` were run again alone
 (signoff-13 and signoff-reduced-8), after the pending row for the base die
 was removed and after the out-of-memory killer had stopped the reduced
-one. Every database comes from the committed flow of bdf374c, stage by
-stage.
+one. Every database comes from committed flow files, stage by stage: the
+base's from bdf374c from its route stage on, the reduced outline's from
+b2a1589, whose stage inputs for that outline are those of bdf374c (the
+Makefile's content hashes match).
 
 * Whole recorded sign-off: ``SIGNOFF PASS`` on both final databases, base
   in run signoff-13 (29 passed) and reduced in run
