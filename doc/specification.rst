@@ -1075,9 +1075,9 @@ The outline stays the one fixed at the freeze (section Core size).
 The current release is Release 1.2 (RTL of 9b5cdb9, flow of bdf374c). Run
 make-signoff-8 built both outlines with that flow; the whole sign-off of
 each passed (runs signoff-13 and signoff-reduced-8), and the project's own
-checks passed on both except the clock tree targets. The release bars
-(``signoff run --release`` on both databases), the runs and every earlier
-release are recorded in ``runs/release.rst``.
+checks passed on both except the clock tree targets. ``signoff run
+--release`` passed on both databases. The runs and every earlier release
+are recorded in ``runs/release.rst``.
 
 ================================== ======================== ========================
 check                              base (signoff-13)        reduced

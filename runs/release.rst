@@ -4,7 +4,8 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 is made from run make-signoff-8. Its RTL is that of 9b5cdb9:
+Release 1.2 is commit 84b1182, made from run make-signoff-8. Its RTL is
+that of 9b5cdb9:
 the far read queues of 8 groups, the packed 4:2:0 luma words and the luma queue entries of 32 bits (the reason is
 in the specification, section Verification status). Its flow is that of
 bdf374c, which holds the core at the outline fixed at the freeze and gives
@@ -27,9 +28,12 @@ Makefile's content hashes match).
 * Whole recorded sign-off: ``SIGNOFF PASS`` on both final databases, base
   in run signoff-13 (29 passed) and reduced in run
   signoff-reduced-8 (30 passed, the frozen check included).
-* ``signoff run --release`` on the same databases, in the same clone at the
-  commit that records the figures of signoff-13 and signoff-reduced-8:
-  not yet run at this commit.
+* ``signoff run --release`` on the same databases, in the same clone at
+  84b1182, the commit that records the figures of signoff-13 and
+  signoff-reduced-8, each alone at eight cores: release-reduced-4 printed
+  ``SIGNOFF PASS lubeck_ibc-reduced: 31 passed`` and release-base-3
+  ``SIGNOFF PASS lubeck_ibc-base: 30 passed``, each with the record check,
+  which compares the figures with those recorded.
 * Own checks (make-signoff-8): scan shift, floorplan and scan, four-state
   reset, pin comparison and hand-off views pass; the clock tree targets do
   not (pending row clock_tree).

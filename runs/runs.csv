@@ -187,3 +187,6 @@ signoff-12,RTL of 9b5cdb9 (depth 8),"make-signoff-8's base sign-off step (-j 7 -
 signoff-reduced-7,RTL of 9b5cdb9 (depth 8),"make-signoff-8's reduced sign-off step (-j 7 --record), beside signoff-12: stopped by the out-of-memory killer after its equivalence check (python3, 11.3 GB resident); no verdict",40608,,,,,,,,make_signoff_8.rst
 signoff-reduced-8,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=reduced -j 8 --record alone on make-signoff-8's reduced final database, at 5b30a7e: SIGNOFF PASS, 30 passed",40608,,,+0.065,,+0.028 (fast),,0,make_signoff_8.rst
 signoff-13,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=base -j 8 --record alone on make-signoff-8's base final database, at 5b30a7e (pending die row removed): SIGNOFF PASS, 29 passed",40608,,,+0.139,,+0.004 (fast),,0,make_signoff_8.rst
+ci-84b1182,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 84b1182 with an empty HOME (13 of 13 passed in 9.9 min),,,,,,,,,
+release-reduced-4,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=reduced -j 8 --release on make-signoff-8's reduced final database, at 84b1182: SIGNOFF PASS, 31 passed (record check included)",40608,,,+0.065,,+0.028 (fast),,0,release.rst
+release-base-3,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=base -j 8 --release on make-signoff-8's base final database, at 84b1182: SIGNOFF PASS, 30 passed (record check included)",40608,,,+0.139,,+0.004 (fast),,0,release.rst

@@ -25,8 +25,10 @@ base layout of the same run is drawn the same way in
 
 ## Status
 
-Release 1.2 (RTL of 9b5cdb9, flow of bdf374c) is made from run
-make-signoff-8, whose reduced database is its tape-out layout. The table of
+Release 1.2 is commit 84b1182 (RTL of 9b5cdb9, flow of bdf374c), at which
+the release bars passed. Its layouts are those of run make-signoff-8, whose
+reduced database is the tape-out layout; later commits change records,
+documents and the text of a pending row only. The table of
 targets below gives its figures. Release 1.1 (a90f443, RTL of a0753a3) is
 the release before it.
 
@@ -52,9 +54,10 @@ Closed in Release 1.2:
 * Sign-off. The whole recorded sign-off printed `SIGNOFF PASS` on both
   final databases: the base in run signoff-13 (29 passed), the
   reduced outline in run signoff-reduced-8 (30 passed, the frozen check
-  included). The release bars (`signoff run --release` on both databases)
-  run at the commit that records these figures, and `runs/release.rst`
-  gives their result.
+  included). `signoff run --release` at 84b1182, the commit that records
+  those figures, printed `SIGNOFF PASS` on both databases (runs
+  release-reduced-4, 31 passed, and release-base-3, 30 passed, each with
+  the record check; `runs/release.rst`).
 * The project's own checks on both final databases: the scan shift
   simulation through all eight chains, the floorplan and scan check
   (utilization at floorplan 47.31% base, 53.79% reduced), the four-state
