@@ -190,3 +190,4 @@ signoff-13,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=base -j 8 --record a
 ci-84b1182,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 84b1182 with an empty HOME (13 of 13 passed in 9.9 min),,,,,,,,,
 release-reduced-4,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=reduced -j 8 --release on make-signoff-8's reduced final database, at 84b1182: SIGNOFF PASS, 31 passed (record check included)",40608,,,+0.065,,+0.028 (fast),,0,release.rst
 release-base-3,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=base -j 8 --release on make-signoff-8's base final database, at 84b1182: SIGNOFF PASS, 30 passed (record check included)",40608,,,+0.139,,+0.004 (fast),,0,release.rst
+ci-7fdf438,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 7fdf438 with an empty HOME (13 of 13 passed in 9.3 min),,,,,,,,,

@@ -279,7 +279,9 @@ Closed:
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines
   and the hand-off view check.
-* CI: a clean clone of 2f73165 (RTL of 9b5cdb9) with an empty HOME passed
+* CI: a clean clone of 7fdf438 (Release 1.2 records) with an empty HOME passed
+  13 of 13 in 9.3 minutes, and 84b1182 (the release commit) in 9.9 minutes.
+  Before: a clean clone of 2f73165 (RTL of 9b5cdb9) with an empty HOME passed
   13 of 13 in 12.5 minutes (`.ci/run`, the test command `make ci`); the
   later commit changes records only. Before: 17c3ac5 (RTL of 31ce07a) in
   10.9 minutes beside make-signoff-5. Earlier: 70a1403 in 8.1 minutes, 49baa20 in 10.0
