@@ -196,7 +196,7 @@ check-pins-bad:
 # checks
 .PHONY: ci ci-model ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad
 ci:
-	@CHECK_LOGS=$(BUILD)/ci_logs bash scripts/run_checks.sh ci-model ci-signoff "reset-xcheck reset-xcheck-bad" "far-log far-log-mutant" review-collision \
+	@CHECK_LOGS=$(BUILD)/ci_logs bash scripts/run_checks.sh ci-model ci-signoff "reset-xcheck reset-xcheck-bad" "far-log far-log-mutant" review-collision antenna-strict-cases \
 		--after place ci-place ci-early ci-floorplan check-floorplan-bad "scan-shift scan-shift-bad"
 
 ci-model:
@@ -313,6 +313,34 @@ check-floorplan-final-bad: final
 	else \
 		echo "the floorplan check failed, but not on the cut chain alone"; exit 1; \
 	fi
+
+# Strict antenna check of the final GDS, with the metal inside the SRAM macros
+# and a driver or diode counted only from the metal that joins it
+# (scripts/antenna_strict.sh). Faults that it finds at the SRAM pins pass
+# check_antennas and sign-off's antenna check.
+ANTENNA_STRICT_CASES := $(CURDIR)/build/antenna_strict_cases
+
+.PHONY: antenna-strict antenna-strict-cases
+antenna-strict: final
+	bash scripts/antenna_strict.sh $(RESULTS)/6_final.gds lubeck_ibc $(BUILD)/antenna_strict
+
+# A gate on 100 um2 of Metal2 with no diode must fail the check, on Metal2 and
+# above; the same gate with a diode joined in Metal1 must pass it.
+antenna-strict-cases:
+	@rm -rf $(ANTENNA_STRICT_CASES) && mkdir -p $(ANTENNA_STRICT_CASES)
+	$(PYTHON_EXE) tests/cases/antenna_strict/make_case.py $(ANTENNA_STRICT_CASES)
+	@if ANTENNA_THREADS=2 bash scripts/antenna_strict.sh $(ANTENNA_STRICT_CASES)/bad.gds antenna_case \
+		$(ANTENNA_STRICT_CASES)/bad > $(ANTENNA_STRICT_CASES)/bad.log 2>&1; then \
+		echo "the strict antenna check passed a gate with no diode"; exit 1; \
+	fi
+	@grep '^marker' $(ANTENNA_STRICT_CASES)/bad.log || true
+	@if grep -q '^marker Ant.b_Metal2: .*ratio 1540' $(ANTENNA_STRICT_CASES)/bad.log && \
+		! grep -q '^marker Ant.b_Metal1' $(ANTENNA_STRICT_CASES)/bad.log; then \
+		echo "the strict antenna check rejected the gate with no diode, as it must"; \
+	else \
+		echo "the strict antenna check failed, but not on the Metal2 ratio"; exit 1; \
+	fi
+	ANTENNA_THREADS=2 bash scripts/antenna_strict.sh $(ANTENNA_STRICT_CASES)/good.gds antenna_case $(ANTENNA_STRICT_CASES)/good
 
 # release: both outlines rebuilt to GDS at the pinned thread count, the whole
 # sign-off of each, the project's own checks on the final databases and the

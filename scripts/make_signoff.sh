@@ -2,7 +2,8 @@
 # make signoff: rebuilds both outlines to GDS at the thread count pinned in the
 # Makefile, runs the whole sign-off of each with --record, the project's own
 # checks on the final databases (scan shift, four-state reset, floorplan and
-# scan with utilization, clock tree, pin comparison) and the hand-off views.
+# scan with utilization, clock tree, pin comparison, strict antenna check of
+# the GDS) and the hand-off views.
 # Every step runs, whatever an earlier one gave, and its log goes to the
 # folder given. The last line names each step that did not pass, or says
 # that everything passed. A step that cannot run counts as not passed.
@@ -65,6 +66,7 @@ variant_steps() {
   step "floorplan-$variant" make --no-print-directory VARIANT="$variant" check-floorplan-final
   step "clock-tree-$variant" make --no-print-directory VARIANT="$variant" check-clock CLOCK_ODB=6_final.odb
   step "views-$variant" make --no-print-directory VARIANT="$variant" views
+  step "antenna-strict-$variant" make --no-print-directory VARIANT="$variant" antenna-strict
   printf '%s\n' "${failed[@]}" > "$out/failed-$variant"
 }
 for variant in base reduced; do
