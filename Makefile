@@ -27,10 +27,10 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth flow/floorplan.tcl flow/zones.tcl flow/track
 	flow/pins.tcl flow/scan_replace.tcl flow/macro_place.tcl flow/passthru_regions.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_INPUTS := $(STAMPS)/place flow/post_cts.tcl
-ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl
-ECO_INPUTS := $(STAMPS)/route flow/eco.tcl flow/eco_parasitics.tcl flow/extract.tcl flow/cut_resistance.tcl flow/fastroute.tcl flow/global_route.tcl
+ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl flow/macro_diodes.tcl
+ECO_INPUTS := $(STAMPS)/route flow/eco.tcl flow/macro_diodes.tcl flow/eco_parasitics.tcl flow/extract.tcl flow/cut_resistance.tcl flow/fastroute.tcl flow/global_route.tcl
 ECO_FINISH_INPUTS := $(STAMPS)/eco flow/eco_finish.tcl flow/eco_parasitics.tcl flow/cut_resistance.tcl
-ECO_FIX_INPUTS := $(STAMPS)/eco_finish flow/eco_fix.tcl flow/eco_fix_clock.tcl flow/eco_fix_repair.tcl flow/eco_parasitics.tcl flow/extract.tcl flow/cut_resistance.tcl flow/fastroute.tcl flow/global_route.tcl
+ECO_FIX_INPUTS := $(STAMPS)/eco_finish flow/eco_fix.tcl flow/macro_diodes.tcl flow/eco_fix_clock.tcl flow/eco_fix_repair.tcl flow/eco_parasitics.tcl flow/extract.tcl flow/cut_resistance.tcl flow/fastroute.tcl flow/global_route.tcl
 ECO_FIX_FINISH_INPUTS := $(STAMPS)/eco_fix flow/eco_finish.tcl flow/eco_parasitics.tcl flow/cut_resistance.tcl
 FINAL_INPUTS := $(STAMPS)/eco_fix_finish
 

@@ -22,6 +22,7 @@ source [file dirname [info script]]/eco_parasitics.tcl
 # them from it.
 source [file dirname [info script]]/fastroute.tcl
 source [file dirname [info script]]/global_route.tcl
+source [file dirname [info script]]/macro_diodes.tcl
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 
@@ -270,6 +271,10 @@ detailed_placement -max_displacement {2000 400}
 foreach inst $old_cells {
   $inst setPlacementStatus PLACED
 }
+# A buffer put before an SRAM pin, or on an SRAM output, leaves a net
+# without the diode of flow/macro_diodes.tcl; it gets one here, legalized
+# alone, and is routed with the other changed nets.
+place_macro_diodes "eco fix $::env(ECO_FIX_PASS)"
 
 set changed 0
 foreach net [$block getNets] {

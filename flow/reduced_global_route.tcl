@@ -14,3 +14,7 @@ set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
 puts "reduced global route: layer adjustments 0.45, 0.40, 0.10 and 0.10 on Metal2 to Metal5"
+
+# antenna diodes at the SRAM macros (flow/macro_diodes.tcl)
+source [file dirname [info script]]/macro_diodes.tcl
+place_macro_diodes "global route"
