@@ -16,14 +16,16 @@
 # net in Metal1. The diodes are placed before global routing, so that the
 # router joins them in the lowest metal next to the pins, and again after
 # each ECO edit, since a buffer that an ECO puts before a pin leaves the
-# diode on the old net. A pin or gate that has a diode of its net within
-# 50 um already gets no other.
+# diode on the old net. Each diode names its pin or gate in the property
+# macro_diode_anchor, and a pin or gate whose net already holds its own diode
+# gets no other, however far the legalization put that diode: diodes added
+# again in every ECO pass for the same crowded pins piled up to six on one
+# net and broke the slew limit at the macro pin.
 #
 # place_macro_diodes returns the number of diodes that it placed. Only the
 # new diodes move in the legalization: every other cell keeps its site. It
-# reports how many pins and gates have their nearest diode 25 to 50 um away,
-# where the cells beside the pins are dense, and how many have none within
-# 50 um.
+# reports how many pins and gates have their diode 25 to 50 um away and how
+# many more than 50 um, where the cells beside the pins are dense.
 
 proc macro_diode_centre {iterm} {
   set box [$iterm getBBox]
@@ -44,18 +46,19 @@ proc macro_diode_tied {net} {
   return 0
 }
 
-# 1 when a diode on the net lies within reach (dbu) of the point
-proc macro_diode_near {net x y reach} {
+# the pin of the net's diode for the anchor named key, or NULL
+proc macro_diode_of {net key} {
   foreach iterm [$net getITerms] {
-    if {![macro_diode_is_diode [$iterm getInst]]} {
+    set inst [$iterm getInst]
+    if {![macro_diode_is_diode $inst]} {
       continue
     }
-    lassign [macro_diode_centre $iterm] dx dy
-    if {abs($dx - $x) + abs($dy - $y) <= $reach} {
-      return 1
+    set property [odb::dbStringProperty_find $inst macro_diode_anchor]
+    if {$property ne "NULL" && [$property getValue] eq $key} {
+      return $iterm
     }
   }
-  return 0
+  return NULL
 }
 
 proc place_macro_diodes {stage} {
@@ -65,8 +68,6 @@ proc place_macro_diodes {stage} {
   if {$master eq "NULL"} {
     utl::error FLW 950 "sg13g2_antennanp is not in the libraries"
   }
-  set reach [expr {25 * $dbu}]
-  set served [expr {50 * $dbu}]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
   # the next free name
@@ -106,7 +107,7 @@ proc place_macro_diodes {stage} {
         } else {
           set target_y [expr {[$mbox yMax] + $above}]
         }
-        lappend anchors [list $net $x $y $x $target_y]
+        lappend anchors [list $net $x $y $x $target_y "[$macro getName]/[[$iterm getMTerm] getName]"]
       } elseif {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
           set inst [$load getInst]
@@ -115,26 +116,26 @@ proc place_macro_diodes {stage} {
           }
           lassign [macro_diode_centre $load] x y
           lassign [$inst getLocation] ix iy
-          lappend anchors [list $net $x $y $x $iy]
+          lappend anchors [list $net $x $y $x $iy "[$inst getName]/[[$load getMTerm] getName]"]
         }
       }
     }
   }
 
-  # One new diode for each anchor that has no diode of its net within 50 um,
-  # counting only the diodes that were there before, legalized alone.
-  set missing [lsearch -all -inline -not [lmap anchor $anchors {
-    lassign $anchor net x y
-    expr {[macro_diode_near $net $x $y $served] ? "" : $anchor}
-  }] {}]
+  # One new diode for each anchor whose net does not hold its diode yet,
+  # legalized alone.
   set fresh [dict create]
-  foreach anchor $missing {
-    lassign $anchor net x y target_x target_y
+  foreach anchor $anchors {
+    lassign $anchor net x y target_x target_y key
+    if {[macro_diode_of $net $key] ne "NULL"} {
+      continue
+    }
     set inst [odb::dbInst_create $block $master macro_diode_$index]
     incr index
     $inst setLocation [expr {round($target_x)}] [expr {round($target_y)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
+    odb::dbStringProperty_create $inst macro_diode_anchor $key
     dict set fresh [$inst getName] 1
   }
   if {[dict size $fresh]} {
@@ -155,17 +156,25 @@ proc place_macro_diodes {stage} {
   }
 
   # how near the diodes came to their anchors
-  set beyond 0
-  set unmet 0
+  set near 0
+  set far 0
+  set worst 0.0
   foreach anchor $anchors {
-    lassign $anchor net x y
-    if {![macro_diode_near $net $x $y $served]} {
-      incr unmet
-    } elseif {![macro_diode_near $net $x $y $reach]} {
-      incr beyond
+    lassign $anchor net x y target_x target_y key
+    set diode [macro_diode_of $net $key]
+    if {$diode eq "NULL"} {
+      utl::error FLW 951 "no diode on [$net getName] for $key"
+    }
+    lassign [macro_diode_centre $diode] dx dy
+    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > 50.0} {
+      incr far
+    } elseif {$distance > 25.0} {
+      incr near
     }
   }
-  puts [format "macro diodes (%s): %d anchors, %d tied inputs left out, %d diodes placed; %d anchors have their nearest diode 25 to 50 um away, %d none within 50 um" \
-    $stage [llength $anchors] $tied [dict size $fresh] $beyond $unmet]
+  puts [format "macro diodes (%s): %d anchors, %d tied inputs left out, %d diodes placed; %d anchors have their diode 25 to 50 um away, %d more than 50 um, worst %.1f um" \
+    $stage [llength $anchors] $tied [dict size $fresh] $near $far $worst]
   return [dict size $fresh]
 }
