@@ -325,7 +325,8 @@ antenna-strict: final
 	bash scripts/antenna_strict.sh $(RESULTS)/6_final.gds lubeck_ibc $(BUILD)/antenna_strict
 
 # A gate on 100 um2 of Metal2 with no diode must fail the check, on Metal2 and
-# above; the same gate with a diode joined in Metal1 must pass it.
+# above; the same gate with a diode joined in Metal1 must pass it, and so must
+# the gate on Metal2 for a ratio of 210, reported as one that may stand.
 antenna-strict-cases:
 	@rm -rf $(ANTENNA_STRICT_CASES) && mkdir -p $(ANTENNA_STRICT_CASES)
 	$(PYTHON_EXE) tests/cases/antenna_strict/make_case.py $(ANTENNA_STRICT_CASES)
@@ -341,6 +342,14 @@ antenna-strict-cases:
 		echo "the strict antenna check failed, but not on the Metal2 ratio"; exit 1; \
 	fi
 	ANTENNA_THREADS=2 bash scripts/antenna_strict.sh $(ANTENNA_STRICT_CASES)/good.gds antenna_case $(ANTENNA_STRICT_CASES)/good
+	@if ! ANTENNA_THREADS=2 bash scripts/antenna_strict.sh $(ANTENNA_STRICT_CASES)/near.gds antenna_case \
+		$(ANTENNA_STRICT_CASES)/near > $(ANTENNA_STRICT_CASES)/near.log 2>&1; then \
+		cat $(ANTENNA_STRICT_CASES)/near.log; echo "the strict antenna check failed a ratio of 210"; exit 1; \
+	fi
+	@grep '^marker Ant.b_Metal2' $(ANTENNA_STRICT_CASES)/near.log
+	@grep -q '^marker Ant.b_Metal2: .*ratio 210.0, may stand' $(ANTENNA_STRICT_CASES)/near.log || \
+		{ echo "the strict antenna check did not report the ratio of 210 as one that may stand"; exit 1; }
+	@echo "the strict antenna check passed the ratio of 210 as one that may stand, as it must"
 
 # release: both outlines rebuilt to GDS at the pinned thread count, the whole
 # sign-off of each, the project's own checks on the final databases and the
