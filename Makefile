@@ -32,7 +32,8 @@ ECO_INPUTS := $(STAMPS)/route flow/eco.tcl flow/macro_diodes.tcl flow/eco_parasi
 ECO_FINISH_INPUTS := $(STAMPS)/eco flow/eco_finish.tcl flow/eco_parasitics.tcl flow/cut_resistance.tcl
 ECO_FIX_INPUTS := $(STAMPS)/eco_finish flow/eco_fix.tcl flow/macro_diodes.tcl flow/eco_fix_clock.tcl flow/eco_fix_repair.tcl flow/eco_parasitics.tcl flow/extract.tcl flow/cut_resistance.tcl flow/fastroute.tcl flow/global_route.tcl
 ECO_FIX_FINISH_INPUTS := $(STAMPS)/eco_fix flow/eco_finish.tcl flow/eco_parasitics.tcl flow/cut_resistance.tcl
-FINAL_INPUTS := $(STAMPS)/eco_fix_finish
+ROUTE_CHECK_INPUTS := $(STAMPS)/eco_fix_finish flow/route_check.tcl flow/fastroute.tcl flow/global_route.tcl
+FINAL_INPUTS := $(STAMPS)/route_check
 
 # The reduced outline cuts the north strip off the base floorplan, with its
 # settings over the base's.
@@ -71,7 +72,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route eco eco_finish eco_fix eco_fix_finish final
+.PHONY: all synth floorplan place cts route eco eco_finish eco_fix eco_fix_finish route_check final
 all: final
 
 ifeq ($(VARIANT),base)
@@ -121,8 +122,7 @@ eco_finish: eco
 
 # The last misses of the finished layout are fixed where they lie, and only
 # the nets that change are routed again; antenna repair and fill then run
-# once more and write 6_1_fill.odb, from which the final report and the GDS
-# are made. The fix runs in five passes. Two clock passes take late port
+# once more and write 5_8_eco_fix_finish.odb. The fix runs in five passes. Two clock passes take late port
 # registers' tree buffers out and move late clock gate entries and SRAM clock
 # buffers up the tree, by hand and in sessions of their own; the second reads
 # the first one's routed layout, extracted, and keeps it where nothing is
@@ -145,9 +145,15 @@ eco_fix: eco_finish
 	$(call stage,eco_fix,$(ECO_FIX_INPUTS),,$(call SETTINGS,routing),$(ECO_FIX_PASSES))
 
 eco_fix_finish: eco_fix
-	$(call stage,eco_fix_finish,$(ECO_FIX_FINISH_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_7_eco_fix_finish ECO_FINISH_SOURCE=5_6_eco_fix_routed ECO_FINISH_RESULT=6_1_fill CORNERS="slow typ fast",$(call SETTINGS,finishing))
+	$(call stage,eco_fix_finish,$(ECO_FIX_FINISH_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_7_eco_fix_finish ECO_FINISH_SOURCE=5_6_eco_fix_routed ECO_FINISH_RESULT=5_8_eco_fix_finish CORNERS="slow typ fast",$(call SETTINGS,finishing))
 
-final: eco_fix_finish
+# The router's own check over the whole finished layout; the nets that its
+# markers name are routed again (flow/route_check.tcl). It writes 6_1_fill.odb,
+# from which the final report and the GDS are made.
+route_check: eco_fix_finish
+	$(call stage,route_check,$(ROUTE_CHECK_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl RUN_LOG_NAME_STEM=5_8_route_check ROUTE_CHECK_SOURCE=5_8_eco_fix_finish ROUTE_CHECK_RESULT=6_1_fill,$(call SETTINGS,finishing))
+
+final: route_check
 	$(call stage,final,$(FINAL_INPUTS),do-6_final.sdc do-6_report do-gds,$(call SETTINGS,finishing))
 
 # placed timing at both corners, read afresh from the committed SDC
