@@ -1051,6 +1051,25 @@ figures after the clock tree, the reduced route sent far-buffer nets round
 the far stack and the base route at the outline fixed at the freeze did not
 converge (``runs/far_queue_place.rst``, ``runs/make_signoff_8.rst``).
 
+Antenna diodes at the macros
+----------------------------
+
+The flow's antenna repair and sign-off's antenna check count the metal that a
+net adds to a macro input against the gate area in the macro's LEF, but not
+the macro's own wiring, which takes up to 41% of the limit of 200 on an SRAM
+input, and not the macro's output drivers. Every SRAM input that a logic
+cell drives therefore carries an ``sg13g2_antennanp`` diode beside the pin,
+and every cell input that an SRAM output drives carries one beside its cell
+(``flow/macro_diodes.tcl``). The diodes are placed before global routing, so
+that the router joins them to the pins in the lowest metal, and again after
+each ECO edit for the nets that a new buffer makes. Inputs tied by a tie
+cell carry none: the tie cell's output diffusion joins the net in Metal1.
+
+The layout is judged by the kit's antenna rule deck, changed so that a
+driver or diode counts only from the metal that joins it, on the final GDS
+with the macros' own metal (``make antenna-strict``), which ``make signoff``
+runs on both outlines beside the sign-off.
+
 Verification status
 -------------------
 
@@ -1072,16 +1091,17 @@ mutants. Two changes were made:
 
 The outline stays the one fixed at the freeze (section Core size).
 
-The current release is Release 1.2 (RTL of 9b5cdb9, flow of bdf374c). Run
-make-signoff-8 built both outlines with that flow; the whole sign-off of
-each passed (runs signoff-13 and signoff-reduced-8), and the project's own
-checks passed on both except the clock tree targets. ``signoff run
---release`` passed on both databases. The runs and every earlier release
-are recorded in ``runs/release.rst``.
+The last release is Release 1.2 (RTL of 9b5cdb9, flow of bdf374c), built
+in run make-signoff-8 and recorded in ``runs/release.rst``. Its layouts have
+no antenna diodes at the SRAM pins, and the reduced one has an SRAM input
+net over the antenna limit in the GDS (section Antenna diodes at the
+macros). Run build-diodes-2 built both outlines with the flow of 8ed5dbd,
+which places those diodes (``runs/macro_diodes.rst``); the release bars were
+not run on its databases.
 
 ================================== ======================== ========================
-check                              base (signoff-13)        reduced
-                                                            (signoff-reduced-8)
+check                              base (signoff-15)        reduced
+                                                            (signoff-reduced-10)
 ================================== ======================== ========================
 testbench                          pass, worst workload     pass, the same
                                    picture 1,316 cycles
@@ -1093,11 +1113,14 @@ coverage                           99.4% of lines, 99.0%    the same
 mutants                            30 of 30, 18 of 20       the same
 equivalence, structure, crossings  pass                     pass
 frozen logic, ports, pin order     -                        pass
-setup at slow                      +0.139 ns                +0.065 ns
-hold at fast                       +0.004 ns                +0.028 ns
-port registers near the mean       0.324 ns                 0.419 ns
-IR drop                            0.166%                   0.181%
-LVS, DRC, routing check            pass                     pass
+setup at slow                      +0.127 ns                +0.053 ns
+hold at fast                       +0.033 ns                +0.034 ns
+port registers near the mean       0.439 ns                 0.368 ns
+IR drop                            0.167%                   0.179%
+LVS, DRC                           pass                     pass
+routing check                      pass                     pass
+antennas in the GDS, strict deck   no ratio over 220, none  no ratio over 220, none
+                                   on an SRAM net           on an SRAM net
 die                                6,835,571 um2            6,017,639 um2
 ================================== ======================== ========================
 

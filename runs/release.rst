@@ -1,6 +1,20 @@
 Releases
 ========
 
+After Release 1.2: antenna diodes at the SRAM macros
+----------------------------------------------------
+
+Release 1.2's layouts have no antenna diodes at the SRAM pins, and its
+reduced GDS has an SRAM input net at a ratio of 233 on Metal3 against 200
+when read with the macro's own metal (specification, Antenna diodes at the
+macros). Since 8ed5dbd the flow places those diodes. Run build-diodes-2
+built both outlines with it (``runs/macro_diodes.rst``): the base passed
+the whole sign-off (signoff-15); the strict antenna check finds no SRAM net
+and no ratio over 220 on either outline. No release was made from it: the
+release bars were not run. The reduced outline, passed through the route
+check stage of 0e6f961, which routed again the one net that the router's
+check marked, passed the whole sign-off in signoff-reduced-10 (30 passed).
+
 Release 1.2
 -----------
 

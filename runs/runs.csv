@@ -191,3 +191,15 @@ ci-84b1182,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 84b1182 with an 
 release-reduced-4,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=reduced -j 8 --release on make-signoff-8's reduced final database, at 84b1182: SIGNOFF PASS, 31 passed (record check included)",40608,,,+0.065,,+0.028 (fast),,0,release.rst
 release-base-3,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=base -j 8 --release on make-signoff-8's base final database, at 84b1182: SIGNOFF PASS, 30 passed (record check included)",40608,,,+0.139,,+0.004 (fast),,0,release.rst
 ci-7fdf438,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 7fdf438 with an empty HOME (13 of 13 passed in 9.3 min),,,,,,,,,
+build-diodes-1,RTL of 9b5cdb9 (depth 8),"make VARIANT=base final and make VARIANT=reduced final at 87dca61 from synthesis on an empty build folder: 1,744 diodes at the SRAM pins and gates on each outline before global routing, 0 overflow, 0 detailed-route violations; the ECO passes added diodes again for the same crowded pins",40608,,47.31 (base) / 53.79 (reduced),+0.102 (base) / +0.067 (reduced; last-fix stage),,+0.033 (base) / +0.029 (reduced; fast),0,0,macro_diodes.rst
+signoff-14,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=base -j 6 --record on build-diodes-1's base: SIGNOFF FAIL, 28 passed, electrical failed (4 SRAM input pins over the slew limit, worst A_ADDR[3] of the Cb even upper bank 0.677 ns against 0.5952 ns at slow, six diodes on its net)",40608,,,+0.102,,+0.033 (fast),,0,macro_diodes.rst
+antenna-strict-1,RTL of 9b5cdb9 (depth 8),"strict antenna check of build-diodes-1's GDS: base 38 markers on four standard-cell nets at 200.8 to 202.0; reduced 10 markers on one standard-cell net at 200.3 (report parsed after the script was edited during the run); no SRAM net on either",,,,,,,,,macro_diodes.rst
+build-diodes-2,RTL of 9b5cdb9 (depth 8),"make VARIANT=base final and make VARIANT=reduced final at 8ed5dbd from the route stage (one diode for each anchor): 0 overflow, 0 detailed-route violations in the logs; the ECO and last-fix passes added 50 (base) and 61 (reduced) diodes for new nets",40608,,47.31 (base) / 53.79 (reduced),+0.127 (base) / +0.053 (reduced),,+0.033 (base) / +0.034 (reduced; fast),0,0,macro_diodes.rst
+signoff-15,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=base -j 8 --record on build-diodes-2's base final database: SIGNOFF PASS, 29 passed",40608,,,+0.127,,+0.033 (fast),,0,macro_diodes.rst
+signoff-reduced-9,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=reduced -j 8 --record on build-diodes-2's reduced final database: SIGNOFF FAIL, 29 passed, routing failed on one Metal2 Min Area marker (net _03992_)",40608,,,+0.053,,+0.034 (fast),,0,macro_diodes.rst
+antenna-strict-2,RTL of 9b5cdb9 (depth 8),"make antenna-strict at 0e02093 on build-diodes-2's final GDS: base 38 markers, 0 over 220, four standard-cell nets at 200.8 to 202.0; reduced 10 markers, 0 over 220, one standard-cell net at 200.3; no SRAM net on either",,,,,,,,,macro_diodes.rst
+views-7,RTL of 9b5cdb9 (depth 8),make VARIANT=base views and make VARIANT=reduced views on build-diodes-2's final databases (VIEWS PASS on both),,,,,,,,,macro_diodes.rst
+route-check-1,RTL of 9b5cdb9 (depth 8),"make VARIANT=reduced final at 0e6f961 on build-diodes-2's reduced layout: the route check stage found 1 router marker (Metal2 Min Area on _03992_), routed that net again, 0 after; final report and GDS",40608,,53.79,+0.053,,+0.034 (fast),0,0,macro_diodes.rst
+signoff-reduced-10,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=reduced -j 8 --record on route-check-1's reduced final database: SIGNOFF PASS, 30 passed",40608,,,+0.053,,+0.034 (fast),,0,macro_diodes.rst
+ci-0e6f961,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 0e6f961 with an empty HOME (14 of 14 passed in 9.8 min),,,,,,,,,
+antenna-strict-3,RTL of 9b5cdb9 (depth 8),"make VARIANT=reduced antenna-strict at 0e6f961 on route-check-1's final GDS: 10 markers, 0 over 220, one standard-cell net at 200.3; no SRAM net",,,,,,,,,macro_diodes.rst

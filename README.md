@@ -13,92 +13,111 @@ to the in-loop filter.
 
 <img src="runs/reduced_layout.png" alt="routed reduced layout" width="600">
 
-The picture shows the routed reduced (tape-out) layout of Release 1.2, the
-final database of run make-signoff-8 that run signoff-reduced-8 signed off.
+The picture shows the routed reduced layout of run build-diodes-2 (the
+candidate tape-out layout), the final database that run signoff-reduced-10
+signed off.
 Macros are grey and standard cells coloured by unit (command unit red,
 window registers blue, far buffer purple, alignment orange, reconstruction
 green, residual FIFO brown, pass-through pink, registers olive, port skids,
-clock tree and other top-level cells grey). Fill cells are left out. The
-base layout of the same run is drawn the same way in
+clock tree, antenna diodes and other top-level cells grey). Fill cells are
+left out. The base layout of the same run is drawn the same way in
 `runs/route_layout.png`. Both pictures are written by
 `scripts/layout_picture.py`.
 
 ## Status
 
+The figures below come from commit 8ed5dbd's flow (RTL of 9b5cdb9), built
+in run build-diodes-2, with the reduced outline passed through the route
+check stage of 0e6f961, and signed off in runs signoff-15 (base) and
+signoff-reduced-10 (reduced) (`runs/macro_diodes.rst`).
+
 Release 1.2 is commit 84b1182 (RTL of 9b5cdb9, flow of bdf374c), at which
-the release bars passed. Its layouts are those of run make-signoff-8, whose
-reduced database is the tape-out layout; later commits change records,
-documents and the text of a pending row only. The table of
-targets below gives its figures. Release 1.1 (a90f443, RTL of a0753a3) is
-the release before it.
+the release bars passed on the layouts of run make-signoff-8. Those layouts
+carry an antenna fault that sign-off does not show: read with the SRAMs' own
+metal by the kit's antenna deck, changed so that a driver or diode counts
+only from the metal that joins it, the net into an SRAM address input of the
+reduced outline reaches 233 on Metal3 against 200 (a reading reported
+against 1ef6e57; that database was not rebuilt and read again here). They
+are not to be taped out.
 
-Closed in Release 1.2:
+Closed since Release 1.2:
 
-* Throughput. The far read queues hold 8 groups, so a far row costs
-  w/4 + 1 reads at one a cycle; two 4:2:0 luma groups share a far buffer
-  word; a fill beat always goes first; and a change of batch costs no
-  cycle (commits c241246, 31ce07a and 9b5cdb9). The bench's workload run
-  measures eight pictures of 8 by 8 CTUs, three of them dense 4:2:0 draws
-  with half of the vector components odd, and holds each to 1,400 cycles
-  per CTU; the far-rate run holds six far-row pictures to w/(w + 4) of the
-  peak rate plus a stated allowance. Both fail on the RTL before these
-  commits (1,450 and 1,284 cycles per CTU) and pass on 9b5cdb9; figures in
-  the table below.
-* Layout. Both outlines were rebuilt from the floorplan at the outline
-  fixed at the freeze (core 3,075.84 by 2,196.18 um, base die
-  6,835,571 um2), in run make-signoff-8 (`runs/make_signoff_8.rst`). The
-  base's global route now takes the reduced outline's lighter layer
-  adjustments (commit bdf374c), since with its own it did not converge at
-  that outline. Both routed with no overflow and no detailed-route
-  violation.
-* Sign-off. The whole recorded sign-off printed `SIGNOFF PASS` on both
-  final databases: the base in run signoff-13 (29 passed), the
-  reduced outline in run signoff-reduced-8 (30 passed, the frozen check
-  included). `signoff run --release` at 84b1182, the commit that records
-  those figures, printed `SIGNOFF PASS` on both databases (runs
-  release-reduced-4, 31 passed, and release-base-3, 30 passed, each with
-  the record check; `runs/release.rst`).
-* The project's own checks on both final databases: the scan shift
-  simulation through all eight chains, the floorplan and scan check
-  (utilization at floorplan 47.31% base, 53.79% reduced), the four-state
-  reset check, the pin comparison of the two outlines and the hand-off
-  views pass.
+* Antenna faults at the SRAM pins. Since 8ed5dbd the flow puts an antenna
+  diode beside every SRAM input that logic drives and beside every gate
+  that an SRAM output drives, before global routing and again for each net
+  that an ECO buffer makes (`flow/macro_diodes.tcl`; specification,
+  Antenna diodes at the macros). `make antenna-strict` reads the final GDS
+  with the changed deck; on build-diodes-2 it finds no marker on a net of an
+  SRAM and no ratio over 220 on either outline (figures in the table
+  below).
+* Sign-off of both outlines at that flow: `SIGNOFF PASS` in signoff-15
+  (base, 29 passed) and signoff-reduced-10 (reduced, 30 passed, the frozen
+  check included). The reduced layout passed through the route check stage
+  of 0e6f961 first: signoff-reduced-9, on the layout before it, failed on one
+  Metal2 Min Area marker of the router's check, which that stage mended.
+  The project's own checks pass on both except the clock tree targets (the
+  reduced hand-off views were built on its layout before the route check,
+  which changed one net's wires, and not again).
 
 Open:
 
+* The release bars (`signoff run --release`) were not run on
+  build-diodes-2's databases, so no release holds them yet. Its reduced
+  database (SHA-1 ad2d8efa...) is the candidate tape-out layout.
+* build-diodes-2 is not a clean-clone `make signoff`: the stages were built
+  by `make VARIANT=... final` in the checkout of main, from synthesis on an
+  empty build folder at 87dca61, again from the route stage at 8ed5dbd, and
+  the reduced outline once more through the route check stage at 0e6f961;
+  the sign-off steps were run one by one (`runs/macro_diodes.rst`). The
+  base's final database was not passed through the route check stage (the
+  router's check finds no marker on it, so the stage would copy it).
+* Standard-cell nets from 200 to 220 in the strict antenna check, which may
+  stand (`signoff help closing`): on the base four nets at 200.8 to 202.0,
+  at the gates of `u_align.chroma_prediction[12]`, the mux `_55809_`, the
+  hold cell `hold29433` on `pt_in_data[3]` and the clock gate
+  `u_align.u_luma_f2_gate`; on the reduced outline one net at 200.3, at the
+  gates of `u_recon.g_buffer[2].entry[42]`. The flow's antenna repair
+  passes them; nothing in the flow holds them under 200.
+* SRAM inputs tied by a tie cell (3,448 on each outline) carry no diode:
+  the tie cell stands beside the pin and its output diffusion joins the net
+  in Metal1. The strict check shows no marker on a tie net.
+* Diodes far from their pins: the rows beside some SRAM pins are full of
+  tie cells and capture registers, and the legalizer put 38 (base) and 67
+  (reduced) of the 1,744 diodes more than 50 um from their pin or gate
+  (worst 94 and 97 um). No such net shows a marker in the strict check.
 * The clock tree's own targets (pending row clock_tree): insertion 2.92 ns
-  base and 3.26 ns reduced against 2.5 ns, skew 1.07 and 1.13 ns against
-  0.5 ns, and on the reduced outline two SRAM clock pins 0.304 ns before
-  the register mean against 0.30 ns.
+  base and 3.26 ns reduced against 2.5 ns, skew 1.06 and 1.12 ns against
+  0.5 ns.
 * The other open items are listed under What is closed and what is open
   below.
 
 ## Targets and results
 
-Figures come from the final databases of run make-signoff-8 (`make signoff`
-in a clone of bdf374c, `runs/make_signoff_8.rst`): the base's from run
-signoff-13 and the reduced outline's from run signoff-reduced-8, each the
-whole recorded sign-off on that database, unless a cell names another run.
-`runs/signoff.csv` holds the figures that those runs recorded,
-`runs/runs.csv` every run and `runs/*.rst` the records. Release 1.1's
-figures are in `runs/release.rst`.
+Figures come from the final databases of run build-diodes-2 (the flow of
+8ed5dbd, `runs/macro_diodes.rst`): the base's from run signoff-15 and the
+reduced outline's from run signoff-reduced-10, each the whole recorded sign-off on
+that database, unless a cell names another run. `runs/signoff.csv` holds the
+figures that those runs recorded, `runs/runs.csv` every run and `runs/*.rst`
+the records. Release 1.2's figures (make-signoff-8) and earlier releases'
+are in `runs/release.rst` and `runs/make_signoff_8.rst`.
 
 | target | specification | base (measured) | reduced (measured) |
 | --- | --- | --- | --- |
-| sustained workload | at most 1,400 cycles per CTU | the bench's workload run, eight pictures of 8 by 8 CTUs: 4:4:4 1,117; 4:2:0 drawn by the workload generator 1,220, 1,192, 1,175 and 1,225; three dense 4:2:0 draws (half of the vector components odd, the size mix of the specification's Throughput section) 1,315, 1,316 and 1,312; sign-off's goal figure 1,316 (signoff-13) | the same RTL and bench, 1,316 (signoff-reduced-8) |
+| sustained workload | at most 1,400 cycles per CTU | the bench's workload run, eight pictures of 8 by 8 CTUs: 4:4:4 1,117; 4:2:0 drawn by the workload generator 1,220, 1,192, 1,175 and 1,225; three dense 4:2:0 draws (half of the vector components odd, the size mix of the specification's Throughput section) 1,315, 1,316 and 1,312; sign-off's goal figure 1,316 (signoff-15) | the same RTL and bench, 1,316 (signoff-reduced-10) |
 | far path rate | w/(w + 4) of the peak rate (specification, Fill and read) | the bench's far-rate run: aligned far rows of 32 above and to the left 1,024 cycles per CTU, offset rows of 32 1,152 and 1,153, offset rows of 16 1,282, against bounds of 1,156 and 1,284 (w/(w + 4) plus the allowance of 4 for unit starts) | same RTL |
 | cycle model, same workload | at most 1,400 | 1,272 (4:2:0), 1,069 (4:4:4), `model/cycle_model.py`; the model reads one group a read and does not follow the packed 4:2:0 luma words | same |
-| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.139 ns at slow, +1.979 at typical, +2.514 at fast | +0.065 ns at slow, +1.766 at typical, +2.433 at fast |
-| hold | met at every corner | +0.078, +0.040 and +0.004 ns at slow, typical and fast | +0.077, +0.080 and +0.028 ns at slow, typical and fast |
-| scan shift mode | 40 ns, hold at every corner | setup +16.31 ns, hold as in the functional mode | setup +16.17 ns, hold as in the functional mode |
-| slew and capacitance, fanout | Liberty and SDC limits | pass, no pin over (worst 62.33 fF of 64 at a window bank output at slow) | pass, no pin over (worst 59.48 fF of 64 at a window bank output at slow; fanout at most 8) |
-| clock pin slew | at most 150 ps at typical | pass (113.2 ps) | pass (89.5 ps) |
-| port registers near the mean clock arrival | 0.5 ns | pass, 0.324 ns at slow, 0 of 1,210 over | pass, 0.419 ns at slow, 0 of 1,210 over |
-| static IR drop | at most 3% per rail, the block's share 1% | pass, 0.166% (VSS) and 0.099% (VDD) from the chip's TopMetal2 feed points every 150 um | pass, 0.181% (VSS) and 0.181% (VDD) |
+| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.127 ns at slow, +1.898 at typical, +2.460 at fast | +0.053 ns at slow, +1.760 at typical, +2.433 at fast |
+| hold | met at every corner | +0.119, +0.059 and +0.033 ns at slow, typical and fast | +0.104, +0.081 and +0.034 ns at slow, typical and fast |
+| scan shift mode | 40 ns, hold at every corner | setup +16.30 ns, hold as in the functional mode | setup +16.18 ns, hold as in the functional mode |
+| slew and capacitance, fanout | Liberty and SDC limits | pass, no pin over (worst 58.01 fF of 64 at a window bank output and 0.574 of 0.595 ns at a window bank address input, at slow) | pass, no pin over (worst 58.71 fF of 64 at a window bank output and 0.569 of 0.595 ns at a window bank data input, at slow; fanout at most 8) |
+| clock pin slew | at most 150 ps at typical | pass (117.9 ps) | pass (98.8 ps) |
+| port registers near the mean clock arrival | 0.5 ns | pass, 0.439 ns at slow, 0 of 1,210 over | pass, 0.368 ns at slow, 0 of 1,210 over |
+| static IR drop | at most 3% per rail, the block's share 1% | pass, 0.167% (VSS) and 0.086% (VDD) from the chip's TopMetal2 feed points every 150 um | pass, 0.179% (VSS) and 0.179% (VDD) |
 | LVS | clean | pass (11 of 11 items) | pass (11 of 11 items) |
 | DRC | clean, the kit's deck | pass, no marker in the main rules (the extra rules were not run, as sign-off leaves them out above 10,000 cells) | pass, no marker in the main rules (extra rules not run) |
-| antennas, placement, power grid, routing | clean | pass, no router marker | pass, no router marker |
-| power | reported on the workload | 90.93 mW at the typical corner (39.15 mW of it in the clock tree) | 95.31 mW (43.27 mW in the clock tree) |
+| antennas, placement, power grid, routing | clean | pass, no router marker | pass, no router marker (signoff-reduced-9, before the route check stage: one Metal2 Min Area marker) |
+| antennas in the GDS, the SRAMs' own metal included | the kit's rule, at most 200 (up to 220 may stand) | no net of an SRAM; four standard-cell nets at 200.8 to 202.0, which may stand (`make antenna-strict`) | no net of an SRAM; one standard-cell net at 200.3, which may stand |
+| power | reported on the workload | 91.26 mW at the typical corner (39.41 mW of it in the clock tree) | 95.60 mW (43.54 mW in the clock tree) |
 | equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (24 of 24 gate-level items) | pass (24 of 24) |
 | crossings, structure | every crossing and port listed | pass | pass |
 | one netlist for both outlines | the reduced outline keeps the base's netlist (frozen logic, ports, pin order) | - | pass: logic, ports and pin order (frozen check, 3 of 3 items; scan chains stitched in the base's order) |
@@ -107,12 +126,12 @@ figures are in `runs/release.rst`.
 | utilization at floorplan | 47% base, about 53% reduced | 47.31% (floorplan check on the final database) | 53.79% against 53.4% (floorplan check on the final database) |
 | macros | 16, R0 and MX, none in the north 12% | pass (floorplan check) | pass, at the base's positions |
 | scan | eight chains within 10% | 8 chains of 1,565 to 1,566 flops, traced through the hold cells and flushed in simulation of the final netlist | the same on the final database (floorplan check, and the scan shift simulation through all eight chains) |
-| pins of the reduced outline | west, south and east unmoved, north in order and x | - | pass: zero differences on the final databases (`make check-pins PINS_ODB=6_final.odb` in make-signoff-8) |
-| clock tree (own targets) | insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | insertion 2.92 ns (clk) and 3.17 ns (reg_clk), skew 1.07 and 0.53 ns missed; SRAM clock pins within 0.26 ns (placement parasitics, final database) | insertion 3.26 and 3.48 ns, skew 1.13 ns missed, two SRAM clock pins 0.304 ns early missed (placement parasitics, final database) |
+| pins of the reduced outline | west, south and east unmoved, north in order and x | - | pass: zero differences on the final databases (`make check-pins PINS_ODB=6_final.odb` on build-diodes-2) |
+| clock tree (own targets) | insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | insertion 2.92 ns (clk) and 3.17 ns (reg_clk), skew 1.06 and 0.53 ns missed; SRAM clock pins within 0.26 ns (placement parasitics, final database) | insertion 3.26 and 3.48 ns, skew 1.12 ns missed; SRAM clock pins within 0.283 ns (placement parasitics, final database) |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | 30 of 30 and 18 of 20 |
-| control outputs after reset | never unknown | known for 400 cycles after release (`make reset-xcheck`, in make-signoff-8 and CI) | same RTL |
+| control outputs after reset | never unknown | known for 400 cycles after release (`make reset-xcheck`, with build-diodes-2's checks and in CI) | same RTL |
 | line and branch coverage | 90% each | pass (99.4% and 99.0%) | pass (99.4% and 99.0%) |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked (`make views` in make-signoff-8, VIEWS PASS), one corner a session | built and checked (VIEWS PASS), one corner a session |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked (`make views` on build-diodes-2, VIEWS PASS), one corner a session | built and checked (VIEWS PASS), one corner a session |
 
 ## Release 1.1
 
@@ -277,8 +296,8 @@ Closed:
   the project's own checks, each seen to fail on its bad input: floorplan and
   scan targets (on the placed and the final database), the four-state reset
   simulation, the scan shift simulation through every chain, the clock tree
-  check, the IR feed point generator, the pin comparison of the two outlines
-  and the hand-off view check.
+  check, the IR feed point generator, the pin comparison of the two outlines,
+  the hand-off view check and the strict antenna check of the GDS.
 * CI: a clean clone of 7fdf438 (Release 1.2 records) with an empty HOME passed
   13 of 13 in 9.3 minutes, and 84b1182 (the release commit) in 9.9 minutes.
   Before: a clean clone of 2f73165 (RTL of 9b5cdb9) with an empty HOME passed
@@ -307,8 +326,10 @@ Open:
   routed reading agreed within 0.01 ns, and the moved subtree's clock pin
   slew reached 142.7 ps at typical against 150 ps (145.9 ps in
   make-signoff-1, 142.8 ps in signoff-reduced-4).
-* The base's fast hold margin is thin: +0.0036 ns in signoff-13 (Release
-  1.2), +0.004 ns in make-signoff-2 and +0.002 ns in signoff-9.
+* The base's fast hold margin was thin in the releases: +0.0036 ns in
+  signoff-13 (Release 1.2), +0.004 ns in make-signoff-2 and +0.002 ns in
+  signoff-9. build-diodes-2 reads +0.033 ns (signoff-15); nothing in the
+  flow holds that margin.
 * The clock tree misses the project's own targets for insertion delay, skew
   and SRAM clock offset on both outlines (`signoff/pending`, row
   clock_tree).
@@ -410,7 +431,11 @@ four-state reset check on the RTL, the unit bench of the far buffer's
 request log and the scan shift simulation on the placed netlist, and each of
 those four checks again on its bad input (a damaged database, RTL with one
 reset removed, RTL without the log's group limit, a netlist with one chain
-cut), where it must fail. The checks that need no layout run beside the flow, and once
+cut), where it must fail. It also runs the strict antenna check on its three
+small layouts (`make antenna-strict-cases`): a gate with no diode at a ratio
+of 1,540, which must fail, the same gate with a diode, which must pass, and
+a gate at 210, which must pass with its marker listed as one that may
+stand. The checks that need no layout run beside the flow, and once
 `make place` has passed, the checks of the placed design run side by side
 (the scan shift simulation before its bad case). The output of every check
 goes to its own log in `build/base/ci_logs/` and is printed in a fixed order
@@ -418,10 +443,15 @@ when all have finished, followed by a line `N passed, N failed`.
 
 Stages: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco`, `make eco_finish`, `make eco_fix`,
-`make eco_fix_finish`, `make final`, each under `build/base/` and redone only
+`make eco_fix_finish`, `make route_check`, `make final`, each under
+`build/base/` and redone only
 when the content of its inputs changes. Every stage runs at eight threads,
 fixed in the Makefile, because the placer, the tree builder and the routers
-give results that depend on the thread count. `make eco` repairs the routed
+give results that depend on the thread count. `make route` first puts an
+antenna diode beside every SRAM input that logic drives and beside every
+gate that an SRAM output drives (`flow/macro_diodes.tcl`, specification,
+Antenna diodes at the macros); the ECO passes add one wherever a new buffer
+made such a net. `make eco` repairs the routed
 design against sign-off's parasitics at the slow, typical and fast corners,
 balances the clocks of early port registers and routes the changed nets
 again; `make eco_finish` repairs antennas and places the fill. `make eco_fix`
@@ -432,8 +462,10 @@ of its own that reads the pass before's layout extracted: two clock passes
 repair passes (setup, slew and capacitance at the driver, the macro pin or
 the port buffer, hold with a margin; the second and third act only on a
 miss), and
-`make eco_fix_finish` repairs antennas and places the fill again, writing
-`6_1_fill.odb`. `make final` writes the final database and the GDS.
+`make eco_fix_finish` repairs antennas and places the fill again.
+`make route_check` runs the router's own check over the whole finished
+layout and routes again each net that a marker names (`flow/route_check.tcl`),
+writing `6_1_fill.odb`. `make final` writes the final database and the GDS.
 `VARIANT=reduced` builds the reduced outline from the base's synthesis under
 `build/reduced/`, and stitches its scan chains in the order that
 `scripts/scan_order.py` reads from the base's placement (the `scan-order`
@@ -443,11 +475,17 @@ step, which places the base first).
 eight threads), runs the whole `signoff run --record` of each, one after the
 other, the project's
 own checks on the final databases (scan shift, four-state reset, floorplan
-and scan with utilization, clock tree, pin comparison) and the hand-off views,
+and scan with utilization, clock tree, pin comparison, strict antenna check
+of the GDS) and the hand-off views,
 and ends with a line that says whether everything passed or names each step
 that did not.
 
-Other targets: `make route-probe` routes the placed design globally,
+Other targets: `make antenna-strict` reads an outline's final GDS, with the
+SRAMs' own metal, by the kit's antenna deck changed so that a driver or
+diode counts only from the metal that joins it (`scripts/antenna_strict.sh`,
+about 26 minutes at eight threads); it lists every marker with its place and
+ratio, and fails on a ratio over 220 (a ratio up to 220 against the rule's
+200 may stand, `signoff help closing`). `make route-probe` routes the placed design globally,
 `make place-timing` reports placed timing, `make check-clock` runs the clock
 tree check (`CLOCK_ODB=6_final.odb` on the final database),
 `make check-floorplan-final` runs the floorplan and scan check on the final
