@@ -203,3 +203,4 @@ route-check-1,RTL of 9b5cdb9 (depth 8),"make VARIANT=reduced final at 0e6f961 on
 signoff-reduced-10,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=reduced -j 8 --record on route-check-1's reduced final database: SIGNOFF PASS, 30 passed",40608,,,+0.053,,+0.034 (fast),,0,macro_diodes.rst
 ci-0e6f961,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 0e6f961 with an empty HOME (14 of 14 passed in 9.8 min),,,,,,,,,
 antenna-strict-3,RTL of 9b5cdb9 (depth 8),"make VARIANT=reduced antenna-strict at 0e6f961 on route-check-1's final GDS: 10 markers, 0 over 220, one standard-cell net at 200.3; no SRAM net",,,,,,,,,macro_diodes.rst
+ci-759813c,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 759813c with an empty HOME (14 of 14 passed in 9.1 min),,,,,,,,,
