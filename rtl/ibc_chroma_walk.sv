@@ -13,6 +13,7 @@ module ibc_chroma_walk (
   input  logic        queue_near,
   output logic        queue_next,
   input  logic [4:0]  front_pointer,
+  input  logic [4:0]  write_pointer,
   input  logic [6:0]  flight_valid,
   input  logic [41:0] flight_row,
   input  logic [34:0] flight_group,
@@ -510,20 +511,28 @@ module ibc_chroma_walk (
   assign incoming_produce = spare_valid ? spare_bundle[4] : next_bundle[4];
   assign far_next = {1'b0, far_count} + {4'b0, far_arriving} - {3'b0, c1_pops};
 
+  // units are ordered by their age, the count of units pushed after them. the reader's unit
+  // can lie 16 or more ahead of the luma front, where a difference of the 5-bit pointers
+  // wraps, but neither age can reach 32 while the queue holds 16 entries.
+  logic [4:0] front_age;
+  logic [4:0] candidate_age;
+  logic [4:0] incoming_age;
+  assign front_age = write_pointer - front_pointer;
+  assign candidate_age = write_pointer - candidate_unit;
+  assign incoming_age = write_pointer - incoming_unit;
+
   // a unit may be read ahead of luma only when it does not touch the unit luma is finishing
-  function automatic logic order_ok(input logic [4:0] unit, input logic near, input logic [4:0] front);
-    logic [4:0] distance;
-    distance = unit - front;
-    order_ok = distance == 5'd0 || distance[4] || (distance == 5'd1 && !near);
+  function automatic logic order_ok(input logic [4:0] unit_age, input logic near, input logic [4:0] front);
+    order_ok = unit_age >= front || (unit_age + 5'd1 == front && !near);
   endfunction
 
-  assign stay_ok = order_ok(candidate_unit, candidate_near, front_pointer)
+  assign stay_ok = order_ok(candidate_age, candidate_near, front_age)
                 && (!candidate_produce || fifo_reserved < 4'd8)
                 && far_next >= {3'b0, candidate_pops};
-  assign issue_ok = order_ok(incoming_unit, incoming_near, front_pointer)
+  assign issue_ok = order_ok(incoming_age, incoming_near, front_age)
                  && (!incoming_produce || {1'b0, fifo_reserved} + {4'b0, candidate_produce} < 5'd8)
                  && far_next >= {3'b0, candidate_pops} + {3'b0, incoming_pops};
-  assign fresh_ok = order_ok(incoming_unit, incoming_near, front_pointer)
+  assign fresh_ok = order_ok(incoming_age, incoming_near, front_age)
                  && (!incoming_produce || fifo_reserved < 4'd8)
                  && far_next >= {3'b0, incoming_pops};
 

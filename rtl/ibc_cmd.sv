@@ -181,6 +181,7 @@ module ibc_cmd (
   logic walk_valid;
   logic [4:0] walk_pointer;
   logic [88:0] walk_entry;
+  logic [4:0] queue_write_pointer;
 
   ibc_unit_queue u_queue (
     .clk(clk),
@@ -189,6 +190,7 @@ module ibc_cmd (
     .push(unit_push),
     .push_data(unit_data),
     .room(queue_room),
+    .write_pointer(queue_write_pointer),
     .plan_next(plan_next),
     .plan_valid(plan_valid),
     .plan_pointer(plan_pointer),
@@ -333,6 +335,7 @@ module ibc_cmd (
     .queue_near(chroma_entry[79]),
     .queue_next(chroma_next),
     .front_pointer(front_pointer),
+    .write_pointer(queue_write_pointer),
     .flight_valid(flight_valid),
     .flight_row(flight_row),
     .flight_group(flight_group),

@@ -5,6 +5,7 @@ module ibc_unit_queue (
   input  logic        push,
   input  logic [90:0] push_data,
   output logic        room,
+  output logic [4:0]  write_pointer,
   input  logic        plan_next,
   output logic        plan_valid,
   output logic [4:0]  plan_pointer,
@@ -20,7 +21,6 @@ module ibc_unit_queue (
 );
 
   logic [90:0] entries [16];
-  logic [4:0] write_pointer;
   logic [4:0] plan_used;
   logic [4:0] chroma_used;
   logic [4:0] walk_used;
