@@ -202,7 +202,7 @@ check-pins-bad:
 # checks
 .PHONY: ci ci-model ci-signoff ci-place ci-early ci-floorplan check-floorplan-bad
 ci:
-	@CHECK_LOGS=$(BUILD)/ci_logs bash scripts/run_checks.sh ci-model ci-signoff "reset-xcheck reset-xcheck-bad" "far-log far-log-mutant" review-collision antenna-strict-cases \
+	@CHECK_LOGS=$(BUILD)/ci_logs bash scripts/run_checks.sh ci-model ci-signoff "reset-xcheck reset-xcheck-bad" "far-log far-log-mutant" review-collision antenna-strict-cases "chroma-ages chroma-ages-bad" \
 		--after place ci-place ci-early ci-floorplan check-floorplan-bad "scan-shift scan-shift-bad"
 
 ci-model:
@@ -441,4 +441,32 @@ far-log-mutant:
 		echo "the far log bench rejected RTL that reads an unwritten half of a packed word, as it must"; \
 	else \
 		echo "the far log bench failed on the packed mutant, but on no check of its own"; exit 1; \
+	fi
+
+# The chroma reader's order ages, read inside the design with the testbench built by
+# Verilator, held below the bound that the 16-entry unit queue allows.
+CHROMA_AGES := $(BUILD)/chroma_ages
+CHROMA_AGES_TESTS := "+test=chroma420" "+test=chroma420 +flow=random +seed=3" "+test=walk" "+test=workload"
+
+.PHONY: chroma-ages chroma-ages-bad
+chroma-ages:
+	bash scripts/chroma_ages.sh rtl $(CHROMA_AGES) $(CHROMA_AGES_TESTS)
+
+# A copy of the RTL whose unit queue admits 30 units must fail the bound.
+chroma-ages-bad:
+	@rm -rf $(CHROMA_AGES)_bad && mkdir -p $(CHROMA_AGES)_bad/rtl
+	cp rtl/*.sv $(CHROMA_AGES)_bad/rtl/
+	sed -i "s/room <= used < 5'd14;/room <= used < 5'd30;/" $(CHROMA_AGES)_bad/rtl/ibc_unit_queue.sv
+	@if cmp -s rtl/ibc_unit_queue.sv $(CHROMA_AGES)_bad/rtl/ibc_unit_queue.sv; then \
+		echo "the queue limit was not changed, so the bad case is void"; exit 1; \
+	fi
+	@if bash scripts/chroma_ages.sh $(CHROMA_AGES)_bad/rtl $(CHROMA_AGES)_bad/work "+test=chroma420" \
+		> $(CHROMA_AGES)_bad/check.log 2>&1; then \
+		echo "the age check passed RTL whose queue admits 30 units"; exit 1; \
+	fi
+	@grep -m1 'chroma reader [a-z]*_age' $(CHROMA_AGES)_bad/check.log || true
+	@if grep -q 'chroma reader [a-z]*_age' $(CHROMA_AGES)_bad/check.log; then \
+		echo "the age check rejected RTL whose queue admits 30 units, as it must"; \
+	else \
+		echo "the age check failed on the bad case, but not on an age"; exit 1; \
 	fi

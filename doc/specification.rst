@@ -348,6 +348,14 @@ unit two cycles late. A near unit references the unit just before it, and the
 scoreboard can protect those samples only once luma has issued the steps that
 write them.
 
+The reader passes over direct units, so its unit can lie 16 or more units
+ahead of the luma front while the unit queue is full, and the difference of
+the 5-bit unit pointers then wraps. The reader's unit and the front are
+therefore compared by their ages, the number of units pushed into the queue
+after each. An age is at most the 16 queue entries plus the units held in
+the stages of a reader, which stays below 24. The testbench asserts that
+bound (``make chroma-ages``).
+
 Far buffer
 ----------
 
@@ -1076,7 +1084,7 @@ Verification status
 The RTL was frozen at the state of commit a0753a3. A change of the RTL after
 the freeze needs a reason from a report, a review or a failing test, recorded
 with the change, and CI runs coverage along with the testbench and the
-mutants. Two changes were made:
+mutants. Three changes were made:
 
 * Commit 069096a, for the design review's row A2: each window bank is read
   only for a word that the step takes from the window (section Pipeline,
@@ -1088,6 +1096,15 @@ mutants. Two changes were made:
   with many small units and odd vectors exceeded 1,400 cycles per CTU on the
   far buffer's port. The far-rate run and the dense 4:2:0 workload pictures
   of section Throughput fail on the RTL before these changes and pass on it.
+* Commit fc321fa, for a 4:2:0 IBC unit whose chroma was read before the
+  units it references were reconstructed, when the chroma reader stood 16
+  units ahead of the luma front: units are now ordered by their ages
+  (section Chroma reader). The testbench's chroma420 test runs two cases of
+  this kind with residual words in bursts (``chroma_ahead_units`` and
+  ``chroma_ahead_ctu``). It fails on the RTL before the change, at
+  ``chroma_ahead_units`` in both of sign-off's runs of the test, and passes
+  on it. ``make chroma-ages`` builds the testbench with the bound of the
+  ages asserted.
 
 The outline stays the one fixed at the freeze (section Core size).
 

@@ -8,7 +8,7 @@ ROOT = pathlib.Path(__file__).absolute().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from cycle_model import CycleModel, Workload  # noqa: E402
-from ibc_model import OK, IbcModel, check_reference, reference_area, z_index  # noqa: E402
+from ibc_model import OK, IbcModel, check_reference, pu_rects, reference_area, z_index  # noqa: E402
 from workload import make_stream  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -583,6 +583,71 @@ def held_case():
     return picture
 
 
+def checked_copy(picture, ctu_x, x, y, size, vector, last=False):
+    if not legal(picture, ctu_x, 0, 64 * ctu_x + x, y, (64 * ctu_x + x, y, size, size), vector):
+        raise SystemExit(f"vector {vector} of the unit at ({x}, {y}) in CTU {ctu_x} is not legal")
+    picture.copy(x, y, size, vector, last=last)
+
+
+def direct_eights(picture, count):
+    blocks = sorted(((i, j) for j in range(8) for i in range(8)), key=lambda block: z_index(*block))
+    for index, (i, j) in enumerate(blocks[:count]):
+        picture.direct(8 * i, 8 * j, 8, tu_depth=picture.random.randint(0, 1), last=index == 63)
+
+
+def group_vector(picture, x, y, group_x, group_y):
+    # an odd vector whose area, taps included, lies in the 16x16 block at (group_x, group_y)
+    left = picture.random.randint(group_x + 2, group_x + 5)
+    top = picture.random.randint(group_y + 2, group_y + 5)
+    return left - x | 1, top - y | 1
+
+
+def ahead_units_case():
+    # Direct 8x8 units with a copy every 16 or 17 units. The chroma reader skips direct units in
+    # two cycles while luma waits for residuals, so it can stand at a copy 16 units ahead of the
+    # luma front, and each copy reads a 16x16 block decoded a few units before it. A full queue
+    # takes units two at a time, so the spacing alternates to give a copy either place in a pair.
+    picture = Picture(4, 1, True, 66)
+    blocks = sorted(((i, j) for j in range(8) for i in range(8)), key=lambda block: z_index(*block))
+    copies = {16}
+    while max(copies) < 4 * 64 - 17:
+        copies.add(max(copies) + 16 + len(copies) % 2)
+    for unit in range(4 * 64):
+        ctu_x, index = divmod(unit, 64)
+        x = 8 * blocks[index][0]
+        y = 8 * blocks[index][1]
+        last = index == 63
+        if unit not in copies:
+            picture.direct(x, y, 8, tu_depth=picture.random.randint(0, 1), last=last)
+            continue
+        if unit == 16:
+            vector = (-11, 17)
+        elif index < 4:
+            # last block of the left CTU
+            vector = group_vector(picture, x, y, -16, 48)
+        else:
+            group = blocks[index // 4 * 4 - 4]
+            vector = group_vector(picture, x, y, 8 * group[0], 8 * group[1])
+        checked_copy(picture, ctu_x, x, y, 8, vector, last=last)
+    return picture
+
+
+def ahead_ctu_case():
+    # 64 direct units, then a direct unit and a 2NxN copy. The copy's upper half reads the last
+    # quadrant of CTU 0 from row 40 and is read first, so an early read finds unwritten samples.
+    picture = Picture(2, 1, True, 67)
+    direct_eights(picture, 64)
+    picture.direct(0, 0, 32, tu_depth=1)
+    vectors = ((-64, 40), (-80, -8))
+    for rect, vector in zip(pu_rects(96, 0, 32, 1), vectors):
+        if not legal(picture, 1, 0, 96, 0, rect, vector):
+            raise SystemExit(f"vector {vector} of the copy at (32, 0) in CTU 1 is not legal")
+    picture.copy(32, 0, 32, *vectors, part=1)
+    checked_copy(picture, 1, 0, 32, 32, (-61, -23))
+    checked_copy(picture, 1, 32, 32, 32, (-64, -32), last=True)
+    return picture
+
+
 def main():
     stream_case("workload_444", 8, 8, False, 1)
     stream_case("workload_420", 8, 8, True, 2)
@@ -647,6 +712,9 @@ def main():
         write_span(f"span_halves_{rows}_420", halves_case((0, -rows)))
     write_case("span_held_420", held_case())
     write_span("span_held_420", held_case())
+
+    write_case("chroma_ahead_units", ahead_units_case())
+    write_case("chroma_ahead_ctu", ahead_ctu_case())
 
 
 if __name__ == "__main__":

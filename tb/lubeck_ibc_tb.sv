@@ -151,6 +151,9 @@ module lubeck_ibc_tb;
   int failures = 0;
   bit armed = 1'b0;
   bit random_flow = 1'b0;
+  bit residual_bursts = 1'b0;
+  int burst_words = 0;
+  int burst_idle = 0;
   int ready_percent = 100;
   int valid_percent = 100;
   bit hold_outputs = 1'b0;
@@ -360,6 +363,25 @@ module lubeck_ibc_tb;
     end
   end
 
+  // residual bursts of 1 to 12 words, 4 to 40 idle cycles apart
+  function automatic bit residual_offered();
+    if (!residual_bursts) begin
+      return !random_flow || chance(valid_percent);
+    end
+    if (burst_idle != 0) begin
+      burst_idle--;
+      return 1'b0;
+    end
+    if (burst_words == 0) begin
+      burst_words = $urandom_range(12, 1);
+    end
+    burst_words--;
+    if (burst_words == 0) begin
+      burst_idle = $urandom_range(40, 4);
+    end
+    return 1'b1;
+  endfunction
+
   // inverse transform
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -370,7 +392,7 @@ module lubeck_ibc_tb;
         progress_cycle = cycle;
       end
       if (!res_valid || res_ready) begin
-        if (stream_enable && residual_index < residual_count && (!random_flow || chance(valid_percent))) begin
+        if (stream_enable && residual_index < residual_count && residual_offered()) begin
           res_valid <= 1'b1;
           res_data <= residual_memory[residual_index];
         end else begin
@@ -421,6 +443,17 @@ module lubeck_ibc_tb;
     end
   endfunction
 
+  function automatic string wrong_components(input logic [95:0] data, input logic [95:0] expected);
+    string names;
+    names = "";
+    for (int component = 0; component < 3; component++) begin
+      if (data[32 * component +: 32] != expected[32 * component +: 32]) begin
+        names = $sformatf("%s %0d", names, component);
+      end
+    end
+    return names;
+  endfunction
+
   function automatic void check_word(input string port, input int index, input logic [9:0] x, input logic [10:0] y,
                                      input logic [95:0] data);
     logic [119:0] expected;
@@ -433,8 +466,8 @@ module lubeck_ibc_tb;
       fail($sformatf("%s word %0d at x %0d y %0d, expected x %0d y %0d", port, index, x, y, expected[105:96],
                      expected[116:106]));
     end else if (expected[117] && data != expected[95:0]) begin
-      fail($sformatf("%s word %0d at x %0d y %0d: %024h, expected %024h", port, index, x, y, data,
-                     expected[95:0]));
+      fail($sformatf("%s word %0d at x %0d y %0d, components%s wrong: %024h, expected %024h", port, index, x, y,
+                     wrong_components(data, expected[95:0]), data, expected[95:0]));
     end
   endfunction
 
@@ -761,6 +794,35 @@ module lubeck_ibc_tb;
     !reg_sync2 |-> !(s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
     else $error("register port handshake raised while the registers are in reset");
 
+`ifdef CHROMA_ORDER_AGES
+  // chroma reader order ages
+  // The ages are read inside the design, which the sign-off bench may not do, and a netlist
+  // has no such signals, so this check is built only with CHROMA_ORDER_AGES defined.
+  localparam int ORDER_AGE_LIMIT = 24;
+  int front_age_most = 0;
+  int candidate_age_most = 0;
+
+  always @(posedge clk) begin
+    if (armed && core_sync2) begin
+      if (int'(dut.u_cmd.u_chroma.front_age) > front_age_most) begin
+        front_age_most = int'(dut.u_cmd.u_chroma.front_age);
+      end
+      if (dut.u_cmd.u_chroma.front_age >= ORDER_AGE_LIMIT) begin
+        fail($sformatf("chroma reader front_age %0d, not below %0d", dut.u_cmd.u_chroma.front_age, ORDER_AGE_LIMIT));
+      end
+      if (dut.u_cmd.u_chroma.candidate_valid) begin
+        if (int'(dut.u_cmd.u_chroma.candidate_age) > candidate_age_most) begin
+          candidate_age_most = int'(dut.u_cmd.u_chroma.candidate_age);
+        end
+        if (dut.u_cmd.u_chroma.candidate_age >= ORDER_AGE_LIMIT) begin
+          fail($sformatf("chroma reader candidate_age %0d, not below %0d", dut.u_cmd.u_chroma.candidate_age,
+                         ORDER_AGE_LIMIT));
+        end
+      end
+    end
+  end
+`endif
+
   // register access
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
     axi_request_write = 1'b1;
@@ -889,6 +951,8 @@ module lubeck_ibc_tb;
     command_index = 0;
     parser_words = 0;
     residual_index = 0;
+    burst_words = 0;
+    burst_idle = 0;
     pic_index = 0;
     ilf_index = 0;
     start_written = 1'b0;
@@ -1254,8 +1318,24 @@ module lubeck_ibc_tb;
     expect_idle("errors_size");
   endtask
 
+  // commands at every cycle and the consumers ready, while residuals come in bursts
+  task automatic run_bursts(input string name);
+    bit flow;
+    flow = random_flow;
+    random_flow = 1'b0;
+    residual_bursts = 1'b1;
+    run_picture(name);
+    residual_bursts = 1'b0;
+    random_flow = flow;
+  endtask
+
   task automatic run_chroma();
     run_picture("chroma_vectors");
+
+    // chroma reader 16 units ahead of the luma front
+    run_bursts("chroma_ahead_units");
+    run_bursts("chroma_ahead_ctu");
+    run_picture("chroma_ahead_ctu");
   endtask
 
   // With the consumers always ready, every step reaches pic_ a fixed number of
@@ -1344,6 +1424,10 @@ module lubeck_ibc_tb;
     endcase
 
     repeat (20) @(posedge clk);
+`ifdef CHROMA_ORDER_AGES
+    $display("chroma order ages: front_age at most %0d, candidate_age at most %0d, limit %0d", front_age_most,
+             candidate_age_most, ORDER_AGE_LIMIT);
+`endif
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
