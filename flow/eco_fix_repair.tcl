@@ -92,12 +92,17 @@ foreach inst [$block getInsts] {
 # with 0.172 pF of wire, 2.31 ns of slew and 1.85 ns of delay; run
 # make-signoff-7). On the worst path to each endpoint below the setup margin,
 # a load pin whose slew passes 1.0 ns has its net buffered beside the driver,
-# as the pins near their limits are.
+# as the pins near their limits are. The third pass, which runs only on a
+# miss, takes load pins from 0.6 ns, about the slew limit at slow: on the
+# reduced layout of fc321fa a mux2_2 drove 273 fF of wire from a far-buffer
+# output at 0.87 ns of slew, its endpoint 0.003 ns short, and the resizer
+# had no larger mux (run build-order-1).
+set slow_slew [expr {$::env(ECO_FIX_PASS) eq "third" ? 0.6 : 1.0}]
 set slow_stages 0
 foreach path_end [find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 200 -endpoint_path_count 1] {
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= 1.0} {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $slow_slew} {
       continue
     }
     set pin_name [get_full_name $pin]
