@@ -1109,20 +1109,22 @@ mutants. Three changes were made:
 The outline stays the one fixed at the freeze (section Core size).
 
 The last release is Release 1.2 (RTL of 9b5cdb9, flow of bdf374c), built
-in run make-signoff-8 and recorded in ``runs/release.rst``. Its layouts have
-no antenna diodes at the SRAM pins, and the reduced one has an SRAM input
-net over the antenna limit in the GDS (section Antenna diodes at the
-macros). Run build-diodes-2 built both outlines with the flow of 8ed5dbd,
-which places those diodes (``runs/macro_diodes.rst``); the release bars were
-not run on its databases.
+in run make-signoff-8 and recorded in ``runs/release.rst``. Its layouts
+carry the chroma reader fault mended in fc321fa, have no antenna diodes at
+the SRAM pins, and the reduced one has an SRAM input net over the antenna
+limit in the GDS (section Antenna diodes at the macros). Run build-order-1
+built both outlines at the RTL of fc321fa with the flow of 6a701c6
+(``runs/chroma_order.rst``); the release bars were not run on its
+databases.
 
 ================================== ======================== ========================
-check                              base (signoff-15)        reduced
-                                                            (signoff-reduced-10)
+check                              base (signoff-16)        reduced
+                                                            (signoff-reduced-12)
 ================================== ======================== ========================
 testbench                          pass, worst workload     pass, the same
                                    picture 1,316 cycles
                                    per CTU
+order ages, ``make chroma-ages``   below 24 (at most 17)    the same RTL
 gate-level runs                    pass on the synthesized  pass
                                    and the final netlist
 coverage                           99.4% of lines, 99.0%    the same
@@ -1130,14 +1132,14 @@ coverage                           99.4% of lines, 99.0%    the same
 mutants                            30 of 30, 18 of 20       the same
 equivalence, structure, crossings  pass                     pass
 frozen logic, ports, pin order     -                        pass
-setup at slow                      +0.127 ns                +0.053 ns
-hold at fast                       +0.033 ns                +0.034 ns
-port registers near the mean       0.439 ns                 0.368 ns
-IR drop                            0.167%                   0.179%
+setup at slow                      +0.145 ns                +0.032 ns
+hold at fast                       +0.014 ns                +0.031 ns
+port registers near the mean       0.343 ns                 0.424 ns
+IR drop                            0.116%                   0.174%
 LVS, DRC                           pass                     pass
 routing check                      pass                     pass
-antennas in the GDS, strict deck   no ratio over 220, none  no ratio over 220, none
-                                   on an SRAM net           on an SRAM net
+antennas in the GDS, strict deck   no ratio over 220, none  no marker
+                                   on an SRAM net
 die                                6,835,571 um2            6,017,639 um2
 ================================== ======================== ========================
 

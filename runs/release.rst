@@ -1,6 +1,18 @@
 Releases
 ========
 
+After Release 1.2: the chroma reader's order
+--------------------------------------------
+
+Release 1.2's RTL (9b5cdb9) and that of build-diodes-2 let the chroma
+reader read a 4:2:0 IBC unit's reference before it was reconstructed, when
+the reader stood 16 units ahead of luma. Commit fc321fa mends it, and run
+build-order-1 built both outlines at that RTL with the flow of 6a701c6
+(``runs/chroma_order.rst``): signoff-16 (base, 29 passed) and
+signoff-reduced-12 (reduced, 30 passed) printed ``SIGNOFF PASS``, and the
+strict antenna check finds no SRAM net and no ratio over 220. No release
+was made from it: the release bars were not run.
+
 After Release 1.2: antenna diodes at the SRAM macros
 ----------------------------------------------------
 

@@ -204,3 +204,15 @@ signoff-reduced-10,RTL of 9b5cdb9 (depth 8),"signoff run -D variant=reduced -j 8
 ci-0e6f961,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 0e6f961 with an empty HOME (14 of 14 passed in 9.8 min),,,,,,,,,
 antenna-strict-3,RTL of 9b5cdb9 (depth 8),"make VARIANT=reduced antenna-strict at 0e6f961 on route-check-1's final GDS: 10 markers, 0 over 220, one standard-cell net at 200.3; no SRAM net",,,,,,,,,macro_diodes.rst
 ci-759813c,RTL of 9b5cdb9 (depth 8),.ci/run on a clean clone of 759813c with an empty HOME (14 of 14 passed in 9.1 min),,,,,,,,,
+bench-order-1,RTL of 9badbee (depth 8),"signoff run --only bench with the testbench of 82cf176 on the RTL before fc321fa: FAIL, 14 of 16 items; both chroma420 runs fail at chroma_ahead_units (Cb and Cr wrong, luma right)",,,,,,,,,chroma_order.rst
+bench-order-2,RTL of fc321fa (depth 8),"signoff run --only lock,design,bench,mutants,coverage with the new testbench: PASS; bench 16 of 16, mutants 30 of 30 and 18 of 20, workload 1,316 cycles per CTU",,,,,,,,,chroma_order.rst
+chroma-ages-1,RTL of fc321fa (depth 8),"make chroma-ages: front_age at most 17, candidate_age at most 17 in chroma420 (steady and random), walk and workload; make chroma-ages-bad fails at front_age 24 as it must",,,,,,,,,chroma_order.rst
+build-order-1,RTL of fc321fa (depth 8),"make VARIANT=base final and make VARIANT=reduced final at fc321fa from synthesis on an empty build folder: 0 overflow, 0 detailed-route violations; base last-fix passes met, reduced left setup -0.003 ns at slow; route check 2 markers (base) left at tile edges, 0 (reduced)",40733,,47.33 (base) / 53.81 (reduced),+0.145 (base) / -0.002 (reduced),,+0.014 (base) / +0.031 (reduced; fast),0,0,chroma_order.rst
+signoff-16,RTL of fc321fa (depth 8),"signoff run -D variant=base -j 8 --record on build-order-1's base final database: SIGNOFF PASS, 29 passed",40733,1429426,,+0.145,,+0.014 (fast),,0,chroma_order.rst
+antenna-strict-4,RTL of fc321fa (depth 8),"make VARIANT=base antenna-strict on build-order-1's base GDS: 20 markers, 0 over 220, two standard-cell nets at 201.0 and 201.1 (hold cells); no SRAM net",,,,,,,,,chroma_order.rst
+signoff-reduced-11,RTL of fc321fa (depth 8),"signoff run -D variant=reduced -j 8 --record on build-order-1's first reduced final database: SIGNOFF FAIL, 29 passed, slack failed (setup -0.002 ns at slow into u_far.g_queue[0].chroma_entry[46])",40733,1469630,,-0.002,,+0.031 (fast),,0,chroma_order.rst
+last-fix-order-1,RTL of fc321fa (depth 8),"make VARIANT=reduced final at 6a701c6 from the last-fix stage: the third pass buffered two slow stages, setup +0.056 ns at slow in the stage's reading; route check 0 markers; final database 542035f5",40733,,53.81,+0.032,,+0.031 (fast),0,0,chroma_order.rst
+last-fix-repeat-1,RTL of fc321fa (depth 8),"make VARIANT=base final at 6a701c6 from the last-fix stage: the same last-fix and final databases byte for byte (59871b4d, 296104f0); GDS equal in KLayout's layout comparison",40733,,47.33,+0.145,,+0.014 (fast),0,0,chroma_order.rst
+signoff-reduced-12,RTL of fc321fa (depth 8),"signoff run -D variant=reduced -j 8 --record on last-fix-order-1's final database: SIGNOFF PASS, 30 passed (frozen included)",40733,1469677,,+0.032,,+0.031 (fast),,0,chroma_order.rst
+views-8,RTL of fc321fa (depth 8),"make VARIANT=base views and make VARIANT=reduced views on build-order-1's final databases (VIEWS PASS on both); scan shift, floorplan check and pin comparison pass; clock tree targets missed",,,,,,,,,chroma_order.rst
+antenna-strict-5,RTL of fc321fa (depth 8),"make VARIANT=reduced antenna-strict on last-fix-order-1's reduced GDS: 0 markers",,,,,,,,,chroma_order.rst

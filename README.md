@@ -13,8 +13,8 @@ to the in-loop filter.
 
 <img src="runs/reduced_layout.png" alt="routed reduced layout" width="600">
 
-The picture shows the routed reduced layout of run build-diodes-2 (the
-candidate tape-out layout), the final database that run signoff-reduced-10
+The picture shows the routed reduced layout of run build-order-1 (the
+candidate tape-out layout), the final database that run signoff-reduced-12
 signed off.
 Macros are grey and standard cells coloured by unit (command unit red,
 window registers blue, far buffer purple, alignment orange, reconstruction
@@ -26,112 +26,132 @@ left out. The base layout of the same run is drawn the same way in
 
 ## Status
 
-The figures below come from commit 8ed5dbd's flow (RTL of 9b5cdb9), built
-in run build-diodes-2, with the reduced outline passed through the route
-check stage of 0e6f961, and signed off in runs signoff-15 (base) and
-signoff-reduced-10 (reduced) (`runs/macro_diodes.rst`).
+The figures below come from the RTL of fc321fa and the flow of 6a701c6,
+built in run build-order-1 and signed off in runs signoff-16 (base) and
+signoff-reduced-12 (reduced) (`runs/chroma_order.rst`).
 
 Release 1.2 is commit 84b1182 (RTL of 9b5cdb9, flow of bdf374c), at which
 the release bars passed on the layouts of run make-signoff-8. Those layouts
-carry an antenna fault that sign-off does not show: read with the SRAMs' own
-metal by the kit's antenna deck, changed so that a driver or diode counts
-only from the metal that joins it, the net into an SRAM address input of the
-reduced outline reaches 233 on Metal3 against 200 (a reading reported
-against 1ef6e57; that database was not rebuilt and read again here). They
-are not to be taped out.
+and the later ones of build-diodes-2 carry the RTL before fc321fa, whose
+chroma reader can read a 4:2:0 IBC unit's reference before it is
+reconstructed (below). Release 1.2's layouts also carry an antenna fault
+that sign-off does not show: read with the SRAMs' own metal by the kit's
+antenna deck, changed so that a driver or diode counts only from the metal
+that joins it, the net into an SRAM address input of the reduced outline
+reaches 233 on Metal3 against 200 (a reading reported against 1ef6e57;
+that database was not rebuilt and read again here). None of these layouts
+is to be taped out.
 
 Closed since Release 1.2:
 
+* The chroma reader's order in 4:2:0. It compared its unit with the luma
+  front as a five-bit difference of wrapping unit pointers, so a unit 16
+  ahead read as behind, and the chroma of an IBC unit was read before the
+  units it references were reconstructed. Since fc321fa both are compared
+  by their ages from the unit queue's write pointer (specification, Chroma
+  reader). The testbench's chroma420 test runs two such cases with residual
+  words in bursts (`chroma_ahead_units`, `chroma_ahead_ctu`): sign-off's
+  bench fails both runs of the test on the RTL before fc321fa and passes
+  them on it. `make chroma-ages` (in CI) asserts both ages below 24 in
+  every cycle; the workload and far-rate figures are unchanged to the
+  cycle.
 * Antenna faults at the SRAM pins. Since 8ed5dbd the flow puts an antenna
   diode beside every SRAM input that logic drives and beside every gate
   that an SRAM output drives, before global routing and again for each net
   that an ECO buffer makes (`flow/macro_diodes.tcl`; specification,
   Antenna diodes at the macros). `make antenna-strict` reads the final GDS
-  with the changed deck; on build-diodes-2 it finds no marker on a net of an
+  with the changed deck; on build-order-1 it finds no marker on a net of an
   SRAM and no ratio over 220 on either outline (figures in the table
   below).
-* Sign-off of both outlines at that flow: `SIGNOFF PASS` in signoff-15
-  (base, 29 passed) and signoff-reduced-10 (reduced, 30 passed, the frozen
-  check included). The reduced layout passed through the route check stage
-  of 0e6f961 first: signoff-reduced-9, on the layout before it, failed on one
-  Metal2 Min Area marker of the router's check, which that stage mended.
-  The project's own checks pass on both except the clock tree targets (the
-  reduced hand-off views were built on its layout before the route check,
-  which changed one net's wires, and not again).
+* Sign-off of both outlines at the RTL of fc321fa: `SIGNOFF PASS` in
+  signoff-16 (base, 29 passed) and signoff-reduced-12 (reduced, 30 passed,
+  the frozen check included). The reduced outline passed after 6a701c6: on
+  its first layout, signoff-reduced-11 missed setup at slow by 0.002 ns at
+  one far-buffer queue register behind a mux that drove 273 fF at 0.87 ns
+  of slew, and the last-fix stage's third pass now buffers such a stage.
+  Run again at 6a701c6, the base's last-fix stage gave the same database
+  byte for byte. The project's own checks pass on both except the clock
+  tree targets.
 
 Open:
 
 * The release bars (`signoff run --release`) were not run on
-  build-diodes-2's databases, so no release holds them yet. Its reduced
-  database (SHA-1 ad2d8efa...) is the candidate tape-out layout.
-* build-diodes-2 is not a clean-clone `make signoff`: the stages were built
+  build-order-1's databases, so no release holds them. Its reduced database
+  (SHA-1 542035f5...) is the candidate tape-out layout.
+* build-order-1 is not a clean-clone `make signoff`: the stages were built
   by `make VARIANT=... final` in the checkout of main, from synthesis on an
-  empty build folder at 87dca61, again from the route stage at 8ed5dbd, and
-  the reduced outline once more through the route check stage at 0e6f961;
-  the sign-off steps were run one by one (`runs/macro_diodes.rst`). The
-  base's final database was not passed through the route check stage (the
-  router's check finds no marker on it, so the stage would copy it).
+  empty build folder at fc321fa and again from the last-fix stage at
+  6a701c6, and the sign-off steps were run one by one
+  (`runs/chroma_order.rst`).
+* Thin margins: setup +0.032 ns at slow on the reduced outline and hold
+  +0.014 ns at fast on the base. Nothing in the flow holds a margin above
+  zero at sign-off.
 * Standard-cell nets from 200 to 220 in the strict antenna check, which may
-  stand (`signoff help closing`): on the base four nets at 200.8 to 202.0,
-  at the gates of `u_align.chroma_prediction[12]`, the mux `_55809_`, the
-  hold cell `hold29433` on `pt_in_data[3]` and the clock gate
-  `u_align.u_luma_f2_gate`; on the reduced outline one net at 200.3, at the
-  gates of `u_recon.g_buffer[2].entry[42]`. The flow's antenna repair
-  passes them; nothing in the flow holds them under 200.
+  stand (`signoff help closing`): on the base two nets at 201.0 and 201.1,
+  at the inputs of the hold cells `hold29335` (on `fill_data[18]`) and
+  `hold30227`; on the reduced outline none. The flow's antenna repair passes
+  them; nothing in the flow holds them under 200.
 * SRAM inputs tied by a tie cell (3,448 on each outline) carry no diode:
   the tie cell stands beside the pin and its output diffusion joins the net
   in Metal1. The strict check shows no marker on a tie net.
 * Diodes far from their pins: the rows beside some SRAM pins are full of
-  tie cells and capture registers, and the legalizer put 38 (base) and 67
+  tie cells and capture registers, and the legalizer put 27 (base) and 101
   (reduced) of the 1,744 diodes more than 50 um from their pin or gate
-  (worst 94 and 97 um). No such net shows a marker in the strict check.
-* The clock tree's own targets (pending row clock_tree): insertion 2.92 ns
-  base and 3.26 ns reduced against 2.5 ns, skew 1.06 and 1.12 ns against
+  (worst 73.8 and 161.8 um). No such net shows a marker in the strict
+  check.
+* The route check stage counts the bare router check's markers at its tile
+  edges, which sign-off's routing check leaves out. On the base it found
+  two Metal2 spacing markers at `sg13g2_a221oi_1` inputs, routed both nets
+  again to the same wires and passed the layout on; sign-off found no
+  marker.
+* The clock tree's own targets (pending row clock_tree): insertion 3.00 ns
+  base and 3.19 ns reduced against 2.5 ns, skew 1.10 and 1.22 ns against
   0.5 ns.
 * The other open items are listed under What is closed and what is open
   below.
 
 ## Targets and results
 
-Figures come from the final databases of run build-diodes-2 (the flow of
-8ed5dbd, `runs/macro_diodes.rst`): the base's from run signoff-15 and the
-reduced outline's from run signoff-reduced-10, each the whole recorded sign-off on
-that database, unless a cell names another run. `runs/signoff.csv` holds the
+Figures come from the final databases of run build-order-1 (the RTL of
+fc321fa and the flow of 6a701c6, `runs/chroma_order.rst`): the base's from
+run signoff-16 and the reduced outline's from run signoff-reduced-12, each
+the whole recorded sign-off on that database, unless a cell names another
+run. `runs/signoff.csv` holds the
 figures that those runs recorded, `runs/runs.csv` every run and `runs/*.rst`
 the records. Release 1.2's figures (make-signoff-8) and earlier releases'
 are in `runs/release.rst` and `runs/make_signoff_8.rst`.
 
 | target | specification | base (measured) | reduced (measured) |
 | --- | --- | --- | --- |
-| sustained workload | at most 1,400 cycles per CTU | the bench's workload run, eight pictures of 8 by 8 CTUs: 4:4:4 1,117; 4:2:0 drawn by the workload generator 1,220, 1,192, 1,175 and 1,225; three dense 4:2:0 draws (half of the vector components odd, the size mix of the specification's Throughput section) 1,315, 1,316 and 1,312; sign-off's goal figure 1,316 (signoff-15) | the same RTL and bench, 1,316 (signoff-reduced-10) |
+| sustained workload | at most 1,400 cycles per CTU | the bench's workload run, eight pictures of 8 by 8 CTUs: 4:4:4 1,117; 4:2:0 drawn by the workload generator 1,220, 1,192, 1,175 and 1,225; three dense 4:2:0 draws (half of the vector components odd, the size mix of the specification's Throughput section) 1,315, 1,316 and 1,312; sign-off's goal figure 1,316 (signoff-16) | the same RTL and bench, 1,316 (signoff-reduced-12) |
 | far path rate | w/(w + 4) of the peak rate (specification, Fill and read) | the bench's far-rate run: aligned far rows of 32 above and to the left 1,024 cycles per CTU, offset rows of 32 1,152 and 1,153, offset rows of 16 1,282, against bounds of 1,156 and 1,284 (w/(w + 4) plus the allowance of 4 for unit starts) | same RTL |
 | cycle model, same workload | at most 1,400 | 1,272 (4:2:0), 1,069 (4:4:4), `model/cycle_model.py`; the model reads one group a read and does not follow the packed 4:2:0 luma words | same |
-| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.127 ns at slow, +1.898 at typical, +2.460 at fast | +0.053 ns at slow, +1.760 at typical, +2.433 at fast |
-| hold | met at every corner | +0.119, +0.059 and +0.033 ns at slow, typical and fast | +0.104, +0.081 and +0.034 ns at slow, typical and fast |
-| scan shift mode | 40 ns, hold at every corner | setup +16.30 ns, hold as in the functional mode | setup +16.18 ns, hold as in the functional mode |
-| slew and capacitance, fanout | Liberty and SDC limits | pass, no pin over (worst 58.01 fF of 64 at a window bank output and 0.574 of 0.595 ns at a window bank address input, at slow) | pass, no pin over (worst 58.71 fF of 64 at a window bank output and 0.569 of 0.595 ns at a window bank data input, at slow; fanout at most 8) |
-| clock pin slew | at most 150 ps at typical | pass (117.9 ps) | pass (98.8 ps) |
-| port registers near the mean clock arrival | 0.5 ns | pass, 0.439 ns at slow, 0 of 1,210 over | pass, 0.368 ns at slow, 0 of 1,210 over |
-| static IR drop | at most 3% per rail, the block's share 1% | pass, 0.167% (VSS) and 0.086% (VDD) from the chip's TopMetal2 feed points every 150 um | pass, 0.179% (VSS) and 0.179% (VDD) |
+| core clock, setup | 8.47 ns at the slow corner with 5% OCV | +0.145 ns at slow, +1.849 at typical, +2.543 at fast | +0.032 ns at slow, +1.502 at typical, +2.258 at fast |
+| hold | met at every corner | +0.100, +0.069 and +0.014 ns at slow, typical and fast | +0.069, +0.055 and +0.031 ns at slow, typical and fast |
+| scan shift mode | 40 ns, hold at every corner | setup +16.99 ns, hold as in the functional mode | setup +16.38 ns, hold as in the functional mode |
+| slew and capacitance, fanout | Liberty and SDC limits | pass, no pin over (worst 58.93 fF of 64 at a window bank output and 0.574 of 0.595 ns at a window bank address input, at slow) | pass, no pin over (worst 58.86 fF of 64 at a window bank output and 0.569 of 0.595 ns at a window bank address input, at slow; fanout at most 8) |
+| clock pin slew | at most 150 ps at typical | pass (99.1 ps) | pass (87.1 ps) |
+| port registers near the mean clock arrival | 0.5 ns | pass, 0.343 ns at slow, 0 of 1,210 over | pass, 0.424 ns at slow, 0 of 1,210 over |
+| static IR drop | at most 3% per rail, the block's share 1% | pass, 0.093% (VSS) and 0.116% (VDD) from the chip's TopMetal2 feed points every 150 um | pass, 0.174% (VSS) and 0.168% (VDD) |
 | LVS | clean | pass (11 of 11 items) | pass (11 of 11 items) |
 | DRC | clean, the kit's deck | pass, no marker in the main rules (the extra rules were not run, as sign-off leaves them out above 10,000 cells) | pass, no marker in the main rules (extra rules not run) |
-| antennas, placement, power grid, routing | clean | pass, no router marker | pass, no router marker (signoff-reduced-9, before the route check stage: one Metal2 Min Area marker) |
-| antennas in the GDS, the SRAMs' own metal included | the kit's rule, at most 200 (up to 220 may stand) | no net of an SRAM; four standard-cell nets at 200.8 to 202.0, which may stand (`make antenna-strict`) | no net of an SRAM; one standard-cell net at 200.3, which may stand |
-| power | reported on the workload | 91.26 mW at the typical corner (39.41 mW of it in the clock tree) | 95.60 mW (43.54 mW in the clock tree) |
+| antennas, placement, power grid, routing | clean | pass, no router marker | pass, no router marker |
+| antennas in the GDS, the SRAMs' own metal included | the kit's rule, at most 200 (up to 220 may stand) | no net of an SRAM; two standard-cell nets at 201.0 and 201.1, which may stand (`make antenna-strict`, run antenna-strict-4) | no marker at all (run antenna-strict-5) |
+| power | reported on the workload | 92.22 mW at the typical corner (40.44 mW of it in the clock tree) | 96.08 mW (43.96 mW in the clock tree) |
 | equivalence, gate-level runs | RTL equals the netlists, every run passes on them | pass (24 of 24 gate-level items) | pass (24 of 24) |
 | crossings, structure | every crossing and port listed | pass | pass |
 | one netlist for both outlines | the reduced outline keeps the base's netlist (frozen logic, ports, pin order) | - | pass: logic, ports and pin order (frozen check, 3 of 3 items; scan chains stitched in the base's order) |
-| cells (planned about 30,000) | at most 60,000 logic cells (the limits) | pass, 40,608 logic cells | pass, the same 40,608 |
+| cells (planned about 30,000) | at most 60,000 logic cells (the limits) | pass, 40,733 logic cells | pass, the same 40,733 |
 | outline | die at most 6,840,000 um2 | 6,835,571 um2 (3,091.2 by 2,211.3 um, the outline fixed at the freeze) | 6,017,639 um2 (3,091.2 by 1,946.7 um; core north edge 264.60 um below the base's, 12.05% of its core) |
-| utilization at floorplan | 47% base, about 53% reduced | 47.31% (floorplan check on the final database) | 53.79% against 53.4% (floorplan check on the final database) |
+| utilization at floorplan | 47% base, about 53% reduced | 47.33% (floorplan check on the final database) | 53.81% against 53.4% (floorplan check on the final database) |
 | macros | 16, R0 and MX, none in the north 12% | pass (floorplan check) | pass, at the base's positions |
 | scan | eight chains within 10% | 8 chains of 1,565 to 1,566 flops, traced through the hold cells and flushed in simulation of the final netlist | the same on the final database (floorplan check, and the scan shift simulation through all eight chains) |
-| pins of the reduced outline | west, south and east unmoved, north in order and x | - | pass: zero differences on the final databases (`make check-pins PINS_ODB=6_final.odb` on build-diodes-2) |
-| clock tree (own targets) | insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | insertion 2.92 ns (clk) and 3.17 ns (reg_clk), skew 1.06 and 0.53 ns missed; SRAM clock pins within 0.26 ns (placement parasitics, final database) | insertion 3.26 and 3.48 ns, skew 1.12 ns missed; SRAM clock pins within 0.283 ns (placement parasitics, final database) |
+| pins of the reduced outline | west, south and east unmoved, north in order and x | - | pass: zero differences on the final databases (`make check-pins PINS_ODB=6_final.odb` on build-order-1) |
+| clock tree (own targets) | insertion at most 2.5 ns, skew at most 0.5 ns, SRAM clock pins within 0.30 ns | insertion 3.00 ns (clk) and 3.16 ns (reg_clk), skew 1.10 and 0.53 ns missed; SRAM clock pins within 0.224 ns (placement parasitics, final database) | insertion 3.19 and 3.48 ns, clk skew 1.22 ns missed (reg_clk 0.15 ns); SRAM clock pins within 0.257 ns (placement parasitics, final database) |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | 30 of 30 and 18 of 20 |
-| control outputs after reset | never unknown | known for 400 cycles after release (`make reset-xcheck`, with build-diodes-2's checks and in CI) | same RTL |
+| control outputs after reset | never unknown | known for 400 cycles after release (`make reset-xcheck`, with build-order-1's checks and in CI) | same RTL |
 | line and branch coverage | 90% each | pass (99.4% and 99.0%) | pass (99.4% and 99.0%) |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked (`make views` on build-diodes-2, VIEWS PASS), one corner a session | built and checked (VIEWS PASS), one corner a session |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, standalone SDC per mode | built and checked (`make views` on build-order-1, VIEWS PASS), one corner a session | built and checked (VIEWS PASS), one corner a session |
 
 ## Release 1.1
 
@@ -210,10 +230,11 @@ Closed:
 * The reference model, the workload generator, the cycle model, the full RTL
   and the self-checking testbench. The RTL was frozen at a0753a3 and changed
   since at 069096a, for review row A2, and at c241246, 31ce07a and
-  9b5cdb9 for the far path rate and the 4:2:0 workload, each change with a test that fails
+  9b5cdb9 for the far path rate and the 4:2:0 workload, and at fc321fa for
+  the chroma reader's order in 4:2:0, each change with a test that fails
   before it (the collision test; the far-rate run and the dense workload
   pictures; `make far-log-mutant`'s copy that reads an unwritten half of a
-  packed word).
+  packed word; the chroma420 test's cases with residual bursts).
 * The base outline at the RTL of 069096a: `SIGNOFF PASS` on the database
   that the flow of b228dd4 rebuilds byte for byte (make-signoff-4), with
   its own checks except the clock tree targets.
@@ -330,8 +351,8 @@ Open:
   make-signoff-1, 142.8 ps in signoff-reduced-4).
 * The base's fast hold margin was thin in the releases: +0.0036 ns in
   signoff-13 (Release 1.2), +0.004 ns in make-signoff-2 and +0.002 ns in
-  signoff-9. build-diodes-2 reads +0.033 ns (signoff-15); nothing in the
-  flow holds that margin.
+  signoff-9. build-diodes-2 read +0.033 ns (signoff-15) and build-order-1
+  reads +0.014 ns (signoff-16); nothing in the flow holds that margin.
 * The clock tree misses the project's own targets for insertion delay, skew
   and SRAM clock offset on both outlines (`signoff/pending`, row
   clock_tree).
@@ -410,11 +431,11 @@ Open:
 | folder | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file, top `lubeck_ibc` |
-| `tb/` | self-checking testbench `lubeck_ibc_tb`, the reset and scan shift benches, and `tb/gen_cases.py`, which writes `tests/cases/` from the reference model |
+| `tb/` | self-checking testbench `lubeck_ibc_tb`, the reset and scan shift benches, a behavioural clock gate for Verilator runs, and `tb/gen_cases.py`, which writes `tests/cases/` from the reference model |
 | `model/` | bit-accurate reference model, workload generator and cycle model |
 | `flow/` | constraints by mode (`lubeck_ibc_func.sdc`, `lubeck_ibc_shift.sdc`) and the flow's own (`lubeck_ibc_flow.sdc`), ORFS settings of both outlines, the floorplan, macro, pin, power-grid, scan, clock-tree, routing, ECO and hand-off view scripts; `flow/probes/` holds the far-queue placement probe scripts of `runs/far_queue_place.rst`, which neither the build nor CI uses, written for and run at commit 98e3e60 (hooked in as the reduced outline's PRE_ and POST_GLOBAL_PLACE_TCL) |
 | `signoff/` | sign-off configuration of both outlines, the specification's limits, the generated IR feed points and the pending list |
-| `scripts/` | floorplan check, pin comparison, layout picture, IR feed point generator, reset and scan shift checks, check runner, `make signoff` |
+| `scripts/` | floorplan check, pin comparison, layout picture, IR feed point generator, reset, scan shift and chroma age checks, check runner, `make signoff` |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | table of runs, run records, layout pictures and report excerpts |
 
@@ -437,7 +458,10 @@ cut), where it must fail. It also runs the strict antenna check on its three
 small layouts (`make antenna-strict-cases`): a gate with no diode at a ratio
 of 1,540, which must fail, the same gate with a diode, which must pass, and
 a gate at 210, which must pass with its marker listed as one that may
-stand. The checks that need no layout run beside the flow, and once
+stand, and the chroma reader's age check (`make chroma-ages`, the testbench
+built by Verilator with the ages below 24 asserted) with its bad case, RTL
+whose unit queue admits 30 units, which must fail. The checks that need no
+layout run beside the flow, and once
 `make place` has passed, the checks of the placed design run side by side
 (the scan shift simulation before its bad case). The output of every check
 goes to its own log in `build/base/ci_logs/` and is printed in a fixed order
