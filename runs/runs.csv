@@ -216,3 +216,4 @@ last-fix-repeat-1,RTL of fc321fa (depth 8),"make VARIANT=base final at 6a701c6 f
 signoff-reduced-12,RTL of fc321fa (depth 8),"signoff run -D variant=reduced -j 8 --record on last-fix-order-1's final database: SIGNOFF PASS, 30 passed (frozen included)",40733,1469677,,+0.032,,+0.031 (fast),,0,chroma_order.rst
 views-8,RTL of fc321fa (depth 8),"make VARIANT=base views and make VARIANT=reduced views on build-order-1's final databases (VIEWS PASS on both); scan shift, floorplan check and pin comparison pass; clock tree targets missed",,,,,,,,,chroma_order.rst
 antenna-strict-5,RTL of fc321fa (depth 8),"make VARIANT=reduced antenna-strict on last-fix-order-1's reduced GDS: 0 markers",,,,,,,,,chroma_order.rst
+ci-7d18ce5,RTL of fc321fa (depth 8),.ci/run on a clean clone of 7d18ce5 with an empty HOME (16 of 16 passed in 10.0 min),,,,,,,,,

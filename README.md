@@ -319,7 +319,9 @@ Closed:
   simulation, the scan shift simulation through every chain, the clock tree
   check, the IR feed point generator, the pin comparison of the two outlines,
   the hand-off view check and the strict antenna check of the GDS.
-* CI: a clean clone of 759813c (build-diodes-2 records) with an empty HOME
+* CI: a clean clone of 7d18ce5 (build-order-1 records; the chroma age
+  check and its bad case added to `make ci`) with an empty HOME passed 16
+  of 16 in 10.0 minutes. Before: 759813c (build-diodes-2 records)
   passed 14 of 14 in 9.1 minutes, and 0e6f961 (the route check stage; the
   strict antenna check's cases added to `make ci`) in 9.8 minutes. Before: 7fdf438 (Release 1.2 records) passed
   13 of 13 in 9.3 minutes, and 84b1182 (the release commit) in 9.9 minutes.
